@@ -1,0 +1,217 @@
+=======================
+Aqaba-WPA design review
+=======================
+
+Before design work, the plan was given with the requirements alone to
+reviewers who had no part in it. They worked concrete cases through it, and
+each finding below is one such case with its failing arithmetic. Cases R1 to
+R12 come from that review and were fixed in the plan. Cases R13 to R19 came up
+while the specification was written, and were fixed in it or are still open.
+Test names are the testbench's ``+test=`` plusargs. ``make model`` runs the two
+protocol models (the link's messages, and the lookup pipeline with its state
+flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - R1 splitter pairing
+     - The splitter took at most two lines per ``clk_dq`` cycle, both from one
+       descriptor. Aligned 192 B descriptors took two cycles for three lines
+       (24 B per core cycle), and a 4 KB write starting 32 B into a line took 33
+       cycles for 65 lines (31.5 B).
+     - serious
+     - Lane 1 takes the first line of the next descriptor when the current one
+       ends on lane 0. One-line descriptors stay at 16 B per core cycle, set by
+       the descriptor port, and the specification says so.
+     - ``test=workload`` (random lengths, odd line counts), ``test=kinds``
+       (one-byte, long and page-crossing descriptors back to back)
+   * - R2 slot per line number
+     - The slot was the line number modulo 128, released in order. Packed
+       1,000 to 1,500 B packets at unaligned offsets share a line every 16 to 24
+       lines. The second copy waited a round trip for the first and held its
+       slot for about 440 ns, and every later slot waited behind it, giving
+       about 19 to 20 B per core cycle.
+     - serious
+     - Slots come from a free list, taken when the beat arrives and returned
+       when its last half has been read. A line behind an older line to the same
+       address takes its own way and holds only its own slot.
+     - ``test=workload`` (packed, unaligned descriptors), ``test=hazard``
+       (lines to one address, bytes of both writes checked in host memory)
+   * - R3 set index from bits 11:6
+     - 128 B packets, each at the start of a 4 KB page, all land in sets 0 and
+       1. Four ways then allow 8 lines in flight, 2.4 B per core cycle, and
+       1,500 B packets per page reach 28.5 B.
+     - serious
+     - The set index is a hash of three address fields (final form in R16). A
+       line whose set is full waits at the head of the line queue while snoops
+       go on.
+     - ``test=stride`` (page-strided packets of each size), ``test=hazard``
+       (six lines of one set)
+   * - R4 tag write behind reads
+     - A lookup's tag reaches the macro some cycles after later lookups have
+       read it, and a read at the edge of a write returns the old word. A line to
+       X two lookups behind another line to X missed, took a second way, and X
+       was in flight twice, so partial merges lost bytes.
+     - serious
+     - Every lookup is also compared against the two tags whose macro write is
+       still in flight, held in flops. The ``tag_ram`` model defines a read at
+       the edge of a write (old word).
+     - ``make model`` (pipeline), ``test=hazard`` (lines to one address a few
+       lookups apart, with snoops between)
+   * - R5 repeated snoops
+     - A CPU polling a flag in the line sent a snoop that overtook the GNT on
+       every retry. The line was reissued forever and its writes never completed.
+     - serious
+     - A line that meets a second conflict is sent as a PUSH with its byte
+       enables, which needs no ownership and always completes.
+     - ``make model`` (link, repeating snooper, no livelock), ``test=snoop``
+       (repeated conflicts on one line, a polling reader)
+   * - R6 slot life near 256 ns
+     - A slot lived R + L with L about 20 ns. At R = 245 to 255 ns the rate fell
+       to 30 to 31 B per core cycle, and a workload at 200 ns would never show
+       it. Waiting for the data before requesting added the descriptor-to-data
+       lag as well.
+     - serious
+     - Ownership is requested at lookup and the slot is taken at the data's
+       arrival. A granted line without its data gives the line up to a snoop and
+       is reissued. The specification estimates L at 23.5 ns, and needs a lead of
+       18 ns at R = 250 ns and 23 ns at 255 ns, or R of at most 232 ns with no
+       lead.
+     - ``test=workload`` at R = 250 ns (``FIGURE bytes_per_core_cycle``),
+       ``test=stride`` with no lead at R = 232 ns
+   * - R7 snoop latency
+     - With a separate lookup address register an uncontended snoop took six
+       cycles pin to pin (port register, address register, macro read, compare,
+       decision, port register).
+     - serious
+     - The ``lrx_`` port register drives the tag macros' read address through
+       the snoop-first select, and the decision writes the ``ltx_rsp`` port
+       register. That is 3 edges from sampling the snoop to the host sampling
+       the answer, 4 cycles from the host's launch.
+     - ``test=latency`` printing ``FIGURE snoop_cycles`` for misses, hits on
+       lines awaiting ownership and hits on granted lines without data
+   * - R8 one arrival for three trees
+     - Balancing all three clock trees to one arrival put ``clk_core`` at about
+       370 to 420 ps, because each divided clock has about 180 to 200 ps of tap
+       buffer, divider flop and mux ahead of its tree.
+     - serious
+     - ``clk_core`` is built to its 350 ps limit and the divided trees to
+       420 ps. Crossings are timed with the offset, core-to-divided paths get
+       hold buffers, and the path-class table states the offset.
+     - clock report of insertion and skew per clock after the tree, crossing
+       slack at SS and FF in the path-class table
+   * - R9 GNT and snoop in one cycle
+     - A GNT and a snoop decision for one line in one cycle both wrote its state
+       flops. One order left the line waiting forever for a GNT already used, and
+       the block stalled. The other wrote a line the host had been told was given
+       up.
+     - serious
+     - Link responses update the state flops in the decide stage with the
+       lookups. A GNT that meets a snoop decision for its line in the same cycle
+       is stale.
+     - ``make model`` (pipeline with the response path), ``test=snoop`` (GNT and
+       snoop in the same cycle, and one and two cycles apart)
+   * - R10 parked snoop in a flush
+     - A snoop parked on an owned line whose data could not leave (no data
+       credits), then ``rst_dq_n`` alone. The flush released the line without
+       data and never answered the snoop, so the host's other requester hung.
+     - serious
+     - In a flush a line with a parked snoop is released by answering it, every
+       other owned line by EVICT.
+     - ``make model`` (link with the flush), ``test=reset_transport``
+       (``rst_dq_n`` and ``rst_dp_n`` alone while snoops are parked)
+   * - R11 stale data after a reissue
+     - The data beats of a stale GNT travel on their own sub-channel and could
+       arrive after the reissue under the same TXID, and were merged as fresh
+       data.
+     - serious
+     - A reissue waits until the stale GNT and all of its data have returned. No
+       TXID is reused while a message for it can still arrive.
+     - ``make model`` (link, unordered sub-channels), ``test=snoop`` (stale host
+       data returned after the snoop)
+   * - R12 hold in shift mode
+     - ``SDFHx1`` checks hold on D in shift mode too, and there the divided
+       trees arrive about one clock-to-output early, so functional crossings
+       into ``clk_core`` need hold buffers in shift as well.
+     - minor
+     - No design change. The flow repairs hold in both modes.
+     - shift-mode hold at FF in the sign-off run
+   * - R13 pushes lost in a transport reset
+     - A transport-side reset abandoned PUSH lines whose request the host had
+       already taken. The host waited for data that never came, and the TXID was
+       used again while the host still waited on it.
+     - serious
+     - In the flush, a PUSH whose request has left sends both PUSH_DATA beats
+       with all enables 0. A line whose first beat has left sends its second
+       beat from the buffer.
+     - ``test=reset_transport`` and ``test=reset_all`` with push traffic in
+       flight
+   * - R14 host data without write data
+     - Host data kept for lines whose write data had not arrived filled the
+       merge queue, while the lines holding every buffer slot waited for host
+       data behind it. The block deadlocked.
+     - serious
+     - Host data is always accepted. For a line without its write data it is
+       dropped, the line gives its ownership back (EVICT, CMP) and asks again
+       once its data arrives.
+     - ``test=snoop`` (host data before the write data), ``test=stress``
+       (random traffic with starved credits)
+   * - R15 enables narrower than the coverage
+     - A line covered whole by its descriptor, with some byte enables clear, was
+       asked for without data (RD_OWN) and written whole, so the host's bytes
+       under the clear enables were lost.
+     - serious
+     - The block honours the beat's enables. Such a line gives its ownership
+       back (EVICT, CMP), asks again with RD_OWN_DATA and is merged. This is not
+       a conflict.
+     - ``test=kinds`` (enables unlike the coverage, full lines with enables
+       clear keep the host's bytes)
+   * - R16 page stride on the XOR hash
+     - With the index from bits 11:6 XOR 17:12 XOR 23:18, 1 KB packets at the
+       start of consecutive 4 KB pages stay within 16 sets. The 128 lines in
+       flight share 64 entries, about 17 B per core cycle.
+     - serious
+     - Bits 17:12 enter the XOR bit-reversed. Four consecutive pages then use
+       all 64 sets, two lines per set at R = 250 ns.
+     - ``test=stride`` (1 KB packets at consecutive page starts)
+   * - R17 requests overtaking data
+     - On unordered sub-channels a younger line's RD_OWN_DATA could overtake the
+       older line's WB to the same address, so the younger line merged host data
+       without the older write.
+     - serious
+     - The host applies each ``ltx_dat`` beat before any request or snoop
+       response sent in a later cycle, as stated in the interface. The younger
+       line's request leaves in a later cycle than the older line's last beat.
+     - ``test=hazard``, whose host model follows the rule, with the bytes of
+       both writes checked
+   * - R18 packed 128 B descriptors at offset 32
+     - Each descriptor has three lines, and its first line is the last line of
+       the one before. At R = 250 ns with an 18 ns lead a line holds its slot
+       about 256 ns, but the younger copy of the shared line waits about 252 ns
+       for the older one to leave, then 3 ns for its request, 250 ns for the
+       round trip and 8.5 ns to free its slot, less the 2 ns by which its beat
+       came later, about 511 ns. The mean over three lines is
+       (511 + 256 + 256) / 3, about 340 ns, so 128 slots give about 24 B per core
+       cycle. Each descriptor also lives about two round trips, so the 32
+       descriptors in flight (R19) hold it to about 11 B.
+     - serious
+     - Open. The younger line waits behind the older, so the shared line costs a
+       second round trip.
+     - a throughput case with packed 128 B descriptors at offset 32, still to
+       be added to the testbench
+   * - R19 descriptors in flight
+     - At most 32 descriptors wait for their completion. An aligned 128 B
+       descriptor lives about 285 ns to its completion at R = 250 ns, so full
+       rate needs about 71 in flight, and 32 give about 14 B per core cycle.
+       Full rate needs an average of about 4.5 lines per descriptor, not the
+       two that the descriptor port allows.
+     - serious
+     - Open. The 6-bit descriptor number allows up to 63 in flight, which brings
+       the average needed down to about 2.3 lines.
+     - ``test=stride`` (128 B and 256 B packets show the limit)

@@ -1,0 +1,63 @@
+# Murphi models of the link protocol and the lookup pipeline (rumur)
+
+BUILD ?= ../build/formal
+THREADS := 4
+LIMIT := 300
+RUMUR := rumur --threads $(THREADS) --deadlock-detection stuck
+CC_CHECKER := cc -O2 -mcx16
+
+# Every checker uses four threads, so the runs go one after another.
+.NOTPARALLEL:
+.PHONY: model link pipeline pipeline4 faults
+
+model: link pipeline pipeline4 faults
+
+# $(call check,NAME,SOURCE): the run passes only if the checker completes
+# within the limit and reports no error
+define check
+	mkdir -p $(BUILD)
+	$(RUMUR) --output $(BUILD)/$(1).c $(2)
+	$(CC_CHECKER) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	timeout $(LIMIT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1).log; exit 1; }
+	grep -q 'No error found' $(BUILD)/$(1).log
+	grep -A3 'State Space Explored' $(BUILD)/$(1).log
+endef
+
+# $(call fault,NAME,SOURCE,SED,EXPECTED): the changed model must fail with
+# the expected message
+define fault
+	mkdir -p $(BUILD)/faults
+	sed $(3) $(2) > $(BUILD)/faults/$(1).m
+	! cmp -s $(2) $(BUILD)/faults/$(1).m
+	$(RUMUR) --quiet --output $(BUILD)/faults/$(1).c $(BUILD)/faults/$(1).m
+	$(CC_CHECKER) -o $(BUILD)/faults/$(1) $(BUILD)/faults/$(1).c -lpthread
+	! timeout $(LIMIT) $(BUILD)/faults/$(1) > $(BUILD)/faults/$(1).log 2>&1
+	grep -qE '$(4)' $(BUILD)/faults/$(1).log
+	@echo "$(1): error found as expected"
+endef
+
+link:
+	$(call check,link,link.m)
+
+pipeline:
+	$(call check,pipeline,pipeline.m)
+
+pipeline4:
+	mkdir -p $(BUILD)
+	sed 's/^  LINES: 3;/  LINES: 4;/' pipeline.m > $(BUILD)/pipeline4.m
+	grep -q '^  LINES: 4;' $(BUILD)/pipeline4.m
+	$(call check,pipeline4,$(BUILD)/pipeline4.m)
+
+faults:
+	$(call fault,link-fallback,link.m,'s/^  FALLBACK: true;/  FALLBACK: false;/',third conflict on one line)
+	$(call fault,link-drain,link.m,'s/^  DRAIN_STALE: true;/  DRAIN_STALE: false;/',TXID reused while a message for it can still arrive)
+	$(call fault,link-flush,link.m,'s/^  FLUSH_ANSWERS: true;/  FLUSH_ANSWERS: false;/',deadlock)
+	$(call fault,link-late-grant,link.m,'s/^  GIVE_BACK_LATE_GRANT: true;/  GIVE_BACK_LATE_GRANT: false;/',ownership request for a line the block holds)
+	$(call fault,link-response,link.m,'s/^  RESPONSE_AFTER_WB: true;/  RESPONSE_AFTER_WB: false;/',RSP_I_WB seen ahead of its WB)
+	$(call fault,link-stale,link.m,'s/^  LATE_GRANT_STALE: true;/  LATE_GRANT_STALE: false;/',owns only under the host)
+	$(call fault,pipeline-inflight,pipeline.m,'s/^  INFLIGHT_COMPARE: true;/  INFLIGHT_COMPARE: false;/',lookup missed a line in flight)
+	$(call fault,pipeline-window,pipeline.m,'s/^  FULL_WINDOW: true;/  FULL_WINDOW: false;/',lookup missed a line in flight)
+	$(call fault,pipeline-bypass,pipeline.m,'s/^  STATE_BYPASS: true;/  STATE_BYPASS: false;/',lookup (missed a line in flight|allocated a busy way))
+	$(call fault,pipeline-grant-wins,pipeline.m,'s/^  MEET_RULE: 0;/  MEET_RULE: 1;/',write after the line was given up)
+	$(call fault,pipeline-grant-lost,pipeline.m,'s/^  MEET_RULE: 0;/  MEET_RULE: 2;/',entry can be freed" violated)
+	$(call fault,pipeline-replay,pipeline.m,-e 's/^  SQUASH_BEHIND_REPLAY: true;/  SQUASH_BEHIND_REPLAY: false;/' -e 's/^  LINES: 3;/  LINES: 4;/',data ahead of an older line)
