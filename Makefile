@@ -1,0 +1,35 @@
+# Aqaba-WPA block build
+SHELL := /bin/bash
+TOP := aqaba_wpa
+CONFIG := signoff/$(TOP).toml
+THREADS ?= 8
+RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+PYTHON3 ?= python3
+
+.PHONY: all rtl bench model synth floorplan place ci early signoff views clean-flow
+
+all: place
+
+# RTL lint and elaboration at each accepted tracker size
+rtl:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module $(TOP) $(RTL) models/*.v
+	for ways in 3 4 5; do \
+	  yosys -q -p "read_verilog -sv $(RTL) models/*.v; chparam -set TRACKER_WAYS $$ways $(TOP); hierarchy -check -top $(TOP)" || exit 1; \
+	done
+
+# Testbench on the RTL, as the sign-off command runs it
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C formal
+
+include flow/flow.mk
+
+# Continuous integration
+ci:
+	bash .ci/steps.sh
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS)

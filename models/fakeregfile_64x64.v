@@ -1,0 +1,29 @@
+// Behavioural model of the 64x64 two-port register file, with the LEF's pin names
+module fakeregfile_64x64 (
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out
+);
+
+    reg [63:0] mem [0:63];
+
+    // A read at the instant of a write to the same row returns the old row
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+endmodule

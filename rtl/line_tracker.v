@@ -1,0 +1,718 @@
+// Line tracker: TRACKER_WAYS ways of 64 sets, tags in one tag_ram per way, phases in flops.
+// Every new line, snoop and address-needing request takes one slot of a two-stage lookup:
+// the select stage drives the macro read address, and in the next cycle the macro data is
+// compared, together with the tags still being written, and the decision goes straight into
+// the entries and the link port registers. Entries are read directly in the decision stage,
+// so a line allocated in one cycle is seen by the lookup of the next.
+module line_tracker #(
+    parameter TRACKER_WAYS = 4
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire        flush,
+    input  wire        dp_first,
+    input  wire        dq_first,
+
+    input  wire [1:0]  line_valid,
+    input  wire [83:0] line_addr,
+    input  wire [1:0]  line_push,
+    input  wire [1:0]  line_full,
+    input  wire [31:0] line_steer,
+    input  wire [11:0] line_desc,
+    input  wire [1:0]  line_last,
+    output wire        line_room,
+    output wire [6:0]  retire_count,
+
+    input  wire        arrive_valid,
+    input  wire [6:0]  arrive_slot,
+    input  wire        arrive_full,
+
+    input  wire [6:0]  cfg_lookahead,
+    output reg  [8:0]  stat_inflight,
+    output reg  [31:0] stat_reissues,
+    output reg  [31:0] stat_fallbacks,
+    output reg         flush_done,
+
+    input  wire        rsp_valid,
+    input  wire [1:0]  rsp_opcode,
+    input  wire [8:0]  rsp_txid,
+    input  wire        beat_valid,
+    input  wire [8:0]  beat_txid,
+    output wire        beat_keep,
+    input  wire        beat_room,
+    input  wire        snoop_valid,
+    input  wire [41:0] snoop_addr,
+    input  wire [7:0]  snoop_id,
+    output wire        snoop_take,
+    output wire        snoop_answered,
+
+    input  wire [5:0]  req_credits,
+    input  wire [5:0]  rsp_credits,
+    output wire        req_valid,
+    output wire [2:0]  req_opcode,
+    output wire [41:0] req_addr,
+    output wire [8:0]  req_txid,
+    output wire [15:0] req_steer,
+    output wire        rsp_out_valid,
+    output wire [1:0]  rsp_out_opcode,
+    output wire [7:0]  rsp_out_snpid,
+
+    output wire        pick_valid,
+    output wire [8:0]  pick_txid,
+    output wire [6:0]  pick_slot,
+    output wire [1:0]  pick_kind,
+    output wire [5:0]  pick_desc,
+    input  wire        pick_take,
+    input  wire        done_valid,
+    input  wire [8:0]  done_txid,
+    input  wire [5:0]  done_desc,
+    input  wire        tx_idle,
+
+    output reg         purge_valid,
+    output reg  [8:0]  purge_txid,
+    input  wire        merge_empty
+);
+
+    localparam WAYS = TRACKER_WAYS;
+    localparam ENTRIES = 64 * TRACKER_WAYS;
+
+    localparam OP_SNOOP = 2'd1;
+    localparam OP_SERVICE = 2'd2;
+    localparam OP_LINE = 2'd3;
+
+    localparam FULL = 2'd0;
+    localparam PART = 2'd1;
+    localparam PUSH = 2'd2;
+
+    localparam GNT = 2'd1;
+    localparam CMP = 2'd2;
+    localparam RSP_I = 2'd1;
+
+    // Set index from line address bits (byte address 11:6, reversed 17:12, 23:18)
+    function [5:0] set_hash;
+        input [41:0] line;
+        integer j;
+        begin
+            for (j = 0; j < 6; j = j + 1) begin
+                set_hash[j] = line[j] ^ line[11 - j] ^ line[12 + j];
+            end
+        end
+    endfunction
+
+    // Line address bits 5:0 back from the set and the tag
+    function [5:0] set_unhash;
+        input [5:0]  set;
+        input [35:0] tag;
+        integer j;
+        begin
+            for (j = 0; j < 6; j = j + 1) begin
+                set_unhash[j] = set[j] ^ tag[5 - j] ^ tag[6 + j];
+            end
+        end
+    endfunction
+
+    function [2:0] way_index;
+        input [WAYS-1:0] hot;
+        integer j;
+        begin
+            way_index = 3'd0;
+            for (j = 0; j < WAYS; j = j + 1) begin
+                if (hot[j]) begin
+                    way_index = way_index | j[2:0];
+                end
+            end
+        end
+    endfunction
+
+    // Inputs from the divided domains
+    reg        arrival_valid;
+    reg  [6:0] arrival_slot;
+    reg        arrival_full;
+    reg  [6:0] lookahead;
+
+    always @(posedge clk) begin
+        if (rst || flush) begin
+            arrival_valid <= 1'b0;
+        end else begin
+            arrival_valid <= dp_first && arrive_valid;
+        end
+        arrival_slot <= arrive_slot;
+        arrival_full <= arrive_full;
+        if (rst) begin
+            lookahead <= 7'd64;
+        end else if (dq_first) begin
+            lookahead <= cfg_lookahead;
+        end
+    end
+
+    wire capture = dq_first && !flush;
+
+    // Line queue
+    wire        head_valid;
+    wire [65:0] head_line;
+    wire        next_valid;
+    wire [65:0] next_line;
+    wire        queue_empty;
+    wire        line_commit;
+
+    line_queue u_line_queue (
+        .clk        (clk),
+        .rst        (rst || flush),
+        .scan_en    (scan_en),
+        .capture    (capture),
+        .in_valid   (line_valid),
+        .in_addr    (line_addr),
+        .in_push    (line_push),
+        .in_full    (line_full),
+        .in_steer   (line_steer),
+        .in_desc    (line_desc),
+        .pop        (line_commit),
+        .head_valid (head_valid),
+        .head_line  (head_line),
+        .next_valid (next_valid),
+        .next_line  (next_line),
+        .empty      (queue_empty),
+        .line_room  (line_room)
+    );
+
+    retire_counter u_retire_counter (
+        .clk          (clk),
+        .rst          (rst || flush),
+        .capture      (capture),
+        .in_valid     (line_valid),
+        .in_desc      (line_desc),
+        .in_last      (line_last),
+        .resolve      (done_valid),
+        .resolve_desc (done_desc),
+        .retire_count (retire_count)
+    );
+
+    // Lookup stage registers
+    reg         s1_valid;
+    reg  [1:0]  s1_op;
+    reg  [5:0]  s1_set;
+    reg  [63:0] s1_set_hot;
+    reg  [2:0]  s1_way;
+    reg  [41:0] s1_addr;
+    reg  [7:0]  s1_snpid;
+    reg  [15:0] s1_steer;
+    reg         s1_push;
+    reg         s1_full;
+    reg  [5:0]  s1_desc;
+
+    wire s1_is_snoop = s1_valid && s1_op == OP_SNOOP;
+    wire s1_is_service = s1_valid && s1_op == OP_SERVICE;
+    wire s1_is_line = s1_valid && s1_op == OP_LINE;
+    wire [8:0] s1_index = {s1_way, s1_set};
+
+    // Entry state
+    wire [ENTRIES-1:0] entry_valid;
+    wire [ENTRIES-1:0] entry_waiting;
+    wire [ENTRIES-1:0] entry_follower;
+    wire [ENTRIES-1:0] entry_park;
+    wire [ENTRIES-1:0] entry_conflict;
+    wire [ENTRIES-1:0] entry_retry;
+    wire [ENTRIES-1:0] entry_parked;
+    wire [ENTRIES-1:0] entry_needs;
+    wire [ENTRIES-1:0] entry_ready;
+    wire [ENTRIES-1:0] entry_keep;
+    wire [ENTRIES-1:0] entry_first;
+    wire [3*ENTRIES-1:0] entry_service;
+    wire [2*ENTRIES-1:0] entry_kind;
+    wire [7*ENTRIES-1:0] entry_slot;
+    wire [6*ENTRIES-1:0] entry_desc;
+
+    // Views padded to the full TXID range, so that any TXID indexes them
+    wire [511:0] needs_by_txid = {{(512-ENTRIES){1'b0}}, entry_needs};
+    wire [511:0] retry_by_txid = {{(512-ENTRIES){1'b0}}, entry_retry};
+    wire [511:0] parked_by_txid = {{(512-ENTRIES){1'b0}}, entry_parked};
+    wire [511:0] keep_by_txid = {{(512-ENTRIES){1'b0}}, entry_keep};
+    wire [511:0] first_by_txid = {{(512-ENTRIES){1'b0}}, entry_first};
+    wire [3*512-1:0] service_by_txid = {{(3*(512-ENTRIES)){1'b0}}, entry_service};
+    wire [2*512-1:0] kind_by_txid = {{(2*(512-ENTRIES)){1'b0}}, entry_kind};
+    wire [7*512-1:0] slot_by_txid = {{(7*(512-ENTRIES)){1'b0}}, entry_slot};
+    wire [6*512-1:0] desc_by_txid = {{(6*(512-ENTRIES)){1'b0}}, entry_desc};
+
+    // Tag writes in flight, compared with every lookup until the macro returns them
+    reg         write_valid;
+    reg  [5:0]  write_set;
+    reg  [2:0]  write_way;
+    reg  [35:0] write_tag;
+    reg  [15:0] write_steer;
+    reg         written_valid;
+    reg  [5:0]  written_set;
+    reg  [2:0]  written_way;
+    reg  [35:0] written_tag;
+
+    wire [64*WAYS-1:0] tag_data;
+    wire [35:0] s1_tag = s1_addr[41:6];
+    wire write_equal = write_tag == s1_tag;
+    wire written_equal = written_tag == s1_tag;
+
+    // Per-way view of the looked-up set
+    wire [WAYS-1:0] way_valid;
+    wire [WAYS-1:0] way_waiting;
+    wire [WAYS-1:0] way_follower;
+    wire [WAYS-1:0] way_park;
+    wire [WAYS-1:0] way_conflict;
+    wire [WAYS-1:0] way_parked;
+    wire [WAYS-1:0] way_hit;
+    wire [WAYS-1:0] way_oldest;
+    wire [WAYS-1:0] way_youngest;
+    wire [WAYS-1:0] way_free;
+    wire [WAYS-1:0] way_service;
+    wire [WAYS-1:0] alloc_hot;
+    wire [WAYS-1:0] follow_hot;
+    wire [WAYS-1:0] snoop_hot;
+    wire [WAYS-1:0] service_hot;
+
+    wire s0_go;
+    wire [5:0] s0_set;
+
+    // Parked snoop answers, sent when the decision stage holds no snoop
+    wire park_ready;
+    wire [1:0] park_opcode;
+    wire [7:0] park_snpid;
+    wire [8:0] park_txid;
+    wire park_empty;
+    wire park_send = park_ready && !s1_is_snoop && rsp_credits != 6'd0;
+
+    genvar w;
+    generate
+        for (w = 0; w < WAYS; w = w + 1) begin : g_way
+            localparam [2:0] WAY = w;
+            wire [35:0] macro_tag = tag_data[64*w +: 36];
+            wire cover_write = write_valid && write_set == s1_set && write_way == w;
+            wire cover_written = written_valid && written_set == s1_set && written_way == w;
+            wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s1_set};
+            wire answer_here = park_send && park_txid == {WAY, s1_set};
+            wire equal = cover_write   ? write_equal
+                       : cover_written ? written_equal
+                       :                 macro_tag == s1_tag;
+
+            assign way_valid[w] = |(entry_valid[64*w +: 64] & s1_set_hot);
+            assign way_waiting[w] = |(entry_waiting[64*w +: 64] & s1_set_hot);
+            assign way_follower[w] = |(entry_follower[64*w +: 64] & s1_set_hot);
+            assign way_park[w] = |(entry_park[64*w +: 64] & s1_set_hot);
+            assign way_conflict[w] = |(entry_conflict[64*w +: 64] & s1_set_hot);
+            assign way_parked[w] = |(entry_parked[64*w +: 64] & s1_set_hot);
+
+            // A line freed in this cycle no longer counts as a match
+            assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && equal;
+            assign way_oldest[w] = way_hit[w] && !way_waiting[w];
+            assign way_youngest[w] = way_hit[w] && !way_follower[w];
+            assign way_service[w] = s1_way == w;
+
+            tag_ram u_tag_ram (
+                .clk     (clk),
+                .rd_en   (s0_go),
+                .rd_set  (s0_set),
+                .rd_data (tag_data[64*w +: 64]),
+                .wr_en   (write_valid && write_way == w),
+                .wr_set  (write_set),
+                .wr_data ({12'd0, write_steer, write_tag})
+            );
+        end
+    endgenerate
+
+    // Decision stage
+    wire [WAYS-1:0] way_taken = way_valid;
+    assign way_free = ~way_taken & (way_taken + {{(WAYS-1){1'b0}}, 1'b1});
+
+    wire set_full = &way_valid;
+    wire [2:0] free_way = way_index(way_free);
+    wire [2:0] leader_way = way_index(way_youngest);
+    wire [2:0] oldest_way = way_index(way_oldest);
+    wire line_waits = |way_hit;
+
+    wire data_ahead;
+    wire [6:0] ahead_slot;
+    wire ahead_full;
+    wire signed [8:0] lines_ahead;
+    wire order_event;
+    wire [8:0] order_txid;
+    wire [6:0] order_slot;
+    wire order_full;
+
+    assign line_commit = s1_is_line && !set_full;
+    wire line_request = line_commit && !line_waits;
+    // The beat's enables decide when the beat is already in the buffer, else the coverage
+    wire [1:0] line_kind = s1_push ? PUSH
+                         : (data_ahead ? ahead_full : s1_full) ? FULL
+                         : PART;
+
+    wire snoop_park = s1_is_snoop && |(way_oldest & way_park);
+    wire snoop_conflict = s1_is_snoop && |(way_oldest & way_conflict);
+    wire respond_now = s1_is_snoop && !snoop_park;
+
+    wire service_live = s1_is_service && needs_by_txid[s1_index];
+    wire [2:0] service_op = service_by_txid[3*s1_index +: 3];
+    wire service_request = service_live && service_op != 3'd0;
+    wire service_clear = service_live && service_op == 3'd0;
+    wire service_retry = service_request && service_op != 3'd4 && retry_by_txid[s1_index];
+
+    reg [35:0] service_tag;
+    reg [15:0] service_steer;
+    integer v;
+    always @* begin
+        service_tag = 36'd0;
+        service_steer = 16'd0;
+        for (v = 0; v < WAYS; v = v + 1) begin
+            if (way_service[v]) begin
+                service_tag = tag_data[64*v +: 36];
+                service_steer = tag_data[64*v + 36 +: 16];
+            end
+        end
+    end
+
+    assign alloc_hot = line_commit ? way_free : {WAYS{1'b0}};
+    assign follow_hot = (line_commit && line_waits) ? way_youngest : {WAYS{1'b0}};
+    assign snoop_hot = s1_is_snoop ? way_oldest : {WAYS{1'b0}};
+    assign service_hot = service_live ? way_service : {WAYS{1'b0}};
+
+    // Link requests and snoop answers
+
+    assign req_valid = line_request || service_request;
+    assign req_opcode = s1_is_line ? {1'b0, line_kind == PUSH ? 2'd3 : line_kind == PART ? 2'd2 : 2'd1}
+                                   : service_op;
+    assign req_addr = s1_is_line ? s1_addr : {service_tag, set_unhash(s1_set, service_tag)};
+    assign req_txid = {s1_is_line ? free_way : s1_way, s1_set};
+    assign req_steer = s1_is_line ? s1_steer : service_steer;
+
+    assign rsp_out_valid = respond_now || park_send;
+    assign rsp_out_opcode = respond_now ? RSP_I : park_opcode;
+    assign rsp_out_snpid = respond_now ? s1_snpid : park_snpid;
+    assign snoop_answered = rsp_out_valid;
+
+    // Lines leaving, and parked lines answered, release the line waiting behind them
+    wire done_parked = parked_by_txid[done_txid] || (snoop_park && {oldest_way, s1_set} == done_txid);
+
+    snoop_park u_snoop_park (
+        .clk         (clk),
+        .rst         (rst),
+        .park        (snoop_park),
+        .park_txid   ({oldest_way, s1_set}),
+        .park_snpid  (s1_snpid),
+        .done_valid  (done_valid),
+        .done_txid   (done_txid),
+        .drop        (service_clear),
+        .drop_txid   (s1_index),
+        .send        (park_send),
+        .send_ready  (park_ready),
+        .send_opcode (park_opcode),
+        .send_snpid  (park_snpid),
+        .send_txid   (park_txid),
+        .empty       (park_empty)
+    );
+
+    // Host data of a line that gave up its ownership is dropped from the merge queue
+    always @(posedge clk) begin
+        if (rst) begin
+            purge_valid <= 1'b0;
+        end else begin
+            purge_valid <= snoop_conflict || service_clear;
+        end
+        purge_txid <= snoop_conflict ? {oldest_way, s1_set} : s1_index;
+    end
+
+    // Tag write pipeline
+    always @(posedge clk) begin
+        if (rst) begin
+            write_valid <= 1'b0;
+            written_valid <= 1'b0;
+        end else begin
+            write_valid <= line_commit;
+            written_valid <= write_valid;
+        end
+        write_set <= s1_set;
+        write_way <= free_way;
+        write_tag <= s1_tag;
+        write_steer <= s1_steer;
+        written_set <= write_set;
+        written_way <= write_way;
+        written_tag <= write_tag;
+    end
+
+    // Arrival pairing
+    order_queue u_order_queue (
+        .clk          (clk),
+        .rst          (rst || flush),
+        .scan_en      (scan_en),
+        .lookup       (line_commit),
+        .lookup_txid  ({free_way, s1_set}),
+        .arrive_valid (arrival_valid),
+        .arrive_slot  (arrival_slot),
+        .arrive_full  (arrival_full),
+        .data_ahead   (data_ahead),
+        .ahead_slot   (ahead_slot),
+        .ahead_full   (ahead_full),
+        .lines_ahead  (lines_ahead),
+        .event_valid  (order_event),
+        .event_txid   (order_txid),
+        .event_slot   (order_slot),
+        .event_full   (order_full)
+    );
+
+    // Event decoders
+    wire [63:0]     grant_set;
+    wire [WAYS-1:0] grant_way;
+    wire [63:0]     complete_set;
+    wire [WAYS-1:0] complete_way;
+    wire [63:0]     beat_set;
+    wire [WAYS-1:0] beat_way;
+    wire [63:0]     arrive_set;
+    wire [WAYS-1:0] arrive_way;
+    wire [63:0]     take_set;
+    wire [WAYS-1:0] take_way;
+    wire [63:0]     done_set;
+    wire [WAYS-1:0] done_way;
+    wire [63:0]     leave_set;
+    wire [63:0]     answer_set;
+    wire [WAYS-1:0] answer_way;
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_grant_decode (
+        .valid   (rsp_valid && rsp_opcode == GNT),
+        .txid    (rsp_txid),
+        .set_hot (grant_set),
+        .way_hot (grant_way)
+    );
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_complete_decode (
+        .valid   (rsp_valid && rsp_opcode == CMP),
+        .txid    (rsp_txid),
+        .set_hot (complete_set),
+        .way_hot (complete_way)
+    );
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_beat_decode (
+        .valid   (beat_valid),
+        .txid    (beat_txid),
+        .set_hot (beat_set),
+        .way_hot (beat_way)
+    );
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_arrive_decode (
+        .valid   (order_event),
+        .txid    (order_txid),
+        .set_hot (arrive_set),
+        .way_hot (arrive_way)
+    );
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_take_decode (
+        .valid   (pick_take),
+        .txid    (pick_txid),
+        .set_hot (take_set),
+        .way_hot (take_way)
+    );
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_done_decode (
+        .valid   (done_valid),
+        .txid    (done_txid),
+        .set_hot (done_set),
+        .way_hot (done_way)
+    );
+
+    assign leave_set = done_parked ? 64'd0 : done_set;
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_answer_decode (
+        .valid   (park_send),
+        .txid    (park_txid),
+        .set_hot (answer_set),
+        .way_hot (answer_way)
+    );
+
+    // Entries
+    generate
+        for (w = 0; w < WAYS; w = w + 1) begin : g_ways
+            genvar s;
+            for (s = 0; s < 64; s = s + 1) begin : g_sets
+                localparam integer POSITION = w * 64 + s;
+                wire in_set = s1_set_hot[s];
+
+                line_entry u_entry (
+                    .clk            (clk),
+                    .rst            (rst),
+                    .scan_en        (scan_en),
+                    .flush          (flush),
+                    .alloc          (in_set && alloc_hot[w]),
+                    .alloc_wait     (line_waits),
+                    .alloc_kind     (line_kind),
+                    .alloc_data     (data_ahead),
+                    .alloc_slot     (ahead_slot),
+                    .alloc_desc     (s1_desc),
+                    .alloc_leader   (leader_way),
+                    .follow         (in_set && follow_hot[w]),
+                    .snooped        (in_set && snoop_hot[w]),
+                    .serviced       (in_set && service_hot[w]),
+                    .grant          (grant_set[s] && grant_way[w]),
+                    .complete       (complete_set[s] && complete_way[w]),
+                    .host_beat      (beat_set[s] && beat_way[w]),
+                    .beat_kept      (beat_keep),
+                    .arrive         (arrive_set[s] && arrive_way[w]),
+                    .arrive_slot    (order_slot),
+                    .arrive_full    (order_full),
+                    .take           (take_set[s] && take_way[w]),
+                    .done           (done_set[s] && done_way[w]),
+                    .answered       (answer_set[s] && answer_way[w]),
+                    .leave_in_set   (leave_set[s]),
+                    .leave_way      (done_txid[8:6]),
+                    .answer_in_set  (answer_set[s]),
+                    .answer_way     (park_txid[8:6]),
+                    .valid          (entry_valid[POSITION]),
+                    .waiting        (entry_waiting[POSITION]),
+                    .has_follower   (entry_follower[POSITION]),
+                    .park_class     (entry_park[POSITION]),
+                    .conflict_class (entry_conflict[POSITION]),
+                    .retry          (entry_retry[POSITION]),
+                    .parked         (entry_parked[POSITION]),
+                    .needs_slot     (entry_needs[POSITION]),
+                    .service_op     (entry_service[3*POSITION +: 3]),
+                    .ready          (entry_ready[POSITION]),
+                    .kind           (entry_kind[2*POSITION +: 2]),
+                    .keep           (entry_keep[POSITION]),
+                    .first_due      (entry_first[POSITION]),
+                    .slot           (entry_slot[7*POSITION +: 7]),
+                    .desc           (entry_desc[6*POSITION +: 6])
+                );
+            end
+        end
+    endgenerate
+
+    assign beat_keep = beat_valid && keep_by_txid[beat_txid] && (beat_room || !first_by_txid[beat_txid]);
+
+    // Pickers for address-needing requests and for lines ready to leave
+    wire service_pick_valid;
+    wire [8:0] service_pick;
+    wire data_pick_valid;
+    wire [8:0] data_pick;
+    wire s0_service;
+
+    round_robin #(
+        .WIDTH (ENTRIES),
+        .INDEX (9)
+    ) u_service_pick (
+        .clk        (clk),
+        .rst        (rst),
+        .request    (entry_needs),
+        .accept     (s0_service),
+        .pick_valid (service_pick_valid),
+        .pick_index (service_pick)
+    );
+
+    round_robin #(
+        .WIDTH (ENTRIES),
+        .INDEX (9)
+    ) u_data_pick (
+        .clk        (clk),
+        .rst        (rst),
+        .request    (entry_ready),
+        .accept     (pick_take),
+        .pick_valid (data_pick_valid),
+        .pick_index (data_pick)
+    );
+
+    assign pick_valid = data_pick_valid;
+    assign pick_txid = data_pick;
+    assign pick_slot = slot_by_txid[7*data_pick +: 7];
+    assign pick_kind = kind_by_txid[2*data_pick +: 2];
+    assign pick_desc = desc_by_txid[6*data_pick +: 6];
+
+    // Select stage: snoops first, then address-needing requests, then new lines.
+    // Link credits are held back for the operation already in the decision stage.
+    wire rsp_held = s1_is_snoop || park_send;
+    wire req_held = s1_is_service || s1_is_line;
+    wire rsp_room = rsp_credits > {5'd0, rsp_held};
+    wire req_room = req_credits > {5'd0, req_held};
+    wire line_fail = s1_is_line && set_full;
+    wire signed [9:0] lines_planned = lines_ahead + $signed({9'd0, s1_is_line});
+    wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
+    wire [65:0] line_record = s1_is_line ? next_line : head_line;
+    wire line_present = s1_is_line ? next_valid : head_valid;
+
+    wire s0_snoop = snoop_valid && rsp_room;
+    assign s0_service = !s0_snoop && service_pick_valid && req_room
+                      && !(s1_is_service && s1_index == service_pick);
+    wire s0_line = !s0_snoop && !s0_service && !flush && !line_fail && line_present
+                 && req_room && lookahead_room;
+
+    assign s0_go = s0_snoop || s0_service || s0_line;
+    assign s0_set = s0_snoop   ? set_hash(snoop_addr)
+                  : s0_service ? service_pick[5:0]
+                  :              set_hash(line_record[41:0]);
+    assign snoop_take = s0_snoop;
+
+    integer h;
+    always @(posedge clk) begin
+        if (rst) begin
+            s1_valid <= 1'b0;
+        end else begin
+            s1_valid <= s0_go;
+        end
+        s1_op <= s0_snoop ? OP_SNOOP : s0_service ? OP_SERVICE : OP_LINE;
+        s1_set <= s0_set;
+        for (h = 0; h < 64; h = h + 1) begin
+            s1_set_hot[h] <= s0_set == h[5:0];
+        end
+        s1_way <= service_pick[8:6];
+        s1_addr <= s0_snoop ? snoop_addr : line_record[41:0];
+        s1_snpid <= snoop_id;
+        s1_push <= line_record[42];
+        s1_full <= line_record[43];
+        s1_steer <= line_record[59:44];
+        s1_desc <= line_record[65:60];
+    end
+
+    // Counters read through the configuration registers
+    localparam GROUPS = ENTRIES / 16;
+    reg [5*GROUPS-1:0] group_count;
+    reg [5*GROUPS-1:0] group_next;
+    reg [8:0] group_sum;
+    integer g;
+    integer e;
+    always @* begin
+        group_sum = 9'd0;
+        for (g = 0; g < GROUPS; g = g + 1) begin
+            group_next[5*g +: 5] = 5'd0;
+            for (e = 0; e < 16; e = e + 1) begin
+                group_next[5*g +: 5] = group_next[5*g +: 5] + {4'd0, entry_valid[16*g + e]};
+            end
+            group_sum = group_sum + {4'd0, group_count[5*g +: 5]};
+        end
+    end
+
+    always @(posedge clk) begin
+        group_count <= group_next;
+        if (rst) begin
+            stat_inflight <= 9'd0;
+            stat_reissues <= 32'd0;
+            stat_fallbacks <= 32'd0;
+            flush_done <= 1'b0;
+        end else begin
+            stat_inflight <= group_sum;
+            if (service_retry && service_op != 3'd3) begin
+                stat_reissues <= stat_reissues + 32'd1;
+            end
+            if (service_retry && service_op == 3'd3) begin
+                stat_fallbacks <= stat_fallbacks + 32'd1;
+            end
+            flush_done <= flush && !(|entry_valid) && park_empty && !s1_valid && merge_empty
+                       && tx_idle && queue_empty && !write_valid;
+        end
+    end
+
+endmodule

@@ -1,0 +1,78 @@
+// Resolved lines per write descriptor, retired in descriptor order
+module retire_counter (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        capture,
+    input  wire [1:0]  in_valid,
+    input  wire [11:0] in_desc,
+    input  wire [1:0]  in_last,
+    input  wire        resolve,
+    input  wire [5:0]  resolve_desc,
+    output reg  [6:0]  retire_count
+);
+
+    reg  [1:0] lane_valid;
+    reg  [5:0] lane_desc0;
+    reg  [5:0] lane_desc1;
+    reg  [1:0] lane_last;
+    reg        resolve_valid;
+    reg  [5:0] resolve_index;
+
+    wire [63:0] settled;
+    reg  [5:0]  oldest;
+
+    wire retire = settled[oldest];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lane_valid <= 2'b00;
+            resolve_valid <= 1'b0;
+        end else begin
+            lane_valid <= capture ? in_valid : 2'b00;
+            resolve_valid <= resolve;
+        end
+        lane_desc0 <= in_desc[5:0];
+        lane_desc1 <= in_desc[11:6];
+        lane_last <= in_last;
+        resolve_index <= resolve_desc;
+    end
+
+    // one counter per descriptor in flight
+    genvar k;
+    generate
+        for (k = 0; k < 64; k = k + 1) begin : g_desc
+            wire add0 = lane_valid[0] && lane_desc0 == k;
+            wire add1 = lane_valid[1] && lane_desc1 == k;
+            wire sub = resolve_valid && resolve_index == k;
+            wire clear = retire && oldest == k;
+            wire [6:0] delta = {6'd0, add0} + {6'd0, add1} - {6'd0, sub};
+            reg  [6:0] open_lines;
+            reg        last_seen;
+
+            always @(posedge clk) begin
+                if (rst || clear) begin
+                    open_lines <= 7'd0;
+                    last_seen <= 1'b0;
+                end else begin
+                    open_lines <= open_lines + delta;
+                    if ((add0 && lane_last[0]) || (add1 && lane_last[1])) begin
+                        last_seen <= 1'b1;
+                    end
+                end
+            end
+
+            assign settled[k] = last_seen && open_lines == 7'd0;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            oldest <= 6'd0;
+            retire_count <= 7'd0;
+        end else if (retire) begin
+            oldest <= oldest + 6'd1;
+            retire_count <= retire_count + 7'd1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,1377 @@
+// Top-level testbench of aqaba_wpa
+`timescale 1ns/1ps
+
+module aqaba_wpa_tb;
+  import aqaba_tb_pkg::*;
+  import aqaba_tb_host_pkg::*;
+  import aqaba_tb_transport_pkg::*;
+
+  // Reset timing seen at the ports, in core cycles
+    localparam int DOMAIN_DELAY = 16;
+  localparam int READY_DELAY  = 20;
+  localparam int MIN_RESET    = 4;
+  localparam int SNOOP_EDGES  = 3;
+
+  // Design pins
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         rst_dp_n;
+  logic         rst_dq_n;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+  logic         phase_dp;
+  logic         phase_dq;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [127:0] desc_data;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [63:0]  cpl_data;
+  logic         wdata_valid;
+  logic         wdata_ready;
+  logic [511:0] wdata_data;
+  logic [63:0]  wdata_be;
+  logic         ltx_req_valid;
+  logic [2:0]   ltx_req_opcode;
+  logic [41:0]  ltx_req_addr;
+  logic [8:0]   ltx_req_txid;
+  logic [15:0]  ltx_req_steer;
+  logic         ltx_req_credit;
+  logic         ltx_rsp_valid;
+  logic [1:0]   ltx_rsp_opcode;
+  logic [7:0]   ltx_rsp_snpid;
+  logic         ltx_rsp_credit;
+  logic         ltx_dat_valid;
+  logic [1:0]   ltx_dat_opcode;
+  logic [8:0]   ltx_dat_txid;
+  logic         ltx_dat_beat;
+  logic [255:0] ltx_dat_data;
+  logic [31:0]  ltx_dat_be;
+  logic         ltx_dat_credit;
+  logic         lrx_rsp_valid;
+  logic [1:0]   lrx_rsp_opcode;
+  logic [8:0]   lrx_rsp_txid;
+  logic         lrx_rsp_credit;
+  logic         lrx_dat_valid;
+  logic [8:0]   lrx_dat_txid;
+  logic         lrx_dat_beat;
+  logic [255:0] lrx_dat_data;
+  logic         lrx_dat_credit;
+  logic         lrx_snp_valid;
+  logic [1:0]   lrx_snp_opcode;
+  logic [41:0]  lrx_snp_addr;
+  logic [7:0]   lrx_snp_id;
+  logic         lrx_snp_credit;
+
+  aqaba_wpa dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .rst_dp_n       (rst_dp_n),
+    .rst_dq_n       (rst_dq_n),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .phase_dp       (phase_dp),
+    .phase_dq       (phase_dq),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .wdata_valid    (wdata_valid),
+    .wdata_ready    (wdata_ready),
+    .wdata_data     (wdata_data),
+    .wdata_be       (wdata_be),
+    .ltx_req_valid  (ltx_req_valid),
+    .ltx_req_opcode (ltx_req_opcode),
+    .ltx_req_addr   (ltx_req_addr),
+    .ltx_req_txid   (ltx_req_txid),
+    .ltx_req_steer  (ltx_req_steer),
+    .ltx_req_credit (ltx_req_credit),
+    .ltx_rsp_valid  (ltx_rsp_valid),
+    .ltx_rsp_opcode (ltx_rsp_opcode),
+    .ltx_rsp_snpid  (ltx_rsp_snpid),
+    .ltx_rsp_credit (ltx_rsp_credit),
+    .ltx_dat_valid  (ltx_dat_valid),
+    .ltx_dat_opcode (ltx_dat_opcode),
+    .ltx_dat_txid   (ltx_dat_txid),
+    .ltx_dat_beat   (ltx_dat_beat),
+    .ltx_dat_data   (ltx_dat_data),
+    .ltx_dat_be     (ltx_dat_be),
+    .ltx_dat_credit (ltx_dat_credit),
+    .lrx_rsp_valid  (lrx_rsp_valid),
+    .lrx_rsp_opcode (lrx_rsp_opcode),
+    .lrx_rsp_txid   (lrx_rsp_txid),
+    .lrx_rsp_credit (lrx_rsp_credit),
+    .lrx_dat_valid  (lrx_dat_valid),
+    .lrx_dat_txid   (lrx_dat_txid),
+    .lrx_dat_beat   (lrx_dat_beat),
+    .lrx_dat_data   (lrx_dat_data),
+    .lrx_dat_credit (lrx_dat_credit),
+    .lrx_snp_valid  (lrx_snp_valid),
+    .lrx_snp_opcode (lrx_snp_opcode),
+    .lrx_snp_addr   (lrx_snp_addr),
+    .lrx_snp_id     (lrx_snp_id),
+    .lrx_snp_credit (lrx_snp_credit)
+  );
+
+  // Run settings
+  real              period_ns;
+  string            test;
+  int unsigned      seed;
+  longint unsigned  timeout_cycles;
+  longint unsigned  cycles;
+  reference_model   reference;
+  host_model        host;
+  transport_engine  engine;
+
+  // Core clock; the block divides the others itself
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk_core = 0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always @(posedge clk_core)
+    cycles <= cycles + 1;
+
+  // Link as the host sees it
+  link_out_t link_out;
+  assign link_out.req_valid     = ltx_req_valid;
+  assign link_out.req_opcode    = ltx_req_opcode;
+  assign link_out.req_addr      = ltx_req_addr;
+  assign link_out.req_txid      = ltx_req_txid;
+  assign link_out.req_steer     = ltx_req_steer;
+  assign link_out.rsp_valid     = ltx_rsp_valid;
+  assign link_out.rsp_opcode    = ltx_rsp_opcode;
+  assign link_out.rsp_snpid     = ltx_rsp_snpid;
+  assign link_out.dat_valid     = ltx_dat_valid;
+  assign link_out.dat_opcode    = ltx_dat_opcode;
+  assign link_out.dat_txid      = ltx_dat_txid;
+  assign link_out.dat_beat      = ltx_dat_beat;
+  assign link_out.dat_data      = ltx_dat_data;
+  assign link_out.dat_be        = ltx_dat_be;
+  assign link_out.rx_rsp_credit = lrx_rsp_credit;
+  assign link_out.rx_dat_credit = lrx_dat_credit;
+  assign link_out.rx_snp_credit = lrx_snp_credit;
+
+  // Host and transport engine drive the block through these
+  link_in_t        link_in;
+  transport_pins_t transport_in;
+  assign ltx_req_credit = link_in.req_credit;
+  assign ltx_rsp_credit = link_in.rsp_credit;
+  assign ltx_dat_credit = link_in.dat_credit;
+  assign lrx_rsp_valid  = link_in.rx_rsp_valid;
+  assign lrx_rsp_opcode = link_in.rx_rsp_opcode;
+  assign lrx_rsp_txid   = link_in.rx_rsp_txid;
+  assign lrx_dat_valid  = link_in.rx_dat_valid;
+  assign lrx_dat_txid   = link_in.rx_dat_txid;
+  assign lrx_dat_beat   = link_in.rx_dat_beat;
+  assign lrx_dat_data   = link_in.rx_dat_data;
+  assign lrx_snp_valid  = link_in.rx_snp_valid;
+  assign lrx_snp_opcode = link_in.rx_snp_opcode;
+  assign lrx_snp_addr   = link_in.rx_snp_addr;
+  assign lrx_snp_id     = link_in.rx_snp_id;
+  assign desc_valid     = transport_in.desc_valid;
+  assign desc_data      = transport_in.desc_data;
+  assign cpl_ready      = transport_in.cpl_ready;
+  assign wdata_valid    = transport_in.wdata_valid;
+  assign wdata_data     = transport_in.wdata_data;
+  assign wdata_be       = transport_in.wdata_be;
+
+  // Transport clocks are followed through phase_dp and phase_dq. Every port is
+  // sampled and driven half a core cycle before the edge it concerns, so the
+  // divided clocks inside the block never race the inputs.
+  logic       phase_dp_last;
+  logic [2:0] phase_dq_history;
+  logic       dp_edge_last;
+  logic       dq_edge_last;
+  bit         phases_running;
+  longint     phase_check_from;
+  bit         core_in_reset;
+  bit         dividers_must_stop;
+  longint     core_reset_edge;
+
+  always @(negedge clk_core) begin
+    longint edge_next;
+    logic   dp_edge;
+    logic   dq_edge;
+    if (host != null) begin
+      edge_next = cycles + 1;
+      cycle_now = edge_next;
+      dp_edge = phase_dp_last;
+      dq_edge = phase_dq_history[2];
+
+      // Divider phases; after rst_core_n the dividers must stop before they run again
+      if (dividers_must_stop) begin
+        if (phase_dp !== 1'b1 && phase_dp_last !== 1'b1)
+          dividers_must_stop = 0;
+        else if (edge_next > core_reset_edge + 40)
+          bench_error("dividers still running 40 cycles after rst_core_n fell");
+      end
+      if (!core_in_reset && !dividers_must_stop && !phases_running && phase_dq === 1'b1) begin
+        phases_running = 1;
+        phase_check_from = edge_next + 8;
+      end
+      if (phases_running && edge_next >= phase_check_from) begin
+        if (phase_dp !== dp_edge_last || phase_dq !== dq_edge_last)
+          bench_error($sformatf("phase_dp %b phase_dq %b, expected %b %b",
+                                phase_dp, phase_dq, dp_edge_last, dq_edge_last));
+        if (phase_dq && !phase_dp)
+          bench_error("clk_dq edge without a clk_dp edge");
+      end
+
+      link_in = host.step(edge_next, link_out);
+      if (dq_edge) begin
+        engine.completion_edge(edge_next, cpl_valid, cpl_data);
+        engine.descriptor_edge(edge_next, desc_ready);
+      end
+      if (dp_edge)
+        engine.beat_edge(edge_next, wdata_ready);
+
+      transport_in = engine.pins();
+
+      dp_edge_last = dp_edge;
+      dq_edge_last = dq_edge;
+      phase_dp_last = phase_dp === 1'b1;
+      phase_dq_history = {phase_dq_history[1:0], phase_dq === 1'b1};
+
+      if (edge_next > timeout_cycles)
+        bench_error($sformatf("watchdog: test %s still running after %0d cycles (block holds %0d/%0d/%0d ltx credits, host holds %0d/%0d/%0d lrx credits, %0d host messages due)",
+                              test, timeout_cycles, host.credits_held[TX_REQ], host.credits_held[TX_RSP],
+                              host.credits_held[TX_DAT], host.rx_credits[RX_RSP], host.rx_credits[RX_DAT],
+                              host.rx_credits[RX_SNP], host.outgoing.size()));
+    end
+  end
+
+  // Helpers for the tests
+  task automatic tick(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic bit all_idle();
+    return engine.idle() && reference.pending.size() == 0 && host.idle();
+  endfunction
+
+  task automatic wait_idle(int limit = 10000);
+    int waited;
+    waited = 0;
+    while (!all_idle()) begin
+      tick(1);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("not idle after %0d cycles: %0d descriptors to send, %0d beats to send, %0d completions due, host idle %0d",
+                              limit, engine.queue.size(), engine.lines_waiting(),
+                              reference.pending.size(), host.idle()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_for(descriptor d, int limit = 8000);
+    int waited;
+    waited = 0;
+    while (!d.done) begin
+      tick(1);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("no completion for tag %04h after %0d cycles", d.tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] offset, output logic [31:0] value);
+    descriptor d;
+    d = config_read(offset);
+    engine.send(d);
+    wait_for(d);
+    value = d.read_value;
+  endtask
+
+  task automatic write_register(input logic [7:0] offset, input logic [31:0] value);
+    descriptor d;
+    d = config_write(offset, value);
+    engine.send(d);
+    wait_for(d);
+  endtask
+
+  // Reset pins change between edges; length counts the edges that see them low
+  task automatic pulse_reset(bit core, bit dp, bit dq, int length);
+    longint assert_edge;
+    longint release_edge;
+    first_write_after_reset();
+    tick(1);
+    #(period_ns * 0.25);
+    assert_edge = cycles + 1;
+    engine.begin_quiet(assert_edge, DOMAIN_DELAY);
+    if (core) begin
+      host.begin_reset(assert_edge);
+      core_in_reset = 1;
+      phases_running = 0;
+      dividers_must_stop = 1;
+      core_reset_edge = assert_edge;
+      rst_core_n = 0;
+    end
+    if (dp)
+      rst_dp_n = 0;
+    if (dq)
+      rst_dq_n = 0;
+    tick(length);
+    #(period_ns * 0.25);
+    rst_core_n = 1;
+    rst_dp_n = 1;
+    rst_dq_n = 1;
+    release_edge = cycles + 1;
+    if (core) begin
+      host.end_reset();
+      core_in_reset = 0;
+    end
+    while (cycles + 1 < assert_edge + DOMAIN_DELAY)
+      tick(1);
+    engine.end_quiet(release_edge, READY_DELAY);
+  endtask
+
+  // A write descriptor waits across every reset, so both transport ports see a transfer offered
+  function automatic void first_write_after_reset();
+    engine.after_reset = write_descriptor(64'h2E00_0000 + random_range(0, 64'h10_0000), random_range(64, 300), 0);
+  endfunction
+
+  // Waits until the next core edge is the given core edge of a clk_dq cycle
+  task automatic align_to_dq(int position);
+    tick(1);
+    while (phase_dq !== 1'b1)
+      tick(1);
+    tick(position);
+  endtask
+
+  // Traffic
+  longint unsigned packed_next;
+
+  function automatic int unsigned random_length(int unsigned longest);
+    case ($urandom % 10)
+      0, 1, 2, 3: return random_range(1, 130 < longest ? 130 : longest);
+      4, 5, 6, 7: return random_range(1, 1100 < longest ? 1100 : longest);
+      default:    return random_range(1, longest);
+    endcase
+  endfunction
+
+  function automatic void random_traffic(int count, longint unsigned base, int pages,
+                                         int unsigned longest, int push_percent,
+                                         int config_percent, int odd_percent,
+                                         int mismatch_percent);
+    for (int n = 0; n < count; n++) begin
+      int unsigned pick;
+      longint unsigned address;
+      int unsigned length;
+      descriptor d;
+      pick = $urandom % 100;
+      if (pick < config_percent) begin
+        case ($urandom % 6)
+          0: engine.send(config_write(REG_LOOKAHEAD, random_range(1, 64)));
+          1: engine.send(config_write(REG_LOOKAHEAD, chance(50) ? 0 : random_range(65, 200)));
+          2: engine.send(config_write(8'h14 + 4 * ($urandom % 8), $urandom));
+          default: engine.send(config_read(4 * ($urandom % 6)));
+        endcase
+      end else if (pick < config_percent + odd_percent) begin
+        case ($urandom % 4)
+          0: engine.send(odd_descriptor(OP_WRITE, base, 0));
+          1: engine.send(odd_descriptor(OP_PUSH, base, random_range(4097, 8191)));
+          2: engine.send(odd_descriptor(4'd3 + ($urandom % 5), base, 64));
+          default: engine.send(odd_descriptor(4'd10 + ($urandom % 6), base, 100));
+        endcase
+      end else begin
+        length = random_length(longest);
+        if (chance(40) && packed_next >= base && packed_next + length < base + pages * 4096)
+          address = packed_next;
+        else
+          address = base + ($urandom % (pages * 4096 - length));
+        packed_next = address + length;
+        d = write_descriptor(address, length, chance(push_percent), mismatch_percent);
+        if (chance(20))
+          d.encode(1);
+        engine.send(d);
+      end
+    end
+  endfunction
+
+  function automatic void host_defaults();
+    host.rtt = 250;
+    host.rtt_spread = 0;
+    host.gnt_jitter = 0;
+    host.data_jitter = 0;
+    host.channel_delay = 0;
+    host.snoop_delay = 0;
+    host.credit_delay = 0;
+    host.snoop_per_mille = 0;
+    host.starve = '{0, 0, 0};
+  endfunction
+
+  function automatic void engine_defaults();
+    engine.desc_gap_percent = 0;
+    engine.beat_gap_percent = 0;
+    engine.cpl_stall_percent = 0;
+    engine.beat_budget = -1;
+  endfunction
+
+  // Throughput over the beats after beat first up to beat first + count, taken at wdata_
+  function automatic real window_rate(int first, int count);
+    longint span;
+    longint from_edge;
+    longint to_edge;
+    int held;
+    int empty;
+    from_edge = engine.beat_edges[first];
+    to_edge = engine.beat_edges[first + count];
+    span = to_edge - from_edge;
+    held = 0;
+    empty = 0;
+    foreach (engine.held_edges[k])
+      if (engine.held_edges[k] > from_edge && engine.held_edges[k] < to_edge)
+        held++;
+    foreach (engine.empty_edges[k])
+      if (engine.empty_edges[k] > from_edge && engine.empty_edges[k] < to_edge)
+        empty++;
+    $display("window of %0d beats over %0d cycles: %0d clk_dp edges with wdata_ready low, %0d with no beat to offer",
+             count, span, held, empty);
+    return 64.0 * count / span;
+  endfunction
+
+  // Bounded waits
+  task automatic wait_snoops(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!host.snoops_done()) begin
+      tick(1);
+      if (++waited > limit) begin
+        bench_error($sformatf("snoops unanswered after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_grant_in_flight(longint unsigned line, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!host.grant_in_flight(line)) begin
+      tick(1);
+      if (++waited > limit) begin
+        bench_error($sformatf("no GNT issued for line %011h after %0d cycles", line, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_grant_delivered(longint unsigned line, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!host.grant_delivered(line)) begin
+      tick(1);
+      if (++waited > limit) begin
+        bench_error($sformatf("no GNT delivered for line %011h after %0d cycles", line, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_requests(longint unsigned line, int count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (host.requests_of(line) < count) begin
+      tick(1);
+      if (++waited > limit) begin
+        bench_error($sformatf("line %011h requested %0d times, expected %0d",
+                              line, host.requests_of(line), count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_beats(int count, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (engine.beats_accepted < count) begin
+      tick(1);
+      if (++waited > limit) begin
+        bench_error($sformatf("only %0d of %0d write-data beats taken", engine.beats_accepted, count));
+        return;
+      end
+    end
+  endtask
+
+  // Release of the first reset; the pins are low from time zero
+  task automatic start(int length);
+    longint release_edge;
+    int waited;
+    tick(length);
+    #(period_ns * 0.25);
+    rst_core_n = 1;
+    rst_dp_n = 1;
+    rst_dq_n = 1;
+    release_edge = cycles + 1;
+    host.end_reset();
+    core_in_reset = 0;
+
+    // From an unknown start the transport ports mean nothing until the domain reset has acted
+    while (cycles + 1 < DOMAIN_DELAY)
+      tick(1);
+    engine.ready_blocked_from = DOMAIN_DELAY;
+    engine.end_quiet(release_edge, READY_DELAY);
+    waited = 0;
+    while (engine.first_desc_ready_edge == 0) begin
+      tick(1);
+      if (++waited > 2000) begin
+        bench_error("desc_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  // The descriptor offered across a reset goes in at the first edge the port is ready
+  task automatic check_first_access();
+    int waited;
+    waited = 0;
+    while (engine.first_accept_edge == 0 || (engine.beats_lead && engine.first_beat_edge == 0)) begin
+      tick(1);
+      if (++waited > 20000) begin
+        bench_error("no descriptor accepted after reset");
+        return;
+      end
+    end
+    if (engine.first_accept_edge != engine.first_desc_ready_edge)
+      bench_error($sformatf("first descriptor after reset taken at cycle %0d, port ready at %0d",
+                            engine.first_accept_edge, engine.first_desc_ready_edge));
+    if (engine.beats_lead && engine.first_beat_edge != engine.first_wdata_ready_edge)
+      bench_error($sformatf("first beat after reset taken at cycle %0d, port ready at %0d",
+                            engine.first_beat_edge, engine.first_wdata_ready_edge));
+  endtask
+
+  // Sustained mix at a 250 ns round trip
+  task automatic test_workload();
+    int window_first;
+    int window_count;
+    int packed_percent;
+    int lines;
+    longint unsigned stream_next;
+    longint unsigned page_next;
+    descriptor d;
+    window_first = 512;
+    window_count = 2048;
+    if (!$value$plusargs("packed_percent=%d", packed_percent))
+      packed_percent = 50;
+    host.rtt = 250;
+    host.credit_budget = '{63, 63, 63};
+    start(20);
+    stream_next = 64'h1000_0000 + 37;
+    page_next = 64'h4000_0000;
+    lines = 0;
+    while (lines < window_first + window_count + 300) begin
+      int unsigned length;
+      int unsigned offset;
+      length = random_range(128, 4096);
+      if (chance(packed_percent)) begin
+        d = write_descriptor(stream_next, length, chance(35));
+        stream_next += length;
+      end else begin
+        offset = random_range(0, 63);
+        d = write_descriptor(page_next + offset, length, chance(35));
+        page_next += 4096 * ((offset + length + 4095) / 4096);
+      end
+      lines += d.beats.size();
+      engine.send(d);
+    end
+    wait_beats(window_first + window_count + 1);
+    $display("FIGURE bytes_per_core_cycle %0.3f", window_rate(window_first, window_count));
+    wait_idle();
+  endtask
+
+  // Page-strided packets of each size
+  task automatic test_stride();
+    int sizes[6];
+    longint unsigned page;
+    sizes = '{128, 256, 512, 1024, 2048, 4096};
+    host.rtt = 250;
+    host.credit_budget = '{63, 63, 63};
+    start(20);
+    page = 64'h5000_0000;
+    foreach (sizes[s]) begin
+      int first;
+      int lines;
+      real rate;
+      first = engine.beats_accepted;
+      lines = 0;
+      while (lines < 192 + 384 + 64) begin
+        engine.send(write_descriptor(page, sizes[s], 0));
+        page += 4096;
+        lines += sizes[s] / 64;
+      end
+      wait_beats(first + 192 + 384 + 1);
+      rate = window_rate(first + 192, 384);
+      $display("page stride %0d B: %0.2f bytes per core cycle", sizes[s], rate);
+
+      // Below 4.5 lines per descriptor the 32 descriptors in flight bind first
+      if (sizes[s] >= 512 && rate < 31.0)
+        bench_error($sformatf("page stride %0d B reaches %0.2f bytes per core cycle", sizes[s], rate));
+      wait_idle();
+    end
+
+    // No descriptor lead at the largest round trip that allows full rate
+    host.rtt = 232;
+    engine.beats_lead = 1;
+    engine.lockstep = 1;
+    begin
+      int first;
+      int lines;
+      real rate;
+      first = engine.beats_accepted;
+      lines = 0;
+      while (lines < 256 + 768 + 64) begin
+        int unsigned offset;
+        int unsigned length;
+        descriptor d;
+        offset = random_range(0, 63);
+        length = random_range(1024, 4096);
+        d = write_descriptor(page + offset, length, chance(35));
+        page += 4096 * ((offset + length + 4095) / 4096);
+        lines += d.beats.size();
+        engine.send(d);
+      end
+      wait_beats(first + 256 + 768 + 1);
+      rate = window_rate(first + 256, 768);
+      $display("no lead at 232 ns: %0.2f bytes per core cycle", rate);
+      if (rate < 31.0)
+        bench_error($sformatf("no lead at 232 ns reaches %0.2f bytes per core cycle", rate));
+      wait_idle();
+    end
+  endtask
+
+  // Write kinds, enables, configuration and bad descriptors
+  task automatic test_kinds();
+    logic [31:0] value;
+    int counts_before[8];
+    int wb_before;
+    int push_before;
+    longint unsigned base;
+    descriptor d;
+    host.rtt = 60;
+    start(20);
+
+    // Registers after reset
+    read_register(REG_ID, value);
+    read_register(REG_LOOKAHEAD, value);
+    read_register(REG_INFLIGHT, value);
+    if (value != 0)
+      bench_error($sformatf("INFLIGHT reads %0d when idle", value));
+    read_register(REG_REISSUES, value);
+    if (value != 0)
+      bench_error($sformatf("REISSUES reads %0d after reset", value));
+    read_register(REG_FALLBACKS, value);
+    if (value != 0)
+      bench_error($sformatf("FALLBACKS reads %0d after reset", value));
+    write_register(REG_LOOKAHEAD, 16);
+    read_register(REG_LOOKAHEAD, value);
+    write_register(REG_LOOKAHEAD, 0);
+    write_register(REG_LOOKAHEAD, 65);
+    read_register(REG_LOOKAHEAD, value);
+    write_register(8'h14, 32'h1234_5678);
+    read_register(8'h14, value);
+    read_register(8'h03, value);
+    read_register(8'hFC, value);
+    write_register(REG_ID, 32'h0);
+    write_register(REG_INFLIGHT, 32'h7);
+    read_register(REG_ID, value);
+
+    // Lookups stop LOOKAHEAD lines ahead of the write data
+    write_register(REG_LOOKAHEAD, 8);
+    counts_before = host.requests;
+    engine.beat_budget = 0;
+    engine.send(write_descriptor(64'h0800_0000, 24 * 64, 0));
+    tick(400);
+    if (host.requests[REQ_RD_OWN] - counts_before[REQ_RD_OWN] != 8)
+      bench_error($sformatf("%0d lines requested with no write data at LOOKAHEAD 8",
+                            host.requests[REQ_RD_OWN] - counts_before[REQ_RD_OWN]));
+    engine.beat_budget = 4;
+    tick(400);
+    if (host.requests[REQ_RD_OWN] - counts_before[REQ_RD_OWN] != 12)
+      bench_error($sformatf("%0d lines requested after 4 beats at LOOKAHEAD 8",
+                            host.requests[REQ_RD_OWN] - counts_before[REQ_RD_OWN]));
+    engine.beat_budget = -1;
+    wait_idle();
+    write_register(REG_LOOKAHEAD, 1);
+    random_traffic(12, 64'h0810_0000, 2, 700, 30, 0, 0, 0);
+    wait_idle();
+    write_register(REG_LOOKAHEAD, 64);
+
+    // One request per line of each kind
+    counts_before = host.requests;
+    wb_before = host.wb_lines;
+    push_before = host.push_lines;
+    engine.send(write_descriptor(64'h0820_0000, 512, 0));
+    engine.send(write_descriptor(64'h0821_0005, 20, 0));
+    engine.send(write_descriptor(64'h0822_003C, 8, 0));
+    engine.send(write_descriptor(64'h0823_0000, 256, 1));
+    engine.send(write_descriptor(64'h0824_001E, 60, 1));
+    wait_idle();
+    if (host.requests[REQ_RD_OWN] - counts_before[REQ_RD_OWN] != 8 ||
+        host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA] != 3 ||
+        host.requests[REQ_PUSH] - counts_before[REQ_PUSH] != 6 ||
+        host.requests[REQ_EVICT] - counts_before[REQ_EVICT] != 0 ||
+        host.wb_lines - wb_before != 11 || host.push_lines - push_before != 6)
+      bench_error($sformatf("kinds: RD_OWN %0d RD_OWN_DATA %0d PUSH %0d EVICT %0d WB %0d PUSH_DATA %0d, expected 8 3 6 0 11 6",
+                            host.requests[REQ_RD_OWN] - counts_before[REQ_RD_OWN],
+                            host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA],
+                            host.requests[REQ_PUSH] - counts_before[REQ_PUSH],
+                            host.requests[REQ_EVICT] - counts_before[REQ_EVICT],
+                            host.wb_lines - wb_before, host.push_lines - push_before));
+
+    // Long, page-crossing and one-byte descriptors
+    engine.send(write_descriptor(64'h0830_07C0, 4096, 0));
+    engine.send(write_descriptor(64'h0840_0000, 4096, 1));
+    engine.send(write_descriptor(64'h0850_0FFF, 1, 0));
+    engine.send(write_descriptor(64'h0860_0000, 4096, 0));
+    engine.send(write_descriptor(64'h0870_0FF1, 4096, 1));
+    wait_idle();
+
+    // Enables unlike the coverage; full lines with enables clear keep the host's bytes
+    counts_before = host.requests;
+    engine.send(write_descriptor(64'h0880_0000, 8 * 64, 0, 100));
+    engine.send(write_descriptor(64'h0881_0010, 300, 0, 100));
+    engine.send(write_descriptor(64'h0882_0000, 6 * 64, 1, 100));
+    engine.send(write_descriptor(64'h0883_0007, 200, 1, 100));
+    d = write_descriptor(64'h0884_0000, 64, 0);
+    d.beats[0].enables = 64'hFFFF_FFFF_FFFF_FFFE;
+    engine.send(d);
+    d = write_descriptor(64'h0885_0000, 64, 0);
+    d.beats[0].enables = '0;
+    engine.send(d);
+    wait_idle();
+
+    // Bad descriptors between good ones take no write data
+    engine.send(write_descriptor(64'h0890_0010, 90, 0));
+    engine.send(odd_descriptor(OP_WRITE, 64'h0891_0000, 0));
+    engine.send(write_descriptor(64'h0892_0000, 128, 1));
+    engine.send(odd_descriptor(OP_PUSH, 64'h0893_0000, 4097));
+    engine.send(odd_descriptor(4'd0, 64'h0894_0000, 64));
+    engine.send(odd_descriptor(4'd3, 64'h0895_0000, 64));
+    engine.send(odd_descriptor(4'd15, 64'h0896_0000, 64));
+    engine.send(odd_descriptor(OP_WRITE, 64'h0897_0000, 8191));
+    engine.send(write_descriptor(64'h0898_0033, 500, 0));
+    engine.send(config_read(REG_ID));
+    engine.send(write_descriptor(64'h0899_0000, 64, 1));
+    wait_idle();
+
+    // Host data out of order, GNT after its data
+    host.rtt = 30;
+    host.gnt_jitter = 40;
+    host.data_jitter = 40;
+    for (int k = 0; k < 16; k++)
+      engine.send(write_descriptor(64'h08A0_0000 + k * 4096 + random_range(0, 63),
+                                   random_range(1, 300), 0));
+    wait_idle();
+
+    // Host data before the write data, out of order: dropped, evicted, requested again
+    host.gnt_jitter = 10;
+    host.data_jitter = 10;
+    host.rtt = 20;
+    counts_before = host.requests;
+    engine.beat_budget = 0;
+    for (int k = 0; k < 6; k++)
+      engine.send(write_descriptor(64'h08B0_0000 + k * 4096 + 8, 40, 0));
+    tick(400);
+    if (host.requests[REQ_EVICT] - counts_before[REQ_EVICT] != 6 ||
+        host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA] != 6)
+      bench_error($sformatf("host data before write data: %0d EVICT, %0d RD_OWN_DATA, expected 6 6",
+                            host.requests[REQ_EVICT] - counts_before[REQ_EVICT],
+                            host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA]));
+    engine.beat_budget = -1;
+    host.gnt_jitter = 0;
+    host.data_jitter = 0;
+    wait_idle();
+    if (host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA] != 12)
+      bench_error($sformatf("host data before write data: %0d RD_OWN_DATA in all, expected 12",
+                            host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA]));
+    read_register(REG_FALLBACKS, value);
+    if (value != 0)
+      bench_error($sformatf("FALLBACKS reads %0d with no snoops", value));
+
+    // Back-pressure on every port and starved credits
+    host.rtt = 40;
+    host.credit_delay = 20;
+    engine.desc_gap_percent = 50;
+    engine.beat_gap_percent = 50;
+    engine.cpl_stall_percent = 60;
+    random_traffic(30, 64'h08C0_0000, 3, 1500, 30, 10, 5, 10);
+    tick(300);
+    for (int sub = 0; sub < 3; sub++) begin
+      host.starve[sub] = 1;
+      tick(300);
+      host.starve[sub] = 0;
+    end
+    wait_idle();
+  endtask
+
+  // Snoops against each line state
+  task automatic test_snoop();
+    logic [31:0] reissues_before;
+    logic [31:0] fallbacks_before;
+    logic [31:0] value;
+    longint unsigned line;
+    longint unsigned fresh;
+    longint release_at;
+    host.rtt = 40;
+    host.credit_budget = '{16, 8, 4};
+    start(20);
+    fresh = 64'h20_0000;
+
+    // Misses
+    for (int k = 0; k < 4; k++)
+      host.snoop(64'h70_0000 + k * 7, RSP_I);
+    wait_snoops();
+
+    // Owned line with its data ready, held back by a starved data sub-channel
+    host.starve[TX_DAT] = 1;
+    engine.send(write_descriptor(fresh * 64, 128, 0));
+    wait_idle();
+    line = fresh + 64;
+    engine.send(write_descriptor(line * 64, 64, 0));
+    wait_grant_delivered(line);
+    tick(40);
+    host.snoop(line, RSP_I_WB);
+    tick(100);
+    if (host.snoops_done())
+      bench_error("snoop on an owned line with its data waiting was answered before the write-back");
+    host.starve[TX_DAT] = 0;
+    wait_snoops();
+    wait_idle();
+
+    read_register(REG_REISSUES, reissues_before);
+    read_register(REG_FALLBACKS, fallbacks_before);
+
+    // Line awaiting ownership: the GNT is held in the host
+    line = fresh + 128;
+    host.hold_line(line);
+    engine.send(write_descriptor(line * 64, 64, 0));
+    wait_grant_in_flight(line);
+    host.snoop(line, RSP_I);
+    wait_snoops();
+    tick(10);
+    host.release_line(line, cycles + 2, cycles + 2);
+    wait_idle();
+    if (host.requests_of(line) != 2)
+      bench_error($sformatf("line %011h requested %0d times after one conflict", line, host.requests_of(line)));
+    read_register(REG_REISSUES, value);
+    if (value - reissues_before != 1)
+      bench_error($sformatf("REISSUES moved by %0d for one conflict", value - reissues_before));
+
+    // Granted line without its write data
+    line = fresh + 192;
+    engine.beat_budget = 0;
+    engine.send(write_descriptor(line * 64, 64, 0));
+    wait_grant_delivered(line);
+    host.snoop(line, RSP_I);
+    wait_snoops();
+    tick(20);
+    engine.beat_budget = -1;
+    wait_idle();
+
+    // Partial line granted without its host data; the stale data comes back after the snoop
+    line = fresh + 256;
+    host.hold_line(line);
+    engine.send(write_descriptor(line * 64 + 3, 50, 0));
+    wait_grant_in_flight(line);
+    release_at = cycles + 2;
+    host.release_line(line, release_at, release_at + 300);
+    wait_grant_delivered(line);
+    tick(10);
+    host.snoop(line, RSP_I);
+    wait_snoops();
+    wait_idle();
+
+    // Push line
+    line = fresh + 320;
+    engine.beat_budget = 0;
+    engine.send(write_descriptor(line * 64, 64, 1));
+    wait_requests(line, 1);
+    host.snoop(line, RSP_I);
+    wait_snoops();
+    engine.beat_budget = -1;
+    wait_idle();
+
+    // Line being evicted after its host data came before its write data
+    line = fresh + 384;
+    engine.beat_budget = 0;
+    host.rtt = 20;
+    engine.send(write_descriptor(line * 64 + 10, 20, 0));
+    wait_requests(line, 1);
+    for (int waited = 0; host.requests[REQ_EVICT] == 0 || host.txid_of_line(line) < 0 ||
+                         !host.txn[host.txid_of_line(line)].evicting; waited++) begin
+      if (waited > 2000) begin
+        bench_error($sformatf("line %011h sent no EVICT after its host data came first", line));
+        break;
+      end
+      tick(1);
+    end
+    host.hold_line(line);
+    host.snoop(line, RSP_I);
+    wait_snoops();
+    host.release_line(line, cycles + 1, cycles + 1);
+    engine.beat_budget = -1;
+    wait_idle();
+    host.rtt = 40;
+
+    // Repeated conflicts on one line fall back to a push
+    read_register(REG_FALLBACKS, fallbacks_before);
+    line = fresh + 448;
+    host.hold_line(line);
+    engine.send(write_descriptor(line * 64, 64, 0));
+    for (int round = 1; round <= 2; round++) begin
+      wait_requests(line, round);
+      wait_grant_in_flight(line);
+      host.snoop(line, RSP_I);
+      wait_snoops();
+      host.release_line(line, cycles + 2, cycles + 2);
+      host.hold_line(line);
+    end
+    wait_idle();
+    host.hold_lines.delete(line);
+    read_register(REG_FALLBACKS, value);
+    if (value - fallbacks_before != 1 || host.fallbacks != 1)
+      bench_error($sformatf("after two conflicts FALLBACKS moved by %0d and the host saw %0d pushes",
+                            value - fallbacks_before, host.fallbacks));
+
+    // A polling reader: every GNT of the line is overtaken by a snoop
+    line = fresh + 512;
+    host.poll_lines[line] = 1;
+    host.channel_delay = 30;
+    engine.send(write_descriptor(line * 64 + 5, 200, 0));
+    wait_idle();
+    host.poll_lines.delete(line);
+    host.channel_delay = 0;
+
+    // GNT and snoop in the same cycle, and one and two cycles apart
+    for (int gap = -2; gap <= 2; gap++)
+      for (int with_data = 0; with_data < 2; with_data++) begin
+        line = fresh + 600 + (gap + 2) * 2 + with_data;
+        host.hold_line(line);
+        if (!with_data)
+          engine.beat_budget = 0;
+        engine.send(write_descriptor(line * 64, 64, 0));
+        wait_grant_in_flight(line);
+        tick(20);
+        host.snoop(line, 0, 0, 1);
+        tick(4);
+        release_at = cycles + 6;
+        host.release_line(line, release_at, release_at);
+        host.release_snoop(line, release_at + gap);
+        wait_snoops();
+        engine.beat_budget = -1;
+        wait_idle();
+      end
+
+    // Random snoops over short, colliding traffic with jittered responses
+    host.rtt = 30;
+    host.rtt_spread = 30;
+    host.gnt_jitter = 10;
+    host.data_jitter = 20;
+    host.channel_delay = 12;
+    host.snoop_delay = 4;
+    host.snoop_per_mille = 60;
+    random_traffic(80, 64'h0900_0000, 2, 600, 30, 3, 0, 10);
+    wait_idle();
+    host.snoop_per_mille = 0;
+  endtask
+
+  // Uncontended snoops, pin to pin
+  task automatic test_latency();
+    longint unsigned line;
+    int worst;
+    host.rtt = 40;
+    start(20);
+    line = 64'h30_0000;
+
+    for (int k = 0; k < 6; k++) begin
+      host.snoop(64'h71_0000 + k * 13, RSP_I, 1);
+      wait_snoops();
+      tick(5);
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      line += 65;
+      host.hold_line(line);
+      engine.send(write_descriptor(line * 64, 64, 0));
+      wait_grant_in_flight(line);
+      tick(10);
+      host.snoop(line, RSP_I, 1);
+      wait_snoops();
+      host.release_line(line, cycles + 2, cycles + 2);
+      wait_idle();
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      line += 65;
+      engine.beat_budget = 0;
+      engine.send(write_descriptor(line * 64, 64, 0));
+      wait_grant_delivered(line);
+      tick(10);
+      host.snoop(line, RSP_I, 1);
+      wait_snoops();
+      engine.beat_budget = -1;
+      wait_idle();
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      line += 65;
+      host.hold_line(line);
+      engine.send(write_descriptor(line * 64 + 9, 30, 0));
+      wait_grant_in_flight(line);
+      host.release_line(line, cycles + 2, cycles + 200);
+      wait_grant_delivered(line);
+      tick(10);
+      host.snoop(line, RSP_I, 1);
+      wait_snoops();
+      wait_idle();
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      line += 65;
+      engine.beat_budget = 0;
+      engine.send(write_descriptor(line * 64, 64, 1));
+      wait_requests(line, 1);
+      tick(10);
+      host.snoop(line, RSP_I, 1);
+      wait_snoops();
+      engine.beat_budget = -1;
+      wait_idle();
+    end
+
+    worst = 0;
+    foreach (host.latencies[k])
+      if (host.latencies[k] > worst)
+        worst = host.latencies[k];
+    foreach (host.latencies[k])
+      if (host.latencies[k] != SNOOP_EDGES)
+        bench_error($sformatf("uncontended snoop %0d answered after %0d edges, expected %0d",
+                              k, host.latencies[k], SNOOP_EDGES));
+    $display("FIGURE snoop_cycles %0d", worst);
+  endtask
+
+  // Lines to one address a few lookups apart, and a full set
+  task automatic test_hazard();
+    longint unsigned line;
+    longint unsigned filler;
+    logic [5:0] set;
+    longint unsigned same_set[6];
+    int requested;
+    host.rtt = 50;
+    host.gnt_jitter = 10;
+    host.data_jitter = 10;
+    host.channel_delay = 8;
+    host.snoop_delay = 3;
+    start(20);
+    line = 64'h40_0000;
+    filler = 64'h48_0000;
+
+    for (int repeat_count = 1; repeat_count < 3; repeat_count++)
+      for (int apart = 1; apart <= 4; apart++)
+        for (int variant = 0; variant < 4; variant++) begin
+          int unsigned head;
+          int unsigned tail;
+          line += 3;
+          head = random_range(1, 63);
+          tail = random_range(1, 63);
+          if (repeat_count == 2)
+            engine.beat_budget = 0;
+          engine.send(write_descriptor(line * 64 - 64 + random_range(0, 40), 64 + head, variant[0]));
+          if (apart > 1) begin
+            engine.send(write_descriptor(filler * 64, (apart - 1) * 64, 0));
+            filler += 8;
+          end
+          engine.send(write_descriptor(line * 64 + tail, 128 - tail, variant[1]));
+          for (int k = 0; k < 3; k++)
+            host.snoop(line, 0, 0, 0, random_range(0, 60));
+          if (repeat_count == 2) begin
+            tick(random_range(20, 120));
+            engine.beat_budget = -1;
+          end
+          wait_idle();
+        end
+
+    // Six lines of one set: four ways fill, the rest wait while snoops go on
+    set = $urandom;
+    for (int j = 0; j < 6; j++) begin
+      same_set[j] = (longint'(j + 1) << 12) | ((j + 1) ^ set) | (64'h5 << 18);
+      if (set_index(same_set[j]) != set)
+        bench_error("set arithmetic");
+      host.hold_line(same_set[j]);
+      engine.send(write_descriptor(same_set[j] * 64 + 4, 32, 0));
+    end
+    engine.send(write_descriptor(64'h0A00_0000, 256, 0));
+    tick(300);
+    requested = 0;
+    for (int j = 0; j < 6; j++)
+      if (host.requests_of(same_set[j]) > 0)
+        requested++;
+    if (requested != TRACKER_WAYS)
+      bench_error($sformatf("%0d lines of one set in flight, expected %0d", requested, TRACKER_WAYS));
+    host.snoop(64'h72_0000, RSP_I, 1);
+    wait_snoops();
+    if (host.latencies.size() != 1 || host.latencies[0] != SNOOP_EDGES)
+      bench_error($sformatf("snoop waited %0d cycles behind a full set", host.latencies[0]));
+    host.snoop(same_set[0], RSP_I);
+    wait_snoops();
+    for (int j = 0; j < 6; j++)
+      host.release_line(same_set[j], cycles + 2 + j, cycles + 4 + j);
+    wait_idle();
+    host.latencies.delete();
+  endtask
+
+  // Everything random, with starved credits
+  task automatic test_stress();
+    host.rtt = 30;
+    host.rtt_spread = 80;
+    host.gnt_jitter = 20;
+    host.data_jitter = 20;
+    host.channel_delay = 10;
+    host.snoop_delay = 5;
+    host.credit_delay = 8;
+    host.credit_budget[TX_REQ] = random_range(1, 6);
+    host.credit_budget[TX_RSP] = random_range(1, 3);
+    host.credit_budget[TX_DAT] = random_range(1, 6);
+    host.snoop_per_mille = 15;
+    engine.desc_gap_percent = 25;
+    engine.beat_gap_percent = 25;
+    engine.cpl_stall_percent = 25;
+    start(20);
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(30, 64'h2000_0000, 6, 4096, 30, 5, 5, 10);
+      tick(random_range(100, 600));
+      host.starve[$urandom % 3] = 1;
+      tick(random_range(50, 300));
+      host.starve = '{0, 0, 0};
+      engine.desc_gap_percent = random_range(0, 60);
+      engine.beat_gap_percent = random_range(0, 60);
+      engine.cpl_stall_percent = random_range(0, 60);
+    end
+    wait_idle(100000);
+  endtask
+
+  function automatic void reset_traffic();
+    host.rtt = 40;
+    host.rtt_spread = 40;
+    host.gnt_jitter = 8;
+    host.data_jitter = 8;
+    host.channel_delay = 6;
+    host.snoop_per_mille = 10;
+    engine.beats_lead = 1;
+  endfunction
+
+  // rst_core_n alone, mid-traffic, at each core edge of a clk_dq cycle
+  task automatic test_reset_core();
+    reset_traffic();
+    start(20);
+    for (int position = 0; position < 4; position++)
+      for (int longer = 0; longer < 2; longer++) begin
+        random_traffic(40, 64'h2400_0000, 4, 2000, 30, 5, 3, 5);
+        tick(random_range(100, 500));
+        host.snoop(64'h73_0000 + position, RSP_I);
+        align_to_dq(position);
+        pulse_reset(1, 0, 0, longer ? MIN_RESET + 7 : MIN_RESET);
+        check_first_access();
+      end
+    wait_idle();
+  endtask
+
+  // rst_dp_n or rst_dq_n alone, with snoops parked on owned lines
+  task automatic test_reset_transport();
+    longint unsigned owned[$];
+    int waited;
+    reset_traffic();
+    start(20);
+    for (int position = 0; position < 4; position++)
+      for (int pin = 0; pin < 2; pin++) begin
+        random_traffic(40, 64'h2800_0000, 4, 2000, 20, 5, 3, 5);
+        tick(random_range(100, 400));
+        host.snoop_per_mille = 0;
+        host.starve[TX_DAT] = 1;
+        tick(80);
+        host.owned_lines(owned);
+        for (int k = 0; k < owned.size() && k < 3; k++)
+          host.snoop(owned[k]);
+        tick(20);
+        align_to_dq(position);
+        pulse_reset(0, pin == 0, pin == 1, MIN_RESET);
+
+        // The flush answers parked snoops with no data credit, except behind a half-sent line
+        waited = 0;
+        while (host.snoops_answerable() != 0 && waited < 3000) begin
+          tick(1);
+          waited++;
+        end
+        if (host.snoops_answerable() != 0)
+          bench_error($sformatf("%0d parked snoops unanswered in the flush while ltx_dat is starved",
+                                host.snoops_answerable()));
+        host.starve[TX_DAT] = 0;
+        wait_snoops();
+        host.snoop_per_mille = 10;
+        check_first_access();
+      end
+    wait_idle();
+  endtask
+
+  // Random start, all pins together, overlapping and nested resets
+  task automatic test_reset_all();
+    reset_traffic();
+    start(MIN_RESET);
+    for (int position = 0; position < 4; position++) begin
+      random_traffic(30, 64'h2C00_0000, 4, 1500, 30, 5, 3, 5);
+      tick(random_range(100, 400));
+      align_to_dq(position);
+      pulse_reset(1, 1, 1, MIN_RESET);
+      check_first_access();
+    end
+
+    // rst_dp_n, then rst_dq_n before the first is released
+    random_traffic(30, 64'h2C00_0000, 4, 1500, 30, 5, 3, 5);
+    tick(300);
+    begin
+      longint assert_edge;
+      longint release_edge;
+      tick(1);
+      #(period_ns * 0.25);
+      assert_edge = cycles + 1;
+      first_write_after_reset();
+      engine.begin_quiet(assert_edge, DOMAIN_DELAY);
+      rst_dp_n = 0;
+      tick(3);
+      #(period_ns * 0.25);
+      rst_dq_n = 0;
+      tick(2);
+      #(period_ns * 0.25);
+      rst_dp_n = 1;
+      tick(4);
+      #(period_ns * 0.25);
+      rst_dq_n = 1;
+      release_edge = cycles + 1;
+      while (cycles + 1 < assert_edge + DOMAIN_DELAY)
+        tick(1);
+      engine.end_quiet(release_edge, READY_DELAY);
+    end
+    check_first_access();
+
+    // rst_core_n while a transport flush is still waiting on the host
+    host.rtt = 200;
+    random_traffic(30, 64'h2C00_0000, 4, 1500, 30, 5, 3, 5);
+    tick(300);
+    pulse_reset(0, 0, 1, MIN_RESET);
+    tick(5);
+    pulse_reset(1, 0, 0, MIN_RESET);
+    host.rtt = 40;
+    random_traffic(20, 64'h2C00_0000, 4, 1500, 30, 5, 3, 5);
+    check_first_access();
+    wait_idle();
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload":        test_workload();
+      "stride":          test_stride();
+      "kinds":           test_kinds();
+      "snoop":           test_snoop();
+      "latency":         test_latency();
+      "hazard":          test_hazard();
+      "stress":          test_stress();
+      "reset_core":      test_reset_core();
+      "reset_transport": test_reset_transport();
+      "reset_all":       test_reset_all();
+      default:           bench_error({"unknown test ", test});
+    endcase
+  endtask
+
+  // Run
+  initial begin
+    logic [511:0] actual;
+    longint unsigned lines[$];
+    int bad_lines;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "kinds";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
+      timeout_cycles = 60000;
+    if ($value$plusargs("error_limit=%d", error_limit))
+      ;
+    if ($value$plusargs("descriptors_waiting=%d", descriptors_waiting))
+      ;
+    void'($urandom(seed));
+
+    reference = new;
+    host = new;
+    engine = new;
+    host.reference = reference;
+    engine.reference = reference;
+    host_defaults();
+    engine_defaults();
+    engine.trace = $test$plusargs("trace");
+    host.trace = engine.trace;
+
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    rst_core_n = 0;
+    rst_dp_n = 0;
+    rst_dq_n = 0;
+    core_in_reset = 1;
+    dividers_must_stop = 1;
+    core_reset_edge = 0;
+    engine.quiet = 1;
+    link_in = '0;
+    transport_in = '0;
+    engine.ready_blocked_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    engine.ready_allowed_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    host.begin_reset(0);
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    run_test();
+
+    // Everything must have drained and landed
+    wait_idle();
+    tick(64);
+    host.final_checks();
+    if (reference.pending.size() != 0)
+      bench_error($sformatf("%0d completions never arrived", reference.pending.size()));
+    foreach (host.memory[line])
+      lines.push_back(line);
+    foreach (reference.expect_line[line])
+      if (!host.memory.exists(line))
+        lines.push_back(line);
+    foreach (reference.optional[line])
+      if (!host.memory.exists(line) && !reference.expect_line.exists(line))
+        lines.push_back(line);
+    bad_lines = 0;
+    foreach (lines[k])
+      if (reference.check_line(lines[k], host.read_line(lines[k])) != 0)
+        bad_lines++;
+    $display("descriptors %0d, beats %0d, completions %0d, lost %0d, lines checked %0d",
+             engine.descriptors_accepted, engine.beats_accepted, reference.completed,
+             reference.lost_descriptors, lines.size());
+    $display("requests RD_OWN %0d RD_OWN_DATA %0d PUSH %0d EVICT %0d, write-backs %0d, pushes %0d, fallbacks %0d, snoops %0d (RSP_I %0d, RSP_I_WB %0d)",
+             host.requests[REQ_RD_OWN], host.requests[REQ_RD_OWN_DATA], host.requests[REQ_PUSH],
+             host.requests[REQ_EVICT], host.wb_lines, host.push_lines, host.fallbacks,
+             host.snoops_sent, host.responses[RSP_I], host.responses[RSP_I_WB]);
+    if (error_count == 0 && bad_lines == 0)
+      $display("BENCH PASS");
+    else if (!failed_reported) begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", error_count);
+    end
+    $finish;
+  end
+
+endmodule
+
