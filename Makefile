@@ -3,8 +3,9 @@ SHELL := /bin/bash
 TOP := aqaba_wpa
 CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
-RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 PYTHON3 ?= python3
+RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
 
 .PHONY: all rtl bench model synth floorplan place ci early signoff views clean-flow
 

@@ -2,14 +2,15 @@
 Aqaba-WPA design review
 =======================
 
-Before design work, the plan was given with the requirements alone to
-reviewers who had no part in it. They worked concrete cases through it, and
-each finding below is one such case with its failing arithmetic. Cases R1 to
-R12 come from that review and were fixed in the plan. Cases R13 to R19 came up
-while the specification was written, and were fixed in it or are still open.
-Test names are the testbench's ``+test=`` plusargs. ``make model`` runs the two
-protocol models (the link's messages, and the lookup pipeline with its state
-flops).
+Each row is a concrete case worked through the design, with the arithmetic or
+trace that made it fail. Cases R1 to R12 were found in the architecture plan
+before design work and fixed in the plan. Cases R13 to R19 came up while the
+specification was written, and R20 to R22 are counterexamples of the protocol
+models. R23 came up when the specification was brought in line with the built
+pipeline. Test names are the testbench's ``+test=`` plusargs. ``make model``
+runs the two Murphi models (the link's messages, and the lookup pipeline with
+its state flops), each once as written and once per fault run, which breaks one
+rule and must report the matching error.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +81,9 @@ flops).
      - serious
      - Ownership is requested at lookup and the slot is taken at the data's
        arrival. A granted line without its data gives the line up to a snoop and
-       is reissued. The specification estimates L at 23.5 ns, and needs a lead of
-       18 ns at R = 250 ns and 23 ns at 255 ns, or R of at most 232 ns with no
-       lead.
+       is reissued. From the built pipeline the specification puts L at about
+       24.5 ns, and needs a lead of 18.5 ns at R = 250 ns and 23.5 ns at
+       255 ns, or R of at most about 231 ns with no lead.
      - ``test=workload`` at R = 250 ns (``FIGURE bytes_per_core_cycle``),
        ``test=stride`` with no lead at R = 232 ns
    * - R7 snoop latency
@@ -124,8 +125,9 @@ flops).
      - serious
      - In a flush a line with a parked snoop is released by answering it, every
        other owned line by EVICT.
-     - ``make model`` (link with the flush), ``test=reset_transport``
-       (``rst_dq_n`` and ``rst_dp_n`` alone while snoops are parked)
+     - ``make model`` (link with the flush, fault run link-flush),
+       ``test=reset_transport`` (``rst_dq_n`` and ``rst_dp_n`` alone while
+       snoops are parked)
    * - R11 stale data after a reissue
      - The data beats of a stale GNT travel on their own sub-channel and could
        arrive after the reissue under the same TXID, and were merged as fresh
@@ -192,26 +194,81 @@ flops).
        both writes checked
    * - R18 packed 128 B descriptors at offset 32
      - Each descriptor has three lines, and its first line is the last line of
-       the one before. At R = 250 ns with an 18 ns lead a line holds its slot
-       about 256 ns, but the younger copy of the shared line waits about 252 ns
-       for the older one to leave, then 3 ns for its request, 250 ns for the
-       round trip and 8.5 ns to free its slot, less the 2 ns by which its beat
-       came later, about 511 ns. The mean over three lines is
-       (511 + 256 + 256) / 3, about 340 ns, so 128 slots give about 24 B per core
-       cycle. Each descriptor also lives about two round trips, so the 32
-       descriptors in flight (R19) hold it to about 11 B.
+       the one before. At R = 250 ns with an 18.5 ns lead a line holds its slot
+       about 256 ns, but the younger copy of the shared line waits for the
+       older one to leave and then needs a round trip of its own, so it holds
+       its slot about 2R + 31.5 ns less the lead, about 513 ns. The mean over
+       three lines is about 342 ns, so 128 slots give about 24 B per core
+       cycle. With lookups a full lookahead ahead the slots no longer bind, but
+       each descriptor lives about two round trips and the 64 descriptors in
+       flight give about 22 B.
      - serious
      - Open. The younger line waits behind the older, so the shared line costs a
        second round trip.
-     - a throughput case with packed 128 B descriptors at offset 32, still to
-       be added to the testbench
+     - ``test=workload`` (``FIGURE packed128_bytes_per_core_cycle``)
    * - R19 descriptors in flight
-     - At most 32 descriptors wait for their completion. An aligned 128 B
+     - At most 32 descriptors waited for their completion. An aligned 128 B
        descriptor lives about 285 ns to its completion at R = 250 ns, so full
-       rate needs about 71 in flight, and 32 give about 14 B per core cycle.
-       Full rate needs an average of about 4.5 lines per descriptor, not the
+       rate needs about 71 in flight, and 32 gave about 14 B per core cycle.
+       Full rate needed an average of about 4.5 lines per descriptor, not the
        two that the descriptor port allows.
      - serious
-     - Open. The 6-bit descriptor number allows up to 63 in flight, which brings
-       the average needed down to about 2.3 lines.
-     - ``test=stride`` (128 B and 256 B packets show the limit)
+     - Up to 64 descriptors of any kind wait for their completion. The
+       completion queue holds 64 records of 23 bits, and CFG_RD values wait in
+       a separate queue of four. Full rate now needs about 2.2 lines per
+       descriptor on average, and aligned 128 B descriptors get about 28.8 B.
+     - ``test=stride`` (128 B and 256 B packets)
+   * - R20 late GNT after a snoop answer
+     - Two full-line WRITEs to X take ways 0 and 1. Way 0's WB leaves and way 1
+       sends RD_OWN. The host, still recording way 0 as owner, snoops X, and
+       the block answers RSP_I for way 1, which is not yet granted. The host
+       applies the WB, takes RSP_I, lets the other requester have X, and then
+       takes way 1's RD_OWN and grants it. The block treated that GNT as stale
+       and reissued, so the host got an ownership request for a line it
+       recorded as held by the block.
+     - serious
+     - Every GNT that reaches the block in the cycle of the snoop decision or
+       later is given back. Once it and its host data have arrived, the block
+       sends EVICT under that TXID, waits for CMP, then reissues or falls back
+       to a push. The host answers every EVICT with CMP and clears its record
+       only if that TXID held the line. Give-backs count in neither REISSUES nor
+       FALLBACKS.
+     - ``make model`` (link, fault run link-late-grant), ``test=snoop`` (GNT
+       held in the host past the snoop, GNT and snoop in the same cycle and one
+       and two cycles apart)
+   * - R21 host rules for snoops and push data
+     - Three traces of the link model. A second SNP_INV for a line overwrote
+       the snoop parked on it, and the first was never answered. Two PUSH lines
+       used way 0 one after the other, and a data sub-channel that reorders
+       beats mixed up their PUSH_DATA. An RSP_I sat behind PUSH_DATA beats
+       whose PUSH request a host with its snoop out would not take, and the run
+       deadlocked.
+     - serious
+     - Host obligations added to the interface: at most one snoop outstanding
+       per line, the ``ltx_dat`` beats of one TXID taken in the order sent, and
+       a PUSH request taken while a snoop of that line is out. The host also
+       snoops only lines it records as granted to the block.
+     - ``make model`` (link), ``test=snoop`` and ``test=stress`` (random
+       snoops and push traffic under the host model, which keeps these rules)
+   * - R22 RSP_I_WB in the cycle of the last WB beat
+     - The host applies a data beat only before messages sent in a later
+       cycle. An RSP_I_WB written in the cycle of the line's second WB beat
+       could reach the host first, and the host gave the line away before the
+       write-back.
+     - serious
+     - RSP_I_WB leaves in a later cycle than the line's last WB beat, and a
+       waiting line's request in a later cycle than the older line's last beat.
+     - ``make model`` (link, fault run link-response), ``test=snoop`` (owned
+       line with its data ready, held back by a starved data sub-channel),
+       ``test=hazard``
+   * - R23 host data credits for partial lines
+     - With the built pipeline a host data beat holds its ``lrx_dat`` credit
+       from the edge that samples it until its half is read for the merge,
+       and the credit pulse reaches the host three edges later. A host that
+       answers at once turns a credit over in 8 cycles for beat 0 and 9 for
+       beat 1. The eight credits then carry about 16 beats in 17 cycles, so a
+       stream of partial lines reaches about 30 B per core cycle.
+     - serious
+     - Open. More ``lrx_dat`` credits (with merge queue entries) or an earlier
+       credit return would close it.
+     - none yet: no run measures a stream of partial lines

@@ -7,9 +7,9 @@ link on ``clk_core``. The transport engine sends descriptors on ``desc_``
 (``clk_dq``) and one write-data beat per line on ``wdata_`` (``clk_dp``), and
 takes one completion per descriptor from ``cpl_`` (``clk_dq``). The block talks
 to the host over ``ltx_`` (out) and ``lrx_`` (in), each split into
-sub-channels with their own valid and credit. This document gives what is seen
-at these ports and at the configuration registers. How the block reaches it is
-in the specification (``doc/spec.rst``).
+sub-channels with their own valid and credit. Here we give what is seen at
+these ports and at the configuration registers. How the block reaches it is in
+the specification.
 
 
 Pins
@@ -41,20 +41,8 @@ Port timing
 ===========
 
 Every port is registered at the block edge. An input goes straight to a port
-register, and an output comes straight from one. Each budget is the external
-delay, in and out, against the port's own clock at the mean arrival of its port
-registers, in mode func. The minimum external delay is 0 for every port.
-
-==========================  ==========  ============  ==================  ========================
-ports                       clock       period        external delay      left inside (setup,
-                                                      in and out          after uncertainty)
-==========================  ==========  ============  ==================  ========================
-``desc_``                   clk_dq      4.0 ns        1.6 ns              2.28 ns
-``cpl_``                    clk_dq      4.0 ns        2.0 ns              1.88 ns
-``wdata_``                  clk_dp      2.0 ns        0.8 ns              1.14 ns
-``ltx_``, ``lrx_``          clk_core    1.0 ns        0.45 ns             0.52 ns
-``phase_dp``, ``phase_dq``  clk_core    1.0 ns        0.45 ns             0.52 ns
-==========================  ==========  ============  ==================  ========================
+register, and an output comes straight from one. The timing budget of each
+port is given in the integration notes, section Port timing.
 
 The transport engine keeps its own 500 and 250 MHz clocks in phase with
 ``clk_dp`` and ``clk_dq`` by sampling ``phase_dp`` and ``phase_dq`` with
@@ -77,10 +65,12 @@ or not valid is 1, and the receiver gives no other guarantee on ready.
 ==========================  ========================================================================
 port                        ready or valid is 0 while
 ==========================  ========================================================================
-``desc_ready``              the dq domain is in reset, the descriptor queue (4 write descriptors) is
-                            full, or 32 descriptors are waiting for their completion to be transferred
-``wdata_ready``             the dp domain is in reset, or every buffer slot is in use
-``cpl_valid``               the dq domain is in reset, or no completion is released
+``desc_ready``              the dq domain is halted or in reset, the splitter's queue (8 write
+                            descriptors) is full, 64 descriptors are waiting for their completion
+                            to be transferred, or the queue of CFG_RD values (4) is nearly full
+``wdata_ready``             the dp domain is halted or in reset, or no buffer slot is sure to be
+                            free for the next beat
+``cpl_valid``               the dq domain is halted or in reset, or no completion is released
 ==========================  ========================================================================
 
 Descriptors
@@ -170,7 +160,10 @@ offset  name           access  reset         meaning
 ======  =============  ======  ============  ===============================================================
 
 Unused bits read 0. INFLIGHT, REISSUES and FALLBACKS are core-domain counts,
-reset by ``rst_core_n`` only.
+reset by ``rst_core_n`` only. REISSUES counts a reissue request after a first
+conflict and FALLBACKS a fallback PUSH request, each when the request is sent.
+A give-back (EVICT of a stale GNT, after an enable mismatch, or after dropped
+host data) counts in neither.
 
 ========  =========================================  ==============  ======  ==================
 opcode    offset and data                            effect          status  ``cpl_data[63:32]``
@@ -201,7 +194,9 @@ returns exactly one credit. A message is the set of fields in one valid cycle.
 
 The host gives the block its ``ltx_`` credits in the same way, at most 63
 outstanding per sub-channel, because the block's counters are 6 bits. The
-block's counters are 0 after ``rst_core_n``.
+block's counters are 0 after ``rst_core_n``, and a credit pulse that arrives
+while the core domain is in reset is lost. The host therefore starts giving its
+``ltx_`` credits once it has seen the first ``lrx_`` credit pulse.
 
 After the core domain leaves reset, the block returns its initial ``lrx_``
 credits as one pulse per cycle on each credit wire: 8 on ``lrx_rsp_credit``, 8
@@ -213,7 +208,8 @@ credit for each message it takes out of its receive buffer.
 sub-channel        credits     a message is taken out (and its credit returned) when
 =================  ==========  ============================================================
 ``lrx_rsp``        8           it has been applied to the line, one cycle after it arrives
-``lrx_dat``        8           its beat has left merged on ``ltx_dat``, or has been dropped
+``lrx_dat``        8           its half of the line has been read for the merge, or it has
+                               been dropped
 ``lrx_snp``        4           the snoop has been answered on ``ltx_rsp``
 =================  ==========  ============================================================
 
@@ -317,17 +313,24 @@ WRITE, part of the line written        RD_OWN_DATA, then after GNT and both data
 PUSH                                   PUSH, then two PUSH_DATA beats with the        nothing
                                        write beat's enables
 ownership given back                   EVICT, then a new request after CMP            CMP
-snoop conflict                         RSP_I, then the same request again once the    GNT (and data) of the old
-                                       old GNT (and data) have come back              request, then of the new one
-second conflict                        RSP_I, then PUSH and two PUSH_DATA beats       GNT (and data) of the old
-                                       once the old messages have come back           request
+snoop conflict                         RSP_I. Once the old GNT (and data) have come   GNT (and data) of the old
+                                       back, EVICT if that GNT came after the         request, CMP, then GNT (and
+                                       answer, and after its CMP the same request     data) of the new one
+                                       again
+second conflict                        RSP_I, the EVICT as above, then PUSH and two   GNT (and data) of the old
+                                       PUSH_DATA beats                                request, CMP
 snoop on a line with data ready        RSP_I_WB after the line's second WB beat       SNP_INV
 =====================================  =============================================  ==============================
 
-A line gives its ownership back (EVICT, CMP, then RD_OWN_DATA) in two cases:
-when its request was RD_OWN and its write beat turns out to have an enable
-clear, and when host data arrived before its write data was in the buffer (the
-host data is dropped). The host sees these as ordinary EVICTs from the owner.
+A line gives its ownership back with EVICT in three cases. After a snoop
+conflict it gives back a GNT that reached it in the cycle of the snoop's
+decision or later (the block cannot tell whether the host sent that GNT before
+or after taking the answer). When its request was RD_OWN and its write beat
+turns out to have an enable clear, it asks again with RD_OWN_DATA after the
+CMP. When host data arrived before its write data was in the buffer, the host
+data is dropped and the line asks again with RD_OWN_DATA after the CMP and once
+its write data is in. The host answers every EVICT with CMP, and clears its
+ownership record only if that TXID held the line.
 
 Host obligations
 ----------------
@@ -344,15 +347,20 @@ credits are still returned.
   therefore seen in that order, and data cannot be overtaken by a later
   request. The sub-channels are otherwise unordered and may be delayed
   independently.
-* The host sends SNP_INV for a line only after it has sent the GNT of every
+* The host takes the ``ltx_dat`` beats of one TXID in the order sent.
+* The host snoops the block only for a line that it records as granted to the
+  block, and sends SNP_INV for a line only after it has sent the GNT of every
   request of the block for that line that it has accepted. The snoop may still
   overtake that GNT.
 * At most one snoop per line is outstanding, and at most 4 in all (credits).
   Each is answered exactly once.
+* While its snoop of a line is outstanding, the host may hold back an ownership
+  request or EVICT for that line, but it takes a PUSH request for it.
 * After RSP_I or RSP_I_WB the host takes the block to hold no ownership of that
   line. A GNT for a request that was outstanding when the block answered is
-  stale, and the block ignores it. A request the block sends after the answer
-  is new and is answered as usual, even under the same TXID.
+  given back by the block with EVICT, once that GNT and its data have arrived.
+  A request the block sends after the answer is new and is answered as usual,
+  even under the same TXID.
 * The host takes a WB only from the current owner, as a full line.
 
 Throughput conditions
@@ -363,51 +371,60 @@ request to the edge at which the block samples its GNT (and, for RD_OWN_DATA,
 its later data beat). The block sustains 32 B per core cycle under these
 conditions, derived in the specification:
 
-* R of at most about 232 ns with descriptors not ahead of their data, or a
-  descriptor lead of 18 ns at R = 250 ns and 23 ns at R = 255 ns. The block's
-  own latency behind these figures is an estimate (23.5 ns) that the throughput
-  runs replace.
+* R of at most about 231 ns with descriptors not ahead of their data, or a
+  descriptor lead of 18.5 ns (10 lines) at R = 250 ns and 23.5 ns (12 lines) at
+  R = 255 ns. These figures rest on the block's own latency of about 24.5 ns,
+  taken from the built pipeline.
 * Descriptors of two lines or more on average at the descriptor port, and of
-  about 4.5 lines or more on average because of the 32 descriptors in flight.
-* For partial lines, the host answers an ``lrx_dat`` credit with a beat that
-  the block samples within two core cycles, and sends the GNT no later than the
-  data.
-* ``LOOKAHEAD`` of at least about (lead - 10 ns) / 2 ns lines, and of at most
+  about 2.2 lines or more on average because at most 64 descriptors wait for
+  their completion.
+* For partial lines, the host answers an ``lrx_dat`` credit at once and sends
+  the GNT no later than the data. Even then the eight ``lrx_dat`` credits hold a
+  stream of partial lines only to about 30 B per core cycle.
+* ``LOOKAHEAD`` of at least about (lead - 8 ns) / 2 ns lines, and of at most
   about R / 2 ns lines, to avoid host data arriving ahead of the write data.
+
+Packed 128 B descriptors at an offset of 32 B inside a line share a line with
+each neighbour and reach only about 22 to 24 B per core cycle.
 
 
 Resets at the ports
 ===================
 
-=====================  ==================================  ==========================================
-port                   ``rst_core_n``                      ``rst_dp_n`` or ``rst_dq_n``
-=====================  ==================================  ==========================================
-``desc_ready``         0                                   0
-``wdata_ready``        0                                   0
-``cpl_valid``          0                                   0, completions not yet transferred are
-                                                           never sent
-``ltx_*_valid``        0, credit counters cleared          flush traffic as below
-``lrx_*_credit``       0, then the initial credits         normal
-``phase_dp``,          0 while the dividers are held       normal
+=====================  ======================================  ==========================================
+port                   ``rst_core_n``                          ``rst_dp_n`` or ``rst_dq_n``
+=====================  ======================================  ==========================================
+``desc_ready``         0                                       0
+``wdata_ready``        0                                       0
+``cpl_valid``          0                                       0, completions not yet transferred are
+                                                               never sent
+``ltx_*_valid``        0 within 6 core cycles of the pin,      flush traffic as below
+                       credit counters cleared
+``lrx_*_credit``       0, then the initial credits             normal
+``phase_dp``,          0 while the dividers are held           normal
 ``phase_dq``
-=====================  ==================================  ==========================================
+=====================  ======================================  ==========================================
 
 Each pin must be held low for at least 4 core cycles. The block stretches each
 domain's reset from there. A 4-cycle pulse on ``rst_core_n`` keeps the core
-domain in reset for at least 17 core cycles and the transport ports for at least
-33. After a transport-side reset the transport ports stay in reset until 16
-core cycles after both pins are high and the flush has ended.
+domain in reset for 21 core cycles and the transport domains for 32 to 33.
+After a transport-side reset the transport domains stay in reset until 16 core
+cycles after both pins are high and the flush has ended, at least 28 core
+cycles. Ready falls one ``clk_dq`` cycle before the domain's reset, and a
+transfer taken at the edge at which it falls is lost. Ready rises one cycle of
+the port's clock after the domain has left reset.
 
 The link must be reset together with ``rst_core_n``, because the block forgets
 every transaction. A transport-side reset keeps the link running. The block
 then flushes the tracker, and the host sees only ordinary messages:
 
-* a line with a snoop waiting gets its answer, RSP_I if no beat has left,
-  RSP_I_WB after the second beat if the first had already left,
-* an owned line is given back with EVICT once every GNT and data beat due to it
-  has arrived,
-* a PUSH whose request has left gets both PUSH_DATA beats with all enables 0,
-* a line whose first beat has left sends its second beat as usual,
+* a line with a snoop waiting gets its answer, RSP_I if the line had not
+  started to leave, RSP_I_WB after its second beat if it had,
+* an owned line, and a stale GNT, is given back with EVICT once every GNT and
+  data beat due to it has arrived,
+* a PUSH whose request has left gets both PUSH_DATA beats with all data and
+  enables 0,
+* a line that had started to leave sends both beats as usual,
 * no TXID is used again before every message due to it has arrived.
 
 The transport engine must treat every descriptor whose completion it has not
@@ -438,9 +455,10 @@ host memory.
    * - Snoop against GNT
      - If the block processed the GNT before the snoop, the line is owned. With
        its data ready the answer is RSP_I_WB after the data, otherwise RSP_I and
-       the line is requested again. If the GNT comes in the same cycle as the
-       snoop's decision or later, it is stale, the answer is RSP_I and the line
-       is requested again after the stale GNT and data have arrived.
+       the line is requested again once its host data has arrived. If the GNT
+       comes in the same cycle as the snoop's decision or later, it is stale.
+       The answer is RSP_I, and once the stale GNT and its data have arrived
+       the line sends EVICT, waits for CMP and is requested again.
    * - Snoop against data leaving
      - If the line is still held when the snoop is decided, the answer is
        RSP_I_WB, sent in a later cycle than the second WB beat. If the line has
@@ -452,13 +470,20 @@ host memory.
        first, it misses and the line requests afterwards. Order free.
    * - Snoop against EVICT or PUSH
      - RSP_I at once. The CMP or the PUSH_DATA beats still follow.
+   * - Snoop against a give-back not yet sent
+     - RSP_I at once, and the EVICT is not sent, because the answer gives the
+       line up. The line then asks again as it would after the CMP.
+   * - Two pushes under one TXID
+     - The second push can use the TXID while the first one's request and data
+       are still on the link. The host takes the beats of one TXID in the order
+       sent, so each request gets its own data.
    * - Reissue against stale data
      - Every GNT and data beat of the stale request arrives before the block
        sends the request again under the same TXID. A message with that TXID
        after the reissue belongs to the reissue.
    * - Host data against write data
      - Host data that reaches the block before the line's beat is in the buffer
-       (about four core cycles after the beat's transfer) is dropped, and the
+       (three core cycles after the beat's transfer) is dropped, and the
        line sends EVICT and asks again. Order free.
    * - Same set full
      - The line, and every line after it, waits. Snoops, responses and the lines
@@ -476,4 +501,5 @@ host memory.
      - Host memory receives exactly the enabled bytes. A whole-line WRITE with
        an enable clear is written as a partial line (if its request has left as
        RD_OWN, after EVICT and CMP). A partial WRITE with all 64 enables set is
-       written with every byte from the beat (its merge takes no host byte). A PUSH carries the beat's enables, all 0 if none is set.
+       written with every byte from the beat (its merge takes no host byte).
+       A PUSH carries the beat's enables, all 0 if none is set.

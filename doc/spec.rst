@@ -14,10 +14,10 @@ against the lines it holds, and returns one completion per descriptor, in
 descriptor order.
 
 The block sustains 32 B per core cycle in any mix of write kinds while the host
-round trip stays under 256 ns (the requirements, Function). This document
-derives the sizes that make that true, and the conditions under which it holds.
-What is seen at the ports, with the formats and the outcome wherever two
-requests meet, is in the interface specification (``doc/interface.rst``).
+round trip stays under 256 ns (the requirements, Function). Here we derive the
+sizes that make that true and the conditions under which it holds. What is seen
+at the ports, with the formats and the outcome wherever two requests meet, is in
+the interface specification.
 
 
 Data flow
@@ -53,15 +53,17 @@ list. When every line of a descriptor has left, its completion is released on
 ========================  ============  =======================================================
 unit                      clock         contents
 ========================  ============  =======================================================
-``desc_intake``           clk_dq        descriptor port, decode, descriptor queue, configuration
-                                        registers and read-back
-``line_splitter``         clk_dq        line records, two lanes per cycle
-``cpl_queue``             clk_dq        completion records in descriptor order
+``desc_intake``           clk_dq        descriptor port, decode, configuration registers and
+                                        read-back
+``line_splitter``         clk_dq        descriptor queue, line records, two lanes per cycle
+``cpl_queue``             clk_dq        completion records in descriptor order, CFG_RD values
 ``wdata_intake``          clk_dp        write-data port, slot free list, buffer writes
 ``data_buffer``           dp / core     nine ``buffer_ram`` (fakeregfile_128x64)
-``line_tracker``          clk_core      line queue, lookup pipeline, ``tag_ram`` macros, state
-                                        flops, snoop resolution, completion accounting
-``link_tx``               clk_core      ``ltx_`` port registers, credit counters, data leaving
+``line_tracker``          clk_core      line queue, lookup pipeline, ``tag_ram`` macros, entry
+                                        flops (``line_entry``), order queue, park table, snoop
+                                        resolution, completion accounting
+``link_tx``               clk_core      ``ltx_`` port registers, credit counters, data
+                                        scheduler, slot release queue
 ``link_rx``               clk_core      ``lrx_`` port registers, receive buffers, credit return
 ``merge``                 clk_core      merge queue, host data merged under the stored enables
 ``clock_reset``           clk_core      dividers, clock muxes, reset synchronizers, sequencer
@@ -89,11 +91,16 @@ The splitter issues at most one pair of line records per ``clk_dq`` cycle, and
 only when the core's ``line_room`` is 1. Lane 0 carries the next line of the
 current descriptor. Lane 1 carries the line after it. When the current
 descriptor ends on lane 0, lane 1 takes the first line of the next write
-descriptor, if that descriptor is in the descriptor queue at that edge. Lane 0
-is always the older line, and lane 1 is never valid without lane 0. Each record
-carries the line address, the push and full flags, the steering tag, the
-descriptor's sequence number (6 bits) and a flag for the last line of its
-descriptor.
+descriptor, if that descriptor is in the splitter's queue at that edge. The
+queue holds eight write descriptors, because with four, lane 1 was left empty
+in some streams. Lane 0 is always the older line, and lane 1 is never valid
+without lane 0. Each record carries the line address, the push and full flags,
+the steering tag, the descriptor's sequence number (6 bits) and a flag for the
+last line of its descriptor.
+
+A descriptor that transfers at ``clk_dq`` edge e has its first line record in
+the splitter's output registers at e + 8 core cycles, and the core takes it
+into the line queue at e + 9.
 
 Without this pairing, aligned 192 B descriptors would take two cycles for three
 lines. With it, back-to-back descriptors of any length give two lines per
@@ -137,17 +144,23 @@ beat is byte i of the line.
 
 The buffer has 128 slots of one line each. Data macro k (k = 0 to 7) holds
 bytes 8k to 8k+7 of every slot, and the mask macro holds the 64 byte enables.
-A beat is written into all nine macros at its slot in one ``clk_dp`` cycle. A
-half line is read per core cycle (macros 0 to 3 for beat 0, 4 to 7 for beat 1,
-with the mask macro), so one read per cycle matches the 256-bit link.
+A beat is written into all nine macros at its slot in one ``clk_dp`` cycle. The
+data macros are written in whole words with their bit mask tied high, and the
+mask macro holds the enables, so a byte whose enable is 0 holds whatever the
+beat carried and is never used. A half line is read per core cycle (macros 0 to
+3 for beat 0, 4 to 7 for beat 1, with the mask macro), so one read per cycle
+matches the 256-bit link.
 
-Slots come from a free list in ``wdata_intake``. After a dp reset it holds the
-slots 0 to 127 in order. A beat takes the slot at the head in the ``clk_dp``
-cycle in which it transfers, and the slot goes back to the tail when the core
-has read the line's last half. ``wdata_ready`` is 0 while the free list is
-empty. A slot is held only from its data's arrival to its departure, so a line
-that waits (for a round trip, behind an older line or after a conflict) holds
-only its own slot and stalls no other line.
+Slots come from a free list in ``wdata_intake``, kept as a 128-bit map with a
+count beside it. The lowest free slot is reserved ahead of the next beat, so
+slot 0 is the first one used after a dp reset. A beat that transfers at
+``clk_dp`` edge e is written at e + 2 core cycles, its arrival report is
+registered at the same edge, and the core takes the report at e + 3. The core
+returns up to two slots per ``clk_dp`` cycle once it has read the line's last
+half. ``wdata_ready`` is raised only while a slot is sure to be reserved for
+the beat that may transfer next. A slot is held only from its data's arrival
+to its departure, so a line that waits (for a round trip, behind an older line
+or after a conflict) holds only its own slot and stalls no other line.
 
 The core reads a slot only after the dp domain has reported it written through
 a registered crossing, and the dp domain reuses a slot only after the core has
@@ -165,8 +178,9 @@ Line tracker
 The tracker has ``TRACKER_WAYS`` ways (4 planned, 3 to 5 legal) of 64 sets.
 Each entry is one set of one way. Its tag (line address bits 47:12, 36 bits)
 and the steering tag are held at the set address in that way's ``tag_ram``
-(fakeregfile_64x64). Valid and state bits, the slot and the descriptor number
-are in flops. The TXID is ``{way[2:0], set[5:0]}``.
+(fakeregfile_64x64), as the 64-bit word ``{12'b0, steer[15:0], tag[35:0]}``.
+Valid and state bits, the slot and the descriptor number are in flops. The TXID
+is ``{way[2:0], set[5:0]}``.
 
 Set index
 ---------
@@ -183,10 +197,9 @@ The reversal is there for page-strided traffic. Take 1 KB packets, each at the
 start of a 4 KB page, on consecutive pages. Line n (0 to 15) of page p has bits
 11:6 equal to n and bits 17:12 equal to p. With a plain XOR the index is n XOR
 p XOR a constant, which stays within 16 sets for the 16 pages that share page
-bits 5:4. The
-128 lines in flight at a 250 ns round trip then share 64 entries, and the rate
-falls to about 64 lines x 64 B per 255 ns entry life, 16 to 17 B per core
-cycle. With the reversal, page bit 0 flips index bit 5 and page bit 1 flips
+bits 5:4. The 128 lines in flight at a 250 ns round trip then share 64 entries,
+and the rate falls to about 64 lines x 64 B per 258 ns entry life, about 16 B
+per core cycle. With the reversal, page bit 0 flips index bit 5 and page bit 1 flips
 index bit 4, so four consecutive pages use four disjoint groups of 16 sets.
 Any eight consecutive pages spread their 128 lines over all 64 sets, two per
 set. Sequential lines use consecutive sets under either hash.
@@ -194,75 +207,84 @@ set. Sequential lines use consecutive sets under either hash.
 Entry states
 ------------
 
-===========  =========================================================================
-state        meaning
-===========  =========================================================================
-``WAIT``     behind an older line to the same address, no request sent
-``READY``    no request outstanding, sends one when it gets a pipeline slot
-``REQ``      RD_OWN or RD_OWN_DATA sent, GNT not yet processed
-``PUSH``     PUSH request sent, data not yet left
-``OWN``      GNT processed, so the block owns the line
-``STALE``    a snoop took the line, waiting for the GNT and host data of that request
-``EVICT``    EVICT sent, waiting for CMP
-``LEAVE``    queued to leave or leaving on ``ltx_dat``
-===========  =========================================================================
+===============  ===========================================================================
+state            meaning
+===============  ===========================================================================
+``FREE``         no line
+``WAIT``         behind an older line to the same address, no request sent
+``ISSUE``        a message must be sent that needs the line address from the tag macro:
+                 the request of a line leaving ``WAIT``, a reissue, a give-back EVICT, or
+                 the request that follows a CMP
+``REQ``          RD_OWN, RD_OWN_DATA or PUSH sent, waiting for the GNT and host data (or,
+                 for a push, for the write data)
+``READY``        owned (or a push) with its data ready, waiting to leave
+``SEND``         taken by the data scheduler, leaving on ``ltx_dat``
+``STALE``        a snoop took the line, waiting for the GNT and host data of that request
+``EVICTING``     EVICT sent, waiting for CMP
+===============  ===========================================================================
 
-Flags beside the state record whether the write data is in the buffer (and
-whether its enables are all set), how many host data beats have returned, a
-parked snoop, the number of conflicts (0 to 2), and the two give-back causes
-(enables not all set after RD_OWN, host data dropped).
+Flags beside the state hold the line's kind (full, partial or push), whether
+its write data is in the buffer, whether its GNT and how many host data beats
+are still due, a pending give-back, whether a conflict has been seen, a parked
+snoop, and whether a younger line to the same address waits behind it.
 
 A line's data is ready when its beat is in the buffer and, for RD_OWN_DATA, both
-host beats are in the merge queue. An OWN line whose data is ready, or a PUSH
-line whose beat is in the buffer, joins the leave queue and moves to LEAVE. The
-entry is freed at the edge that puts its second beat into the ``ltx_dat`` port
-register, and its slot is released at the same edge. A line with a snoop parked
-on it keeps its entry until the answer has been written, so that a younger line
-to the same address never sends its request ahead of that answer (the answer
-would make the younger request stale).
+host beats are in the merge queue. A line is freed after its second beat has
+entered the ``ltx_dat`` port register, and its slot is released when that half
+is read. A line with a snoop parked on it keeps its entry until the answer has
+been written, so that a younger line to the same address never sends its
+request ahead of that answer (the answer would make the younger request
+stale).
 
 Lookup pipeline
 ---------------
 
-The pipeline has two stages, select and decide, and a tag write stage.
+The pipeline has two stages, select and decide. The tag macro is written one
+edge after the decision.
 
 Select (one core cycle) chooses one operation and drives the read address of
 every tag macro with its set, with no register between. The priority is: a
-deferred snoop answer, a snoop, a line action, a new line. A line action is any
-request that needs the line address back from the tag macro. These are a
-reissue after a conflict, the request of a line leaving WAIT, an EVICT, the new
-request after a give-back, and a fallback PUSH request. A new line is
-selected only when its set has a free way (counting an allocation in the decide
-stage), the lookahead limit allows it and a request credit is free. An
-operation that will send a message is selected only while a credit is free for
-it.
+snoop, then a line action, then a new line. A line action is any message that
+needs the line address back from the tag macro, which is every message of a
+line in ``ISSUE``: a reissue after a conflict, the request of a line leaving
+``WAIT``, an EVICT, the request after a CMP, and a fallback PUSH request. The
+link credit for the message is reserved in select, so an operation that will
+send a message is selected only while a credit is free for it. A new line is
+also held back while the lookahead limit is reached.
 
 Decide (one core cycle) has the macro data about 218 ps after the edge. It
 compares the tag in every way, compares against the tags whose macro write is
-still in flight, reads the state flops and makes the decision. At the end of
-the cycle it writes the state flops, the ``ltx_req`` or ``ltx_rsp`` port
-register and the tag write register. Decide is also the one stage that
-applies every link response (GNT, CMP), every host data beat, every write-data
-arrival and the leave progress to the state flops, so a meeting of two events on
-one line in one cycle is decided in one place.
+still in flight, reads the entry flops of the set through a 64:1 select and
+makes the decision. At the end of the cycle it writes the entry flops, the
+``ltx_req`` or ``ltx_rsp`` port register and the tag write register. A new line
+whose set turns out to be full is not taken from the line queue, and it is
+tried again every other cycle. The entry flops also take every link response
+(GNT, CMP), every host data beat, every write-data arrival and the leave
+progress in the same cycle, in a fixed order (data and link events, then the
+lookup decision, then the data scheduler), so a meeting of two events on one
+line in one cycle is decided in one place.
 
-Tag write takes one more cycle, and the macro is written at the following edge.
+The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
+in a park table of four and are written into the ``ltx_rsp`` port register in a
+cycle in which decide holds no snoop.
+
 A lookup decided in cycle c has read the macro at the edge that started c. The
-tags decided in cycles c-1 and c-2 are not yet in the macro data it sees (a read
-at the edge of a write returns the old word). These two tags are held in flops
-with their set and way and are compared as well. Without this, a second line to
+tags decided in cycles c-1 and c-2 are not yet in the macro data it sees (a
+read at the edge of a write returns the old word). These two tags are held in
+flops with their set and way and are compared as well. Without this, a second line to
 address X two lookups behind the first misses, takes a second way, and X is in
 flight twice.
 
-The state update feeds the next decision through the flops, so the
-allocate-versus-snoop loop closes in one cycle. Within one cycle, events see
-the state from the start of the cycle, with these precedences:
+Decide reads the entry flops directly, so a line allocated in one cycle is
+seen by the lookup of the next, and the allocate-versus-snoop loop closes in
+one cycle with no separate bypass. Within one cycle, events see the state from
+the start of the cycle, with these precedences:
 
 * A GNT and a snoop decision for the same line make the GNT stale.
 * A host data beat and the arrival of that line's write data make the beat
-  arrive first, so it is dropped and the line redone.
-* A snoop decision and the line's second beat entering the port register see
-  the line still valid, so the answer is RSP_I_WB.
+  arrive first, so it is dropped and the line gives its ownership back.
+* A snoop decided in the cycle in which a line is freed misses that line. Its
+  RSP_I still leaves in a later cycle than the line's second beat.
 
 Snoop path
 ----------
@@ -285,62 +307,79 @@ e3      host                       host samples ``ltx_rsp_valid``
 By this count an uncontended snoop takes 3 edges from e0 to e3, against a limit
 of 5 (the requirements, Targets). Counted from the host edge that launches the
 snoop to the host edge that samples the answer, it is 4 core cycles. A snoop
-is uncontended when no deferred answer and no older snoop wait for the select
-and an ``ltx_rsp`` credit is free. The testbench prints this count as
-``FIGURE snoop_cycles``.
+is uncontended when no older snoop waits and an ``ltx_rsp`` credit is free. The
+snoop receive buffer (four entries) is bypassed while it is empty, so an
+uncontended snoop goes from the port register straight to select. The
+testbench prints this count as ``FIGURE snoop_cycles``.
 
 The decide cycle is the tight one. At the slow corner the macro read is taken
 as 240 ps (the kit's model gives 218 ps and has no corners, so this figure is
 an estimate), which leaves about 690 ps for the compares, the decision and the
 setup of the port register after 30 ps of uncertainty and 40 ps of setup.
 
-Snoops hold their receive-buffer entry (four, one per credit) until they are
-answered, and the credit pulse follows the answer by one cycle. A credit can
-therefore carry at most one snoop every five core cycles, so snoops take at
-most four slots in five and line actions and new lines are never starved.
+A snoop's credit is returned only after its answer has been written, and the
+credit pulse follows the answer by one cycle. A credit can therefore carry at
+most one snoop every five core cycles, so snoops take at most four slots in
+five and line actions and new lines are never starved.
 
 Line rules
 ----------
 
 These rules decide every outcome in the tracker. "The oldest matching way" is
-the one way to an address that is not in WAIT.
+the one way to an address that is not in ``WAIT``.
 
-* A new line to an address already in flight takes its own way in WAIT, behind
-  the youngest line to that address. It moves to READY when that line's entry
-  is freed, and only then sends its request. It does not stall the pipeline.
+* A new line to an address already in flight takes its own way in ``WAIT``,
+  behind the youngest line to that address. It moves to ``ISSUE`` when that
+  line's entry is freed (or its parked answer has been written), and only then
+  sends its request, in a later cycle than the older line's last beat. It does
+  not stall the pipeline.
 * A snoop is resolved against the oldest matching way.
-* A snoop that misses, or hits a line in READY, EVICT or STALE, or a push line,
-  is answered RSP_I at once and changes nothing.
-* A snoop that hits a line in REQ, or in OWN without its data ready, is a
-  conflict. It is answered RSP_I at once, the line goes to STALE, its conflict
-  count goes up by one, any host data of that request is dropped, and an EVICT
-  not yet sent is dropped too, because the answer already gives the line up.
-* A STALE line waits until the GNT and, for RD_OWN_DATA, both host data beats of
-  its request have returned, and these are dropped. It then goes to READY and is
-  reissued (RD_OWN or RD_OWN_DATA by the rule above). A TXID is therefore never
-  reused while a message for it can still arrive.
-* A line whose conflict count reaches 2 is sent as a PUSH once its stale
-  messages have returned. It needs no ownership and always completes.
-* A snoop that hits an owned line that is leaving, or whose data is ready,
-  parks on the line. Its answer RSP_I_WB is written as a deferred answer after
-  the line's second WB beat has left, so it is always sent in a later cycle than
-  that beat.
+* A snoop that misses, or hits a line in ``ISSUE``, ``STALE`` or
+  ``EVICTING``, or a push line, is answered RSP_I at once. It changes nothing,
+  except that a give-back EVICT not yet sent is dropped, because the answer
+  already gives the line up.
+* A snoop that hits an ownership line in ``REQ`` (requested, or granted
+  without its data ready) is a conflict. It is answered RSP_I at once, the line
+  goes to ``STALE`` and any host data of that request is dropped.
+* A ``STALE`` line waits until the GNT and, for RD_OWN_DATA, both host data
+  beats of its request have returned, and these are dropped. If that GNT was
+  stale (it reached the decide stage in the cycle of the snoop decision or
+  later), the line gives it back: it sends EVICT under the same TXID and waits
+  for CMP. It is then reissued (RD_OWN or RD_OWN_DATA by the rule above). A TXID
+  is therefore never reused while a message for it can still arrive.
+* A line that meets its second conflict is sent as a PUSH once its stale
+  messages have returned (and its give-back EVICT has had its CMP). It needs no
+  ownership and always completes.
+* A snoop that hits an ownership line in ``READY`` or ``SEND`` parks on the
+  line. Its answer RSP_I_WB is written from the park table after the line's
+  second WB beat has entered the port register, so it is always sent in a later
+  cycle than that beat.
 * Host data for a line whose write data is not in the buffer is accepted and
-  dropped. The line waits for its GNT and both beats, gives its ownership back
-  (EVICT, CMP) and asks again with RD_OWN_DATA once its write data has arrived.
+  dropped. Once one beat of a request is dropped, so is the rest of that
+  request's host data. The line waits for its GNT and both beats, gives its
+  ownership back (EVICT, CMP) and asks again with RD_OWN_DATA once its write
+  data has arrived. A first host beat that finds no room in the merge queue is
+  dropped in the same way.
 
-A snoop makes every request of the block outstanding for that line at the
-moment of the answer stale. A request sent after the answer is a new request
-and its GNT is not stale. ``REISSUES`` counts reissue requests after a first
-conflict and ``FALLBACKS`` counts fallback PUSH requests.
+The give-back of a stale GNT is needed because the block cannot tell a GNT that
+its snoop overtook from a GNT that the host sent after taking the answer. In the
+second case the host records the block as owner again (see Protocol models).
+The host answers the EVICT with CMP and clears its record if that TXID held the
+line. A request sent after the answer is a new request and its GNT is not
+stale.
+
+``REISSUES`` counts reissue requests after a first conflict and ``FALLBACKS``
+counts fallback PUSH requests, both when the request is sent. The give-backs
+(of a stale GNT, after an enable mismatch, after dropped host data) count in
+neither.
 
 Full set
 --------
 
-A new line whose set has no free way stays at the head of the line queue. The
-select does not take it until a way of that set is freed, and snoops and line actions
-go on meanwhile. The lines behind it wait too, because lines are looked up in
-order. This cannot deadlock. Every line already in the tracker is older, so
+A new line whose set has no free way stays at the head of the line queue, and
+it is tried again every other cycle until a way of that set is freed. Snoops
+and line actions go on meanwhile. The lines behind it wait too, because lines
+are looked up in order. This cannot deadlock. Every line already in the tracker is older, so
 its beat comes before any beat of the waiting lines, and the lines in the full
 set need only the host to finish.
 
@@ -358,19 +397,30 @@ value is 64, the legal range 1 to 64.
 Data leaving and merge
 ======================
 
-Ready lines leave one at a time. The order among them is free, but no ready
-line is passed over indefinitely. The leave select takes a line, reads beat 0
-and then beat 1 from the buffer on consecutive cycles where ``ltx_dat`` credits
-allow, and the read data pass through the merge into the ``ltx_dat`` port
-register. No beat of another
-line goes between the two beats of a line.
+Ready lines leave one at a time. A round-robin pick register offers the next
+ready line, so the order among them is free but no ready line is passed over
+indefinitely. The data scheduler takes a line from the pick register every
+second cycle, reads beat 0 and then beat 1 from the buffer on consecutive
+cycles, and each half leaves on ``ltx_dat`` in the cycle after its read, so
+``ltx_dat`` can carry a beat in every cycle. Each half takes its own
+``ltx_dat`` credit, and no beat of another line goes between the two beats of a
+line. The merge sits between the buffer's read data and the ``ltx_dat`` port
+register. The slot is released in the cycle in which its second half is read,
+because the dp side can write it again no earlier than two core cycles later.
+
+From the edge at which the GNT (or, for RD_OWN_DATA, the last host beat) is
+taken into its port register, beat 1 of an owned line whose data is in the
+buffer enters the ``ltx_dat`` port register 6 edges later. A push whose data
+is in the buffer at lookup has its first beat in that register 5 edges after
+the decision.
 
 The merge queue holds host data beats of RD_OWN_DATA lines. It is the
 ``lrx_dat`` receive buffer, eight 256-bit entries, one per credit. A beat stays
-in its entry until its merged beat has entered the ``ltx_dat`` port register,
-or until it is dropped, and its credit returns in the next cycle. The merge
-takes byte i from the buffer where enable i is set and from the host beat
-otherwise. The merged line leaves as two WB beats with all enables set.
+in its entry until its half is read for the merge, or until it is dropped, and
+its credit pulse is registered at the pin two edges after the entry is freed. A
+line with one beat stored keeps an entry free for its second, so the queue
+cannot fill with halves. The merge takes byte i from the buffer where enable i
+is set and from the host beat otherwise. The merged line leaves as two WB beats with all enables set.
 
 A merge queue that kept host data for lines without write data could fill up
 while the lines holding every buffer slot wait for host data behind it. Host
@@ -391,9 +441,16 @@ write descriptor once ``retire_count`` has counted past k (modulo 128).
 
 Every descriptor gets a record in ``cpl_queue`` when it is accepted. Records
 of configuration and bad descriptors are complete at once, but leave only
-behind every older record. The queue holds 32 records, and ``desc_ready`` is 0
-while it is full, so at most 32 descriptors wait for their completion and the
-6-bit and 7-bit counts never alias.
+behind every older record. The queue holds 64 records of 23 bits (descriptor
+tag, opcode, status and a write flag), and the values read by CFG_RD wait in a
+separate queue of four and join their record as it moves into the ``cpl_``
+port register. ``desc_intake`` stops taking descriptors while the record queue
+is full or the read-value queue is nearly full. At most 64 descriptors of any
+kind therefore wait for their completion, and the 6-bit sequence number and the
+7-bit ``retire_count`` never alias.
+
+With an empty queue, a configuration descriptor's completion reaches
+``cpl_valid`` 8 core cycles after its transfer.
 
 Configuration descriptors act in the ``clk_dq`` cycle after their transfer. A
 CFG_WR to ``LOOKAHEAD`` limits every lookup from a few core cycles later,
@@ -413,41 +470,36 @@ taken again. At one line per 2 ns, 128 slots allow a mean slot life of 256 ns.
 With the host round trip R, the block's own latency L and the lead D by which a
 descriptor's transfer precedes its first beat, the slot life is R + L - D.
 
-L is the sum of two parts. The following table estimates it from the pipeline.
-The estimate assumes an idle descriptor queue and line queue, a free way, free
-credits, and a host that sends the GNT for an RD_OWN line with no data. The
-testbench measures the port-visible parts (descriptor to request, GNT to second
-beat), and its figures replace these.
+L is the sum of two parts, and the tables below take them from the built
+pipeline. They assume an idle splitter and line queue, a free way, free credits,
+and a host that sends the GNT of an RD_OWN line with no data. R is counted from
+the edge at which the host samples the request to the edge at which the block
+samples the GNT (for RD_OWN_DATA, the later of the GNT and the last data beat).
 
 =============================================================  ==========
 step, descriptor to request                                    ns
 =============================================================  ==========
 descriptor transfer into the ``desc_`` port register           0
-descriptor queue (``clk_dq``)                                  4
-splitter record registers (``clk_dq``)                         8
-core crossing register, end of the ``dq_first`` cycle          9
-two core pipeline registers toward the tracker                 11
-line queue                                                     12
-select, tag macro read address sampled                         13
-decide, ``ltx_req`` port register                              14
-host samples the request                                       15
+first line record in the splitter's output registers           8
+line queue, at the end of the ``dq_first`` cycle               9
+select, tag macro read address sampled                         10
+decide, ``ltx_req`` port register                              11
+host samples the request                                       12
 =============================================================  ==========
 
 =============================================================  ==========
 step, GNT to slot reuse                                        ns
 =============================================================  ==========
 GNT into the ``lrx_`` port register                            0
-decide, line owned and queued to leave                         1
-leave select, buffer read of beat 0                            2
-beat 0 into ``ltx_dat``, buffer read of beat 1                 3
-beat 1 into ``ltx_dat``, entry freed, slot released            4
-release event register at the next dp edge                     4 to 5
-slot back in the free list                                     6 to 7
-first beat that can take the slot                              8 to 9
+second half read from the buffer, slot queued for release      5
+beat 1 into ``ltx_dat``                                        6
+release event register, at the next ``clk_dp`` edge            6 to 7
+release taken by the dp domain                                 8 to 9
+``wdata_ready`` raised for the returned slot                   10 to 11
+first beat that can take the slot                              12 to 13
 =============================================================  ==========
 
-So L is about 15 + 8.5 = 23.5 ns. R is counted from the edge at which the host
-samples the request to the edge at which the block samples the GNT.
+So L is about 12 + 12.5 = 24.5 ns.
 
 Descriptor lead
 ---------------
@@ -458,39 +510,43 @@ Full rate needs R + L - D of at most 256 ns, so D must be at least R + L -
 ===========  ==========================  ==================================
 R            lead D needed at full rate  in whole ``clk_dp`` cycles (lines)
 ===========  ==========================  ==================================
-250 ns       18 ns                       9
-255 ns       23 ns                       12
+250 ns       18.5 ns                     10
+255 ns       23.5 ns                     12
 ===========  ==========================  ==================================
 
 With no lead (a line's beat transfers in the same cycle as its descriptor),
-full rate holds up to R = 256 - 23.5, about 232 ns. This condition applies to
-every write kind, and the throughput runs check it at R = 250 ns and, with no
-lead, at R = 232 ns.
+full rate holds up to R = 256 - 24.5, about 231 ns. At R = 232 ns with no lead
+the estimate gives 31.9 B per core cycle. This condition applies to every write
+kind. In a steady stream the splitter makes lines as fast as the data port
+brings beats, so every line of a descriptor sees about the same lead as its
+first.
 
-In a steady stream the splitter makes lines as fast as the data port brings
-beats, so every line of a descriptor sees about the same lead as its first.
+The workload run holds R at 250 ns and offers descriptors and beats as fast as
+the block takes them. Lookups then run up to ``LOOKAHEAD`` (64) lines ahead of
+the data, a lead of well over 18.5 ns. The stride run measures the no-lead case
+at R = 232 ns.
 
-The lead must also fit under ``LOOKAHEAD``. A line is decided 14 ns after its
-descriptor, and its beat's arrival reaches the decide stage D + 4 ns after, so
-about (D - 10 ns) / 2 ns lines are looked up ahead of their data. The 23 ns
-lead needs a limit of at least 7 lines, well under the default of 64.
+The lead must also fit under ``LOOKAHEAD``. A line is decided 11 ns after its
+descriptor, and its beat's arrival reaches the core D + 3 ns after, so about
+(D - 8 ns) / 2 ns lines are looked up ahead of their data. The 23.5 ns lead
+needs a limit of at least 8 lines, well under the default of 64.
 
-Too much lead has the opposite cost. Host data returns 15 ns + R after the
+Too much lead has the opposite cost. Host data returns R + 12 ns after the
 descriptor, and a line whose host data arrives before its write data is redone
 (EVICT, CMP and a second request). With the lookahead full, D can reach
-2 ns x ``LOOKAHEAD`` + 10 ns, so with a host faster than about 2 ns x
+2 ns x ``LOOKAHEAD`` + 8 ns, so with a host faster than about 2 ns x
 ``LOOKAHEAD`` the limit should be lowered to about R / 2 ns lines.
 
 Tracker sizing
 --------------
 
-An entry is taken at the decision (14 ns) and freed when the second beat
-leaves, 4 ns after the GNT, so it lives R + 5 ns when the data is in time. At
-one line per 2 ns that is about 128 lines in flight at R = 250 ns and 130 at
-R = 255 ns. As an upper bound, every entry either holds a slot or is a line
-looked up ahead of its data, so at most 128 + ``LOOKAHEAD`` = 192 entries are in
-use. This fits 64 x 3 = 192 entries exactly, which is why 3 ways is the least
-and 64 the largest lookahead.
+An entry is taken at the decision (11 ns) and freed one cycle after its second
+beat has entered the ``ltx_dat`` register, 7 ns after the GNT. It lives about
+R + 8 ns when the data is in time. At one line per 2 ns that is about 129 lines
+in flight at R = 250 ns and 132 at R = 255 ns. As an upper bound, every entry
+either holds a slot or is a line looked up ahead of its data, so at most
+128 + ``LOOKAHEAD`` = 192 entries are in use. This fits 64 x 3 = 192 entries
+exactly, which is why 3 ways is the least and 64 the largest lookahead.
 
 =================  ==========  ==============================================
 ``TRACKER_WAYS``   entries     ways per set taken by sequential lines, 250 ns
@@ -507,51 +563,72 @@ shared by two packed descriptors.
 Descriptor limit
 ----------------
 
-At most 32 descriptors wait for their completion. A descriptor of n lines lives
+At most 64 descriptors wait for their completion. A descriptor of n lines lives
 from its transfer to the transfer of its completion for about R + 33 ns +
-2 ns x (n - 1) (request 15 ns, last beat 4 ns after its GNT, retirement and the
-completion path about 14 ns). At full rate one arrives every 2n ns. Keeping 32
-or fewer in flight at R = 250 ns therefore needs an average of about 4.5 lines
-(about 290 B) per descriptor. Shorter descriptors are limited by this count
-before anything else, for example to about 14 B per core cycle for aligned
-128 B descriptors. The 6-bit sequence number would allow up to 63 in flight,
-which would bring the average down to about 2.3 lines. This is an open item of
-the design review.
+2 ns x (n - 1) (request 12 ns, last beat 6 ns after its GNT, retirement and the
+completion path about 15 ns). At full rate one arrives every 2n ns. Keeping 64
+or fewer in flight at R = 250 ns therefore needs an average of about 2.2 lines
+(about 140 B) per descriptor. For example, aligned 128 B descriptors live about
+285 ns and would need 71 in flight, so 64 give them about 28.8 B per core
+cycle.
 
 Host data credits
 -----------------
 
-When every line is RD_OWN_DATA, ``lrx_dat`` runs one beat per core cycle, so
-each of the eight credits must come back within eight cycles. A host beat
-sampled at edge h0 whose GNT is already in enters ``ltx_dat`` merged at h4 and
-its credit is seen by the host at h6. The host must therefore answer a credit
-with a beat that the block samples within two core cycles, and send the GNT no
-later than the data. The testbench's host model does both.
+When every line is RD_OWN_DATA, ``lrx_dat`` must carry one beat per core cycle,
+so each of the eight credits must come back within eight cycles on average.
+Take a host beat 1 sampled at edge h0 whose GNT is already in. Its half is read
+for the merge in the cycle before h5, the entry is freed at h5, the credit pulse
+is registered at h7 and the host sees it at h8. A host that answers at once has
+its next beat sampled at h9, so a credit turns over in 9 cycles for beat 1 and
+8 for beat 0. An all-partial stream is therefore held to about 16 beats in 17
+cycles, about 30 B per core cycle, even when the host answers every credit at
+once and sends the GNT no later than the data. This is listed as open in the
+design review.
 
 Queue sizes
 -----------
 
-==================================  ==================  =========================================
-queue                               size                when full
-==================================  ==================  =========================================
-descriptor queue (``desc_intake``)  4 write descr.      ``desc_ready`` is 0
-completion queue                    32 records          ``desc_ready`` is 0
-line queue                          8 lines             ``line_room`` is 0, the splitter waits
-arrival queue                       128 slots           cannot overflow (one entry per slot)
-slot free list                      128 slots           empty: ``wdata_ready`` is 0
-snoop receive buffer                4 snoops            host holds no credit
-``lrx_rsp`` receive buffer          8 messages          host holds no credit
-merge queue (``lrx_dat`` buffer)    8 beats             host holds no credit
-in-flight tag compare               2 tags              never (one per cycle)
-==================================  ==================  =========================================
+======================================  ==================  =========================================
+queue                                   size                when full
+======================================  ==================  =========================================
+splitter descriptor queue               8 write descr.      ``desc_ready`` is 0
+completion queue                        64 records          ``desc_ready`` is 0
+CFG_RD read values                      4 values            ``desc_ready`` is 0 while nearly full
+line queue                              12 lines            ``line_room`` is 0 above 6 lines, the
+                                                            splitter waits
+arrival (order) queue                   128 entries         cannot overflow (one entry per slot or
+                                                            per line looked up ahead)
+slot free list                          128 slots           empty: ``wdata_ready`` is 0
+slot release queue                      4 slots             cannot overflow (two leave per dp cycle)
+snoop receive buffer                    4 snoops            host holds no credit
+park table                              4 answers           cannot overflow (one per snoop credit)
+``lrx_rsp`` credits                     8 messages          host holds no credit
+merge queue (``lrx_dat`` buffer)        8 beats             host holds no credit
+retire table                            64 descriptors      cannot overflow (64 wait at most)
+in-flight tag compare                   2 tags              never (one per cycle)
+======================================  ==================  =========================================
+
+The ``desc_`` and ``wdata_`` ports raise ready only if every queue behind them
+has room for the transfer in the port register, for one that may transfer at
+this edge, and for one more.
 
 Packed, unaligned short descriptors
 -----------------------------------
 
 Descriptors that share a line (packed back to back at an offset inside a line)
 make the younger copy of the shared line wait for the older one, which costs a
-second round trip on that line. This case does not reach full rate and is
-listed as open in the design review, with its arithmetic.
+second round trip on that line. Take 128 B descriptors packed at offset 32, so
+each has three lines and its first line is the last line of the one before.
+With R = 250 ns and an 18.5 ns lead, the younger copy of the shared line holds
+its slot for about 2R + 31.5 ns - D, about 513 ns, and the other two lines for
+256 ns, so the mean is about 342 ns and 128 slots give about 24 B per core
+cycle. With lookups running the full lookahead ahead, the slots no longer bind,
+but each descriptor lives about two round trips (about 545 ns) and the 64
+descriptors in flight hold the rate to about 22 B per core cycle. This case
+does not reach full rate. The workload run measures it as
+``FIGURE packed128_bytes_per_core_cycle``, and it is listed as open in the
+design review.
 
 
 Clocks and modes
@@ -561,26 +638,31 @@ Clocks and modes
 clock         source                    period       phase
 ============  ========================  ===========  =====================================
 clk_core      west-edge pin             1.0 ns       root
-clk_dp        divider ``dp_div``        2.0 ns       rising edges on core rising edges
-clk_dq        divider ``dq_div``        4.0 ns       every rising edge is a clk_dp rising
+clk_dp        ``dp_divider`` flop       2.0 ns       rising edges on core rising edges
+clk_dq        ``dq_divider`` flop       4.0 ns       every rising edge is a clk_dp rising
                                                      edge
 ============  ========================  ===========  =====================================
 
-``dp_div`` toggles every core cycle. ``dq_div`` toggles in the cycles in which
-``dp_div`` rises, that is while ``dp_div`` is 0. Both are flops on
-``clk_core`` beside the ``clk_core`` pin. Each drives a ``clock_mux`` that
-selects ``clk_core`` when ``scan_mode`` is 1, and the generated clocks are
-defined on the mux outputs, as divide-by-2 and divide-by-4 of ``clk_core``. All
-four states of the two dividers are points of the sequence, so no start state
-is illegal.
+The 2:1 divider toggles every core cycle. The 4:1 divider toggles in the
+cycles in which the 2:1 divider rises, that is while it is 0. Both are flops on
+``clk_core`` beside the ``clk_core`` pin, and their next state is computed from
+copies of them, so the divider flops drive only the clock muxes. Each drives a
+``clock_mux`` that selects ``clk_core`` when ``scan_mode`` is 1. The kit has no
+2:1 clock mux, so the wrapper holds an ``AO22x2_ASAP7_75t_R`` with an inverter
+on the static select. The generated clocks are defined on the mux outputs
+(``u_clock_reset.u_clk_dp_mux.u_cell/Y`` and
+``u_clock_reset.u_clk_dq_mux.u_cell/Y``), as divide-by-2 and divide-by-4 of
+``clk_core``. All four states of the two dividers are points of the sequence,
+so no start state is illegal.
 
 ``phase_dp`` is 1 in every core cycle that starts with a ``clk_dp`` rising
 edge, and ``phase_dq`` in every core cycle that starts with a ``clk_dq`` rising
-edge. They are core registers loaded with the dividers' next state, so
-``phase_dp`` equals ``dp_div`` and ``phase_dq`` equals ``dp_div & dq_div``. The
+edge. They are flops of their own, loaded with the dividers' next state, so
+``phase_dp`` follows the 2:1 divider and ``phase_dq`` is the AND of both. The
 transport engine uses them to keep its 500 and 250 MHz clocks in phase with
-ours. The core units get the same signals as the strobes ``dp_first`` and
-``dq_first``.
+ours. The core units get the same values as the strobes ``dp_first`` and
+``dq_first``, and as ``dp_last`` and ``dq_last`` for the core cycle that ends
+with a divided edge.
 
 ======  ==========================================  ===========================
 mode    clocks                                      held by case analysis
@@ -591,11 +673,11 @@ shift   clk_core 10 ns on every flop                ``scan_mode`` 1, ``scan_en``
 
 Setup uncertainty is 30, 60 and 120 ps on the three clocks and hold uncertainty
 8 ps, with 5% OCV (the requirements, Clocks and modes). Every flop is a scan
-flop, the dividers' and synchronizers' own included. About 20 chains of at most
-600 flops are stitched by location and never mix functional clock domains.
-Clock gates (``clock_gate``) take ``scan_en`` on their test enable. They gate
-the wide registers that load only on a transfer, such as the port data
-registers and the merge queue entries.
+flop, the dividers' and synchronizers' own included. The flow stitches 20
+chains by location, with at most 900 flops each, and no chain mixes functional
+clock domains. Clock gates (``clock_gate``) take ``scan_en`` on their test
+enable. They gate the wide registers that load only on a transfer, such as the
+port data registers and the merge queue entries.
 
 Crossings
 ---------
@@ -614,16 +696,18 @@ dp to core            ``arrive_valid``, ``arrive_slot``,          as above with 
                       ``arrive_full``                             dp cycle
 core to dq            ``line_room``, ``retire_count``,            the core register is written only at
                       ``stat_inflight``, ``stat_reissues``,       core edges that are dq edges and held for
-                      ``stat_fallbacks``, dq domain reset         the dq cycle
+                      ``stat_fallbacks``                          the dq cycle
 core to dp            ``release_valid[1:0]``, ``release_slot0``,  the same at dp edges, up to two slots per
-                      ``release_slot1``, dp domain reset          dp cycle
+                      ``release_slot1``                           dp cycle
+core to dp and dq     reset and halt requests                     level signals from core registers, each
+                                                                  taken by one flop in its domain
 dp to core (macro)    buffer contents                             written at a dp edge, read no earlier than
                                                                   the core edge after the arrival report
 ====================  ==========================================  ==========================================
 
-``line_room`` is 1 when the line queue can take two more lines beyond every
-pair already between the splitter and the queue, including the pair the
-splitter may issue at the same edge. The line queue holds 8 lines.
+``line_room`` is 1 while the line queue holds 6 lines or fewer, which leaves
+room for every pair already between the splitter and the queue, including the
+pair the splitter may issue at the same edge. The line queue holds 12 lines.
 
 The divided clocks have about 180 to 200 ps of tap buffer, divider flop and mux
 ahead of their trees. The trees are therefore built to their own limits
@@ -634,7 +718,7 @@ register loses that much setup, so it has about 900 ps less the register
 delays. A path from a core register to a divided register has to be held for
 the offset plus the 8 ps hold uncertainty, so it gets hold buffers. There are
 about 100 such bits (the release, retire and statistics registers and the
-two domain resets). The path-class table of the hand-off states the offset
+reset and halt requests). The path-class table of the hand-off states the offset
 measured on the tree.
 
 The reset pins are asynchronous. Each drives only the first flop of its
@@ -647,36 +731,46 @@ Resets
 
 Every flop has a synchronous reset or none. The three reset pins are
 synchronized on ``clk_core`` by two-flop ``reset_sync`` instances, and the
-sequencer in ``clock_reset`` makes every domain reset from them. The dp and
-dq domain resets are core registers re-registered once in their own domain.
+sequencer in ``clock_reset`` makes every domain reset from them. The dp and dq
+domain resets, and the halts that close their ports first, are core registers
+taken once more in their own domain.
 
 ==============================  ==============================================================
 reset                           effect
 ==============================  ==============================================================
-``rst_core_n`` alone            core domain reset at once (after the synchronizer), dp and dq
-                                domains forced into reset. After 16 core cycles the dividers
-                                are held low. At release both dividers start on one core edge,
-                                in phase, the core domain leaves reset at that edge, and the dp
-                                and dq domains stay in reset for 16 more core cycles. The block
-                                forgets every transaction, so the host link must be reset with
-                                it.
-``rst_dp_n`` or ``rst_dq_n``    both transport domains (dp and dq) go into reset and the core
-alone                           domain flushes. The transport domains leave reset 16 core
-                                cycles after both pins are high and the flush has ended.
+``rst_core_n`` alone            the core domain is reset about 3 core cycles after the pin
+                                falls, the transport ports are halted and the dp and dq
+                                domains are reset. The dividers run 16 more core cycles, so
+                                that the divided domains see their reset, and then stop low.
+                                They start again, both on one core edge, once the pin is high
+                                and they have been stopped for at least 3 cycles. The core
+                                domain leaves reset at that edge, so its first cycle has
+                                ``dp_first`` and ``dq_first`` at 1. The dp and dq domains stay
+                                in reset 16 more core cycles. The block forgets every
+                                transaction, so the host link must be reset with it.
+``rst_dp_n`` or ``rst_dq_n``    both transport domains (dp and dq) are halted and reset, and
+alone                           the core domain flushes. The transport domains leave reset 16
+                                core cycles after the flush has ended and both pins are high.
                                 The dividers keep running.
 both transport pins             as one transport reset, held while either pin is low
-``rst_core_n`` with either      as ``rst_core_n``. A transport pin still low after the core
-transport pin                   reset keeps the transport domains in reset, and the flush
-                                (of an empty tracker) ends at once.
+``rst_core_n`` with either      as ``rst_core_n``, which also starts over if it is sampled low
+transport pin, or during a      during a flush or while the transport domains wait to leave
+flush                           reset. A transport pin still low after the core reset keeps
+                                the transport domains in reset, and the flush (of an empty
+                                tracker) ends at once.
 ==============================  ==============================================================
 
-While a domain is in reset its ports accept nothing. ``desc_ready`` and
-``wdata_ready`` are cleared at the same edge as the domain's re-registered
-reset, which is one cycle of that clock before the domain's other flops are
-reset, and they rise again only after the domain has left reset. ``cpl_valid``
-is 0 over the same span. The core-domain counters (``INFLIGHT``,
-``REISSUES``, ``FALLBACKS``) are reset by ``rst_core_n`` only, and
-``LOOKAHEAD`` by any reset of the dq domain.
+While a domain is in reset its ports accept nothing. The halt reaches a domain
+four core cycles (one ``clk_dq`` cycle) before its reset, and ``desc_ready``
+and ``wdata_ready`` fall at the first edge of the domain's clock that sees the
+halt. A transfer taken at that edge is lost. Ready rises again one cycle of the
+domain's clock after the domain has left reset. ``cpl_queue`` releases nothing
+while halted, so ``cpl_valid`` is 0 over the same span. On ``rst_core_n`` the
+transport ports can still take transfers until the halt arrives, up to 8 core
+cycles after the pin falls, and those are lost with everything else.
+
+The core-domain counters (``INFLIGHT``, ``REISSUES``, ``FALLBACKS``) are reset
+by ``rst_core_n`` only, and ``LOOKAHEAD`` by any reset of the dq domain.
 
 Minimum lengths
 ---------------
@@ -688,27 +782,25 @@ end whatever the pin does. The sequencer, not the pin, stretches each domain
 reset to what that domain must clear.
 
 =====================  =============================================  ==============================
-domain reset           what it must clear                             length given by the sequencer
+domain reset           what it must clear                             length for a 4-cycle pulse
 =====================  =============================================  ==============================
-core                   every core flop (one edge), the link           from the synchronized pin
-                       credits and receive buffers, and the wait      until the dividers start, at
-                       for the dividers to stop                       least 17 core cycles
-dp and dq (core        the re-register flop and then the domain's     16 core cycles (four
-reset)                 flops, at two ``clk_dq`` edges (8 core         ``clk_dq`` edges) before the
-                       cycles) before the dividers stop, and again    dividers stop, and 16 after
-                       after they start                               they start
-dp and dq (transport   the same two ``clk_dq`` edges, the port        from the synchronized pin
-reset)                 handshakes (ready cleared first), every        until 16 core cycles after
-                       line of the tracker through the flush          the pins are high and the
-                                                                      flush has ended, at least
-                                                                      20 core cycles
+core                   every core flop, the link credits and          21 core cycles, until the
+                       receive buffers, and the wait for the          dividers start
+                       dividers to stop
+dp and dq (block       the domain flop that takes the reset, then     32 to 33 core cycles, of which
+reset)                 the domain's flops, at least two ``clk_dq``    12 before the dividers stop and
+                       edges before the dividers stop and again       16 after they start
+                       after they start
+dp and dq (transport   the same ``clk_dq`` edges, the port            at least 28 core cycles, until
+reset)                 handshakes (ready cleared first), every        16 core cycles after the pins
+                       line of the tracker through the flush          are high and the flush has
+                                                                      ended
 =====================  =============================================  ==============================
 
-A 4-cycle pulse on ``rst_core_n`` therefore holds the core domain in reset for
-at least 17 core cycles and the transport domains for at least 33. The first
-descriptor or beat after a reset is accepted at the first edge where ready is
-1, no earlier than 20 core cycles after the dividers start (or after the
-transport reset is released).
+The first descriptor or beat after a block reset can transfer at the first edge
+at which ready is 1, about 20 core cycles after the dividers start. After a
+transport reset it is one cycle of the port's clock after the transport domains
+leave reset.
 
 A reset can start in any cycle, including the cycle in which a crossing
 register changes. Every event that the core has taken before the flush starts is
@@ -720,37 +812,99 @@ slots, and ``retire_count`` and the descriptor numbering restart at 0.
 Flush
 -----
 
-The flush starts in the first core cycle in which the synchronized
-``rst_dp_n`` or ``rst_dq_n`` is low. Write data held in the buffer is lost,
-descriptors in the queues are dropped, and completions of lost descriptors are
-never sent. The tracker releases every line on the link without its data, in a
-way that leaves the host with no waiting requester and the block with no TXID
-in use.
+Take n as the core edge at which the synchronized ``rst_dp_n`` or ``rst_dq_n``
+is first seen low. The sequence is as follows.
+
+=========  ==================================================================
+edge       event
+=========  ==================================================================
+n          halt requested for both transport domains
+n + 4      reset requested for both transport domains
+n + 9      the last line record and arrival report have reached the core
+n + 12     ``flush`` rises in the core domain
+n + 16     earliest end of the flush, at the first cycle with ``flush_done``
+           at 1
+end + 16   transport resets fall, if both pins are high
+=========  ==================================================================
+
+Write data held in the buffer is lost, descriptors in the queues are dropped,
+and completions of lost descriptors are never sent. The tracker releases every
+line on the link without its data, in a way that leaves the host with no
+waiting requester and the block with no TXID in use.
 
 ================================================  ============================================
 line                                              flush action
 ================================================  ============================================
-in the line queue, or in WAIT or READY            freed, nothing is sent
-REQ                                               waits for the GNT and any host data, then
+in the line queue, in ``WAIT``, or in ``ISSUE``   freed, nothing is sent
+with no EVICT due
+``REQ``                                           waits for the GNT and any host data, then
                                                   EVICT and CMP, then freed
-owned, no beat left                               waits for any host data still due, then
+``READY``, owned, no snoop parked                 host data purged from the merge queue, then
                                                   EVICT and CMP, then freed
-owned, no beat left, snoop parked                 the snoop is answered RSP_I and the line is
-                                                  freed, since the answer gives the line up
-STALE                                             waits for its stale messages, then freed
-EVICT                                             waits for CMP, then freed
-push line, request sent, no beat left             both PUSH_DATA beats with all enables 0,
-                                                  then freed
-first beat left                                   the second beat from the buffer (merged for
+``READY``, owned, snoop parked                    host data purged, the snoop answered RSP_I,
+                                                  and the line freed, since the answer gives
+                                                  the line up
+``STALE``                                         waits for its stale messages, then gives a
+                                                  stale GNT back (EVICT, CMP), then freed
+``ISSUE`` with an EVICT due, or ``EVICTING``      EVICT and CMP, then freed
+push line, request sent, not yet leaving          both PUSH_DATA beats with all data and
+                                                  enables 0, then freed
+``SEND``                                          both beats as usual (merged for
                                                   RD_OWN_DATA), a parked snoop answered
                                                   RSP_I_WB, then freed
 ================================================  ============================================
 
 Snoops are answered by the normal rules during the flush, except that no line
-becomes ready to leave, so a snoop that hits an owned line whose first beat has
-not left is answered RSP_I at once. The flush ends when the tracker is empty
-and ``flush_done`` is 1. It takes about two round trips at most (a GNT, then an
-EVICT and its CMP), longer if the host holds back credits.
+becomes ready to leave, so a snoop that hits an owned line not yet taken by the
+data scheduler is a conflict and is answered RSP_I at once. The flush ends when
+the tracker, the park table, the lookup pipeline, the merge queue and the line
+queue are empty, which sets ``flush_done``. It takes about two round trips at
+most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.
+
+
+Protocol models
+===============
+
+Two Murphi models were checked before the tracker's RTL was written, and
+``make model`` runs them. The link model holds one address, two tracker entries
+and a host with a second requester, on unordered sub-channels, with one
+transport reset. The pipeline model runs the lookup cycle by cycle for one set,
+two ways and two addresses. Their scope, runs and what they leave out are in the Formal models
+document. Their counterexamples changed the rules of this specification in the
+following ways.
+
+* A GNT can reach the block after it has answered a snoop on that request and
+  still be fresh for the host, which took the request after the answer. The
+  block gives every such GNT back (see Line rules).
+* Two snoops outstanding for one line overwrote the parked snoop, and the first
+  was never answered. The host keeps at most one snoop per line outstanding.
+* Two PUSH lines using one TXID one after the other could have their
+  PUSH_DATA beats mixed up by a reordering data sub-channel. The host takes the
+  ``ltx_dat`` beats of one TXID in the order sent.
+* An RSP_I can sit behind PUSH_DATA beats that need their PUSH request, so a
+  host that took no request while its snoop was out deadlocked. The host takes
+  a PUSH request while its snoop of that line is outstanding.
+* An RSP_I_WB in the cycle of the last WB beat could reach the host first,
+  because the host's order rule covers only later cycles. RSP_I_WB leaves in a
+  later cycle than the last WB beat, and a waiting line's request in a later
+  cycle than the older line's last beat.
+
+The models also fixed these choices, which the build keeps. A WB ends the
+block's ownership once the host has applied both beats, and there is no other
+release message. Once one host data beat of a request is dropped, the rest of
+that request's host data is dropped too. An RD_OWN line whose beat lacks an
+enable waits for its GNT, sends EVICT and, after the CMP, RD_OWN_DATA, and this
+is not a conflict, while a snoop before that GNT is a conflict and the reissue
+is RD_OWN_DATA.
+
+The build differs from the models in three places, and these were not checked
+by them. The models count a snoop on a line whose request has not left as a
+conflict, while the build answers it RSP_I and counts nothing. The models pass
+every snoop answer through a small queue in front of the ``ltx_rsp`` register,
+while the build writes parked answers straight from the park table in a cycle
+in which decide holds no snoop. The pipeline model writes a tag into the macro
+two edges after its decision and compares three tags in flight, while the build
+writes it one edge after and compares two.
 
 
 Floorplan
@@ -790,13 +944,14 @@ before any halo. The row ends at the east edge, so it spans about x = 35 to
 228 um, and the north-west corner is left to the dq logic and the dividers.
 
 The nine buffer macros (four pairs and a single, about x = 35 to 170 um) sit
-above the boundary between the ``wdata_`` and ``ltx_`` pin segments, so the 576 write bits come up from the
-south and the read data go down to ``ltx_dat``. The four tag macros (two pairs, about
-x = 171 to 228 um) sit in the north-east above ``ltx_`` and ``lrx_``, so the snoop path from the
-``lrx_`` port register to the macro address and from the macro data to the
-``ltx_rsp`` register is short. The dq logic sits in the south-west near its
-pins and the dividers, and the line records reach the tracker through the core
-pipeline registers placed along the way.
+above the boundary between the ``wdata_`` and ``ltx_`` pin segments, so the 576
+write bits come up from the south and the read data go down to ``ltx_dat``. The
+four tag macros (two pairs, about x = 171 to 228 um) sit in the north-east above
+``ltx_`` and ``lrx_``, so the snoop path from the ``lrx_`` port register to the
+macro address and from the macro data to the ``ltx_rsp`` register is short. The
+dq logic sits in the south-west near its pins and the dividers. The line records
+go from the splitter's output registers straight into the line queue, so that
+crossing must fit one core period across the block.
 
 Pins
 ----

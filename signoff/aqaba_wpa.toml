@@ -29,8 +29,15 @@ model = ["models/fakeregfile_64x64.v"]
 # Reset pins
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_core_n", "rst_dp_n", "rst_dq_n"]
 reason = "asynchronous reset pins, each taken through a two-flop reset_sync on clk_core"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_dp_n", "rst_dq_n"]
+reason = "in shift the reset pins are held and the synchronizer flops are scan cells on clk_core"
 
 # Scan inserted by the flow
 [[inserted]]
@@ -38,3 +45,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan and global placement"
+
+# Ports outside the interface budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan and phase pins in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "phase_*"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+# Every port in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Packed 128 B descriptors at offset 32, an open case of the design
+[[goal]]
+figure = "bench_packed128_bytes_per_core_cycle"
+min = 32.0
