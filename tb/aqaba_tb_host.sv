@@ -15,6 +15,7 @@ package aqaba_tb_host_pkg;
     bit              revoked;
     bit [1:0]        written;
     bit              evicting;
+    bit              late_grant;
     longint          request_edge;
   } transaction_t;
 
@@ -44,6 +45,21 @@ package aqaba_tb_host_pkg;
     bit              write_back_seen;
   } snoop_t;
 
+  // A message the host takes later than it was sent, in the order sent per TXID
+  typedef struct {
+    bit              data;
+    link_out_t       seen;
+    longint          at;
+  } deferred_t;
+
+  typedef struct {
+    longint          at;
+    bit              response;
+    logic [2:0]      opcode;
+    longint unsigned line;
+    logic [8:0]      txid;
+  } event_t;
+
   class host_model;
     reference_model  reference;
     logic [511:0]    memory[longint unsigned];
@@ -66,7 +82,8 @@ package aqaba_tb_host_pkg;
     int snoop_hit_percent = 70;
     longint unsigned miss_base = 42'h300_0000;
     bit poll_lines[longint unsigned];
-    bit hold_lines[longint unsigned];
+    int hold_lines[longint unsigned];
+    bit hold_requests[longint unsigned];
 
     // Link state
     bit              in_reset;
@@ -89,8 +106,18 @@ package aqaba_tb_host_pkg;
     bit              line_done_now;
     longint unsigned line_done_line;
     int              last_dat_txid;
+    longint          wb_edge[longint unsigned];
+    longint          request_edge_of[longint unsigned];
+    longint          leave_edge_of[longint unsigned];
+    deferred_t       deferred[int][$];
+    longint unsigned deferred_line[int];
+    longint          deferred_release[int];
     link_in_t        drive;
     bit              trace;
+    bit              keep_log;
+    bit              watch_sets;
+    int              full_set_cycles;
+    event_t          log[$];
 
     // Counts
     int requests[8];
@@ -123,7 +150,7 @@ package aqaba_tb_host_pkg;
 
     function bit busy(int t);
       return txn[t].active && (txn[t].messages > 0 || txn[t].owner || txn[t].evicting ||
-             (txn[t].kind == REQ_PUSH && txn[t].written != 2'b11));
+             txn[t].late_grant || (txn[t].kind == REQ_PUSH && txn[t].written != 2'b11));
     endfunction
 
     function bit snoop_on_line(longint unsigned line);
@@ -141,12 +168,28 @@ package aqaba_tb_host_pkg;
     endfunction
 
     function bit idle();
-      if (outgoing.size() != 0 || snoops.size() != 0 || snoop_wait.size() != 0)
+      if (outgoing.size() != 0 || snoops.size() != 0 || snoop_wait.size() != 0 ||
+          deferred.size() != 0)
         return 0;
       for (int t = 0; t < 512; t++)
         if (busy(t))
           return 0;
       return 1;
+    endfunction
+
+    // Cycles in which some set has a request in flight on every way
+    function void count_full_sets();
+      for (int set = 0; set < 64; set++) begin
+        int ways;
+        ways = 0;
+        for (int way = 0; way < TRACKER_WAYS; way++)
+          if (txn[way * 64 + set].active)
+            ways++;
+        if (ways == TRACKER_WAYS) begin
+          full_set_cycles++;
+          return;
+        end
+      end
     endfunction
 
     // Test controls
@@ -170,8 +213,31 @@ package aqaba_tb_host_pkg;
         end
     endfunction
 
-    function void hold_line(longint unsigned line);
-      hold_lines[line] = 1;
+    // Requests of the line, and every later message on their TXIDs, wait in the host
+    function void hold_request(longint unsigned line);
+      hold_requests[line] = 1;
+    endfunction
+
+    function void release_request(longint unsigned line, longint at_edge);
+      hold_requests.delete(line);
+      foreach (deferred_line[t])
+        if (deferred_line[t] == line)
+          deferred_release[t] = at_edge;
+    endfunction
+
+    function int deferred_requests(longint unsigned line);
+      int count;
+      count = 0;
+      foreach (deferred[t])
+        foreach (deferred[t][k])
+          if (!deferred[t][k].data && deferred[t][k].seen.req_addr == line)
+            count++;
+      return count;
+    endfunction
+
+    // GNTs and host data of the line wait in the host, and its CMPs too when asked
+    function void hold_line(longint unsigned line, bit with_cmp = 0);
+      hold_lines[line] = with_cmp ? 2 : 1;
     endfunction
 
     function void release_line(longint unsigned line, longint gnt_edge, longint data_edge);
@@ -248,6 +314,11 @@ package aqaba_tb_host_pkg;
       outgoing.delete();
       snoops.delete();
       recent.delete();
+      wb_edge.delete();
+      deferred.delete();
+      deferred_line.delete();
+      deferred_release.delete();
+      hold_requests.delete();
       second_beat_due = 0;
       for (int i = 0; i < 3; i++) begin
         credits_held[i] = 0;
@@ -281,20 +352,55 @@ package aqaba_tb_host_pkg;
       m.ready = ready;
       m.issue = issue;
       m.issued = !(opcode == RSP_GNT && !data);
-      m.held = hold_lines.exists(line);
+      m.held = hold_lines.exists(line) && (data || opcode != RSP_CMP || hold_lines[line] == 2);
       outgoing.push_back(m);
       txn[t].messages++;
+    endfunction
+
+    function void defer(bit data, longint at, link_out_t seen);
+      deferred_t entry;
+      int t;
+      t = data ? seen.dat_txid : seen.req_txid;
+      entry.data = data;
+      entry.seen = seen;
+      entry.at = at;
+      if (!deferred.exists(t)) begin
+        deferred_line[t] = seen.req_addr;
+        deferred_release[t] = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+      deferred[t].push_back(entry);
+    endfunction
+
+    // Held messages are taken in the order sent, so two lines on one TXID stay apart
+    function void take_deferred(longint at);
+      int ready[$];
+      foreach (deferred[t])
+        if (deferred_release[t] <= at)
+          ready.push_back(t);
+      foreach (ready[k]) begin
+        int t;
+        t = ready[k];
+        while (deferred[t].size() > 0) begin
+          deferred_t entry;
+          entry = deferred[t].pop_front();
+          if (entry.data)
+            apply_data(at, entry.seen);
+          else
+            apply_request(at, entry.seen);
+        end
+        deferred.delete(t);
+        deferred_line.delete(t);
+        deferred_release.delete(t);
+      end
     endfunction
 
     // ltx_dat
     function void take_data(longint at, link_out_t seen);
       int t;
       bit beat;
-      longint unsigned line;
       use_credit(TX_DAT, at, "ltx_dat");
       t = seen.dat_txid;
       beat = seen.dat_beat;
-      line = txn[t].line;
 
       // Beat 0 then beat 1 of one line, nothing between
       if (second_beat_due && (beat != 1 || t != last_dat_txid))
@@ -304,7 +410,22 @@ package aqaba_tb_host_pkg;
         bench_error($sformatf("ltx_dat beat 1 of TXID %03h without its beat 0", t));
       second_beat_due = beat == 0;
       last_dat_txid = t;
+      if (beat && !deferred.exists(t))
+        leave_edge_of[txn[t].line] = at;
 
+      if (deferred.exists(t))
+        defer(1, at, seen);
+      else
+        apply_data(at, seen);
+    endfunction
+
+    function void apply_data(longint at, link_out_t seen);
+      int t;
+      bit beat;
+      longint unsigned line;
+      t = seen.dat_txid;
+      beat = seen.dat_beat;
+      line = txn[t].line;
       case (seen.dat_opcode)
         DAT_WB: begin
           if (!txn[t].active || txn[t].kind == REQ_PUSH || txn[t].evicting)
@@ -323,6 +444,7 @@ package aqaba_tb_host_pkg;
             if (seen.dat_be != '1)
               bench_error($sformatf("WB beat on TXID %03h with enables %08h", t, seen.dat_be));
             write_half(line, beat, seen.dat_data, seen.dat_be);
+            wb_edge[line] = at;
             txn[t].written[beat] = 1;
             if (txn[t].written == 2'b11) begin
               txn[t].owner = 0;
@@ -361,18 +483,45 @@ package aqaba_tb_host_pkg;
     function void take_request(longint at, link_out_t seen);
       int t;
       longint unsigned line;
-      int round;
-      longint gnt_ready;
-      string problem;
+      event_t entry;
       use_credit(TX_REQ, at, "ltx_req");
       t = seen.req_txid;
       line = seen.req_addr;
       requests[seen.req_opcode]++;
       if (seen.req_opcode != REQ_EVICT)
         line_requests[line] = requests_of(line) + 1;
+      if (seen.req_opcode != REQ_EVICT && !request_edge_of.exists(line))
+        request_edge_of[line] = at;
+      if (keep_log) begin
+        entry = '{at: at, response: 0, opcode: seen.req_opcode, line: line, txid: t};
+        log.push_back(entry);
+      end
+      if (seen.req_opcode != REQ_EVICT && line_done_now && line_done_line == line)
+        bench_error($sformatf("request for line %011h in the cycle of the older line's second beat",
+                              line));
+      if (deferred.exists(t) || (seen.req_opcode != REQ_EVICT && hold_requests.exists(line)))
+        defer(0, at, seen);
+      else
+        apply_request(at, seen);
+    endfunction
+
+    function void apply_request(longint at, link_out_t seen);
+      int t;
+      longint unsigned line;
+      int round;
+      longint gnt_ready;
+      string problem;
+      t = seen.req_txid;
+      line = seen.req_addr;
       round = rtt + random_range(0, rtt_spread);
       case (seen.req_opcode)
         REQ_RD_OWN, REQ_RD_OWN_DATA, REQ_PUSH: begin
+          if (txn[t].active && txn[t].evicting)
+            bench_error($sformatf("request %0d on TXID %03h line %011h before the CMP of its EVICT",
+                                  seen.req_opcode, t, line));
+          else if (txn[t].active && txn[t].late_grant)
+            bench_error($sformatf("request %0d on TXID %03h line %011h before its stale GNT was given back (EVICT, CMP)",
+                                  seen.req_opcode, t, line));
           if (t[5:0] != set_index(line))
             bench_error($sformatf("TXID %03h does not carry set %02h of line %011h",
                                   t, set_index(line), line));
@@ -386,9 +535,6 @@ package aqaba_tb_host_pkg;
             if (problem != "")
               bench_error(problem);
           end
-          if (line_done_now && line_done_line == line)
-            bench_error($sformatf("request for line %011h in the cycle of the older line's second beat",
-                                  line));
           if (seen.req_opcode != REQ_PUSH && owner_of.exists(line))
             bench_error($sformatf("request for line %011h that TXID %03h still owns",
                                   line, owner_of[line]));
@@ -427,12 +573,15 @@ package aqaba_tb_host_pkg;
             bench_error($sformatf("EVICT on TXID %03h before its GNT and host data returned", t));
           else if (txn[t].written != 0)
             bench_error($sformatf("EVICT on TXID %03h after its write-back began", t));
-          else if (!txn[t].owner)
-            bench_error($sformatf("EVICT on TXID %03h line %011h that a snoop answer already gave up",
-                                  t, line));
+          else if (!txn[t].owner && !txn[t].revoked)
+            bench_error($sformatf("EVICT on TXID %03h line %011h that holds no ownership", t, line));
           else begin
-            owner_of.delete(line);
+
+            // A stale grant given back is answered like any other EVICT
+            if (txn[t].owner && owner_of.exists(line) && owner_of[line] == t)
+              owner_of.delete(line);
             txn[t].owner = 0;
+            txn[t].late_grant = 0;
             txn[t].evicting = 1;
             schedule(0, RSP_CMP, t, 0, line, at + round + random_range(0, gnt_jitter), at);
           end
@@ -461,6 +610,14 @@ package aqaba_tb_host_pkg;
         bench_error($sformatf("snoop response opcode %0d", seen.rsp_opcode));
       else if (seen.rsp_opcode == RSP_I_WB && !s.write_back_seen)
         bench_error($sformatf("RSP_I_WB for line %011h without a write-back after the snoop", s.line));
+      else if (wb_edge.exists(s.line) && wb_edge[s.line] == at)
+        bench_error($sformatf("snoop answer %0d for line %011h in the cycle of its WB beat",
+                              seen.rsp_opcode, s.line));
+      if (keep_log) begin
+        event_t entry;
+        entry = '{at: at, response: 1, opcode: {1'b0, seen.rsp_opcode}, line: s.line, txid: 0};
+        log.push_back(entry);
+      end
       if (s.response != 0 && seen.rsp_opcode != s.response)
         bench_error($sformatf("snoop of line %011h answered %0d, expected %0d",
                               s.line, seen.rsp_opcode, s.response));
@@ -468,12 +625,14 @@ package aqaba_tb_host_pkg;
         latencies.push_back(int'(at - s.delivered_edge));
       responses[seen.rsp_opcode]++;
 
-      // The answer makes every request of the line outstanding at this moment stale
+      // The answer makes every request of the line outstanding at this moment stale. It
+      // also gives back a stale GNT that arrived before it, so no EVICT is due for that.
       for (int t = 0; t < 512; t++)
         if (txn[t].active && txn[t].line == s.line && txn[t].kind != REQ_PUSH &&
             !txn[t].evicting && txn[t].written == 0) begin
           txn[t].owner = 0;
           txn[t].revoked = 1;
+          txn[t].late_grant = 0;
         end
       owner_of.delete(s.line);
       snoops.delete(id);
@@ -555,8 +714,13 @@ package aqaba_tb_host_pkg;
           drive.rx_rsp_opcode = m.opcode;
           drive.rx_rsp_txid = m.txid;
           txn[m.txid].messages--;
-          if (m.opcode == RSP_GNT)
+          if (m.opcode == RSP_GNT) begin
             txn[m.txid].gnt_delivered = 1;
+
+            // Sent after the host took the snoop answer, so the block must give it back
+            if (txn[m.txid].revoked)
+              txn[m.txid].late_grant = 1;
+          end
           else begin
             txn[m.txid].evicting = 0;
             txn[m.txid].active = 0;
@@ -609,6 +773,8 @@ package aqaba_tb_host_pkg;
       names = '{"lrx_rsp_credit", "lrx_dat_credit", "lrx_snp_credit"};
       for (int i = 0; i < 3; i++)
         if (pulses[i]) begin
+          if (trace)
+            $display("cycle %0d: %s", cycle_now, names[i]);
           rx_credits[i]++;
           if (rx_credits[i] > rx_capacity[i])
             bench_error($sformatf("%s returns credit %0d of a %0d-entry buffer",
@@ -675,6 +841,9 @@ package aqaba_tb_host_pkg;
         initial_left = credit_budget;
       end
       line_done_now = 0;
+      take_deferred(at);
+      if (watch_sets)
+        count_full_sets();
       if (seen.req_valid && seen.dat_valid && seen.req_opcode == REQ_PUSH &&
           seen.dat_opcode == DAT_PUSH && seen.req_txid == seen.dat_txid) begin
         take_request(at, seen);
@@ -717,8 +886,12 @@ package aqaba_tb_host_pkg;
       foreach (owner_of[line])
         bench_error($sformatf("line %011h still owned by TXID %03h at the end", line, owner_of[line]));
       for (int t = 0; t < 512; t++)
-        if (busy(t))
+        if (txn[t].active && txn[t].late_grant && !txn[t].evicting)
+          bench_error($sformatf("TXID %03h line %011h: stale GNT never given back", t, txn[t].line));
+        else if (busy(t))
           bench_error($sformatf("TXID %03h still busy at the end", t));
+      foreach (deferred[t])
+        bench_error($sformatf("%0d messages on TXID %03h still held in the host", deferred[t].size(), t));
     endfunction
   endclass
 

@@ -35,7 +35,7 @@ package aqaba_tb_pkg;
 
   // Sizes seen at the ports
   localparam int TRACKER_WAYS = 4;
-  int descriptors_waiting = 32;
+  int descriptors_waiting = 64;
   localparam int TX_REQ = 0;
   localparam int TX_RSP = 1;
   localparam int TX_DAT = 2;
@@ -179,6 +179,7 @@ package aqaba_tb_pkg;
     logic [63:0]     enables;
     logic [63:0]     covered;
     bit              sent;
+    longint          taken_edge;
   } beat_t;
 
   typedef struct {
@@ -202,6 +203,8 @@ package aqaba_tb_pkg;
     int unsigned  beats_sent;
     bit           lost;
     bit           done;
+    longint       accept_edge;
+    longint       first_beat_edge;
 
     // Completion expected, fixed when the descriptor is accepted
     logic [3:0]   expect_status;

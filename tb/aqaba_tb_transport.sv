@@ -170,6 +170,7 @@ package aqaba_tb_transport_pkg;
           first_accept_edge = at;
           reference.forget_lost_lines();
         end
+        offer.accept_edge = at;
         reference.accept(offer);
         if (reference.pending.size() > descriptors_waiting)
           bench_error($sformatf("desc_ready let %0d descriptors wait for their completion",
@@ -235,7 +236,10 @@ package aqaba_tb_transport_pkg;
         d = beat_owner[0];
         i = beat_index[0];
         d.beats[i].sent = 1;
+        d.beats[i].taken_edge = at;
         d.beats_sent++;
+        if (i == 0)
+          d.first_beat_edge = at;
         if (trace)
           $display("cycle %0d: beat %0d line %011h enables %016h", at, beats_accepted,
                    d.beats[i].line, d.beats[i].enables);

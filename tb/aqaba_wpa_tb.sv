@@ -442,6 +442,55 @@ module aqaba_wpa_tb;
     return 64.0 * count / span;
   endfunction
 
+  // Lead of each descriptor over its first beat, for those whose first beat is in the window
+  function automatic void report_lead(descriptor sent[$], int first, int count);
+    longint from_edge;
+    longint to_edge;
+    longint least;
+    longint total;
+    int number;
+    from_edge = engine.beat_edges[first];
+    to_edge = engine.beat_edges[first + count];
+    least = 0;
+    total = 0;
+    number = 0;
+    foreach (sent[k])
+      if (sent[k].makes_lines && sent[k].first_beat_edge >= from_edge &&
+          sent[k].first_beat_edge < to_edge) begin
+        longint lead;
+        lead = sent[k].first_beat_edge - sent[k].accept_edge;
+        if (number == 0 || lead < least)
+          least = lead;
+        total += lead;
+        number++;
+      end
+    if (number > 0)
+      $display("descriptor lead over its first beat in the window: mean %0.1f, least %0d core cycles over %0d descriptors",
+               real'(total) / number, least, number);
+
+    // Port-visible slot life: beat taken on wdata_ to the line's last beat on ltx_dat
+    total = 0;
+    number = 0;
+    begin
+      longint ahead;
+      ahead = 0;
+      foreach (sent[k])
+        foreach (sent[k].beats[i]) begin
+          longint unsigned line;
+          line = sent[k].beats[i].line;
+          if (sent[k].beats[i].taken_edge < from_edge || sent[k].beats[i].taken_edge >= to_edge ||
+              !host.leave_edge_of.exists(line) || !host.request_edge_of.exists(line))
+            continue;
+          total += host.leave_edge_of[line] - sent[k].beats[i].taken_edge;
+          ahead += sent[k].beats[i].taken_edge - host.request_edge_of[line];
+          number++;
+        end
+      if (number > 0)
+        $display("lines in the window: request %0.1f core cycles ahead of the beat, beat to last ltx_dat beat %0.1f core cycles (mean over %0d)",
+                 real'(ahead) / number, real'(total) / number, number);
+    end
+  endfunction
+
   // Bounded waits
   task automatic wait_snoops(int limit = 5000);
     int waited;
@@ -551,15 +600,20 @@ module aqaba_wpa_tb;
                             engine.first_beat_edge, engine.first_wdata_ready_edge));
   endtask
 
-  // Sustained mix at a 250 ns round trip
+  // Sustained mix at a 250 ns round trip. Descriptors go in as soon as the block takes
+  // them and beats follow in line order, so descriptors lead by what the block allows.
   task automatic test_workload();
     int window_first;
     int window_count;
     int packed_percent;
     int lines;
+    int first;
     longint unsigned stream_next;
     longint unsigned page_next;
     descriptor d;
+    descriptor sent[$];
+    engine.beats_lead = 0;
+    engine.lockstep = 0;
     window_first = 512;
     window_count = 2048;
     if (!$value$plusargs("packed_percent=%d", packed_percent))
@@ -583,10 +637,40 @@ module aqaba_wpa_tb;
         page_next += 4096 * ((offset + length + 4095) / 4096);
       end
       lines += d.beats.size();
+      sent.push_back(d);
       engine.send(d);
     end
+    wait_beats(window_first);
+    host.watch_sets = 1;
+    host.full_set_cycles = 0;
     wait_beats(window_first + window_count + 1);
+    host.watch_sets = 0;
     $display("FIGURE bytes_per_core_cycle %0.3f", window_rate(window_first, window_count));
+    $display("cycles with every way of some set in flight: %0d", host.full_set_cycles);
+    report_lead(sent, window_first, window_count);
+    wait_idle();
+
+    // Packed 128 B writes at offset 32, each sharing its first line with the one before.
+    // The figure is reported, not judged here.
+    sent.delete();
+    first = engine.beats_accepted;
+    stream_next = 64'h6000_0000 + 32;
+    lines = 0;
+    while (lines < 256 + 1024 + 96) begin
+      d = write_descriptor(stream_next, 128, 0);
+      stream_next += 128;
+      lines += d.beats.size();
+      sent.push_back(d);
+      engine.send(d);
+    end
+    wait_beats(first + 256);
+    host.watch_sets = 1;
+    host.full_set_cycles = 0;
+    wait_beats(first + 256 + 1024 + 1);
+    host.watch_sets = 0;
+    $display("FIGURE packed128_bytes_per_core_cycle %0.3f", window_rate(first + 256, 1024));
+    $display("cycles with every way of some set in flight: %0d", host.full_set_cycles);
+    report_lead(sent, first + 256, 1024);
     wait_idle();
   endtask
 
@@ -614,8 +698,8 @@ module aqaba_wpa_tb;
       rate = window_rate(first + 192, 384);
       $display("page stride %0d B: %0.2f bytes per core cycle", sizes[s], rate);
 
-      // Below 4.5 lines per descriptor the 32 descriptors in flight bind first
-      if (sizes[s] >= 512 && rate < 31.0)
+      // Two-line packets are held below full rate by the 64 descriptors in flight
+      if (sizes[s] >= 256 && rate < 31.0)
         bench_error($sformatf("page stride %0d B reaches %0.2f bytes per core cycle", sizes[s], rate));
       wait_idle();
     end
@@ -916,7 +1000,7 @@ module aqaba_wpa_tb;
       end
       tick(1);
     end
-    host.hold_line(line);
+    host.hold_line(line, 1);
     host.snoop(line, RSP_I);
     wait_snoops();
     host.release_line(line, cycles + 1, cycles + 1);
@@ -953,10 +1037,12 @@ module aqaba_wpa_tb;
     host.poll_lines.delete(line);
     host.channel_delay = 0;
 
-    // GNT and snoop in the same cycle, and one and two cycles apart
-    for (int gap = -2; gap <= 2; gap++)
+    // GNT and snoop in the same cycle and a few cycles apart, up to the line leaving
+    for (int gap = -2; gap <= 7; gap++)
       for (int with_data = 0; with_data < 2; with_data++) begin
         line = fresh + 600 + (gap + 2) * 2 + with_data;
+        if (gap > 2 && !with_data)
+          continue;
         host.hold_line(line);
         if (!with_data)
           engine.beat_budget = 0;
@@ -973,6 +1059,10 @@ module aqaba_wpa_tb;
         wait_idle();
       end
 
+    test_late_grant(fresh + 700);
+    test_push_reuse();
+    test_push_behind_snoop(fresh + 720);
+
     // Random snoops over short, colliding traffic with jittered responses
     host.rtt = 30;
     host.rtt_spread = 30;
@@ -984,6 +1074,99 @@ module aqaba_wpa_tb;
     random_traffic(80, 64'h0900_0000, 2, 600, 30, 3, 0, 10);
     wait_idle();
     host.snoop_per_mille = 0;
+  endtask
+
+  // Late GNT. The host takes the younger line's RD_OWN only after the block has answered
+  // a snoop for the line, so the GNT is fresh to the host and stale to the block, which
+  // must give it back (EVICT, CMP) before it asks again.
+  task automatic test_late_grant(longint unsigned line);
+    int first;
+    logic [8:0] younger;
+    string seen;
+    string wanted;
+    host.keep_log = 1;
+    host.log.delete();
+    engine.send(write_descriptor(line * 64, 64, 0));
+    engine.send(write_descriptor(line * 64, 64, 0));
+    wait_requests(line, 1);
+    host.hold_request(line);
+    wait_requests(line, 2);
+    tick(10);
+    host.snoop(line, RSP_I);
+    wait_snoops();
+    tick(10);
+    host.release_request(line, cycles + 2);
+    wait_idle();
+    host.keep_log = 0;
+
+    // The host must see RD_OWN, RD_OWN, RSP_I, then EVICT and RD_OWN on the younger TXID
+    seen = "";
+    younger = 0;
+    first = 0;
+    foreach (host.log[k])
+      if (host.log[k].line == line) begin
+        if (!host.log[k].response && host.log[k].opcode == REQ_RD_OWN) begin
+          if (first == 1)
+            younger = host.log[k].txid;
+          first++;
+        end
+        seen = {seen, $sformatf(" %s%0d/%03h", host.log[k].response ? "rsp" : "req",
+                                host.log[k].opcode, host.log[k].response ? 0 : host.log[k].txid)};
+      end
+    wanted = $sformatf(" req%0d/%03h req%0d/%03h rsp%0d/000 req%0d/%03h req%0d/%03h",
+                       REQ_RD_OWN, host.log[0].txid, REQ_RD_OWN, younger, RSP_I,
+                       REQ_EVICT, younger, REQ_RD_OWN, younger);
+    if (seen != wanted)
+      bench_error($sformatf("late GNT on line %011h: host saw%s, expected%s", line, seen, wanted));
+    host.log.delete();
+  endtask
+
+  // Two pushes back to back on one way. Three held lines fill the other ways of the set,
+  // so the second push waits for the first one's way. The host takes the first one's
+  // request late and must take both lines' messages on that TXID in the order sent.
+  task automatic test_push_reuse();
+    logic [5:0] set;
+    longint unsigned same_set[5];
+    set = $urandom;
+    for (int j = 0; j < 5; j++) begin
+      same_set[j] = (longint'(j + 1) << 12) | ((j + 1) ^ set) | (64'h9 << 18);
+      if (set_index(same_set[j]) != set)
+        bench_error("set arithmetic");
+    end
+    for (int j = 0; j < 3; j++) begin
+      host.hold_line(same_set[j]);
+      engine.send(write_descriptor(same_set[j] * 64, 64, 0));
+    end
+    host.hold_request(same_set[3]);
+    engine.send(write_descriptor(same_set[3] * 64, 64, 1));
+    engine.send(write_descriptor(same_set[4] * 64 + 8, 40, 1));
+    wait_requests(same_set[4], 1);
+    tick(20);
+    if (host.deferred_requests(same_set[3]) != 1 || host.deferred_requests(same_set[4]) != 1)
+      bench_error($sformatf("second push of set %02h did not reuse the first one's TXID", set));
+    host.release_request(same_set[3], cycles + 2);
+    tick(10);
+    for (int j = 0; j < 3; j++)
+      host.release_line(same_set[j], cycles + 2 + j, cycles + 2 + j);
+    wait_idle();
+  endtask
+
+  // A push behind an owned line to one address, snooped as the write-back leaves
+  task automatic test_push_behind_snoop(longint unsigned line);
+    int waited;
+    engine.send(write_descriptor(line * 64, 64, 0));
+    engine.send(write_descriptor(line * 64 + 4, 50, 1));
+    waited = 0;
+    while (!host.wb_edge.exists(line) && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    host.snoop(line, RSP_I, 0, 0, 0);
+    wait_snoops();
+    wait_idle();
+    if (host.requests_of(line) != 2)
+      bench_error($sformatf("line %011h requested %0d times behind a snoop, expected 2",
+                            line, host.requests_of(line)));
   endtask
 
   // Uncontended snoops, pin to pin
@@ -1058,6 +1241,19 @@ module aqaba_wpa_tb;
         bench_error($sformatf("uncontended snoop %0d answered after %0d edges, expected %0d",
                               k, host.latencies[k], SNOOP_EDGES));
     $display("FIGURE snoop_cycles %0d", worst);
+
+    // Contended snoops over colliding traffic, not measured
+    host.rtt = 20;
+    host.rtt_spread = 60;
+    host.gnt_jitter = 15;
+    host.data_jitter = 25;
+    host.channel_delay = 10;
+    host.snoop_delay = 6;
+    host.snoop_per_mille = 80;
+    host.snoop_hit_percent = 90;
+    engine.cpl_stall_percent = 30;
+    random_traffic(60, 64'h0940_0000, 1, 900, 40, 6, 3, 25);
+    wait_idle(40000);
   endtask
 
   // Lines to one address a few lookups apart, and a full set
@@ -1158,6 +1354,44 @@ module aqaba_wpa_tb;
       engine.cpl_stall_percent = random_range(0, 60);
     end
     wait_idle(100000);
+  endtask
+
+  // Fresh host, engine and traffic settings each round, without resets
+  task automatic test_mix();
+    longint unsigned base;
+    for (int sub = 0; sub < 3; sub++)
+      host.credit_budget[sub] = chance(50) ? random_range(1, 8) : random_range(9, 63);
+    start(20);
+    base = 64'h3400_0000;
+    for (int round = 0; round < 8; round++) begin
+      host.rtt = chance(30) ? random_range(8, 40) : random_range(40, 300);
+      host.rtt_spread = random_range(0, 60);
+      host.gnt_jitter = random_range(0, 30);
+      host.data_jitter = random_range(0, 30);
+      host.channel_delay = random_range(0, 20);
+      host.snoop_delay = random_range(0, 8);
+      host.credit_delay = random_range(0, 12);
+      host.snoop_per_mille = chance(25) ? 0 : random_range(5, 80);
+      host.snoop_hit_percent = random_range(40, 95);
+      engine.desc_gap_percent = random_range(0, 50);
+      engine.beat_gap_percent = random_range(0, 50);
+      engine.cpl_stall_percent = random_range(0, 70);
+      engine.beats_lead = chance(30);
+      engine.lockstep = engine.beats_lead && chance(50);
+      if (chance(40))
+        host.poll_lines[(base >> 6) + random_range(0, 64)] = 1;
+      random_traffic(40, base, random_range(1, 6), chance(50) ? 600 : 4096, random_range(0, 60),
+                     random_range(0, 10), random_range(0, 6), random_range(0, 40));
+      tick(random_range(200, 800));
+      if (chance(50)) begin
+        host.starve[$urandom % 3] = 1;
+        tick(random_range(20, 300));
+        host.starve = '{0, 0, 0};
+      end
+      wait_idle(40000);
+      host.poll_lines.delete();
+      base += 64'h10_0000;
+    end
   endtask
 
   function automatic void reset_traffic();
@@ -1288,6 +1522,7 @@ module aqaba_wpa_tb;
       "reset_core":      test_reset_core();
       "reset_transport": test_reset_transport();
       "reset_all":       test_reset_all();
+      "mix":             test_mix();
       default:           bench_error({"unknown test ", test});
     endcase
   endtask
@@ -1339,7 +1574,9 @@ module aqaba_wpa_tb;
 
     run_test();
 
-    // Everything must have drained and landed
+    // Everything must have drained and landed, with no new snoops
+    host.snoop_per_mille = 0;
+    host.poll_lines.delete();
     wait_idle();
     tick(64);
     host.final_checks();
