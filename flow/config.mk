@@ -1,0 +1,74 @@
+# Aqaba-WPA on ASAP7, OpenROAD-flow-scripts settings by stage
+# PROJECT_ROOT and FLOW_RTL come from flow/flow.mk.
+
+export DESIGN_NAME     = aqaba_wpa
+export DESIGN_NICKNAME = aqaba_wpa
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(FLOW_RTL)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/func.sdc
+
+export NUM_CORES ?= 8
+
+# Macros
+# The kit ships a typical view only, so both corners read it and the SDC derates it by 10%.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Corners
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Threshold voltages
+# LVT comes first, so flops and clock buffers are LVT. SLVT is left to the mapper
+# for speed-critical gates and must stay at or under 35% of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+# The stock adder map and a second ABC pass inside synth cost about 160 ps at
+# 1 GHz on designs of this size, so both are turned off.
+export SYNTH_ARGS     = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA       = 0
+
+# Floorplan
+# The outline is computed from the netlist, the pins come from the spine order,
+# and every flop becomes a scan flop before the macros are placed.
+export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export SPINE_ORDER         = $(PROJECT_ROOT)/flow/spine_order.txt
+export START_UTILIZATION   = 52
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_CHANNEL       = 12
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+# The flow reads constraints/func.sdc with scan_en free, so the scan paths get
+# hold repair in place (see the scan enable group there).
+export FLOW_SCAN_EN_FREE = 1
+export PLACE_DENSITY     = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# The RTL has 20 scan ports, and the chain length follows the flop count.
+export SCAN_CHAINS       = 20
+export SCAN_CHAIN_LENGTH = 900
+
+# Clock tree
+# Port budgets count from the built tree, so timing repair runs in the hook
+# once the SDC has been read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+export MODE_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
+export HOLD_SLACK_MARGIN      = 20

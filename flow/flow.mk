@@ -1,0 +1,70 @@
+# Flow stages through global placement
+# A stage reruns when the content of its inputs changes: each keeps a sum of
+# them, and the sum file is rewritten only when it differs.
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+FLOW_WORK ?= build/aqaba_wpa
+FLOW_RTL  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/aqaba_wpa/base
+
+# The platform sets DONT_USE_CELLS with '=', so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  PROJECT_ROOT=$(CURDIR) \
+  FLOW_RTL="$(abspath $(FLOW_RTL))" \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Settings that change the netlist
+SYNTH_SETTINGS = DESIGN_NAME|VERILOG_FILES|ADDITIONAL_LIBS|CORNER|ASAP7_USE_VT|SYNTH_ARGS|ADDER_MAP_FILE|ABC_AREA
+
+# Settings read only from placement on (comments in flow/config.mk never count)
+LATER_SETTINGS = PLACE_DENSITY|POST_GLOBAL_PLACE_SKIP_IO_TCL|SCAN_CHAINS|SCAN_CHAIN_LENGTH|SKIP_CTS_REPAIR_TIMING|POST_CTS_TCL|MODE_SDC|HOLD_SLACK_MARGIN
+
+FLOOR_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl
+
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place FORCE
+FORCE:
+
+synth: $(FLOW_RESULTS)/1_2_yosys.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Synthesis
+$(FLOW_WORK)/synth.sum: FORCE
+	$(call content_sum,$(FLOW_RTL),"$$(grep -E '^export ($(SYNTH_SETTINGS)) ' flow/config.mk)" "$$(grep -m1 -o -- '-period [0-9.]*' constraints/func.sdc)" "$(FLOW_DONT_USE)")
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_WORK)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# Floorplan, scan flops, macros, taps and power grid
+$(FLOW_WORK)/floorplan.sum: $(FLOW_RESULTS)/1_2_yosys.v FORCE
+	$(call content_sum,$(FLOW_RESULTS)/1_2_yosys.v constraints/func.sdc $(FLOOR_HOOKS),"$$(grep -E '^export ' flow/config.mk | grep -Ev '^export ($(LATER_SETTINGS)) ')" "$(FLOW_DONT_USE)")
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sum
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Global placement with scan stitching, resizing and detailed placement
+$(FLOW_WORK)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call content_sum,$(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS),"$$(grep -E '^export ' flow/config.mk)" "$(FLOW_DONT_USE)")
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/place.sum
+	$(ORFS) do-place
+
+# Floorplan and scan rules on the placed database
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	CHECK_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init flow/check_floorplan.tcl

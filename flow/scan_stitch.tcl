@@ -1,0 +1,151 @@
+# Scan chains stitched by location
+# Chains never mix clk_core, clk_dp and clk_dq, so shift needs no lockup
+# latches, and no chain ends on a synchronizer's first stage.
+
+set block [ord::get_db_block]
+
+# Locations
+# ORFS skips this placement when every pin is already placed, and the chains need it.
+if {[all_pins_placed]} {
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+# Scan flops by clock
+# Each flop goes by the clock that reaches its clock pin.
+set domains [dict create clk_core {} clk_dp {} clk_dq {}]
+set clocked {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clocks {}
+  foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
+  if {[llength $clocks] != 1 || ![dict exists $domains $clocks]} {
+    error "scan stitch: [$inst getName] is clocked by '$clocks'"
+  }
+  dict set clocked $inst $clocks
+  set box [$inst getBBox]
+  dict lappend domains $clocks [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $clocked $inst]} {
+    error "scan stitch: [$inst getName] has no functional clock"
+  }
+}
+
+# Synchronizer first stages, whose D is a reset pin
+set first_stages {}
+foreach port {rst_core_n rst_dp_n rst_dq_n} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+      dict set first_stages [$iterm getInst] 1
+    }
+  }
+}
+
+# Chains per clock
+# Each clock gets enough chains for the length limit, and the spare chains go
+# one at a time to the clock whose chains are longest.
+set limit $::env(SCAN_CHAIN_LENGTH)
+set total $::env(SCAN_CHAINS)
+set counts {}
+dict for {clock flops} $domains {
+  dict set counts $clock [expr {max(1, int(ceil([llength $flops] / double($limit))))}]
+}
+while {[tcl::mathop::+ {*}[dict values $counts]] < $total} {
+  set longest ""
+  dict for {clock count} $counts {
+    set length [expr {[llength [dict get $domains $clock]] / double($count)}]
+    if {$longest eq "" || $length > $best} { set longest $clock; set best $length }
+  }
+  dict incr counts $longest
+}
+if {[tcl::mathop::+ {*}[dict values $counts]] > $total} {
+  error "scan stitch: [dict values $counts] chains for $total scan ports"
+}
+
+# Order by location
+# A clock's flops are cut into horizontal bands, one a chain. Each chain runs
+# east along the lower half of its band and back west along the upper half, so
+# both of its ends lie at the west edge, beside the scan pins.
+set chains {}
+dict for {clock flops} $domains {
+  set count [dict get $counts $clock]
+  set flops [lsort -integer -index 2 $flops]
+  for {set band_index 0} {$band_index < $count} {incr band_index} {
+    set start [expr {$band_index * [llength $flops] / $count}]
+    set end [expr {($band_index + 1) * [llength $flops] / $count - 1}]
+    set band [lrange $flops $start $end]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order {}
+    foreach flop [concat $outward $back] { lappend order [lindex $flop 0] }
+
+    # A first stage at the end would make scan_out a second load of the synchronizer.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {![dict exists $first_stages [lindex $order $index]]} break
+    }
+    if {$index < 0} { error "scan stitch: a chain of $clock holds only first stages" }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+    lappend chains [list [lindex [lindex $band 0] 2] $clock $order]
+  }
+}
+set chains [lsort -integer -index 0 $chains]
+
+# Stitching
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_qn]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend inputs [$other getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dead_drivers $input }
+  }
+  odb::dbNet_destroy $net
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set chain 0
+foreach item $chains {
+  lassign $item y clock order
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+  }
+
+  # scan_out is tied low in the RTL: its tie goes and the port moves to the last flop.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  if {$tied ne "NULL"} { remove_dead_drivers $tied }
+  $scan_out connect $net
+
+  set names {}
+  foreach inst $order { lappend names [$inst getName] }
+  puts $record "chain $chain $clock [llength $order] $names"
+  incr chain
+}
+close $record
+puts "Scan stitch: $chain chains, [dict size $clocked] flops, [dict size $first_stages] synchronizer first stages"
