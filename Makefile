@@ -7,7 +7,7 @@ PYTHON3 ?= python3
 RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 
-.PHONY: all rtl bench model synth floorplan place ci early signoff views clean-flow
+.PHONY: all rtl bench model ci signoff
 
 all: place
 
@@ -24,6 +24,7 @@ bench:
 
 # Murphi models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C formal
 
 include flow/flow.mk
