@@ -2,7 +2,9 @@
 // Every event that can reach the entry in one cycle is applied in a fixed order
 // (data and link events, then the lookup decision, then the data scheduler), so a
 // grant that meets a snoop decision in the same cycle is taken as stale.
-module line_entry (
+module line_entry #(
+    parameter TRACKER_WAYS = 4
+) (
     input  wire       clk,
     input  wire       rst,
     input  wire       scan_en,
@@ -11,8 +13,6 @@ module line_entry (
     input  wire       alloc,
     input  wire       alloc_wait,
     input  wire [1:0] alloc_kind,
-    input  wire       alloc_data,
-    input  wire [6:0] alloc_slot,
     input  wire [5:0] alloc_desc,
     input  wire [2:0] alloc_leader,
     input  wire       follow,
@@ -29,10 +29,7 @@ module line_entry (
     input  wire       take,
     input  wire       done,
     input  wire       answered,
-    input  wire       leave_in_set,
-    input  wire [2:0] leave_way,
-    input  wire       answer_in_set,
-    input  wire [2:0] answer_way,
+    input  wire [TRACKER_WAYS-1:0] set_freed,
 
     output wire       valid,
     output wire       waiting,
@@ -83,6 +80,8 @@ module line_entry (
     reg       next_parked;
     reg       next_follower;
 
+    wire [7:0] freed_ways = {{(8-TRACKER_WAYS){1'b0}}, set_freed};
+    wire older_freed = freed_ways[leader];
     wire own = kind != PUSH;
     wire mismatch = arrive && kind == FULL && !arrive_full;
 
@@ -123,7 +122,7 @@ module line_entry (
             next_grant_wait = !alloc_wait && alloc_kind != PUSH;
             next_beats_wait = (!alloc_wait && alloc_kind == PART) ? 2'd2 : 2'd0;
             next_lost = 1'b0;
-            next_data_in = alloc_data;
+            next_data_in = 1'b0;
             next_conflict = 1'b0;
             next_retry = 1'b0;
             next_parked = 1'b0;
@@ -156,7 +155,7 @@ module line_entry (
         end
 
         // older line to the same address gone
-        if (phase == WAIT && ((leave_in_set && leader == leave_way) || (answer_in_set && leader == answer_way))) begin
+        if (phase == WAIT && older_freed) begin
             next_phase = ISSUE;
         end
         if (follow) begin
@@ -186,17 +185,17 @@ module line_entry (
             if (park_class) begin
                 next_parked = 1'b1;
             end else if (conflict_class) begin
-                // A grant still on its way is stale and gives no ownership
+                // A grant still due (or arriving now) is stale, but the host may have sent it
+                // after its snoop, so the line is given back by EVICT before it is reissued.
+                // A later snoop answer does not cancel that EVICT.
                 next_phase = STALE;
-                next_lost = 1'b0;
+                next_lost = grant_wait;
                 next_retry = 1'b1;
                 if (conflict_seen) begin
                     next_kind = PUSH;
                 end else begin
                     next_conflict = 1'b1;
                 end
-            end else if (phase == ISSUE) begin
-                next_lost = 1'b0;
             end
         end
 
@@ -249,22 +248,33 @@ module line_entry (
         has_follower <= next_follower;
     end
 
-    // slot, descriptor and leader, written rarely
-    wire table_clk;
+    // Slot, descriptor and leader, written rarely. The slot and the data flag always
+    // come with the line's arrival event, which is a cycle after the allocation when
+    // the data was ahead.
+    wire alloc_clk;
+    wire arrive_clk;
 
-    clock_gate u_table_gate (
+    clock_gate u_alloc_gate (
         .clk         (clk),
-        .enable      (alloc | arrive),
+        .enable      (alloc),
         .test_enable (scan_en),
-        .gated_clk   (table_clk)
+        .gated_clk   (alloc_clk)
     );
 
-    always @(posedge table_clk) begin
-        slot <= alloc ? alloc_slot : arrive_slot;
-        if (alloc) begin
-            desc <= alloc_desc;
-            leader <= alloc_leader;
-        end
+    clock_gate u_arrive_gate (
+        .clk         (clk),
+        .enable      (arrive),
+        .test_enable (scan_en),
+        .gated_clk   (arrive_clk)
+    );
+
+    always @(posedge alloc_clk) begin
+        desc <= alloc_desc;
+        leader <= alloc_leader;
+    end
+
+    always @(posedge arrive_clk) begin
+        slot <= arrive_slot;
     end
 
 endmodule

@@ -24,8 +24,6 @@ module line_queue (
     reg  [3:0]  head;
     reg  [3:0]  tail;
     reg  [3:0]  count;
-    wire [66*DEPTH-1:0] entries;
-
     wire [3:0] tail_next = (tail == DEPTH - 1) ? 4'd0 : tail + 4'd1;
     wire [3:0] head_next = (head == DEPTH - 1) ? 4'd0 : head + 4'd1;
     wire [1:0] pushes = capture ? {1'b0, in_valid[0]} + {1'b0, in_valid[1]} : 2'd0;
@@ -36,9 +34,16 @@ module line_queue (
 
     assign head_valid = count != 4'd0;
     assign next_valid = count > 4'd1;
-    assign head_line = entries[66*head +: 66];
-    assign next_line = entries[66*head_next +: 66];
     assign empty = count == 4'd0;
+
+    // Entries alternate between two banks, so the head and the line after it are
+    // read from different banks and each read selects among six rows only.
+    wire [2:0] head_row = head[3:1];
+    wire [2:0] after_row = (head_row == 3'd5) ? 3'd0 : head_row + 3'd1;
+    wire [2:0] even_row = head[0] ? after_row : head_row;
+    wire [65:0] even_data = tail[0] ? record1 : record0;
+    wire [65:0] odd_data = tail[0] ? record0 : record1;
+    wire [66*DEPTH-1:0] entries;
 
     genvar k;
     generate
@@ -56,12 +61,18 @@ module line_queue (
             );
 
             always @(posedge entry_clk) begin
-                record <= write0 ? record0 : record1;
+                record <= (k % 2 == 0) ? even_data : odd_data;
             end
 
             assign entries[66*k +: 66] = record;
         end
     endgenerate
+
+    wire [65:0] even_read = entries[66*(2*even_row) +: 66];
+    wire [65:0] odd_read = entries[66*(2*head_row + 1) +: 66];
+
+    assign head_line = head[0] ? odd_read : even_read;
+    assign next_line = head[0] ? even_read : odd_read;
 
     // Room is given only while six entries stay free, because up to two more
     // pairs can still arrive after room is withdrawn.

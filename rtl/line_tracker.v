@@ -206,6 +206,19 @@ module line_tracker #(
     wire s1_is_line = s1_valid && s1_op == OP_LINE;
     wire [8:0] s1_index = {s1_way, s1_set};
 
+    // Pick registers
+    localparam GROUPS = ENTRIES / 16;
+
+    wire service_pick_valid;
+    wire [8:0] service_pick;
+    wire [GROUPS-1:0] service_group;
+    wire [15:0] service_member;
+    wire data_pick_valid;
+    wire [8:0] data_pick;
+    wire [GROUPS-1:0] data_group;
+    wire [15:0] data_member;
+    wire s0_service;
+
     // Entry state
     wire [ENTRIES-1:0] entry_valid;
     wire [ENTRIES-1:0] entry_waiting;
@@ -222,17 +235,6 @@ module line_tracker #(
     wire [2*ENTRIES-1:0] entry_kind;
     wire [7*ENTRIES-1:0] entry_slot;
     wire [6*ENTRIES-1:0] entry_desc;
-
-    // Views padded to the full TXID range, so that any TXID indexes them
-    wire [511:0] needs_by_txid = {{(512-ENTRIES){1'b0}}, entry_needs};
-    wire [511:0] retry_by_txid = {{(512-ENTRIES){1'b0}}, entry_retry};
-    wire [511:0] parked_by_txid = {{(512-ENTRIES){1'b0}}, entry_parked};
-    wire [511:0] keep_by_txid = {{(512-ENTRIES){1'b0}}, entry_keep};
-    wire [511:0] first_by_txid = {{(512-ENTRIES){1'b0}}, entry_first};
-    wire [3*512-1:0] service_by_txid = {{(3*(512-ENTRIES)){1'b0}}, entry_service};
-    wire [2*512-1:0] kind_by_txid = {{(2*(512-ENTRIES)){1'b0}}, entry_kind};
-    wire [7*512-1:0] slot_by_txid = {{(7*(512-ENTRIES)){1'b0}}, entry_slot};
-    wire [6*512-1:0] desc_by_txid = {{(6*(512-ENTRIES)){1'b0}}, entry_desc};
 
     // Tag writes in flight, compared with every lookup until the macro returns them
     reg         write_valid;
@@ -257,6 +259,9 @@ module line_tracker #(
     wire [WAYS-1:0] way_park;
     wire [WAYS-1:0] way_conflict;
     wire [WAYS-1:0] way_parked;
+    wire [WAYS-1:0] way_needs;
+    wire [WAYS-1:0] way_retry;
+    wire [3*WAYS-1:0] way_op;
     wire [WAYS-1:0] way_hit;
     wire [WAYS-1:0] way_oldest;
     wire [WAYS-1:0] way_youngest;
@@ -297,6 +302,18 @@ module line_tracker #(
             assign way_park[w] = |(entry_park[64*w +: 64] & s1_set_hot);
             assign way_conflict[w] = |(entry_conflict[64*w +: 64] & s1_set_hot);
             assign way_parked[w] = |(entry_parked[64*w +: 64] & s1_set_hot);
+            assign way_needs[w] = |(entry_needs[64*w +: 64] & s1_set_hot);
+            assign way_retry[w] = |(entry_retry[64*w +: 64] & s1_set_hot);
+
+            reg [2:0] op;
+            integer i;
+            always @* begin
+                op = 3'd0;
+                for (i = 0; i < 64; i = i + 1) begin
+                    op = op | ({3{s1_set_hot[i]}} & entry_service[3*(64*w + i) +: 3]);
+                end
+            end
+            assign way_op[3*w +: 3] = {3{way_service[w]}} & op;
 
             // A line freed in this cycle no longer counts as a match
             assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && equal;
@@ -327,7 +344,6 @@ module line_tracker #(
     wire line_waits = |way_hit;
 
     wire data_ahead;
-    wire [6:0] ahead_slot;
     wire ahead_full;
     wire signed [8:0] lines_ahead;
     wire order_event;
@@ -346,11 +362,19 @@ module line_tracker #(
     wire snoop_conflict = s1_is_snoop && |(way_oldest & way_conflict);
     wire respond_now = s1_is_snoop && !snoop_park;
 
-    wire service_live = s1_is_service && needs_by_txid[s1_index];
-    wire [2:0] service_op = service_by_txid[3*s1_index +: 3];
+    reg [2:0] service_op;
+    integer o;
+    always @* begin
+        service_op = 3'd0;
+        for (o = 0; o < WAYS; o = o + 1) begin
+            service_op = service_op | way_op[3*o +: 3];
+        end
+    end
+
+    wire service_live = s1_is_service && |(way_needs & way_service);
     wire service_request = service_live && service_op != 3'd0;
     wire service_clear = service_live && service_op == 3'd0;
-    wire service_retry = service_request && service_op != 3'd4 && retry_by_txid[s1_index];
+    wire service_retry = service_request && service_op != 3'd4 && |(way_retry & way_service);
 
     reg [35:0] service_tag;
     reg [15:0] service_steer;
@@ -386,7 +410,8 @@ module line_tracker #(
     assign snoop_answered = rsp_out_valid;
 
     // Lines leaving, and parked lines answered, release the line waiting behind them
-    wire done_parked = parked_by_txid[done_txid] || (snoop_park && {oldest_way, s1_set} == done_txid);
+    wire done_parked_entry;
+    wire done_parked = done_parked_entry || (snoop_park && {oldest_way, s1_set} == done_txid);
 
     snoop_park u_snoop_park (
         .clk         (clk),
@@ -445,7 +470,6 @@ module line_tracker #(
         .arrive_slot  (arrival_slot),
         .arrive_full  (arrival_full),
         .data_ahead   (data_ahead),
-        .ahead_slot   (ahead_slot),
         .ahead_full   (ahead_full),
         .lines_ahead  (lines_ahead),
         .event_valid  (order_event),
@@ -463,8 +487,6 @@ module line_tracker #(
     wire [WAYS-1:0] beat_way;
     wire [63:0]     arrive_set;
     wire [WAYS-1:0] arrive_way;
-    wire [63:0]     take_set;
-    wire [WAYS-1:0] take_way;
     wire [63:0]     done_set;
     wire [WAYS-1:0] done_way;
     wire [63:0]     leave_set;
@@ -509,15 +531,6 @@ module line_tracker #(
 
     txid_decode #(
         .TRACKER_WAYS (WAYS)
-    ) u_take_decode (
-        .valid   (pick_take),
-        .txid    (pick_txid),
-        .set_hot (take_set),
-        .way_hot (take_way)
-    );
-
-    txid_decode #(
-        .TRACKER_WAYS (WAYS)
     ) u_done_decode (
         .valid   (done_valid),
         .txid    (done_txid),
@@ -543,8 +556,12 @@ module line_tracker #(
             for (s = 0; s < 64; s = s + 1) begin : g_sets
                 localparam integer POSITION = w * 64 + s;
                 wire in_set = s1_set_hot[s];
+                wire [WAYS-1:0] set_freed = ({WAYS{leave_set[s]}} & done_way)
+                                          | ({WAYS{answer_set[s]}} & answer_way);
 
-                line_entry u_entry (
+                line_entry #(
+                    .TRACKER_WAYS (WAYS)
+                ) u_entry (
                     .clk            (clk),
                     .rst            (rst),
                     .scan_en        (scan_en),
@@ -552,8 +569,6 @@ module line_tracker #(
                     .alloc          (in_set && alloc_hot[w]),
                     .alloc_wait     (line_waits),
                     .alloc_kind     (line_kind),
-                    .alloc_data     (data_ahead),
-                    .alloc_slot     (ahead_slot),
                     .alloc_desc     (s1_desc),
                     .alloc_leader   (leader_way),
                     .follow         (in_set && follow_hot[w]),
@@ -566,13 +581,10 @@ module line_tracker #(
                     .arrive         (arrive_set[s] && arrive_way[w]),
                     .arrive_slot    (order_slot),
                     .arrive_full    (order_full),
-                    .take           (take_set[s] && take_way[w]),
+                    .take           (pick_take && data_group[POSITION / 16] && data_member[POSITION % 16]),
                     .done           (done_set[s] && done_way[w]),
                     .answered       (answer_set[s] && answer_way[w]),
-                    .leave_in_set   (leave_set[s]),
-                    .leave_way      (done_txid[8:6]),
-                    .answer_in_set  (answer_set[s]),
-                    .answer_way     (park_txid[8:6]),
+                    .set_freed      (set_freed),
                     .valid          (entry_valid[POSITION]),
                     .waiting        (entry_waiting[POSITION]),
                     .has_follower   (entry_follower[POSITION]),
@@ -593,44 +605,86 @@ module line_tracker #(
         end
     endgenerate
 
-    assign beat_keep = beat_valid && keep_by_txid[beat_txid] && (beat_room || !first_by_txid[beat_txid]);
+    // Entry flags at the TXIDs of this cycle's host beat and leaving line
+    wire [WAYS-1:0] beat_keeps;
+    wire [WAYS-1:0] beat_firsts;
+    wire [WAYS-1:0] done_parks;
+
+    generate
+        for (w = 0; w < WAYS; w = w + 1) begin : g_flags
+            assign beat_keeps[w] = beat_way[w] && |(entry_keep[64*w +: 64] & beat_set);
+            assign beat_firsts[w] = beat_way[w] && |(entry_first[64*w +: 64] & beat_set);
+            assign done_parks[w] = done_way[w] && |(entry_parked[64*w +: 64] & done_set);
+        end
+    endgenerate
+
+    assign done_parked_entry = |done_parks;
+    assign beat_keep = |beat_keeps && (beat_room || !(|beat_firsts));
 
     // Pickers for address-needing requests and for lines ready to leave
-    wire service_pick_valid;
-    wire [8:0] service_pick;
-    wire data_pick_valid;
-    wire [8:0] data_pick;
-    wire s0_service;
-
     round_robin #(
         .WIDTH (ENTRIES),
-        .INDEX (9)
+        .INDEX (9),
+        .REGISTERED_GROUP (1)
     ) u_service_pick (
-        .clk        (clk),
-        .rst        (rst),
-        .request    (entry_needs),
-        .accept     (s0_service),
-        .pick_valid (service_pick_valid),
-        .pick_index (service_pick)
+        .clk         (clk),
+        .rst         (rst),
+        .request     (entry_needs),
+        .accept      (s0_service),
+        .pick_valid  (service_pick_valid),
+        .pick_index  (service_pick),
+        .pick_group  (service_group),
+        .pick_member (service_member)
     );
 
     round_robin #(
         .WIDTH (ENTRIES),
-        .INDEX (9)
+        .INDEX (9),
+        .REGISTERED_GROUP (0)
     ) u_data_pick (
-        .clk        (clk),
-        .rst        (rst),
-        .request    (entry_ready),
-        .accept     (pick_take),
-        .pick_valid (data_pick_valid),
-        .pick_index (data_pick)
+        .clk         (clk),
+        .rst         (rst),
+        .request     (entry_ready),
+        .accept      (pick_take),
+        .pick_valid  (data_pick_valid),
+        .pick_index  (data_pick),
+        .pick_group  (data_group),
+        .pick_member (data_member)
     );
+
+    // Table of the picked line, read through the picker's one-hot group and member
+    wire [15*GROUPS-1:0] group_record;
+
+    generate
+        for (w = 0; w < GROUPS; w = w + 1) begin : g_pick_group
+            reg [14:0] record;
+            integer i;
+            always @* begin
+                record = 15'd0;
+                for (i = 0; i < 16; i = i + 1) begin
+                    record = record | ({15{data_member[i]}} & {entry_desc[6*(16*w + i) +: 6],
+                                                                entry_kind[2*(16*w + i) +: 2],
+                                                                entry_slot[7*(16*w + i) +: 7]});
+                end
+            end
+            assign group_record[15*w +: 15] = {15{data_group[w]}} & record;
+        end
+    endgenerate
+
+    reg [14:0] pick_record;
+    integer r;
+    always @* begin
+        pick_record = 15'd0;
+        for (r = 0; r < GROUPS; r = r + 1) begin
+            pick_record = pick_record | group_record[15*r +: 15];
+        end
+    end
 
     assign pick_valid = data_pick_valid;
     assign pick_txid = data_pick;
-    assign pick_slot = slot_by_txid[7*data_pick +: 7];
-    assign pick_kind = kind_by_txid[2*data_pick +: 2];
-    assign pick_desc = desc_by_txid[6*data_pick +: 6];
+    assign pick_slot = pick_record[6:0];
+    assign pick_kind = pick_record[8:7];
+    assign pick_desc = pick_record[14:9];
 
     // Select stage: snoops first, then address-needing requests, then new lines.
     // Link credits are held back for the operation already in the decision stage.
@@ -678,7 +732,6 @@ module line_tracker #(
     end
 
     // Counters read through the configuration registers
-    localparam GROUPS = ENTRIES / 16;
     reg [5*GROUPS-1:0] group_count;
     reg [5*GROUPS-1:0] group_next;
     reg [8:0] group_sum;

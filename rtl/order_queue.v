@@ -11,7 +11,6 @@ module order_queue (
     input  wire [6:0]       arrive_slot,
     input  wire             arrive_full,
     output wire             data_ahead,
-    output wire [6:0]       ahead_slot,
     output wire             ahead_full,
     output reg signed [8:0] lines_ahead,
     output reg              event_valid,
@@ -20,6 +19,9 @@ module order_queue (
     output reg              event_full
 );
 
+    // Beats run ahead of lookups by at most the 128 buffer slots, since every such beat
+    // holds a slot that only its looked-up line can release. Lookups run ahead by at
+    // most LOOKAHEAD (64).
     localparam DEPTH = 128;
 
     reg  [6:0] head;
@@ -32,8 +34,11 @@ module order_queue (
     wire level = lines_ahead == 9'sd0;
 
     assign data_ahead = data_leads || (level && arrive_valid);
-    assign ahead_slot = data_leads ? head_item[6:0] : arrive_slot;
     assign ahead_full = data_leads ? head_item[7] : arrive_full;
+
+    // Every pairing gives one event for the line's entry, a cycle later
+    wire pair_lookup = lookup && data_ahead;
+    wire pair_arrival = arrive_valid && lines_lead;
 
     // A lookup with nothing to pair waits as a TXID, an arrival as {full, slot}
     wire push_txid = lookup && !data_leads && !(level && arrive_valid);
@@ -77,11 +82,11 @@ module order_queue (
                 tail <= tail + 7'd1;
             end
             lines_ahead <= lines_ahead + $signed({8'd0, lookup}) - $signed({8'd0, arrive_valid});
-            event_valid <= arrive_valid && lines_lead;
+            event_valid <= pair_lookup || pair_arrival;
         end
-        event_txid <= head_item;
-        event_slot <= arrive_slot;
-        event_full <= arrive_full;
+        event_txid <= pair_arrival ? head_item : lookup_txid;
+        event_slot <= (pair_lookup && data_leads) ? head_item[6:0] : arrive_slot;
+        event_full <= (pair_lookup && data_leads) ? head_item[7] : arrive_full;
     end
 
 endmodule

@@ -21,8 +21,6 @@ module retire_counter (
     wire [63:0] settled;
     reg  [5:0]  oldest;
 
-    wire retire = settled[oldest];
-
     always @(posedge clk) begin
         if (rst) begin
             lane_valid <= 2'b00;
@@ -37,14 +35,31 @@ module retire_counter (
         resolve_index <= resolve_desc;
     end
 
+    // Shared one-hot decodes of the descriptor numbers
+    reg [63:0] add0_hot;
+    reg [63:0] add1_hot;
+    reg [63:0] sub_hot;
+    reg [63:0] oldest_hot;
+    integer n;
+    always @* begin
+        for (n = 0; n < 64; n = n + 1) begin
+            add0_hot[n] = lane_valid[0] && lane_desc0 == n[5:0];
+            add1_hot[n] = lane_valid[1] && lane_desc1 == n[5:0];
+            sub_hot[n] = resolve_valid && resolve_index == n[5:0];
+            oldest_hot[n] = oldest == n[5:0];
+        end
+    end
+
+    wire retire = |(settled & oldest_hot);
+
     // one counter per descriptor in flight
     genvar k;
     generate
         for (k = 0; k < 64; k = k + 1) begin : g_desc
-            wire add0 = lane_valid[0] && lane_desc0 == k;
-            wire add1 = lane_valid[1] && lane_desc1 == k;
-            wire sub = resolve_valid && resolve_index == k;
-            wire clear = retire && oldest == k;
+            wire add0 = add0_hot[k];
+            wire add1 = add1_hot[k];
+            wire sub = sub_hot[k];
+            wire clear = retire && oldest_hot[k];
             wire [6:0] delta = {6'd0, add0} + {6'd0, add1} - {6'd0, sub};
             reg  [6:0] open_lines;
             reg        last_seen;

@@ -1,71 +1,184 @@
-// Registered round-robin pick over a request vector
+// Round-robin pick over a request vector in two levels of 16. Every group finds its
+// own first request (above the last pick in the group that holds it), and a group
+// stage chooses the group that holds the first request after the last accepted pick.
+// With REGISTERED_GROUP the group choice is registered and the member is taken from
+// that group in the next cycle, which shortens the path at the cost of a cycle of
+// latency. An accepted pick is masked at once, because its request falls only at the
+// end of the cycle that accepts it.
 module round_robin #(
     parameter WIDTH = 256,
-    parameter INDEX = 9
+    parameter INDEX = 9,
+    parameter GROUPS = WIDTH / 16,
+    parameter REGISTERED_GROUP = 1
 ) (
-    input  wire             clk,
-    input  wire             rst,
-    input  wire [WIDTH-1:0] request,
-    input  wire             accept,
-    output reg              pick_valid,
-    output reg  [INDEX-1:0] pick_index
+    input  wire              clk,
+    input  wire              rst,
+    input  wire [WIDTH-1:0]  request,
+    input  wire              accept,
+    output reg               pick_valid,
+    output wire [INDEX-1:0]  pick_index,
+    output reg  [GROUPS-1:0] pick_group,
+    output reg  [15:0]       pick_member
 );
 
-    reg  [INDEX-1:0] last;
-    wire [WIDTH-1:0] upper;
-    reg  [WIDTH-1:0] upper_below;
-    reg  [WIDTH-1:0] all_below;
-    wire [WIDTH-1:0] first;
-    reg  [INDEX-1:0] first_index;
-    integer step;
-    integer i;
-    integer b;
+    localparam GROUP_BITS = INDEX - 4;
 
-    genvar k;
+    // Last accepted pick, one-hot, taken from the pick register in the cycle it is accepted
+    reg  [GROUPS-1:0] last_group_hot;
+    reg  [15:0]       last_member_hot;
+    wire [GROUPS-1:0] group_last = accept ? pick_group : last_group_hot;
+    wire [15:0]       member_last = accept ? pick_member : last_member_hot;
+
+    // Lowest set bit, through a prefix OR of the bits below
+    function [15:0] lowest16;
+        input [15:0] bits;
+        reg [15:0] below;
+        integer step;
+        begin
+            below = bits << 1;
+            for (step = 1; step < 16; step = step * 2) begin
+                below = below | (below << step);
+            end
+            lowest16 = bits & ~below;
+        end
+    endfunction
+
+    function [GROUPS-1:0] lowest_group;
+        input [GROUPS-1:0] bits;
+        reg [GROUPS-1:0] below;
+        integer step;
+        begin
+            below = bits << 1;
+            for (step = 1; step < GROUPS; step = step * 2) begin
+                below = below | (below << step);
+            end
+            lowest_group = bits & ~below;
+        end
+    endfunction
+
+    function [3:0] encode16;
+        input [15:0] hot;
+        integer j;
+        begin
+            encode16 = 4'd0;
+            for (j = 0; j < 16; j = j + 1) begin
+                if (hot[j]) begin
+                    encode16 = encode16 | j[3:0];
+                end
+            end
+        end
+    endfunction
+
+    function [GROUP_BITS-1:0] encode_group;
+        input [GROUPS-1:0] hot;
+        integer j;
+        begin
+            encode_group = {GROUP_BITS{1'b0}};
+            for (j = 0; j < GROUPS; j = j + 1) begin
+                if (hot[j]) begin
+                    encode_group = encode_group | j[GROUP_BITS-1:0];
+                end
+            end
+        end
+    endfunction
+
+    // Members above the last pick, as a mask
+    reg [15:0] member_above;
+    integer step;
+    always @* begin
+        member_above = member_last << 1;
+        for (step = 1; step < 16; step = step * 2) begin
+            member_above = member_above | (member_above << step);
+        end
+    end
+
+    // Per-group first requests, the accepted pick masked
+    wire [GROUPS-1:0] group_any;
+    wire [GROUPS-1:0] group_more;
+    wire [16*GROUPS-1:0] group_open;
+    wire [16*GROUPS-1:0] group_first;
+
+    genvar g;
     generate
-        for (k = 0; k < WIDTH; k = k + 1) begin : g_upper
-            if (k == 0) begin : g_first
-                assign upper[k] = 1'b0;
-            end else begin : g_rest
-                assign upper[k] = request[k] && (k > last);
+        for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+            wire [15:0] open = request[16*g +: 16] & ~({16{accept && pick_group[g]}} & pick_member);
+            wire [15:0] upper = open & member_above;
+
+            assign group_open[16*g +: 16] = open;
+            assign group_any[g] = |open;
+            assign group_more[g] = group_last[g] && |upper;
+            if (REGISTERED_GROUP == 0) begin : g_first
+                assign group_first[16*g +: 16] = group_more[g] ? lowest16(upper) : lowest16(open);
             end
         end
     endgenerate
 
-    // lowest request above the last pick, else the lowest request
+    // Group stage
+    reg [GROUPS-1:0] group_above;
+    integer span;
     always @* begin
-        upper_below = upper << 1;
-        all_below = request << 1;
-        for (step = 1; step < WIDTH; step = step * 2) begin
-            upper_below = upper_below | (upper_below << step);
-            all_below = all_below | (all_below << step);
+        group_above = group_last << 1;
+        for (span = 1; span < GROUPS; span = span * 2) begin
+            group_above = group_above | (group_above << span);
         end
     end
 
-    assign first = (|upper) ? (upper & ~upper_below) : (request & ~all_below);
+    wire [GROUPS-1:0] upper_groups = group_any & group_above;
+    wire [GROUPS-1:0] group_next = (|group_more)   ? group_more
+                                 : (|upper_groups) ? lowest_group(upper_groups)
+                                 :                   lowest_group(group_any);
 
-    always @* begin
-        first_index = {INDEX{1'b0}};
-        for (b = 0; b < INDEX; b = b + 1) begin
-            for (i = 0; i < WIDTH; i = i + 1) begin
-                if (((i >> b) & 1) == 1) begin
-                    first_index[b] = first_index[b] | first[i];
+    reg  [GROUPS-1:0] group;
+    wire [GROUPS-1:0] group_used;
+    reg  [15:0]       member_next;
+    integer k;
+
+    // Member stage. A registered group is read out first and searched once, and a
+    // direct choice selects among the first requests that every group has found.
+    generate
+        if (REGISTERED_GROUP != 0) begin : g_registered
+            reg [15:0] members;
+            always @* begin
+                members = 16'd0;
+                for (k = 0; k < GROUPS; k = k + 1) begin
+                    members = members | ({16{group[k]}} & group_open[16*k +: 16]);
+                end
+                if (|(group & group_last) && |(members & member_above)) begin
+                    member_next = lowest16(members & member_above);
+                end else begin
+                    member_next = lowest16(members);
                 end
             end
+            assign group_used = group;
+        end else begin : g_direct
+            always @* begin
+                member_next = 16'd0;
+                for (k = 0; k < GROUPS; k = k + 1) begin
+                    member_next = member_next | ({16{group_next[k]}} & group_first[16*k +: 16]);
+                end
+            end
+            assign group_used = group_next;
         end
-    end
+    endgenerate
+
+    assign pick_index = {encode_group(pick_group), encode16(pick_member)};
 
     always @(posedge clk) begin
         if (rst) begin
+            group <= {GROUPS{1'b0}};
             pick_valid <= 1'b0;
-            last <= {INDEX{1'b1}};
+            last_group_hot <= {GROUPS{1'b0}};
+            last_member_hot <= 16'd0;
         end else begin
-            pick_valid <= |request;
+            group <= group_next;
+            pick_valid <= (REGISTERED_GROUP != 0) ? |member_next : |group_any;
             if (accept) begin
-                last <= pick_index;
+                last_group_hot <= pick_group;
+                last_member_hot <= pick_member;
             end
         end
-        pick_index <= first_index;
+        pick_group <= group_used;
+        pick_member <= member_next;
     end
 
 endmodule
