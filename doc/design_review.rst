@@ -7,7 +7,7 @@ trace that made it fail. Cases R1 to R12 were found in the architecture plan
 before design work and fixed in the plan. Cases R13 to R19 came up while the
 specification was written, and R20 to R22 are counterexamples of the protocol
 models. R23 came up when the specification was brought in line with the built
-pipeline. Test names are the testbench's ``+test=`` plusargs. ``make model``
+pipeline, and R24 and R25 came from the first bench and flow runs. Test names are the testbench's ``+test=`` plusargs. ``make model``
 runs the two Murphi models (the link's messages, and the lookup pipeline with
 its state flops), each once as written and once per fault run, which breaks one
 rule and must report the matching error.
@@ -272,3 +272,26 @@ rule and must report the matching error.
      - Open. More ``lrx_dat`` credits (with merge queue entries) or an earlier
        credit return would close it.
      - none yet: no run measures a stream of partial lines
+   * - R24 full sets in the mixed workload
+     - In ``test=workload`` (mixed kinds, 128 B to 4 KB, packed and
+       page-strided, R = 250 ns) some set has all four ways in flight in
+       1,399 of 4,548 window cycles. The line at the head of the line queue
+       then waits, lookups fall behind the write data, requests reach the host
+       about 45 cycles after their beats, and a slot is held 281 cycles on
+       average against the 256 that 128 slots allow. The run measures 28.9 B
+       per core cycle. Five ways measured 31.7 in a scratch copy, three ways
+       22.8.
+     - serious
+     - Open. Candidates are letting later lines pass a line whose set is full,
+       or a wider hash; neither is built.
+     - ``test=workload`` (``FIGURE bytes_per_core_cycle``)
+   * - R25 state update after the fixed compare
+     - Placed at the slow corner, the tag macro read (240 ps), the tag compare
+       and the state decision (ready at 840 ps) fan out to the state flops of
+       all 256 entries through three buffer levels and reach them at 1,402 ps,
+       460 ps past the 1.0 ns cycle.
+     - serious
+     - Open. The decision must be registered before it fans out, and the next
+       lookup must read the state through a bypass from that register, which
+       keeps the allocate-versus-snoop loop at one cycle.
+     - flow run 1 (placed timing per clock pair)

@@ -30,9 +30,12 @@ and the line queue add about 4,000 flops. The floorplan is sized from the
 netlist, so the outline grew with it and stays 5:2 at 52%.
 
 We set ``TRACKER_WAYS`` to come nearest the planned 50,000 cells only once the
-throughput at 3 ways was known. At 3 ways the workload ran at 22.8 B per core
-cycle (bench ``test=workload``, RTL of this run with the default changed in a
-scratch copy), against 28.2 at 4 ways, so the default stays at 4.
+throughput at 3 ways was known. On an intermediate RTL between commits 4d8c91c and 1d164f5, with the default
+changed in a scratch copy, the workload (bench ``test=workload``) ran at 22.8 B
+per core cycle at 3 ways, 28.2 at 4 and 31.7 at 5, so the default stays at 4.
+The tracker work after this run brought a plain Yosys mapping at 4 ways from
+86,826 to 74,711 cells (3 ways 62,154, 5 ways 87,670); the flop count did not
+fall.
 
 Timing
 ======

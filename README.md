@@ -15,7 +15,7 @@ closed and no clock tree, routing or GDS exists yet.
 
 ## Targets
 
-Figures come from commit 4d8c91c to b122170 as stated per row; "run 1" is the placement run in
+Figures come from the commits stated per row; "run 1" is the placement run in
 runs/trial_place.rst, "bench" is `make bench` (`signoff run --only lock,design,bench`).
 
 | target (the requirements, Targets and Function) | limit | measured | source |
@@ -27,10 +27,10 @@ runs/trial_place.rst, "bench" is `make bench` (`signoff run --only lock,design,b
 | insertion delay | 350 ps clk_core, 420 ps divided | not yet measured (no tree) | |
 | SLVT share of cells | 35% | 9.9% (placed) | run 1 |
 | static IR drop per rail | 3% | not yet measured | |
-| snoop latency, uncontended | 5 core cycles | 3 | bench, test=latency |
-| sustained throughput | 32 B per core cycle | 28.2 (workload); 32.0 for page-strided 256 B to 4 KB | bench, test=workload, test=stride |
-| packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.0 | bench, test=workload |
-| cells | about 50,000 (ceiling 100,000) | 116,865 after synthesis | run 1 |
+| snoop latency, uncontended | 5 core cycles | 3 | bench on 1d164f5, test=latency |
+| sustained throughput | 32 B per core cycle | 28.87 (workload); 32.0 for page-strided 256 B to 4 KB | bench on 1d164f5, test=workload, test=stride |
+| packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.06 | bench on 1d164f5, test=workload |
+| cells | about 50,000 (ceiling 100,000) | 116,865 after ORFS synthesis (4d8c91c); 74,711 in a plain Yosys mapping of 1d164f5 | run 1; Yosys count |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 1 |
 | outline | 5:2, 52% start | 303.75 x 121.50 um, 52.0% | run 1 |
 
