@@ -47,7 +47,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
     make ci
 
 `.ci/run` installs what it needs and calls it. It runs the function checks of `signoff`
-(lock, design rules, testbench), the flow through global placement, the floorplan and scan
+(lock, design rules, testbench, mutants), the flow through global placement, the floorplan and scan
 check (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed database. The flow
 part takes about 95 minutes at 8 threads, well over the 20 minutes aimed at.
 
