@@ -49,7 +49,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 `.ci/run` installs what it needs and calls it. It runs the function checks of `signoff`
 (lock, design rules, testbench, mutants), the flow through global placement, the floorplan and scan
 check (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed database. The flow
-part takes about 95 minutes at 8 threads, well over the 20 minutes aimed at.
+part took about 95 minutes at 8 threads and the mutants 11, well over the 20 minutes aimed at.
 
 ## Make targets
 
