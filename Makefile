@@ -12,10 +12,14 @@ RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.
 all: place
 
 # RTL lint and elaboration at each accepted tracker size
+CELL_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_*.lib.gz $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_*.lib)
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+
 rtl:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module $(TOP) $(RTL) models/*.v
+	test -n "$(CELL_MODELS)" && test -n "$(CELL_LIBS)"
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module $(TOP) scripts/lint.vlt $(RTL) models/*.v $(addprefix -v ,$(CELL_MODELS))
 	for ways in 3 4 5; do \
-	  yosys -q -p "read_verilog -sv $(RTL) models/*.v; chparam -set TRACKER_WAYS $$ways $(TOP); hierarchy -check -top $(TOP)" || exit 1; \
+	  yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -lib $(lib);) read_verilog -sv $(RTL) models/*.v; chparam -set TRACKER_WAYS $$ways $(TOP); hierarchy -check -top $(TOP)" || exit 1; \
 	done
 
 # Testbench on the RTL, as the sign-off command runs it

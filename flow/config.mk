@@ -61,9 +61,9 @@ export MAX_ROUTING_LAYER     = M7
 export FLOW_SCAN_EN_FREE = 1
 export PLACE_DENSITY     = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-# The RTL has 20 scan ports, and the chain length follows the flop count.
-export SCAN_CHAINS       = 20
-export SCAN_CHAIN_LENGTH = 900
+# The RTL has 30 scan ports, so no chain passes 600 flops.
+export SCAN_CHAINS       = 30
+export SCAN_CHAIN_LENGTH = 600
 
 # Clock tree
 # Port budgets count from the built tree, so timing repair runs in the hook

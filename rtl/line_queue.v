@@ -15,6 +15,8 @@ module line_queue (
     output wire [65:0] head_line,
     output wire        next_valid,
     output wire [65:0] next_line,
+    output wire        third_valid,
+    output wire [65:0] third_line,
     output wire        empty,
     output reg         line_room
 );
@@ -34,10 +36,12 @@ module line_queue (
 
     assign head_valid = count != 4'd0;
     assign next_valid = count > 4'd1;
+    assign third_valid = count > 4'd2;
     assign empty = count == 4'd0;
 
     // Entries alternate between two banks, so the head and the line after it are
-    // read from different banks and each read selects among six rows only.
+    // read from different banks and each read selects among six rows only. The
+    // third line sits in the head's bank, one row on.
     wire [2:0] head_row = head[3:1];
     wire [2:0] after_row = (head_row == 3'd5) ? 3'd0 : head_row + 3'd1;
     wire [2:0] even_row = head[0] ? after_row : head_row;
@@ -73,6 +77,7 @@ module line_queue (
 
     assign head_line = head[0] ? odd_read : even_read;
     assign next_line = head[0] ? even_read : odd_read;
+    assign third_line = head[0] ? entries[66*(2*after_row + 1) +: 66] : entries[66*(2*after_row) +: 66];
 
     // Room is given only while six entries stay free, because up to two more
     // pairs can still arrive after room is withdrawn.

@@ -1,9 +1,9 @@
 // Line tracker: TRACKER_WAYS ways of 64 sets, tags in one tag_ram per way, phases in flops.
-// Every new line, snoop and address-needing request takes one slot of a two-stage lookup:
-// the select stage drives the macro read address, and in the next cycle the macro data is
-// compared, together with the tags still being written, and the decision goes straight into
-// the entries and the link port registers. Entries are read directly in the decision stage,
-// so a line allocated in one cycle is seen by the lookup of the next.
+// Every new line, snoop and address-needing request takes one slot of a three-stage lookup:
+// the select stage drives the macro read address, the compare stage registers the tag match
+// of each way (macro data or a tag still being written), and the decision stage goes straight
+// into the entries and the link port registers. Entries are read directly in the decision
+// stage, so a line allocated in one cycle is seen by the lookup of the next.
 module line_tracker #(
     parameter TRACKER_WAYS = 4
 ) (
@@ -153,6 +153,8 @@ module line_tracker #(
     wire [65:0] head_line;
     wire        next_valid;
     wire [65:0] next_line;
+    wire        third_valid;
+    wire [65:0] third_line;
     wire        queue_empty;
     wire        line_commit;
 
@@ -172,6 +174,8 @@ module line_tracker #(
         .head_line  (head_line),
         .next_valid (next_valid),
         .next_line  (next_line),
+        .third_valid (third_valid),
+        .third_line (third_line),
         .empty      (queue_empty),
         .line_room  (line_room)
     );
@@ -188,11 +192,10 @@ module line_tracker #(
         .retire_count (retire_count)
     );
 
-    // Lookup stage registers
+    // Compare stage registers
     reg         s1_valid;
     reg  [1:0]  s1_op;
     reg  [5:0]  s1_set;
-    reg  [63:0] s1_set_hot;
     reg  [2:0]  s1_way;
     reg  [41:0] s1_addr;
     reg  [7:0]  s1_snpid;
@@ -205,6 +208,28 @@ module line_tracker #(
     wire s1_is_service = s1_valid && s1_op == OP_SERVICE;
     wire s1_is_line = s1_valid && s1_op == OP_LINE;
     wire [8:0] s1_index = {s1_way, s1_set};
+    wire [35:0] s1_tag = s1_addr[41:6];
+
+    // Decision stage registers
+    reg         s2_valid;
+    reg  [1:0]  s2_op;
+    reg  [5:0]  s2_set;
+    reg  [63:0] s2_set_hot;
+    reg  [2:0]  s2_way;
+    reg  [41:0] s2_addr;
+    reg  [7:0]  s2_snpid;
+    reg  [15:0] s2_steer;
+    reg  [WAYS-1:0] s2_equal;
+    reg  [35:0] s2_service_tag;
+    reg  [15:0] s2_service_steer;
+    reg         s2_push;
+    reg         s2_full;
+    reg  [5:0]  s2_desc;
+
+    wire s2_is_snoop = s2_valid && s2_op == OP_SNOOP;
+    wire s2_is_service = s2_valid && s2_op == OP_SERVICE;
+    wire s2_is_line = s2_valid && s2_op == OP_LINE;
+    wire [8:0] s2_index = {s2_way, s2_set};
 
     // Pick registers
     localparam GROUPS = ENTRIES / 16;
@@ -248,9 +273,11 @@ module line_tracker #(
     reg  [35:0] written_tag;
 
     wire [64*WAYS-1:0] tag_data;
-    wire [35:0] s1_tag = s1_addr[41:6];
+    wire [35:0] s2_tag = s2_addr[41:6];
     wire write_equal = write_tag == s1_tag;
     wire written_equal = written_tag == s1_tag;
+    wire newest_equal = write_tag == s2_tag;
+    wire [WAYS-1:0] way_equal;
 
     // Per-way view of the looked-up set
     wire [WAYS-1:0] way_valid;
@@ -281,7 +308,7 @@ module line_tracker #(
     wire [7:0] park_snpid;
     wire [8:0] park_txid;
     wire park_empty;
-    wire park_send = park_ready && !s1_is_snoop && rsp_credits != 6'd0;
+    wire park_send = park_ready && !s2_is_snoop && rsp_credits > {5'd0, s1_is_snoop};
 
     genvar w;
     generate
@@ -290,27 +317,32 @@ module line_tracker #(
             wire [35:0] macro_tag = tag_data[64*w +: 36];
             wire cover_write = write_valid && write_set == s1_set && write_way == w;
             wire cover_written = written_valid && written_set == s1_set && written_way == w;
-            wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s1_set};
-            wire answer_here = park_send && park_txid == {WAY, s1_set};
-            wire equal = cover_write   ? write_equal
-                       : cover_written ? written_equal
-                       :                 macro_tag == s1_tag;
+            wire cover_newest = write_valid && write_set == s2_set && write_way == w;
+            wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s2_set};
+            wire answer_here = park_send && park_txid == {WAY, s2_set};
+            // Compare stage: the macro misses the tags of the two lookups ahead
+            assign way_equal[w] = cover_write   ? write_equal
+                                : cover_written ? written_equal
+                                :                 macro_tag == s1_tag;
 
-            assign way_valid[w] = |(entry_valid[64*w +: 64] & s1_set_hot);
-            assign way_waiting[w] = |(entry_waiting[64*w +: 64] & s1_set_hot);
-            assign way_follower[w] = |(entry_follower[64*w +: 64] & s1_set_hot);
-            assign way_park[w] = |(entry_park[64*w +: 64] & s1_set_hot);
-            assign way_conflict[w] = |(entry_conflict[64*w +: 64] & s1_set_hot);
-            assign way_parked[w] = |(entry_parked[64*w +: 64] & s1_set_hot);
-            assign way_needs[w] = |(entry_needs[64*w +: 64] & s1_set_hot);
-            assign way_retry[w] = |(entry_retry[64*w +: 64] & s1_set_hot);
+            // Decision stage: the lookup just ahead may have written this way
+            wire equal = cover_newest ? newest_equal : s2_equal[w];
+
+            assign way_valid[w] = |(entry_valid[64*w +: 64] & s2_set_hot);
+            assign way_waiting[w] = |(entry_waiting[64*w +: 64] & s2_set_hot);
+            assign way_follower[w] = |(entry_follower[64*w +: 64] & s2_set_hot);
+            assign way_park[w] = |(entry_park[64*w +: 64] & s2_set_hot);
+            assign way_conflict[w] = |(entry_conflict[64*w +: 64] & s2_set_hot);
+            assign way_parked[w] = |(entry_parked[64*w +: 64] & s2_set_hot);
+            assign way_needs[w] = |(entry_needs[64*w +: 64] & s2_set_hot);
+            assign way_retry[w] = |(entry_retry[64*w +: 64] & s2_set_hot);
 
             reg [2:0] op;
             integer i;
             always @* begin
                 op = 3'd0;
                 for (i = 0; i < 64; i = i + 1) begin
-                    op = op | ({3{s1_set_hot[i]}} & entry_service[3*(64*w + i) +: 3]);
+                    op = op | ({3{s2_set_hot[i]}} & entry_service[3*(64*w + i) +: 3]);
                 end
             end
             assign way_op[3*w +: 3] = {3{way_service[w]}} & op;
@@ -319,7 +351,7 @@ module line_tracker #(
             assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && equal;
             assign way_oldest[w] = way_hit[w] && !way_waiting[w];
             assign way_youngest[w] = way_hit[w] && !way_follower[w];
-            assign way_service[w] = s1_way == w;
+            assign way_service[w] = s2_way == w;
 
             tag_ram u_tag_ram (
                 .clk     (clk),
@@ -351,16 +383,16 @@ module line_tracker #(
     wire [6:0] order_slot;
     wire order_full;
 
-    assign line_commit = s1_is_line && !set_full;
+    assign line_commit = s2_is_line && !set_full;
     wire line_request = line_commit && !line_waits;
     // The beat's enables decide when the beat is already in the buffer, else the coverage
-    wire [1:0] line_kind = s1_push ? PUSH
-                         : (data_ahead ? ahead_full : s1_full) ? FULL
+    wire [1:0] line_kind = s2_push ? PUSH
+                         : (data_ahead ? ahead_full : s2_full) ? FULL
                          : PART;
 
-    wire snoop_park = s1_is_snoop && |(way_oldest & way_park);
-    wire snoop_conflict = s1_is_snoop && |(way_oldest & way_conflict);
-    wire respond_now = s1_is_snoop && !snoop_park;
+    wire snoop_park = s2_is_snoop && |(way_oldest & way_park);
+    wire snoop_conflict = s2_is_snoop && |(way_oldest & way_conflict);
+    wire respond_now = s2_is_snoop && !snoop_park;
 
     reg [2:0] service_op;
     integer o;
@@ -371,11 +403,12 @@ module line_tracker #(
         end
     end
 
-    wire service_live = s1_is_service && |(way_needs & way_service);
+    wire service_live = s2_is_service && |(way_needs & way_service);
     wire service_request = service_live && service_op != 3'd0;
     wire service_clear = service_live && service_op == 3'd0;
     wire service_retry = service_request && service_op != 3'd4 && |(way_retry & way_service);
 
+    // Address of the serviced line, taken from the macro in the compare stage
     reg [35:0] service_tag;
     reg [15:0] service_steer;
     integer v;
@@ -383,7 +416,7 @@ module line_tracker #(
         service_tag = 36'd0;
         service_steer = 16'd0;
         for (v = 0; v < WAYS; v = v + 1) begin
-            if (way_service[v]) begin
+            if (s1_way == v[2:0]) begin
                 service_tag = tag_data[64*v +: 36];
                 service_steer = tag_data[64*v + 36 +: 16];
             end
@@ -392,37 +425,37 @@ module line_tracker #(
 
     assign alloc_hot = line_commit ? way_free : {WAYS{1'b0}};
     assign follow_hot = (line_commit && line_waits) ? way_youngest : {WAYS{1'b0}};
-    assign snoop_hot = s1_is_snoop ? way_oldest : {WAYS{1'b0}};
+    assign snoop_hot = s2_is_snoop ? way_oldest : {WAYS{1'b0}};
     assign service_hot = service_live ? way_service : {WAYS{1'b0}};
 
     // Link requests and snoop answers
 
     assign req_valid = line_request || service_request;
-    assign req_opcode = s1_is_line ? {1'b0, line_kind == PUSH ? 2'd3 : line_kind == PART ? 2'd2 : 2'd1}
+    assign req_opcode = s2_is_line ? {1'b0, line_kind == PUSH ? 2'd3 : line_kind == PART ? 2'd2 : 2'd1}
                                    : service_op;
-    assign req_addr = s1_is_line ? s1_addr : {service_tag, set_unhash(s1_set, service_tag)};
-    assign req_txid = {s1_is_line ? free_way : s1_way, s1_set};
-    assign req_steer = s1_is_line ? s1_steer : service_steer;
+    assign req_addr = s2_is_line ? s2_addr : {s2_service_tag, set_unhash(s2_set, s2_service_tag)};
+    assign req_txid = {s2_is_line ? free_way : s2_way, s2_set};
+    assign req_steer = s2_is_line ? s2_steer : s2_service_steer;
 
     assign rsp_out_valid = respond_now || park_send;
     assign rsp_out_opcode = respond_now ? RSP_I : park_opcode;
-    assign rsp_out_snpid = respond_now ? s1_snpid : park_snpid;
+    assign rsp_out_snpid = respond_now ? s2_snpid : park_snpid;
     assign snoop_answered = rsp_out_valid;
 
     // Lines leaving, and parked lines answered, release the line waiting behind them
     wire done_parked_entry;
-    wire done_parked = done_parked_entry || (snoop_park && {oldest_way, s1_set} == done_txid);
+    wire done_parked = done_parked_entry || (snoop_park && {oldest_way, s2_set} == done_txid);
 
     snoop_park u_snoop_park (
         .clk         (clk),
         .rst         (rst),
         .park        (snoop_park),
-        .park_txid   ({oldest_way, s1_set}),
-        .park_snpid  (s1_snpid),
+        .park_txid   ({oldest_way, s2_set}),
+        .park_snpid  (s2_snpid),
         .done_valid  (done_valid),
         .done_txid   (done_txid),
         .drop        (service_clear),
-        .drop_txid   (s1_index),
+        .drop_txid   (s2_index),
         .send        (park_send),
         .send_ready  (park_ready),
         .send_opcode (park_opcode),
@@ -438,7 +471,7 @@ module line_tracker #(
         end else begin
             purge_valid <= snoop_conflict || service_clear;
         end
-        purge_txid <= snoop_conflict ? {oldest_way, s1_set} : s1_index;
+        purge_txid <= snoop_conflict ? {oldest_way, s2_set} : s2_index;
     end
 
     // Tag write pipeline
@@ -450,10 +483,10 @@ module line_tracker #(
             write_valid <= line_commit;
             written_valid <= write_valid;
         end
-        write_set <= s1_set;
+        write_set <= s2_set;
         write_way <= free_way;
-        write_tag <= s1_tag;
-        write_steer <= s1_steer;
+        write_tag <= s2_tag;
+        write_steer <= s2_steer;
         written_set <= write_set;
         written_way <= write_way;
         written_tag <= write_tag;
@@ -465,7 +498,7 @@ module line_tracker #(
         .rst          (rst || flush),
         .scan_en      (scan_en),
         .lookup       (line_commit),
-        .lookup_txid  ({free_way, s1_set}),
+        .lookup_txid  ({free_way, s2_set}),
         .arrive_valid (arrival_valid),
         .arrive_slot  (arrival_slot),
         .arrive_full  (arrival_full),
@@ -555,7 +588,7 @@ module line_tracker #(
             genvar s;
             for (s = 0; s < 64; s = s + 1) begin : g_sets
                 localparam integer POSITION = w * 64 + s;
-                wire in_set = s1_set_hot[s];
+                wire in_set = s2_set_hot[s];
                 wire [WAYS-1:0] set_freed = ({WAYS{leave_set[s]}} & done_way)
                                           | ({WAYS{answer_set[s]}} & answer_way);
 
@@ -569,7 +602,7 @@ module line_tracker #(
                     .alloc          (in_set && alloc_hot[w]),
                     .alloc_wait     (line_waits),
                     .alloc_kind     (line_kind),
-                    .alloc_desc     (s1_desc),
+                    .alloc_desc     (s2_desc),
                     .alloc_leader   (leader_way),
                     .follow         (in_set && follow_hot[w]),
                     .snooped        (in_set && snoop_hot[w]),
@@ -687,20 +720,43 @@ module line_tracker #(
     assign pick_desc = pick_record[14:9];
 
     // Select stage: snoops first, then address-needing requests, then new lines.
-    // Link credits are held back for the operation already in the decision stage.
-    wire rsp_held = s1_is_snoop || park_send;
-    wire req_held = s1_is_service || s1_is_line;
-    wire rsp_room = rsp_credits > {5'd0, rsp_held};
-    wire req_room = req_credits > {5'd0, req_held};
-    wire line_fail = s1_is_line && set_full;
-    wire signed [9:0] lines_planned = lines_ahead + $signed({9'd0, s1_is_line});
+    // Link credits are held back for the operations already in the compare and
+    // decision stages. Lines in those stages are read from the queue ahead of the
+    // next one; a line that finds its set full takes the line behind it back out of
+    // the compare stage, so both look up again in order.
+    wire [1:0] rsp_held = {1'b0, s1_is_snoop} + {1'b0, s2_is_snoop || park_send};
+    wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line};
+    wire rsp_room = rsp_credits > {4'd0, rsp_held};
+    wire req_room = req_credits > {4'd0, req_held};
+    wire line_fail = s2_is_line && set_full;
+    wire line_cancel = line_fail || flush;
+    wire [1:0] lines_in_flight = {1'b0, s1_is_line} + {1'b0, s2_is_line};
+    wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
     wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
-    wire [65:0] line_record = s1_is_line ? next_line : head_line;
-    wire line_present = s1_is_line ? next_valid : head_valid;
+
+    reg [65:0] line_record;
+    reg line_present;
+    always @* begin
+        case (lines_in_flight)
+            2'd0: begin
+                line_record = head_line;
+                line_present = head_valid;
+            end
+            2'd1: begin
+                line_record = next_line;
+                line_present = next_valid;
+            end
+            default: begin
+                line_record = third_line;
+                line_present = third_valid;
+            end
+        endcase
+    end
 
     wire s0_snoop = snoop_valid && rsp_room;
     assign s0_service = !s0_snoop && service_pick_valid && req_room
-                      && !(s1_is_service && s1_index == service_pick);
+                      && !(s1_is_service && s1_index == service_pick)
+                      && !(s2_is_service && s2_index == service_pick);
     wire s0_line = !s0_snoop && !s0_service && !flush && !line_fail && line_present
                  && req_room && lookahead_room;
 
@@ -710,7 +766,6 @@ module line_tracker #(
                   :              set_hash(line_record[41:0]);
     assign snoop_take = s0_snoop;
 
-    integer h;
     always @(posedge clk) begin
         if (rst) begin
             s1_valid <= 1'b0;
@@ -719,9 +774,6 @@ module line_tracker #(
         end
         s1_op <= s0_snoop ? OP_SNOOP : s0_service ? OP_SERVICE : OP_LINE;
         s1_set <= s0_set;
-        for (h = 0; h < 64; h = h + 1) begin
-            s1_set_hot[h] <= s0_set == h[5:0];
-        end
         s1_way <= service_pick[8:6];
         s1_addr <= s0_snoop ? snoop_addr : line_record[41:0];
         s1_snpid <= snoop_id;
@@ -729,6 +781,30 @@ module line_tracker #(
         s1_full <= line_record[43];
         s1_steer <= line_record[59:44];
         s1_desc <= line_record[65:60];
+    end
+
+    integer h;
+    always @(posedge clk) begin
+        if (rst) begin
+            s2_valid <= 1'b0;
+        end else begin
+            s2_valid <= s1_valid && !(s1_is_line && line_cancel);
+        end
+        s2_op <= s1_op;
+        s2_set <= s1_set;
+        for (h = 0; h < 64; h = h + 1) begin
+            s2_set_hot[h] <= s1_set == h[5:0];
+        end
+        s2_way <= s1_way;
+        s2_addr <= s1_addr;
+        s2_snpid <= s1_snpid;
+        s2_push <= s1_push;
+        s2_full <= s1_full;
+        s2_steer <= s1_steer;
+        s2_desc <= s1_desc;
+        s2_equal <= way_equal;
+        s2_service_tag <= service_tag;
+        s2_service_steer <= service_steer;
     end
 
     // Counters read through the configuration registers
@@ -763,8 +839,8 @@ module line_tracker #(
             if (service_retry && service_op == 3'd3) begin
                 stat_fallbacks <= stat_fallbacks + 32'd1;
             end
-            flush_done <= flush && !(|entry_valid) && park_empty && !s1_valid && merge_empty
-                       && tx_idle && queue_empty && !write_valid;
+            flush_done <= flush && !(|entry_valid) && park_empty && !s2_valid && merge_empty
+                       && tx_idle && queue_empty && !write_valid && !s1_valid;
         end
     end
 
