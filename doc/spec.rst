@@ -673,7 +673,7 @@ shift   clk_core 10 ns on every flop                ``scan_mode`` 1, ``scan_en``
 
 Setup uncertainty is 30, 60 and 120 ps on the three clocks and hold uncertainty
 8 ps, with 5% OCV (the requirements, Clocks and modes). Every flop is a scan
-flop, the dividers' and synchronizers' own included. The flow stitches 30
+flop, the dividers' and synchronizers' own included. The flow stitches 32
 chains by location, with at most 600 flops each, and no chain mixes functional
 clock domains. Clock gates (``clock_gate``) take ``scan_en`` on their test
 enable. They gate the wide registers that load only on a transfer, such as the

@@ -61,8 +61,8 @@ export MAX_ROUTING_LAYER     = M7
 export FLOW_SCAN_EN_FREE = 1
 export PLACE_DENSITY     = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-# The RTL has 30 scan ports, so no chain passes 600 flops.
-export SCAN_CHAINS       = 30
+# The RTL has 32 scan ports, so that no chain passes 600 flops.
+export SCAN_CHAINS       = 32
 export SCAN_CHAIN_LENGTH = 600
 
 # Clock tree
