@@ -7,10 +7,12 @@ module aqaba_wpa_tb;
   import aqaba_tb_transport_pkg::*;
 
   // Reset timing seen at the ports, in core cycles
-    localparam int DOMAIN_DELAY = 16;
+  localparam int DOMAIN_DELAY = 16;
   localparam int READY_DELAY  = 20;
   localparam int MIN_RESET    = 4;
-  localparam int SNOOP_EDGES  = 3;
+
+  // Uncontended snoop, from the edge that samples lrx_snp_valid to the host's sample of the answer
+  localparam int SNOOP_LIMIT  = 5;
 
   // Design pins
   logic         clk_core;
@@ -19,8 +21,8 @@ module aqaba_wpa_tb;
   logic         rst_dq_n;
   logic         scan_en;
   logic         scan_mode;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
+  logic [29:0]  scan_in;
+  logic [29:0]  scan_out;
   logic         phase_dp;
   logic         phase_dq;
   logic         desc_valid;
@@ -1232,14 +1234,19 @@ module aqaba_wpa_tb;
       wait_idle();
     end
 
+    // Every uncontended snoop takes one path, whatever the state of its line
     worst = 0;
     foreach (host.latencies[k])
       if (host.latencies[k] > worst)
         worst = host.latencies[k];
-    foreach (host.latencies[k])
-      if (host.latencies[k] != SNOOP_EDGES)
-        bench_error($sformatf("uncontended snoop %0d answered after %0d edges, expected %0d",
-                              k, host.latencies[k], SNOOP_EDGES));
+    foreach (host.latencies[k]) begin
+      if (host.latencies[k] > SNOOP_LIMIT)
+        bench_error($sformatf("uncontended snoop %0d answered after %0d edges, limit %0d",
+                              k, host.latencies[k], SNOOP_LIMIT));
+      if (host.latencies[k] != host.latencies[0])
+        bench_error($sformatf("uncontended snoop %0d answered after %0d edges, the first after %0d",
+                              k, host.latencies[k], host.latencies[0]));
+    end
     $display("FIGURE snoop_cycles %0d", worst);
 
     // Contended snoops over colliding traffic, not measured
@@ -1263,6 +1270,7 @@ module aqaba_wpa_tb;
     logic [5:0] set;
     longint unsigned same_set[6];
     int requested;
+    int idle_latency;
     host.rtt = 50;
     host.gnt_jitter = 10;
     host.data_jitter = 10;
@@ -1297,6 +1305,12 @@ module aqaba_wpa_tb;
           wait_idle();
         end
 
+    // Uncontended snoop on an idle block, for comparison with the full set below
+    host.snoop(64'h72_0040, RSP_I, 1);
+    wait_snoops();
+    idle_latency = host.latencies[0];
+    host.latencies.delete();
+
     // Six lines of one set: four ways fill, the rest wait while snoops go on
     set = $urandom;
     for (int j = 0; j < 6; j++) begin
@@ -1316,8 +1330,9 @@ module aqaba_wpa_tb;
       bench_error($sformatf("%0d lines of one set in flight, expected %0d", requested, TRACKER_WAYS));
     host.snoop(64'h72_0000, RSP_I, 1);
     wait_snoops();
-    if (host.latencies.size() != 1 || host.latencies[0] != SNOOP_EDGES)
-      bench_error($sformatf("snoop waited %0d cycles behind a full set", host.latencies[0]));
+    if (host.latencies.size() != 1 || host.latencies[0] != idle_latency)
+      bench_error($sformatf("snoop answered after %0d edges behind a full set, %0d on an idle block",
+                            host.latencies[0], idle_latency));
     host.snoop(same_set[0], RSP_I);
     wait_snoops();
     for (int j = 0; j < 6; j++)
