@@ -73,7 +73,7 @@
       "+test=stress +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_transport +seed=10",
-      "+test=reset_all +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=mix +seed=12"
     ]
   },

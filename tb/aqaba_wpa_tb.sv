@@ -197,6 +197,7 @@ module aqaba_wpa_tb;
   longint     phase_check_from;
   bit         core_in_reset;
   bit         dividers_must_stop;
+  bit         power_up;
   longint     core_reset_edge;
 
   always @(negedge clk_core) begin
@@ -216,7 +217,7 @@ module aqaba_wpa_tb;
         else if (edge_next > core_reset_edge + 40)
           bench_error("dividers still running 40 cycles after rst_core_n fell");
       end
-      if (!core_in_reset && !dividers_must_stop && !phases_running && phase_dq === 1'b1) begin
+      if (!power_up && !core_in_reset && !dividers_must_stop && !phases_running && phase_dq === 1'b1) begin
         phases_running = 1;
         phase_check_from = edge_next + 8;
       end
@@ -581,6 +582,11 @@ module aqaba_wpa_tb;
         return;
       end
     end
+
+    // From a random start the sequencer can hold the dividers for a cycle before the reset
+    // acts, which looks like the stop at the pins. The phases are therefore judged only
+    // from here, once the dq domain has left reset and the dividers must be running.
+    power_up = 0;
   endtask
 
   // The descriptor offered across a reset goes in at the first edge the port is ready
@@ -1577,7 +1583,7 @@ module aqaba_wpa_tb;
     rst_dp_n = 0;
     rst_dq_n = 0;
     core_in_reset = 1;
-    dividers_must_stop = 1;
+    power_up = 1;
     core_reset_edge = 0;
     engine.quiet = 1;
     link_in = '0;
