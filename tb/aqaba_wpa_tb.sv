@@ -10,6 +10,7 @@ module aqaba_wpa_tb;
   localparam int DOMAIN_DELAY = 16;
   localparam int READY_DELAY  = 20;
   localparam int MIN_RESET    = 4;
+  localparam int STOP_MARGIN  = 3;
 
   // Uncontended snoop, from the edge that samples lrx_snp_valid to the host's sample of the answer
   localparam int SNOOP_LIMIT  = 5;
@@ -210,9 +211,11 @@ module aqaba_wpa_tb;
       dp_edge = phase_dp_last;
       dq_edge = phase_dq_history[2];
 
-      // Divider phases; after rst_core_n the dividers must stop before they run again
+      // Divider phases; after rst_core_n the dividers must stop before they run again.
+      // A stop that ends before the pin has passed the synchronizer belongs to the
+      // previous reset, since a pulse as the dividers restart starts the sequence over.
       if (dividers_must_stop) begin
-        if (phase_dp !== 1'b1 && phase_dp_last !== 1'b1)
+        if (edge_next >= core_reset_edge + STOP_MARGIN && phase_dp !== 1'b1 && phase_dp_last !== 1'b1)
           dividers_must_stop = 0;
         else if (edge_next > core_reset_edge + 40)
           bench_error("dividers still running 40 cycles after rst_core_n fell");
@@ -304,11 +307,8 @@ module aqaba_wpa_tb;
     wait_for(d);
   endtask
 
-  // Reset pins change between edges; length counts the edges that see them low
-  task automatic pulse_reset(bit core, bit dp, bit dq, int length);
-    longint assert_edge;
-    longint release_edge;
-    first_write_after_reset();
+  // Reset pins change a quarter cycle after an edge
+  task automatic press_reset(bit core, bit dp, bit dq, output longint assert_edge);
     tick(1);
     #(period_ns * 0.25);
     assert_edge = cycles + 1;
@@ -325,16 +325,30 @@ module aqaba_wpa_tb;
       rst_dp_n = 0;
     if (dq)
       rst_dq_n = 0;
-    tick(length);
+  endtask
+
+  task automatic lift_reset(bit core, bit dp, bit dq, output longint release_edge);
     #(period_ns * 0.25);
-    rst_core_n = 1;
-    rst_dp_n = 1;
-    rst_dq_n = 1;
-    release_edge = cycles + 1;
     if (core) begin
+      rst_core_n = 1;
       host.end_reset();
       core_in_reset = 0;
     end
+    if (dp)
+      rst_dp_n = 1;
+    if (dq)
+      rst_dq_n = 1;
+    release_edge = cycles + 1;
+  endtask
+
+  // Length counts the edges that see the pins low
+  task automatic pulse_reset(bit core, bit dp, bit dq, int length);
+    longint assert_edge;
+    longint release_edge;
+    first_write_after_reset();
+    press_reset(core, dp, dq, assert_edge);
+    tick(length);
+    lift_reset(core, 1, 1, release_edge);
     while (cycles + 1 < assert_edge + DOMAIN_DELAY)
       tick(1);
     engine.end_quiet(release_edge, READY_DELAY);
@@ -1514,6 +1528,32 @@ module aqaba_wpa_tb;
       release_edge = cycles + 1;
       while (cycles + 1 < assert_edge + DOMAIN_DELAY)
         tick(1);
+      engine.end_quiet(release_edge, READY_DELAY);
+    end
+    check_first_access();
+
+    // rst_core_n low again as the dividers restart and while the domains settle
+    for (int gap = 0; gap <= 8; gap++) begin
+      random_traffic(4, 64'h2C00_0000, 4, 1500, 30, 0, 0, 5);
+      tick(100);
+      pulse_reset(1, 0, 0, MIN_RESET);
+      tick(gap);
+      pulse_reset(1, 0, 0, MIN_RESET);
+      check_first_access();
+    end
+
+    // rst_dq_n held past rst_core_n keeps the transport domains in reset
+    random_traffic(20, 64'h2C00_0000, 4, 1500, 30, 5, 3, 5);
+    tick(200);
+    begin
+      longint assert_edge;
+      longint release_edge;
+      first_write_after_reset();
+      press_reset(1, 0, 1, assert_edge);
+      tick(MIN_RESET);
+      lift_reset(1, 0, 0, release_edge);
+      tick(60);
+      lift_reset(0, 0, 1, release_edge);
       engine.end_quiet(release_edge, READY_DELAY);
     end
     check_first_access();
