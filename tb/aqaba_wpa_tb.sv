@@ -570,6 +570,51 @@ module aqaba_wpa_tb;
     end
   endtask
 
+  task automatic wait_opcode(logic [2:0] opcode, int count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (host.requests[opcode] < count) begin
+      tick(1);
+      if (++waited > limit) begin
+        bench_error($sformatf("%0d requests of opcode %0d, expected %0d", host.requests[opcode], opcode, count));
+        return;
+      end
+    end
+  endtask
+
+  // Sets whose lower ways can be filled at once. Every filling line holds a buffer slot
+  // until the host lets it go, and the 128 slots must keep room for the lines under test.
+  function automatic int sets_at_once(int way);
+    return way == 0 ? 64 : way < 3 ? 32 : 16;
+  endfunction
+
+  // Ways 0 to ways-1 of the sets of lines first to first + count - 1 of the 4 KB block at
+  // base are filled with full lines whose GNT the host keeps. Blocks 16 MB apart share their
+  // set numbers, and a new line takes the lowest free way.
+  task automatic occupy_ways(int ways, longint unsigned base, int first, int count,
+                             ref longint unsigned held[$]);
+    int beats_before;
+    beats_before = engine.beats_accepted;
+    for (int way = 0; way < ways; way++) begin
+      descriptor d;
+      d = write_descriptor(base + (way + 1) * 64'h100_0000 + first * 64, count * 64, 0);
+      foreach (d.beats[i]) begin
+        host.hold_line(d.beats[i].line);
+        held.push_back(d.beats[i].line);
+      end
+      engine.send(d);
+    end
+    wait_beats(beats_before + count * ways);
+    foreach (held[k])
+      wait_requests(held[k], 1);
+  endtask
+
+  task automatic release_held(ref longint unsigned held[$]);
+    foreach (held[k])
+      host.release_line(held[k], cycles + 2, cycles + 2);
+    held.delete();
+  endtask
+
   // Release of the first reset; the pins are low from time zero
   task automatic start(int length);
     longint release_edge;
@@ -1084,6 +1129,8 @@ module aqaba_wpa_tb;
     test_late_grant(fresh + 700);
     test_push_reuse();
     test_push_behind_snoop(fresh + 720);
+    for (int way = 0; way < TRACKER_WAYS; way++)
+      test_entry_conflicts(way, 64'hB000_0000 + way * 64'h10_0000);
 
     // Random snoops over short, colliding traffic with jittered responses
     host.rtt = 30;
@@ -1096,6 +1143,71 @@ module aqaba_wpa_tb;
     random_traffic(80, 64'h0900_0000, 2, 600, 30, 3, 0, 10);
     wait_idle();
     host.snoop_per_mille = 0;
+  endtask
+
+  // One way of every set. Partial lines whose host data comes before their write data give
+  // the line back and wait for the data, a snoop then changes nothing, and the conflict that
+  // follows is the line's first, so the line is reissued and does not fall back to a push.
+  task automatic test_entry_conflicts(int way, longint unsigned base);
+    logic [31:0] reissues_before;
+    logic [31:0] fallbacks_before;
+    logic [31:0] value;
+    int pushes_before;
+    write_register(REG_LOOKAHEAD, 64);
+    read_register(REG_REISSUES, reissues_before);
+    read_register(REG_FALLBACKS, fallbacks_before);
+    pushes_before = host.requests[REQ_PUSH];
+    for (int first = 0; first < 64; first += sets_at_once(way)) begin
+      longint unsigned held[$];
+      longint unsigned lines[$];
+      int counts_before[8];
+      int count;
+      count = sets_at_once(way);
+      occupy_ways(way, base, first, count, held);
+      counts_before = host.requests;
+
+      // Early host data, EVICT and CMP, then nothing until the write data is in
+      host.rtt = 20;
+      engine.beat_budget = 0;
+      for (int k = 0; k < count / 2; k++)
+        engine.send(write_descriptor(base + (first + 2 * k) * 64 + 32, 64, 0));
+      for (int k = 0; k < count; k++)
+        lines.push_back((base >> 6) + first + k);
+      wait_opcode(REQ_EVICT, counts_before[REQ_EVICT] + count);
+      tick(200);
+      if (host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA] != count ||
+          host.requests[REQ_EVICT] - counts_before[REQ_EVICT] != count)
+        bench_error($sformatf("way %0d, host data before write data: %0d RD_OWN_DATA and %0d EVICT, expected %0d of each",
+                              way, host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA],
+                              host.requests[REQ_EVICT] - counts_before[REQ_EVICT], count));
+      foreach (lines[k])
+        host.snoop(lines[k], RSP_I);
+      wait_snoops();
+
+      // The request that follows the data meets a snoop ahead of its GNT
+      foreach (lines[k])
+        host.hold_line(lines[k]);
+      engine.beat_budget = -1;
+      foreach (lines[k])
+        wait_grant_in_flight(lines[k]);
+      foreach (lines[k])
+        host.snoop(lines[k], RSP_I);
+      wait_snoops();
+      foreach (lines[k])
+        host.release_line(lines[k], cycles + 2, cycles + 2);
+      release_held(held);
+      host.rtt = 40;
+      wait_idle();
+    end
+    if (host.requests[REQ_PUSH] != pushes_before)
+      bench_error($sformatf("way %0d: %0d PUSH requests after single conflicts", way,
+                            host.requests[REQ_PUSH] - pushes_before));
+    read_register(REG_REISSUES, value);
+    if (value - reissues_before != 64)
+      bench_error($sformatf("way %0d: REISSUES moved by %0d for 64 conflicts", way, value - reissues_before));
+    read_register(REG_FALLBACKS, value);
+    if (value != fallbacks_before)
+      bench_error($sformatf("way %0d: FALLBACKS moved by %0d with no second conflict", way, value - fallbacks_before));
   endtask
 
   // Late GNT. The host takes the younger line's RD_OWN only after the block has answered
@@ -1453,6 +1565,60 @@ module aqaba_wpa_tb;
         check_first_access();
       end
     wait_idle();
+    host.snoop_per_mille = 0;
+    for (int way = 0; way < TRACKER_WAYS; way++)
+      test_entry_reset(way, 64'hC000_0000 + way * 64'h10_0000);
+  endtask
+
+  // One way of every set. Lines are cut off by rst_core_n in the middle of a conflict, then
+  // full lines on the same entries get write data with an enable clear. Those give ownership
+  // back and ask again with RD_OWN_DATA, which is not a reissue.
+  task automatic test_entry_reset(int way, longint unsigned base);
+    logic [31:0] value;
+    write_register(REG_LOOKAHEAD, 64);
+    for (int first = 0; first < 64; first += sets_at_once(way)) begin
+      longint unsigned held[$];
+      descriptor d;
+      int count;
+      count = sets_at_once(way);
+
+      // Conflicts in flight at the reset
+      occupy_ways(way, base, first, count, held);
+      d = write_descriptor(base + first * 64, count * 64, 0);
+      foreach (d.beats[i])
+        host.hold_line(d.beats[i].line);
+      engine.send(d);
+      foreach (d.beats[i])
+        wait_grant_in_flight(d.beats[i].line);
+      foreach (d.beats[i])
+        host.snoop(d.beats[i].line, RSP_I);
+      wait_snoops();
+      pulse_reset(1, 0, 0, MIN_RESET);
+      check_first_access();
+      host.hold_lines.delete();
+      held.delete();
+      wait_idle();
+
+      // Enable mismatches on the same entries
+      occupy_ways(way, base + 64'h8_0000, first, count, held);
+      d = write_descriptor(base + 64'h8_0000 + first * 64, count * 64, 0);
+      foreach (d.beats[i])
+        d.beats[i].enables = ~(64'd1 << random_range(0, 63));
+      engine.beat_budget = 0;
+      engine.send(d);
+      foreach (d.beats[i])
+        wait_requests(d.beats[i].line, 1);
+      engine.beat_budget = -1;
+      release_held(held);
+      wait_idle();
+      foreach (d.beats[i])
+        if (host.requests_of(d.beats[i].line) < 2)
+          bench_error($sformatf("way %0d: line %011h with an enable clear requested %0d times, expected RD_OWN and RD_OWN_DATA",
+                                way, d.beats[i].line, host.requests_of(d.beats[i].line)));
+      read_register(REG_REISSUES, value);
+      if (value != 0)
+        bench_error($sformatf("way %0d: REISSUES reads %0d with no conflict since rst_core_n", way, value));
+    end
   endtask
 
   // rst_dp_n or rst_dq_n alone, with snoops parked on owned lines
