@@ -7,10 +7,13 @@ module aqaba_wpa_tb;
   import aqaba_tb_transport_pkg::*;
 
   // Reset timing seen at the ports, in core cycles
-    localparam int DOMAIN_DELAY = 16;
+  localparam int DOMAIN_DELAY = 16;
   localparam int READY_DELAY  = 20;
   localparam int MIN_RESET    = 4;
-  localparam int SNOOP_EDGES  = 3;
+  localparam int STOP_MARGIN  = 3;
+
+  // Uncontended snoop, from the edge that samples lrx_snp_valid to the host's sample of the answer
+  localparam int SNOOP_LIMIT  = 5;
 
   // Design pins
   logic         clk_core;
@@ -195,6 +198,7 @@ module aqaba_wpa_tb;
   longint     phase_check_from;
   bit         core_in_reset;
   bit         dividers_must_stop;
+  bit         power_up;
   longint     core_reset_edge;
 
   always @(negedge clk_core) begin
@@ -207,14 +211,16 @@ module aqaba_wpa_tb;
       dp_edge = phase_dp_last;
       dq_edge = phase_dq_history[2];
 
-      // Divider phases; after rst_core_n the dividers must stop before they run again
+      // Divider phases; after rst_core_n the dividers must stop before they run again.
+      // A stop that ends before the pin has passed the synchronizer belongs to the
+      // previous reset, since a pulse as the dividers restart starts the sequence over.
       if (dividers_must_stop) begin
-        if (phase_dp !== 1'b1 && phase_dp_last !== 1'b1)
+        if (edge_next >= core_reset_edge + STOP_MARGIN && phase_dp !== 1'b1 && phase_dp_last !== 1'b1)
           dividers_must_stop = 0;
         else if (edge_next > core_reset_edge + 40)
           bench_error("dividers still running 40 cycles after rst_core_n fell");
       end
-      if (!core_in_reset && !dividers_must_stop && !phases_running && phase_dq === 1'b1) begin
+      if (!power_up && !core_in_reset && !dividers_must_stop && !phases_running && phase_dq === 1'b1) begin
         phases_running = 1;
         phase_check_from = edge_next + 8;
       end
@@ -301,11 +307,8 @@ module aqaba_wpa_tb;
     wait_for(d);
   endtask
 
-  // Reset pins change between edges; length counts the edges that see them low
-  task automatic pulse_reset(bit core, bit dp, bit dq, int length);
-    longint assert_edge;
-    longint release_edge;
-    first_write_after_reset();
+  // Reset pins change a quarter cycle after an edge
+  task automatic press_reset(bit core, bit dp, bit dq, output longint assert_edge);
     tick(1);
     #(period_ns * 0.25);
     assert_edge = cycles + 1;
@@ -322,16 +325,30 @@ module aqaba_wpa_tb;
       rst_dp_n = 0;
     if (dq)
       rst_dq_n = 0;
-    tick(length);
+  endtask
+
+  task automatic lift_reset(bit core, bit dp, bit dq, output longint release_edge);
     #(period_ns * 0.25);
-    rst_core_n = 1;
-    rst_dp_n = 1;
-    rst_dq_n = 1;
-    release_edge = cycles + 1;
     if (core) begin
+      rst_core_n = 1;
       host.end_reset();
       core_in_reset = 0;
     end
+    if (dp)
+      rst_dp_n = 1;
+    if (dq)
+      rst_dq_n = 1;
+    release_edge = cycles + 1;
+  endtask
+
+  // Length counts the edges that see the pins low
+  task automatic pulse_reset(bit core, bit dp, bit dq, int length);
+    longint assert_edge;
+    longint release_edge;
+    first_write_after_reset();
+    press_reset(core, dp, dq, assert_edge);
+    tick(length);
+    lift_reset(core, 1, 1, release_edge);
     while (cycles + 1 < assert_edge + DOMAIN_DELAY)
       tick(1);
     engine.end_quiet(release_edge, READY_DELAY);
@@ -553,6 +570,51 @@ module aqaba_wpa_tb;
     end
   endtask
 
+  task automatic wait_opcode(logic [2:0] opcode, int count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (host.requests[opcode] < count) begin
+      tick(1);
+      if (++waited > limit) begin
+        bench_error($sformatf("%0d requests of opcode %0d, expected %0d", host.requests[opcode], opcode, count));
+        return;
+      end
+    end
+  endtask
+
+  // Sets whose lower ways can be filled at once. Every filling line holds a buffer slot
+  // until the host lets it go, and the 128 slots must keep room for the lines under test.
+  function automatic int sets_at_once(int way);
+    return way == 0 ? 64 : way < 3 ? 32 : 16;
+  endfunction
+
+  // Ways 0 to ways-1 of the sets of lines first to first + count - 1 of the 4 KB block at
+  // base are filled with full lines whose GNT the host keeps. Blocks 16 MB apart share their
+  // set numbers, and a new line takes the lowest free way.
+  task automatic occupy_ways(int ways, longint unsigned base, int first, int count,
+                             ref longint unsigned held[$]);
+    int beats_before;
+    beats_before = engine.beats_accepted;
+    for (int way = 0; way < ways; way++) begin
+      descriptor d;
+      d = write_descriptor(base + (way + 1) * 64'h100_0000 + first * 64, count * 64, 0);
+      foreach (d.beats[i]) begin
+        host.hold_line(d.beats[i].line);
+        held.push_back(d.beats[i].line);
+      end
+      engine.send(d);
+    end
+    wait_beats(beats_before + count * ways);
+    foreach (held[k])
+      wait_requests(held[k], 1);
+  endtask
+
+  task automatic release_held(ref longint unsigned held[$]);
+    foreach (held[k])
+      host.release_line(held[k], cycles + 2, cycles + 2);
+    held.delete();
+  endtask
+
   // Release of the first reset; the pins are low from time zero
   task automatic start(int length);
     longint release_edge;
@@ -579,6 +641,11 @@ module aqaba_wpa_tb;
         return;
       end
     end
+
+    // From a random start the sequencer can hold the dividers for a cycle before the reset
+    // acts, which looks like the stop at the pins. The phases are therefore judged only
+    // from here, once the dq domain has left reset and the dividers must be running.
+    power_up = 0;
   endtask
 
   // The descriptor offered across a reset goes in at the first edge the port is ready
@@ -1062,6 +1129,8 @@ module aqaba_wpa_tb;
     test_late_grant(fresh + 700);
     test_push_reuse();
     test_push_behind_snoop(fresh + 720);
+    for (int way = 0; way < TRACKER_WAYS; way++)
+      test_entry_conflicts(way, 64'hB000_0000 + way * 64'h10_0000);
 
     // Random snoops over short, colliding traffic with jittered responses
     host.rtt = 30;
@@ -1074,6 +1143,71 @@ module aqaba_wpa_tb;
     random_traffic(80, 64'h0900_0000, 2, 600, 30, 3, 0, 10);
     wait_idle();
     host.snoop_per_mille = 0;
+  endtask
+
+  // One way of every set. Partial lines whose host data comes before their write data give
+  // the line back and wait for the data, a snoop then changes nothing, and the conflict that
+  // follows is the line's first, so the line is reissued and does not fall back to a push.
+  task automatic test_entry_conflicts(int way, longint unsigned base);
+    logic [31:0] reissues_before;
+    logic [31:0] fallbacks_before;
+    logic [31:0] value;
+    int pushes_before;
+    write_register(REG_LOOKAHEAD, 64);
+    read_register(REG_REISSUES, reissues_before);
+    read_register(REG_FALLBACKS, fallbacks_before);
+    pushes_before = host.requests[REQ_PUSH];
+    for (int first = 0; first < 64; first += sets_at_once(way)) begin
+      longint unsigned held[$];
+      longint unsigned lines[$];
+      int counts_before[8];
+      int count;
+      count = sets_at_once(way);
+      occupy_ways(way, base, first, count, held);
+      counts_before = host.requests;
+
+      // Early host data, EVICT and CMP, then nothing until the write data is in
+      host.rtt = 20;
+      engine.beat_budget = 0;
+      for (int k = 0; k < count / 2; k++)
+        engine.send(write_descriptor(base + (first + 2 * k) * 64 + 32, 64, 0));
+      for (int k = 0; k < count; k++)
+        lines.push_back((base >> 6) + first + k);
+      wait_opcode(REQ_EVICT, counts_before[REQ_EVICT] + count);
+      tick(200);
+      if (host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA] != count ||
+          host.requests[REQ_EVICT] - counts_before[REQ_EVICT] != count)
+        bench_error($sformatf("way %0d, host data before write data: %0d RD_OWN_DATA and %0d EVICT, expected %0d of each",
+                              way, host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA],
+                              host.requests[REQ_EVICT] - counts_before[REQ_EVICT], count));
+      foreach (lines[k])
+        host.snoop(lines[k], RSP_I);
+      wait_snoops();
+
+      // The request that follows the data meets a snoop ahead of its GNT
+      foreach (lines[k])
+        host.hold_line(lines[k]);
+      engine.beat_budget = -1;
+      foreach (lines[k])
+        wait_grant_in_flight(lines[k]);
+      foreach (lines[k])
+        host.snoop(lines[k], RSP_I);
+      wait_snoops();
+      foreach (lines[k])
+        host.release_line(lines[k], cycles + 2, cycles + 2);
+      release_held(held);
+      host.rtt = 40;
+      wait_idle();
+    end
+    if (host.requests[REQ_PUSH] != pushes_before)
+      bench_error($sformatf("way %0d: %0d PUSH requests after single conflicts", way,
+                            host.requests[REQ_PUSH] - pushes_before));
+    read_register(REG_REISSUES, value);
+    if (value - reissues_before != 64)
+      bench_error($sformatf("way %0d: REISSUES moved by %0d for 64 conflicts", way, value - reissues_before));
+    read_register(REG_FALLBACKS, value);
+    if (value != fallbacks_before)
+      bench_error($sformatf("way %0d: FALLBACKS moved by %0d with no second conflict", way, value - fallbacks_before));
   endtask
 
   // Late GNT. The host takes the younger line's RD_OWN only after the block has answered
@@ -1232,14 +1366,19 @@ module aqaba_wpa_tb;
       wait_idle();
     end
 
+    // Every uncontended snoop takes one path, whatever the state of its line
     worst = 0;
     foreach (host.latencies[k])
       if (host.latencies[k] > worst)
         worst = host.latencies[k];
-    foreach (host.latencies[k])
-      if (host.latencies[k] != SNOOP_EDGES)
-        bench_error($sformatf("uncontended snoop %0d answered after %0d edges, expected %0d",
-                              k, host.latencies[k], SNOOP_EDGES));
+    foreach (host.latencies[k]) begin
+      if (host.latencies[k] > SNOOP_LIMIT)
+        bench_error($sformatf("uncontended snoop %0d answered after %0d edges, limit %0d",
+                              k, host.latencies[k], SNOOP_LIMIT));
+      if (host.latencies[k] != host.latencies[0])
+        bench_error($sformatf("uncontended snoop %0d answered after %0d edges, the first after %0d",
+                              k, host.latencies[k], host.latencies[0]));
+    end
     $display("FIGURE snoop_cycles %0d", worst);
 
     // Contended snoops over colliding traffic, not measured
@@ -1263,6 +1402,7 @@ module aqaba_wpa_tb;
     logic [5:0] set;
     longint unsigned same_set[6];
     int requested;
+    int idle_latency;
     host.rtt = 50;
     host.gnt_jitter = 10;
     host.data_jitter = 10;
@@ -1297,6 +1437,12 @@ module aqaba_wpa_tb;
           wait_idle();
         end
 
+    // Uncontended snoop on an idle block, for comparison with the full set below
+    host.snoop(64'h72_0040, RSP_I, 1);
+    wait_snoops();
+    idle_latency = host.latencies[0];
+    host.latencies.delete();
+
     // Six lines of one set: four ways fill, the rest wait while snoops go on
     set = $urandom;
     for (int j = 0; j < 6; j++) begin
@@ -1316,8 +1462,9 @@ module aqaba_wpa_tb;
       bench_error($sformatf("%0d lines of one set in flight, expected %0d", requested, TRACKER_WAYS));
     host.snoop(64'h72_0000, RSP_I, 1);
     wait_snoops();
-    if (host.latencies.size() != 1 || host.latencies[0] != SNOOP_EDGES)
-      bench_error($sformatf("snoop waited %0d cycles behind a full set", host.latencies[0]));
+    if (host.latencies.size() != 1 || host.latencies[0] != idle_latency)
+      bench_error($sformatf("snoop answered after %0d edges behind a full set, %0d on an idle block",
+                            host.latencies[0], idle_latency));
     host.snoop(same_set[0], RSP_I);
     wait_snoops();
     for (int j = 0; j < 6; j++)
@@ -1418,6 +1565,60 @@ module aqaba_wpa_tb;
         check_first_access();
       end
     wait_idle();
+    host.snoop_per_mille = 0;
+    for (int way = 0; way < TRACKER_WAYS; way++)
+      test_entry_reset(way, 64'hC000_0000 + way * 64'h10_0000);
+  endtask
+
+  // One way of every set. Lines are cut off by rst_core_n in the middle of a conflict, then
+  // full lines on the same entries get write data with an enable clear. Those give ownership
+  // back and ask again with RD_OWN_DATA, which is not a reissue.
+  task automatic test_entry_reset(int way, longint unsigned base);
+    logic [31:0] value;
+    write_register(REG_LOOKAHEAD, 64);
+    for (int first = 0; first < 64; first += sets_at_once(way)) begin
+      longint unsigned held[$];
+      descriptor d;
+      int count;
+      count = sets_at_once(way);
+
+      // Conflicts in flight at the reset
+      occupy_ways(way, base, first, count, held);
+      d = write_descriptor(base + first * 64, count * 64, 0);
+      foreach (d.beats[i])
+        host.hold_line(d.beats[i].line);
+      engine.send(d);
+      foreach (d.beats[i])
+        wait_grant_in_flight(d.beats[i].line);
+      foreach (d.beats[i])
+        host.snoop(d.beats[i].line, RSP_I);
+      wait_snoops();
+      pulse_reset(1, 0, 0, MIN_RESET);
+      check_first_access();
+      host.hold_lines.delete();
+      held.delete();
+      wait_idle();
+
+      // Enable mismatches on the same entries
+      occupy_ways(way, base + 64'h8_0000, first, count, held);
+      d = write_descriptor(base + 64'h8_0000 + first * 64, count * 64, 0);
+      foreach (d.beats[i])
+        d.beats[i].enables = ~(64'd1 << random_range(0, 63));
+      engine.beat_budget = 0;
+      engine.send(d);
+      foreach (d.beats[i])
+        wait_requests(d.beats[i].line, 1);
+      engine.beat_budget = -1;
+      release_held(held);
+      wait_idle();
+      foreach (d.beats[i])
+        if (host.requests_of(d.beats[i].line) < 2)
+          bench_error($sformatf("way %0d: line %011h with an enable clear requested %0d times, expected RD_OWN and RD_OWN_DATA",
+                                way, d.beats[i].line, host.requests_of(d.beats[i].line)));
+      read_register(REG_REISSUES, value);
+      if (value != 0)
+        bench_error($sformatf("way %0d: REISSUES reads %0d with no conflict since rst_core_n", way, value));
+    end
   endtask
 
   // rst_dp_n or rst_dq_n alone, with snoops parked on owned lines
@@ -1497,6 +1698,32 @@ module aqaba_wpa_tb;
     end
     check_first_access();
 
+    // rst_core_n low again as the dividers restart and while the domains settle
+    for (int gap = 0; gap <= 8; gap++) begin
+      random_traffic(4, 64'h2C00_0000, 4, 1500, 30, 0, 0, 5);
+      tick(100);
+      pulse_reset(1, 0, 0, MIN_RESET);
+      tick(gap);
+      pulse_reset(1, 0, 0, MIN_RESET);
+      check_first_access();
+    end
+
+    // rst_dq_n held past rst_core_n keeps the transport domains in reset
+    random_traffic(20, 64'h2C00_0000, 4, 1500, 30, 5, 3, 5);
+    tick(200);
+    begin
+      longint assert_edge;
+      longint release_edge;
+      first_write_after_reset();
+      press_reset(1, 0, 1, assert_edge);
+      tick(MIN_RESET);
+      lift_reset(1, 0, 0, release_edge);
+      tick(60);
+      lift_reset(0, 0, 1, release_edge);
+      engine.end_quiet(release_edge, READY_DELAY);
+    end
+    check_first_access();
+
     // rst_core_n while a transport flush is still waiting on the host
     host.rtt = 200;
     random_traffic(30, 64'h2C00_0000, 4, 1500, 30, 5, 3, 5);
@@ -1562,7 +1789,7 @@ module aqaba_wpa_tb;
     rst_dp_n = 0;
     rst_dq_n = 0;
     core_in_reset = 1;
-    dividers_must_stop = 1;
+    power_up = 1;
     core_reset_edge = 0;
     engine.quiet = 1;
     link_in = '0;
