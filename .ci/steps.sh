@@ -6,8 +6,8 @@ config=signoff/aqaba_wpa.toml
 results=build/aqaba_wpa/results/asap7/aqaba_wpa/base
 threads=${THREADS:-8}
 
-# Lock, design rules, the testbench on the RTL and its mutants
-signoff run "$config" --only lock,design,bench,mutants --out build/signoff/ci_function -j "$threads"
+# Lock, design rules, the testbench on the RTL, its mutants and its coverage
+signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j "$threads"
 
 # Flow through global placement
 make place THREADS="$threads"

@@ -743,7 +743,8 @@ reset                           effect
                                 domains are reset. The dividers run 16 more core cycles, so
                                 that the divided domains see their reset, and then stop low.
                                 They start again, both on one core edge, once the pin is high
-                                and they have been stopped for at least 3 cycles. The core
+                                and the stop has lasted at least 3 core cycles, with both
+                                dividers low for at least the last of them. The core
                                 domain leaves reset at that edge, so its first cycle has
                                 ``dp_first`` and ``dq_first`` at 1. The dp and dq domains stay
                                 in reset 16 more core cycles. The block forgets every
