@@ -3,7 +3,9 @@
 // the select stage drives the macro read address, the compare stage registers the tag match
 // of each way (macro data or a tag still being written), and the decision stage goes straight
 // into the entries and the link port registers. Entries are read directly in the decision
-// stage, so a line allocated in one cycle is seen by the lookup of the next.
+// stage, so a line allocated in one cycle is seen by the lookup of the next. A new line
+// whose set is full moves to a hold table of two lines, so that later lines of other sets
+// go on, and is looked up again once a way of its set is freed.
 module line_tracker #(
     parameter TRACKER_WAYS = 4
 ) (
@@ -89,6 +91,11 @@ module line_tracker #(
     localparam CMP = 2'd2;
     localparam RSP_I = 2'd1;
 
+    // Held lines, and the order queue mark for a held line's beat (way 7 is no entry)
+    localparam HOLDS = 2;
+    localparam HOLD_BITS = 1;
+    localparam [2:0] MARK_WAY = 3'd7;
+
     // Set index from line address bits (byte address 11:6, reversed 17:12, 23:18)
     function [5:0] set_hash;
         input [41:0] line;
@@ -169,7 +176,7 @@ module line_tracker #(
         .in_full    (line_full),
         .in_steer   (line_steer),
         .in_desc    (line_desc),
-        .pop        (line_commit),
+        .pop        (queue_pop),
         .head_valid (head_valid),
         .head_line  (head_line),
         .next_valid (next_valid),
@@ -203,6 +210,8 @@ module line_tracker #(
     reg         s1_push;
     reg         s1_full;
     reg  [5:0]  s1_desc;
+    reg         s1_held;
+    reg  [HOLD_BITS-1:0] s1_hold;
 
     wire s1_is_snoop = s1_valid && s1_op == OP_SNOOP;
     wire s1_is_service = s1_valid && s1_op == OP_SERVICE;
@@ -225,6 +234,8 @@ module line_tracker #(
     reg         s2_push;
     reg         s2_full;
     reg  [5:0]  s2_desc;
+    reg         s2_held;
+    reg  [HOLD_BITS-1:0] s2_hold;
 
     wire s2_is_snoop = s2_valid && s2_op == OP_SNOOP;
     wire s2_is_service = s2_valid && s2_op == OP_SERVICE;
@@ -383,11 +394,61 @@ module line_tracker #(
     wire [6:0] order_slot;
     wire order_full;
 
-    assign line_commit = s2_is_line && !set_full;
+    // Hold table
+    reg  [HOLDS-1:0] held_valid;
+    reg  [HOLDS-1:0] held_wake;
+    reg  [HOLDS-1:0] held_data;
+    reg  [HOLDS-1:0] held_event;
+    reg  [HOLDS-1:0] held_redirect;
+    reg  [HOLDS-1:0] held_full;
+    reg  [HOLDS-1:0] held_behind [0:HOLDS-1];
+    reg  [5:0]       held_set [0:HOLDS-1];
+    reg  [6:0]       held_slot [0:HOLDS-1];
+    reg  [8:0]       held_txid [0:HOLDS-1];
+    wire [65:0]      held_line [0:HOLDS-1];
+
+    wire [HOLDS-1:0] held_busy = held_valid | held_event | held_redirect;
+    wire queue_event;
+    wire [8:0] queue_txid;
+    wire [6:0] queue_slot;
+    wire queue_full;
+    wire mark_event = queue_event && queue_txid[8:6] == MARK_WAY;
+    wire [HOLD_BITS-1:0] mark_hold = queue_txid[HOLD_BITS-1:0];
+
+    reg [HOLDS-1:0] held_match;
+    reg [HOLD_BITS-1:0] hold_free;
+    reg hold_room;
+    integer b;
+    always @* begin
+        hold_free = {HOLD_BITS{1'b0}};
+        hold_room = 1'b0;
+        for (b = HOLDS - 1; b >= 0; b = b - 1) begin
+            held_match[b] = held_valid[b] && held_set[b] == s2_set;
+            if (!held_busy[b]) begin
+                hold_free = b[HOLD_BITS-1:0];
+                hold_room = 1'b1;
+            end
+        end
+    end
+
+    // A later line of a held line's set is held behind it, which keeps lines to one address
+    // in order. A held line is not committed in the cycle in which its beat is paired.
+    wire s2_new_line = s2_is_line && !s2_held;
+    wire s2_held_line = s2_is_line && s2_held;
+    wire line_blocked = set_full || |held_match;
+    wire hold_now = s2_new_line && line_blocked && hold_room && !flush;
+    wire line_fail = s2_new_line && line_blocked && !hold_now;
+    wire held_late = mark_event && mark_hold == s2_hold && !held_data[s2_hold];
+    wire held_commit = s2_held_line && !set_full && !held_late;
+    wire queue_pop = (s2_new_line && !line_blocked) || hold_now;
+
+    assign line_commit = (s2_new_line && !line_blocked) || held_commit;
     wire line_request = line_commit && !line_waits;
     // The beat's enables decide when the beat is already in the buffer, else the coverage
+    wire known_ahead = s2_held ? held_data[s2_hold] : data_ahead;
+    wire known_full = s2_held ? held_full[s2_hold] : ahead_full;
     wire [1:0] line_kind = s2_push ? PUSH
-                         : (data_ahead ? ahead_full : s2_full) ? FULL
+                         : (known_ahead ? known_full : s2_full) ? FULL
                          : PART;
 
     wire snoop_park = s2_is_snoop && |(way_oldest & way_park);
@@ -497,19 +558,132 @@ module line_tracker #(
         .clk          (clk),
         .rst          (rst || flush),
         .scan_en      (scan_en),
-        .lookup       (line_commit),
-        .lookup_txid  ({free_way, s2_set}),
+        .lookup       (queue_pop),
+        .lookup_txid  (hold_now ? {MARK_WAY, {(6-HOLD_BITS){1'b0}}, hold_free} : {free_way, s2_set}),
         .arrive_valid (arrival_valid),
         .arrive_slot  (arrival_slot),
         .arrive_full  (arrival_full),
         .data_ahead   (data_ahead),
         .ahead_full   (ahead_full),
         .lines_ahead  (lines_ahead),
-        .event_valid  (order_event),
-        .event_txid   (order_txid),
-        .event_slot   (order_slot),
-        .event_full   (order_full)
+        .event_valid  (queue_event),
+        .event_txid   (queue_txid),
+        .event_slot   (queue_slot),
+        .event_full   (queue_full)
     );
+
+    // The beat paired with a mark goes to its held line, or to the entry that line has
+    // taken since. A held line that took its entry after its beat had come gets its
+    // arrival event later, in a cycle without a queue event.
+    wire mark_capture = mark_event && !held_redirect[mark_hold];
+    wire mark_redirect = mark_event && held_redirect[mark_hold];
+
+    reg [HOLD_BITS-1:0] event_hold;
+    integer a;
+    always @* begin
+        event_hold = {HOLD_BITS{1'b0}};
+        for (a = HOLDS - 1; a >= 0; a = a - 1) begin
+            if (held_event[a]) begin
+                event_hold = a[HOLD_BITS-1:0];
+            end
+        end
+    end
+
+    wire [HOLD_BITS-1:0] out_hold = queue_event ? mark_hold : event_hold;
+    assign order_event = queue_event ? !mark_capture : |held_event;
+    assign order_txid = !queue_event || mark_redirect ? held_txid[out_hold] : queue_txid;
+    assign order_slot = queue_event ? queue_slot : held_slot[event_hold];
+    assign order_full = queue_event ? queue_full : held_full[event_hold];
+
+    // Retry choice
+    wire s0_held;
+    reg [HOLD_BITS-1:0] retry_hold;
+    reg [HOLDS-1:0] held_ready;
+    integer c;
+    always @* begin
+        retry_hold = {HOLD_BITS{1'b0}};
+        held_ready = {HOLDS{1'b0}};
+        for (c = HOLDS - 1; c >= 0; c = c - 1) begin
+            held_ready[c] = held_valid[c] && held_wake[c] && held_behind[c] == {HOLDS{1'b0}};
+            if (held_ready[c]) begin
+                retry_hold = c[HOLD_BITS-1:0];
+            end
+        end
+    end
+
+    generate
+        for (w = 0; w < HOLDS; w = w + 1) begin : g_hold
+            wire allocate = hold_now && hold_free == w;
+            wire [5:0] watched_set = allocate ? s2_set : held_set[w];
+            wire freed = (done_valid && !done_parked && done_txid[5:0] == watched_set)
+                       || (park_send && park_txid[5:0] == watched_set);
+            wire commit = held_commit && s2_hold == w;
+            wire late = s2_held_line && held_late && s2_hold == w;
+            wire retried = s0_held && retry_hold == w;
+            wire captured = mark_capture && mark_hold == w;
+            wire redirected = mark_redirect && mark_hold == w;
+            wire reported = !queue_event && held_event[w] && event_hold == w;
+
+            always @(posedge clk) begin
+                if (rst || flush) begin
+                    held_valid[w] <= 1'b0;
+                    held_wake[w] <= 1'b0;
+                    held_data[w] <= 1'b0;
+                    held_event[w] <= 1'b0;
+                    held_redirect[w] <= 1'b0;
+                end else begin
+                    if (allocate) begin
+                        held_valid[w] <= 1'b1;
+                        held_data[w] <= 1'b0;
+                    end
+                    if (commit) begin
+                        held_valid[w] <= 1'b0;
+                        held_event[w] <= held_data[w];
+                        held_redirect[w] <= !held_data[w];
+                    end
+                    if (captured) begin
+                        held_data[w] <= 1'b1;
+                    end
+                    if (reported) begin
+                        held_event[w] <= 1'b0;
+                    end
+                    if (redirected) begin
+                        held_redirect[w] <= 1'b0;
+                    end
+                    held_wake[w] <= freed || late || (held_wake[w] && !retried && !allocate);
+                end
+                if (allocate) begin
+                    held_set[w] <= s2_set;
+                end
+                // older held lines of the same set
+                held_behind[w] <= (allocate ? held_match : held_behind[w])
+                                & ~({{(HOLDS-1){1'b0}}, held_commit} << s2_hold);
+                if (captured) begin
+                    held_slot[w] <= queue_slot;
+                    held_full[w] <= queue_full;
+                end
+                if (commit) begin
+                    held_txid[w] <= {free_way, s2_set};
+                end
+            end
+
+            wire line_clk;
+            reg [65:0] line;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (allocate),
+                .test_enable (scan_en),
+                .gated_clk   (line_clk)
+            );
+
+            always @(posedge line_clk) begin
+                line <= {s2_desc, s2_steer, s2_full, s2_push, s2_addr};
+            end
+
+            assign held_line[w] = line;
+        end
+    endgenerate
 
     // Event decoders
     wire [63:0]     grant_set;
@@ -719,35 +893,34 @@ module line_tracker #(
     assign pick_kind = pick_record[8:7];
     assign pick_desc = pick_record[14:9];
 
-    // Select stage: snoops first, then address-needing requests, then new lines.
-    // Link credits are held back for the operations already in the compare and
-    // decision stages. Lines in those stages are read from the queue ahead of the
-    // next one; a line that finds its set full takes the line behind it back out of
-    // the compare stage, so both look up again in order.
+    // Select stage: snoops first, then address-needing requests, then a held line, then
+    // new lines. Link credits are held back for the operations already in the compare
+    // and decision stages. New lines in those stages are read from the queue ahead of
+    // the next one. A new line that finds its set full with the hold table full takes
+    // the new line behind it back out of the compare stage, so both look up again in
+    // order.
     wire [1:0] rsp_held = {1'b0, s1_is_snoop} + {1'b0, s2_is_snoop || park_send};
     wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line};
     wire rsp_room = rsp_credits > {4'd0, rsp_held};
     wire req_room = req_credits > {4'd0, req_held};
-    wire line_fail = s2_is_line && set_full;
-    wire line_cancel = line_fail || flush;
-    wire [1:0] lines_in_flight = {1'b0, s1_is_line} + {1'b0, s2_is_line};
+    wire [1:0] lines_in_flight = {1'b0, s1_is_line && !s1_held} + {1'b0, s2_new_line};
     wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
     wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
 
-    reg [65:0] line_record;
+    reg [65:0] queue_record;
     reg line_present;
     always @* begin
         case (lines_in_flight)
             2'd0: begin
-                line_record = head_line;
+                queue_record = head_line;
                 line_present = head_valid;
             end
             2'd1: begin
-                line_record = next_line;
+                queue_record = next_line;
                 line_present = next_valid;
             end
             default: begin
-                line_record = third_line;
+                queue_record = third_line;
                 line_present = third_valid;
             end
         endcase
@@ -757,13 +930,18 @@ module line_tracker #(
     assign s0_service = !s0_snoop && service_pick_valid && req_room
                       && !(s1_is_service && s1_index == service_pick)
                       && !(s2_is_service && s2_index == service_pick);
-    wire s0_line = !s0_snoop && !s0_service && !flush && !line_fail && line_present
+    // A held line is tried again once a way of its set has been freed
+    assign s0_held = !s0_snoop && !s0_service && !flush && |held_ready && req_room
+                   && !(s1_is_line && s1_held) && !s2_held_line;
+    wire s0_line = !s0_snoop && !s0_service && !s0_held && !flush && !line_fail && line_present
                  && req_room && lookahead_room;
+    wire [65:0] line_record = s0_held ? held_line[retry_hold] : queue_record;
 
-    assign s0_go = s0_snoop || s0_service || s0_line;
+    assign s0_go = s0_snoop || s0_service || s0_held || s0_line;
     assign s0_set = s0_snoop   ? set_hash(snoop_addr)
                   : s0_service ? service_pick[5:0]
-                  :              set_hash(line_record[41:0]);
+                  : s0_held    ? held_set[retry_hold]
+                  :              set_hash(queue_record[41:0]);
     assign snoop_take = s0_snoop;
 
     always @(posedge clk) begin
@@ -781,6 +959,8 @@ module line_tracker #(
         s1_full <= line_record[43];
         s1_steer <= line_record[59:44];
         s1_desc <= line_record[65:60];
+        s1_held <= s0_held;
+        s1_hold <= retry_hold;
     end
 
     integer h;
@@ -788,7 +968,7 @@ module line_tracker #(
         if (rst) begin
             s2_valid <= 1'b0;
         end else begin
-            s2_valid <= s1_valid && !(s1_is_line && line_cancel);
+            s2_valid <= s1_valid && !(s1_is_line && (flush || (line_fail && !s1_held)));
         end
         s2_op <= s1_op;
         s2_set <= s1_set;
@@ -802,6 +982,8 @@ module line_tracker #(
         s2_full <= s1_full;
         s2_steer <= s1_steer;
         s2_desc <= s1_desc;
+        s2_held <= s1_held;
+        s2_hold <= s1_hold;
         s2_equal <= way_equal;
         s2_service_tag <= service_tag;
         s2_service_steer <= service_steer;
@@ -840,7 +1022,7 @@ module line_tracker #(
                 stat_fallbacks <= stat_fallbacks + 32'd1;
             end
             flush_done <= flush && !(|entry_valid) && park_empty && !s2_valid && merge_empty
-                       && tx_idle && queue_empty && !write_valid && !s1_valid;
+                       && tx_idle && queue_empty && !write_valid && !s1_valid && !(|held_busy);
         end
     end
 
