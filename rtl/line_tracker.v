@@ -5,7 +5,8 @@
 // into the entries and the link port registers. Entries are read directly in the decision
 // stage, so a line allocated in one cycle is seen by the lookup of the next. A new line
 // whose set is full moves to a hold table of two lines, so that later lines of other sets
-// go on, and is looked up again once a way of its set is freed.
+// go on, and is looked up again once a way of its set is freed. A ready line of that set
+// is sent next, ahead of the round-robin order.
 module line_tracker #(
     parameter TRACKER_WAYS = 4
 ) (
@@ -838,6 +839,9 @@ module line_tracker #(
         .rst         (rst),
         .request     (entry_needs),
         .accept      (s0_service),
+        .jump        (1'b0),
+        .jump_group  ({GROUPS{1'b0}}),
+        .jump_member (16'd0),
         .pick_valid  (service_pick_valid),
         .pick_index  (service_pick),
         .pick_group  (service_group),
@@ -853,11 +857,48 @@ module line_tracker #(
         .rst         (rst),
         .request     (entry_ready),
         .accept      (pick_take),
+        .jump        (urgent_force),
+        .jump_group  (urgent_group),
+        .jump_member (urgent_member),
         .pick_valid  (data_pick_valid),
         .pick_index  (data_pick),
         .pick_group  (data_group),
         .pick_member (data_member)
     );
+
+    // A line that finds its set full has a ready line of that set sent next. The ready line
+    // was chosen in the decision cycle, so it is still ready until it is taken.
+    wire [WAYS-1:0] way_ready;
+    generate
+        for (w = 0; w < WAYS; w = w + 1) begin : g_ready
+            assign way_ready[w] = |(entry_ready[64*w +: 64] & s2_set_hot);
+        end
+    endgenerate
+
+    reg urgent_valid;
+    reg [8:0] urgent_txid;
+    wire urgent_taken = pick_take && pick_txid == urgent_txid;
+    wire [WAYS-1:0] ready_first = way_ready & ~(way_ready - {{(WAYS-1){1'b0}}, 1'b1});
+    wire [8:0] ready_txid = {way_index(ready_first), s2_set};
+    wire urgent_set = !urgent_valid && s2_is_line && set_full && |way_ready
+                    && !(pick_take && pick_txid == ready_txid) && !flush;
+
+    always @(posedge clk) begin
+        if (rst || flush) begin
+            urgent_valid <= 1'b0;
+        end else if (urgent_set) begin
+            urgent_valid <= 1'b1;
+        end else if (urgent_taken) begin
+            urgent_valid <= 1'b0;
+        end
+        if (urgent_set) begin
+            urgent_txid <= ready_txid;
+        end
+    end
+
+    wire urgent_force = urgent_valid && !urgent_taken && !flush;
+    wire [GROUPS-1:0] urgent_group = {{(GROUPS-1){1'b0}}, 1'b1} << urgent_txid[8:4];
+    wire [15:0] urgent_member = 16'd1 << urgent_txid[3:0];
 
     // Table of the picked line, read through the picker's one-hot group and member
     wire [15*GROUPS-1:0] group_record;

@@ -4,7 +4,8 @@
 // With REGISTERED_GROUP the group choice is registered and the member is taken from
 // that group in the next cycle, which shortens the path at the cost of a cycle of
 // latency. An accepted pick is masked at once, because its request falls only at the
-// end of the cycle that accepts it.
+// end of the cycle that accepts it. A jump loads the pick register with the given request
+// instead, and its acceptance leaves the round-robin position where it was.
 module round_robin #(
     parameter WIDTH = 256,
     parameter INDEX = 9,
@@ -15,6 +16,9 @@ module round_robin #(
     input  wire              rst,
     input  wire [WIDTH-1:0]  request,
     input  wire              accept,
+    input  wire              jump,
+    input  wire [GROUPS-1:0] jump_group,
+    input  wire [15:0]       jump_member,
     output reg               pick_valid,
     output wire [INDEX-1:0]  pick_index,
     output reg  [GROUPS-1:0] pick_group,
@@ -26,8 +30,10 @@ module round_robin #(
     // Last accepted pick, one-hot, taken from the pick register in the cycle it is accepted
     reg  [GROUPS-1:0] last_group_hot;
     reg  [15:0]       last_member_hot;
-    wire [GROUPS-1:0] group_last = accept ? pick_group : last_group_hot;
-    wire [15:0]       member_last = accept ? pick_member : last_member_hot;
+    reg               forced;
+    wire              advance = accept && !forced;
+    wire [GROUPS-1:0] group_last = advance ? pick_group : last_group_hot;
+    wire [15:0]       member_last = advance ? pick_member : last_member_hot;
 
     // Lowest set bit, through a prefix OR of the bits below
     function [15:0] lowest16;
@@ -167,18 +173,20 @@ module round_robin #(
         if (rst) begin
             group <= {GROUPS{1'b0}};
             pick_valid <= 1'b0;
+            forced <= 1'b0;
             last_group_hot <= {GROUPS{1'b0}};
             last_member_hot <= 16'd0;
         end else begin
             group <= group_next;
-            pick_valid <= (REGISTERED_GROUP != 0) ? |member_next : |group_any;
-            if (accept) begin
+            pick_valid <= jump || ((REGISTERED_GROUP != 0) ? |member_next : |group_any);
+            forced <= jump;
+            if (advance) begin
                 last_group_hot <= pick_group;
                 last_member_hot <= pick_member;
             end
         end
-        pick_group <= group_used;
-        pick_member <= member_next;
+        pick_group <= jump ? jump_group : group_used;
+        pick_member <= jump ? jump_member : member_next;
     end
 
 endmodule
