@@ -275,16 +275,26 @@ rule and must report the matching error.
    * - R24 full sets in the mixed workload
      - In ``test=workload`` (mixed kinds, 128 B to 4 KB, packed and
        page-strided, R = 250 ns) some set has all four ways in flight in
-       1,399 of 4,548 window cycles. The line at the head of the line queue
-       then waits, lookups fall behind the write data, requests reach the host
-       about 45 cycles after their beats, and a slot is held 281 cycles on
-       average against the 256 that 128 slots allow. The run measures 28.9 B
-       per core cycle. Five ways measured 31.7 in a scratch copy, three ways
-       22.8.
+       1,583 of 4,404 window cycles. A line at the head of the line queue
+       waited for its set 10 times, 31 cycles on average and 76 at most, and
+       every line behind it waited too. The line queue then filled and held
+       the splitter in 70 of 1,101 ``clk_dq`` cycles, which the write data
+       cannot make up: lookups fell behind the beats (requests 18.8 cycles
+       after them), a slot was held 270 cycles against the 256 that 128 slots
+       allow, and the run measured 29.76 B per core cycle. In 90 of 112 failed
+       lookups a line of the full set was ready to leave and only queued for
+       ``ltx_dat``, where a ready line waited 72 cycles on average.
      - serious
-     - Open. Candidates are letting later lines pass a line whose set is full,
-       or a wider hash; neither is built.
-     - ``test=workload`` (``FIGURE bytes_per_core_cycle``)
+     - A new line whose set is full moves to a hold table of two lines, and
+       lines of other sets go on. A later line of a held set is held behind
+       it, so each set, and so each address, still takes lines in line order.
+       The held line keeps its beat through a mark in the arrival queue. A
+       ready line of the full set is sent next, out of its round-robin turn.
+       The run now measures 31.83. It is still open: the buffer stays full at
+       the lookahead that the run reaches, and 11 ``clk_dp`` edges of the
+       window have ``wdata_ready`` low.
+     - ``test=workload`` (``FIGURE bytes_per_core_cycle``), ``test=hazard``
+       (six lines of one set, four in flight)
    * - R25 state update after the fixed compare
      - Placed at the slow corner, the tag macro read (240 ps), the tag compare
        and the state decision (ready at 840 ps) fan out to the state flops of

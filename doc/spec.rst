@@ -376,12 +376,47 @@ neither.
 Full set
 --------
 
-A new line whose set has no free way stays at the head of the line queue, and
-it is tried again every other cycle until a way of that set is freed. Snoops
-and line actions go on meanwhile. The lines behind it wait too, because lines
-are looked up in order. This cannot deadlock. Every line already in the tracker is older, so
-its beat comes before any beat of the waiting lines, and the lines in the full
-set need only the host to finish.
+A new line whose set has no free way leaves the line queue for the hold table,
+which holds two lines, and the lines behind it are looked up as usual. The held
+line keeps its place in the pairing of lines with beats: at the hold it enters
+the arrival queue as a mark (a TXID with way 7, which names no entry), so the
+beat that belongs to it is paired with the mark and kept in the hold table, or
+passed to the entry the line has taken by then. From the hold on it counts as
+looked up for ``LOOKAHEAD``. Each time a line of its set is freed, the held line
+is selected again, after snoops and line actions and ahead of new lines, and it
+takes the freed way unless the set is full again by then.
+
+Lines still take their ways in line order within each set. A new line of a set
+that already has a held line is held behind it, even when the set has a free
+way, and a held line is selected only when no older held line of its set is
+left. Two lines to one address share a set, so the line rules above see them in
+line order as before, and a line to an address in flight still waits behind the
+youngest line to that address. Only lines of different sets are looked up out of
+line order. Nothing depends on that order: each line has its own TXID, and a
+completion waits for every line of its descriptor and for every older
+descriptor.
+
+When the hold table is full, a new line that would be held stays at the head of
+the line queue, and it is tried again every other cycle. The lines behind it
+wait too. Snoops, line actions and held lines go on meanwhile.
+
+While a line waits for a full set, it is worth freeing a way of that set soon.
+When a line finds its set full and a line of that set is ready to leave, that
+ready line is loaded into the data scheduler's pick register next, out of its
+round-robin turn. The round-robin position is left where it was, and one such
+line is outstanding at a time, so no other ready line is passed over
+indefinitely.
+
+This cannot deadlock. Every line in a full set is older than the line waiting
+for it, because a later line of that set is held behind the waiting one. Its
+beat therefore comes before the beats of the waiting line and the lines behind
+it, and the lines in the full set need only the host to finish. A held line
+holds at most its own buffer slot.
+
+For example, in the workload run at R = 250 ns some set has all four ways in
+flight in about half of the window cycles. Without the hold table, 10 lines
+waited at the head of the line queue for a mean of 31 cycles, and the line
+queue filled and held up the splitter in 70 of 1,101 ``clk_dq`` cycles.
 
 Lookahead
 ---------
@@ -399,7 +434,8 @@ Data leaving and merge
 
 Ready lines leave one at a time. A round-robin pick register offers the next
 ready line, so the order among them is free but no ready line is passed over
-indefinitely. The data scheduler takes a line from the pick register every
+indefinitely. A line that finds its set full can have a ready line of that set
+offered first (see Full set). The data scheduler takes a line from the pick register every
 second cycle, reads beat 0 and then beat 1 from the buffer on consecutive
 cycles, and each half leaves on ``ltx_dat`` in the cycle after its read, so
 ``ltx_dat`` can carry a beat in every cycle. Each half takes its own
@@ -556,9 +592,10 @@ exactly, which is why 3 ways is the least and 64 the largest lookahead.
 5                  320         2 of 5
 =================  ==========  ==============================================
 
-The 4-way size keeps two spare ways in every set for sequential traffic, which
-covers the uneven spread of page-strided packets and the second copy of a line
-shared by two packed descriptors.
+The 4-way size keeps two spare ways in every set for one stream of sequential
+lines. Two streams in flight together, as in the workload run, still fill a few
+sets for tens of cycles at a time. The hold table (see Full set) keeps such a set
+from stopping the lookups of every other set.
 
 Descriptor limit
 ----------------
@@ -607,6 +644,8 @@ park table                              4 answers           cannot overflow (one
 merge queue (``lrx_dat`` buffer)        8 beats             host holds no credit
 retire table                            64 descriptors      cannot overflow (64 wait at most)
 in-flight tag compare                   2 tags              never (one per cycle)
+hold table                              2 lines             a new line whose set is full waits at
+                                                            the head of the line queue
 ======================================  ==================  =========================================
 
 The ``desc_`` and ``wdata_`` ports raise ready only if every queue behind them
