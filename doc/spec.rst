@@ -558,9 +558,12 @@ brings beats, so every line of a descriptor sees about the same lead as its
 first.
 
 The workload run holds R at 250 ns and offers descriptors and beats as fast as
-the block takes them. Lookups then run up to ``LOOKAHEAD`` (64) lines ahead of
-the data, a lead of well over 18.5 ns. The stride run measures the no-lead case
-at R = 232 ns.
+the block takes them. Note that this does not give the lookups a large lead. The
+splitter makes lines no faster than the data port takes beats, so the lookups
+gain on the data only while ``wdata_ready`` is low, and every cycle in which the
+splitter waits gives that lead back. In the workload run the requests lead their
+beats by about 12 core cycles on average, which keeps the buffer just full. The
+stride run measures the no-lead case at R = 232 ns.
 
 The lead must also fit under ``LOOKAHEAD``. A line is decided 11 ns after its
 descriptor, and its beat's arrival reaches the core D + 3 ns after, so about
