@@ -413,10 +413,12 @@ beat therefore comes before the beats of the waiting line and the lines behind
 it, and the lines in the full set need only the host to finish. A held line
 holds at most its own buffer slot.
 
-For example, in the workload run at R = 250 ns some set has all four ways in
-flight in about half of the window cycles. Without the hold table, 10 lines
-waited at the head of the line queue for a mean of 31 cycles, and the line
-queue filled and held up the splitter in 70 of 1,101 ``clk_dq`` cycles.
+For example, ``test=workload`` at R = 250 ns without the hold table had some
+set with all four ways in flight in 1,583 of 4,404 window cycles. Ten lines
+waited at the head of the line queue, 31 cycles on average, and the line queue
+filled and held up the splitter in 70 of 1,101 ``clk_dq`` cycles. Every such
+cycle is lost for good, because the splitter and the data port both run at
+exactly 32 B per core cycle.
 
 Lookahead
 ---------

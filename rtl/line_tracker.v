@@ -165,6 +165,7 @@ module line_tracker #(
     wire [65:0] third_line;
     wire        queue_empty;
     wire        line_commit;
+    wire        queue_pop;
 
     line_queue u_line_queue (
         .clk        (clk),
@@ -441,7 +442,7 @@ module line_tracker #(
     wire line_fail = s2_new_line && line_blocked && !hold_now;
     wire held_late = mark_event && mark_hold == s2_hold && !held_data[s2_hold];
     wire held_commit = s2_held_line && !set_full && !held_late;
-    wire queue_pop = (s2_new_line && !line_blocked) || hold_now;
+    assign queue_pop = (s2_new_line && !line_blocked) || hold_now;
 
     assign line_commit = (s2_new_line && !line_blocked) || held_commit;
     wire line_request = line_commit && !line_waits;
@@ -830,6 +831,10 @@ module line_tracker #(
     assign beat_keep = |beat_keeps && (beat_room || !(|beat_firsts));
 
     // Pickers for address-needing requests and for lines ready to leave
+    wire urgent_force;
+    wire [GROUPS-1:0] urgent_group;
+    wire [15:0] urgent_member;
+
     round_robin #(
         .WIDTH (ENTRIES),
         .INDEX (9),
@@ -896,9 +901,9 @@ module line_tracker #(
         end
     end
 
-    wire urgent_force = urgent_valid && !urgent_taken && !flush;
-    wire [GROUPS-1:0] urgent_group = {{(GROUPS-1){1'b0}}, 1'b1} << urgent_txid[8:4];
-    wire [15:0] urgent_member = 16'd1 << urgent_txid[3:0];
+    assign urgent_force = urgent_valid && !urgent_taken && !flush;
+    assign urgent_group = {{(GROUPS-1){1'b0}}, 1'b1} << urgent_txid[8:4];
+    assign urgent_member = 16'd1 << urgent_txid[3:0];
 
     // Table of the picked line, read through the picker's one-hot group and member
     wire [15*GROUPS-1:0] group_record;
