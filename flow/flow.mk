@@ -23,8 +23,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Settings that change the netlist
 SYNTH_SETTINGS = DESIGN_NAME|VERILOG_FILES|ADDITIONAL_LIBS|CORNER|ASAP7_USE_VT|SYNTH_ARGS|ADDER_MAP_FILE|ABC_AREA
 
-# Settings read only from placement on (comments in flow/config.mk never count)
-LATER_SETTINGS = PLACE_DENSITY|POST_GLOBAL_PLACE_SKIP_IO_TCL|SCAN_CHAINS|SCAN_CHAIN_LENGTH|SKIP_CTS_REPAIR_TIMING|POST_CTS_TCL|MODE_SDC|HOLD_SLACK_MARGIN
+# Settings of a stage and those before it: flow/config.mk is arranged by stage, and
+# a stage's sum takes the exports above the heading of the next stage (comments
+# never count), so later settings leave earlier stages alone.
+settings_before = sed '/^\# $(1)$$/,$$d' flow/config.mk | grep -E '^export '
 
 FLOOR_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl
@@ -51,7 +53,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_WORK)/synth.sum
 
 # Floorplan, scan flops, macros, taps and power grid
 $(FLOW_WORK)/floorplan.sum: $(FLOW_RESULTS)/1_2_yosys.v FORCE
-	$(call content_sum,$(FLOW_RESULTS)/1_2_yosys.v constraints/func.sdc $(FLOOR_HOOKS),"$$(grep -E '^export ' flow/config.mk | grep -Ev '^export ($(LATER_SETTINGS)) ')" "$(FLOW_DONT_USE)")
+	$(call content_sum,$(FLOW_RESULTS)/1_2_yosys.v constraints/func.sdc $(FLOOR_HOOKS),"$$($(call settings_before,Placement))" "$(FLOW_DONT_USE)")
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sum
 	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -59,7 +61,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sum
 
 # Global placement with scan stitching, resizing and detailed placement
 $(FLOW_WORK)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call content_sum,$(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS),"$$(grep -E '^export ' flow/config.mk)" "$(FLOW_DONT_USE)")
+	$(call content_sum,$(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS),"$$($(call settings_before,Clock tree))" "$(FLOW_DONT_USE)")
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/place.sum
 	$(ORFS) do-place

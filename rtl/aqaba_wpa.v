@@ -70,6 +70,7 @@ module aqaba_wpa #(
     wire clk_dq;
     wire core_rst;
     wire flush;
+    wire flush_next;
     wire flush_done;
     wire dp_rst;
     wire dp_halt;
@@ -93,6 +94,7 @@ module aqaba_wpa #(
         .clk_dq     (clk_dq),
         .core_rst   (core_rst),
         .flush      (flush),
+        .flush_next (flush_next),
         .dp_rst     (dp_rst),
         .dp_halt    (dp_halt),
         .dq_rst     (dq_rst),
@@ -311,6 +313,7 @@ module aqaba_wpa #(
         .rst            (core_rst),
         .scan_en        (scan_en),
         .flush          (flush),
+        .flush_next     (flush_next),
         .dp_first       (dp_first),
         .dq_first       (dq_first),
         .line_valid     (line_valid),

@@ -14,6 +14,7 @@ module clock_reset (
     output wire clk_dq,
     output reg  core_rst,
     output reg  flush,
+    output wire flush_next,
     output reg  dp_rst,
     output reg  dp_halt,
     output reg  dq_rst,
@@ -157,6 +158,8 @@ module clock_reset (
         endcase
     end
 
+    assign flush_next = (state_next == STATE_FLUSH) & (count_next >= 4'd12);
+
     always @(posedge clk_core) begin
         state <= state_next;
         count <= count_next;
@@ -164,7 +167,7 @@ module clock_reset (
         halt_request <= (state_next != STATE_RUN);
         reset_request <= reset_request_next;
         core_rst <= (state_next == STATE_DRAIN) | (state_next == STATE_STOP) | (state_next == STATE_START);
-        flush <= (state_next == STATE_FLUSH) & (count_next >= 4'd12);
+        flush <= flush_next;
     end
 
     // Dividers

@@ -22,7 +22,7 @@ module line_entry #(
     input  wire       grant,
     input  wire       complete,
     input  wire       host_beat,
-    input  wire       beat_kept,
+    input  wire       beat_room,
     input  wire       arrive,
     input  wire [6:0] arrive_slot,
     input  wire       arrive_full,
@@ -84,6 +84,9 @@ module line_entry #(
     wire older_freed = freed_ways[leader];
     wire own = kind != PUSH;
     wire mismatch = arrive && kind == FULL && !arrive_full;
+    // The merge queue keeps a host beat of this line on the same terms as the tracker's
+    // beat_keep, computed here so that the 256-entry select does not feed back.
+    wire beat_kept = keep && (beat_room || beats_wait != 2'd2);
 
     // Classes read by the lookup pipeline
     assign valid = phase != FREE;

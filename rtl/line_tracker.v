@@ -14,6 +14,7 @@ module line_tracker #(
     input  wire        rst,
     input  wire        scan_en,
     input  wire        flush,
+    input  wire        flush_next,
     input  wire        dp_first,
     input  wire        dq_first,
 
@@ -758,6 +759,25 @@ module line_tracker #(
         .way_hot (answer_way)
     );
 
+    // Flush copies, one for each group of 16 entries. Each is loaded exactly as the
+    // sequencer's own flush register, so the entries see the flush in the same cycle
+    // without one register driving all 256 of them.
+    wire [GROUPS-1:0] entry_flush;
+
+    generate
+        for (w = 0; w < GROUPS; w = w + 1) begin : g_flush
+            (* keep *)
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                copy <= flush_next;
+            end
+
+            assign entry_flush[w] = copy;
+        end
+    endgenerate
+
     // Entries
     generate
         for (w = 0; w < WAYS; w = w + 1) begin : g_ways
@@ -774,7 +794,7 @@ module line_tracker #(
                     .clk            (clk),
                     .rst            (rst),
                     .scan_en        (scan_en),
-                    .flush          (flush),
+                    .flush          (entry_flush[POSITION / 16]),
                     .alloc          (in_set && alloc_hot[w]),
                     .alloc_wait     (line_waits),
                     .alloc_kind     (line_kind),
@@ -786,7 +806,7 @@ module line_tracker #(
                     .grant          (grant_set[s] && grant_way[w]),
                     .complete       (complete_set[s] && complete_way[w]),
                     .host_beat      (beat_set[s] && beat_way[w]),
-                    .beat_kept      (beat_keep),
+                    .beat_room      (beat_room),
                     .arrive         (arrive_set[s] && arrive_way[w]),
                     .arrive_slot    (order_slot),
                     .arrive_full    (order_full),
