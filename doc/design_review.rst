@@ -60,9 +60,10 @@ rule and must report the matching error.
        X two lookups behind another line to X missed, took a second way, and X
        was in flight twice, so partial merges lost bytes.
      - serious
-     - Every lookup is also compared against the two tags whose macro write is
-       still in flight, held in flops. The ``tag_ram`` model defines a read at
-       the edge of a write (old word).
+     - Every lookup is also compared against the tags whose macro write is
+       still in flight, held in two registers. Since R25 that is three tags,
+       two compared in the compare stage and one in decide. The ``tag_ram``
+       model defines a read at the edge of a write (old word).
      - ``make model`` (pipeline), ``test=hazard`` (lines to one address a few
        lookups apart, with snoops between)
    * - R5 repeated snoops
@@ -82,8 +83,8 @@ rule and must report the matching error.
      - Ownership is requested at lookup and the slot is taken at the data's
        arrival. A granted line without its data gives the line up to a snoop and
        is reissued. From the built pipeline the specification puts L at about
-       24.5 ns, and needs a lead of 18.5 ns at R = 250 ns and 23.5 ns at
-       255 ns, or R of at most about 231 ns with no lead.
+       25.5 ns, and needs a lead of 19.5 ns at R = 250 ns and 24.5 ns at
+       255 ns, or R of at most about 230 ns with no lead.
      - ``test=workload`` at R = 250 ns (``FIGURE bytes_per_core_cycle``),
        ``test=stride`` with no lead at R = 232 ns
    * - R7 snoop latency
@@ -93,8 +94,9 @@ rule and must report the matching error.
      - serious
      - The ``lrx_`` port register drives the tag macros' read address through
        the snoop-first select, and the decision writes the ``ltx_rsp`` port
-       register. That is 3 edges from sampling the snoop to the host sampling
-       the answer, 4 cycles from the host's launch.
+       register. With the compare stage of R25 that is 4 edges from sampling
+       the snoop to the host sampling the answer, against the limit of 5, and 5
+       cycles from the host's launch.
      - ``test=latency`` printing ``FIGURE snoop_cycles`` for misses, hits on
        lines awaiting ownership and hits on granted lines without data
    * - R8 one arrival for three trees
@@ -216,7 +218,7 @@ rule and must report the matching error.
      - Up to 64 descriptors of any kind wait for their completion. The
        completion queue holds 64 records of 23 bits, and CFG_RD values wait in
        a separate queue of four. Full rate now needs about 2.2 lines per
-       descriptor on average, and aligned 128 B descriptors get about 28.8 B.
+       descriptor on average, and aligned 128 B descriptors get about 28.6 B.
      - ``test=stride`` (128 B and 256 B packets)
    * - R20 late GNT after a snoop answer
      - Two full-line WRITEs to X take ways 0 and 1. Way 0's WB leaves and way 1
@@ -291,7 +293,13 @@ rule and must report the matching error.
        all 256 entries through three buffer levels and reach them at 1,402 ps,
        460 ps past the 1.0 ns cycle.
      - serious
-     - Open. The decision must be registered before it fans out, and the next
-       lookup must read the state through a bypass from that register, which
-       keeps the allocate-versus-snoop loop at one cycle.
-     - flow run 1 (placed timing per clock pair)
+     - The lookup has three stages. The tag match of each way is registered in
+       its own compare stage, inside the macro's read cycle. Decide reads that
+       register and the entry flops, and compares a way allocated by the
+       previous decision with the tag write register, so the
+       allocate-versus-snoop loop still closes in one cycle without a bypass.
+       A line that finds its set full cancels the line behind it, and snoops
+       take one more cycle (R7).
+     - ``make model`` (pipeline, fault runs pipeline-newest and
+       pipeline-cancel), placed timing per clock pair in the first flow run
+       on the three-stage lookup

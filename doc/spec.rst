@@ -239,8 +239,8 @@ stale).
 Lookup pipeline
 ---------------
 
-The pipeline has two stages, select and decide. The tag macro is written one
-edge after the decision.
+The pipeline has three stages, select, compare and decide. The tag macro is
+written one edge after the decision.
 
 Select (one core cycle) chooses one operation and drives the read address of
 every tag macro with its set, with no register between. The priority is: a
@@ -248,32 +248,55 @@ snoop, then a line action, then a new line. A line action is any message that
 needs the line address back from the tag macro, which is every message of a
 line in ``ISSUE``: a reissue after a conflict, the request of a line leaving
 ``WAIT``, an EVICT, the request after a CMP, and a fallback PUSH request. The
-link credit for the message is reserved in select, so an operation that will
-send a message is selected only while a credit is free for it. A new line is
-also held back while the lookahead limit is reached.
+link credit for the message is reserved in select, counting the operations
+already in compare and decide, so an operation that will send a message is
+selected only while a credit is free for it. A new line is also held back while
+the lookahead limit is reached.
 
-Decide (one core cycle) has the macro data about 218 ps after the edge. It
-compares the tag in every way, compares against the tags whose macro write is
-still in flight, reads the entry flops of the set through a 64:1 select and
-makes the decision. At the end of the cycle it writes the entry flops, the
-``ltx_req`` or ``ltx_rsp`` port register and the tag write register. A new line
-whose set turns out to be full is not taken from the line queue, and it is
-tried again every other cycle. The entry flops also take every link response
-(GNT, CMP), every host data beat, every write-data arrival and the leave
-progress in the same cycle, in a fixed order (data and link events, then the
-lookup decision, then the data scheduler), so a meeting of two events on one
-line in one cycle is decided in one place.
+Compare (one core cycle) has the macro data about 218 ps after the edge. It
+compares the tag in every way with the macro word, or with a tag whose macro
+write is still in flight (see below), and registers the match of each way. For
+a line action it registers the line's tag and steering tag from the macro word
+of its way.
+
+Decide (one core cycle) reads the entry flops of the set through a 64:1 select
+and takes the registered match of each way. The one exception is a way that the
+decision of the previous cycle has just allocated in this set, which is
+compared with the tag write register instead. Decide then makes the decision,
+and at the end of the cycle it writes the entry flops, the ``ltx_req`` or
+``ltx_rsp`` port register and the tag write register. The entry flops also take
+every link response (GNT, CMP), every host data beat, every write-data arrival
+and the leave progress in the same cycle, in a fixed order (data and link
+events, then the lookup decision, then the data scheduler), so a meeting of two
+events on one line in one cycle is decided in one place.
+
+Up to two new lines can be in compare and decide at once, and select takes the
+line queue record after them (the head, the next or the third line). A new
+line whose set turns out to be full in decide is not taken from the line queue.
+The line behind it in compare is cancelled and select issues no new line in
+that cycle, so both look up again in order, and a line that waits for a full
+set is tried every third cycle. A flush cancels a line in compare in the same
+way.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a
-cycle in which decide holds no snoop.
+cycle in which decide holds no snoop, and only while a credit is left beyond
+the one held for a snoop in compare.
 
-A lookup decided in cycle c has read the macro at the edge that started c. The
-tags decided in cycles c-1 and c-2 are not yet in the macro data it sees (a
-read at the edge of a write returns the old word). These two tags are held in
-flops with their set and way and are compared as well. Without this, a second line to
-address X two lookups behind the first misses, takes a second way, and X is in
-flight twice.
+A lookup decided in cycle d drove the macro read address in cycle d-2. A read
+at the edge of a write returns the old word, so the tags decided in cycles
+d-1, d-2 and d-3 are not in the data it sees (the tag of d-3 is written at the
+edge of the read). Two registers hold these tags with their set and way: the
+write register, whose tag the macro takes at the next edge, and the written
+register, which holds the tag one cycle longer. Compare checks the write
+register (then holding the tag of d-2) and the written register (d-3), the
+newer winning, and decide checks the write register again (now the tag of
+d-1). Without these compares, a second line to address X one, two or three
+lookups behind the first misses, takes a second way, and X is in flight twice.
+
+A line action's tag is read from the macro with no compare against the tags in
+flight. This is safe because a line enters ``ISSUE`` at the end of the cycle
+after its decision at the earliest, so its read comes after its tag's write.
 
 Decide reads the entry flops directly, so a line allocated in one cycle is
 seen by the lookup of the next, and the allocate-versus-snoop loop closes in
@@ -285,6 +308,8 @@ the start of the cycle, with these precedences:
   arrive first, so it is dropped and the line gives its ownership back.
 * A snoop decided in the cycle in which a line is freed misses that line. Its
   RSP_I still leaves in a later cycle than the line's second beat.
+* A new line decided in the cycle in which an older line to its address is
+  freed does not wait behind it, and sends its request at once.
 
 Snoop path
 ----------
@@ -298,29 +323,36 @@ edge    register                   work in the cycle that follows the edge
 ======  =========================  ======================================================
 e0      ``lrx_`` snoop port reg.   set hash of the address, snoop-first select, tag macro
                                    read address
-e1      tag macro read, op reg.    macro data, tag compare, in-flight compare, state
-                                   decision
-e2      ``ltx_rsp`` port register  ``ltx_rsp_valid`` driven at the pin
-e3      host                       host samples ``ltx_rsp_valid``
+e1      tag macro read, op reg.    macro data, tag compare, compare with the write and
+                                   written registers
+e2      match register, op reg.    compare with the write register for a way allocated
+                                   at e2, state decision
+e3      ``ltx_rsp`` port register  ``ltx_rsp_valid`` driven at the pin
+e4      host                       host samples ``ltx_rsp_valid``
 ======  =========================  ======================================================
 
-By this count an uncontended snoop takes 3 edges from e0 to e3, against a limit
+By this count an uncontended snoop takes 4 edges from e0 to e4, against a limit
 of 5 (the requirements, Targets). Counted from the host edge that launches the
-snoop to the host edge that samples the answer, it is 4 core cycles. A snoop
-is uncontended when no older snoop waits and an ``ltx_rsp`` credit is free. The
-snoop receive buffer (four entries) is bypassed while it is empty, so an
-uncontended snoop goes from the port register straight to select. The
-testbench prints this count as ``FIGURE snoop_cycles``.
+snoop to the host edge that samples the answer, it is 5 core cycles. A snoop
+is uncontended when no older snoop waits and an ``ltx_rsp`` credit is free
+beyond those held for the snoops already in compare and decide. The snoop
+receive buffer (four entries) is bypassed while it is empty, so an uncontended
+snoop goes from the port register straight to select. The testbench prints
+this count as ``FIGURE snoop_cycles``.
 
-The decide cycle is the tight one. At the slow corner the macro read is taken
-as 240 ps (the kit's model gives 218 ps and has no corners, so this figure is
-an estimate), which leaves about 690 ps for the compares, the decision and the
-setup of the port register after 30 ps of uncertainty and 40 ps of setup.
+The compare cycle holds the fixed compare of the requirements. At the slow
+corner the macro read is taken as 240 ps (the kit's model gives 218 ps and has
+no corners, so this figure is an estimate), which leaves about 690 ps for the
+tag compares and the setup of the match register after 30 ps of uncertainty
+and 40 ps of setup. The decide cycle starts from registers (the match, the
+write register and the entry flops) and ends at the state flops of every
+entry. This path failed placed timing while the macro read was in it (the
+design review, case R25), and it has not been timed in its present form.
 
 A snoop's credit is returned only after its answer has been written, and the
 credit pulse follows the answer by one cycle. A credit can therefore carry at
-most one snoop every five core cycles, so snoops take at most four slots in
-five and line actions and new lines are never starved.
+most one snoop every six core cycles, so snoops take at most four slots in
+six and line actions and new lines are never starved.
 
 Line rules
 ----------
@@ -377,7 +409,7 @@ Full set
 --------
 
 A new line whose set has no free way stays at the head of the line queue, and
-it is tried again every other cycle until a way of that set is freed. Snoops
+it is tried again every third cycle until a way of that set is freed. Snoops
 and line actions go on meanwhile. The lines behind it wait too, because lines
 are looked up in order. This cannot deadlock. Every line already in the tracker is older, so
 its beat comes before any beat of the waiting lines, and the lines in the full
@@ -483,8 +515,9 @@ descriptor transfer into the ``desc_`` port register           0
 first line record in the splitter's output registers           8
 line queue, at the end of the ``dq_first`` cycle               9
 select, tag macro read address sampled                         10
-decide, ``ltx_req`` port register                              11
-host samples the request                                       12
+compare, match register                                        11
+decide, ``ltx_req`` port register                              12
+host samples the request                                       13
 =============================================================  ==========
 
 =============================================================  ==========
@@ -499,7 +532,8 @@ release taken by the dp domain                                 8 to 9
 first beat that can take the slot                              12 to 13
 =============================================================  ==========
 
-So L is about 12 + 12.5 = 24.5 ns.
+So L is about 13 + 12.5 = 25.5 ns. The compare stage added 1 ns to the first
+part, and the second part does not pass through the lookup pipeline.
 
 Descriptor lead
 ---------------
@@ -510,37 +544,38 @@ Full rate needs R + L - D of at most 256 ns, so D must be at least R + L -
 ===========  ==========================  ==================================
 R            lead D needed at full rate  in whole ``clk_dp`` cycles (lines)
 ===========  ==========================  ==================================
-250 ns       18.5 ns                     10
-255 ns       23.5 ns                     12
+250 ns       19.5 ns                     10
+255 ns       24.5 ns                     13
 ===========  ==========================  ==================================
 
 With no lead (a line's beat transfers in the same cycle as its descriptor),
-full rate holds up to R = 256 - 24.5, about 231 ns. At R = 232 ns with no lead
-the estimate gives 31.9 B per core cycle. This condition applies to every write
+full rate holds up to R = 256 - 25.5, about 230 ns. At R = 232 ns with no lead
+the estimate gives 31.8 B per core cycle. This condition applies to every write
 kind. In a steady stream the splitter makes lines as fast as the data port
 brings beats, so every line of a descriptor sees about the same lead as its
 first.
 
 The workload run holds R at 250 ns and offers descriptors and beats as fast as
 the block takes them. Lookups then run up to ``LOOKAHEAD`` (64) lines ahead of
-the data, a lead of well over 18.5 ns. The stride run measures the no-lead case
-at R = 232 ns.
+the data, a lead of well over 19.5 ns. The stride run measures the no-lead case
+at R = 232 ns, which has been 2 ns past that limit since the compare stage was
+added.
 
-The lead must also fit under ``LOOKAHEAD``. A line is decided 11 ns after its
+The lead must also fit under ``LOOKAHEAD``. A line is decided 12 ns after its
 descriptor, and its beat's arrival reaches the core D + 3 ns after, so about
-(D - 8 ns) / 2 ns lines are looked up ahead of their data. The 23.5 ns lead
+(D - 9 ns) / 2 ns lines are looked up ahead of their data. The 24.5 ns lead
 needs a limit of at least 8 lines, well under the default of 64.
 
-Too much lead has the opposite cost. Host data returns R + 12 ns after the
+Too much lead has the opposite cost. Host data returns R + 13 ns after the
 descriptor, and a line whose host data arrives before its write data is redone
 (EVICT, CMP and a second request). With the lookahead full, D can reach
-2 ns x ``LOOKAHEAD`` + 8 ns, so with a host faster than about 2 ns x
+2 ns x ``LOOKAHEAD`` + 9 ns, so with a host faster than about 2 ns x
 ``LOOKAHEAD`` the limit should be lowered to about R / 2 ns lines.
 
 Tracker sizing
 --------------
 
-An entry is taken at the decision (11 ns) and freed one cycle after its second
+An entry is taken at the decision (12 ns) and freed one cycle after its second
 beat has entered the ``ltx_dat`` register, 7 ns after the GNT. It lives about
 R + 8 ns when the data is in time. At one line per 2 ns that is about 129 lines
 in flight at R = 250 ns and 132 at R = 255 ns. As an upper bound, every entry
@@ -564,12 +599,12 @@ Descriptor limit
 ----------------
 
 At most 64 descriptors wait for their completion. A descriptor of n lines lives
-from its transfer to the transfer of its completion for about R + 33 ns +
-2 ns x (n - 1) (request 12 ns, last beat 6 ns after its GNT, retirement and the
+from its transfer to the transfer of its completion for about R + 34 ns +
+2 ns x (n - 1) (request 13 ns, last beat 6 ns after its GNT, retirement and the
 completion path about 15 ns). At full rate one arrives every 2n ns. Keeping 64
 or fewer in flight at R = 250 ns therefore needs an average of about 2.2 lines
 (about 140 B) per descriptor. For example, aligned 128 B descriptors live about
-285 ns and would need 71 in flight, so 64 give them about 28.8 B per core
+286 ns and would need 72 in flight, so 64 give them about 28.6 B per core
 cycle.
 
 Host data credits
@@ -620,11 +655,11 @@ Descriptors that share a line (packed back to back at an offset inside a line)
 make the younger copy of the shared line wait for the older one, which costs a
 second round trip on that line. Take 128 B descriptors packed at offset 32, so
 each has three lines and its first line is the last line of the one before.
-With R = 250 ns and an 18.5 ns lead, the younger copy of the shared line holds
-its slot for about 2R + 31.5 ns - D, about 513 ns, and the other two lines for
+With R = 250 ns and a 19.5 ns lead, the younger copy of the shared line holds
+its slot for about 2R + 33.5 ns - D, about 514 ns, and the other two lines for
 256 ns, so the mean is about 342 ns and 128 slots give about 24 B per core
 cycle. With lookups running the full lookahead ahead, the slots no longer bind,
-but each descriptor lives about two round trips (about 545 ns) and the 64
+but each descriptor lives about two round trips (about 547 ns) and the 64
 descriptors in flight hold the rate to about 22 B per core cycle. This case
 does not reach full rate. The workload run measures it as
 ``FIGURE packed128_bytes_per_core_cycle``, and it is listed as open in the
@@ -869,7 +904,8 @@ Two Murphi models were checked before the tracker's RTL was written, and
 ``make model`` runs them. The link model holds one address, two tracker entries
 and a host with a second requester, on unordered sub-channels, with one
 transport reset. The pipeline model runs the lookup cycle by cycle for one set,
-two ways and two addresses. Their scope, runs and what they leave out are in the Formal models
+two ways and two addresses, and it was changed to the three-stage lookup with
+the build. Their scope, runs and what they leave out are in the Formal models
 document. Their counterexamples changed the rules of this specification in the
 following ways.
 
@@ -897,14 +933,13 @@ enable waits for its GNT, sends EVICT and, after the CMP, RD_OWN_DATA, and this
 is not a conflict, while a snoop before that GNT is a conflict and the reissue
 is RD_OWN_DATA.
 
-The build differs from the models in three places, and these were not checked
-by them. The models count a snoop on a line whose request has not left as a
-conflict, while the build answers it RSP_I and counts nothing. The models pass
-every snoop answer through a small queue in front of the ``ltx_rsp`` register,
-while the build writes parked answers straight from the park table in a cycle
-in which decide holds no snoop. The pipeline model writes a tag into the macro
-two edges after its decision and compares three tags in flight, while the build
-writes it one edge after and compares two.
+The build differs from the link model in one place, which that model did not
+check. The link model counts a snoop on a line whose request has not left as a
+conflict, while the build answers it RSP_I and counts nothing. The pipeline
+model follows the build in the tag write one edge after the decision, the three
+compares against tags in flight, the cancel of the line behind a full set, and
+the parked answers written from the park table with their ``ltx_rsp`` credits.
+It found no counterexample in the three-stage lookup.
 
 
 Floorplan

@@ -1,16 +1,16 @@
 # Murphi models of the link protocol and the lookup pipeline (rumur)
 
 BUILD ?= ../build/formal
-THREADS := 4
+THREADS := 8
 LIMIT := 300
 RUMUR := rumur --threads $(THREADS) --deadlock-detection stuck
 CC_CHECKER := cc -O2 -mcx16
 
-# Every checker uses four threads, so the runs go one after another.
+# Every checker uses eight threads, so the runs go one after another.
 .NOTPARALLEL:
-.PHONY: model link pipeline pipeline4 faults
+.PHONY: model link pipeline pipeline-credits pipeline4 faults
 
-model: link pipeline pipeline4 faults
+model: link pipeline pipeline-credits pipeline4 faults
 
 # $(call check,NAME,SOURCE): the run passes only if the checker completes
 # within the limit and reports no error
@@ -42,10 +42,19 @@ link:
 pipeline:
 	$(call check,pipeline,pipeline.m)
 
+# Two ltx_rsp credits and four lines are checked for safety only
+pipeline-credits:
+	mkdir -p $(BUILD)
+	sed -e 's/^  RSP_CREDITS: 1;/  RSP_CREDITS: 2;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/' pipeline.m > $(BUILD)/pipeline-credits.m
+	grep -q '^  RSP_CREDITS: 2;' $(BUILD)/pipeline-credits.m
+	grep -q '^  CHECK_LIVENESS: false;' $(BUILD)/pipeline-credits.m
+	$(call check,pipeline-credits,$(BUILD)/pipeline-credits.m)
+
 pipeline4:
 	mkdir -p $(BUILD)
-	sed 's/^  LINES: 3;/  LINES: 4;/' pipeline.m > $(BUILD)/pipeline4.m
+	sed -e 's/^  LINES: 3;/  LINES: 4;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/' pipeline.m > $(BUILD)/pipeline4.m
 	grep -q '^  LINES: 4;' $(BUILD)/pipeline4.m
+	grep -q '^  CHECK_LIVENESS: false;' $(BUILD)/pipeline4.m
 	$(call check,pipeline4,$(BUILD)/pipeline4.m)
 
 faults:
@@ -57,7 +66,11 @@ faults:
 	$(call fault,link-stale,link.m,'s/^  LATE_GRANT_STALE: true;/  LATE_GRANT_STALE: false;/',owns only under the host)
 	$(call fault,pipeline-inflight,pipeline.m,'s/^  INFLIGHT_COMPARE: true;/  INFLIGHT_COMPARE: false;/',lookup missed a line in flight)
 	$(call fault,pipeline-window,pipeline.m,'s/^  FULL_WINDOW: true;/  FULL_WINDOW: false;/',lookup missed a line in flight)
+	$(call fault,pipeline-newest,pipeline.m,'s/^  NEWEST_COMPARE: true;/  NEWEST_COMPARE: false;/',lookup missed a line in flight)
 	$(call fault,pipeline-bypass,pipeline.m,'s/^  STATE_BYPASS: true;/  STATE_BYPASS: false;/',lookup (missed a line in flight|allocated a busy way))
+	$(call fault,pipeline-freed,pipeline.m,'s/^  FREED_LINE_MISSES: true;/  FREED_LINE_MISSES: false;/',request sent for the wrong address)
 	$(call fault,pipeline-grant-wins,pipeline.m,'s/^  MEET_RULE: 0;/  MEET_RULE: 1;/',write after the line was given up)
-	$(call fault,pipeline-grant-lost,pipeline.m,'s/^  MEET_RULE: 0;/  MEET_RULE: 2;/',entry can be freed" violated)
-	$(call fault,pipeline-replay,pipeline.m,-e 's/^  SQUASH_BEHIND_REPLAY: true;/  SQUASH_BEHIND_REPLAY: false;/' -e 's/^  LINES: 3;/  LINES: 4;/',data ahead of an older line)
+	$(call fault,pipeline-grant-lost,pipeline.m,-e 's/^  MEET_RULE: 0;/  MEET_RULE: 2;/' -e 's/^  LINES: 3;/  LINES: 2;/',entry can be freed" violated)
+	$(call fault,pipeline-cancel,pipeline.m,-e 's/^  CANCEL_BEHIND_FULL_SET: true;/  CANCEL_BEHIND_FULL_SET: false;/' -e 's/^  LINES: 3;/  LINES: 4;/',data ahead of an older line)
+	$(call fault,pipeline-park,pipeline.m,'s/^  PARK_WAITS_FOR_SNOOP: true;/  PARK_WAITS_FOR_SNOOP: false;/',two snoop answers in one cycle)
+	$(call fault,pipeline-credit,pipeline.m,'s/^  PARK_KEEPS_CREDIT: true;/  PARK_KEEPS_CREDIT: false;/',ltx_rsp written without a credit)

@@ -2,14 +2,19 @@
 
 const
   LINES: 3;
-  TAG_DELAY: 2;
+  RSP_CREDITS: 1;
+  CHECK_LIVENESS: true;
 
   -- Design rules. The fault runs change one at a time and expect an error.
   INFLIGHT_COMPARE: true;
   FULL_WINDOW: true;
+  NEWEST_COMPARE: true;
   STATE_BYPASS: true;
+  FREED_LINE_MISSES: true;
   MEET_RULE: 0;
-  SQUASH_BEHIND_REPLAY: true;
+  CANCEL_BEHIND_FULL_SET: true;
+  PARK_WAITS_FOR_SNOOP: true;
+  PARK_KEEPS_CREDIT: true;
 
 type
   Addr: enum { X, Y };
@@ -17,10 +22,10 @@ type
   SnoopId: 0 .. 1;
   LineId: 0 .. LINES - 1;
   LineCount: 0 .. LINES;
-  Age: 0 .. TAG_DELAY;
+  Credits: 0 .. RSP_CREDITS;
   Conflicts: 0 .. 2;
 
-  State: enum { WAITING, REQ, OWNED, STALE, READY, LEAVING, PUSHING };
+  State: enum { WAITING, REQ, OWNED, STALE, READY, LEAVING, PUSHING, ANSWERING };
   OpKind: enum { SNOOP, LINE, REISSUE };
   LineStatus: enum { QUEUED, TRACKED, DONE };
 
@@ -38,7 +43,7 @@ type
     beats: 0 .. 1;
   end;
 
-  -- operation in the compare stage
+  -- operation in the compare or decide stage
   Op: record
     valid: boolean;
     kind: OpKind;
@@ -46,6 +51,9 @@ type
     id: SnoopId;
     way: Way;
     line: LineId;
+    read: array[Way] of Addr;
+    equal: array[Way] of boolean;
+    service_tag: Addr;
   end;
 
   TagWrite: record
@@ -65,15 +73,23 @@ type
     way: Way;
   end;
 
+  ResponsePort: record
+    valid: boolean;
+    id: SnoopId;
+  end;
+
 var
   ways: array[Way] of Entry;
   prev: array[Way] of Entry;
   macro: array[Way] of Addr;
-  macro_out: array[Way] of Addr;
-  writes: array[Age] of TagWrite;
+  write: TagWrite;
+  written: TagWrite;
   compare: Op;
+  decide: Op;
   snoop_port: Port;
   grant_port: GrantPort;
+  response_port: ResponsePort;
+  response_credits: Credits;
   retry: record valid: boolean; line: LineId; end;
 
   line_addr: array[LineId] of Addr;
@@ -87,56 +103,47 @@ var
   host_owned: array[Way] of boolean;
   snoop_busy: array[SnoopId] of boolean;
   snoop_addr: array[SnoopId] of Addr;
-  response: array[SnoopId] of boolean;
 
-function other(w: Way): Way;
+-- Compare stage: the tag still in the write register (decided one cycle
+-- ago), else the one in the written register (two cycles ago, whose macro
+-- write lands at the edge of this lookup's read), else the macro word.
+function compare_equal(w: Way; t: Addr): boolean;
 begin
-  if w = 0 then return 1; else return 0; end;
-end;
-
--- Tag compare as the compare stage makes it: the newest tag write still in
--- flight for the way, else the macro read data.
-function seen_hit(w: Way; t: Addr): boolean;
-var last: Age;
-begin
-  if INFLIGHT_COMPARE then
-    if FULL_WINDOW then last := TAG_DELAY; else last := TAG_DELAY - 1; end;
-    for a: Age do
-      if a <= last & writes[a].valid & writes[a].way = w then
-        return writes[a].tag = t;
-      end;
-    end;
+  if INFLIGHT_COMPARE & write.valid & write.way = w then
+    return write.tag = t;
   end;
-  if isundefined(macro_out[w]) then
+  if INFLIGHT_COMPARE & FULL_WINDOW & written.valid & written.way = w then
+    return written.tag = t;
+  end;
+  if isundefined(compare.read[w]) then
     return false;
   end;
-  return macro_out[w] = t;
+  return compare.read[w] = t;
 end;
 
-function hit_distance(w: Way): Age;
+-- Decide stage: the registered match, except for a way that the decision
+-- one cycle ago has just allocated
+function decide_equal(w: Way): boolean;
 begin
-  for a: Age do
-    if writes[a].valid & writes[a].way = w then return a; end;
+  if INFLIGHT_COMPARE & NEWEST_COMPARE & write.valid & write.way = w then
+    return write.tag = decide.addr;
   end;
-  return TAG_DELAY;
+  return decide.equal[w];
 end;
 
-function from_writes(w: Way): boolean;
+function snoop_count(o: Op): 0 .. 1;
 begin
-  return exists a: Age do writes[a].valid & writes[a].way = w end;
-end;
-
-function quiet(): boolean;
-begin
-  return next_line = LINES & !compare.valid & !retry.valid & !snoop_port.valid & !grant_port.valid
-       & forall w: Way do !ways[w].valid & !requested[w] & !grant_flight[w] end
-       & forall i: SnoopId do !snoop_busy[i] & !response[i] end;
+  if o.valid & o.kind = SNOOP then return 1; else return 0; end;
 end;
 
 procedure answer(i: SnoopId);
 begin
-  assert snoop_busy[i] & !response[i] "snoop answered twice";
-  response[i] := true;
+  assert snoop_busy[i] "snoop answered twice";
+  assert !response_port.valid "two snoop answers in one cycle";
+  assert response_credits > 0 "ltx_rsp written without a credit";
+  response_port.valid := true;
+  response_port.id := i;
+  response_credits := response_credits - 1;
 end;
 
 procedure send_request(w: Way);
@@ -146,18 +153,26 @@ begin
   requested[w] := true;
 end;
 
-procedure free_entry(var e: Entry);
-begin
-  undefine e;
-  e.valid := false;
-end;
-
 procedure count_conflict(var e: Entry);
 begin
   assert e.conflicts < 2 "third conflict on one line";
   e.conflicts := e.conflicts + 1;
   if e.conflicts = 2 then
     e.push := true;
+  end;
+end;
+
+-- free a way and let the line waiting behind it ask for the line
+procedure release(w: Way; var next: array[Way] of Entry);
+var tag: Addr;
+begin
+  tag := next[w].tag;
+  undefine next[w];
+  next[w].valid := false;
+  for v: Way do
+    if v != w & next[v].valid & next[v].state = WAITING & next[v].tag = tag then
+      next[v].state := READY;
+    end;
   end;
 end;
 
@@ -201,17 +216,24 @@ end;
 
 -- One core cycle. The parameters are what the ports and the buffer present:
 -- a GNT reaching the lrx_ response register, write data becoming ready for
--- a way, and an ltx_ data credit.
-ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
+-- a way, an ltx_ data credit and an ltx_rsp credit coming back.
+ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
   rule "core cycle"
     (g = 0 | grant_flight[g - 1])
     & (d = 0 | (ways[d - 1].valid & !ways[d - 1].data))
+    & (!returned | response_credits < RSP_CREDITS)
   ==>
   var view: array[Way] of Entry;
   var next: array[Way] of Entry;
   var pick: Op;
+  var moved: Op;
   var alloc: TagWrite;
-  var replay: boolean;
+  var freed: array[Way] of boolean;
+  var park_send: boolean;
+  var park_way: Way;
+  var held: 0 .. 2;
+  var line_fail: boolean;
+  var cancel: boolean;
   var meet: boolean;
   var found: boolean;
   var target: Way;
@@ -221,6 +243,7 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
   var fw: Way;
   var gw: Way;
   var dw: Way;
+  var sw: Way;
   var k: LineId;
   begin
     next := ways;
@@ -231,28 +254,57 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
     end;
     undefine alloc;
     alloc.valid := false;
-    replay := false;
+    line_fail := false;
+    cancel := false;
     meet := false;
     if g != 0 then gw := g - 1; end;
 
-    -- compare stage: decision from macro data, tags in flight and state flops
-    if compare.valid then
-      switch compare.kind
+    -- parked answer of this cycle
+    park_send := false;
+    for w: Way do
+      if !park_send & ways[w].valid & ways[w].state = ANSWERING then
+        park_send := true;
+        park_way := w;
+      end;
+    end;
+    if PARK_WAITS_FOR_SNOOP & snoop_count(decide) = 1 then
+      park_send := false;
+    end;
+    if PARK_KEEPS_CREDIT & response_credits <= snoop_count(compare) then
+      park_send := false;
+    end;
+    if !PARK_KEEPS_CREDIT & response_credits = 0 then
+      park_send := false;
+    end;
+
+    -- ways freed in this cycle, which no lookup matches
+    for w: Way do
+      freed[w] := FREED_LINE_MISSES & ways[w].valid & credit & !ways[w].parked
+                & (ways[w].state = LEAVING | (ways[w].state = PUSHING & ways[w].data))
+                & ways[w].beats = 1;
+    end;
+    if park_send & FREED_LINE_MISSES then
+      freed[park_way] := true;
+    end;
+
+    -- decide stage: registered match and entry flops
+    if decide.valid then
+      switch decide.kind
       case SNOOP:
         found := false;
         for w: Way do
-          if view[w].valid & view[w].state != WAITING & seen_hit(w, compare.addr) then
+          if view[w].valid & !freed[w] & view[w].state != WAITING & decide_equal(w) then
             assert !found "two active ways for one address";
             found := true;
             target := w;
           end;
         end;
         if !found then
-          answer(compare.id);
+          answer(decide.id);
         else
           switch view[target].state
           case REQ:
-            answer(compare.id);
+            answer(decide.id);
             host_owned[target] := false;
             count_conflict(next[target]);
             if g != 0 & gw = target then
@@ -271,18 +323,19 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
           case OWNED:
             if view[target].data then
               next[target].parked := true;
-              next[target].park_id := compare.id;
+              next[target].park_id := decide.id;
             else
-              answer(compare.id);
+              answer(decide.id);
               host_owned[target] := false;
               count_conflict(next[target]);
               next[target].state := READY;
             end;
           case LEAVING:
+            cover "snoop parks on a line leaving" true;
             next[target].parked := true;
-            next[target].park_id := compare.id;
+            next[target].park_id := decide.id;
           case STALE, READY, PUSHING:
-            answer(compare.id);
+            answer(decide.id);
           else
             error "snoop decision in an unexpected state";
           end;
@@ -293,15 +346,12 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
         true_hit := false;
         free := false;
         for w: Way do
-          if view[w].valid & seen_hit(w, compare.addr) then
+          if view[w].valid & !freed[w] & decide_equal(w) then
             hit := true;
-            if from_writes(w) then
-              cover "line finds an older line one lookup behind" hit_distance(w) = 0;
-              cover "line finds an older line two lookups behind" hit_distance(w) = 1;
-              cover "line finds an older line three lookups behind" hit_distance(w) = 2;
-            end;
+            cover "line finds an older line one lookup behind"
+              write.valid & write.way = w;
           end;
-          if ways[w].valid & ways[w].tag = compare.addr then
+          if ways[w].valid & !freed[w] & ways[w].tag = decide.addr then
             true_hit := true;
           end;
           if !view[w].valid & !free then
@@ -310,16 +360,15 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
           end;
         end;
         if !free then
-          cover "set full, line replayed" true;
-          replay := true;
+          line_fail := true;
         else
           assert hit = true_hit "lookup missed a line in flight to its address";
           assert !ways[fw].valid "lookup allocated a busy way";
-          k := compare.line;
+          k := decide.line;
           line_status[k] := TRACKED;
           next[fw].valid := true;
           next[fw].line := k;
-          next[fw].tag := compare.addr;
+          next[fw].tag := decide.addr;
           next[fw].data := false;
           next[fw].push := false;
           next[fw].conflicts := 0;
@@ -334,20 +383,28 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
           end;
           alloc.valid := true;
           alloc.way := fw;
-          alloc.tag := compare.addr;
+          alloc.tag := decide.addr;
         end;
 
       case REISSUE:
-        if view[compare.way].valid & view[compare.way].state = READY then
-          if view[compare.way].push then
-            next[compare.way].state := PUSHING;
+        sw := decide.way;
+        if view[sw].valid & view[sw].state = READY then
+          assert !isundefined(decide.service_tag) & decide.service_tag = ways[sw].tag
+            "request sent for the wrong address";
+          if view[sw].push then
+            next[sw].state := PUSHING;
           else
-            next[compare.way].state := REQ;
-            send_request(compare.way);
+            next[sw].state := REQ;
+            send_request(sw);
           end;
         end;
       end;
     end;
+
+    -- A full set needs three lines, and a line behind it in compare a fourth.
+    cover "set full, line looks up again" LINES < 3 | line_fail;
+    cover "set full, line behind it cancelled"
+      LINES < 4 | (line_fail & compare.valid & compare.kind = LINE);
 
     -- link response through the same update stage
     if g != 0 & !meet then
@@ -387,34 +444,53 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
           next[w].beats := 1;
         else
           line_status[ways[w].line] := DONE;
-          if next[w].parked then
-            answer(next[w].park_id);
-          end;
           if ways[w].state = LEAVING then
             host_owned[w] := false;
           end;
-          free_entry(next[w]);
-          for v: Way do
-            if v != w & next[v].valid & next[v].state = WAITING & next[v].tag = ways[w].tag then
-              next[v].state := READY;
-            end;
+          if next[w].parked then
+            next[w].state := ANSWERING;
+            undefine next[w].push;
+            undefine next[w].conflicts;
+            undefine next[w].beats;
+          else
+            release(w, next);
           end;
         end;
       end;
     end;
 
-    -- slot selection for the next cycle: snoops, then reissues, then lines
+    -- parked answer from the park table
+    cover "parked answer held back by a snoop in decide"
+      !park_send & snoop_count(decide) = 1
+      & exists w: Way do ways[w].valid & ways[w].state = ANSWERING end;
+    if park_send then
+      -- a snoop in compare beside a parked answer needs two ltx_rsp credits
+      cover "parked answer beside a snoop in compare"
+        RSP_CREDITS < 2 | snoop_count(compare) = 1;
+      answer(ways[park_way].park_id);
+      release(park_way, next);
+    end;
+
+    -- select: snoops, then reissues, then lines, with an ltx_rsp credit
+    -- held for every snoop in compare or decide and for a parked answer
     undefine pick;
     pick.valid := false;
-    if snoop_port.valid then
+    held := snoop_count(compare);
+    if snoop_count(decide) = 1 | park_send then
+      held := held + 1;
+    end;
+    if snoop_port.valid & response_credits > held then
       pick.valid := true;
       pick.kind := SNOOP;
       pick.addr := snoop_port.addr;
       pick.id := snoop_port.id;
+      undefine snoop_port;
+      snoop_port.valid := false;
     else
       for w: Way do
         if !pick.valid & ways[w].valid & ways[w].state = READY
-           & !(compare.valid & compare.kind = REISSUE & compare.way = w) then
+           & !(compare.valid & compare.kind = REISSUE & compare.way = w)
+           & !(decide.valid & decide.kind = REISSUE & decide.way = w) then
           pick.valid := true;
           pick.kind := REISSUE;
           pick.way := w;
@@ -428,7 +504,7 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
         undefine retry;
         retry.valid := false;
       end;
-      if !pick.valid & next_line < line_count then
+      if !pick.valid & !line_fail & next_line < line_count then
         pick.valid := true;
         pick.kind := LINE;
         pick.addr := line_addr[next_line];
@@ -437,18 +513,15 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
       end;
     end;
 
-    -- A line that found its set full goes back to the head of the queue, and
-    -- the line picked behind it is dropped so that lines keep their order.
-    if replay & !SQUASH_BEHIND_REPLAY then
-      retry.valid := true;
-      retry.line := compare.line;
+    -- A line that found its set full stays in the queue, and the line behind
+    -- it in compare is cancelled, so both look up again in order.
+    if line_fail & CANCEL_BEHIND_FULL_SET then
+      next_line := decide.line;
+      cancel := compare.valid & compare.kind = LINE;
     end;
-    if replay & SQUASH_BEHIND_REPLAY then
-      next_line := compare.line;
-      if pick.valid & pick.kind = LINE then
-        undefine pick;
-        pick.valid := false;
-      end;
+    if line_fail & !CANCEL_BEHIND_FULL_SET then
+      retry.valid := true;
+      retry.line := decide.line;
     end;
 
     -- edge
@@ -456,10 +529,49 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
       prev := ways;
     end;
     ways := next;
-    compare := pick;
 
-    undefine snoop_port;
-    snoop_port.valid := false;
+    -- compare result registered for decide
+    undefine moved;
+    moved.valid := false;
+    if compare.valid & !cancel then
+      moved.valid := true;
+      moved.kind := compare.kind;
+      if compare.kind = REISSUE then
+        moved.way := compare.way;
+        if !isundefined(compare.read[compare.way]) then
+          moved.service_tag := compare.read[compare.way];
+        end;
+      else
+        moved.addr := compare.addr;
+        if compare.kind = SNOOP then
+          moved.id := compare.id;
+        else
+          moved.line := compare.line;
+        end;
+        for w: Way do
+          moved.equal[w] := compare_equal(w, compare.addr);
+          if compare.kind = LINE & ways[w].valid & ways[w].tag = compare.addr then
+            cover "line finds an older line two lookups behind"
+              write.valid & write.way = w & write.tag = compare.addr;
+            cover "line finds an older line three lookups behind"
+              written.valid & written.way = w & written.tag = compare.addr
+              & !(write.valid & write.way = w);
+          end;
+        end;
+      end;
+    end;
+    decide := moved;
+
+    -- the macro read of this edge returns the word from before its write
+    if pick.valid then
+      pick.read := macro;
+    end;
+    compare := pick;
+    if write.valid then
+      macro[write.way] := write.tag;
+    end;
+    written := write;
+    write := alloc;
 
     undefine grant_port;
     grant_port.valid := false;
@@ -469,27 +581,15 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean do
       grant_port.way := gw;
     end;
 
-    -- macro read of this edge returns the data from before its write
-    macro_out := macro;
-    if writes[TAG_DELAY - 1].valid then
-      macro[writes[TAG_DELAY - 1].way] := writes[TAG_DELAY - 1].tag;
+    -- The host takes the snoop answer and returns its credit at any later edge.
+    if returned then
+      response_credits := response_credits + 1;
     end;
-    for a: Age do
-      if a > 0 then
-        writes[TAG_DELAY - a + 1] := writes[TAG_DELAY - a];
-      end;
-    end;
-    writes[0] := alloc;
-
-    -- one snoop response leaves per cycle
-    found := false;
-    for i: SnoopId do
-      if response[i] & !found then
-        found := true;
-        response[i] := false;
-        snoop_busy[i] := false;
-        undefine snoop_addr[i];
-      end;
+    if response_port.valid then
+      snoop_busy[response_port.id] := false;
+      undefine snoop_addr[response_port.id];
+      undefine response_port;
+      response_port.valid := false;
     end;
   end;
 end;
@@ -508,17 +608,21 @@ begin
     prev := ways;
   end;
   undefine macro;
-  undefine macro_out;
-  undefine writes;
-  for a: Age do
-    writes[a].valid := false;
-  end;
+  undefine write;
+  write.valid := false;
+  undefine written;
+  written.valid := false;
   undefine compare;
   compare.valid := false;
+  undefine decide;
+  decide.valid := false;
   undefine snoop_port;
   snoop_port.valid := false;
   undefine grant_port;
   grant_port.valid := false;
+  undefine response_port;
+  response_port.valid := false;
+  response_credits := RSP_CREDITS;
   undefine retry;
   retry.valid := false;
 
@@ -530,7 +634,6 @@ begin
   undefine snoop_addr;
   for i: SnoopId do
     snoop_busy[i] := false;
-    response[i] := false;
   end;
 end;
 
@@ -539,7 +642,7 @@ end;
 invariant "every valid way's tag is seen by the compare stage"
   forall w: Way do
     (ways[w].valid & STATE_BYPASS) ->
-      (from_writes(w) | (!isundefined(macro[w]) & macro[w] = ways[w].tag))
+      ((write.valid & write.way = w) | (!isundefined(macro[w]) & macro[w] = ways[w].tag))
   end;
 
 invariant "one active way per address"
@@ -548,13 +651,13 @@ invariant "one active way per address"
       -> (ways[v].state = WAITING | ways[w].state = WAITING)
   end end;
 
--- A run with four lines covers a line replayed behind a full set. Its
--- liveness proof takes far over five minutes, so that run checks safety only.
+-- The runs with four lines or two ltx_rsp credits check safety only,
+-- because their liveness proofs take far over five minutes.
 liveness "every snoop can be answered"
-  LINES > 3 | forall i: SnoopId do !snoop_busy[i] end;
+  !CHECK_LIVENESS | forall i: SnoopId do !snoop_busy[i] end;
 
 liveness "every tracker entry can be freed"
-  LINES > 3 | forall w: Way do !ways[w].valid end;
+  !CHECK_LIVENESS | forall w: Way do !ways[w].valid end;
 
 liveness "every queued line can be looked up"
-  LINES > 3 | (next_line = line_count & !compare.valid & !retry.valid);
+  !CHECK_LIVENESS | (next_line = line_count & !compare.valid & !decide.valid & !retry.valid);
