@@ -311,5 +311,26 @@ rule and must report the matching error.
        A line that finds its set full cancels the line behind it, and snoops
        take one more cycle (R7).
      - ``make model`` (pipeline, fault runs pipeline-newest and
-       pipeline-cancel), placed timing per clock pair in the first flow run
-       on the three-stage lookup
+       pipeline-cancel), placed timing per clock pair of run 3, where the tag
+       macro no longer starts a failing path
+   * - R26 host beat keep and flush fan-out
+     - Placed in run 3, a host data beat's TXID selected one entry's keep flags
+       out of 256 and the result went back to every entry (-580.5 ps), and the
+       one flush register in the sequencer drove the classes of all 256 entries
+       through seven buffer levels (-545.9 ps).
+     - serious
+     - Each entry forms the keep term from its own flags and the merge queue's
+       room. Sixteen copies of the flush register, loaded exactly as the
+       sequencer's own, each serve 16 entries.
+     - testbench (all runs; the keep term is exact for the addressed entry),
+       placed timing of run 4
+   * - R27 younger request beside a parked answer
+     - A line with a parked snoop is freed in the cycle its answer is written,
+       and a younger line to the same address waiting behind it can send its
+       request in that same cycle. The interface specification says the request
+       leaves in a later cycle.
+     - minor
+     - Open. Either the interface allows the same cycle, since the host holds a
+       request for an address whose snoop is outstanding, or the younger line's
+       release waits one cycle. Neither model checks requests against answers.
+     - none yet
