@@ -11,6 +11,8 @@ this file.
 run    commit      stage reached      WNS (ps)   TNS (ns)     hold (ps)  overflow  DRC    area (um2)
 =====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
 1      4d8c91c     global placement   -460.7     -1236.9      -10.8      n/a       n/a    17,835 synth, 21,144 placed
+2      2174074     global placement   n/a        n/a          n/a        n/a       n/a    16,262 synth, stopped
+3      6b10e30     detailed placement -580.5     -1251.1      -5.6       n/a       n/a    16,262 synth, 19,874 placed
 =====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
 
 Records:
@@ -18,5 +20,9 @@ Records:
 - ``trial_place.rst``: run 1, the trial netlist at full size through
   detailed placement (cell count, floorplan, timing per clock pair).
 
+- ``run3_place.rst``: runs 2 and 3, the three-stage tracker lookup through
+  placement (32 scan chains, the failing path families and their RTL fixes).
+
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
-and the worst path of run 1), ``trial_place.png`` (placed layout of run 1).
+and the worst path of run 1), ``trial_place.png`` (placed layout of run 1), ``run3_place_timing.txt`` (timing
+per clock pair of run 3).
