@@ -8,9 +8,12 @@ CC_CHECKER := cc -O2 -mcx16
 
 # Every checker uses eight threads, so the runs go one after another.
 .NOTPARALLEL:
-.PHONY: model link pipeline pipeline-credits pipeline4 faults
+.PHONY: model link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline4 faults
 
-model: link pipeline pipeline-credits pipeline4 faults
+model: link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline4 faults
+
+# $(call settings,NAME=VALUE ...): sed arguments that set constants of a model
+settings = $(foreach setting,$(1),-e 's/^  $(word 1,$(subst =, ,$(setting))): [^;]*;/  $(subst =,: ,$(setting));/')
 
 # $(call check,NAME,SOURCE): the run passes only if the checker completes
 # within the limit and reports no error
@@ -39,23 +42,38 @@ endef
 link:
 	$(call check,link,link.m)
 
+# $(call variant,NAME,NAME=VALUE ...): pipeline.m with other constants, each
+# of which must be found and set
+define variant
+	mkdir -p $(BUILD)
+	sed $(call settings,$(2)) pipeline.m > $(BUILD)/$(1).m
+	$(foreach setting,$(2),grep -q '^  $(subst =,: ,$(setting));$$' $(BUILD)/$(1).m &&) true
+	$(call check,$(1),$(BUILD)/$(1).m)
+endef
+
 pipeline:
 	$(call check,pipeline,pipeline.m)
 
-# Two ltx_rsp credits and four lines are checked for safety only
-pipeline-credits:
-	mkdir -p $(BUILD)
-	sed -e 's/^  RSP_CREDITS: 1;/  RSP_CREDITS: 2;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/' pipeline.m > $(BUILD)/pipeline-credits.m
-	grep -q '^  RSP_CREDITS: 2;' $(BUILD)/pipeline-credits.m
-	grep -q '^  CHECK_LIVENESS: false;' $(BUILD)/pipeline-credits.m
-	$(call check,pipeline-credits,$(BUILD)/pipeline-credits.m)
+# Liveness is proved with two lines, in both shapes of the two entries
+pipeline-live:
+	$(call variant,pipeline-live,LINES=2 CHECK_LIVENESS=true)
 
+pipeline-live-sets:
+	$(call variant,pipeline-live-sets,LINES=2 SETS=2 WAYS=1 CHECK_LIVENESS=true)
+
+pipeline-sets:
+	$(call variant,pipeline-sets,SETS=2 WAYS=1 HOLDS=2)
+
+pipeline-fallback:
+	$(call variant,pipeline-fallback,SETS=2 WAYS=1 HOLDS=1)
+
+pipeline-credits:
+	$(call variant,pipeline-credits,RSP_CREDITS=2)
+
+# Four lines finish within the limit only with no hold entry, which is the
+# queue fallback of a full hold table
 pipeline4:
-	mkdir -p $(BUILD)
-	sed -e 's/^  LINES: 3;/  LINES: 4;/' -e 's/^  CHECK_LIVENESS: true;/  CHECK_LIVENESS: false;/' pipeline.m > $(BUILD)/pipeline4.m
-	grep -q '^  LINES: 4;' $(BUILD)/pipeline4.m
-	grep -q '^  CHECK_LIVENESS: false;' $(BUILD)/pipeline4.m
-	$(call check,pipeline4,$(BUILD)/pipeline4.m)
+	$(call variant,pipeline4,LINES=4 HOLDS=0)
 
 faults:
 	$(call fault,link-fallback,link.m,'s/^  FALLBACK: true;/  FALLBACK: false;/',third conflict on one line)
@@ -70,7 +88,11 @@ faults:
 	$(call fault,pipeline-bypass,pipeline.m,'s/^  STATE_BYPASS: true;/  STATE_BYPASS: false;/',lookup (missed a line in flight|allocated a busy way))
 	$(call fault,pipeline-freed,pipeline.m,'s/^  FREED_LINE_MISSES: true;/  FREED_LINE_MISSES: false;/',request sent for the wrong address)
 	$(call fault,pipeline-grant-wins,pipeline.m,'s/^  MEET_RULE: 0;/  MEET_RULE: 1;/',write after the line was given up)
-	$(call fault,pipeline-grant-lost,pipeline.m,-e 's/^  MEET_RULE: 0;/  MEET_RULE: 2;/' -e 's/^  LINES: 3;/  LINES: 2;/',entry can be freed" violated)
-	$(call fault,pipeline-cancel,pipeline.m,-e 's/^  CANCEL_BEHIND_FULL_SET: true;/  CANCEL_BEHIND_FULL_SET: false;/' -e 's/^  LINES: 3;/  LINES: 4;/',data ahead of an older line)
+	$(call fault,pipeline-grant-lost,pipeline.m,$(call settings,MEET_RULE=2 LINES=2 CHECK_LIVENESS=true),entry can be freed" violated)
+	$(call fault,pipeline-cancel,pipeline.m,$(call settings,CANCEL_BEHIND_FULL_SET=false LINES=4 HOLDS=0),beat paired with another line)
 	$(call fault,pipeline-park,pipeline.m,'s/^  PARK_WAITS_FOR_SNOOP: true;/  PARK_WAITS_FOR_SNOOP: false;/',two snoop answers in one cycle)
 	$(call fault,pipeline-credit,pipeline.m,'s/^  PARK_KEEPS_CREDIT: true;/  PARK_KEEPS_CREDIT: false;/',ltx_rsp written without a credit)
+	$(call fault,pipeline-hold-behind,pipeline.m,$(call settings,HOLD_BEHIND=false SETS=2 WAYS=1 HOLDS=2),data ahead of an older line)
+	$(call fault,pipeline-hold-late,pipeline.m,$(call settings,HOLD_LATE_COMMIT=false),every beat is kept for its own line)
+	$(call fault,pipeline-hold-busy,pipeline.m,$(call settings,HOLD_KEEPS_BUSY=false SETS=2 WAYS=1),beat paired with another line)
+	$(call fault,pipeline-hold-wake,pipeline.m,$(call settings,HOLD_SEES_FREE=false LINES=2 SETS=2 WAYS=1 CHECK_LIVENESS=true),queued line can be looked up" violated)

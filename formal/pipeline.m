@@ -1,9 +1,16 @@
--- Lookup pipeline of the line tracker, one set, cycle by cycle
+-- Lookup pipeline of the line tracker with its hold table, cycle by cycle
 
 const
   LINES: 3;
   RSP_CREDITS: 1;
-  CHECK_LIVENESS: true;
+  CHECK_LIVENESS: false;
+
+  -- Two entries, either one set of two ways or two sets of one way. With two
+  -- sets, X is in set 0 and Y in set 1. HOLDS is the size of the hold table
+  -- (0 to 2), and with 0 every line that finds its set full waits in the queue.
+  SETS: 1;
+  WAYS: 2;
+  HOLDS: 1;
 
   -- Design rules. The fault runs change one at a time and expect an error.
   INFLIGHT_COMPARE: true;
@@ -15,10 +22,16 @@ const
   CANCEL_BEHIND_FULL_SET: true;
   PARK_WAITS_FOR_SNOOP: true;
   PARK_KEEPS_CREDIT: true;
+  HOLD_BEHIND: true;
+  HOLD_LATE_COMMIT: true;
+  HOLD_KEEPS_BUSY: true;
+  HOLD_SEES_FREE: true;
 
 type
   Addr: enum { X, Y };
-  Way: 0 .. 1;
+  Way: 0 .. SETS * WAYS - 1;
+  SetId: 0 .. SETS - 1;
+  Hold: 0 .. 1;
   SnoopId: 0 .. 1;
   LineId: 0 .. LINES - 1;
   LineCount: 0 .. LINES;
@@ -54,6 +67,8 @@ type
     read: array[Way] of Addr;
     equal: array[Way] of boolean;
     service_tag: Addr;
+    held: boolean;
+    hold: Hold;
   end;
 
   TagWrite: record
@@ -78,6 +93,31 @@ type
     id: SnoopId;
   end;
 
+  -- hold table entry, with the line's ghost number
+  HoldEntry: record
+    valid: boolean;
+    line: LineId;
+    wake: boolean;
+    data: boolean;
+    event: boolean;
+    redirect: boolean;
+    behind: array[Hold] of boolean;
+    way: Way;
+  end;
+
+  -- arrival queue item: a TXID, or a mark naming a hold entry
+  Item: record
+    mark: boolean;
+    way: Way;
+    hold: Hold;
+  end;
+
+  Pairing: record
+    valid: boolean;
+    line: LineId;
+    item: Item;
+  end;
+
 var
   ways: array[Way] of Entry;
   prev: array[Way] of Entry;
@@ -91,6 +131,13 @@ var
   response_port: ResponsePort;
   response_credits: Credits;
   retry: record valid: boolean; line: LineId; end;
+  holds: array[Hold] of HoldEntry;
+
+  -- arrival queue: lines popped from the line queue and beats, both in line order
+  popped: LineCount;
+  arrived: LineCount;
+  items: array[LineId] of Item;
+  pairing: Pairing;
 
   line_addr: array[LineId] of Addr;
   line_status: array[LineId] of LineStatus;
@@ -103,6 +150,29 @@ var
   host_owned: array[Way] of boolean;
   snoop_busy: array[SnoopId] of boolean;
   snoop_addr: array[SnoopId] of Addr;
+
+function set_of(w: Way): SetId;
+begin
+  return w / WAYS;
+end;
+
+function addr_set(a: Addr): SetId;
+begin
+  if SETS = 2 & a = Y then return 1; else return 0; end;
+end;
+
+function held_in_set(s: SetId): boolean;
+begin
+  return exists h: Hold do holds[h].valid & addr_set(line_addr[holds[h].line]) = s end;
+end;
+
+function hold_busy(h: Hold): boolean;
+begin
+  if HOLD_KEEPS_BUSY then
+    return holds[h].valid | holds[h].event | holds[h].redirect;
+  end;
+  return holds[h].valid;
+end;
 
 -- Compare stage: the tag still in the write register (decided one cycle
 -- ago), else the one in the written register (two cycles ago, whose macro
@@ -215,12 +285,12 @@ ruleset a: Addr do
 end;
 
 -- One core cycle. The parameters are what the ports and the buffer present:
--- a GNT reaching the lrx_ response register, write data becoming ready for
--- a way, an ltx_ data credit and an ltx_rsp credit coming back.
-ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
+-- a GNT reaching the lrx_ response register, the next line's write-data beat
+-- arriving, an ltx_ data credit and an ltx_rsp credit coming back.
+ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean do
   rule "core cycle"
     (g = 0 | grant_flight[g - 1])
-    & (d = 0 | (ways[d - 1].valid & !ways[d - 1].data))
+    & (!arrive | arrived < line_count)
     & (!returned | response_credits < RSP_CREDITS)
   ==>
   var view: array[Way] of Entry;
@@ -233,6 +303,21 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
   var park_way: Way;
   var held: 0 .. 2;
   var line_fail: boolean;
+  var blocked: boolean;
+  var hold_now: boolean;
+  var hold_free: Hold;
+  var hold_room: boolean;
+  var held_commit: boolean;
+  var held_late: boolean;
+  var retried: boolean;
+  var retry_hold: Hold;
+  var pop: boolean;
+  var popped_item: Item;
+  var capture: boolean;
+  var reported: boolean;
+  var passed: boolean;
+  var held_op: boolean;
+  var emptied: array[SetId] of boolean;
   var cancel: boolean;
   var meet: boolean;
   var found: boolean;
@@ -242,7 +327,6 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
   var free: boolean;
   var fw: Way;
   var gw: Way;
-  var dw: Way;
   var sw: Way;
   var k: LineId;
   begin
@@ -255,6 +339,11 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
     undefine alloc;
     alloc.valid := false;
     line_fail := false;
+    hold_now := false;
+    held_commit := false;
+    held_late := false;
+    pop := false;
+    undefine popped_item;
     cancel := false;
     meet := false;
     if g != 0 then gw := g - 1; end;
@@ -354,14 +443,36 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
           if ways[w].valid & !freed[w] & ways[w].tag = decide.addr then
             true_hit := true;
           end;
-          if !view[w].valid & !free then
+          if !view[w].valid & set_of(w) = addr_set(decide.addr) & !free then
             free := true;
             fw := w;
           end;
         end;
-        if !free then
-          line_fail := true;
+
+        -- A new line of a set with a held line is held behind it, and a held
+        -- line is not committed in the cycle in which its beat is paired.
+        if decide.held then
+          held_late := HOLD_LATE_COMMIT & pairing.valid & pairing.item.mark
+                     & pairing.item.hold = decide.hold & !holds[decide.hold].data;
+          held_commit := free & !held_late;
         else
+          blocked := !free | (HOLD_BEHIND & held_in_set(addr_set(decide.addr)));
+          hold_room := false;
+          for h: Hold do
+            if h < HOLDS & !hold_busy(h) & !hold_room then
+              hold_room := true;
+              hold_free := h;
+            end;
+          end;
+          hold_now := blocked & hold_room;
+          line_fail := blocked & !hold_room;
+          pop := !line_fail;
+        end;
+
+        if hold_now then
+          popped_item.mark := true;
+          popped_item.hold := hold_free;
+        elsif held_commit | (!decide.held & !blocked) then
           assert hit = true_hit "lookup missed a line in flight to its address";
           assert !ways[fw].valid "lookup allocated a busy way";
           k := decide.line;
@@ -384,6 +495,8 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
           alloc.valid := true;
           alloc.way := fw;
           alloc.tag := decide.addr;
+          popped_item.mark := false;
+          popped_item.way := fw;
         end;
 
       case REISSUE:
@@ -401,10 +514,25 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
       end;
     end;
 
-    -- A full set needs three lines, and a line behind it in compare a fourth.
-    cover "set full, line looks up again" LINES < 3 | line_fail;
+    -- A line that stays in the queue needs a full set and a full hold
+    -- table, and a line behind it in compare needs one line more.
+    cover "set full, line looks up again" LINES < WAYS + HOLDS + 1 | line_fail;
     cover "set full, line behind it cancelled"
-      LINES < 4 | (line_fail & compare.valid & compare.kind = LINE);
+      LINES < WAYS + HOLDS + 2 | (line_fail & compare.valid & compare.kind = LINE & !compare.held);
+    held_op := decide.valid & decide.kind = LINE & decide.held;
+    cover "line held" HOLDS = 0 | LINES < WAYS + 1 | hold_now;
+    cover "line of another set goes on beside a held line"
+      SETS = 1 | LINES < WAYS + 2 | HOLDS = 0
+      | (decide.valid & decide.kind = LINE & !decide.held & !hold_now & !line_fail
+         & exists h: Hold do holds[h].valid end);
+    -- a second held line of one set needs a second hold entry
+    cover "line held behind a held line with a free way"
+      HOLDS < 2 | LINES < WAYS + 2 | (hold_now & free);
+    cover "held line finds its set full again" HOLDS < 2 | LINES < WAYS + 2 | (held_op & !free);
+    cover "held line retried in the cycle of its beat"
+      HOLDS = 0 | LINES < WAYS + 1 | (held_late & free);
+    cover "held line waits behind an older line"
+      HOLDS = 0 | WAYS = 1 | LINES < WAYS + 1 | (held_commit & hit);
 
     -- link response through the same update stage
     if g != 0 & !meet then
@@ -421,10 +549,40 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
       end;
     end;
 
-    -- write data ready
-    if d != 0 then
-      dw := d - 1;
-      next[dw].data := true;
+    -- Arrival event of the paired beat. A mark passes the beat to its held
+    -- line, or to the entry that line has taken since. A beat kept by a held
+    -- line that has been committed goes to its entry in a cycle without a
+    -- queue event.
+    capture := false;
+    passed := false;
+    if pairing.valid then
+      if !pairing.item.mark then
+        sw := pairing.item.way;
+        assert ways[sw].valid & ways[sw].line = pairing.line "beat paired with another line";
+        next[sw].data := true;
+      elsif holds[pairing.item.hold].redirect then
+        sw := holds[pairing.item.hold].way;
+        assert ways[sw].valid & ways[sw].line = pairing.line & holds[pairing.item.hold].line = pairing.line
+          "beat paired with another line";
+        passed := true;
+        next[sw].data := true;
+      else
+        assert holds[pairing.item.hold].valid & holds[pairing.item.hold].line = pairing.line
+          "beat paired with another line";
+        capture := true;
+      end;
+    end;
+    reported := false;
+    if !pairing.valid then
+      for h: Hold do
+        if !reported & holds[h].event then
+          reported := true;
+          sw := holds[h].way;
+          assert ways[sw].valid & ways[sw].line = holds[h].line "beat paired with another line";
+          next[sw].data := true;
+          holds[h].event := false;
+        end;
+      end;
     end;
 
     -- data leaving
@@ -438,6 +596,11 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
         if ways[w].beats = 0 then
           for v: Way do
             if ways[v].valid & ways[v].tag = ways[w].tag & ways[v].line < ways[w].line then
+              error "younger line's data ahead of an older line's";
+            end;
+          end;
+          for j: LineId do
+            if j < ways[w].line & line_addr[j] = ways[w].tag & line_status[j] = QUEUED then
               error "younger line's data ahead of an older line's";
             end;
           end;
@@ -459,6 +622,11 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
       end;
     end;
 
+    cover "beat passed from a mark to the entry of its line"
+      HOLDS = 0 | LINES < WAYS + 1 | passed;
+    cover "beat kept by a held line passed to its entry"
+      HOLDS = 0 | LINES < WAYS + 1 | reported;
+
     -- parked answer from the park table
     cover "parked answer held back by a snoop in decide"
       !park_send & snoop_count(decide) = 1
@@ -471,10 +639,17 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
       release(park_way, next);
     end;
 
-    -- select: snoops, then reissues, then lines, with an ltx_rsp credit
-    -- held for every snoop in compare or decide and for a parked answer
+    -- sets with a line freed in this cycle
+    for s: SetId do
+      emptied[s] := exists w: Way do set_of(w) = s & ways[w].valid & !next[w].valid end;
+    end;
+
+    -- select: snoops, then reissues, then held lines, then new lines, with
+    -- an ltx_rsp credit held for every snoop in compare or decide and for a
+    -- parked answer
     undefine pick;
     pick.valid := false;
+    retried := false;
     held := snoop_count(compare);
     if snoop_count(decide) = 1 | park_send then
       held := held + 1;
@@ -496,9 +671,28 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
           pick.way := w;
         end;
       end;
+      -- A held line is tried again once a way of its set has been freed,
+      -- one at a time and the oldest of its set first.
+      if !pick.valid & !(compare.valid & compare.kind = LINE & compare.held)
+         & !(decide.valid & decide.kind = LINE & decide.held) then
+        for h: Hold do
+          if !pick.valid & holds[h].valid & holds[h].wake
+             & forall b: Hold do !holds[h].behind[b] end then
+            pick.valid := true;
+            pick.kind := LINE;
+            pick.held := true;
+            pick.hold := h;
+            pick.line := holds[h].line;
+            pick.addr := line_addr[holds[h].line];
+            retried := true;
+            retry_hold := h;
+          end;
+        end;
+      end;
       if !pick.valid & retry.valid then
         pick.valid := true;
         pick.kind := LINE;
+        pick.held := false;
         pick.line := retry.line;
         pick.addr := line_addr[retry.line];
         undefine retry;
@@ -507,6 +701,7 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
       if !pick.valid & !line_fail & next_line < line_count then
         pick.valid := true;
         pick.kind := LINE;
+        pick.held := false;
         pick.addr := line_addr[next_line];
         pick.line := next_line;
         next_line := next_line + 1;
@@ -517,11 +712,82 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
     -- it in compare is cancelled, so both look up again in order.
     if line_fail & CANCEL_BEHIND_FULL_SET then
       next_line := decide.line;
-      cancel := compare.valid & compare.kind = LINE;
+      cancel := compare.valid & compare.kind = LINE & !compare.held;
     end;
     if line_fail & !CANCEL_BEHIND_FULL_SET then
       retry.valid := true;
       retry.line := decide.line;
+    end;
+
+    -- hold table
+    for h: Hold do
+      if hold_now & hold_free = h then
+        for b: Hold do
+          holds[h].behind[b] := HOLD_BEHIND & holds[b].valid
+                              & addr_set(line_addr[holds[b].line]) = addr_set(decide.addr);
+        end;
+        holds[h].valid := true;
+        holds[h].line := decide.line;
+        holds[h].data := false;
+        holds[h].event := false;
+        holds[h].redirect := false;
+        holds[h].wake := HOLD_SEES_FREE & emptied[addr_set(decide.addr)];
+        undefine holds[h].way;
+      elsif holds[h].valid then
+        if held_commit & decide.hold = h then
+          holds[h].valid := false;
+          holds[h].event := holds[h].data;
+          holds[h].redirect := !holds[h].data;
+          holds[h].way := fw;
+          undefine holds[h].wake;
+          undefine holds[h].behind;
+        else
+          holds[h].wake := emptied[addr_set(line_addr[holds[h].line])]
+                         | (decide.valid & decide.kind = LINE & decide.held & decide.hold = h & held_late)
+                         | (holds[h].wake & !(retried & retry_hold = h));
+          if held_commit then
+            holds[h].behind[decide.hold] := false;
+          end;
+        end;
+      end;
+      if capture & pairing.item.hold = h then
+        holds[h].data := true;
+      end;
+      if pairing.valid & pairing.item.mark & pairing.item.hold = h & holds[h].redirect then
+        holds[h].redirect := false;
+      end;
+      if !holds[h].valid & !holds[h].event & !holds[h].redirect then
+        undefine holds[h];
+        holds[h].valid := false;
+        holds[h].event := false;
+        holds[h].redirect := false;
+        holds[h].data := false;
+      end;
+    end;
+
+    -- Arrival queue. A lookup and a beat pair when the other side is
+    -- already there or comes in the same cycle, and the event follows one
+    -- cycle later.
+    undefine pairing;
+    pairing.valid := false;
+    if pop then
+      if arrived > popped | (arrive & arrived = popped) then
+        pairing.valid := true;
+        pairing.line := popped;
+        pairing.item := popped_item;
+      else
+        items[popped] := popped_item;
+      end;
+      popped := popped + 1;
+    end;
+    if arrive then
+      if arrived < popped & !pairing.valid then
+        pairing.valid := true;
+        pairing.line := arrived;
+        pairing.item := items[arrived];
+        undefine items[arrived];
+      end;
+      arrived := arrived + 1;
     end;
 
     -- edge
@@ -547,6 +813,10 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
           moved.id := compare.id;
         else
           moved.line := compare.line;
+          moved.held := compare.held;
+          if compare.held then
+            moved.hold := compare.hold;
+          end;
         end;
         for w: Way do
           moved.equal[w] := compare_equal(w, compare.addr);
@@ -565,6 +835,12 @@ ruleset g: 0 .. 2; d: 0 .. 2; credit: boolean; returned: boolean do
     -- the macro read of this edge returns the word from before its write
     if pick.valid then
       pick.read := macro;
+      for w: Way do
+        if (pick.kind = REISSUE & w != pick.way)
+           | (pick.kind != REISSUE & set_of(w) != addr_set(pick.addr)) then
+          undefine pick.read[w];
+        end;
+      end;
     end;
     compare := pick;
     if write.valid then
@@ -625,6 +901,18 @@ begin
   response_credits := RSP_CREDITS;
   undefine retry;
   retry.valid := false;
+  for h: Hold do
+    undefine holds[h];
+    holds[h].valid := false;
+    holds[h].event := false;
+    holds[h].redirect := false;
+    holds[h].data := false;
+  end;
+  popped := 0;
+  arrived := 0;
+  undefine items;
+  undefine pairing;
+  pairing.valid := false;
 
   undefine line_addr;
   undefine line_status;
@@ -645,14 +933,25 @@ invariant "every valid way's tag is seen by the compare stage"
       ((write.valid & write.way = w) | (!isundefined(macro[w]) & macro[w] = ways[w].tag))
   end;
 
+-- Every beat that has arrived waits in the arrival queue, is in the pairing
+-- register, is kept by a hold entry or has reached its line's entry.
+invariant "every beat is kept for its own line"
+  forall k: LineId do
+    (k < arrived & k < popped & line_status[k] != DONE) ->
+      ((pairing.valid & pairing.line = k)
+       | (exists h: Hold do
+            (holds[h].valid | holds[h].event) & holds[h].data & holds[h].line = k end)
+       | (exists w: Way do ways[w].valid & ways[w].line = k & ways[w].data end))
+  end;
+
 invariant "one active way per address"
   forall v: Way do forall w: Way do
     (v != w & ways[v].valid & ways[w].valid & ways[v].tag = ways[w].tag)
       -> (ways[v].state = WAITING | ways[w].state = WAITING)
   end end;
 
--- The runs with four lines or two ltx_rsp credits check safety only,
--- because their liveness proofs take far over five minutes.
+-- Only the runs with two lines check liveness, because the proofs with
+-- three lines take over five minutes.
 liveness "every snoop can be answered"
   !CHECK_LIVENESS | forall i: SnoopId do !snoop_busy[i] end;
 
@@ -660,4 +959,5 @@ liveness "every tracker entry can be freed"
   !CHECK_LIVENESS | forall w: Way do !ways[w].valid end;
 
 liveness "every queued line can be looked up"
-  !CHECK_LIVENESS | (next_line = line_count & !compare.valid & !decide.valid & !retry.valid);
+  !CHECK_LIVENESS | (next_line = line_count & !compare.valid & !decide.valid & !retry.valid
+                     & forall h: Hold do !holds[h].valid & !holds[h].event & !holds[h].redirect end);
