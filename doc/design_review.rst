@@ -296,7 +296,10 @@ rule and must report the matching error.
        the lookahead that the run reaches, and 11 ``clk_dp`` edges of the
        window have ``wdata_ready`` low.
      - ``test=workload`` (``FIGURE bytes_per_core_cycle``), ``test=hazard``
-       (six lines of one set, four in flight)
+       (six lines of one set, four in flight), ``make model`` (pipeline with
+       the hold table, its mark in the arrival queue and the fallback, fault
+       runs pipeline-hold-behind, pipeline-hold-late, pipeline-hold-busy and
+       pipeline-hold-wake)
    * - R25 state update after the fixed compare
      - Placed at the slow corner, the tag macro read (240 ps), the tag compare
        and the state decision (ready at 840 ps) fan out to the state flops of
