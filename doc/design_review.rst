@@ -9,8 +9,8 @@ specification was written, and R20 to R22 are counterexamples of the protocol
 models. R23 came up when the specification was brought in line with the built
 pipeline, and R24 and R25 came from the first bench and flow runs. Test names are the testbench's ``+test=`` plusargs. ``make model``
 runs the two Murphi models (the link's messages, and the lookup pipeline with
-its state flops), each once as written and once per fault run, which breaks one
-rule and must report the matching error.
+its state flops, at several sizes), as written and once per fault run, which
+breaks one rule and must report the matching error.
 
 .. list-table::
    :header-rows: 1

@@ -948,9 +948,9 @@ Protocol models
 Two Murphi models were checked before the tracker's RTL was written, and
 ``make model`` runs them. The link model holds one address, two tracker entries
 and a host with a second requester, on unordered sub-channels, with one
-transport reset. The pipeline model runs the lookup cycle by cycle for one set,
-two ways and two addresses, and it was changed to the three-stage lookup with
-the build. Their scope, runs and what they leave out are in the Formal models
+transport reset. The pipeline model runs the lookup cycle by cycle with two
+entries, as one set of two ways or as two sets of one way, and it follows the
+build's three-stage lookup and the full-set hold table. Their scope, runs and what they leave out are in the Formal models
 document. Their counterexamples changed the rules of this specification in the
 following ways.
 
