@@ -37,5 +37,14 @@ include flow/flow.mk
 ci:
 	bash .ci/steps.sh
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# Sign-off from a clean checkout: the flow to GDS, the command, then our own
+# scripts. Every step runs, and the target fails if any of them failed.
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
+	scripts/xcheck || status=1; \
+	scripts/divider_phase || status=1; \
+	scripts/scan_shift || status=1; \
+	scripts/clock_report.tcl || status=1; \
+	scripts/path_classes.tcl build/aqaba_wpa/path_classes.rst || status=1; \
+	exit $$status

@@ -66,9 +66,22 @@ export SCAN_CHAINS       = 32
 export SCAN_CHAIN_LENGTH = 600
 
 # Clock tree
+# The tree is sized for M5 wires and built of BUFx12 alone, with the SRAM clock
+# pins taken off before it and put back on its leaves after it (flow/pre_cts.tcl).
 # Port budgets count from the built tree, so timing repair runs in the hook
 # once the SDC has been read again with the tree in place.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export MODE_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 20
+
+# Routing
+# Layers and their capacity for global routing are set in the hook, so that
+# placement keeps the platform's flat adjustment.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_timing.tcl

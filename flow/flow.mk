@@ -1,4 +1,4 @@
-# Flow stages through global placement
+# Flow stages from synthesis to the hand-off views
 # A stage reruns when the content of its inputs changes: each keeps a sum of
 # them, and the sum file is rewritten only when it differs.
 
@@ -7,6 +7,7 @@ THREADS   ?= 8
 FLOW_WORK ?= build/aqaba_wpa
 FLOW_RTL  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/aqaba_wpa/base
+FLOW_VIEWS   = $(FLOW_WORK)/views
 
 # The platform sets DONT_USE_CELLS with '=', so ours goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -27,9 +28,14 @@ SYNTH_SETTINGS = DESIGN_NAME|VERILOG_FILES|ADDITIONAL_LIBS|CORNER|ASAP7_USE_VT|S
 # a stage's sum takes the exports above the heading of the next stage (comments
 # never count), so later settings leave earlier stages alone.
 settings_before = sed '/^\# $(1)$$/,$$d' flow/config.mk | grep -E '^export '
+settings_of = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk | grep -E '^export '
 
 FLOOR_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl
+CTS_HOOKS = flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
+ROUTE_HOOKS = flow/global_route.tcl
+FINISH_HOOKS = flow/final_rc.tcl flow/final_timing.tcl
+VIEW_HOOKS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 define content_sum
 	@mkdir -p $(@D)
@@ -37,12 +43,17 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts grt route finish views FORCE
 FORCE:
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
+views: $(FLOW_VIEWS)/aqaba_wpa.gds
 
 # Synthesis
 $(FLOW_WORK)/synth.sum: FORCE
@@ -65,6 +76,52 @@ $(FLOW_WORK)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/place.sum
 	$(ORFS) do-place
+
+# Clock tree, with the SRAM clocks hung on it and timing repaired against the
+# port budgets that it sets
+$(FLOW_WORK)/cts.sum: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call content_sum,$(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS),"$$($(call settings_of,Clock tree))")
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/cts.sum
+	$(ORFS) do-cts
+
+# Global route with repair and antenna repair, then detailed route and filler cells
+$(FLOW_WORK)/route.sum: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call content_sum,$(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS),"$$($(call settings_of,Routing))")
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_WORK)/route.sum
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, extraction, final report and GDS
+$(FLOW_WORK)/finish.sum: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call content_sum,$(FLOW_RESULTS)/5_route.odb $(FINISH_HOOKS),"$$($(call settings_of,Finishing))")
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_WORK)/finish.sum
+	$(ORFS) do-finish do-gds
+
+# Hand-off views
+# Each timing model is written in a session of its own corner. The kit has one set
+# of extraction rules, so both corners' SPEF are the final extraction.
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(abspath $(FLOW_VIEWS))
+
+$(FLOW_WORK)/views.sum: $(FLOW_RESULTS)/6_final.gds FORCE
+	$(call content_sum,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(VIEW_HOOKS),)
+
+$(FLOW_VIEWS)/aqaba_wpa.gds: $(FLOW_WORK)/views.sum
+	rm -rf $(FLOW_VIEWS)
+	mkdir -p $(FLOW_VIEWS)
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func VIEW=sdc VIEW_MODE=func
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift VIEW=sdc VIEW_MODE=shift
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow VIEW=model CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast VIEW=model CORNERS=fast
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/aqaba_wpa_slow.spef
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/aqaba_wpa_fast.spef
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/aqaba_wpa.v
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_VIEWS)/aqaba_wpa_scan_chains.txt
+	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # Floorplan and scan rules on the placed database
 .PHONY: check-floorplan

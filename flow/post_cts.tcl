@@ -1,9 +1,107 @@
-# Timing repair after the tree, with port budgets counted from it
+# SRAM clocks on the register tree, then timing repair with port budgets counted from the tree
+
+# Register clock pins on a net
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Leaf nets of a tree
+# A leaf is a net below the root, through the tree's buffers, that clocks registers
+# directly. Branches behind clock gates are left out.
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        set below [[$inst findITerm Y] getNet]
+        if {$below ne "NULL"} { lappend pending $below }
+      }
+    }
+    if {[llength [register_pins $net]]} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Macro clock pins
+# Each pin taken off in flow/pre_cts.tcl is driven by a buffer of its own, placed
+# at the pin and fed from the net one level above the leaf with the nearest
+# register. The macros' clock pins load 25 fF, and hung on a leaf with the wire
+# to them they would arrive 100 ps or more after the registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} { error "post_cts: clock net $root_name is gone" }
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach leaf [register_leaves $root] {
+    foreach sink [register_pins $leaf] {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+  }
+  if {$nearest eq ""} { error "post_cts: no register leaf below $root_name" }
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+  puts [format "Clock tree: %s/%s fed from %s, %.1f um from the nearest register" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$parent getName] [expr {double($best) / $dbu}]]
+}
+
+# Divider flops at the root
+# Each goes back on the net it came from, which is now the root of clk_core.
+foreach entry $::divider_clock_pins {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} { error "post_cts: clock net $root_name is gone" }
+  $iterm connect $root
+  puts "Clock tree: [[$iterm getInst] getName] on $root_name"
+}
+
+# Constraints with the tree
 # The SDC is read again with the tree in place, so at_mean_arrival gives each
 # port delay its reference pin.
-
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
+estimate_parasitics -placement
 
-repair_timing_helper
+# Setup and hold at both corners
+# Setup repair stops after 200 moves. The tracker's decision stage misses by about
+# 450 ps, which sizing cannot close, and an unbounded repair had stalled at -368 ps
+# after 20 minutes. Hold repair may then leave setup worse where it must.
+repair_timing_helper -setup -max_iterations 200
+repair_timing_helper -hold -allow_setup_violations
 detailed_placement
+check_placement -verbose
+
+# Tree and slack after repair
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
