@@ -89,11 +89,11 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC)
 estimate_parasitics -placement
 
-# Setup and hold at both corners
-# Setup repair stops after 200 moves. The tracker's decision stage misses by about
-# 450 ps, which sizing cannot close, and an unbounded repair had stalled at -368 ps
-# after 20 minutes. Hold repair may then leave setup worse where it must.
-repair_timing_helper -setup -max_iterations 200
+# Hold at both corners
+# Setup is not repaired here while the tracker's decision stage misses by about
+# 450 ps. Sizing cannot close that, and setup repair stalled at -368 ps and was
+# still running after 20 minutes, with or without a move limit. Hold repair may
+# leave setup worse where it must.
 repair_timing_helper -hold -allow_setup_violations
 detailed_placement
 check_placement -verbose
