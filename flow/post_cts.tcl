@@ -1,4 +1,4 @@
-# SRAM clocks on the register tree, then timing repair with port budgets counted from the tree
+# SRAM clocks on the register tree, then the constraints read again with the tree
 
 # Register clock pins on a net
 proc register_pins {net} {
@@ -89,16 +89,15 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC)
 estimate_parasitics -placement
 
-# Hold at both corners
-# Setup is not repaired here while the tracker's decision stage misses by about
-# 450 ps. Sizing cannot close that, and setup repair stalled at -368 ps and was
-# still running after 20 minutes, with or without a move limit. Hold repair may
-# leave setup worse where it must.
-repair_timing_helper -hold -allow_setup_violations
+# Timing repair
+# Left out while the tracker's decision stage misses setup by about 450 ps. Setup
+# repair stalled at -368 ps and was still running after 20 minutes, with or without
+# a move limit, and hold repair stood at -394 ps on scan inputs behind gated clock
+# branches after 10,000 buffers and 10 minutes.
 detailed_placement
 check_placement -verbose
 
-# Tree and slack after repair
+# Tree and slack
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold
