@@ -13,6 +13,7 @@ run    commit      stage reached      WNS (ps)   TNS (ns)     hold (ps)  overflo
 1      4d8c91c     global placement   -460.7     -1236.9      -10.8      n/a       n/a    17,835 synth, 21,144 placed
 2      2174074     global placement   n/a        n/a          n/a        n/a       n/a    16,262 synth, stopped
 3      6b10e30     detailed placement -580.5     -1251.1      -5.6       n/a       n/a    16,262 synth, 19,874 placed
+4      c956f0b     clock tree         -576.6     -1275.8      -424.2     n/a       n/a    16,396 synth, 19,900 placed, 20,910 after tree
 =====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
 
 Records:
@@ -23,6 +24,11 @@ Records:
 - ``run3_place.rst``: runs 2 and 3, the three-stage tracker lookup through
   placement (32 scan chains, the failing path families and their RTL fixes).
 
+- ``run4.rst``: run 4, placement after the RTL fixes of run 3, the first clock
+  tree, three stopped attempts at timing repair, and routing.
+
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
-and the worst path of run 1), ``trial_place.png`` (placed layout of run 1), ``run3_place_timing.txt`` (timing
-per clock pair of run 3).
+and the worst path of run 1), ``trial_place.png`` (placed layout of run 1), ``run3_place_timing.txt`` and
+``run4_place_timing.txt`` (timing per clock pair of runs 3 and 4),
+``run4_place.png`` (placed layout of run 4, cells coloured by unit, drawn by
+``scripts/layout_picture.py``; gates whose names carry no unit are grey).
