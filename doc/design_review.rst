@@ -337,3 +337,34 @@ breaks one rule and must report the matching error.
        request for an address whose snoop is outstanding, or the younger line's
        release waits one cycle. Neither model checks requests against answers.
      - none yet
+   * - R28 decision loop across the block
+     - Placed in run 4, the decision stage still misses by 454 ps. It reads the
+       flags of the looked-up set from 64 entries a way, decides and writes back
+       into the entries in one cycle, and the tracker's flops spread over most
+       of the 297 um core, so the loop crosses the block twice. Repair after the
+       tree stalled at -368 ps.
+     - serious
+     - Open. The write-back must leave the loop: the decision is registered and
+       written one cycle later, and the next lookup of the same set reads it
+       through a bypass or waits a cycle. The pipeline model must follow.
+     - placed timing per clock pair of run 4
+   * - R29 clock gates on late enables
+     - With the tree in place (run 4) the worst setup endpoints, at -576.6 ps,
+       are clock gate enables: the merge entries' gates (enabled by the host
+       beat's keep decision), the request port gate (enabled by the lookup
+       decision) and the hold table's gate. A gate's clock pin sits above its
+       registers in the tree, so its enable has less time than a flop's data.
+     - serious
+     - Open. Enable these gates from early terms (a register that may load),
+       and qualify what is kept with a flop's own enable.
+     - timing after the clock tree in run 4
+   * - R30 divider flops at the tree root
+     - In run 4 the divider flops were put at the root of ``clk_core`` to keep
+       the divided trees short. They are scan flops, and the chains run from
+       them into registers about 500 ps later in the tree, so the scan input
+       hold misses by up to 497.6 ps of skew, and the tree still reached about
+       560 ps of insertion on ``clk_core`` against 350.
+     - serious
+     - Open. Keep the divider flops out of the chains' ordinary order (a chain
+       of their own, or lockup latches), and build ``clk_core`` to its limit.
+     - clock tree report of run 4
