@@ -355,9 +355,11 @@ breaks one rule and must report the matching error.
        decision) and the hold table's gate. A gate's clock pin sits above its
        registers in the tree, so its enable has less time than a flop's data.
      - serious
-     - Open. Enable these gates from early terms (a register that may load),
-       and qualify what is kept with a flop's own enable.
-     - timing after the clock tree in run 4
+     - The three gates now open on early terms: every beat arriving for the
+       free merge entry (only a kept beat marks it used), every operation in
+       the decision stage for the request payload, and every new line that
+       could be held. Not yet timed in a flow run.
+     - testbench (all runs), timing after the clock tree in the next run
    * - R30 divider flops at the tree root
      - In run 4 the divider flops were put at the root of ``clk_core`` to keep
        the divided trees short. They are scan flops, and the chains run from

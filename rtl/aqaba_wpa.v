@@ -281,6 +281,7 @@ module aqaba_wpa #(
     wire [5:0]   req_credits;
     wire [5:0]   rsp_credits;
     wire         req_valid;
+    wire         req_load;
     wire [2:0]   req_opcode;
     wire [41:0]  req_addr;
     wire [8:0]   req_txid;
@@ -348,6 +349,7 @@ module aqaba_wpa #(
         .req_credits    (req_credits),
         .rsp_credits    (rsp_credits),
         .req_valid      (req_valid),
+        .req_load       (req_load),
         .req_opcode     (req_opcode),
         .req_addr       (req_addr),
         .req_txid       (req_txid),
@@ -432,6 +434,7 @@ module aqaba_wpa #(
         .flush          (flush),
         .dp_last        (dp_last),
         .req_valid      (req_valid),
+        .req_load       (req_load),
         .req_opcode     (req_opcode),
         .req_addr       (req_addr),
         .req_txid       (req_txid),

@@ -54,6 +54,7 @@ module line_tracker #(
     input  wire [5:0]  req_credits,
     input  wire [5:0]  rsp_credits,
     output wire        req_valid,
+    output wire        req_load,
     output wire [2:0]  req_opcode,
     output wire [41:0] req_addr,
     output wire [8:0]  req_txid,
@@ -495,6 +496,7 @@ module line_tracker #(
     // Link requests and snoop answers
 
     assign req_valid = line_request || service_request;
+    assign req_load = s2_is_line || s2_is_service;
     assign req_opcode = s2_is_line ? {1'b0, line_kind == PUSH ? 2'd3 : line_kind == PART ? 2'd2 : 2'd1}
                                    : service_op;
     assign req_addr = s2_is_line ? s2_addr : {s2_service_tag, set_unhash(s2_set, s2_service_tag)};
@@ -617,6 +619,7 @@ module line_tracker #(
     generate
         for (w = 0; w < HOLDS; w = w + 1) begin : g_hold
             wire allocate = hold_now && hold_free == w;
+            wire take_line = s2_new_line && hold_room && hold_free == w;
             wire [5:0] watched_set = allocate ? s2_set : held_set[w];
             wire freed = (done_valid && !done_parked && done_txid[5:0] == watched_set)
                        || (park_send && park_txid[5:0] == watched_set);
@@ -673,9 +676,11 @@ module line_tracker #(
             wire line_clk;
             reg [65:0] line;
 
+            // The line register loads every new line that could be held here, since
+            // the hold decision comes too late for a gate enable.
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (allocate),
+                .enable      (take_line),
                 .test_enable (scan_en),
                 .gated_clk   (line_clk)
             );

@@ -11,6 +11,7 @@ module link_tx (
     input  wire         dp_last,
 
     input  wire         req_valid,
+    input  wire         req_load,
     input  wire [2:0]   req_opcode,
     input  wire [41:0]  req_addr,
     input  wire [8:0]   req_txid,
@@ -70,11 +71,13 @@ module link_tx (
     localparam PUSH_DATA = 2'd2;
 
     // Request and snoop response sub-channels
+    // The request payload loads for every operation in the lookup's decision stage,
+    // sent or not, because the decision comes too late for a gate enable.
     wire req_clk;
 
     clock_gate u_req_gate (
         .clk         (clk),
-        .enable      (req_valid),
+        .enable      (req_load),
         .test_enable (scan_en),
         .gated_clk   (req_clk)
     );

@@ -41,6 +41,7 @@ module merge (
             reg         entry_beat;
             reg [255:0] entry_value;
             wire        fill = write && free_first[k];
+            wire        load = in_valid && free_first[k];
             wire        entry_clk;
 
             assign found[k] = lookup_valid && entry_used && entry_txid == lookup_txid && entry_beat == lookup_beat;
@@ -54,9 +55,12 @@ module merge (
                 end
             end
 
+            // The gate opens for every beat, kept or not, because the keep decision
+            // comes too late for a gate enable. A beat that is not kept is written
+            // into a free entry, which stays free.
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (fill),
+                .enable      (load),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
