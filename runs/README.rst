@@ -30,5 +30,6 @@ Records:
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
 and the worst path of run 1), ``trial_place.png`` (placed layout of run 1), ``run3_place_timing.txt`` and
 ``run4_place_timing.txt`` (timing per clock pair of runs 3 and 4),
-``run4_place.png`` (placed layout of run 4, cells coloured by unit, drawn by
+``run4_scan_shift.txt`` and ``run4_divider_phase.txt`` (own scripts on the netlists
+of run 4), ``run4_place.png`` (placed layout of run 4, cells coloured by unit, drawn by
 ``scripts/layout_picture.py``; gates whose names carry no unit are grey).

@@ -85,10 +85,26 @@ Repair after the tree was tried three times and stopped each time:
 The committed hook therefore repairs nothing for now (``flow/post_cts.tcl``),
 and the repair after global routing is off (``SKIP_INCREMENTAL_REPAIR``).
 
+Own scripts
+===========
+
+Three of the project's scripts ran on what run 4 has, since there is no final
+netlist yet:
+
+* ``scripts/scan_shift`` on the placed netlist (written from ``3_place.odb``),
+  seed 7: all 32 chains (17,554 flops) shift, with 98 or more bits checked at
+  each output (``run4_scan_shift.txt``).
+* ``scripts/divider_phase`` on the synthesized netlist: from 8 random start
+  states both dividers restart on one ``clk_core`` edge with periods of 2 and
+  4 core cycles (``run4_divider_phase.txt``).
+* ``scripts/xcheck`` on the RTL: the 11 control outputs are known from cycle 32
+  to 232 after the release.
+
 What was not run
 ================
 
-No sign-off timing on a routed database, no own script on the tree. The
+No sign-off timing on a routed database, and neither ``clock_report.tcl`` nor
+``path_classes.tcl``, which need it. The
 items to fix before the next pass are the decision-stage loop, the clock gates
 on late enables, the divider flops' place in the tree and the chains, and the
 tree's insertion.
