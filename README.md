@@ -75,7 +75,8 @@ aimed at; synthesis now takes about 10 minutes and placement about 35 at 8 threa
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share) and
 `scripts/path_classes.tcl` (hand-off table of path classes). Each has a failing input in
-tests/cases. None has run on a routed database yet. The block is flat, so there is no
+tests/cases. None has run on a routed database yet; scan shift, divider phase and the
+four-state check passed on the netlists and RTL of run 4 (runs/run4.rst). The block is flat, so there is no
 flat-across-hierarchy timing script. `scripts/layout_picture.py` draws the layout pictures in
 runs/.
 
