@@ -65,6 +65,35 @@ if {[tcl::mathop::+ {*}[dict values $counts]] > $total} {
   error "scan stitch: [dict values $counts] chains for $total scan ports"
 }
 
+# Divider flops
+# The clock tree clocks the divider flops at the root of clk_core, well ahead of
+# the registers around them (flow/pre_cts.tcl), so each goes last in its chain.
+# What follows it is then the scan output pin, not a register that would miss
+# hold by the tree's insertion delay.
+set dividers {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  set pending {}
+  foreach source [get_property $clock sources] { lappend pending [[sta::sta_to_db_pin $source] getInst] }
+  while {[llength $pending]} {
+    set pending [lassign $pending cell]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match SDFH* $master]} {
+        dict set dividers [$driver getInst] 1
+      } elseif {[regexp {^(INV|BUF)} $master]} {
+        lappend pending [$driver getInst]
+      }
+    }
+  }
+}
+if {[dict size $dividers] != 2} {
+  error "scan stitch: [dict size $dividers] divider flops found behind the generated clocks, not 2"
+}
+
 # Order by location
 # A clock's flops are cut into horizontal bands, one a chain. Each chain runs
 # east along the lower half of its band and back west along the upper half, so
@@ -89,6 +118,13 @@ dict for {clock flops} $domains {
     }
     if {$index < 0} { error "scan stitch: a chain of $clock holds only first stages" }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    set last {}
+    foreach inst $order {
+      if {[dict exists $dividers $inst]} { lappend last $inst }
+    }
+    if {[llength $last]} {
+      set order [concat [lmap inst $order { expr {[dict exists $dividers $inst] ? [continue] : $inst} }] $last]
+    }
 
     lappend chains [list [lindex [lindex $band 0] 2] $clock $order]
   }
@@ -148,4 +184,4 @@ foreach item $chains {
   incr chain
 }
 close $record
-puts "Scan stitch: $chain chains, [dict size $clocked] flops, [dict size $first_stages] synchronizer first stages"
+puts "Scan stitch: $chain chains, [dict size $clocked] flops, [dict size $first_stages] synchronizer first stages, [dict size $dividers] divider flops last in their chains"
