@@ -358,8 +358,12 @@ breaks one rule and must report the matching error.
      - The three gates now open on early terms: every beat arriving for the
        free merge entry (only a kept beat marks it used), every operation in
        the decision stage for the request payload, and every new line that
-       could be held. Not yet timed in a flow run.
-     - testbench (all runs), timing after the clock tree in the next run
+       could be held. Run 5 then showed two more such gates, each entry's
+       descriptor gate (-581.6 ps) and the arrival queue's entry gates
+       (-390.5 ps), which are still open. Early enables for them passed the
+       testbench but failed the random-start run of the mutant check (a
+       request for no line in flight after reset), so they were taken back.
+     - testbench (all runs), timing after the clock tree in runs 5 and later
    * - R30 divider flops at the tree root
      - In run 4 the divider flops were put at the root of ``clk_core`` to keep
        the divided trees short. They are scan flops, and the chains run from
@@ -367,6 +371,8 @@ breaks one rule and must report the matching error.
        hold misses by up to 497.6 ps of skew, and the tree still reached about
        560 ps of insertion on ``clk_core`` against 350.
      - serious
-     - Open. Keep the divider flops out of the chains' ordinary order (a chain
-       of their own, or lockup latches), and build ``clk_core`` to its limit.
-     - clock tree report of run 4
+     - Scan stitching puts each divider flop last in its chain, so it drives
+       only a scan output pin; the hold miss at that scan input is gone in
+       run 5. The insertion on ``clk_core`` (about 590 ps in run 5) is still
+       open.
+     - clock tree reports of runs 4 and 5

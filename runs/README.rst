@@ -14,6 +14,7 @@ run    commit      stage reached      WNS (ps)   TNS (ns)     hold (ps)  overflo
 2      2174074     global placement   n/a        n/a          n/a        n/a       n/a    16,262 synth, stopped
 3      6b10e30     detailed placement -580.5     -1251.1      -5.6       n/a       n/a    16,262 synth, 19,874 placed
 4      c956f0b     clock tree         -576.6     -1275.8      -424.2     n/a       n/a    16,396 synth, 19,900 placed, 20,910 after tree
+5      a0a6437     clock tree         -619.2     -1121.0      -299.3     n/a       n/a    16,202 synth, 19,459 placed
 =====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
 
 Records:
@@ -27,9 +28,13 @@ Records:
 - ``run4.rst``: run 4, placement after the RTL fixes of run 3, the first clock
   tree, three stopped attempts at timing repair, and routing.
 
+- ``run5.rst``: run 5, early clock gate enables and the divider flops last in
+  their chains, through the clock tree.
+
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
 and the worst path of run 1), ``trial_place.png`` (placed layout of run 1), ``run3_place_timing.txt`` and
-``run4_place_timing.txt`` (timing per clock pair of runs 3 and 4),
+``run4_place_timing.txt`` and ``run5_place_timing.txt`` (timing per clock
+pair of runs 3 to 5),
 ``run4_scan_shift.txt`` and ``run4_divider_phase.txt`` (own scripts on the netlists
 of run 4), ``run4_place.png`` (placed layout of run 4, cells coloured by unit, drawn by
 ``scripts/layout_picture.py``; gates whose names carry no unit are grey).
