@@ -13,7 +13,7 @@ run    commit      stage reached      WNS (ps)   TNS (ns)     hold (ps)  overflo
 1      4d8c91c     global placement   -460.7     -1236.9      -10.8      n/a       n/a    17,835 synth, 21,144 placed
 2      2174074     global placement   n/a        n/a          n/a        n/a       n/a    16,262 synth, stopped
 3      6b10e30     detailed placement -580.5     -1251.1      -5.6       n/a       n/a    16,262 synth, 19,874 placed
-4      c956f0b     clock tree         -576.6     -1275.8      -424.2     n/a       n/a    16,396 synth, 19,900 placed, 20,910 after tree
+4      c956f0b     global route       -576.6     -1275.8      -424.2     31,561    n/a    16,396 synth, 19,900 placed, 20,910 after tree
 5      a0a6437     clock tree         -619.2     -1121.0      -299.3     n/a       n/a    16,202 synth, 19,459 placed
 =====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
 

@@ -85,6 +85,24 @@ Repair after the tree was tried three times and stopped each time:
 The committed hook therefore repairs nothing for now (``flow/post_cts.tcl``),
 and the repair after global routing is off (``SKIP_INCREMENTAL_REPAIR``).
 
+Global routing
+==============
+
+Global routing (commit eefe50f's layer adjustments: M2 0.45, M3 0.30, M4 0.20,
+M5 to M7 0.15) did not converge. After the 30 extra iterations the congestion
+report listed 10,314 GCells with overflow, 31,561 in sum (33,980 after 5
+iterations), about 8,000 of them between x = 100 and 200 um over the whole
+height of the core, where the tracker sits between the write-data pins and the
+buffer macros. The router then dropped the non-default rules of the clock nets::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_core_regs
+
+and started another 30 iterations, which were still running when this record
+was written. No detailed routing was started. The core is sized for 52% at the
+start, which the requirements fix, so the way out is fewer cells in the
+tracker, a placement density that spreads the middle, and less capacity held
+back on M2 and M3 in global routing.
+
 Own scripts
 ===========
 
@@ -103,7 +121,7 @@ netlist yet:
 What was not run
 ================
 
-No sign-off timing on a routed database, and neither ``clock_report.tcl`` nor
+No detailed routing, no GDS, no sign-off timing on a routed database, and neither ``clock_report.tcl`` nor
 ``path_classes.tcl``, which need it. The
 items to fix before the next pass are the decision-stage loop, the clock gates
 on late enables, the divider flops' place in the tree and the chains, and the

@@ -12,7 +12,8 @@ and on-block 2:1 and 4:1 divided clocks.
 
 The block is **not signed off**. It is placed at full size with a first clock tree; setup
 misses by about 450 ps in the tracker's decision stage, the clock tree is over its insertion
-limit, and routing, GDS and the sign-off timing runs are not done yet. The README's figures
+limit, global routing overflows in the middle of the core, and detailed routing, GDS and the
+sign-off timing runs are not done yet. The README's figures
 come from the commit and run named in each row; runs are recorded in runs/.
 
 ## Targets
