@@ -92,8 +92,8 @@ estimate_parasitics -placement
 # Timing repair
 # Left out while the tracker's decision stage misses setup by about 450 ps. Setup
 # repair stalled at -368 ps and was still running after 20 minutes, with or without
-# a move limit, and hold repair stood at -394 ps on scan inputs behind gated clock
-# branches after 10,000 buffers and 10 minutes.
+# a move limit, and hold repair stood at -394 ps on a scan input behind a divider
+# flop after 10,000 buffers and 10 minutes.
 detailed_placement
 check_placement -verbose
 
