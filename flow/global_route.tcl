@@ -4,12 +4,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Capacity held back per layer
-# M2 and M3 lose most to pin access in the rows and M2 also to the rails' vias, so
-# they keep more of their tracks free for the detailed router. M5 to M7 already lose
-# tracks to the straps, which the router counts as blockages.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
+# The tracker's set broadcasts and flag gathers run east to west across the middle
+# of the core, so the horizontal layers are the ones that fill (run 4: 36,149 of
+# 39,602 overflow on horizontal edges, all between x = 80 and 220 um). With 0.45 on
+# M2 and 0.20 on M4, global routing did not converge; M2 keeps a little room for
+# pin access, and the vertical layers, which stay under half full, keep more.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.10
