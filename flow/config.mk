@@ -66,12 +66,16 @@ export SCAN_CHAINS       = 32
 export SCAN_CHAIN_LENGTH = 600
 
 # Clock tree
-# The tree is sized for M5 wires and built of BUFx12 alone, with the SRAM clock
-# pins taken off before it and put back on its leaves after it (flow/pre_cts.tcl).
+# The tree is sized for M5 wires, with the SRAM clock pins taken off before it and
+# put back on its leaves after it, and the divider flops moved to the clock pin
+# (flow/pre_cts.tcl). On run 5's placement, SLVT BUFx24 and BUFx16f with larger
+# clusters of clock gates took the latest clk_core sink from 698 to 614 ps and the
+# divided clocks from 624 and 554 to 535 and 524 ps, against BUFx12 in LVT.
+# CTS_ARGS replaces the flow's own flags, so they are repeated here.
 # Port budgets count from the built tree, so timing repair runs in the hook
 # once the SDC has been read again with the tree in place.
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -macro_clustering_size 16 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export MODE_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
