@@ -91,9 +91,10 @@ estimate_parasitics -placement
 
 # Timing repair
 # Left out while the tracker's decision stage misses setup by about 450 ps. Setup
-# repair stalled at -368 ps and was still running after 20 minutes, with or without
-# a move limit, and hold repair stood at -394 ps on a scan input behind a divider
-# flop after 10,000 buffers and 10 minutes.
+# repair stalled at -368 ps after 20 minutes (run 4). Hold repair alone, on the tree
+# of run 6's settings, met 17,279 endpoints under the margin and had placed 7,587
+# buffers (+2.6% area) after 17 minutes, with the worst still at -225 ps: the divider
+# flops, clocked at the root, into their scan outputs.
 detailed_placement
 check_placement -verbose
 
