@@ -92,9 +92,9 @@ estimate_parasitics -placement
 # Timing repair
 # Left out while the tracker's decision stage misses setup by about 450 ps. Setup
 # repair stalled at -368 ps after 20 minutes (run 4). Hold repair alone, on run 5's
-# placement with the tree settings of flow/config.mk, met 17,279 endpoints under the margin and had placed 7,587
-# buffers (+2.6% area) after 17 minutes, with the worst still at -225 ps: the divider
-# flops, clocked at the root, into their scan outputs.
+# placement with the tree settings of flow/config.mk, met 17,279 endpoints under the
+# margin and had placed 7,587 buffers (+2.6% area) after 17 minutes, with the worst
+# still at -225 ps: the divider flops, clocked at the root, into their scan outputs.
 detailed_placement
 check_placement -verbose
 
