@@ -89,6 +89,15 @@ module link_tx (
         ltx_req_steer <= req_steer;
     end
 
+    // Credit counters. The sends come late from the lookup's decision stage, so both
+    // next counts are formed from the count and the credit pin, and a send picks one.
+    // Synthesis keeps the four sums as nets, so that it cannot fold the send back
+    // into the adders.
+    (* keep *) wire [5:0] req_kept = req_credits + {5'd0, ltx_req_credit};
+    (* keep *) wire [5:0] req_spent = req_kept - 6'd1;
+    (* keep *) wire [5:0] rsp_kept = rsp_credits + {5'd0, ltx_rsp_credit};
+    (* keep *) wire [5:0] rsp_spent = rsp_kept - 6'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             ltx_req_valid <= 1'b0;
@@ -98,8 +107,8 @@ module link_tx (
         end else begin
             ltx_req_valid <= req_valid;
             ltx_rsp_valid <= rsp_valid;
-            req_credits <= req_credits + {5'd0, ltx_req_credit} - {5'd0, req_valid};
-            rsp_credits <= rsp_credits + {5'd0, ltx_rsp_credit} - {5'd0, rsp_valid};
+            req_credits <= req_valid ? req_spent : req_kept;
+            rsp_credits <= rsp_valid ? rsp_spent : rsp_kept;
         end
         ltx_rsp_opcode <= rsp_opcode;
         ltx_rsp_snpid <= rsp_snpid;
@@ -108,6 +117,8 @@ module link_tx (
     // Data scheduler: read stage, then data stage into the port register.
     // Each half takes its own credit, and no other line starts between the two halves.
     reg [5:0] dat_credits;
+    reg       credit_left;
+    reg       take_open;
     reg       second_due;
     reg       read_valid;
     reg [8:0] read_txid;
@@ -122,9 +133,14 @@ module link_tx (
     reg       data_push;
     reg       data_zero;
 
-    wire credit_free = dat_credits != 6'd0;
-    wire second_go = second_due && credit_free;
-    assign pick_take = pick_valid && !second_due && credit_free;
+    // The take goes to every tracker entry and into the round-robin search, so the
+    // scheduler's side of it is one flop. credit_left is dat_credits != 0, and take_open
+    // is credit_left with no second half due.
+    wire second_go = second_due && credit_left;
+    wire second_next = pick_take || (second_due && !second_go);
+    wire dat_spend = pick_take || second_go;
+    wire [5:0] dat_next = dat_credits + {5'd0, ltx_dat_credit} - {5'd0, dat_spend};
+    assign pick_take = pick_valid && take_open;
     assign merge_lookup = read_valid && read_part;
     assign merge_txid = read_txid;
     assign merge_beat = rd_beat;
@@ -136,14 +152,18 @@ module link_tx (
     always @(posedge clk) begin
         if (rst) begin
             dat_credits <= 6'd0;
+            credit_left <= 1'b0;
+            take_open <= 1'b0;
             second_due <= 1'b0;
             read_valid <= 1'b0;
             rd_en <= 1'b0;
             data_valid <= 1'b0;
             done_valid <= 1'b0;
         end else begin
-            dat_credits <= dat_credits + {5'd0, ltx_dat_credit} - {5'd0, pick_take || second_go};
-            second_due <= pick_take || (second_due && !second_go);
+            dat_credits <= dat_next;
+            credit_left <= dat_next != 6'd0;
+            take_open <= !second_next && dat_next != 6'd0;
+            second_due <= second_next;
             read_valid <= pick_take || second_go;
             rd_en <= pick_take ? !take_zero : second_go && !read_zero;
             data_valid <= read_valid;
