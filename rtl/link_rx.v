@@ -61,13 +61,16 @@ module link_rx (
         end
         rsp_opcode <= lrx_rsp_opcode;
         rsp_txid <= lrx_rsp_txid;
+        dat_txid <= lrx_dat_txid;
+        dat_beat <= lrx_dat_beat;
         snp_addr <= lrx_snp_addr;
         snp_id <= lrx_snp_id;
     end
 
+    // Only the data is gated. The TXID and beat load in every cycle on the free clock,
+    // because they start the tracker's keep decision for the beat and a gated clock
+    // arrives later than the clock of the registers at the end of that path.
     always @(posedge dat_clk) begin
-        dat_txid <= lrx_dat_txid;
-        dat_beat <= lrx_dat_beat;
         dat_data <= lrx_dat_data;
     end
 
