@@ -1,5 +1,9 @@
 // Host data of RD_OWN_DATA lines, held until the line leaves, then merged under the
 // line's byte enables. Its eight entries are the lrx_dat receive buffer, one per credit.
+// The tracker's keep decision for an arriving beat comes late in its cycle, so the beat
+// is written into a free entry at once and its keep bit is only registered. The entry
+// counts as held from the next cycle on if that bit is set, exactly as if its own flag
+// had been written, and the room test the tracker reads is a register as well.
 module merge (
     input  wire         clk,
     input  wire         rst,
@@ -22,16 +26,19 @@ module merge (
     output wire         empty
 );
 
-    wire [7:0]    used;
+    wire [7:0]    held;
     wire [7:0]    found;
     wire [7:0]    purged;
-    wire [7:0]    alone;
+    wire [7:0]    arriving_match;
     wire [71:0]   txids;
     wire [2047:0] entry_data;
     reg  [7:0]    select;
 
-    wire [7:0] free_first = ~used & (used + 8'd1);
-    wire       write = in_valid && in_keep;
+    // Beat of the previous cycle, written into its entry, keep bit registered
+    reg       pending_keep;
+    reg [7:0] pending_entry;
+
+    wire [7:0] free_first = ~held & (held + 8'd1);
 
     genvar k;
     generate
@@ -40,18 +47,19 @@ module merge (
             reg [8:0]   entry_txid;
             reg         entry_beat;
             reg [255:0] entry_value;
-            wire        fill = write && free_first[k];
             wire        load = in_valid && free_first[k];
             wire        entry_clk;
 
-            assign found[k] = lookup_valid && entry_used && entry_txid == lookup_txid && entry_beat == lookup_beat;
-            assign purged[k] = purge_valid && entry_used && entry_txid == purge_txid;
+            assign held[k] = entry_used || (pending_keep && pending_entry[k]);
+            assign found[k] = lookup_valid && held[k] && entry_txid == lookup_txid && entry_beat == lookup_beat;
+            assign purged[k] = purge_valid && held[k] && entry_txid == purge_txid;
+            assign arriving_match[k] = entry_txid == in_txid;
 
             always @(posedge clk) begin
-                if (rst || found[k] || purged[k]) begin
+                if (rst) begin
                     entry_used <= 1'b0;
-                end else if (fill) begin
-                    entry_used <= 1'b1;
+                end else begin
+                    entry_used <= held[k] && !found[k] && !purged[k];
                 end
             end
 
@@ -71,32 +79,43 @@ module merge (
                 entry_value <= in_data;
             end
 
-            assign used[k] = entry_used;
             assign txids[9*k +: 9] = entry_txid;
             assign entry_data[256*k +: 256] = entry_value;
         end
     endgenerate
 
+    // Freed entries and dropped beats give their credits back. Both sums are formed
+    // ahead of the keep decision, which only picks one, and synthesis keeps them as nets.
+    (* keep *) wire [3:0] freed = count(found | purged);
+    (* keep *) wire [3:0] freed_and_drop = freed + 4'd1;
+
     // The entry found in the read cycle is freed at once; its data stays in place
     // until a later fill, which cannot come before the cycle in which it is merged.
     always @(posedge clk) begin
         if (rst) begin
+            pending_keep <= 1'b0;
             select <= 8'd0;
             returns <= 4'd0;
         end else begin
+            pending_keep <= in_valid && in_keep;
             select <= found;
-            returns <= {3'd0, in_valid && !in_keep} + count(found | purged);
+            returns <= (in_valid && !in_keep) ? freed_and_drop : freed;
         end
+        pending_entry <= free_first;
     end
 
     function [3:0] count;
         input [7:0] bits;
-        integer j;
+        reg [1:0] pair0;
+        reg [1:0] pair1;
+        reg [1:0] pair2;
+        reg [1:0] pair3;
         begin
-            count = 4'd0;
-            for (j = 0; j < 8; j = j + 1) begin
-                count = count + {3'd0, bits[j]};
-            end
+            pair0 = {1'b0, bits[0]} + {1'b0, bits[1]};
+            pair1 = {1'b0, bits[2]} + {1'b0, bits[3]};
+            pair2 = {1'b0, bits[4]} + {1'b0, bits[5]};
+            pair3 = {1'b0, bits[6]} + {1'b0, bits[7]};
+            count = ({2'd0, pair0} + {2'd0, pair1}) + ({2'd0, pair2} + {2'd0, pair3});
         end
     endfunction
 
@@ -116,9 +135,17 @@ module merge (
         end
     endgenerate
 
-    // Every line with one beat stored keeps an entry free for its second beat, so the
-    // host data channel cannot fill up with halves. A first beat without room is dropped
-    // and its line gives its ownership back.
+    // Room for a first beat. Every line with one beat stored keeps an entry free for its
+    // second beat, so the host data channel cannot fill up with halves, and a first beat
+    // without room is dropped. Each held entry weighs 1, or 2 while it holds a lone half,
+    // and a first beat fits while the weights add up to 6 or less. The test is worked out
+    // one cycle ahead from the entries that stay, once without and once with this cycle's
+    // beat, and the beat's keep bit selects the result in the next cycle.
+    wire [7:0] staying = held & ~found & ~purged;
+    wire [7:0] staying_alone;
+    wire [7:0] joined;
+    wire       arriving_entry = held != 8'hff;
+
     genvar a;
     generate
         for (a = 0; a < 8; a = a + 1) begin : g_alone
@@ -127,17 +154,76 @@ module merge (
             always @* begin
                 partnered = 1'b0;
                 for (j = 0; j < 8; j = j + 1) begin
-                    if (j != a && used[j] && txids[9*j +: 9] == txids[9*a +: 9]) begin
+                    if (j != a && staying[j] && txids[9*j +: 9] == txids[9*a +: 9]) begin
                         partnered = 1'b1;
                     end
                 end
             end
-            assign alone[a] = used[a] && !partnered;
+            assign staying_alone[a] = staying[a] && !partnered;
+            assign joined[a] = arriving_entry && staying[a] && arriving_match[a];
         end
     endgenerate
 
-    wire [3:0] free_count = 4'd8 - count(used);
-    assign first_room = free_count >= count(alone) + 4'd2;
-    assign empty = used == 8'd0;
+    wire arriving_alone = arriving_entry && joined == 8'd0;
+
+    // Weights are summed as thermometer codes (bit i set for a sum of i + 1 or more) in
+    // a tree, because a binary count of 16 bits came out as a ripple chain.
+    function [7:0] sum_levels;
+        input [7:0] left;
+        input [7:0] right;
+        integer i;
+        integer n;
+        begin
+            sum_levels = left | right;
+            for (n = 2; n <= 8; n = n + 1) begin
+                for (i = 1; i < n; i = i + 1) begin
+                    sum_levels[n-1] = sum_levels[n-1] | (left[i-1] & right[n-i-1]);
+                end
+            end
+        end
+    endfunction
+
+    function [7:0] weight;
+        input used;
+        input alone;
+        begin
+            weight = {6'd0, alone, used};
+        end
+    endfunction
+
+    wire [7:0]  staying_kept = staying_alone & ~joined;
+    wire [31:0] pairs_without;
+    wire [31:0] pairs_with;
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_pair
+            assign pairs_without[8*q +: 8] = sum_levels(weight(staying[2*q], staying_alone[2*q]),
+                                                        weight(staying[2*q+1], staying_alone[2*q+1]));
+            assign pairs_with[8*q +: 8] = sum_levels(weight(staying[2*q], staying_kept[2*q]),
+                                                     weight(staying[2*q+1], staying_kept[2*q+1]));
+        end
+    endgenerate
+
+    wire [7:0] total_without = sum_levels(sum_levels(pairs_without[7:0], pairs_without[15:8]),
+                                          sum_levels(pairs_without[23:16], pairs_without[31:24]));
+    wire [7:0] total_with = sum_levels(sum_levels(sum_levels(pairs_with[7:0], pairs_with[15:8]),
+                                                  sum_levels(pairs_with[23:16], pairs_with[31:24])),
+                                       weight(arriving_entry, arriving_alone));
+
+    reg room_without;
+    reg room_with;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            room_without <= 1'b1;
+        end else begin
+            room_without <= !total_without[6];
+        end
+        room_with <= !total_with[6];
+    end
+
+    assign first_room = pending_keep ? room_with : room_without;
+    assign empty = held == 8'd0;
 
 endmodule
