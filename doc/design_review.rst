@@ -376,3 +376,27 @@ breaks one rule and must report the matching error.
        run 5. The insertion on ``clk_core`` (about 590 ps in run 5) is still
        open.
      - clock tree reports of runs 4 and 5
+   * - R31 link credits, data take and host beat keep
+     - Placed in run 5, four ``clk_core`` path groups through the link units
+       and the merge queue were 25 to 30 gates deep. A host beat's TXID ran
+       through the tracker's keep select, the merge queue's allocation and a
+       credit sum into the returns register (-401.0 ps) and into the entry
+       flags (-314.7 ps). The data scheduler's take compared the raw
+       ``ltx_dat`` credit count ahead of the round-robin search (-259 ps), and
+       the request credit counter added the send from the decision stage
+       (-171 ps). The merge queue's room test, a count over its entries, also
+       fed the keep term of every tracker entry.
+     - serious
+     - The merge queue registers only the keep bit of an arriving beat and
+       applies it to the entry flags a cycle later, forms both credit sums
+       ahead of the decision, and reads its room test from registers worked
+       out a cycle ahead for both outcomes. The take is the pick register's
+       valid ANDed with one scheduler flop, the request and snoop response
+       counters select between precomputed next counts, and the host beat's
+       TXID and beat load on the ungated clock. No port event moves. In a
+       flattened Yosys and ABC mapping to the RVT slow-corner cells, the
+       deepest TXID-to-returns path fell from 27 to 17 cells, ``done_valid``
+       to the request counter from 20 to 11, and merge queue to tracker entry
+       from 28 to 17. The take into the data pick register stays at 28 cells,
+       27 of them in the tracker's round-robin search, which is still open.
+     - testbench (all runs), mutants, placed timing of the next flow run

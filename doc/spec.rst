@@ -489,13 +489,36 @@ The merge queue holds host data beats of RD_OWN_DATA lines. It is the
 in its entry until its half is read for the merge, or until it is dropped, and
 its credit pulse is registered at the pin two edges after the entry is freed. A
 line with one beat stored keeps an entry free for its second, so the queue
-cannot fill with halves. The merge takes byte i from the buffer where enable i
-is set and from the host beat otherwise. The merged line leaves as two WB beats with all enables set.
+cannot fill with halves. A first beat is kept only while the held entries plus
+the lone halves among them number 6 or fewer, that is while the free entries
+are at least the lone halves plus 2. The merge takes byte i from the buffer
+where enable i is set and from the host beat otherwise. The merged line leaves
+as two WB beats with all enables set.
 
 A merge queue that kept host data for lines without write data could fill up
 while the lines holding every buffer slot wait for host data behind it. Host
 data for a line without write data is therefore dropped, as the line rules
 say, and the merge queue only holds beats whose line has its data.
+
+The tracker's decision to keep a host beat comes out of a select across all
+its entries, so little of the beat's cycle is left when it reaches the merge
+queue. We therefore write every arriving beat into the lowest free entry and
+register only its keep bit. From the next cycle on, the entry counts as held if
+that bit is set, which is the state the entry's own flag would have had. The
+room test is built the same way. In each cycle the queue works it out for the
+entries that stay after this cycle's merge reads and purges, once without and
+once with the arriving beat, and registers both results. The keep bit picks one
+in the next cycle, so the tracker reads the room from flops. The credit sum for
+a dropped beat is also formed ahead of the keep decision, which only selects it.
+
+The data scheduler's take reaches every tracker entry and the round-robin
+search. It is the pick register's valid ANDed with one flop, which is set while
+no second half is due and an ``ltx_dat`` credit is left. The request and snoop
+response credit counters form both next counts from the count and the credit
+input, and the send from the lookup's decision selects one.
+
+None of these registers moves a port event. Credit pulses, merged data and the
+room seen by each first beat keep the timing given above.
 
 
 Completions and configuration
