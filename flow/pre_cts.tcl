@@ -72,8 +72,29 @@ foreach clock [all_clocks] {
     error "pre_cts: [get_name $clock] has [llength $paths] divider flops ahead of its source"
   }
   set cells [lassign [lindex $paths 0] flop]
+
+  # The scan lockup latch behind the flop (flow/scan_stitch.tcl) stays on the root too.
+  # Placement may have buffered the net between them.
+  set latches {}
+  foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} continue
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [$driver getInst] eq $flop} {
+      set latch_clock [$inst findITerm CLK]
+      lappend ::divider_clock_pins [list $latch_clock [[$latch_clock getNet] getName]]
+      $latch_clock disconnect
+      lappend latches $inst
+    }
+  }
+  if {[llength $latches] != 1} {
+    error "pre_cts: [llength $latches] lockup latches behind [$flop getName], not 1"
+  }
+
   set x [expr {$row_x + 4 * $site}]
-  foreach cell [concat [list $flop] $cells] {
+  foreach cell [concat [list $flop] $cells $latches] {
     $cell setLocation $x $row_y
     $cell setPlacementStatus PLACED
     set x [expr {$x + [[$cell getMaster] getWidth] + 4 * $site}]
@@ -83,5 +104,5 @@ foreach clock [all_clocks] {
   set iterm [$flop findITerm CLK]
   lappend ::divider_clock_pins [list $iterm [[$iterm getNet] getName]]
   $iterm disconnect
-  puts "Clock tree: [$flop getName] and [llength $cells] cells up to the source of [get_name $clock] placed at the clk_core pin, flop taken off its net"
+  puts "Clock tree: [$flop getName] and [llength $cells] cells up to the source of [get_name $clock] and its lockup latch placed at the clk_core pin, flop and latch taken off their net"
 }

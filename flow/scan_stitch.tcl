@@ -1,6 +1,6 @@
 # Scan chains stitched by location
-# Chains never mix clk_core, clk_dp and clk_dq, so shift needs no lockup
-# latches, and no chain ends on a synchronizer's first stage.
+# Chains never mix clk_core, clk_dp and clk_dq, so shift needs no lockup latch
+# between domains, and no chain ends on a synchronizer's first stage.
 
 set block [ord::get_db_block]
 
@@ -68,8 +68,8 @@ if {[tcl::mathop::+ {*}[dict values $counts]] > $total} {
 # Divider flops
 # The clock tree clocks the divider flops at the root of clk_core, well ahead of
 # the registers around them (flow/pre_cts.tcl), so each goes last in its chain.
-# What follows it is then the scan output pin, not a register that would miss
-# hold by the tree's insertion delay.
+# What follows it is then a lockup latch and the scan output pin, not a register
+# that would miss hold by the tree's insertion delay.
 set dividers {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
@@ -171,7 +171,26 @@ foreach item $chains {
     set net [output_net $inst]
   }
 
-  # scan_out is tied low in the RTL: its tie goes and the port moves to the last flop.
+  # Lockup latch behind a divider flop
+  # The divider flop is clocked at the root, about half a period ahead of the
+  # registers and of the scan_out budget, so its chain ends in a latch that is open
+  # while the root clock is low. scan_out then changes half a period after the flop,
+  # with no extra stage in the chain.
+  set last [lindex $order end]
+  if {[dict exists $dividers $last]} {
+    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+    if {$master eq "NULL"} { error "scan stitch: no DLLx1_ASAP7_75t_L for the lockup latch of chain $chain" }
+    set latch [odb::dbInst_create $block $master scan_lockup_$chain]
+    lassign [$last getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set net [odb::dbNet_create $block scan_lockup_${chain}_q]
+    [$latch findITerm Q] connect $net
+  }
+
+  # scan_out is tied low in the RTL: its tie goes and the port moves to the end of the chain.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
@@ -184,4 +203,4 @@ foreach item $chains {
   incr chain
 }
 close $record
-puts "Scan stitch: $chain chains, [dict size $clocked] flops, [dict size $first_stages] synchronizer first stages, [dict size $dividers] divider flops last in their chains"
+puts "Scan stitch: $chain chains, [dict size $clocked] flops, [dict size $first_stages] synchronizer first stages, [dict size $dividers] divider flops last in their chains, behind lockup latches"

@@ -87,11 +87,12 @@ read_db $db
 # The clk_core port net drives every register until a tree is built. This is looked
 # at before the constraints are read, because propagated clocks without a tree take
 # very long to time.
-# The two divider flops are the exception: the flow taps them at the root on purpose.
+# The divider flops and their scan lockup latches are the exception: the flow taps
+# them at the root on purpose.
 set core_net [[[ord::get_db_block] findBTerm clk_core] getNet]
 set direct 0
 foreach iterm [$core_net getITerms] {
-  if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {^u_clock_reset\.d[pq]_divider} [[$iterm getInst] getName]]} {
+  if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {^(u_clock_reset\.d[pq]_divider|scan_lockup_)} [[$iterm getInst] getName]]} {
     incr direct
   }
 }
@@ -126,7 +127,7 @@ foreach name {clk_core clk_dp clk_dq} {
   }
   set direct 0
   foreach iterm [$root getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {^u_clock_reset\.d[pq]_divider} [[$iterm getInst] getName]]} {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {^(u_clock_reset\.d[pq]_divider|scan_lockup_)} [[$iterm getInst] getName]]} {
       incr direct
     }
   }

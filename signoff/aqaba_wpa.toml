@@ -46,6 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan and global placement"
 
+# Lockup latches at the end of the chains through the divider flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the divider flops are clocked at the root of clk_core, half a period ahead of the registers and the scan_out budget, so their chains end in a latch open while that clock is low (flow/scan_stitch.tcl)"
+
 # Ports outside the interface budgets
 [[timing.port]]
 name = "*"
