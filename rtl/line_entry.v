@@ -1,7 +1,8 @@
 // One tracker entry: the phase of its line and the messages it still expects.
-// Every event that can reach the entry in one cycle is applied in a fixed order
-// (data and link events, then the lookup decision, then the data scheduler), so a
-// grant that meets a snoop decision in the same cycle is taken as stale.
+// The lookup decides on flags gathered a cycle earlier, and its command reaches the entry
+// one cycle after the decision. The entry applies that command first and then the events of
+// its own cycle, so the result is the one it would have had if the command had landed at
+// the end of the decision cycle. A conflict therefore makes a grant of either cycle stale.
 module line_entry #(
     parameter TRACKER_WAYS = 4
 ) (
@@ -16,7 +17,9 @@ module line_entry #(
     input  wire [5:0] alloc_desc,
     input  wire [2:0] alloc_leader,
     input  wire       follow,
-    input  wire       snooped,
+    input  wire       park,
+    input  wire       conflict,
+    input  wire       grant_met,
     input  wire       serviced,
 
     input  wire       grant,
@@ -32,14 +35,16 @@ module line_entry #(
     input  wire [TRACKER_WAYS-1:0] set_freed,
 
     output wire       valid,
-    output wire       waiting,
+    output reg  [2:0] phase,
+    output reg        grant_wait,
+    output reg  [1:0] beats_wait,
+    output reg        lost,
+    output reg        data_in,
+    output reg        conflict_seen,
     output reg        has_follower,
-    output wire       park_class,
-    output wire       conflict_class,
     output reg        retry,
     output reg        parked,
     output wire       needs_slot,
-    output wire [2:0] service_op,
     output wire       ready,
     output reg  [1:0] kind,
     output wire       keep,
@@ -61,12 +66,6 @@ module line_entry #(
     localparam PART = 2'd1;
     localparam PUSH = 2'd2;
 
-    reg [2:0] phase;
-    reg       grant_wait;
-    reg [1:0] beats_wait;
-    reg       lost;
-    reg       data_in;
-    reg       conflict_seen;
     reg [2:0] leader;
 
     reg [2:0] next_phase;
@@ -80,31 +79,29 @@ module line_entry #(
     reg       next_parked;
     reg       next_follower;
 
+    // An allocation lands together with the events of its cycle, which then see the new line
+    wire [2:0] start_phase = alloc ? (alloc_wait ? WAIT : REQ) : phase;
+    wire [1:0] start_kind = alloc ? alloc_kind : kind;
+
     wire [7:0] freed_ways = {{(8-TRACKER_WAYS){1'b0}}, set_freed};
     wire older_freed = freed_ways[leader];
+    wire leader_gone = freed_ways[alloc_leader];
     wire own = kind != PUSH;
-    wire mismatch = arrive && kind == FULL && !arrive_full;
+    wire mismatch = arrive && start_kind == FULL && !arrive_full;
     // The merge queue keeps a host beat of this line on the same terms as the tracker's
     // beat_keep, computed here so that the 256-entry select does not feed back.
     wire beat_kept = keep && (beat_room || beats_wait != 2'd2);
 
-    // Classes read by the lookup pipeline
+    // A line with a conflict on its way in is neither offered to the data scheduler nor
+    // given host data, even if its last event has just made it ready.
     assign valid = phase != FREE;
-    assign waiting = phase == WAIT;
-    assign park_class = own && (phase == SEND || (phase == READY && !flush));
-    assign conflict_class = own && (phase == REQ || (phase == READY && flush));
-    assign ready = phase == READY && (!own || !flush);
-    assign keep = phase == REQ && kind == PART && data_in && !lost && beats_wait != 2'd0;
+    assign ready = phase == READY && (!own || !flush) && !conflict;
+    assign keep = phase == REQ && kind == PART && data_in && !lost && beats_wait != 2'd0 && !conflict;
     assign first_due = beats_wait == 2'd2;
 
     // Requests that need the line address from the tag macro
     assign needs_slot = (phase == ISSUE && (lost || (!flush && (kind != PART || data_in))))
                       || (phase == READY && flush && own);
-    assign service_op = phase == READY ? 3'd0
-                      : lost           ? 3'd4
-                      : kind == FULL   ? 3'd1
-                      : kind == PART   ? 3'd2
-                      :                  3'd3;
 
     always @* begin
         next_phase = phase;
@@ -139,7 +136,7 @@ module line_entry #(
         if (mismatch) begin
             next_kind = PART;
         end
-        if (mismatch && phase == REQ) begin
+        if (mismatch && start_phase == REQ) begin
             next_lost = 1'b1;
         end
 
@@ -161,17 +158,16 @@ module line_entry #(
         if (phase == WAIT && older_freed) begin
             next_phase = ISSUE;
         end
+        if (alloc && alloc_wait && leader_gone) begin
+            next_phase = ISSUE;
+        end
         if (follow) begin
             next_follower = 1'b1;
         end
 
         // request sent from the lookup pipeline
-        if (serviced) begin
-            if (phase == READY) begin
-                next_phase = parked ? FREE : ISSUE;
-                next_lost = 1'b1;
-                next_parked = 1'b0;
-            end else if (lost) begin
+        if (serviced && phase != READY) begin
+            if (lost) begin
                 next_phase = EVICTING;
                 next_lost = 1'b0;
             end else begin
@@ -183,22 +179,28 @@ module line_entry #(
             end
         end
 
+        // owned line given up in a flush
+        if (serviced && phase == READY) begin
+            next_phase = parked ? FREE : ISSUE;
+            next_lost = 1'b1;
+            next_parked = 1'b0;
+        end
+
         // snoop resolved against this line
-        if (snooped) begin
-            if (park_class) begin
-                next_parked = 1'b1;
-            end else if (conflict_class) begin
-                // A grant still due (or arriving now) is stale, but the host may have sent it
-                // after its snoop, so the line is given back by EVICT before it is reissued.
-                // A later snoop answer does not cancel that EVICT.
-                next_phase = STALE;
-                next_lost = grant_wait;
-                next_retry = 1'b1;
-                if (conflict_seen) begin
-                    next_kind = PUSH;
-                end else begin
-                    next_conflict = 1'b1;
-                end
+        if (park) begin
+            next_parked = 1'b1;
+        end
+        if (conflict) begin
+            // A grant still due, or taken since the decision, is stale, but the host may have
+            // sent it after its snoop, so the line is given back by EVICT before it is reissued.
+            // A later snoop answer does not cancel that EVICT.
+            next_phase = STALE;
+            next_lost = grant_wait || grant_met;
+            next_retry = 1'b1;
+            if (conflict_seen) begin
+                next_kind = PUSH;
+            end else begin
+                next_conflict = 1'b1;
             end
         end
 
@@ -252,8 +254,7 @@ module line_entry #(
     end
 
     // Slot, descriptor and leader, written rarely. The slot and the data flag always
-    // come with the line's arrival event, which is a cycle after the allocation when
-    // the data was ahead.
+    // come with the line's arrival event, which can come in the cycle of the allocation.
     wire alloc_clk;
     wire arrive_clk;
 

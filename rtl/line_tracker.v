@@ -1,12 +1,12 @@
 // Line tracker: TRACKER_WAYS ways of 64 sets, tags in one tag_ram per way, phases in flops.
-// Every new line, snoop and address-needing request takes one slot of a three-stage lookup:
-// the select stage drives the macro read address, the compare stage registers the tag match
-// of each way (macro data or a tag still being written), and the decision stage goes straight
-// into the entries and the link port registers. Entries are read directly in the decision
-// stage, so a line allocated in one cycle is seen by the lookup of the next. A new line
-// whose set is full moves to a hold table of two lines, so that later lines of other sets
-// go on, and is looked up again once a way of its set is freed. A ready line of that set
-// is sent next, ahead of the round-robin order.
+// Every new line, snoop and address-needing request takes one slot of a four-stage lookup.
+// Select drives the macro read address. Compare registers the tag match of each way and,
+// in parallel, the flags of the set's entries with that cycle's events and write command.
+// Decide works from those registers into the link port registers and a write stage, and
+// the write stage updates the entries one cycle later. Select never issues an operation
+// of the set in compare, so the decision sees every earlier decision of its set. A new
+// line whose set is full moves to a hold table of two lines and is looked up again once a
+// way of its set is freed, and a ready line of that set is sent next.
 module line_tracker #(
     parameter TRACKER_WAYS = 4
 ) (
@@ -90,9 +90,22 @@ module line_tracker #(
     localparam PART = 2'd1;
     localparam PUSH = 2'd2;
 
+    localparam FREE     = 3'd0;
+    localparam WAIT     = 3'd1;
+    localparam ISSUE    = 3'd2;
+    localparam REQ      = 3'd3;
+    localparam READY    = 3'd4;
+    localparam SEND     = 3'd5;
+    localparam STALE    = 3'd6;
+    localparam EVICTING = 3'd7;
+
     localparam GNT = 2'd1;
     localparam CMP = 2'd2;
     localparam RSP_I = 2'd1;
+
+    // Entry flags gathered for the decision: {phase, kind, grant_wait, beats_wait, lost,
+    // data_in, conflict_seen, parked, has_follower, retry}
+    localparam FLAGS = 14;
 
     // Held lines, and the order queue mark for a held line's beat (way 7 is no entry)
     localparam HOLDS = 2;
@@ -207,6 +220,7 @@ module line_tracker #(
     reg         s1_valid;
     reg  [1:0]  s1_op;
     reg  [5:0]  s1_set;
+    reg  [64*WAYS-1:0] s1_set_hot;
     reg  [2:0]  s1_way;
     reg  [41:0] s1_addr;
     reg  [7:0]  s1_snpid;
@@ -220,14 +234,12 @@ module line_tracker #(
     wire s1_is_snoop = s1_valid && s1_op == OP_SNOOP;
     wire s1_is_service = s1_valid && s1_op == OP_SERVICE;
     wire s1_is_line = s1_valid && s1_op == OP_LINE;
-    wire [8:0] s1_index = {s1_way, s1_set};
     wire [35:0] s1_tag = s1_addr[41:6];
 
     // Decision stage registers
     reg         s2_valid;
     reg  [1:0]  s2_op;
     reg  [5:0]  s2_set;
-    reg  [63:0] s2_set_hot;
     reg  [2:0]  s2_way;
     reg  [41:0] s2_addr;
     reg  [7:0]  s2_snpid;
@@ -240,11 +252,53 @@ module line_tracker #(
     reg  [5:0]  s2_desc;
     reg         s2_held;
     reg  [HOLD_BITS-1:0] s2_hold;
+    reg         line_failed;
+
+    // Flags of the set's entries in the compare cycle, with that cycle's events and command
+    reg  [FLAGS*WAYS-1:0] s2_flags;
+    reg  [WAYS-1:0] s2_grant;
+    reg  [WAYS-1:0] s2_complete;
+    reg  [WAYS-1:0] s2_beat;
+    reg  [WAYS-1:0] s2_arrive;
+    reg  [WAYS-1:0] s2_take;
+    reg  [WAYS-1:0] s2_done;
+    reg  [WAYS-1:0] s2_answered;
+    reg  [WAYS-1:0] s2_alloc;
+    reg  [WAYS-1:0] s2_follow;
+    reg  [WAYS-1:0] s2_park;
+    reg  [WAYS-1:0] s2_conflict;
+    reg  [WAYS-1:0] s2_service;
+    reg         s2_alloc_wait;
+    reg  [1:0]  s2_alloc_kind;
+    reg         s2_grant_met;
+    reg         s2_beat_room;
+    reg         s2_arrive_full;
+    reg         s2_flush;
 
     wire s2_is_snoop = s2_valid && s2_op == OP_SNOOP;
     wire s2_is_service = s2_valid && s2_op == OP_SERVICE;
     wire s2_is_line = s2_valid && s2_op == OP_LINE;
     wire [8:0] s2_index = {s2_way, s2_set};
+
+    // Write stage registers. Each way has its own copy of the set decode and of the
+    // command's fields, so that no register drives more than one way's 64 entries.
+    reg         s3_valid;
+    reg  [5:0]  s3_set;
+    reg  [64*WAYS-1:0] s3_set_hot;
+    reg  [WAYS-1:0] s3_alloc;
+    reg  [WAYS-1:0] s3_follow;
+    reg  [WAYS-1:0] s3_park;
+    reg  [WAYS-1:0] s3_conflict;
+    reg  [WAYS-1:0] s3_service;
+    reg  [WAYS-1:0] s3_wait;
+    reg  [2*WAYS-1:0] s3_kind;
+    reg  [6*WAYS-1:0] s3_desc;
+    reg  [3*WAYS-1:0] s3_leader;
+    reg  [WAYS-1:0] s3_met;
+    reg         s3_parked;
+    reg  [8:0]  s3_parked_txid;
+    reg         s3_reissue;
+    reg         s3_fallback;
 
     // Pick registers
     localparam GROUPS = ENTRIES / 16;
@@ -261,22 +315,20 @@ module line_tracker #(
 
     // Entry state
     wire [ENTRIES-1:0] entry_valid;
-    wire [ENTRIES-1:0] entry_waiting;
-    wire [ENTRIES-1:0] entry_follower;
-    wire [ENTRIES-1:0] entry_park;
-    wire [ENTRIES-1:0] entry_conflict;
-    wire [ENTRIES-1:0] entry_retry;
+    wire [FLAGS*ENTRIES-1:0] entry_flags;
     wire [ENTRIES-1:0] entry_parked;
     wire [ENTRIES-1:0] entry_needs;
     wire [ENTRIES-1:0] entry_ready;
     wire [ENTRIES-1:0] entry_keep;
     wire [ENTRIES-1:0] entry_first;
-    wire [3*ENTRIES-1:0] entry_service;
     wire [2*ENTRIES-1:0] entry_kind;
     wire [7*ENTRIES-1:0] entry_slot;
     wire [6*ENTRIES-1:0] entry_desc;
 
-    // Tag writes in flight, compared with every lookup until the macro returns them
+    // Tag writes in flight. Same-set lookups are at least two cycles apart, so the tags of
+    // the decisions two and three cycles before a decision can be missing from its macro
+    // read: one is still in the write register and the other is written at the edge of
+    // the read.
     reg         write_valid;
     reg  [5:0]  write_set;
     reg  [2:0]  write_way;
@@ -291,10 +343,9 @@ module line_tracker #(
     wire [35:0] s2_tag = s2_addr[41:6];
     wire write_equal = write_tag == s1_tag;
     wire written_equal = written_tag == s1_tag;
-    wire newest_equal = write_tag == s2_tag;
     wire [WAYS-1:0] way_equal;
 
-    // Per-way view of the looked-up set
+    // Per-way view of the looked-up set in the decision cycle
     wire [WAYS-1:0] way_valid;
     wire [WAYS-1:0] way_waiting;
     wire [WAYS-1:0] way_follower;
@@ -303,19 +354,23 @@ module line_tracker #(
     wire [WAYS-1:0] way_parked;
     wire [WAYS-1:0] way_needs;
     wire [WAYS-1:0] way_retry;
+    wire [WAYS-1:0] way_ready;
     wire [3*WAYS-1:0] way_op;
     wire [WAYS-1:0] way_hit;
     wire [WAYS-1:0] way_oldest;
     wire [WAYS-1:0] way_youngest;
     wire [WAYS-1:0] way_free;
     wire [WAYS-1:0] way_service;
-    wire [WAYS-1:0] alloc_hot;
-    wire [WAYS-1:0] follow_hot;
-    wire [WAYS-1:0] snoop_hot;
-    wire [WAYS-1:0] service_hot;
 
     wire s0_go;
     wire [5:0] s0_set;
+
+    // Events that the entries take in this cycle
+    wire       order_event;
+    wire [8:0] order_txid;
+    wire [6:0] order_slot;
+    wire       order_full;
+    wire       done_parked;
 
     // Parked snoop answers, sent when the decision stage holds no snoop
     wire park_ready;
@@ -325,6 +380,162 @@ module line_tracker #(
     wire park_empty;
     wire park_send = park_ready && !s2_is_snoop && rsp_credits > {5'd0, s1_is_snoop};
 
+    // An entry's flags after one cycle, computed as the entry computes them from its write
+    // stage command and its events. The decision uses it to bring the flags gathered in the
+    // compare cycle up to the start of its own cycle.
+    function [9:0] after_cycle;
+        input [FLAGS-1:0] flags;
+        input alloc;
+        input alloc_wait;
+        input [1:0] alloc_kind;
+        input follow;
+        input park;
+        input conflict;
+        input grant_met;
+        input serviced;
+        input grant;
+        input complete;
+        input host_beat;
+        input beat_room_then;
+        input arrive;
+        input arrive_full_then;
+        input take;
+        input done;
+        input answered;
+        input flush_then;
+        reg [2:0] phase;
+        reg [1:0] kind;
+        reg       grant_wait;
+        reg [1:0] beats_wait;
+        reg       lost;
+        reg       data_in;
+        reg       conflict_seen;
+        reg       parked;
+        reg       has_follower;
+        reg       retry;
+        reg [2:0] next_phase;
+        reg [1:0] next_kind;
+        reg       next_grant_wait;
+        reg [1:0] next_beats_wait;
+        reg       next_lost;
+        reg       next_data_in;
+        reg       next_conflict;
+        reg       next_parked;
+        reg       next_follower;
+        reg       next_retry;
+        reg       keep;
+        reg       mismatch;
+        begin
+            {phase, kind, grant_wait, beats_wait, lost, data_in, conflict_seen, parked, has_follower, retry} = flags;
+            keep = phase == REQ && kind == PART && data_in && !lost && beats_wait != 2'd0 && !conflict;
+            mismatch = arrive && (alloc ? alloc_kind : kind) == FULL && !arrive_full_then;
+            next_phase = phase;
+            next_kind = kind;
+            next_grant_wait = grant_wait;
+            next_beats_wait = beats_wait;
+            next_lost = lost;
+            next_data_in = data_in;
+            next_conflict = conflict_seen;
+            next_parked = parked;
+            next_follower = has_follower;
+            next_retry = retry;
+
+            if (alloc) begin
+                next_phase = alloc_wait ? WAIT : REQ;
+                next_kind = alloc_kind;
+                next_grant_wait = !alloc_wait && alloc_kind != PUSH;
+                next_beats_wait = (!alloc_wait && alloc_kind == PART) ? 2'd2 : 2'd0;
+                next_lost = 1'b0;
+                next_data_in = 1'b0;
+                next_conflict = 1'b0;
+                next_retry = 1'b0;
+                next_parked = 1'b0;
+                next_follower = 1'b0;
+            end
+            if (arrive) begin
+                next_data_in = 1'b1;
+            end
+            if (mismatch) begin
+                next_kind = PART;
+            end
+            if (mismatch && (alloc ? !alloc_wait : phase == REQ)) begin
+                next_lost = 1'b1;
+            end
+            if (grant) begin
+                next_grant_wait = 1'b0;
+            end
+            if (complete && phase == EVICTING) begin
+                next_phase = ISSUE;
+            end
+            if (host_beat && beats_wait != 2'd0) begin
+                next_beats_wait = beats_wait - 2'd1;
+            end
+            if (host_beat && phase == REQ && !(keep && (beat_room_then || beats_wait != 2'd2))) begin
+                next_lost = 1'b1;
+            end
+            if (follow) begin
+                next_follower = 1'b1;
+            end
+            if (serviced) begin
+                if (phase == READY) begin
+                    next_phase = parked ? FREE : ISSUE;
+                    next_lost = 1'b1;
+                    next_parked = 1'b0;
+                end else if (lost) begin
+                    next_phase = EVICTING;
+                    next_lost = 1'b0;
+                end else begin
+                    next_retry = 1'b0;
+                    next_phase = REQ;
+                    next_grant_wait = kind != PUSH;
+                    next_beats_wait = kind == PART ? 2'd2 : 2'd0;
+                    next_lost = mismatch;
+                end
+            end
+            if (park) begin
+                next_parked = 1'b1;
+            end
+            if (conflict) begin
+                next_phase = STALE;
+                next_lost = grant_wait || grant_met;
+                next_retry = 1'b1;
+                if (conflict_seen) begin
+                    next_kind = PUSH;
+                end else begin
+                    next_conflict = 1'b1;
+                end
+            end
+            if (take) begin
+                next_phase = SEND;
+            end
+
+            if (next_phase == REQ && next_kind == PUSH && (next_data_in || flush_then)) begin
+                next_phase = READY;
+            end
+            if (next_phase == REQ && next_kind != PUSH && !next_grant_wait && next_beats_wait == 2'd0) begin
+                if (next_lost || (flush_then && !next_data_in)) begin
+                    next_phase = ISSUE;
+                    next_lost = 1'b1;
+                end else if (next_data_in) begin
+                    next_phase = READY;
+                end
+            end
+            if (next_phase == STALE && !next_grant_wait && next_beats_wait == 2'd0) begin
+                next_phase = ISSUE;
+            end
+            if (flush_then && (next_phase == WAIT || (next_phase == ISSUE && !next_lost))) begin
+                next_phase = FREE;
+            end
+            if (done && !next_parked) begin
+                next_phase = FREE;
+            end
+            if (answered && phase == SEND) begin
+                next_phase = FREE;
+            end
+            after_cycle = {next_phase, next_kind, next_lost, next_data_in, next_parked, next_follower, next_retry};
+        end
+    endfunction
+
     genvar w;
     generate
         for (w = 0; w < WAYS; w = w + 1) begin : g_way
@@ -332,38 +543,74 @@ module line_tracker #(
             wire [35:0] macro_tag = tag_data[64*w +: 36];
             wire cover_write = write_valid && write_set == s1_set && write_way == w;
             wire cover_written = written_valid && written_set == s1_set && written_way == w;
-            wire cover_newest = write_valid && write_set == s2_set && write_way == w;
-            wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s2_set};
-            wire answer_here = park_send && park_txid == {WAY, s2_set};
-            // Compare stage: the macro misses the tags of the two lookups ahead
+
+            // Compare stage: the macro misses the tags of the two lookups of this set before
             assign way_equal[w] = cover_write   ? write_equal
                                 : cover_written ? written_equal
                                 :                 macro_tag == s1_tag;
 
-            // Decision stage: the lookup just ahead may have written this way
-            wire equal = cover_newest ? newest_equal : s2_equal[w];
-
-            assign way_valid[w] = |(entry_valid[64*w +: 64] & s2_set_hot);
-            assign way_waiting[w] = |(entry_waiting[64*w +: 64] & s2_set_hot);
-            assign way_follower[w] = |(entry_follower[64*w +: 64] & s2_set_hot);
-            assign way_park[w] = |(entry_park[64*w +: 64] & s2_set_hot);
-            assign way_conflict[w] = |(entry_conflict[64*w +: 64] & s2_set_hot);
-            assign way_parked[w] = |(entry_parked[64*w +: 64] & s2_set_hot);
-            assign way_needs[w] = |(entry_needs[64*w +: 64] & s2_set_hot);
-            assign way_retry[w] = |(entry_retry[64*w +: 64] & s2_set_hot);
-
-            reg [2:0] op;
+            // Compare stage: the set's entry flags through one 64:1 select
+            reg [FLAGS-1:0] gathered;
             integer i;
             always @* begin
-                op = 3'd0;
+                gathered = {FLAGS{1'b0}};
                 for (i = 0; i < 64; i = i + 1) begin
-                    op = op | ({3{s2_set_hot[i]}} & entry_service[3*(64*w + i) +: 3]);
+                    gathered = gathered | ({FLAGS{s1_set_hot[64*w + i]}} & entry_flags[FLAGS*(64*w + i) +: FLAGS]);
                 end
             end
-            assign way_op[3*w +: 3] = {3{way_service[w]}} & op;
+
+            wire [8:0] txid = {WAY, s1_set};
+
+            always @(posedge clk) begin
+                s2_flags[FLAGS*w +: FLAGS] <= gathered;
+                s2_grant[w] <= rsp_valid && rsp_opcode == GNT && rsp_txid == txid;
+                s2_complete[w] <= rsp_valid && rsp_opcode == CMP && rsp_txid == txid;
+                s2_beat[w] <= beat_valid && beat_txid == txid;
+                s2_arrive[w] <= order_event && order_txid == txid;
+                s2_take[w] <= pick_take && pick_txid == txid;
+                s2_done[w] <= done_valid && done_txid == txid;
+                s2_answered[w] <= park_send && park_txid == txid;
+                s2_alloc[w] <= s3_alloc[w] && s3_set == s1_set;
+                s2_follow[w] <= s3_follow[w] && s3_set == s1_set;
+                s2_park[w] <= s3_park[w] && s3_set == s1_set;
+                s2_conflict[w] <= s3_conflict[w] && s3_set == s1_set;
+                s2_service[w] <= s3_service[w] && s3_set == s1_set;
+            end
+
+            // Decision stage: the flags brought forward by the command and the events of the
+            // compare cycle, then classed with this cycle's flush
+            wire [2:0] phase;
+            wire [1:0] kind;
+            wire lost;
+            wire data_in;
+
+            assign {phase, kind, lost, data_in, way_parked[w], way_follower[w], way_retry[w]} =
+                after_cycle(s2_flags[FLAGS*w +: FLAGS], s2_alloc[w], s2_alloc_wait, s2_alloc_kind,
+                    s2_follow[w], s2_park[w], s2_conflict[w], s2_grant_met, s2_service[w], s2_grant[w], s2_complete[w], s2_beat[w], s2_beat_room,
+                    s2_arrive[w], s2_arrive_full, s2_take[w], s2_done[w], s2_answered[w], s2_flush);
+
+            wire own = kind != PUSH;
+            assign way_valid[w] = phase != FREE;
+            assign way_waiting[w] = phase == WAIT;
+            assign way_park[w] = own && (phase == SEND || (phase == READY && !flush));
+            assign way_conflict[w] = own && (phase == REQ || (phase == READY && flush));
+            // The service picker offers only lines whose data rule is met, and that rule
+            // holds until the request leaves, so only the flush is checked again here.
+            assign way_needs[w] = (phase == ISSUE && (lost || !flush)) || (phase == READY && flush && own);
+            assign way_ready[w] = phase == READY && (!own || !flush);
+            // A beat arriving now with an enable clear makes a whole line partial
+            wire turns_partial = order_event && order_txid == {WAY, s2_set} && !order_full;
+            assign way_op[3*w +: 3] = !way_service[w]                 ? 3'd0
+                                    : phase == READY                  ? 3'd0
+                                    : lost                            ? 3'd4
+                                    : kind == FULL && !turns_partial  ? 3'd1
+                                    : kind != PUSH                    ? 3'd2
+                                    :                                   3'd3;
 
             // A line freed in this cycle no longer counts as a match
-            assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && equal;
+            wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s2_set};
+            wire answer_here = park_send && park_txid == {WAY, s2_set};
+            assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && s2_equal[w];
             assign way_oldest[w] = way_hit[w] && !way_waiting[w];
             assign way_youngest[w] = way_hit[w] && !way_follower[w];
             assign way_service[w] = s2_way == w;
@@ -380,9 +627,17 @@ module line_tracker #(
         end
     endgenerate
 
+    always @(posedge clk) begin
+        s2_alloc_wait <= s3_wait[0];
+        s2_alloc_kind <= s3_kind[1:0];
+        s2_grant_met <= s3_met[0];
+        s2_beat_room <= beat_room;
+        s2_arrive_full <= order_full;
+        s2_flush <= flush;
+    end
+
     // Decision stage
-    wire [WAYS-1:0] way_taken = way_valid;
-    assign way_free = ~way_taken & (way_taken + {{(WAYS-1){1'b0}}, 1'b1});
+    assign way_free = ~way_valid & (way_valid + {{(WAYS-1){1'b0}}, 1'b1});
 
     wire set_full = &way_valid;
     wire [2:0] free_way = way_index(way_free);
@@ -393,10 +648,6 @@ module line_tracker #(
     wire data_ahead;
     wire ahead_full;
     wire signed [8:0] lines_ahead;
-    wire order_event;
-    wire [8:0] order_txid;
-    wire [6:0] order_slot;
-    wire order_full;
 
     // Hold table
     reg  [HOLDS-1:0] held_valid;
@@ -488,10 +739,16 @@ module line_tracker #(
         end
     end
 
-    assign alloc_hot = line_commit ? way_free : {WAYS{1'b0}};
-    assign follow_hot = (line_commit && line_waits) ? way_youngest : {WAYS{1'b0}};
-    assign snoop_hot = s2_is_snoop ? way_oldest : {WAYS{1'b0}};
-    assign service_hot = service_live ? way_service : {WAYS{1'b0}};
+    // Commands for the write stage, at most one for each way
+    wire [WAYS-1:0] alloc_hot = line_commit ? way_free : {WAYS{1'b0}};
+    wire [WAYS-1:0] follow_hot = (line_commit && line_waits) ? way_youngest : {WAYS{1'b0}};
+    wire [WAYS-1:0] park_hot = snoop_park ? way_oldest : {WAYS{1'b0}};
+    wire [WAYS-1:0] conflict_hot = snoop_conflict ? way_oldest : {WAYS{1'b0}};
+    wire [WAYS-1:0] service_hot = service_live ? way_service : {WAYS{1'b0}};
+
+    // A GNT for the conflicting line in the decision cycle has already reached the entry
+    // when the command lands, and the command must still treat it as stale
+    wire grant_met = rsp_valid && rsp_opcode == GNT && rsp_txid == {oldest_way, s2_set};
 
     // Link requests and snoop answers
 
@@ -508,9 +765,11 @@ module line_tracker #(
     assign rsp_out_snpid = respond_now ? s2_snpid : park_snpid;
     assign snoop_answered = rsp_out_valid;
 
-    // Lines leaving, and parked lines answered, release the line waiting behind them
+    // Lines leaving, and parked lines answered, release the line waiting behind them. A park
+    // decided in the previous cycle reaches its entry in this one, together with a leave of
+    // that line, so that leave must not release the line behind it.
     wire done_parked_entry;
-    wire done_parked = done_parked_entry || (snoop_park && {oldest_way, s2_set} == done_txid);
+    assign done_parked = done_parked_entry || (s3_parked && s3_parked_txid == done_txid);
 
     snoop_park u_snoop_park (
         .clk         (clk),
@@ -693,6 +952,7 @@ module line_tracker #(
         end
     endgenerate
 
+
     // Event decoders
     wire [63:0]     grant_set;
     wire [WAYS-1:0] grant_way;
@@ -783,13 +1043,49 @@ module line_tracker #(
         end
     endgenerate
 
+    // Write stage: the decision's command, applied by the entries in the next cycle
+    integer c3;
+    always @(posedge clk) begin
+        if (rst) begin
+            s3_valid <= 1'b0;
+            s3_alloc <= {WAYS{1'b0}};
+            s3_follow <= {WAYS{1'b0}};
+            s3_park <= {WAYS{1'b0}};
+            s3_conflict <= {WAYS{1'b0}};
+            s3_service <= {WAYS{1'b0}};
+            s3_parked <= 1'b0;
+            s3_reissue <= 1'b0;
+            s3_fallback <= 1'b0;
+        end else begin
+            s3_valid <= s2_valid;
+            s3_alloc <= alloc_hot;
+            s3_follow <= follow_hot;
+            s3_park <= park_hot;
+            s3_conflict <= conflict_hot;
+            s3_service <= service_hot;
+            s3_parked <= snoop_park;
+            s3_reissue <= service_retry && service_op != 3'd3;
+            s3_fallback <= service_retry && service_op == 3'd3;
+        end
+        s3_set <= s2_set;
+        for (c3 = 0; c3 < 64 * WAYS; c3 = c3 + 1) begin
+            s3_set_hot[c3] <= s2_set == c3[5:0];
+        end
+        s3_wait <= {WAYS{line_waits}};
+        s3_kind <= {WAYS{line_kind}};
+        s3_desc <= {WAYS{s2_desc}};
+        s3_leader <= {WAYS{leader_way}};
+        s3_met <= {WAYS{grant_met}};
+        s3_parked_txid <= {oldest_way, s2_set};
+    end
+
     // Entries
     generate
         for (w = 0; w < WAYS; w = w + 1) begin : g_ways
             genvar s;
             for (s = 0; s < 64; s = s + 1) begin : g_sets
                 localparam integer POSITION = w * 64 + s;
-                wire in_set = s2_set_hot[s];
+                wire in_set = s3_set_hot[POSITION];
                 wire [WAYS-1:0] set_freed = ({WAYS{leave_set[s]}} & done_way)
                                           | ({WAYS{answer_set[s]}} & answer_way);
 
@@ -800,14 +1096,16 @@ module line_tracker #(
                     .rst            (rst),
                     .scan_en        (scan_en),
                     .flush          (entry_flush[POSITION / 16]),
-                    .alloc          (in_set && alloc_hot[w]),
-                    .alloc_wait     (line_waits),
-                    .alloc_kind     (line_kind),
-                    .alloc_desc     (s2_desc),
-                    .alloc_leader   (leader_way),
-                    .follow         (in_set && follow_hot[w]),
-                    .snooped        (in_set && snoop_hot[w]),
-                    .serviced       (in_set && service_hot[w]),
+                    .alloc          (in_set && s3_alloc[w]),
+                    .alloc_wait     (s3_wait[w]),
+                    .alloc_kind     (s3_kind[2*w +: 2]),
+                    .alloc_desc     (s3_desc[6*w +: 6]),
+                    .alloc_leader   (s3_leader[3*w +: 3]),
+                    .follow         (in_set && s3_follow[w]),
+                    .park           (in_set && s3_park[w]),
+                    .conflict       (in_set && s3_conflict[w]),
+                    .grant_met      (s3_met[w]),
+                    .serviced       (in_set && s3_service[w]),
                     .grant          (grant_set[s] && grant_way[w]),
                     .complete       (complete_set[s] && complete_way[w]),
                     .host_beat      (beat_set[s] && beat_way[w]),
@@ -820,21 +1118,26 @@ module line_tracker #(
                     .answered       (answer_set[s] && answer_way[w]),
                     .set_freed      (set_freed),
                     .valid          (entry_valid[POSITION]),
-                    .waiting        (entry_waiting[POSITION]),
-                    .has_follower   (entry_follower[POSITION]),
-                    .park_class     (entry_park[POSITION]),
-                    .conflict_class (entry_conflict[POSITION]),
-                    .retry          (entry_retry[POSITION]),
-                    .parked         (entry_parked[POSITION]),
-                    .needs_slot     (entry_needs[POSITION]),
-                    .service_op     (entry_service[3*POSITION +: 3]),
-                    .ready          (entry_ready[POSITION]),
+                    .phase          (entry_flags[FLAGS*POSITION + 11 +: 3]),
                     .kind           (entry_kind[2*POSITION +: 2]),
+                    .grant_wait     (entry_flags[FLAGS*POSITION + 8]),
+                    .beats_wait     (entry_flags[FLAGS*POSITION + 6 +: 2]),
+                    .lost           (entry_flags[FLAGS*POSITION + 5]),
+                    .data_in        (entry_flags[FLAGS*POSITION + 4]),
+                    .conflict_seen  (entry_flags[FLAGS*POSITION + 3]),
+                    .parked         (entry_parked[POSITION]),
+                    .has_follower   (entry_flags[FLAGS*POSITION + 1]),
+                    .retry          (entry_flags[FLAGS*POSITION]),
+                    .needs_slot     (entry_needs[POSITION]),
+                    .ready          (entry_ready[POSITION]),
                     .keep           (entry_keep[POSITION]),
                     .first_due      (entry_first[POSITION]),
                     .slot           (entry_slot[7*POSITION +: 7]),
                     .desc           (entry_desc[6*POSITION +: 6])
                 );
+
+                assign entry_flags[FLAGS*POSITION + 9 +: 2] = entry_kind[2*POSITION +: 2];
+                assign entry_flags[FLAGS*POSITION + 2] = entry_parked[POSITION];
             end
         end
     endgenerate
@@ -898,12 +1201,6 @@ module line_tracker #(
 
     // A line that finds its set full has a ready line of that set sent next. The ready line
     // was chosen in the decision cycle, so it is still ready until it is taken.
-    wire [WAYS-1:0] way_ready;
-    generate
-        for (w = 0; w < WAYS; w = w + 1) begin : g_ready
-            assign way_ready[w] = |(entry_ready[64*w +: 64] & s2_set_hot);
-        end
-    endgenerate
 
     reg urgent_valid;
     reg [8:0] urgent_txid;
@@ -964,17 +1261,17 @@ module line_tracker #(
     assign pick_kind = pick_record[8:7];
     assign pick_desc = pick_record[14:9];
 
+
     // Select stage: snoops first, then address-needing requests, then a held line, then
     // new lines. Link credits are held back for the operations already in the compare
     // and decision stages. New lines in those stages are read from the queue ahead of
-    // the next one. A new line that finds its set full with the hold table full takes
-    // the new line behind it back out of the compare stage, so both look up again in
-    // order.
+    // the next one. An operation whose set is in compare waits, and the next one in
+    // priority may go instead.
     wire [1:0] rsp_held = {1'b0, s1_is_snoop} + {1'b0, s2_is_snoop || park_send};
     wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line};
     wire rsp_room = rsp_credits > {4'd0, rsp_held};
     wire req_room = req_credits > {4'd0, req_held};
-    wire [1:0] lines_in_flight = {1'b0, s1_is_line && !s1_held} + {1'b0, s2_new_line};
+    wire [1:0] lines_in_flight = {1'b0, s1_is_line && !s1_held && !line_failed} + {1'b0, s2_new_line};
     wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
     wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
 
@@ -997,24 +1294,31 @@ module line_tracker #(
         endcase
     end
 
-    wire s0_snoop = snoop_valid && rsp_room;
-    assign s0_service = !s0_snoop && service_pick_valid && req_room
-                      && !(s1_is_service && s1_index == service_pick)
-                      && !(s2_is_service && s2_index == service_pick);
+    wire [5:0] snoop_set = set_hash(snoop_addr);
+    wire [5:0] retry_set = held_set[retry_hold];
+    wire [5:0] queue_set = set_hash(queue_record[41:0]);
+    wire snoop_busy = s1_valid && s1_set == snoop_set;
+    wire service_busy = s1_valid && s1_set == service_pick[5:0];
+    wire retry_busy = s1_valid && s1_set == retry_set;
+    wire queue_busy = s1_valid && s1_set == queue_set;
+
+    wire s0_snoop = snoop_valid && rsp_room && !snoop_busy;
+    assign s0_service = !s0_snoop && service_pick_valid && req_room && !service_busy;
     // A held line is tried again once a way of its set has been freed
-    assign s0_held = !s0_snoop && !s0_service && !flush && |held_ready && req_room
+    assign s0_held = !s0_snoop && !s0_service && !flush && |held_ready && req_room && !retry_busy
                    && !(s1_is_line && s1_held) && !s2_held_line;
-    wire s0_line = !s0_snoop && !s0_service && !s0_held && !flush && !line_fail && line_present
+    wire s0_line = !s0_snoop && !s0_service && !s0_held && !flush && line_present && !queue_busy
                  && req_room && lookahead_room;
     wire [65:0] line_record = s0_held ? held_line[retry_hold] : queue_record;
 
     assign s0_go = s0_snoop || s0_service || s0_held || s0_line;
-    assign s0_set = s0_snoop   ? set_hash(snoop_addr)
+    assign s0_set = s0_snoop   ? snoop_set
                   : s0_service ? service_pick[5:0]
-                  : s0_held    ? held_set[retry_hold]
-                  :              set_hash(queue_record[41:0]);
+                  : s0_held    ? retry_set
+                  :              queue_set;
     assign snoop_take = s0_snoop;
 
+    integer h;
     always @(posedge clk) begin
         if (rst) begin
             s1_valid <= 1'b0;
@@ -1023,6 +1327,9 @@ module line_tracker #(
         end
         s1_op <= s0_snoop ? OP_SNOOP : s0_service ? OP_SERVICE : OP_LINE;
         s1_set <= s0_set;
+        for (h = 0; h < 64 * WAYS; h = h + 1) begin
+            s1_set_hot[h] <= s0_set == h[5:0];
+        end
         s1_way <= service_pick[8:6];
         s1_addr <= s0_snoop ? snoop_addr : line_record[41:0];
         s1_snpid <= snoop_id;
@@ -1034,18 +1341,20 @@ module line_tracker #(
         s1_hold <= retry_hold;
     end
 
-    integer h;
+    // A new line that finds its set full with the hold table full stays at the head of the
+    // line queue. The new line behind it in compare is cancelled at once, and the one that
+    // select took in the same cycle is cancelled a cycle later, so that select does not
+    // wait for the decision. All of them then look up again in order.
     always @(posedge clk) begin
         if (rst) begin
             s2_valid <= 1'b0;
+            line_failed <= 1'b0;
         end else begin
-            s2_valid <= s1_valid && !(s1_is_line && (flush || (line_fail && !s1_held)));
+            s2_valid <= s1_valid && !(s1_is_line && (flush || (!s1_held && (line_fail || line_failed))));
+            line_failed <= line_fail;
         end
         s2_op <= s1_op;
         s2_set <= s1_set;
-        for (h = 0; h < 64; h = h + 1) begin
-            s2_set_hot[h] <= s1_set == h[5:0];
-        end
         s2_way <= s1_way;
         s2_addr <= s1_addr;
         s2_snpid <= s1_snpid;
@@ -1086,13 +1395,13 @@ module line_tracker #(
             flush_done <= 1'b0;
         end else begin
             stat_inflight <= group_sum;
-            if (service_retry && service_op != 3'd3) begin
+            if (s3_reissue) begin
                 stat_reissues <= stat_reissues + 32'd1;
             end
-            if (service_retry && service_op == 3'd3) begin
+            if (s3_fallback) begin
                 stat_fallbacks <= stat_fallbacks + 32'd1;
             end
-            flush_done <= flush && !(|entry_valid) && park_empty && !s2_valid && merge_empty
+            flush_done <= flush && !(|entry_valid) && park_empty && !s2_valid && !s3_valid && merge_empty
                        && tx_idle && queue_empty && !write_valid && !s1_valid && !(|held_busy);
         end
     end

@@ -1,6 +1,7 @@
 // Pairs write-data arrival reports with looked-up lines, which come in the same order.
 // Whichever side is ahead waits in one queue: line TXIDs while lookups lead, buffer
-// slots while the data leads. The signed count says which side the queue holds.
+// slots while the data leads. The signed count says which side the queue holds. An item
+// is written into its entry one cycle after it is pushed, from registers.
 module order_queue (
     input  wire             clk,
     input  wire             rst,
@@ -27,7 +28,17 @@ module order_queue (
     reg  [6:0] head;
     reg  [6:0] tail;
     wire [9*DEPTH-1:0] entries;
-    wire [8:0] head_item = entries[9*head +: 9];
+
+    // Item write register, with the entry index decoded in two halves so that each entry's
+    // clock gate takes its enable through one AND gate
+    reg  [8:0]  write_item;
+    reg  [6:0]  write_index;
+    reg         write_valid;
+    reg  [15:0] write_low;
+    reg  [7:0]  write_high;
+
+    // The head can be the item still in the write register
+    wire [8:0] head_item = (write_valid && write_index == head) ? write_item : entries[9*head +: 9];
 
     wire lines_lead = !lines_ahead[8] && lines_ahead != 9'sd0;
     wire data_leads = lines_ahead[8];
@@ -55,18 +66,36 @@ module order_queue (
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push && tail == k),
+                .enable      (write_high[k / 16] && write_low[k % 16]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                item <= push_item;
+                item <= write_item;
             end
 
             assign entries[9*k +: 9] = item;
         end
     endgenerate
+
+    integer j;
+    always @(posedge clk) begin
+        if (rst) begin
+            write_valid <= 1'b0;
+            write_high <= 8'd0;
+        end else begin
+            write_valid <= push;
+            for (j = 0; j < 8; j = j + 1) begin
+                write_high[j] <= push && tail[6:4] == j[2:0];
+            end
+        end
+        for (j = 0; j < 16; j = j + 1) begin
+            write_low[j] <= tail[3:0] == j[3:0];
+        end
+        write_item <= push_item;
+        write_index <= tail;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
