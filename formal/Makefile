@@ -71,9 +71,9 @@ pipeline-credits:
 	$(call variant,pipeline-credits,RSP_CREDITS=2)
 
 # Four lines finish within the limit only with no hold entry, which is the
-# queue fallback of a full hold table
+# queue fallback of a full hold table, and one snoop at a time
 pipeline4:
-	$(call variant,pipeline4,LINES=4 HOLDS=0)
+	$(call variant,pipeline4,LINES=4 HOLDS=0 SNOOPS=1)
 
 faults:
 	$(call fault,link-fallback,link.m,'s/^  FALLBACK: true;/  FALLBACK: false;/',third conflict on one line)
@@ -84,9 +84,10 @@ faults:
 	$(call fault,link-stale,link.m,'s/^  LATE_GRANT_STALE: true;/  LATE_GRANT_STALE: false;/',owns only under the host)
 	$(call fault,pipeline-inflight,pipeline.m,'s/^  INFLIGHT_COMPARE: true;/  INFLIGHT_COMPARE: false;/',lookup missed a line in flight)
 	$(call fault,pipeline-window,pipeline.m,'s/^  FULL_WINDOW: true;/  FULL_WINDOW: false;/',lookup missed a line in flight)
-	$(call fault,pipeline-newest,pipeline.m,'s/^  NEWEST_COMPARE: true;/  NEWEST_COMPARE: false;/',lookup missed a line in flight)
-	$(call fault,pipeline-bypass,pipeline.m,'s/^  STATE_BYPASS: true;/  STATE_BYPASS: false;/',lookup (missed a line in flight|allocated a busy way))
-	$(call fault,pipeline-freed,pipeline.m,'s/^  FREED_LINE_MISSES: true;/  FREED_LINE_MISSES: false;/',request sent for the wrong address)
+	$(call fault,pipeline-spacing,pipeline.m,'s/^  SAME_SET_SPACING: true;/  SAME_SET_SPACING: false;/',lookup (missed a line in flight|allocated a busy way))
+	$(call fault,pipeline-forward,pipeline.m,'s/^  FLAGS_FORWARD: true;/  FLAGS_FORWARD: false;/',lookup (missed a line in flight|allocated a busy way))
+	$(call fault,pipeline-conflict-hold,pipeline.m,'s/^  CONFLICT_HOLDS_LINE: true;/  CONFLICT_HOLDS_LINE: false;/',write after the line was given up)
+	$(call fault,pipeline-freed,pipeline.m,$(call settings,FREED_LINE_MISSES=false LINES=2 CHECK_LIVENESS=true),deadlock|entry can be freed" violated)
 	$(call fault,pipeline-grant-wins,pipeline.m,'s/^  MEET_RULE: 0;/  MEET_RULE: 1;/',write after the line was given up)
 	$(call fault,pipeline-grant-lost,pipeline.m,$(call settings,MEET_RULE=2 LINES=2 CHECK_LIVENESS=true),entry can be freed" violated)
 	$(call fault,pipeline-cancel,pipeline.m,$(call settings,CANCEL_BEHIND_FULL_SET=false LINES=4 HOLDS=0),beat paired with another line)

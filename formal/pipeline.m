@@ -1,8 +1,9 @@
--- Lookup pipeline of the line tracker with its hold table, cycle by cycle
+-- Lookup pipeline of the line tracker with its write stage and hold table, cycle by cycle
 
 const
   LINES: 3;
   RSP_CREDITS: 1;
+  SNOOPS: 2;
   CHECK_LIVENESS: false;
 
   -- Two entries, either one set of two ways or two sets of one way. With two
@@ -15,8 +16,9 @@ const
   -- Design rules. The fault runs change one at a time and expect an error.
   INFLIGHT_COMPARE: true;
   FULL_WINDOW: true;
-  NEWEST_COMPARE: true;
-  STATE_BYPASS: true;
+  SAME_SET_SPACING: true;
+  FLAGS_FORWARD: true;
+  CONFLICT_HOLDS_LINE: true;
   FREED_LINE_MISSES: true;
   MEET_RULE: 0;
   CANCEL_BEHIND_FULL_SET: true;
@@ -32,7 +34,7 @@ type
   Way: 0 .. SETS * WAYS - 1;
   SetId: 0 .. SETS - 1;
   Hold: 0 .. 1;
-  SnoopId: 0 .. 1;
+  SnoopId: 0 .. SNOOPS - 1;
   LineId: 0 .. LINES - 1;
   LineCount: 0 .. LINES;
   Credits: 0 .. RSP_CREDITS;
@@ -40,6 +42,7 @@ type
 
   State: enum { WAITING, REQ, OWNED, STALE, READY, LEAVING, PUSHING, ANSWERING };
   OpKind: enum { SNOOP, LINE, REISSUE };
+  CommandKind: enum { ALLOC, PARK, CONFLICT, SERVICE };
   LineStatus: enum { QUEUED, TRACKED, DONE };
 
   -- valid and state flops of one way, with the line's ghost address
@@ -69,6 +72,18 @@ type
     service_tag: Addr;
     held: boolean;
     hold: Hold;
+  end;
+
+  -- decision's command in the write stage
+  Command: record
+    valid: boolean;
+    kind: CommandKind;
+    way: Way;
+    line: LineId;
+    tag: Addr;
+    waiting: boolean;
+    id: SnoopId;
+    meet: boolean;
   end;
 
   TagWrite: record
@@ -126,6 +141,8 @@ var
   written: TagWrite;
   compare: Op;
   decide: Op;
+  command: Command;
+  line_failed: boolean;
   snoop_port: Port;
   grant_port: GrantPort;
   response_port: ResponsePort;
@@ -176,7 +193,8 @@ end;
 
 -- Compare stage: the tag still in the write register (decided one cycle
 -- ago), else the one in the written register (two cycles ago, whose macro
--- write lands at the edge of this lookup's read), else the macro word.
+-- write lands at the edge of this lookup's read), else the macro word. With
+-- same-set spacing no lookup of the set is decided in the compare cycle.
 function compare_equal(w: Way; t: Addr): boolean;
 begin
   if INFLIGHT_COMPARE & write.valid & write.way = w then
@@ -191,14 +209,18 @@ begin
   return compare.read[w] = t;
 end;
 
--- Decide stage: the registered match, except for a way that the decision
--- one cycle ago has just allocated
-function decide_equal(w: Way): boolean;
+function op_set(o: Op): SetId;
 begin
-  if INFLIGHT_COMPARE & NEWEST_COMPARE & write.valid & write.way = w then
-    return write.tag = decide.addr;
-  end;
-  return decide.equal[w];
+  if o.kind = REISSUE then return set_of(o.way); else return addr_set(o.addr); end;
+end;
+
+-- Select holds back an operation of the set in compare. A line that will be
+-- cancelled behind a full set does not count.
+function set_free(s: SetId): boolean;
+begin
+  return !SAME_SET_SPACING | !compare.valid
+         | (compare.kind = LINE & !compare.held & line_failed)
+         | op_set(compare) != s;
 end;
 
 function snoop_count(o: Op): 0 .. 1;
@@ -242,6 +264,55 @@ begin
   for v: Way do
     if v != w & next[v].valid & next[v].state = WAITING & next[v].tag = tag then
       next[v].state := READY;
+    end;
+  end;
+end;
+
+-- The write stage: the command of the previous cycle's decision reaches its
+-- entry ahead of the events of this cycle.
+procedure apply_command(c: Command; var next: array[Way] of Entry);
+begin
+  switch c.kind
+  case ALLOC:
+    assert !next[c.way].valid "lookup allocated a busy way";
+    next[c.way].valid := true;
+    next[c.way].line := c.line;
+    next[c.way].tag := c.tag;
+    next[c.way].data := false;
+    next[c.way].push := false;
+    next[c.way].conflicts := 0;
+    next[c.way].parked := false;
+    undefine next[c.way].park_id;
+    next[c.way].beats := 0;
+    if c.waiting then
+      next[c.way].state := WAITING;
+    else
+      next[c.way].state := REQ;
+    end;
+  case PARK:
+    next[c.way].parked := true;
+    next[c.way].park_id := c.id;
+  case CONFLICT:
+    count_conflict(next[c.way]);
+    -- A GNT taken in the decision cycle is the stale one.
+    if c.meet then
+      cover "conflict lands on a line granted in the decision cycle" true;
+      if MEET_RULE = 0 then
+        next[c.way].state := READY;
+      elsif MEET_RULE = 2 then
+        next[c.way].state := STALE;
+      end;
+    elsif next[c.way].state = REQ then
+      next[c.way].state := STALE;
+    else
+      next[c.way].state := READY;
+    end;
+  case SERVICE:
+    assert next[c.way].valid & next[c.way].state = READY "reissue of a line not ready for it";
+    if next[c.way].push then
+      next[c.way].state := PUSHING;
+    else
+      next[c.way].state := REQ;
     end;
   end;
 end;
@@ -297,6 +368,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
   var next: array[Way] of Entry;
   var pick: Op;
   var moved: Op;
+  var issued: Command;
   var alloc: TagWrite;
   var freed: array[Way] of boolean;
   var park_send: boolean;
@@ -319,7 +391,6 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
   var held_op: boolean;
   var emptied: array[SetId] of boolean;
   var cancel: boolean;
-  var meet: boolean;
   var found: boolean;
   var target: Way;
   var hit: boolean;
@@ -330,12 +401,20 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
   var sw: Way;
   var k: LineId;
   begin
+    -- The entries take the write stage's command first. Decide sees the flags
+    -- gathered in the compare cycle brought forward to the start of this one,
+    -- which are the entry flops as they stand.
     next := ways;
-    if STATE_BYPASS then
+    if command.valid then
+      apply_command(command, next);
+    end;
+    if FLAGS_FORWARD then
       view := ways;
     else
       view := prev;
     end;
+    undefine issued;
+    issued.valid := false;
     undefine alloc;
     alloc.valid := false;
     line_fail := false;
@@ -345,7 +424,6 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     pop := false;
     undefine popped_item;
     cancel := false;
-    meet := false;
     if g != 0 then gw := g - 1; end;
 
     -- parked answer of this cycle
@@ -376,13 +454,14 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       freed[park_way] := true;
     end;
 
-    -- decide stage: registered match and entry flops
+    -- decide stage: registered match and flags, answers and requests at once,
+    -- the entry's update in the write stage
     if decide.valid then
       switch decide.kind
       case SNOOP:
         found := false;
         for w: Way do
-          if view[w].valid & !freed[w] & view[w].state != WAITING & decide_equal(w) then
+          if view[w].valid & !freed[w] & view[w].state != WAITING & decide.equal[w] then
             assert !found "two active ways for one address";
             found := true;
             target := w;
@@ -391,38 +470,29 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
         if !found then
           answer(decide.id);
         else
+          issued.way := target;
+          issued.id := decide.id;
+          issued.meet := g != 0 & gw = target;
           switch view[target].state
           case REQ:
             answer(decide.id);
             host_owned[target] := false;
-            count_conflict(next[target]);
-            if g != 0 & gw = target then
-              cover "GNT meets the snoop decision" true;
-              meet := true;
-              if MEET_RULE = 0 then
-                next[target].state := READY;
-              elsif MEET_RULE = 1 then
-                next[target].state := OWNED;
-              else
-                next[target].state := STALE;
-              end;
-            else
-              next[target].state := STALE;
-            end;
+            cover "GNT meets the snoop decision" issued.meet;
+            issued.valid := true;
+            issued.kind := CONFLICT;
           case OWNED:
+            issued.valid := true;
             if view[target].data then
-              next[target].parked := true;
-              next[target].park_id := decide.id;
+              issued.kind := PARK;
             else
               answer(decide.id);
               host_owned[target] := false;
-              count_conflict(next[target]);
-              next[target].state := READY;
+              issued.kind := CONFLICT;
             end;
           case LEAVING:
             cover "snoop parks on a line leaving" true;
-            next[target].parked := true;
-            next[target].park_id := decide.id;
+            issued.valid := true;
+            issued.kind := PARK;
           case STALE, READY, PUSHING:
             answer(decide.id);
           else
@@ -435,12 +505,11 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
         true_hit := false;
         free := false;
         for w: Way do
-          if view[w].valid & !freed[w] & decide_equal(w) then
+          if view[w].valid & !freed[w] & decide.equal[w] then
             hit := true;
-            cover "line finds an older line one lookup behind"
-              write.valid & write.way = w;
           end;
-          if ways[w].valid & !freed[w] & ways[w].tag = decide.addr then
+          if (ways[w].valid & !freed[w] & ways[w].tag = decide.addr)
+             | (command.valid & command.kind = ALLOC & command.way = w & command.tag = decide.addr) then
             true_hit := true;
           end;
           if !view[w].valid & set_of(w) = addr_set(decide.addr) & !free then
@@ -474,22 +543,17 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
           popped_item.hold := hold_free;
         elsif held_commit | (!decide.held & !blocked) then
           assert hit = true_hit "lookup missed a line in flight to its address";
-          assert !ways[fw].valid "lookup allocated a busy way";
+          assert !ways[fw].valid & !(command.valid & command.kind = ALLOC & command.way = fw)
+            "lookup allocated a busy way";
           k := decide.line;
           line_status[k] := TRACKED;
-          next[fw].valid := true;
-          next[fw].line := k;
-          next[fw].tag := decide.addr;
-          next[fw].data := false;
-          next[fw].push := false;
-          next[fw].conflicts := 0;
-          next[fw].parked := false;
-          undefine next[fw].park_id;
-          next[fw].beats := 0;
-          if hit then
-            next[fw].state := WAITING;
-          else
-            next[fw].state := REQ;
+          issued.valid := true;
+          issued.kind := ALLOC;
+          issued.way := fw;
+          issued.line := k;
+          issued.tag := decide.addr;
+          issued.waiting := hit;
+          if !hit then
             send_request(fw);
           end;
           alloc.valid := true;
@@ -504,10 +568,10 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
         if view[sw].valid & view[sw].state = READY then
           assert !isundefined(decide.service_tag) & decide.service_tag = ways[sw].tag
             "request sent for the wrong address";
-          if view[sw].push then
-            next[sw].state := PUSHING;
-          else
-            next[sw].state := REQ;
+          issued.valid := true;
+          issued.kind := SERVICE;
+          issued.way := sw;
+          if !view[sw].push then
             send_request(sw);
           end;
         end;
@@ -517,8 +581,6 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     -- A line that stays in the queue needs a full set and a full hold
     -- table, and a line behind it in compare needs one line more.
     cover "set full, line looks up again" LINES < WAYS + HOLDS + 1 | line_fail;
-    cover "set full, line behind it cancelled"
-      LINES < WAYS + HOLDS + 2 | (line_fail & compare.valid & compare.kind = LINE & !compare.held);
     held_op := decide.valid & decide.kind = LINE & decide.held;
     cover "line held" HOLDS = 0 | LINES < WAYS + 1 | hold_now;
     cover "line of another set goes on beside a held line"
@@ -534,14 +596,15 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     cover "held line waits behind an older line"
       HOLDS = 0 | WAYS = 1 | LINES < WAYS + 1 | (held_commit & hit);
 
-    -- link response through the same update stage
-    if g != 0 & !meet then
-      assert ways[gw].valid "GNT for a free way";
-      switch ways[gw].state
+    -- Link response, after the write stage's command. A GNT for a line whose
+    -- conflict lands in this cycle is stale.
+    if g != 0 then
+      assert next[gw].valid "GNT for a free way";
+      cover "conflict lands in the cycle of a GNT"
+        command.valid & command.kind = CONFLICT & command.way = gw;
+      switch next[gw].state
       case REQ:
-        if next[gw].state = REQ then
-          next[gw].state := OWNED;
-        end;
+        next[gw].state := OWNED;
       case STALE:
         next[gw].state := READY;
       else
@@ -558,11 +621,12 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     if pairing.valid then
       if !pairing.item.mark then
         sw := pairing.item.way;
-        assert ways[sw].valid & ways[sw].line = pairing.line "beat paired with another line";
+        cover "allocation lands with its beat event" !ways[sw].valid;
+        assert next[sw].valid & next[sw].line = pairing.line "beat paired with another line";
         next[sw].data := true;
       elsif holds[pairing.item.hold].redirect then
         sw := holds[pairing.item.hold].way;
-        assert ways[sw].valid & ways[sw].line = pairing.line & holds[pairing.item.hold].line = pairing.line
+        assert next[sw].valid & next[sw].line = pairing.line & holds[pairing.item.hold].line = pairing.line
           "beat paired with another line";
         passed := true;
         next[sw].data := true;
@@ -578,16 +642,19 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
         if !reported & holds[h].event then
           reported := true;
           sw := holds[h].way;
-          assert ways[sw].valid & ways[sw].line = holds[h].line "beat paired with another line";
+          assert next[sw].valid & next[sw].line = holds[h].line "beat paired with another line";
           next[sw].data := true;
           holds[h].event := false;
         end;
       end;
     end;
 
-    -- data leaving
+    -- Data leaving. A line whose conflict lands in this cycle is not taken.
     for w: Way do
-      if ways[w].valid & ways[w].state = OWNED & ways[w].data & next[w].state = OWNED then
+      cover "ready line held back by the conflict in the write stage"
+        ways[w].valid & ways[w].state = OWNED & ways[w].data & next[w].state != OWNED;
+      if ways[w].valid & ways[w].state = OWNED & ways[w].data
+         & (next[w].state = OWNED | !CONFLICT_HOLDS_LINE) then
         assert host_owned[w] "write after the line was given up";
         next[w].state := LEAVING;
         next[w].beats := 0;
@@ -629,8 +696,8 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
 
     -- parked answer from the park table
     cover "parked answer held back by a snoop in decide"
-      !park_send & snoop_count(decide) = 1
-      & exists w: Way do ways[w].valid & ways[w].state = ANSWERING end;
+      SNOOPS < 2 | (!park_send & snoop_count(decide) = 1
+                    & exists w: Way do ways[w].valid & ways[w].state = ANSWERING end);
     if park_send then
       -- a snoop in compare beside a parked answer needs two ltx_rsp credits
       cover "parked answer beside a snoop in compare"
@@ -654,7 +721,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     if snoop_count(decide) = 1 | park_send then
       held := held + 1;
     end;
-    if snoop_port.valid & response_credits > held then
+    if snoop_port.valid & response_credits > held & set_free(addr_set(snoop_port.addr)) then
       pick.valid := true;
       pick.kind := SNOOP;
       pick.addr := snoop_port.addr;
@@ -663,8 +730,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       snoop_port.valid := false;
     else
       for w: Way do
-        if !pick.valid & ways[w].valid & ways[w].state = READY
-           & !(compare.valid & compare.kind = REISSUE & compare.way = w)
+        if !pick.valid & ways[w].valid & ways[w].state = READY & set_free(set_of(w))
            & !(decide.valid & decide.kind = REISSUE & decide.way = w) then
           pick.valid := true;
           pick.kind := REISSUE;
@@ -677,7 +743,8 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
          & !(decide.valid & decide.kind = LINE & decide.held) then
         for h: Hold do
           if !pick.valid & holds[h].valid & holds[h].wake
-             & forall b: Hold do !holds[h].behind[b] end then
+             & forall b: Hold do !holds[h].behind[b] end
+             & set_free(addr_set(line_addr[holds[h].line])) then
             pick.valid := true;
             pick.kind := LINE;
             pick.held := true;
@@ -689,7 +756,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
           end;
         end;
       end;
-      if !pick.valid & retry.valid then
+      if !pick.valid & retry.valid & set_free(addr_set(line_addr[retry.line])) then
         pick.valid := true;
         pick.kind := LINE;
         pick.held := false;
@@ -698,7 +765,9 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
         undefine retry;
         retry.valid := false;
       end;
-      if !pick.valid & !line_fail & next_line < line_count then
+      cover "line waits for the set in compare"
+        !pick.valid & next_line < line_count & !set_free(addr_set(line_addr[next_line]));
+      if !pick.valid & next_line < line_count & set_free(addr_set(line_addr[next_line])) then
         pick.valid := true;
         pick.kind := LINE;
         pick.held := false;
@@ -708,12 +777,15 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       end;
     end;
 
-    -- A line that found its set full stays in the queue, and the line behind
-    -- it in compare is cancelled, so both look up again in order.
+    -- A line that found its set full stays in the queue. The line behind it
+    -- in compare is cancelled now, and the line that select takes in this
+    -- cycle one cycle later, so they all look up again in order.
     if line_fail & CANCEL_BEHIND_FULL_SET then
       next_line := decide.line;
-      cancel := compare.valid & compare.kind = LINE & !compare.held;
     end;
+    cancel := compare.valid & compare.kind = LINE & !compare.held & (line_fail | line_failed)
+            & CANCEL_BEHIND_FULL_SET;
+    cover "set full, line behind it cancelled" LINES < WAYS + HOLDS + 2 | cancel;
     if line_fail & !CANCEL_BEHIND_FULL_SET then
       retry.valid := true;
       retry.line := decide.line;
@@ -791,7 +863,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     end;
 
     -- edge
-    if !STATE_BYPASS then
+    if !FLAGS_FORWARD then
       prev := ways;
     end;
     ways := next;
@@ -831,6 +903,8 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       end;
     end;
     decide := moved;
+    command := issued;
+    line_failed := line_fail & CANCEL_BEHIND_FULL_SET;
 
     -- the macro read of this edge returns the word from before its write
     if pick.valid then
@@ -880,7 +954,7 @@ begin
     host_owned[w] := false;
   end;
   undefine prev;
-  if !STATE_BYPASS then
+  if !FLAGS_FORWARD then
     prev := ways;
   end;
   undefine macro;
@@ -892,6 +966,9 @@ begin
   compare.valid := false;
   undefine decide;
   decide.valid := false;
+  undefine command;
+  command.valid := false;
+  line_failed := false;
   undefine snoop_port;
   snoop_port.valid := false;
   undefine grant_port;
@@ -929,7 +1006,7 @@ end;
 
 invariant "every valid way's tag is seen by the compare stage"
   forall w: Way do
-    (ways[w].valid & STATE_BYPASS) ->
+    (ways[w].valid & FLAGS_FORWARD) ->
       ((write.valid & write.way = w) | (!isundefined(macro[w]) & macro[w] = ways[w].tag))
   end;
 
