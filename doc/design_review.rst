@@ -306,13 +306,10 @@ breaks one rule and must report the matching error.
        all 256 entries through three buffer levels and reach them at 1,402 ps,
        460 ps past the 1.0 ns cycle.
      - serious
-     - The lookup has three stages. The tag match of each way is registered in
-       its own compare stage, inside the macro's read cycle. Decide reads that
-       register and the entry flops, and compares a way allocated by the
-       previous decision with the tag write register, so the
-       allocate-versus-snoop loop still closes in one cycle without a bypass.
-       A line that finds its set full cancels the line behind it, and snoops
-       take one more cycle (R7).
+     - The tag match of each way is registered in its own compare stage, inside
+       the macro's read cycle, and snoops take one more cycle (R7). A line that
+       finds its set full cancels the line behind it. The decision at first
+       still read the entry flops directly, which R28 replaced.
      - ``make model`` (pipeline, fault runs pipeline-newest and
        pipeline-cancel), placed timing per clock pair of run 3, where the tag
        macro no longer starts a failing path
@@ -341,13 +338,26 @@ breaks one rule and must report the matching error.
      - Placed in run 4, the decision stage still misses by 454 ps. It reads the
        flags of the looked-up set from 64 entries a way, decides and writes back
        into the entries in one cycle, and the tracker's flops spread over most
-       of the 297 um core, so the loop crosses the block twice. Repair after the
-       tree stalled at -368 ps.
+       of the 297 um core, so the loop crosses the block twice. After the clock
+       tree (run 5) 5,680 endpoints fail, nearly all from the registered set
+       decode, the worst at an entry's clock gate enable (-581.6 ps).
      - serious
-     - Open. The write-back must leave the loop: the decision is registered and
-       written one cycle later, and the next lookup of the same set reads it
-       through a bypass or waits a cycle. The pipeline model must follow.
-     - placed timing per clock pair of run 4
+     - The lookup has four stages. Compare gathers the set's entry flags beside
+       the tag compare, from a one-hot set register made in select. Decide
+       starts from registers and brings the flags forward by the command and
+       events of the compare cycle. A write stage with its own set decode per
+       way updates the entries one cycle later, applying its command ahead of
+       that cycle's events, so a GNT of the decision or write cycle is still
+       stale. Select keeps two operations of one set a cycle apart, so the
+       decide-stage compare with the write register of R4 is gone. The order
+       queue writes its items from a register. The uncontended snoop still
+       takes 4 edges. The line rule of a line leaving in the decision's cycle
+       is now also needed for progress. Not yet placed.
+     - ``make model`` (pipeline with the write stage, fault runs
+       pipeline-spacing, pipeline-forward, pipeline-conflict-hold and
+       pipeline-freed), bench run of the four-stage lookup
+       (``test=workload`` 31.83 B per core cycle, ``test=latency``
+       ``FIGURE snoop_cycles`` 4, ``test=snoop``)
    * - R29 clock gates on late enables
      - With the tree in place (run 4) the worst setup endpoints, at -576.6 ps,
        are clock gate enables: the merge entries' gates (enabled by the host
@@ -363,6 +373,10 @@ breaks one rule and must report the matching error.
        (-390.5 ps), which are still open. Early enables for them passed the
        testbench but failed the random-start run of the mutant check (a
        request for no line in flight after reset), so they were taken back.
+       With R28 the descriptor gate takes its enable from the write stage's
+       registers through one AND gate, and the arrival queue writes its items
+       one cycle after the push, from a registered item and a registered
+       two-part index decode. Not yet placed.
      - testbench (all runs), timing after the clock tree in runs 5 and later
    * - R30 divider flops at the tree root
      - In run 4 the divider flops were put at the root of ``clk_core`` to keep
@@ -376,3 +390,15 @@ breaks one rule and must report the matching error.
        run 5. The insertion on ``clk_core`` (about 590 ps in run 5) is still
        open.
      - clock tree reports of runs 4 and 5
+   * - R31 completion limit with the port register full
+     - An intermediate version of the R28 lookup changed the traffic timing of
+       ``test=stress +seed=8`` so that the run failed at cycle 6100 with
+       "desc_ready let 65 descriptors wait for their completion". The ready
+       term of ``desc_intake`` counts the records in ``cpl_queue`` but not the
+       one held in the ``cpl_`` port register while ``cpl_ready`` is low, so 64
+       queued records and one in the port register make 65.
+     - serious
+     - Open. The room must count the port register too (for example the queue
+       level plus ``cpl_valid``). The failing timing does not occur with the
+       final R28 lookup, so no run shows it now.
+     - ``test=stress`` with a stalling completion port (timing dependent)

@@ -239,77 +239,149 @@ stale).
 Lookup pipeline
 ---------------
 
-The pipeline has three stages, select, compare and decide. The tag macro is
-written one edge after the decision.
+The pipeline has four stages: select, compare, decide and write. Each cycle
+starts one operation and every stage takes one core cycle. The tag macro is
+written one edge after the decision, and the entry flops one edge after that.
 
-Select (one core cycle) chooses one operation and drives the read address of
-every tag macro with its set, with no register between. The priority is: a
-snoop, then a line action, then a new line. A line action is any message that
+Select chooses one operation and drives the read address of every tag macro
+with its set, with no register between. The priority is: a snoop, then a line
+action, then a held line, then a new line. A line action is any message that
 needs the line address back from the tag macro, which is every message of a
 line in ``ISSUE``: a reissue after a conflict, the request of a line leaving
 ``WAIT``, an EVICT, the request after a CMP, and a fallback PUSH request. The
 link credit for the message is reserved in select, counting the operations
 already in compare and decide, so an operation that will send a message is
 selected only while a credit is free for it. A new line is also held back while
-the lookahead limit is reached.
+the lookahead limit is reached. Select never takes an operation whose set is
+the set of the operation in compare (see Same-set spacing below). Such an
+operation waits, and the next one in priority order can go instead. At the end
+of the cycle select also registers its set as a one-hot decode, one copy per
+way, for the compare stage.
 
-Compare (one core cycle) has the macro data about 218 ps after the edge. It
-compares the tag in every way with the macro word, or with a tag whose macro
-write is still in flight (see below), and registers the match of each way. For
-a line action it registers the line's tag and steering tag from the macro word
-of its way.
+Compare has the macro data about 218 ps after the edge. It compares the tag in
+every way with the macro word, or with a tag whose macro write is still in
+flight (see below), and registers the match of each way. For a line action it
+registers the line's tag and steering tag from the macro word of its way. In
+parallel it reads the flags of the set's entries through a 64:1 select per
+way, driven by the one-hot set register, and registers them together with the
+events of the same cycle that touch the set (GNT, CMP, host data beat, write
+data arrival, data scheduler take, line leaving, parked answer written, the
+flush) and the write stage's command for the set, if there is one.
 
-Decide (one core cycle) reads the entry flops of the set through a 64:1 select
-and takes the registered match of each way. The one exception is a way that the
-decision of the previous cycle has just allocated in this set, which is
-compared with the tag write register instead. Decide then makes the decision,
-and at the end of the cycle it writes the entry flops, the ``ltx_req`` or
-``ltx_rsp`` port register and the tag write register. The entry flops also take
-every link response (GNT, CMP), every host data beat, every write-data arrival
-and the leave progress in the same cycle, in a fixed order (data and link
-events, then the lookup decision, then the data scheduler), so a meeting of two
-events on one line in one cycle is decided in one place.
+Decide works from registers only. It first brings the gathered flags of each
+way forward by one cycle, applying the registered command and events with the
+same rules as the entry itself, so that it sees every entry of the set as it
+stands at the start of the decision cycle. Then it makes the decision, and at
+the end of the cycle it writes the ``ltx_req`` or ``ltx_rsp`` port register, the
+tag write register, the order queue, the hold table, the park table and the
+write stage. Link responses and data events of the decision cycle itself are
+handled as before: a line that leaves, or whose parked answer is written, in
+the decision cycle is not matched, and the rules of the entries below settle
+the rest.
+
+Write holds the decision as a command for at most one entry of each way
+(allocate, follow, park, conflict, or request sent), with its own one-hot set
+registers, one copy per way. Each command bit drives the 64 entries of one way,
+so every entry input and every clock gate enable in the entries comes from a
+register through one gate. The entry applies the command at the end of the
+write cycle, one cycle after the decision.
 
 Up to two new lines can be in compare and decide at once, and select takes the
-line queue record after them (the head, the next or the third line). A new
-line whose set turns out to be full in decide is not taken from the line queue.
-The line behind it in compare is cancelled and select issues no new line in
-that cycle, so both look up again in order, and a line that waits for a full
-set is tried every third cycle. A flush cancels a line in compare in the same
-way.
+line queue record after them (the head, the next or the third line). A new line
+whose set turns out to be full in decide, with the hold table full, is not
+taken from the line queue. The line behind it in compare is cancelled in the
+same cycle, and the new line that select took in that cycle is cancelled one
+cycle later, so select never waits for the decision. All of them look up again
+in order, and a line that waits for a full set is tried every third cycle. A
+flush cancels a new line in compare in the same way.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a
 cycle in which decide holds no snoop, and only while a credit is left beyond
 the one held for a snoop in compare.
 
+Same-set spacing
+----------------
+
+The flags that decide uses were gathered one cycle earlier, and the previous
+decision has not yet reached the entries. Decide corrects the flags for
+everything that reached the entries in the compare cycle, which includes the
+command of the decision two cycles back, but it cannot see the decision of the
+previous cycle. Select therefore never takes an operation of the set that is in
+compare. Two operations of one set are decided at least two cycles apart, and
+the later one sees the earlier one's command through the correction. For
+example, a line to X selected in cycle t is decided in t+2 and reaches its
+entry in t+3. A second line to X has the same set, so it is not selected in
+t+1, while the first is in compare, but in t+2 at the earliest. It gathers in
+t+3, when the first line's command is the write stage's command for the set, and
+is decided in t+4 as a line behind the first. Its tag compare in t+3 finds the
+first line's tag in the write register.
+
+The spacing costs one select slot each time two operations of one set come
+back to back. Consecutive lines of a stream use consecutive sets, so it mostly
+hits the two copies of a line that packed descriptors share. ``test=workload``
+measures 31.83 B per core cycle with it (bench run of the four-stage lookup),
+the same figure as the three-stage lookup, and 21.20 B per core cycle for the
+packed 128 B descriptors, against 21.33 before. A snoop of the set in compare
+waits one cycle (see Snoop path).
+
+The correction does not follow a line in ``WAIT`` whose older line leaves in
+the compare cycle. The decision then still sees the line in ``WAIT``, where in
+fact it is in ``ISSUE`` with nothing sent. Both give the same outcome. A snoop
+answers RSP_I either way and changes nothing, a new line sees the line as
+valid either way, and a line action cannot have been picked for the line yet,
+because the service picker needs two cycles to offer a line.
+
+Tags in flight
+--------------
+
 A lookup decided in cycle d drove the macro read address in cycle d-2. A read
 at the edge of a write returns the old word, so the tags decided in cycles
 d-1, d-2 and d-3 are not in the data it sees (the tag of d-3 is written at the
-edge of the read). Two registers hold these tags with their set and way: the
-write register, whose tag the macro takes at the next edge, and the written
-register, which holds the tag one cycle longer. Compare checks the write
-register (then holding the tag of d-2) and the written register (d-3), the
-newer winning, and decide checks the write register again (now the tag of
-d-1). Without these compares, a second line to address X one, two or three
-lookups behind the first misses, takes a second way, and X is in flight twice.
+edge of the read). The spacing rules out the same set in d-1. Two registers
+hold the other tags with their set and way: the write register, whose tag the
+macro takes at the next edge, and the written register, which holds the tag one
+cycle longer. Compare checks the write register (then holding the tag of d-2)
+and the written register (d-3), the newer winning. Without these compares, a
+second line to address X two or three lookups behind the first misses, takes a
+second way, and X is in flight twice.
 
 A line action's tag is read from the macro with no compare against the tags in
-flight. This is safe because a line enters ``ISSUE`` at the end of the cycle
-after its decision at the earliest, so its read comes after its tag's write.
+flight. This is safe because a line enters ``ISSUE`` no earlier than the end of
+the write cycle of its own decision, and the service picker offers it two
+cycles later, so its read comes after its tag's write.
 
-Decide reads the entry flops directly, so a line allocated in one cycle is
-seen by the lookup of the next, and the allocate-versus-snoop loop closes in
-one cycle with no separate bypass. Within one cycle, events see the state from
-the start of the cycle, with these precedences:
+Order within a cycle
+--------------------
 
-* A GNT and a snoop decision for the same line make the GNT stale.
+An entry applies, in this order, the write stage's command, the data and link
+events of the cycle, and then the data scheduler. The result is the one it
+would have had if the command had landed at the end of the decision cycle,
+followed by the events of the write cycle. Within the decision cycle, events see
+the state from the start of the cycle. The following precedences hold.
+
+* A GNT and a snoop decision for the same line make the GNT stale, and so does
+  a GNT in the write cycle. A GNT taken in the decision cycle has already
+  cleared the entry's wait when the conflict lands, so the command carries it
+  and the entry gives that GNT back like a later one.
+* A line that the events of the decision cycle have made ready is not offered
+  to the data scheduler while its conflict is in the write stage, and takes no
+  host data beat in that cycle.
 * A host data beat and the arrival of that line's write data make the beat
   arrive first, so it is dropped and the line gives its ownership back.
 * A snoop decided in the cycle in which a line is freed misses that line. Its
   RSP_I still leaves in a later cycle than the line's second beat.
+* A snoop that parks on a line whose second beat enters the port register in
+  the write cycle keeps the line, and that leave does not release the line
+  behind it.
 * A new line decided in the cycle in which an older line to its address is
-  freed does not wait behind it, and sends its request at once.
+  freed does not wait behind it, and sends its request at once. If the older
+  line is freed in the write cycle, the new line lands in ``WAIT`` and leaves it
+  in the same edge.
+* A line allocated with its write data already paired takes the arrival event
+  in the write cycle, together with the allocation.
+* A line action whose line's beat arrives in the decision cycle with an enable
+  clear is sent as RD_OWN_DATA.
 
 Snoop path
 ----------
@@ -322,32 +394,36 @@ the tag macros. Edges are core edges, e0 being the edge that samples
 edge    register                   work in the cycle that follows the edge
 ======  =========================  ======================================================
 e0      ``lrx_`` snoop port reg.   set hash of the address, snoop-first select, tag macro
-                                   read address
+                                   read address, one-hot set
 e1      tag macro read, op reg.    macro data, tag compare, compare with the write and
-                                   written registers
-e2      match register, op reg.    compare with the write register for a way allocated
-                                   at e2, state decision
-e3      ``ltx_rsp`` port register  ``ltx_rsp_valid`` driven at the pin
+                                   written registers, entry flags of the set gathered
+e2      match and flag registers   flags brought forward, state decision
+e3      ``ltx_rsp`` port register  ``ltx_rsp_valid`` driven at the pin, entry command
+                                   in the write stage
 e4      host                       host samples ``ltx_rsp_valid``
 ======  =========================  ======================================================
 
 By this count an uncontended snoop takes 4 edges from e0 to e4, against a limit
 of 5 (the requirements, Targets). Counted from the host edge that launches the
 snoop to the host edge that samples the answer, it is 5 core cycles. A snoop
-is uncontended when no older snoop waits and an ``ltx_rsp`` credit is free
-beyond those held for the snoops already in compare and decide. The snoop
-receive buffer (four entries) is bypassed while it is empty, so an uncontended
-snoop goes from the port register straight to select. The testbench prints
-this count as ``FIGURE snoop_cycles``.
+is uncontended when no older snoop waits, an ``ltx_rsp`` credit is free
+beyond those held for the snoops already in compare and decide, and the
+operation in compare is of another set. A snoop of the set in compare waits one
+cycle, never more, because the operation that select takes beside it is of
+another set again. That case takes 5 edges, 6 core cycles from the host's
+launch. The snoop receive buffer (four entries) is bypassed while it is empty,
+so an uncontended snoop goes from the port register straight to select. The
+testbench prints this count as ``FIGURE snoop_cycles``.
 
 The compare cycle holds the fixed compare of the requirements. At the slow
 corner the macro read is taken as 240 ps (the kit's model gives 218 ps and has
 no corners, so this figure is an estimate), which leaves about 690 ps for the
 tag compares and the setup of the match register after 30 ps of uncertainty
-and 40 ps of setup. The decide cycle starts from registers (the match, the
-write register and the entry flops) and ends at the state flops of every
-entry. This path failed placed timing while the macro read was in it (the
-design review, case R25), and it has not been timed in its present form.
+and 40 ps of setup. The flag gather runs beside it from the one-hot set
+register. Decide starts from registers (the match, the flags, the registered
+events and the write register) and ends at the port registers and the write
+stage, and the write stage ends at the entries. None of these legs has been
+timed placed in this form.
 
 A snoop's credit is returned only after its answer has been written, and the
 credit pulse follows the answer by one cycle. A credit can therefore carry at
@@ -481,8 +557,8 @@ because the dp side can write it again no earlier than two core cycles later.
 From the edge at which the GNT (or, for RD_OWN_DATA, the last host beat) is
 taken into its port register, beat 1 of an owned line whose data is in the
 buffer enters the ``ltx_dat`` port register 6 edges later. A push whose data
-is in the buffer at lookup has its first beat in that register 5 edges after
-the decision.
+is in the buffer at lookup has its first beat in that register 6 edges after
+the decision, since the entry is written one cycle after the decision.
 
 The merge queue holds host data beats of RD_OWN_DATA lines. It is the
 ``lrx_dat`` receive buffer, eight 256-bit entries, one per credit. A beat stays
@@ -616,10 +692,10 @@ descriptor, and a line whose host data arrives before its write data is redone
 Tracker sizing
 --------------
 
-An entry is taken at the decision (12 ns) and freed one cycle after its second
-beat has entered the ``ltx_dat`` register, 7 ns after the GNT. It lives about
-R + 8 ns when the data is in time. At one line per 2 ns that is about 129 lines
-in flight at R = 250 ns and 132 at R = 255 ns. As an upper bound, every entry
+An entry is taken at the end of the write cycle (13 ns) and freed one cycle
+after its second beat has entered the ``ltx_dat`` register, 7 ns after the GNT.
+It lives about R + 7 ns when the data is in time. At one line per 2 ns that is
+about 129 lines in flight at R = 250 ns and 131 at R = 255 ns. As an upper bound, every entry
 either holds a slot or is a line looked up ahead of its data, so at most
 128 + ``LOOKAHEAD`` = 192 entries are in use. This fits 64 x 3 = 192 entries
 exactly, which is why 3 ways is the least and 64 the largest lookahead.
@@ -950,8 +1026,9 @@ Two Murphi models were checked before the tracker's RTL was written, and
 and a host with a second requester, on unordered sub-channels, with one
 transport reset. The pipeline model runs the lookup cycle by cycle with two
 entries, as one set of two ways or as two sets of one way, and it follows the
-build's three-stage lookup and the full-set hold table. Their scope, runs and what they leave out are in the Formal models
-document. Their counterexamples changed the rules of this specification in the
+build's four-stage lookup with its write stage, the same-set spacing and the
+full-set hold table. Their scope, runs and what they leave out are in the
+Formal models document. Their counterexamples changed the rules of this specification in the
 following ways.
 
 * A GNT can reach the block after it has answered a snoop on that request and
@@ -981,10 +1058,15 @@ is RD_OWN_DATA.
 The build differs from the link model in one place, which that model did not
 check. The link model counts a snoop on a line whose request has not left as a
 conflict, while the build answers it RSP_I and counts nothing. The pipeline
-model follows the build in the tag write one edge after the decision, the three
-compares against tags in flight, the cancel of the line behind a full set, and
-the parked answers written from the park table with their ``ltx_rsp`` credits.
-It found no counterexample in the three-stage lookup.
+model follows the build in the tag write one edge after the decision, the two
+compares against tags in flight, the entry write one edge after the tag write
+with its order against the events of that cycle, the same-set spacing, the
+cancel of the lines behind a full set, and the parked answers written from the
+park table with their ``ltx_rsp`` credits. It found no counterexample in the
+three-stage lookup or in the four-stage lookup. With the entry written a cycle
+late, a decision that matched a line leaving in its own cycle would leave the
+new line waiting for a leave that has already happened, so that rule is now
+needed for progress as well as for the address of the request.
 
 
 Floorplan
