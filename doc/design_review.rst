@@ -423,9 +423,9 @@ breaks one rule and must report the matching error.
        one held in the ``cpl_`` port register while ``cpl_ready`` is low, so 64
        queued records and one in the port register make 65.
      - serious
-     - Open. The room must count the port register too (for example the queue
-       level plus ``cpl_valid``). The failing timing does not occur with the
-       final R28 lookup, so no run shows it now. A trial of the link unit
-       changes of R31 met the same failure in ``test=stress +seed=7`` under
-       coverage.
+     - The room test of ``desc_intake`` adds the record held in the ``cpl_``
+       port register to the queue level. The failing timing does not occur
+       with the final R28 lookup, and a trial of the link unit changes of R31
+       met the same failure in ``test=stress +seed=7`` under coverage, so no
+       committed run shows it, and the testbench has no directed case for it.
      - ``test=stress`` with a stalling completion port (timing dependent)

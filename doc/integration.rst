@@ -128,7 +128,12 @@ clock muxes (``u_clock_reset.u_clk_dp_mux.u_cell/Y`` and
 there are no divided clocks and every flop, the dividers' own included, shifts
 on ``clk_core``. The 32 chains (``scan_in[31:0]`` to ``scan_out[31:0]``) are
 stitched by location with at most 600 flops each, and they never mix
-functional clock domains, so they need no lockup latches. Clock gates are
+functional clock domains. The two divider flops are clocked at the root of
+``clk_core``, about half a period ahead of the other registers, so each ends its
+chain, and a lockup latch (``scan_lockup_N``, open while the root clock is low)
+sits between it and its ``scan_out`` pin. The latch adds no shift stage: the
+tester strobes ``scan_out`` late in the low phase of ``clk_core``, as for every
+other chain. Clock gates are
 forced on by ``scan_en``. Capture with ``scan_mode`` at 1 and ``scan_en`` at 0
 is not a timed mode of this block.
 

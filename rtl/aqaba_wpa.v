@@ -162,6 +162,7 @@ module aqaba_wpa #(
         .record_value    (record_value),
         .record_write    (record_write),
         .record_level    (record_level),
+        .record_held     (cpl_valid),
         .value_level     (value_level),
         .cfg_lookahead   (cfg_lookahead),
         .stat_inflight   (stat_inflight),

@@ -29,6 +29,7 @@ module desc_intake (
     output reg  [31:0]  record_value,
     output wire         record_write,
     input  wire [6:0]   record_level,
+    input  wire         record_held,
     input  wire [2:0]   value_level,
     output reg  [6:0]   cfg_lookahead,
     input  wire [8:0]   stat_inflight,
@@ -187,14 +188,16 @@ module desc_intake (
     // Ready
     // Room is counted for the descriptor in the port register, the one that may transfer at
     // this edge (whenever ready is high) and one more, in the 8-entry splitter queue, the
-    // 64-entry completion queue and the 4-entry read-value queue. The kind of a descriptor
+    // 64-entry completion queue and the 4-entry read-value queue. A record that has left the
+    // completion queue for the cpl_ port register still counts against the 64 until it
+    // transfers, since its descriptor waits for that completion. The kind of a descriptor
     // is not known before it is taken, so every descriptor waits while the read-value queue
     // could not take one more read. Entries freed in this cycle are not counted, which
     // costs at most a cycle of ready when a queue is nearly full.
     wire [1:0] pending = {1'b0, descriptor_valid} + {1'b0, desc_ready};
     wire [1:0] pending_reads = {1'b0, descriptor_valid & is_cfg_read} + {1'b0, desc_ready};
     wire       split_room = ({1'b0, split_level} + {3'b0, pending}) < 5'd8;
-    wire       record_room = ({1'b0, record_level} + {6'b0, pending}) < 8'd64;
+    wire       record_room = ({1'b0, record_level} + {7'b0, record_held} + {6'b0, pending}) < 8'd64;
     wire       value_room = ({1'b0, value_level} + {2'b0, pending_reads}) < 4'd4;
 
     always @(posedge clk) begin
