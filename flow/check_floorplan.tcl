@@ -234,7 +234,10 @@ foreach port {rst_core_n rst_dp_n rst_dq_n} {
 set flops {}
 foreach cell $cells {
   set name [[$cell getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $name]} { lappend faults_scan [$cell getName] }
+  # The lockup latches at the ends of the divider chains are the only latches allowed.
+  if {[regexp {^(DFF|DHL|DLL)} $name] && !([string match DLL* $name] && [string match scan_lockup_* [$cell getName]])} {
+    lappend faults_scan [$cell getName]
+  }
   if {[string match SDFH* $name]} { dict set flops $cell 0 }
 }
 verdict [expr {![info exists faults_scan]}] "every flop is a scan flop"
@@ -255,6 +258,11 @@ proc next_stage {net} {
     if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set found [next_stage [[$inst findITerm Y] getNet]]
       if {[llength $found]} { return $found }
+    }
+    # A lockup latch must lead straight on to the scan_out pin.
+    if {[string match scan_lockup_* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      set found [next_stage [[$inst findITerm Q] getNet]]
+      if {[lindex $found 0] eq "out"} { return $found }
     }
   }
   return {}
