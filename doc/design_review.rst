@@ -353,10 +353,15 @@ breaks one rule and must report the matching error.
        decide-stage compare with the write register of R4 is gone. The order
        queue writes its items from a register. The uncontended snoop still
        takes 4 edges. The line rule of a line leaving in the decision's cycle
-       is now also needed for progress. Not yet placed.
+       is now also needed for progress. Placed in run 7, the worst
+       ``clk_core`` slack went from -450.3 to -193.8 ps and the failing
+       endpoints from 4,584 to 1,260. The select stage's full-set cancel, the
+       decide stage's tail into the request port and two unregistered
+       broadcasts to the entries (the decide-stage operation and the leaving
+       transaction ID) are still open.
      - ``make model`` (pipeline with the write stage, fault runs
        pipeline-spacing, pipeline-forward, pipeline-conflict-hold and
-       pipeline-freed), bench run of the four-stage lookup
+       pipeline-freed), placed timing of run 7, bench run of the four-stage lookup
        (``test=workload`` 31.83 B per core cycle, ``test=latency``
        ``FIGURE snoop_cycles`` 4, ``test=snoop``)
    * - R29 clock gates on late enables
@@ -429,3 +434,17 @@ breaks one rule and must report the matching error.
        met the same failure in ``test=stress +seed=7`` under coverage, so no
        committed run shows it, and the testbench has no directed case for it.
      - ``test=stress`` with a stalling completion port (timing dependent)
+   * - R33 divider flops into their scan outputs
+     - The divider flops are clocked at the root of ``clk_core`` (R30), about
+       half a period ahead of the other registers. Last in their chains, they
+       drive ``scan_out`` directly, and after the tree of run 6's trials that
+       port missed hold by 235 ps at the fast corner. Hold repair placed 7,587
+       buffers elsewhere and left it at -225 ps.
+     - serious
+     - Each of the two chains ends in a lockup latch (``DLLx1``, open while
+       the root clock is low) on the root clock, placed beside the divider
+       flop at the ``clk_core`` pin. ``scan_out`` then changes half a period
+       after the flop, with no extra shift stage. Sign-off allows the two
+       latches by name.
+     - ``scripts/scan_shift`` (chains through the latches), clock tree and
+       timing of run 7

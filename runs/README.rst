@@ -7,15 +7,17 @@ reports (ORFS, slow corner setup with placement parasitics and ideal clocks
 until a tree exists). Each run that decided something has a record beside
 this file.
 
-=====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
-run    commit      stage reached      WNS (ps)   TNS (ns)     hold (ps)  overflow  DRC    area (um2)
-=====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
-1      4d8c91c     global placement   -460.7     -1236.9      -10.8      n/a       n/a    17,835 synth, 21,144 placed
-2      2174074     global placement   n/a        n/a          n/a        n/a       n/a    16,262 synth, stopped
-3      6b10e30     detailed placement -580.5     -1251.1      -5.6       n/a       n/a    16,262 synth, 19,874 placed
-4      c956f0b     global route       -576.6     -1275.8      -424.2     31,561    n/a    16,396 synth, 19,900 placed, 20,910 after tree
-5      a0a6437     clock tree         -619.2     -1121.0      -299.3     n/a       n/a    16,202 synth, 19,459 placed
-=====  ==========  =================  =========  ===========  =========  ========  =====  ==============================
+===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
+run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC      area (um2)
+===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
+1    4d8c91c  global placement    -460.7    -1236.9   -10.8      n/a       n/a      17,835 synth, 21,144 placed
+2    2174074  global placement    n/a       n/a       n/a        n/a       n/a      16,262 synth, stopped
+3    6b10e30  detailed placement  -580.5    -1251.1   -5.6       n/a       n/a      16,262 synth, 19,874 placed
+4    c956f0b  global route        -576.6    -1275.8   -424.2     31,561    n/a      16,396 synth, 19,900 placed, 20,910 after tree
+5    a0a6437  clock tree          -619.2    -1121.0   -299.3     n/a       n/a      16,202 synth, 19,459 placed
+6    f2e5612  global route        -663.3    -1392.8   -310.4     0         134,310  20,479 after tree (DRC after the first detailed routing pass, stopped)
+7    7948961  clock tree          -240.5    -133.6    -166.5     n/a       n/a      16,460 synth, 18,970 placed, 20,380 after tree
+===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 Records:
 
@@ -31,10 +33,22 @@ Records:
 - ``run5.rst``: run 5, early clock gate enables and the divider flops last in
   their chains, through the clock tree.
 
+- ``run6.rst``: run 6, run 5's netlist through global routing with new layer
+  adjustments, the first detailed routing pass, clock tree trials and a hold
+  repair trial.
+
+- ``run7.rst``: run 7, the four-stage tracker lookup, the link path fixes,
+  the new clock tree settings and the scan lockup latches, through the clock
+  tree.
+
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
-and the worst path of run 1), ``trial_place.png`` (placed layout of run 1), ``run3_place_timing.txt`` and
-``run4_place_timing.txt`` and ``run5_place_timing.txt`` (timing per clock
-pair of runs 3 to 5),
-``run4_scan_shift.txt`` and ``run4_divider_phase.txt`` (own scripts on the netlists
-of run 4), ``run4_place.png`` (placed layout of run 4, cells coloured by unit, drawn by
-``scripts/layout_picture.py``; gates whose names carry no unit are grey).
+and the worst path of run 1), ``run3_place_timing.txt``,
+``run4_place_timing.txt``, ``run5_place_timing.txt`` and
+``run7_place_timing.txt`` (timing per clock pair, and for run 7 the failing
+path families), ``run7_clock.txt`` (insertion and skew after run 7's tree),
+``run4_scan_shift.txt``, ``run4_divider_phase.txt`` and ``run7_scan_shift.txt``
+(own scripts on the netlists of runs 4 and 7), and the layout pictures
+``trial_place.png`` (run 1 placed), ``run4_place.png`` (run 4 placed) and
+``run7_cts.png`` (run 7 after the clock tree), drawn by
+``scripts/layout_picture.py`` with cells coloured by unit (gates whose names
+carry no unit are grey).

@@ -8,35 +8,39 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Placed layout of run 4, cells coloured by unit](runs/run4_place.png)
+![Run 7 after the clock tree, cells coloured by unit](runs/run7_cts.png)
 
-The block is **not signed off**. It is placed at full size with a first clock tree; setup
-misses by about 450 ps in the tracker's decision stage, the clock tree is over its insertion
-limit, global routing overflows in the middle of the core, and detailed routing, GDS and the
-sign-off timing runs are not done yet. The README's figures
-come from the commit and run named in each row; runs are recorded in runs/.
+The block is **not signed off**. It is placed at full size with a clock tree on
+the four-stage tracker lookup (run 7): setup misses by about 190 ps placed and
+240 ps after the tree in the lookup's select and decide stages and in two
+broadcasts to the tracker entries, the clock tree is over its insertion and
+skew limits, no timing repair runs yet, and no run has reached the end of
+detailed routing, GDS or the sign-off timing. Global routing of run 6 converged
+with no overflow, but its detailed routing left 134,310 violations after the
+first pass and was stopped. The README's figures come from the commit and run
+named in each row; runs are recorded in runs/.
 
 ## Targets
 
-"Bench" is `make bench` (`signoff run --only lock,design,bench`); run 4 is the flow run in
-runs/run4.rst (RTL of commit c956f0b).
+"Bench" is `make bench` (`signoff run --only lock,design,bench`) on commit
+7948961; runs 6 and 7 are the flow runs in runs/run6.rst and runs/run7.rst.
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | clk_core -454.0 ps placed with ideal clocks (5,265 endpoints), -576.6 ps after the clock tree; clk_dp, clk_dq and every crossing met (+434.3 ps or more, placed) | run 4 |
-| hold, func, FF | no negative slack | -424.2 ps after the clock tree, with no hold repair | run 4 |
+| setup, func, SS | no negative slack | clk_core -193.8 ps placed with ideal clocks (1,260 endpoints), -240.5 ps after the clock tree; clk_dp, clk_dq and every crossing met (+451.7 ps or more, placed) | run 7 |
+| hold, func, FF | no negative slack | -166.5 ps after the clock tree, with no hold repair | run 7 |
 | setup and hold, shift | no negative slack | not yet measured | |
-| skew within each clock | 80 ps | not yet measured at sign-off; the tree report gives 530 ps setup skew on clk_core with the divider flops at its root | run 4 |
-| insertion delay | 350 ps clk_core, 420 ps divided | about 560 ps clk_core, 495 to 530 ps divided (tree report, placement parasitics) | run 4 |
-| SLVT share of cells | 35% | 11.3% (placed) | run 4 |
+| skew within each clock | 80 ps | clk_dp 98.4 ps, clk_dq 81.1 ps at SS after the tree; clk_core 602.7 ps counting the divider flops and lockup latches at its root (placement parasitics) | run 7, scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 624.6 ps clk_core, 515.6 ps clk_dp, 445.8 ps clk_dq at SS (placement parasitics) | run 7, scripts/clock_report.tcl |
+| SLVT share of cells | 35% | 12.6% | run 7, scripts/clock_report.tcl |
 | static IR drop per rail | 3% | not yet measured | |
-| snoop latency, uncontended | 5 core cycles | 4 | bench on c956f0b, test=latency |
-| sustained throughput | 32 B per core cycle | 31.83 (workload); 32.0 for page-strided 256 B to 4 KB | bench on c956f0b, test=workload, test=stride |
-| packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.33 | bench on c956f0b, test=workload |
-| cells | about 50,000 (ceiling 100,000) | 99,229 after ORFS synthesis, 121,052 placed | run 4 |
-| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 4 |
-| outline | 5:2, 52% start | 297.00 x 118.80 um, 52.3% | run 4, flow/check_floorplan.tcl |
-| scan chains | about 20, at most 600 flops | 32 chains of 375 to 567 flops | run 4, flow/check_floorplan.tcl |
+| snoop latency, uncontended | 5 core cycles | 4 | bench, test=latency |
+| sustained throughput | 32 B per core cycle | 31.83 (workload); 32.0 for page-strided 256 B to 4 KB | bench, test=workload, test=stride |
+| packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.24 | bench, test=workload |
+| cells | about 50,000 (ceiling 100,000) | 99,114 after ORFS synthesis, 109,619 placed, 113,454 after the tree | run 7 |
+| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 7 |
+| outline | 5:2, 52% start | 298.35 x 119.34 um, 52.1% | run 7, flow/check_floorplan.tcl |
+| scan chains | about 20, at most 600 flops | 32 chains of 375 to 577 flops | run 7, flow/check_floorplan.tcl |
 
 Open items and their figures stand in `signoff/pending`.
 
@@ -53,8 +57,8 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 `.ci/run` installs what it needs and calls it. It runs the function checks of `signoff`
 (lock, design rules, testbench, mutants, coverage), the flow through global placement, the
 floorplan and scan check (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
-database. The landed CI run of the previous session took 78 minutes, well over the 20 minutes
-aimed at; synthesis now takes about 10 minutes and placement about 35 at 8 threads.
+database. A CI run takes about 35 minutes (2,085 s for the last landed one), over the 20
+minutes aimed at; synthesis takes about 10 minutes and placement about 20 to 35.
 
 ## Make targets
 
@@ -68,7 +72,8 @@ aimed at; synthesis now takes about 10 minutes and placement about 35 at 8 threa
 | `ci` | the CI steps |
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
-`make route`, `finish`, `views` and `signoff` have not yet run to their end on this design.
+`make route`, `finish`, `views` and `signoff` have not yet run to their end on this design
+(run 6 stopped in detailed routing).
 
 ## Own scripts
 
@@ -76,8 +81,10 @@ aimed at; synthesis now takes about 10 minutes and placement about 35 at 8 threa
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share) and
 `scripts/path_classes.tcl` (hand-off table of path classes). Each has a failing input in
-tests/cases. None has run on a routed database yet; scan shift, divider phase and the
-four-state check passed on the netlists and RTL of run 4 (runs/run4.rst). The block is flat, so there is no
+tests/cases. None has run on a routed database yet. Scan shift passes on the placed
+netlist of run 7, through the lockup latches that end the chains of the divider flops,
+and divider phase and the four-state check passed on the netlists and RTL of run 4
+(runs/run4.rst). The block is flat, so there is no
 flat-across-hierarchy timing script. `scripts/layout_picture.py` draws the layout pictures in
 runs/.
 
