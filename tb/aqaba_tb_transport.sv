@@ -21,6 +21,7 @@ package aqaba_tb_transport_pkg;
     int desc_gap_percent;
     int beat_gap_percent;
     int cpl_stall_percent;
+    bit cpl_hold;
     int beat_budget = -1;
     bit beats_lead;
     bit trace;
@@ -193,7 +194,7 @@ package aqaba_tb_transport_pkg;
       if (cpl_waiting && !quiet && !(valid && data == cpl_waiting_data))
         bench_error($sformatf("cpl_valid or cpl_data changed before the transfer (held %016h)",
                               cpl_waiting_data));
-      cpl_ready = !quiet && !chance(cpl_stall_percent);
+      cpl_ready = !quiet && !cpl_hold && !chance(cpl_stall_percent);
       if (valid && cpl_ready) begin
         completions++;
         reference.complete(data);

@@ -1501,6 +1501,69 @@ module aqaba_wpa_tb;
       engine.cpl_stall_percent = random_range(0, 60);
     end
     wait_idle(100000);
+    test_completion_limit(64'h3C00_0000);
+  endtask
+
+  // Completion limit with a record held in the cpl_ port register. cpl_ready stays low
+  // from before the first completion, so the descriptors offered behind it reach the limit
+  // while that record still counts as waiting.
+  task automatic test_completion_limit(longint unsigned base);
+    descriptor first;
+    int waited;
+    longint held_from;
+    host.snoop_per_mille = 0;
+    host.starve = '{0, 0, 0};
+    engine.desc_gap_percent = 0;
+    engine.beat_gap_percent = 0;
+    engine.cpl_stall_percent = 0;
+    write_register(REG_LOOKAHEAD, 64);
+
+    // First record into the port register
+    engine.cpl_hold = 1;
+    first = write_descriptor(base + 5, 100, 0);
+    engine.send(first);
+    waited = 0;
+    while (!engine.cpl_waiting) begin
+      tick(1);
+      if (++waited > 4000) begin
+        bench_error($sformatf("completion of tag %04h not offered on cpl_ with cpl_ready low", first.tag));
+        return;
+      end
+    end
+    held_from = cycles;
+
+    // More descriptors than the limit, of every kind that completes without a read value
+    for (int n = 0; n < descriptors_waiting + 16; n++)
+      case (n % 8)
+        3: engine.send(config_write(REG_LOOKAHEAD, 64));
+        6: engine.send(odd_descriptor(OP_WRITE, base, 0));
+        default: engine.send(write_descriptor(base + 64'h1000 + n * 256 + random_range(0, 63),
+                                              random_range(1, 160), chance(30)));
+      endcase
+    waited = 0;
+    while (reference.pending.size() < descriptors_waiting) begin
+      tick(1);
+      if (++waited > 4000) begin
+        bench_error($sformatf("%0d descriptors waiting for their completion with cpl_ready low, expected %0d",
+                              reference.pending.size(), descriptors_waiting));
+        return;
+      end
+    end
+
+    // Limit held with a descriptor offered
+    tick(600);
+    if (reference.pending.size() != descriptors_waiting || !engine.cpl_waiting ||
+        !engine.offer_valid || engine.offer_taken)
+      bench_error($sformatf("at the completion limit: %0d waiting, cpl_valid %0d, descriptor offered %0d",
+                            reference.pending.size(), engine.cpl_waiting,
+                            engine.offer_valid && !engine.offer_taken));
+    $display("completion limit: %0d descriptors waiting, tag %04h held on cpl_ for %0d cycles",
+             reference.pending.size(), first.tag, cycles - held_from);
+
+    // Release, completions in descriptor order
+    engine.cpl_hold = 0;
+    wait_for(first, 100);
+    wait_idle(20000);
   endtask
 
   // Fresh host, engine and traffic settings each round, without resets
