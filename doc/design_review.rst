@@ -431,9 +431,11 @@ breaks one rule and must report the matching error.
      - The room test of ``desc_intake`` adds the record held in the ``cpl_``
        port register to the queue level. The failing timing does not occur
        with the final R28 lookup, and a trial of the link unit changes of R31
-       met the same failure in ``test=stress +seed=7`` under coverage, so no
-       committed run shows it, and the testbench has no directed case for it.
-     - ``test=stress`` with a stalling completion port (timing dependent)
+       met the same failure in ``test=stress +seed=7`` under coverage. A
+       directed phase at the end of ``test=stress`` now holds ``cpl_ready``
+       low until 64 descriptors wait with a record in the port register, and
+       fails with the limit error on the RTL without the fix.
+     - ``test=stress`` (seeds 7 and 8), completion limit phase
    * - R33 divider flops into their scan outputs
      - The divider flops are clocked at the root of ``clk_core`` (R30), about
        half a period ahead of the other registers. Last in their chains, they

@@ -613,10 +613,11 @@ of configuration and bad descriptors are complete at once, but leave only
 behind every older record. The queue holds 64 records of 23 bits (descriptor
 tag, opcode, status and a write flag), and the values read by CFG_RD wait in a
 separate queue of four and join their record as it moves into the ``cpl_``
-port register. ``desc_intake`` stops taking descriptors while the record queue
-is full or the read-value queue is nearly full. At most 64 descriptors of any
-kind therefore wait for their completion, and the 6-bit sequence number and the
-7-bit ``retire_count`` never alias.
+port register. ``desc_intake`` stops taking descriptors while the records in
+the queue and the one held in the ``cpl_`` port register (while ``cpl_ready`` is
+low) reach 64, or while the read-value queue is nearly full. At most 64
+descriptors of any kind therefore wait for their completion, and the 6-bit
+sequence number and the 7-bit ``retire_count`` never alias.
 
 With an empty queue, a configuration descriptor's completion reaches
 ``cpl_valid`` 8 core cycles after its transfer.

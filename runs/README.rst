@@ -16,7 +16,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 4    c956f0b  global route        -576.6    -1275.8   -424.2     31,561    n/a      16,396 synth, 19,900 placed, 20,910 after tree
 5    a0a6437  clock tree          -619.2    -1121.0   -299.3     n/a       n/a      16,202 synth, 19,459 placed
 6    f2e5612  global route        -663.3    -1392.8   -310.4     0         134,310  20,479 after tree (DRC after the first detailed routing pass, stopped)
-7    7948961  clock tree          -240.5    -133.6    -166.5     n/a       n/a      16,460 synth, 18,970 placed, 20,380 after tree
+7    7948961  global route        -387.1    -243.0    -196.5     0         n/a      16,460 synth, 18,970 placed, 20,380 after tree
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 Records:

@@ -75,6 +75,24 @@ The tree is still over its limits. The latest ``clk_core`` sinks arrive at
 and the lockup latches, which sit at the root on purpose. Gated branches that
 span the core still set the insertion (run 6 record).
 
+Global routing
+==============
+
+``make grt`` (8 threads) took 35 minutes, 26 of them in the router, and ended
+with no overflow. The tracker change moved wires from the horizontal layers
+to M5 and M7::
+
+    M2              891394        513385           57.59%             0 /  0 /  0
+    M3             1298965        633969           48.81%             0 /  0 /  0
+    M4             1051365        543197           51.67%             0 /  0 /  0
+    M5              960351        314213           32.72%             0 /  0 /  0
+    M6              750679        325021           43.30%             0 /  0 /  0
+    M7              761704         99971           13.12%             0 /  0 /  0
+
+With global routing parasitics, setup reads -387.1 ps (TNS -243.0 ns) and
+hold -196.5 ps (TNS -228.7 ns), against -240.5 and -166.5 ps after the tree
+with placement parasitics.
+
 Own scripts
 ===========
 
@@ -88,6 +106,6 @@ Own scripts
 What was not run
 ================
 
-No timing repair, no detailed routing, GDS or sign-off on this netlist. Global
-routing was started after the tree; its result is in the run table if it
-ended before this record was written.
+No timing repair, no detailed routing result, GDS or sign-off on this netlist.
+Detailed routing was started after global routing and had not ended when this
+record was written.

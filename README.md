@@ -15,9 +15,10 @@ the four-stage tracker lookup (run 7): setup misses by about 190 ps placed and
 240 ps after the tree in the lookup's select and decide stages and in two
 broadcasts to the tracker entries, the clock tree is over its insertion and
 skew limits, no timing repair runs yet, and no run has reached the end of
-detailed routing, GDS or the sign-off timing. Global routing of run 6 converged
-with no overflow, but its detailed routing left 134,310 violations after the
-first pass and was stopped. The README's figures come from the commit and run
+detailed routing, GDS or the sign-off timing. Global routing converges with no
+overflow (runs 6 and 7; run 7 reads -387.1 ps setup and -196.5 ps hold with its
+parasitics), but the detailed routing of run 6 left 134,310 violations after
+the first pass and was stopped. The README's figures come from the commit and run
 named in each row; runs are recorded in runs/.
 
 ## Targets
