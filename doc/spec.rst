@@ -1127,7 +1127,7 @@ pin edges of a pair share one channel of about 12 um, with room for the hold
 buffers on their pins. The row is 13 x 8.36 um of macros plus 7 channels of
 12 um (six pairs and the single buffer macro), about 193 um of the 228 um edge
 before any halo. The row ends at the east edge, so it spans about x = 35 to
-228 um, and the north-west corner is left to the dq logic and the dividers.
+228 um, and the north-west corner is left to the dq logic.
 
 The nine buffer macros (four pairs and a single, about x = 35 to 170 um) sit
 above the boundary between the ``wdata_`` and ``ltx_`` pin segments, so the 576
@@ -1135,7 +1135,7 @@ write bits come up from the south and the read data go down to ``ltx_dat``. The
 four tag macros (two pairs, about x = 171 to 228 um) sit in the north-east above
 ``ltx_`` and ``lrx_``, so the snoop path from the ``lrx_`` port register to the
 macro address and from the macro data to the ``ltx_rsp`` register is short. The
-dq logic sits in the south-west near its pins and the dividers. The line records
+dq logic sits in the south-west near its pins, below the dividers. The line records
 go from the splitter's output registers straight into the line queue, so that
 crossing must fit one core period across the block.
 
@@ -1161,8 +1161,11 @@ lrx\_      335     176.9 to 228.0      rsp 13, dat 268, snp 54
 
 Spread over 228 um the pins are 152 nm apart, so each layer has a pin every
 305 nm. That is one track in 6.4 on M5 (48 nm pitch) and one in 4.8 on M7
-(64 nm pitch). Clock, reset, scan and phase pins (48 in all) are on the west
-edge, with ``clk_core`` next to the dividers.
+(64 nm pitch). Clock, reset, scan and phase pins (72 in all, with 32 scan
+inputs and 32 scan outputs) are on the west edge. ``clk_core`` sits near the
+middle of the pins there, so that its tree reaches the north and south of the
+core over about the same distance, and the flow moves the divider flops, their
+clock muxes and the scan lockup latches into the rows beside it.
 
 Power
 -----
