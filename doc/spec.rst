@@ -584,8 +584,12 @@ that bit is set, which is the state the entry's own flag would have had. The
 room test is built the same way. In each cycle the queue works it out for the
 entries that stay after this cycle's merge reads and purges, once without and
 once with the arriving beat, and registers both results. The keep bit picks one
-in the next cycle, so the tracker reads the room from flops. The credit sum for
-a dropped beat is also formed ahead of the keep decision, which only selects it.
+in the next cycle, so the tracker reads the room from flops. The credit return
+is split the same way. The queue registers the number of entries freed in
+the cycle and, beside it, one bit for a beat that was dropped, and the two are
+added after these registers on the way to the credit counter in ``link_rx``.
+The keep bit thus ends at a single gate, and the credit pulse leaves in the same
+cycle as it would from a registered sum.
 
 The data scheduler's take reaches every tracker entry and the round-robin
 search. It is the pick register's valid ANDed with one flop, which is set while

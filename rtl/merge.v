@@ -21,7 +21,7 @@ module merge (
     input  wire [255:0] rd_data,
     input  wire [31:0]  rd_be,
     output wire [255:0] merged_data,
-    output reg  [3:0]   returns,
+    output wire [3:0]   returns,
     output wire         first_room,
     output wire         empty
 );
@@ -84,10 +84,12 @@ module merge (
         end
     endgenerate
 
-    // Freed entries and dropped beats give their credits back. Both sums are formed
-    // ahead of the keep decision, which only picks one, and synthesis keeps them as nets.
-    (* keep *) wire [3:0] freed = count(found | purged);
-    (* keep *) wire [3:0] freed_and_drop = freed + 4'd1;
+    // Freed entries and dropped beats give their credits back. The keep decision
+    // arrives late, so only the drop bit is registered beside the count of freed
+    // entries, and the two are added after the registers. The sum reaches the credit
+    // counter in the same cycle as a registered sum would.
+    reg [3:0] freed;
+    reg       dropped;
 
     // The entry found in the read cycle is freed at once; its data stays in place
     // until a later fill, which cannot come before the cycle in which it is merged.
@@ -95,14 +97,18 @@ module merge (
         if (rst) begin
             pending_keep <= 1'b0;
             select <= 8'd0;
-            returns <= 4'd0;
+            freed <= 4'd0;
+            dropped <= 1'b0;
         end else begin
             pending_keep <= in_valid && in_keep;
             select <= found;
-            returns <= (in_valid && !in_keep) ? freed_and_drop : freed;
+            freed <= count(found | purged);
+            dropped <= in_valid && !in_keep;
         end
         pending_entry <= free_first;
     end
+
+    assign returns = freed + {3'd0, dropped};
 
     function [3:0] count;
         input [7:0] bits;
