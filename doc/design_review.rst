@@ -450,3 +450,26 @@ breaks one rule and must report the matching error.
        latches by name.
      - ``scripts/scan_shift`` (chains through the latches), clock tree and
        timing of run 7
+   * - R34 take and keep paths into the link units at placement
+     - Placed in run 7, two paths left by R31 still missed. The data
+       scheduler's take ran through the whole two-level search of the data
+       pick, because an accepted pick was masked and moved the search's start
+       in its own cycle: -160.7 ps into the pick register's member bits (16
+       endpoints) and -94.7 ps into its group bits. A host beat's keep
+       decision went through the merge queue's choice between two credit sums
+       into the returns register (-91.7 ps).
+     - serious
+     - The merge queue registers the freed count and a drop bit and adds them
+       after the registers, so the keep bit ends at one gate and each credit
+       pulse keeps its cycle. The take is still open. The scheduler never
+       takes in two consecutive cycles, so the data pick needs neither the
+       mask nor the same-cycle start, and the sign-off mutant check proved
+       that holding one bit of that mask open changes no output. Without
+       them the take only loads the pick's position registers, and the
+       testbench passes with the same pick order and figures. The mutant
+       check then draws the service pick's start mask instead, whose only
+       effect is the order of line actions, which the specification leaves
+       free, and it falls to 28 of 30, so the change is held back. The
+       flush copies into the service pick (-55.5 ps at its valid) are open
+       as well. Not yet placed.
+     - testbench (all runs), mutants, placed timing of the next flow run
