@@ -470,6 +470,8 @@ breaks one rule and must report the matching error.
        check then draws the service pick's start mask instead, whose only
        effect is the order of line actions, which the specification leaves
        free, and it falls to 28 of 30, so the change is held back. The
-       flush copies into the service pick (-55.5 ps at its valid) are open
-       as well. Not yet placed.
+       flush copies reached the service pick's valid at -55.5 ps. Its valid
+       is now the OR of the registered group's requests, ahead of the
+       member search, and its member and group registers (-42.6 and
+       -33.0 ps) are still open. Not yet placed.
      - testbench (all runs), mutants, placed timing of the next flow run

@@ -137,6 +137,7 @@ module round_robin #(
     reg  [GROUPS-1:0] group;
     wire [GROUPS-1:0] group_used;
     reg  [15:0]       member_next;
+    wire              pick_any;
     integer k;
 
     // Member stage. A registered group is read out first and searched once, and a
@@ -156,6 +157,9 @@ module round_robin #(
                 end
             end
             assign group_used = group;
+
+            // The first member is found exactly when the group has any
+            assign pick_any = |members;
         end else begin : g_direct
             always @* begin
                 member_next = 16'd0;
@@ -164,6 +168,7 @@ module round_robin #(
                 end
             end
             assign group_used = group_next;
+            assign pick_any = |group_any;
         end
     endgenerate
 
@@ -178,7 +183,7 @@ module round_robin #(
             last_member_hot <= 16'd0;
         end else begin
             group <= group_next;
-            pick_valid <= jump || ((REGISTERED_GROUP != 0) ? |member_next : |group_any);
+            pick_valid <= jump || pick_any;
             forced <= jump;
             if (advance) begin
                 last_group_hot <= pick_group;
