@@ -591,11 +591,26 @@ added after these registers on the way to the credit counter in ``link_rx``.
 The keep bit thus ends at a single gate, and the credit pulse leaves in the same
 cycle as it would from a registered sum.
 
-The data scheduler's take reaches every tracker entry and the round-robin
-search. It is the pick register's valid ANDed with one flop, which is set while
-no second half is due and an ``ltx_dat`` credit is left. The request and snoop
-response credit counters form both next counts from the count and the credit
-input, and the send from the lookup's decision selects one.
+The pick register is loaded in every cycle with the first ready line after the
+last line taken, searched in round-robin order over the entries in two levels of
+16. The search reads only the entries' ready flags and the picker's own
+registers, which hold the last line taken as a one-hot group and member. A line
+that becomes ready is in the pick register one cycle later.
+
+The data scheduler's take is the pick register's valid ANDed with one flop,
+which is set while no second half is due and an ``ltx_dat`` credit is left. It
+reaches every tracker entry, and in the picker it only loads the position
+registers. The taken line is not masked out of the search in its own cycle,
+because the scheduler never takes in two consecutive cycles. For example, a
+line taken in cycle t is still ready in that cycle, so the pick register shows
+it again in cycle t+1. In t+1 the second half of that line is due and the
+scheduler cannot take. The entry is in ``SEND`` from edge t+1, so the search of
+cycle t+1 loads the next line at edge t+2, in time for the next take. The same
+holds for a line loaded out of turn for a full set (see Full set).
+
+The request and snoop response credit counters form both next counts from the
+count and the credit input, and the send from the lookup's decision selects
+one.
 
 None of these registers moves a port event. Credit pulses, merged data and the
 room seen by each first beat keep the timing given above.

@@ -1166,7 +1166,8 @@ module line_tracker #(
     round_robin #(
         .WIDTH (ENTRIES),
         .INDEX (9),
-        .REGISTERED_GROUP (1)
+        .REGISTERED_GROUP (1),
+        .MASK_ACCEPTED (1)
     ) u_service_pick (
         .clk         (clk),
         .rst         (rst),
@@ -1184,7 +1185,8 @@ module line_tracker #(
     round_robin #(
         .WIDTH (ENTRIES),
         .INDEX (9),
-        .REGISTERED_GROUP (0)
+        .REGISTERED_GROUP (0),
+        .MASK_ACCEPTED (0)
     ) u_data_pick (
         .clk         (clk),
         .rst         (rst),

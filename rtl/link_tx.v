@@ -133,9 +133,10 @@ module link_tx (
     reg       data_push;
     reg       data_zero;
 
-    // The take goes to every tracker entry and into the round-robin search, so the
+    // The take goes to every tracker entry and to the pick's position registers, so the
     // scheduler's side of it is one flop. credit_left is dat_credits != 0, and take_open
-    // is credit_left with no second half due.
+    // is credit_left with no second half due. take_open is never set in the cycle after
+    // a take, because the pick search does not mask the line it has just given.
     wire second_go = second_due && credit_left;
     wire second_next = pick_take || (second_due && !second_go);
     wire dat_spend = pick_take || second_go;

@@ -3,14 +3,19 @@
 // stage chooses the group that holds the first request after the last accepted pick.
 // With REGISTERED_GROUP the group choice is registered and the member is taken from
 // that group in the next cycle, which shortens the path at the cost of a cycle of
-// latency. An accepted pick is masked at once, because its request falls only at the
-// end of the cycle that accepts it. A jump loads the pick register with the given request
-// instead, and its acceptance leaves the round-robin position where it was.
+// latency. With MASK_ACCEPTED an accepted pick is masked at once, because its request
+// falls only at the end of the cycle that accepts it. Without it the accept only moves
+// the round-robin position, so the search sees registers and the request vector alone,
+// and the user must never accept in two consecutive cycles: the pick register then
+// holds a stale pick for the one cycle after an accept. A jump loads the pick register
+// with the given request instead, and its acceptance leaves the round-robin position
+// where it was.
 module round_robin #(
     parameter WIDTH = 256,
     parameter INDEX = 9,
     parameter GROUPS = WIDTH / 16,
-    parameter REGISTERED_GROUP = 1
+    parameter REGISTERED_GROUP = 1,
+    parameter MASK_ACCEPTED = 1
 ) (
     input  wire              clk,
     input  wire              rst,
@@ -32,8 +37,10 @@ module round_robin #(
     reg  [15:0]       last_member_hot;
     reg               forced;
     wire              advance = accept && !forced;
-    wire [GROUPS-1:0] group_last = advance ? pick_group : last_group_hot;
-    wire [15:0]       member_last = advance ? pick_member : last_member_hot;
+    wire              taken_now = MASK_ACCEPTED != 0 && accept;
+    wire              moved_now = taken_now && !forced;
+    wire [GROUPS-1:0] group_last = moved_now ? pick_group : last_group_hot;
+    wire [15:0]       member_last = moved_now ? pick_member : last_member_hot;
 
     // Lowest set bit, through a prefix OR of the bits below
     function [15:0] lowest16;
@@ -107,7 +114,7 @@ module round_robin #(
     genvar g;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : g_group
-            wire [15:0] open = request[16*g +: 16] & ~({16{accept && pick_group[g]}} & pick_member);
+            wire [15:0] open = request[16*g +: 16] & ~({16{taken_now && pick_group[g]}} & pick_member);
             wire [15:0] upper = open & member_above;
 
             assign group_open[16*g +: 16] = open;
@@ -129,9 +136,10 @@ module round_robin #(
         end
     end
 
-    wire [GROUPS-1:0] upper_groups = group_any & group_above;
-    wire [GROUPS-1:0] group_next = (|group_more)   ? group_more
-                                 : (|upper_groups) ? lowest_group(upper_groups)
+    // The group holding more requests above the last pick is the last group itself, below
+    // every upper group, so one search over both finds the next group before the wrap.
+    wire [GROUPS-1:0] upper_groups = (group_any & group_above) | group_more;
+    wire [GROUPS-1:0] group_next = (|upper_groups) ? lowest_group(upper_groups)
                                  :                   lowest_group(group_any);
 
     reg  [GROUPS-1:0] group;
