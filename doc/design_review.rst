@@ -461,15 +461,16 @@ breaks one rule and must report the matching error.
      - serious
      - The merge queue registers the freed count and a drop bit and adds them
        after the registers, so the keep bit ends at one gate and each credit
-       pulse keeps its cycle. The take is still open. The scheduler never
-       takes in two consecutive cycles, so the data pick needs neither the
-       mask nor the same-cycle start, and the sign-off mutant check proved
-       that holding one bit of that mask open changes no output. Without
-       them the take only loads the pick's position registers, and the
-       testbench passes with the same pick order and figures. The mutant
-       check then draws the service pick's start mask instead, whose only
-       effect is the order of line actions, which the specification leaves
-       free, and it falls to 28 of 30, so the change is held back. The
+       pulse keeps its cycle. The scheduler never takes in two consecutive
+       cycles, so the data pick needs neither the mask nor the same-cycle
+       start, and the sign-off mutant check proved that holding one bit of
+       that mask open changes no output. Without them (MASK_ACCEPTED 0) the
+       take only loads the pick's position registers, and the testbench
+       passes with the same pick order and figures. The mutant check then
+       draws the service pick's start mask instead, whose only effect is
+       the order of line actions, which the specification leaves free, and
+       that mutant survives (28 of 30). It stays listed as a survivor until
+       the testbench can see a starved line. The
        flush copies reached the service pick's valid at -55.5 ps. Its valid
        is now the OR of the registered group's requests, ahead of the
        member search, and its member and group registers (-42.6 and
