@@ -358,7 +358,7 @@ breaks one rule and must report the matching error.
        endpoints from 4,584 to 1,260. The select stage's full-set cancel, the
        decide stage's tail into the request port and two unregistered
        broadcasts to the entries (the decide-stage operation and the leaving
-       transaction ID) are still open.
+       transaction ID) are taken up in R34.
      - ``make model`` (pipeline with the write stage, fault runs
        pipeline-spacing, pipeline-forward, pipeline-conflict-hold and
        pipeline-freed), placed timing of run 7, bench run of the four-stage lookup
@@ -450,3 +450,19 @@ breaks one rule and must report the matching error.
        latches by name.
      - ``scripts/scan_shift`` (chains through the latches), clock tree and
        timing of run 7
+   * - R34 last long tracker paths at placement
+     - Placed in run 7 at the slow corner, ``clk_core`` misses by up to
+       193.8 ps on 1,260 endpoints, and the large groups are in the tracker.
+       The leaving TXID ran through a decoder and a select of the parked flags
+       over all entries into every entry's phase (-158.0 ps, 516 endpoints).
+       The choice of a parked answer, which depends on the operation in
+       decide, reached every entry through an unregistered decoder (-170.9 ps).
+     - serious
+     - The leaving line and the parked answer reach the entries from a decode
+       register of one flop per entry. The leave is decoded from the data
+       scheduler's data stage and lands in the same cycle as before. The
+       answer lands one cycle after it is written, and decide also ignores a
+       line answered in the cycle before. A line waiting behind a leaving line
+       reads the parked flag of that entry, in its own set. Not yet placed.
+     - ``make model`` (pipeline with the delayed answer, fault run
+       pipeline-answered), testbench (all runs), mutants

@@ -231,10 +231,10 @@ snoop, and whether a younger line to the same address waits behind it.
 A line's data is ready when its beat is in the buffer and, for RD_OWN_DATA, both
 host beats are in the merge queue. A line is freed after its second beat has
 entered the ``ltx_dat`` port register, and its slot is released when that half
-is read. A line with a snoop parked on it keeps its entry until the answer has
-been written, so that a younger line to the same address never sends its
-request ahead of that answer (the answer would make the younger request
-stale).
+is read. A line with a snoop parked on it keeps its entry until the cycle after
+its answer has been written, so that a younger line to the same address never
+sends its request ahead of that answer (the answer would make the younger
+request stale).
 
 Lookup pipeline
 ---------------
@@ -265,8 +265,8 @@ registers the line's tag and steering tag from the macro word of its way. In
 parallel it reads the flags of the set's entries through a 64:1 select per
 way, driven by the one-hot set register, and registers them together with the
 events of the same cycle that touch the set (GNT, CMP, host data beat, write
-data arrival, data scheduler take, line leaving, parked answer written, the
-flush) and the write stage's command for the set, if there is one.
+data arrival, data scheduler take, line leaving, parked answer reaching its
+entry, the flush) and the write stage's command for the set, if there is one.
 
 Decide works from registers only. It first brings the gathered flags of each
 way forward by one cycle, applying the registered command and events with the
@@ -275,9 +275,9 @@ stands at the start of the decision cycle. Then it makes the decision, and at
 the end of the cycle it writes the ``ltx_req`` or ``ltx_rsp`` port register, the
 tag write register, the order queue, the hold table, the park table and the
 write stage. Link responses and data events of the decision cycle itself are
-handled as before: a line that leaves, or whose parked answer is written, in
-the decision cycle is not matched, and the rules of the entries below settle
-the rest.
+handled as before. A line that leaves in the decision cycle is not matched, nor
+is a line whose parked answer is written in the decision cycle or the cycle
+before, and the rules of the entries below settle the rest.
 
 Write holds the decision as a command for at most one entry of each way
 (allocate, follow, park, conflict, or request sent), with its own one-hot set
@@ -299,6 +299,18 @@ The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a
 cycle in which decide holds no snoop, and only while a credit is left beyond
 the one held for a snoop in compare.
+
+Two events reach every entry from a decode register of one flop per entry, so
+no decoder or select sits between a shared register and the entry flops. The
+line that leaves is decoded from the data scheduler's data stage into that
+register at the same edge at which its TXID enters ``done_txid``, so the leave
+lands in the same cycle as before. A parked answer is decoded at the edge that
+writes it into ``ltx_rsp``, because the choice to write it depends on the
+operation in decide, and the entry takes it one cycle later. That is why decide
+also ignores a line whose answer was written in the cycle before. A line
+waiting behind a leaving line reads the parked flag of the leaving entry
+directly, since both are in one set, and that leave does not release it when
+a snoop is parked on the line or a park lands on it in that cycle.
 
 Same-set spacing
 ----------------
@@ -438,9 +450,9 @@ the one way to an address that is not in ``WAIT``.
 
 * A new line to an address already in flight takes its own way in ``WAIT``,
   behind the youngest line to that address. It moves to ``ISSUE`` when that
-  line's entry is freed (or its parked answer has been written), and only then
-  sends its request, in a later cycle than the older line's last beat. It does
-  not stall the pipeline.
+  line's entry is freed (one cycle after its parked answer has been written),
+  and only then sends its request, in a later cycle than the older line's last
+  beat. It does not stall the pipeline.
 * A snoop is resolved against the oldest matching way.
 * A snoop that misses, or hits a line in ``ISSUE``, ``STALE`` or
   ``EVICTING``, or a push line, is answered RSP_I at once. It changes nothing,
@@ -1086,11 +1098,13 @@ model follows the build in the tag write one edge after the decision, the two
 compares against tags in flight, the entry write one edge after the tag write
 with its order against the events of that cycle, the same-set spacing, the
 cancel of the lines behind a full set, and the parked answers written from the
-park table with their ``ltx_rsp`` credits. It found no counterexample in the
-three-stage lookup or in the four-stage lookup. With the entry written a cycle
-late, a decision that matched a line leaving in its own cycle would leave the
-new line waiting for a leave that has already happened, so that rule is now
-needed for progress as well as for the address of the request.
+park table with their ``ltx_rsp`` credits and taken by the entry a cycle later.
+It found no counterexample in the three-stage lookup or in the four-stage
+lookup. With the entry written a cycle late, a decision that matched a line
+leaving in its own cycle would leave the new line waiting for a leave that has
+already happened, so that rule is now needed for progress as well as for the
+address of the request. The same holds for a line whose parked answer was
+written in the cycle before the decision.
 
 
 Floorplan

@@ -20,6 +20,7 @@ const
   FLAGS_FORWARD: true;
   CONFLICT_HOLDS_LINE: true;
   FREED_LINE_MISSES: true;
+  ANSWERED_LINE_MISSES: true;
   MEET_RULE: 0;
   CANCEL_BEHIND_FULL_SET: true;
   PARK_WAITS_FOR_SNOOP: true;
@@ -40,7 +41,7 @@ type
   Credits: 0 .. RSP_CREDITS;
   Conflicts: 0 .. 2;
 
-  State: enum { WAITING, REQ, OWNED, STALE, READY, LEAVING, PUSHING, ANSWERING };
+  State: enum { WAITING, REQ, OWNED, STALE, READY, LEAVING, PUSHING, ANSWERING, ANSWERED };
   OpKind: enum { SNOOP, LINE, REISSUE };
   CommandKind: enum { ALLOC, PARK, CONFLICT, SERVICE };
   LineStatus: enum { QUEUED, TRACKED, DONE };
@@ -453,6 +454,16 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     if park_send & FREED_LINE_MISSES then
       freed[park_way] := true;
     end;
+    -- An entry takes its parked answer one cycle after the answer is written,
+    -- and decide does not match it in that cycle either.
+    for w: Way do
+      if ANSWERED_LINE_MISSES & ways[w].valid & ways[w].state = ANSWERED then
+        freed[w] := true;
+      end;
+    end;
+    cover "lookup meets a line whose parked answer was written in the cycle before"
+      LINES < 2 | (decide.valid & decide.kind != REISSUE & exists w: Way do
+                     ways[w].valid & ways[w].state = ANSWERED & decide.equal[w] end);
 
     -- decide stage: registered match and flags, answers and requests at once,
     -- the entry's update in the write stage
@@ -703,7 +714,12 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       cover "parked answer beside a snoop in compare"
         RSP_CREDITS < 2 | snoop_count(compare) = 1;
       answer(ways[park_way].park_id);
-      release(park_way, next);
+      next[park_way].state := ANSWERED;
+    end;
+    for w: Way do
+      if ways[w].valid & ways[w].state = ANSWERED then
+        release(w, next);
+      end;
     end;
 
     -- sets with a line freed in this cycle

@@ -299,6 +299,8 @@ module aqaba_wpa #(
     wire         done_valid;
     wire [8:0]   done_txid;
     wire [5:0]   done_desc;
+    wire         done_next_valid;
+    wire [8:0]   done_next_txid;
     wire         tx_idle;
     wire         purge_valid;
     wire [8:0]   purge_txid;
@@ -367,6 +369,8 @@ module aqaba_wpa #(
         .done_valid     (done_valid),
         .done_txid      (done_txid),
         .done_desc      (done_desc),
+        .done_next_valid (done_next_valid),
+        .done_next_txid (done_next_txid),
         .tx_idle        (tx_idle),
         .purge_valid    (purge_valid),
         .purge_txid     (purge_txid),
@@ -462,6 +466,8 @@ module aqaba_wpa #(
         .done_valid     (done_valid),
         .done_txid      (done_txid),
         .done_desc      (done_desc),
+        .done_next_valid (done_next_valid),
+        .done_next_txid (done_next_txid),
         .release_valid  (release_valid),
         .release_slot0  (release_slot0),
         .release_slot1  (release_slot1),

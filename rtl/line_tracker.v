@@ -72,6 +72,8 @@ module line_tracker #(
     input  wire        done_valid,
     input  wire [8:0]  done_txid,
     input  wire [5:0]  done_desc,
+    input  wire        done_next_valid,
+    input  wire [8:0]  done_next_txid,
     input  wire        tx_idle,
 
     output reg         purge_valid,
@@ -372,6 +374,15 @@ module line_tracker #(
     wire       order_full;
     wire       done_parked;
 
+    // The leaving line is decoded from link_tx's data stage into one flop per entry, so
+    // it reaches the entries at the same edge as done_txid. A parked answer is decoded
+    // the same way from the cycle in which it is written, so its entry takes it one
+    // cycle later.
+    reg [ENTRIES-1:0] done_hot;
+    reg [ENTRIES-1:0] answer_hot;
+    reg        answer_valid;
+    reg  [8:0] answer_txid;
+
     // Parked snoop answers, sent when the decision stage holds no snoop
     wire park_ready;
     wire [1:0] park_opcode;
@@ -569,7 +580,7 @@ module line_tracker #(
                 s2_arrive[w] <= order_event && order_txid == txid;
                 s2_take[w] <= pick_take && pick_txid == txid;
                 s2_done[w] <= done_valid && done_txid == txid;
-                s2_answered[w] <= park_send && park_txid == txid;
+                s2_answered[w] <= answer_valid && answer_txid == txid;
                 s2_alloc[w] <= s3_alloc[w] && s3_set == s1_set;
                 s2_follow[w] <= s3_follow[w] && s3_set == s1_set;
                 s2_park[w] <= s3_park[w] && s3_set == s1_set;
@@ -607,9 +618,11 @@ module line_tracker #(
                                     : kind != PUSH                    ? 3'd2
                                     :                                   3'd3;
 
-            // A line freed in this cycle no longer counts as a match
+            // A line freed in this cycle, or whose parked answer is written in this cycle
+            // or the one before, no longer counts as a match
             wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s2_set};
-            wire answer_here = park_send && park_txid == {WAY, s2_set};
+            wire answer_here = (park_send && park_txid == {WAY, s2_set})
+                             || (answer_valid && answer_txid == {WAY, s2_set});
             assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && s2_equal[w];
             assign way_oldest[w] = way_hit[w] && !way_waiting[w];
             assign way_youngest[w] = way_hit[w] && !way_follower[w];
@@ -765,9 +778,8 @@ module line_tracker #(
     assign rsp_out_snpid = respond_now ? s2_snpid : park_snpid;
     assign snoop_answered = rsp_out_valid;
 
-    // Lines leaving, and parked lines answered, release the line waiting behind them. A park
-    // decided in the previous cycle reaches its entry in this one, together with a leave of
-    // that line, so that leave must not release the line behind it.
+    // A leave wakes the held lines of its set only if no snoop is parked on the line. A park
+    // decided in the previous cycle reaches its entry in this one, together with that leave.
     wire done_parked_entry;
     assign done_parked = done_parked_entry || (s3_parked && s3_parked_txid == done_txid);
 
@@ -881,7 +893,7 @@ module line_tracker #(
             wire take_line = s2_new_line && hold_room && hold_free == w;
             wire [5:0] watched_set = allocate ? s2_set : held_set[w];
             wire freed = (done_valid && !done_parked && done_txid[5:0] == watched_set)
-                       || (park_send && park_txid[5:0] == watched_set);
+                       || (answer_valid && answer_txid[5:0] == watched_set);
             wire commit = held_commit && s2_hold == w;
             wire late = s2_held_line && held_late && s2_hold == w;
             wire retried = s0_held && retry_hold == w;
@@ -962,11 +974,6 @@ module line_tracker #(
     wire [WAYS-1:0] beat_way;
     wire [63:0]     arrive_set;
     wire [WAYS-1:0] arrive_way;
-    wire [63:0]     done_set;
-    wire [WAYS-1:0] done_way;
-    wire [63:0]     leave_set;
-    wire [63:0]     answer_set;
-    wire [WAYS-1:0] answer_way;
 
     txid_decode #(
         .TRACKER_WAYS (WAYS)
@@ -1004,25 +1011,21 @@ module line_tracker #(
         .way_hot (arrive_way)
     );
 
-    txid_decode #(
-        .TRACKER_WAYS (WAYS)
-    ) u_done_decode (
-        .valid   (done_valid),
-        .txid    (done_txid),
-        .set_hot (done_set),
-        .way_hot (done_way)
-    );
-
-    assign leave_set = done_parked ? 64'd0 : done_set;
-
-    txid_decode #(
-        .TRACKER_WAYS (WAYS)
-    ) u_answer_decode (
-        .valid   (park_send),
-        .txid    (park_txid),
-        .set_hot (answer_set),
-        .way_hot (answer_way)
-    );
+    integer d;
+    always @(posedge clk) begin
+        if (rst) begin
+            done_hot <= {ENTRIES{1'b0}};
+            answer_hot <= {ENTRIES{1'b0}};
+            answer_valid <= 1'b0;
+        end else begin
+            for (d = 0; d < ENTRIES; d = d + 1) begin
+                done_hot[d] <= done_next_valid && done_next_txid == d[8:0];
+                answer_hot[d] <= park_send && park_txid == d[8:0];
+            end
+            answer_valid <= park_send;
+        end
+        answer_txid <= park_txid;
+    end
 
     // Flush copies, one for each group of 16 entries. Each is loaded exactly as the
     // sequencer's own flush register, so the entries see the flush in the same cycle
@@ -1086,8 +1089,17 @@ module line_tracker #(
             for (s = 0; s < 64; s = s + 1) begin : g_sets
                 localparam integer POSITION = w * 64 + s;
                 wire in_set = s3_set_hot[POSITION];
-                wire [WAYS-1:0] set_freed = ({WAYS{leave_set[s]}} & done_way)
-                                          | ({WAYS{answer_set[s]}} & answer_way);
+                wire [WAYS-1:0] set_freed;
+
+                // Lines of the set freed in this cycle. A leave does not free a line
+                // that has a parked snoop, or one that a park lands on in this cycle.
+                genvar u;
+                for (u = 0; u < WAYS; u = u + 1) begin : g_freed
+                    localparam integer SIBLING = u * 64 + s;
+                    assign set_freed[u] = (done_hot[SIBLING] && !entry_parked[SIBLING]
+                                           && !(s3_set_hot[SIBLING] && s3_park[u]))
+                                        || answer_hot[SIBLING];
+                end
 
                 line_entry #(
                     .TRACKER_WAYS (WAYS)
@@ -1114,8 +1126,8 @@ module line_tracker #(
                     .arrive_slot    (order_slot),
                     .arrive_full    (order_full),
                     .take           (pick_take && data_group[POSITION / 16] && data_member[POSITION % 16]),
-                    .done           (done_set[s] && done_way[w]),
-                    .answered       (answer_set[s] && answer_way[w]),
+                    .done           (done_hot[POSITION]),
+                    .answered       (answer_hot[POSITION]),
                     .set_freed      (set_freed),
                     .valid          (entry_valid[POSITION]),
                     .phase          (entry_flags[FLAGS*POSITION + 11 +: 3]),
@@ -1145,17 +1157,15 @@ module line_tracker #(
     // Entry flags at the TXIDs of this cycle's host beat and leaving line
     wire [WAYS-1:0] beat_keeps;
     wire [WAYS-1:0] beat_firsts;
-    wire [WAYS-1:0] done_parks;
 
     generate
         for (w = 0; w < WAYS; w = w + 1) begin : g_flags
             assign beat_keeps[w] = beat_way[w] && |(entry_keep[64*w +: 64] & beat_set);
             assign beat_firsts[w] = beat_way[w] && |(entry_first[64*w +: 64] & beat_set);
-            assign done_parks[w] = done_way[w] && |(entry_parked[64*w +: 64] & done_set);
         end
     endgenerate
 
-    assign done_parked_entry = |done_parks;
+    assign done_parked_entry = |(done_hot & entry_parked);
     assign beat_keep = |beat_keeps && (beat_room || !(|beat_firsts));
 
     // Pickers for address-needing requests and for lines ready to leave

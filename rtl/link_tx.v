@@ -41,6 +41,8 @@ module link_tx (
     output reg          done_valid,
     output reg  [8:0]   done_txid,
     output reg  [5:0]   done_desc,
+    output wire         done_next_valid,
+    output wire [8:0]   done_next_txid,
     output reg  [1:0]   release_valid,
     output reg  [6:0]   release_slot0,
     output reg  [6:0]   release_slot1,
@@ -146,6 +148,10 @@ module link_tx (
     assign merge_beat = rd_beat;
     assign idle = !second_due && !read_valid && !data_valid;
 
+    // Line leaving at the next edge, for the tracker's registered decode of done_txid
+    assign done_next_valid = data_valid && data_beat;
+    assign done_next_txid = data_txid;
+
     // A push that leaves during a flush carries no data and no enables
     wire take_zero = flush && pick_kind == PUSH;
 
@@ -167,7 +173,7 @@ module link_tx (
             read_valid <= pick_take || second_go;
             rd_en <= pick_take ? !take_zero : second_go && !read_zero;
             data_valid <= read_valid;
-            done_valid <= data_valid && data_beat;
+            done_valid <= done_next_valid;
         end
         if (pick_take) begin
             read_txid <= pick_txid;
