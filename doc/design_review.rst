@@ -457,12 +457,17 @@ breaks one rule and must report the matching error.
        over all entries into every entry's phase (-158.0 ps, 516 endpoints).
        The choice of a parked answer, which depends on the operation in
        decide, reached every entry through an unregistered decoder (-170.9 ps).
+       The full-set cancel register chose the line queue record ahead of the
+       set hash and the macro address (-193.8 ps, 64 endpoints).
      - serious
      - The leaving line and the parked answer reach the entries from a decode
        register of one flop per entry. The leave is decoded from the data
        scheduler's data stage and lands in the same cycle as before. The
        answer lands one cycle after it is written, and decide also ignores a
        line answered in the cycle before. A line waiting behind a leaving line
-       reads the parked flag of that entry, in its own set. Not yet placed.
+       reads the parked flag of that entry, in its own set. Select counts the
+       new lines in compare and decide from two registers loaded with each
+       cycle's cancel, and hashes the three queue records before the count
+       picks one. Not yet placed.
      - ``make model`` (pipeline with the delayed answer, fault run
        pipeline-answered), testbench (all runs), mutants

@@ -293,7 +293,15 @@ taken from the line queue. The line behind it in compare is cancelled in the
 same cycle, and the new line that select took in that cycle is cancelled one
 cycle later, so select never waits for the decision. All of them look up again
 in order, and a line that waits for a full set is tried every third cycle. A
-flush cancels a new line in compare in the same way.
+flush cancels a new line in compare in the same way. Select counts the new
+lines in compare and decide that will not be cancelled from two registers,
+which are loaded at the end of each cycle with that cycle's cancel, so the
+cancel does not run through select into the macro address. A new line is
+counted in compare when select took it in the cycle before and that cycle's
+cancel did not hit it, and in decide when it was counted in compare in the
+cycle before and neither the flush nor that cycle's cancel took it, which is
+the count the stages themselves give. The sets of the three queue records are
+hashed and compared with the set in compare before the count picks one of them.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a

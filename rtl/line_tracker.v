@@ -255,6 +255,8 @@ module line_tracker #(
     reg         s2_held;
     reg  [HOLD_BITS-1:0] s2_hold;
     reg         line_failed;
+    reg         s1_from_queue;
+    reg         s2_from_queue;
 
     // Flags of the set's entries in the compare cycle, with that cycle's events and command
     reg  [FLAGS*WAYS-1:0] s2_flags;
@@ -1281,24 +1283,34 @@ module line_tracker #(
     wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line};
     wire rsp_room = rsp_credits > {4'd0, rsp_held};
     wire req_room = req_credits > {4'd0, req_held};
-    wire [1:0] lines_in_flight = {1'b0, s1_is_line && !s1_held && !line_failed} + {1'b0, s2_new_line};
+    wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};
     wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
     wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
 
+    // The set of each of the three queue records is hashed and checked against compare
+    // before the count picks one.
+    wire [5:0] head_set = set_hash(head_line[41:0]);
+    wire [5:0] next_set = set_hash(next_line[41:0]);
+    wire [5:0] third_set = set_hash(third_line[41:0]);
+
     reg [65:0] queue_record;
+    reg [5:0] queue_set;
     reg line_present;
     always @* begin
         case (lines_in_flight)
             2'd0: begin
                 queue_record = head_line;
+                queue_set = head_set;
                 line_present = head_valid;
             end
             2'd1: begin
                 queue_record = next_line;
+                queue_set = next_set;
                 line_present = next_valid;
             end
             default: begin
                 queue_record = third_line;
+                queue_set = third_set;
                 line_present = third_valid;
             end
         endcase
@@ -1306,7 +1318,6 @@ module line_tracker #(
 
     wire [5:0] snoop_set = set_hash(snoop_addr);
     wire [5:0] retry_set = held_set[retry_hold];
-    wire [5:0] queue_set = set_hash(queue_record[41:0]);
     wire snoop_busy = s1_valid && s1_set == snoop_set;
     wire service_busy = s1_valid && s1_set == service_pick[5:0];
     wire retry_busy = s1_valid && s1_set == retry_set;
@@ -1354,14 +1365,20 @@ module line_tracker #(
     // A new line that finds its set full with the hold table full stays at the head of the
     // line queue. The new line behind it in compare is cancelled at once, and the one that
     // select took in the same cycle is cancelled a cycle later, so that select does not
-    // wait for the decision. All of them then look up again in order.
+    // wait for the decision. All of them then look up again in order. Select counts the
+    // new lines in compare and decide that will not be cancelled from two registers,
+    // loaded with the cancel of the cycle before, so line_failed stays out of select.
     always @(posedge clk) begin
         if (rst) begin
             s2_valid <= 1'b0;
             line_failed <= 1'b0;
+            s1_from_queue <= 1'b0;
+            s2_from_queue <= 1'b0;
         end else begin
             s2_valid <= s1_valid && !(s1_is_line && (flush || (!s1_held && (line_fail || line_failed))));
             line_failed <= line_fail;
+            s1_from_queue <= s0_line && !line_fail;
+            s2_from_queue <= s1_from_queue && !flush && !line_fail;
         end
         s2_op <= s1_op;
         s2_set <= s1_set;
