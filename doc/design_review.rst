@@ -458,7 +458,10 @@ breaks one rule and must report the matching error.
        The choice of a parked answer, which depends on the operation in
        decide, reached every entry through an unregistered decoder (-170.9 ps).
        The full-set cancel register chose the line queue record ahead of the
-       set hash and the macro address (-193.8 ps, 64 endpoints).
+       set hash and the macro address (-193.8 ps, 64 endpoints). The decision
+       ran the full phase of each way through the set-full test into the
+       request port (-188.4 ps), the request credit counter (-168.5 ps) and the
+       write stage, tag write and hold table registers (-170.1 to -76.0 ps).
      - serious
      - The leaving line and the parked answer reach the entries from a decode
        register of one flop per entry. The leave is decoded from the data
@@ -468,6 +471,12 @@ breaks one rule and must report the matching error.
        reads the parked flag of that entry, in its own set. Select counts the
        new lines in compare and decide from two registers loaded with each
        cycle's cancel, and hashes the three queue records before the count
-       picks one. Not yet placed.
+       picks one. Line decisions take a short form of each way's validity
+       without the flush, which cannot meet a line in decide, and the request
+       credit counter takes the credit from a register one cycle after the
+       port register, with select holding that credit back meanwhile. Snoop and
+       line action decisions still use the full phase, so the request port
+       register and the write stage's park, conflict and service bits keep a
+       deep path. Not yet placed.
      - ``make model`` (pipeline with the delayed answer, fault run
        pipeline-answered), testbench (all runs), mutants

@@ -251,9 +251,11 @@ line in ``ISSUE``: a reissue after a conflict, the request of a line leaving
 ``WAIT``, an EVICT, the request after a CMP, and a fallback PUSH request. The
 link credit for the message is reserved in select, counting the operations
 already in compare and decide, so an operation that will send a message is
-selected only while a credit is free for it. A new line is also held back while
-the lookahead limit is reached. Select never takes an operation whose set is
-the set of the operation in compare (see Same-set spacing below). Such an
+selected only while a credit is free for it. The ``ltx_req`` credit counter
+takes a request's credit one cycle after the request enters its port register,
+so select also counts a request in that register. A new line is also held back
+while the lookahead limit is reached. Select never takes an operation whose set
+is the set of the operation in compare (see Same-set spacing below). Such an
 operation waits, and the next one in priority order can go instead. At the end
 of the cycle select also registers its set as a one-hot decode, one copy per
 way, for the compare stage.
@@ -278,6 +280,17 @@ write stage. Link responses and data events of the decision cycle itself are
 handled as before. A line that leaves in the decision cycle is not matched, nor
 is a line whose parked answer is written in the decision cycle or the cycle
 before, and the rules of the entries below settle the rest.
+
+A new or held line never reaches decide in the cycle after a flush cycle,
+because the flush cancels it in compare. Its decision (set full, free way, line
+to wait behind, hold) therefore takes the validity of each way in a short form
+that leaves the flush out. A way is free at the start of the decision cycle
+when it was free in the compare cycle and no allocation, line action, conflict
+or take reached it, or when it left or had its parked answer taken without a
+parked snoop left on it, or when a line action gave up a ready line with a
+parked snoop. This is the full rule of the entry with the flush taken out, and
+it is a few gates deep, far less than the full phase. Snoops and line actions
+still use the full phase.
 
 Write holds the decision as a command for at most one entry of each way
 (allocate, follow, park, conflict, or request sent), with its own one-hot set
@@ -611,7 +624,9 @@ The data scheduler's take reaches every tracker entry and the round-robin
 search. It is the pick register's valid ANDed with one flop, which is set while
 no second half is due and an ``ltx_dat`` credit is left. The request and snoop
 response credit counters form both next counts from the count and the credit
-input, and the send from the lookup's decision selects one.
+input, and the send selects one. The snoop response counter takes the send from
+the lookup's decision, and the request counter takes it one cycle later from a
+register loaded beside the ``ltx_req`` port register.
 
 None of these registers moves a port event. Credit pulses, merged data and the
 room seen by each first beat keep the timing given above.

@@ -280,6 +280,7 @@ module aqaba_wpa #(
     wire         snoop_answered;
     wire [3:0]   dat_returns;
     wire [5:0]   req_credits;
+    wire         req_sent;
     wire [5:0]   rsp_credits;
     wire         req_valid;
     wire         req_load;
@@ -350,6 +351,7 @@ module aqaba_wpa #(
         .snoop_take     (snoop_take),
         .snoop_answered (snoop_answered),
         .req_credits    (req_credits),
+        .req_sent       (req_sent),
         .rsp_credits    (rsp_credits),
         .req_valid      (req_valid),
         .req_load       (req_load),
@@ -448,6 +450,7 @@ module aqaba_wpa #(
         .rsp_opcode     (rsp_out_opcode),
         .rsp_snpid      (rsp_out_snpid),
         .req_credits    (req_credits),
+        .req_sent       (req_sent),
         .rsp_credits    (rsp_credits),
         .pick_valid     (pick_valid),
         .pick_txid      (pick_txid),

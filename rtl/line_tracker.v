@@ -52,6 +52,7 @@ module line_tracker #(
     output wire        snoop_answered,
 
     input  wire [5:0]  req_credits,
+    input  wire        req_sent,
     input  wire [5:0]  rsp_credits,
     output wire        req_valid,
     output wire        req_load,
@@ -362,8 +363,10 @@ module line_tracker #(
     wire [3*WAYS-1:0] way_op;
     wire [WAYS-1:0] way_hit;
     wire [WAYS-1:0] way_oldest;
-    wire [WAYS-1:0] way_youngest;
     wire [WAYS-1:0] way_free;
+    wire [WAYS-1:0] way_live;
+    wire [WAYS-1:0] line_hit;
+    wire [WAYS-1:0] line_youngest;
     wire [WAYS-1:0] way_service;
 
     wire s0_go;
@@ -627,7 +630,21 @@ module line_tracker #(
                              || (answer_valid && answer_txid == {WAY, s2_set});
             assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && s2_equal[w];
             assign way_oldest[w] = way_hit[w] && !way_waiting[w];
-            assign way_youngest[w] = way_hit[w] && !way_follower[w];
+
+            // Valid at the start of the decision cycle, leaving out the flush. A new or held
+            // line is never in decide in the cycle after a flush cycle, so the line decisions
+            // take this short form instead of the full phase.
+            wire [2:0] gathered_phase = s2_flags[FLAGS*w + 11 +: 3];
+            wire gathered_parked = s2_flags[FLAGS*w + 2];
+            wire parked_after = s2_park[w]
+                              || (!s2_alloc[w] && gathered_parked && !(s2_service[w] && gathered_phase == READY));
+            wire stays_free = !s2_conflict[w] && !s2_take[w]
+                            && (s2_service[w] ? (gathered_phase == READY && gathered_parked)
+                                              : (!s2_alloc[w] && gathered_phase == FREE));
+            assign way_live[w] = !(stays_free || (s2_done[w] && !parked_after)
+                                   || (s2_answered[w] && gathered_phase == SEND));
+            assign line_hit[w] = way_live[w] && !leave_here && !answer_here && s2_equal[w];
+            assign line_youngest[w] = line_hit[w] && !way_follower[w];
             assign way_service[w] = s2_way == w;
 
             tag_ram u_tag_ram (
@@ -652,13 +669,13 @@ module line_tracker #(
     end
 
     // Decision stage
-    assign way_free = ~way_valid & (way_valid + {{(WAYS-1){1'b0}}, 1'b1});
+    assign way_free = ~way_live & (way_live + {{(WAYS-1){1'b0}}, 1'b1});
 
-    wire set_full = &way_valid;
+    wire set_full = &way_live;
     wire [2:0] free_way = way_index(way_free);
-    wire [2:0] leader_way = way_index(way_youngest);
+    wire [2:0] leader_way = way_index(line_youngest);
     wire [2:0] oldest_way = way_index(way_oldest);
-    wire line_waits = |way_hit;
+    wire line_waits = |line_hit;
 
     wire data_ahead;
     wire ahead_full;
@@ -756,7 +773,7 @@ module line_tracker #(
 
     // Commands for the write stage, at most one for each way
     wire [WAYS-1:0] alloc_hot = line_commit ? way_free : {WAYS{1'b0}};
-    wire [WAYS-1:0] follow_hot = (line_commit && line_waits) ? way_youngest : {WAYS{1'b0}};
+    wire [WAYS-1:0] follow_hot = (line_commit && line_waits) ? line_youngest : {WAYS{1'b0}};
     wire [WAYS-1:0] park_hot = snoop_park ? way_oldest : {WAYS{1'b0}};
     wire [WAYS-1:0] conflict_hot = snoop_conflict ? way_oldest : {WAYS{1'b0}};
     wire [WAYS-1:0] service_hot = service_live ? way_service : {WAYS{1'b0}};
@@ -1276,11 +1293,13 @@ module line_tracker #(
 
     // Select stage: snoops first, then address-needing requests, then a held line, then
     // new lines. Link credits are held back for the operations already in the compare
-    // and decision stages. New lines in those stages are read from the queue ahead of
-    // the next one. An operation whose set is in compare waits, and the next one in
-    // priority may go instead.
+    // and decision stages, and for a request in the ltx_req port register, whose credit
+    // the counter takes one cycle late. New lines in those stages are read from the
+    // queue ahead of the next one. An operation whose set is in compare waits, and the
+    // next one in priority may go instead.
     wire [1:0] rsp_held = {1'b0, s1_is_snoop} + {1'b0, s2_is_snoop || park_send};
-    wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line};
+    wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line}
+                        + {1'b0, req_sent};
     wire rsp_room = rsp_credits > {4'd0, rsp_held};
     wire req_room = req_credits > {4'd0, req_held};
     wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};

@@ -20,6 +20,7 @@ module link_tx (
     input  wire [1:0]   rsp_opcode,
     input  wire [7:0]   rsp_snpid,
     output reg  [5:0]   req_credits,
+    output reg          req_sent,
     output reg  [5:0]   rsp_credits,
 
     input  wire         pick_valid,
@@ -91,10 +92,11 @@ module link_tx (
         ltx_req_steer <= req_steer;
     end
 
-    // Credit counters. The sends come late from the lookup's decision stage, so both
-    // next counts are formed from the count and the credit pin, and a send picks one.
-    // Synthesis keeps the four sums as nets, so that it cannot fold the send back
-    // into the adders.
+    // Credit counters. Both next counts are formed from the count and the credit pin,
+    // and a send picks one. A request's credit is taken one cycle after it enters the
+    // port register, from req_sent, because the decision comes too late for the
+    // counter. The tracker holds a credit back for that request meanwhile. Synthesis
+    // keeps the four sums as nets, so that it cannot fold the send back into the adders.
     (* keep *) wire [5:0] req_kept = req_credits + {5'd0, ltx_req_credit};
     (* keep *) wire [5:0] req_spent = req_kept - 6'd1;
     (* keep *) wire [5:0] rsp_kept = rsp_credits + {5'd0, ltx_rsp_credit};
@@ -104,12 +106,14 @@ module link_tx (
         if (rst) begin
             ltx_req_valid <= 1'b0;
             ltx_rsp_valid <= 1'b0;
+            req_sent <= 1'b0;
             req_credits <= 6'd0;
             rsp_credits <= 6'd0;
         end else begin
             ltx_req_valid <= req_valid;
             ltx_rsp_valid <= rsp_valid;
-            req_credits <= req_valid ? req_spent : req_kept;
+            req_sent <= req_valid;
+            req_credits <= req_sent ? req_spent : req_kept;
             rsp_credits <= rsp_valid ? rsp_spent : rsp_kept;
         end
         ltx_rsp_opcode <= rsp_opcode;
