@@ -465,18 +465,19 @@ breaks one rule and must report the matching error.
      - serious
      - The leaving line and the parked answer reach the entries from a decode
        register of one flop per entry. The leave is decoded from the data
-       scheduler's data stage and lands in the same cycle as before. The
-       answer lands one cycle after it is written, and decide also ignores a
-       line answered in the cycle before. A line waiting behind a leaving line
-       reads the parked flag of that entry, in its own set. Select counts the
-       new lines in compare and decide from two registers loaded with each
-       cycle's cancel, and hashes the three queue records before the count
-       picks one. Line decisions take a short form of each way's validity
-       without the flush, which cannot meet a line in decide, and the request
-       credit counter takes the credit from a register one cycle after the
-       port register, with select holding that credit back meanwhile. Snoop and
-       line action decisions still use the full phase, so the request port
-       register and the write stage's park, conflict and service bits keep a
-       deep path. Not yet placed.
+       scheduler's data stage and lands in the same cycle as before. The answer
+       lands one cycle after it is written, and decide also ignores a line
+       answered in the cycle before. A line waiting behind a leaving line reads
+       the parked flag of that entry, in its own set. Select counts the new
+       lines in compare and decide from two registers loaded with each cycle's
+       cancel, and hashes the three queue records before the count picks one.
+       Line decisions take a short form of each way's validity without the
+       flush, which cannot meet a line in decide, and the request credit
+       counter takes the credit from a register one cycle after the port
+       register, with select holding that credit back meanwhile. The line queue
+       forms both next counts, so the late pop only picks one. Snoop and line
+       action decisions still use the full phase, so the request port register
+       and the write stage's park, conflict and service bits keep a deep path.
+       Not yet placed.
      - ``make model`` (pipeline with the delayed answer, fault run
        pipeline-answered), testbench (all runs), mutants

@@ -79,6 +79,12 @@ module line_queue (
     assign next_line = head[0] ? even_read : odd_read;
     assign third_line = head[0] ? entries[66*(2*after_row + 1) +: 66] : entries[66*(2*after_row) +: 66];
 
+    // The pop comes late from the lookup's decision, so both next counts are formed
+    // first and the pop picks one. Synthesis keeps them as nets so that it cannot fold
+    // the pop back into the adder.
+    (* keep *) wire [3:0] count_kept = count + {2'b00, pushes};
+    (* keep *) wire [3:0] count_popped = count_kept - 4'd1;
+
     // Room is given only while six entries stay free, because up to two more
     // pairs can still arrive after room is withdrawn.
     always @(posedge clk) begin
@@ -97,7 +103,7 @@ module line_queue (
             if (pushes == 2'd2) begin
                 tail <= (tail_next == DEPTH - 1) ? 4'd0 : tail_next + 4'd1;
             end
-            count <= count + {2'b00, pushes} - {3'b000, pop};
+            count <= pop ? count_popped : count_kept;
             line_room <= (count <= 4'd6);
         end
     end
