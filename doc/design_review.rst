@@ -358,7 +358,7 @@ breaks one rule and must report the matching error.
        endpoints from 4,584 to 1,260. The select stage's full-set cancel, the
        decide stage's tail into the request port and two unregistered
        broadcasts to the entries (the decide-stage operation and the leaving
-       transaction ID) are still open.
+       transaction ID) are taken up in R35.
      - ``make model`` (pipeline with the write stage, fault runs
        pipeline-spacing, pipeline-forward, pipeline-conflict-hold and
        pipeline-freed), placed timing of run 7, bench run of the four-stage lookup
@@ -476,3 +476,34 @@ breaks one rule and must report the matching error.
        member search, and its member and group registers (-42.6 and
        -33.0 ps) are still open. Not yet placed.
      - testbench (all runs), mutants, placed timing of the next flow run
+   * - R35 last long tracker paths at placement
+     - Placed in run 7 at the slow corner, ``clk_core`` misses by up to
+       193.8 ps on 1,260 endpoints, and the large groups are in the tracker.
+       The leaving TXID ran through a decoder and a select of the parked flags
+       over all entries into every entry's phase (-158.0 ps, 516 endpoints).
+       The choice of a parked answer, which depends on the operation in
+       decide, reached every entry through an unregistered decoder (-170.9 ps).
+       The full-set cancel register chose the line queue record ahead of the
+       set hash and the macro address (-193.8 ps, 64 endpoints). The decision
+       ran the full phase of each way through the set-full test into the
+       request port (-188.4 ps), the request credit counter (-168.5 ps) and the
+       write stage, tag write and hold table registers (-170.1 to -76.0 ps).
+     - serious
+     - The leaving line and the parked answer reach the entries from a decode
+       register of one flop per entry. The leave is decoded from the data
+       scheduler's data stage and lands in the same cycle as before. The answer
+       lands one cycle after it is written, and decide also ignores a line
+       answered in the cycle before. A line waiting behind a leaving line reads
+       the parked flag of that entry, in its own set. Select counts the new
+       lines in compare and decide from two registers loaded with each cycle's
+       cancel, and hashes the three queue records before the count picks one.
+       Line decisions take a short form of each way's validity without the
+       flush, which cannot meet a line in decide, and the request credit
+       counter takes the credit from a register one cycle after the port
+       register, with select holding that credit back meanwhile. The line queue
+       forms both next counts, so the late pop only picks one. Snoop and line
+       action decisions still use the full phase, so the request port register
+       and the write stage's park, conflict and service bits keep a deep path.
+       Not yet placed.
+     - ``make model`` (pipeline with the delayed answer, fault run
+       pipeline-answered), testbench (all runs), mutants

@@ -231,10 +231,10 @@ snoop, and whether a younger line to the same address waits behind it.
 A line's data is ready when its beat is in the buffer and, for RD_OWN_DATA, both
 host beats are in the merge queue. A line is freed after its second beat has
 entered the ``ltx_dat`` port register, and its slot is released when that half
-is read. A line with a snoop parked on it keeps its entry until the answer has
-been written, so that a younger line to the same address never sends its
-request ahead of that answer (the answer would make the younger request
-stale).
+is read. A line with a snoop parked on it keeps its entry until the cycle after
+its answer has been written, so that a younger line to the same address never
+sends its request ahead of that answer (the answer would make the younger
+request stale).
 
 Lookup pipeline
 ---------------
@@ -251,9 +251,11 @@ line in ``ISSUE``: a reissue after a conflict, the request of a line leaving
 ``WAIT``, an EVICT, the request after a CMP, and a fallback PUSH request. The
 link credit for the message is reserved in select, counting the operations
 already in compare and decide, so an operation that will send a message is
-selected only while a credit is free for it. A new line is also held back while
-the lookahead limit is reached. Select never takes an operation whose set is
-the set of the operation in compare (see Same-set spacing below). Such an
+selected only while a credit is free for it. The ``ltx_req`` credit counter
+takes a request's credit one cycle after the request enters its port register,
+so select also counts a request in that register. A new line is also held back
+while the lookahead limit is reached. Select never takes an operation whose set
+is the set of the operation in compare (see Same-set spacing below). Such an
 operation waits, and the next one in priority order can go instead. At the end
 of the cycle select also registers its set as a one-hot decode, one copy per
 way, for the compare stage.
@@ -265,8 +267,8 @@ registers the line's tag and steering tag from the macro word of its way. In
 parallel it reads the flags of the set's entries through a 64:1 select per
 way, driven by the one-hot set register, and registers them together with the
 events of the same cycle that touch the set (GNT, CMP, host data beat, write
-data arrival, data scheduler take, line leaving, parked answer written, the
-flush) and the write stage's command for the set, if there is one.
+data arrival, data scheduler take, line leaving, parked answer reaching its
+entry, the flush) and the write stage's command for the set, if there is one.
 
 Decide works from registers only. It first brings the gathered flags of each
 way forward by one cycle, applying the registered command and events with the
@@ -275,9 +277,20 @@ stands at the start of the decision cycle. Then it makes the decision, and at
 the end of the cycle it writes the ``ltx_req`` or ``ltx_rsp`` port register, the
 tag write register, the order queue, the hold table, the park table and the
 write stage. Link responses and data events of the decision cycle itself are
-handled as before: a line that leaves, or whose parked answer is written, in
-the decision cycle is not matched, and the rules of the entries below settle
-the rest.
+handled as before. A line that leaves in the decision cycle is not matched, nor
+is a line whose parked answer is written in the decision cycle or the cycle
+before, and the rules of the entries below settle the rest.
+
+A new or held line never reaches decide in the cycle after a flush cycle,
+because the flush cancels it in compare. Its decision (set full, free way, line
+to wait behind, hold) therefore takes the validity of each way in a short form
+that leaves the flush out. A way is free at the start of the decision cycle
+when it was free in the compare cycle and no allocation, line action, conflict
+or take reached it, or when it left or had its parked answer taken without a
+parked snoop left on it, or when a line action gave up a ready line with a
+parked snoop. This is the full rule of the entry with the flush taken out, and
+it is a few gates deep, far less than the full phase. Snoops and line actions
+still use the full phase.
 
 Write holds the decision as a command for at most one entry of each way
 (allocate, follow, park, conflict, or request sent), with its own one-hot set
@@ -293,12 +306,32 @@ taken from the line queue. The line behind it in compare is cancelled in the
 same cycle, and the new line that select took in that cycle is cancelled one
 cycle later, so select never waits for the decision. All of them look up again
 in order, and a line that waits for a full set is tried every third cycle. A
-flush cancels a new line in compare in the same way.
+flush cancels a new line in compare in the same way. Select counts the new
+lines in compare and decide that will not be cancelled from two registers,
+which are loaded at the end of each cycle with that cycle's cancel, so the
+cancel does not run through select into the macro address. A new line is
+counted in compare when select took it in the cycle before and that cycle's
+cancel did not hit it, and in decide when it was counted in compare in the
+cycle before and neither the flush nor that cycle's cancel took it, which is
+the count the stages themselves give. The sets of the three queue records are
+hashed and compared with the set in compare before the count picks one of them.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a
 cycle in which decide holds no snoop, and only while a credit is left beyond
 the one held for a snoop in compare.
+
+Two events reach every entry from a decode register of one flop per entry, so
+no decoder or select sits between a shared register and the entry flops. The
+line that leaves is decoded from the data scheduler's data stage into that
+register at the same edge at which its TXID enters ``done_txid``, so the leave
+lands in the same cycle as before. A parked answer is decoded at the edge that
+writes it into ``ltx_rsp``, because the choice to write it depends on the
+operation in decide, and the entry takes it one cycle later. That is why decide
+also ignores a line whose answer was written in the cycle before. A line
+waiting behind a leaving line reads the parked flag of the leaving entry
+directly, since both are in one set, and that leave does not release it when
+a snoop is parked on the line or a park lands on it in that cycle.
 
 Same-set spacing
 ----------------
@@ -438,9 +471,9 @@ the one way to an address that is not in ``WAIT``.
 
 * A new line to an address already in flight takes its own way in ``WAIT``,
   behind the youngest line to that address. It moves to ``ISSUE`` when that
-  line's entry is freed (or its parked answer has been written), and only then
-  sends its request, in a later cycle than the older line's last beat. It does
-  not stall the pipeline.
+  line's entry is freed (one cycle after its parked answer has been written),
+  and only then sends its request, in a later cycle than the older line's last
+  beat. It does not stall the pipeline.
 * A snoop is resolved against the oldest matching way.
 * A snoop that misses, or hits a line in ``ISSUE``, ``STALE`` or
   ``EVICTING``, or a push line, is answered RSP_I at once. It changes nothing,
@@ -609,8 +642,9 @@ cycle t+1 loads the next line at edge t+2, in time for the next take. The same
 holds for a line loaded out of turn for a full set (see Full set).
 
 The request and snoop response credit counters form both next counts from the
-count and the credit input, and the send from the lookup's decision selects
-one.
+count and the credit input, and the send selects one. The snoop response counter
+takes the send from the lookup's decision, and the request counter takes it one
+cycle later from a register loaded beside the ``ltx_req`` port register.
 
 None of these registers moves a port event. Credit pulses, merged data and the
 room seen by each first beat keep the timing given above.
@@ -1105,11 +1139,13 @@ model follows the build in the tag write one edge after the decision, the two
 compares against tags in flight, the entry write one edge after the tag write
 with its order against the events of that cycle, the same-set spacing, the
 cancel of the lines behind a full set, and the parked answers written from the
-park table with their ``ltx_rsp`` credits. It found no counterexample in the
-three-stage lookup or in the four-stage lookup. With the entry written a cycle
-late, a decision that matched a line leaving in its own cycle would leave the
-new line waiting for a leave that has already happened, so that rule is now
-needed for progress as well as for the address of the request.
+park table with their ``ltx_rsp`` credits and taken by the entry a cycle later.
+It found no counterexample in the three-stage lookup or in the four-stage
+lookup. With the entry written a cycle late, a decision that matched a line
+leaving in its own cycle would leave the new line waiting for a leave that has
+already happened, so that rule is now needed for progress as well as for the
+address of the request. The same holds for a line whose parked answer was
+written in the cycle before the decision.
 
 
 Floorplan

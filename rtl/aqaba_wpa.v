@@ -280,6 +280,7 @@ module aqaba_wpa #(
     wire         snoop_answered;
     wire [3:0]   dat_returns;
     wire [5:0]   req_credits;
+    wire         req_sent;
     wire [5:0]   rsp_credits;
     wire         req_valid;
     wire         req_load;
@@ -299,6 +300,8 @@ module aqaba_wpa #(
     wire         done_valid;
     wire [8:0]   done_txid;
     wire [5:0]   done_desc;
+    wire         done_next_valid;
+    wire [8:0]   done_next_txid;
     wire         tx_idle;
     wire         purge_valid;
     wire [8:0]   purge_txid;
@@ -348,6 +351,7 @@ module aqaba_wpa #(
         .snoop_take     (snoop_take),
         .snoop_answered (snoop_answered),
         .req_credits    (req_credits),
+        .req_sent       (req_sent),
         .rsp_credits    (rsp_credits),
         .req_valid      (req_valid),
         .req_load       (req_load),
@@ -367,6 +371,8 @@ module aqaba_wpa #(
         .done_valid     (done_valid),
         .done_txid      (done_txid),
         .done_desc      (done_desc),
+        .done_next_valid (done_next_valid),
+        .done_next_txid (done_next_txid),
         .tx_idle        (tx_idle),
         .purge_valid    (purge_valid),
         .purge_txid     (purge_txid),
@@ -444,6 +450,7 @@ module aqaba_wpa #(
         .rsp_opcode     (rsp_out_opcode),
         .rsp_snpid      (rsp_out_snpid),
         .req_credits    (req_credits),
+        .req_sent       (req_sent),
         .rsp_credits    (rsp_credits),
         .pick_valid     (pick_valid),
         .pick_txid      (pick_txid),
@@ -462,6 +469,8 @@ module aqaba_wpa #(
         .done_valid     (done_valid),
         .done_txid      (done_txid),
         .done_desc      (done_desc),
+        .done_next_valid (done_next_valid),
+        .done_next_txid (done_next_txid),
         .release_valid  (release_valid),
         .release_slot0  (release_slot0),
         .release_slot1  (release_slot1),

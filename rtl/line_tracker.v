@@ -52,6 +52,7 @@ module line_tracker #(
     output wire        snoop_answered,
 
     input  wire [5:0]  req_credits,
+    input  wire        req_sent,
     input  wire [5:0]  rsp_credits,
     output wire        req_valid,
     output wire        req_load,
@@ -72,6 +73,8 @@ module line_tracker #(
     input  wire        done_valid,
     input  wire [8:0]  done_txid,
     input  wire [5:0]  done_desc,
+    input  wire        done_next_valid,
+    input  wire [8:0]  done_next_txid,
     input  wire        tx_idle,
 
     output reg         purge_valid,
@@ -253,6 +256,8 @@ module line_tracker #(
     reg         s2_held;
     reg  [HOLD_BITS-1:0] s2_hold;
     reg         line_failed;
+    reg         s1_from_queue;
+    reg         s2_from_queue;
 
     // Flags of the set's entries in the compare cycle, with that cycle's events and command
     reg  [FLAGS*WAYS-1:0] s2_flags;
@@ -358,8 +363,10 @@ module line_tracker #(
     wire [3*WAYS-1:0] way_op;
     wire [WAYS-1:0] way_hit;
     wire [WAYS-1:0] way_oldest;
-    wire [WAYS-1:0] way_youngest;
     wire [WAYS-1:0] way_free;
+    wire [WAYS-1:0] way_live;
+    wire [WAYS-1:0] line_hit;
+    wire [WAYS-1:0] line_youngest;
     wire [WAYS-1:0] way_service;
 
     wire s0_go;
@@ -371,6 +378,15 @@ module line_tracker #(
     wire [6:0] order_slot;
     wire       order_full;
     wire       done_parked;
+
+    // The leaving line is decoded from link_tx's data stage into one flop per entry, so
+    // it reaches the entries at the same edge as done_txid. A parked answer is decoded
+    // the same way from the cycle in which it is written, so its entry takes it one
+    // cycle later.
+    reg [ENTRIES-1:0] done_hot;
+    reg [ENTRIES-1:0] answer_hot;
+    reg        answer_valid;
+    reg  [8:0] answer_txid;
 
     // Parked snoop answers, sent when the decision stage holds no snoop
     wire park_ready;
@@ -569,7 +585,7 @@ module line_tracker #(
                 s2_arrive[w] <= order_event && order_txid == txid;
                 s2_take[w] <= pick_take && pick_txid == txid;
                 s2_done[w] <= done_valid && done_txid == txid;
-                s2_answered[w] <= park_send && park_txid == txid;
+                s2_answered[w] <= answer_valid && answer_txid == txid;
                 s2_alloc[w] <= s3_alloc[w] && s3_set == s1_set;
                 s2_follow[w] <= s3_follow[w] && s3_set == s1_set;
                 s2_park[w] <= s3_park[w] && s3_set == s1_set;
@@ -607,12 +623,28 @@ module line_tracker #(
                                     : kind != PUSH                    ? 3'd2
                                     :                                   3'd3;
 
-            // A line freed in this cycle no longer counts as a match
+            // A line freed in this cycle, or whose parked answer is written in this cycle
+            // or the one before, no longer counts as a match
             wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s2_set};
-            wire answer_here = park_send && park_txid == {WAY, s2_set};
+            wire answer_here = (park_send && park_txid == {WAY, s2_set})
+                             || (answer_valid && answer_txid == {WAY, s2_set});
             assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && s2_equal[w];
             assign way_oldest[w] = way_hit[w] && !way_waiting[w];
-            assign way_youngest[w] = way_hit[w] && !way_follower[w];
+
+            // Valid at the start of the decision cycle, leaving out the flush. A new or held
+            // line is never in decide in the cycle after a flush cycle, so the line decisions
+            // take this short form instead of the full phase.
+            wire [2:0] gathered_phase = s2_flags[FLAGS*w + 11 +: 3];
+            wire gathered_parked = s2_flags[FLAGS*w + 2];
+            wire parked_after = s2_park[w]
+                              || (!s2_alloc[w] && gathered_parked && !(s2_service[w] && gathered_phase == READY));
+            wire stays_free = !s2_conflict[w] && !s2_take[w]
+                            && (s2_service[w] ? (gathered_phase == READY && gathered_parked)
+                                              : (!s2_alloc[w] && gathered_phase == FREE));
+            assign way_live[w] = !(stays_free || (s2_done[w] && !parked_after)
+                                   || (s2_answered[w] && gathered_phase == SEND));
+            assign line_hit[w] = way_live[w] && !leave_here && !answer_here && s2_equal[w];
+            assign line_youngest[w] = line_hit[w] && !way_follower[w];
             assign way_service[w] = s2_way == w;
 
             tag_ram u_tag_ram (
@@ -637,13 +669,13 @@ module line_tracker #(
     end
 
     // Decision stage
-    assign way_free = ~way_valid & (way_valid + {{(WAYS-1){1'b0}}, 1'b1});
+    assign way_free = ~way_live & (way_live + {{(WAYS-1){1'b0}}, 1'b1});
 
-    wire set_full = &way_valid;
+    wire set_full = &way_live;
     wire [2:0] free_way = way_index(way_free);
-    wire [2:0] leader_way = way_index(way_youngest);
+    wire [2:0] leader_way = way_index(line_youngest);
     wire [2:0] oldest_way = way_index(way_oldest);
-    wire line_waits = |way_hit;
+    wire line_waits = |line_hit;
 
     wire data_ahead;
     wire ahead_full;
@@ -741,7 +773,7 @@ module line_tracker #(
 
     // Commands for the write stage, at most one for each way
     wire [WAYS-1:0] alloc_hot = line_commit ? way_free : {WAYS{1'b0}};
-    wire [WAYS-1:0] follow_hot = (line_commit && line_waits) ? way_youngest : {WAYS{1'b0}};
+    wire [WAYS-1:0] follow_hot = (line_commit && line_waits) ? line_youngest : {WAYS{1'b0}};
     wire [WAYS-1:0] park_hot = snoop_park ? way_oldest : {WAYS{1'b0}};
     wire [WAYS-1:0] conflict_hot = snoop_conflict ? way_oldest : {WAYS{1'b0}};
     wire [WAYS-1:0] service_hot = service_live ? way_service : {WAYS{1'b0}};
@@ -765,9 +797,8 @@ module line_tracker #(
     assign rsp_out_snpid = respond_now ? s2_snpid : park_snpid;
     assign snoop_answered = rsp_out_valid;
 
-    // Lines leaving, and parked lines answered, release the line waiting behind them. A park
-    // decided in the previous cycle reaches its entry in this one, together with a leave of
-    // that line, so that leave must not release the line behind it.
+    // A leave wakes the held lines of its set only if no snoop is parked on the line. A park
+    // decided in the previous cycle reaches its entry in this one, together with that leave.
     wire done_parked_entry;
     assign done_parked = done_parked_entry || (s3_parked && s3_parked_txid == done_txid);
 
@@ -881,7 +912,7 @@ module line_tracker #(
             wire take_line = s2_new_line && hold_room && hold_free == w;
             wire [5:0] watched_set = allocate ? s2_set : held_set[w];
             wire freed = (done_valid && !done_parked && done_txid[5:0] == watched_set)
-                       || (park_send && park_txid[5:0] == watched_set);
+                       || (answer_valid && answer_txid[5:0] == watched_set);
             wire commit = held_commit && s2_hold == w;
             wire late = s2_held_line && held_late && s2_hold == w;
             wire retried = s0_held && retry_hold == w;
@@ -962,11 +993,6 @@ module line_tracker #(
     wire [WAYS-1:0] beat_way;
     wire [63:0]     arrive_set;
     wire [WAYS-1:0] arrive_way;
-    wire [63:0]     done_set;
-    wire [WAYS-1:0] done_way;
-    wire [63:0]     leave_set;
-    wire [63:0]     answer_set;
-    wire [WAYS-1:0] answer_way;
 
     txid_decode #(
         .TRACKER_WAYS (WAYS)
@@ -1004,25 +1030,21 @@ module line_tracker #(
         .way_hot (arrive_way)
     );
 
-    txid_decode #(
-        .TRACKER_WAYS (WAYS)
-    ) u_done_decode (
-        .valid   (done_valid),
-        .txid    (done_txid),
-        .set_hot (done_set),
-        .way_hot (done_way)
-    );
-
-    assign leave_set = done_parked ? 64'd0 : done_set;
-
-    txid_decode #(
-        .TRACKER_WAYS (WAYS)
-    ) u_answer_decode (
-        .valid   (park_send),
-        .txid    (park_txid),
-        .set_hot (answer_set),
-        .way_hot (answer_way)
-    );
+    integer d;
+    always @(posedge clk) begin
+        if (rst) begin
+            done_hot <= {ENTRIES{1'b0}};
+            answer_hot <= {ENTRIES{1'b0}};
+            answer_valid <= 1'b0;
+        end else begin
+            for (d = 0; d < ENTRIES; d = d + 1) begin
+                done_hot[d] <= done_next_valid && done_next_txid == d[8:0];
+                answer_hot[d] <= park_send && park_txid == d[8:0];
+            end
+            answer_valid <= park_send;
+        end
+        answer_txid <= park_txid;
+    end
 
     // Flush copies, one for each group of 16 entries. Each is loaded exactly as the
     // sequencer's own flush register, so the entries see the flush in the same cycle
@@ -1086,8 +1108,17 @@ module line_tracker #(
             for (s = 0; s < 64; s = s + 1) begin : g_sets
                 localparam integer POSITION = w * 64 + s;
                 wire in_set = s3_set_hot[POSITION];
-                wire [WAYS-1:0] set_freed = ({WAYS{leave_set[s]}} & done_way)
-                                          | ({WAYS{answer_set[s]}} & answer_way);
+                wire [WAYS-1:0] set_freed;
+
+                // Lines of the set freed in this cycle. A leave does not free a line
+                // that has a parked snoop, or one that a park lands on in this cycle.
+                genvar u;
+                for (u = 0; u < WAYS; u = u + 1) begin : g_freed
+                    localparam integer SIBLING = u * 64 + s;
+                    assign set_freed[u] = (done_hot[SIBLING] && !entry_parked[SIBLING]
+                                           && !(s3_set_hot[SIBLING] && s3_park[u]))
+                                        || answer_hot[SIBLING];
+                end
 
                 line_entry #(
                     .TRACKER_WAYS (WAYS)
@@ -1114,8 +1145,8 @@ module line_tracker #(
                     .arrive_slot    (order_slot),
                     .arrive_full    (order_full),
                     .take           (pick_take && data_group[POSITION / 16] && data_member[POSITION % 16]),
-                    .done           (done_set[s] && done_way[w]),
-                    .answered       (answer_set[s] && answer_way[w]),
+                    .done           (done_hot[POSITION]),
+                    .answered       (answer_hot[POSITION]),
                     .set_freed      (set_freed),
                     .valid          (entry_valid[POSITION]),
                     .phase          (entry_flags[FLAGS*POSITION + 11 +: 3]),
@@ -1145,17 +1176,15 @@ module line_tracker #(
     // Entry flags at the TXIDs of this cycle's host beat and leaving line
     wire [WAYS-1:0] beat_keeps;
     wire [WAYS-1:0] beat_firsts;
-    wire [WAYS-1:0] done_parks;
 
     generate
         for (w = 0; w < WAYS; w = w + 1) begin : g_flags
             assign beat_keeps[w] = beat_way[w] && |(entry_keep[64*w +: 64] & beat_set);
             assign beat_firsts[w] = beat_way[w] && |(entry_first[64*w +: 64] & beat_set);
-            assign done_parks[w] = done_way[w] && |(entry_parked[64*w +: 64] & done_set);
         end
     endgenerate
 
-    assign done_parked_entry = |done_parks;
+    assign done_parked_entry = |(done_hot & entry_parked);
     assign beat_keep = |beat_keeps && (beat_room || !(|beat_firsts));
 
     // Pickers for address-needing requests and for lines ready to leave
@@ -1266,31 +1295,43 @@ module line_tracker #(
 
     // Select stage: snoops first, then address-needing requests, then a held line, then
     // new lines. Link credits are held back for the operations already in the compare
-    // and decision stages. New lines in those stages are read from the queue ahead of
-    // the next one. An operation whose set is in compare waits, and the next one in
-    // priority may go instead.
+    // and decision stages, and for a request in the ltx_req port register, whose credit
+    // the counter takes one cycle late. New lines in those stages are read from the
+    // queue ahead of the next one. An operation whose set is in compare waits, and the
+    // next one in priority may go instead.
     wire [1:0] rsp_held = {1'b0, s1_is_snoop} + {1'b0, s2_is_snoop || park_send};
-    wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line};
+    wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line}
+                        + {1'b0, req_sent};
     wire rsp_room = rsp_credits > {4'd0, rsp_held};
     wire req_room = req_credits > {4'd0, req_held};
-    wire [1:0] lines_in_flight = {1'b0, s1_is_line && !s1_held && !line_failed} + {1'b0, s2_new_line};
+    wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};
     wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
     wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
 
+    // The set of each of the three queue records is hashed and checked against compare
+    // before the count picks one.
+    wire [5:0] head_set = set_hash(head_line[41:0]);
+    wire [5:0] next_set = set_hash(next_line[41:0]);
+    wire [5:0] third_set = set_hash(third_line[41:0]);
+
     reg [65:0] queue_record;
+    reg [5:0] queue_set;
     reg line_present;
     always @* begin
         case (lines_in_flight)
             2'd0: begin
                 queue_record = head_line;
+                queue_set = head_set;
                 line_present = head_valid;
             end
             2'd1: begin
                 queue_record = next_line;
+                queue_set = next_set;
                 line_present = next_valid;
             end
             default: begin
                 queue_record = third_line;
+                queue_set = third_set;
                 line_present = third_valid;
             end
         endcase
@@ -1298,7 +1339,6 @@ module line_tracker #(
 
     wire [5:0] snoop_set = set_hash(snoop_addr);
     wire [5:0] retry_set = held_set[retry_hold];
-    wire [5:0] queue_set = set_hash(queue_record[41:0]);
     wire snoop_busy = s1_valid && s1_set == snoop_set;
     wire service_busy = s1_valid && s1_set == service_pick[5:0];
     wire retry_busy = s1_valid && s1_set == retry_set;
@@ -1346,14 +1386,20 @@ module line_tracker #(
     // A new line that finds its set full with the hold table full stays at the head of the
     // line queue. The new line behind it in compare is cancelled at once, and the one that
     // select took in the same cycle is cancelled a cycle later, so that select does not
-    // wait for the decision. All of them then look up again in order.
+    // wait for the decision. All of them then look up again in order. Select counts the
+    // new lines in compare and decide that will not be cancelled from two registers,
+    // loaded with the cancel of the cycle before, so line_failed stays out of select.
     always @(posedge clk) begin
         if (rst) begin
             s2_valid <= 1'b0;
             line_failed <= 1'b0;
+            s1_from_queue <= 1'b0;
+            s2_from_queue <= 1'b0;
         end else begin
             s2_valid <= s1_valid && !(s1_is_line && (flush || (!s1_held && (line_fail || line_failed))));
             line_failed <= line_fail;
+            s1_from_queue <= s0_line && !line_fail;
+            s2_from_queue <= s1_from_queue && !flush && !line_fail;
         end
         s2_op <= s1_op;
         s2_set <= s1_set;
