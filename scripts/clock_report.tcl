@@ -142,9 +142,13 @@ if {[file exists $spef]} {
   read_spef $spef
   set parasitics "SPEF [file tail $spef]"
 } else {
+  # Clock wires are estimated on M5, as the tree is built (flow/pre_cts.tcl). The
+  # platform's clock figure of 51 ohm/um put run 7's latest clk_core sink at 625 ps,
+  # where M5 gave 525 and the global routing of that tree 412.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate, clock wires on M5"
 }
 puts "$corner database [file tail $db], constraints [file tail $sdc], parasitics from $parasitics"
 
@@ -186,6 +190,9 @@ foreach pin [dict values $clock_pins] {
 # Latency is the late arrival of the rising edge at each register clock pin, from
 # the clk_core port and with the constraints' derates, so for the divided clocks it
 # includes the divider flop and the clock mux. All three clocks rise at time 0.
+# The divider flops and their lockup latches are tapped at the root on purpose and
+# count for insertion only. Their data paths (the next state from the phase flops,
+# and the latch in shift) are timed with this offset like any other path.
 foreach name {clk_core clk_dp clk_dq} {
   set pins [dict get $sinks $name]
   if {[llength $pins] == 0} {
@@ -193,20 +200,32 @@ foreach name {clk_core clk_dp clk_dq} {
   }
 
   set latencies {}
+  set balanced {}
+  set root_taps {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       stop "no clock arrival at [get_full_name $pin]"
     }
     lappend latencies $arrival
+    if {[regexp {^(u_clock_reset\.d[pq]_divider|scan_lockup_)} [get_full_name $pin]]} {
+      lappend root_taps $arrival
+    } else {
+      lappend balanced $arrival
+    }
   }
   set latencies [lsort -real $latencies]
-  set low [lindex $latencies 0]
+  set balanced [lsort -real $balanced]
   set high [lindex $latencies end]
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  puts [format "%-3s %-8s %5d sinks, insertion min %.1f mean %.1f max %.1f ps" $corner $name [llength $pins] $low $mean $high]
+  set mean [expr {[tcl::mathop::+ {*}$balanced] / [llength $balanced]}]
+  puts [format "%-3s %-8s %5d sinks, insertion min %.1f mean %.1f max %.1f ps" $corner $name \
+    [llength $balanced] [lindex $balanced 0] $mean [lindex $balanced end]]
+  if {[llength $root_taps]} {
+    puts [format "%-3s %-8s %5d divider flops at the root, %.1f to %.1f ps" $corner $name \
+      [llength $root_taps] [lindex [lsort -real $root_taps] 0] [lindex [lsort -real $root_taps] end]]
+  }
   judge "$name insertion (max)" $high [dict get $insertion_limit $name] ps
-  judge "$name skew" [expr {$high - $low}] $skew_limit ps
+  judge "$name skew" [expr {[lindex $balanced end] - [lindex $balanced 0]}] $skew_limit ps
 }
 
 # SLVT share
