@@ -32,10 +32,12 @@ proc register_leaves {root} {
 }
 
 # Macro clock pins
-# Each pin taken off in flow/pre_cts.tcl is driven by a buffer of its own, placed
-# at the pin and fed from the net one level above the leaf with the nearest
-# register. The macros' clock pins load 25 fF, and hung on a leaf with the wire
-# to them they would arrive 100 ps or more after the registers.
+# Each pin taken off in flow/pre_cts.tcl gets a buffer of its own, placed beside
+# the leaf buffer nearest to the pin and fed from the same net, so that it starts
+# at the leaf level and drives the wire to the pin itself. The macros' clock pins
+# load 25 fF, and hung on a leaf with the wire to them they would arrive 100 ps or
+# more after the registers. A buffer at the pin, fed from the branch above the leaf,
+# left up to 108 um of unbuffered wire on its input (run 7).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
@@ -46,29 +48,29 @@ foreach entry $::macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   foreach leaf [register_leaves $root] {
-    foreach sink [register_pins $leaf] {
-      lassign [$sink getAvgXY] found sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $leaf
-        set best $distance
-      }
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest [$driver getInst]
+      set best $distance
     }
   }
   if {$nearest eq ""} { error "post_cts: no register leaf below $root_name" }
-  set leaf_buffer [[$nearest getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
+  set parent [[$nearest findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $y
+  lassign [$nearest getLocation] buffer_x buffer_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   incr index
-  puts [format "Clock tree: %s/%s fed from %s, %.1f um from the nearest register" [[$iterm getInst] getName] \
+  puts [format "Clock tree: %s/%s fed from %s, %.1f um from its leaf buffer" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$parent getName] [expr {double($best) / $dbu}]]
 }
 

@@ -102,7 +102,110 @@ foreach clock [all_clocks] {
   set row_y [expr {$row_y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   foreach cell $cells { $cell setPlacementStatus FIRM }
   set iterm [$flop findITerm CLK]
-  lappend ::divider_clock_pins [list $iterm [[$iterm getNet] getName]]
+  set root [$iterm getNet]
+  lappend ::divider_clock_pins [list $iterm [$root getName]]
   $iterm disconnect
-  puts "Clock tree: [$flop getName] and [llength $cells] cells up to the source of [get_name $clock] and its lockup latch placed at the clk_core pin, flop and latch taken off their net"
+
+  # The inverter and the mux carry the divided clock, so they get the clock
+  # buffers' SLVT.
+  foreach cell $cells {
+    set fast [regsub {_ASAP7_75t_[RL]$} [[$cell getMaster] getName] _ASAP7_75t_SL]
+    set master [[ord::get_db] findMaster $fast]
+    if {$master eq "NULL"} { error "pre_cts: no master $fast" }
+    $cell swapMaster $master
+  }
+
+  # Scan clock input of the mux
+  # It is a sink of clk_core only in shift mode. Left on, it got 17 delay buffers
+  # in the gate tree, so it joins the root with the flop.
+  set scan_inputs {}
+  foreach input [[lindex $cells end] getITerms] {
+    if {[$input getIoType] eq "INPUT" && [$input getNet] eq $root} {
+      lappend scan_inputs $input
+    }
+  }
+  if {[llength $scan_inputs] != 1} {
+    error "pre_cts: [llength $scan_inputs] inputs of [[lindex $cells end] getName] on [$root getName], not 1"
+  }
+  lappend ::divider_clock_pins [list [lindex $scan_inputs 0] [$root getName]]
+  [lindex $scan_inputs 0] disconnect
+  puts "Clock tree: [$flop getName] and [llength $cells] cells up to the source of [get_name $clock] and its lockup latch placed at the clk_core pin, flop, latch and the scan input of the mux taken off their net"
 }
+
+# Clock gates split by location
+# Synthesis makes one gate for each enable, and the registers of a wide enable
+# (a merge entry, the link data registers) spread over most of the core. The tree
+# below such a gate took up to 270 ps, and the tree builder delayed every other
+# branch to match it. Each gate is therefore copied once for every group of its
+# registers, with the copy placed at the group and the enable net shared, so that
+# every gate drives a small, local group.
+proc split_sinks {sinks limit span} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $limit && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit $span] \
+            [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+# The gates get the clock buffers' SLVT and twice the drive of the RTL's cell.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+if {$gate_master eq "NULL"} { error "pre_cts: no master ICGx2_ASAP7_75t_SL" }
+set group_limit 32
+set group_span [expr {24 * $dbu}]
+set gate_offset [expr {10 * $dbu}]
+set gates 0
+set copies 0
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} continue
+  incr gates
+  $gate swapMaster $gate_master
+
+  set index 0
+  foreach group [split_sinks $sinks $group_limit $group_span] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      lassign [$gate getLocation] gate_x gate_y
+      if {abs($gate_x - $x) + abs($gate_y - $y) > $gate_offset} {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr moved
+      }
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        set shared [[$gate findITerm $pin] getNet]
+        if {$shared ne "NULL"} { [$copy findITerm $pin] connect $shared }
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+}
+puts "Clock tree: $copies copies of $gates clock gates placed at their register groups, $moved gates moved to their registers"
