@@ -66,14 +66,15 @@ export SCAN_CHAINS       = 32
 export SCAN_CHAIN_LENGTH = 600
 
 # Clock tree
-# The tree is sized for M5 wires, with the SRAM clock pins taken off before it and
-# put back on its leaves after it, and the divider flops moved to the clock pin
-# (flow/pre_cts.tcl). On run 5's placement, SLVT BUFx24 and BUFx16f with larger
-# clusters of clock gates took the latest clk_core sink from 698 to 614 ps and the
-# divided clocks from 624 and 554 to 535 and 524 ps, against BUFx12 in LVT.
+# The tree is sized for M5 wires. Before it, the SRAM clock pins come off their
+# nets, the divider flops, lockup latches and the muxes' scan clock inputs move to
+# the root, and every clock gate is copied for each group of its registers
+# (flow/pre_cts.tcl). The gates are the tree builder's macro sinks, clustered 16 a
+# buffer. On run 7's placement, 8 a buffer gave a later latest sink (439 against
+# 406 ps), and so did groups of 40 um against 24 um.
 # CTS_ARGS replaces the flow's own flags, so they are repeated here.
-# Port budgets count from the built tree, so timing repair runs in the hook
-# once the SDC has been read again with the tree in place.
+# Port budgets count from the built tree, so the hook reads the SDC again with
+# the tree in place. Timing repair is left out there for now (flow/post_cts.tcl).
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -macro_clustering_size 16 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
