@@ -904,6 +904,51 @@ The reset pins are asynchronous. Each drives only the first flop of its
 ``reset_sync``, and that input is the one timing exception, with the reason
 written in the constraints.
 
+Clock tree
+----------
+
+Each clock has one tree, built by the flow's tree builder from SLVT
+``BUFx24`` and ``BUFx16f`` buffers and sized for wires on M5. The
+``clk_core`` tree starts at the pin, and each divided tree at the output of
+its clock mux. The limits are 350 ps of insertion for ``clk_core``, 420 ps
+for the divided clocks and 80 ps of skew within each clock (the requirements,
+Targets). Insertion is the late arrival of the rising edge at a register clock
+pin at the slow corner, counted from the ``clk_core`` pin, so the divided
+clocks include the divider flop and the mux.
+
+Before the tree is built, the block is prepared as follows:
+
+* The divider flops, their scan lockup latches and the scan clock inputs of
+  both muxes come off the tree and are joined to the root after it. The
+  inverter and the mux of each divider become SLVT, like the buffers.
+* Every clock gate is copied once for each group of its registers, at most 32
+  registers within 24 um, and each copy is placed at the middle of its group
+  with the enable net shared. A merge entry, for example, has 266 registers
+  spread over most of the east half of the core, and gets about 30 gates.
+  The gates become ``ICGx2_ASAP7_75t_SL``.
+* The SRAM clock pins come off their nets. After the tree each gets a buffer
+  of its own beside the nearest register leaf buffer, fed from the same net.
+
+Synthesis makes one gate for each enable. Left that way, the tree under a
+merge or link gate took up to 270 ps, and the builder delayed every other
+branch to match it. With the gates at their registers, every gated branch
+takes about 70 to 90 ps from the gate's clock pin to its registers, against
+30 to 50 ps from a leaf buffer to its registers, and the builder adds delay
+buffers only for that difference and for uneven wire.
+
+The divider flops sit at the root on purpose, about 25 ps after the pin at
+the slow corner. They count for insertion, but not for skew. Their next
+state comes from copies of them in the core domain, a path timed with this
+offset like any other (232 ps of setup slack for ``clk_dq`` on the tree of
+the clock tree study), and their outputs drive only the clock muxes and, in
+shift, the lockup latches. The skew of ``clk_core`` is therefore taken over the other
+registers and the SRAM clock pins.
+
+The tree is measured with clock wires estimated on M5 until the block is
+routed, and with extracted parasitics after that. The platform's clock
+estimate (51 ohm per um) put the latest ``clk_core`` sink of run 7's tree at
+625 ps, M5 at 525 ps and that tree's global routing at 412 ps.
+
 
 Resets
 ======
