@@ -92,11 +92,12 @@ source $::env(MODE_SDC)
 estimate_parasitics -placement
 
 # Timing repair
-# Left out while the tracker's decision stage misses setup by about 450 ps. Setup
-# repair stalled at -368 ps after 20 minutes (run 4). Hold repair alone, on run 5's
-# placement with the tree settings of flow/config.mk, met 17,279 endpoints under the
-# margin and had placed 7,587 buffers (+2.6% area) after 17 minutes, with the worst
-# still at -225 ps: the divider flops, clocked at the root, into their scan outputs.
+# Setup first, on the worst tenth of the failing endpoints, and then hold with the
+# flow's margin at both corners. The divider flops no longer end a chain on
+# scan_out (flow/scan_stitch.tcl adds a lockup latch), which stopped hold repair on
+# run 5's placement at -225 ps.
+repair_timing -setup -repair_tns 10 -max_passes 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 

@@ -209,3 +209,11 @@ foreach gate [$block getInsts] {
   }
 }
 puts "Clock tree: $copies copies of $gates clock gates placed at their register groups, $moved gates moved to their registers"
+
+# Enable nets of the copies
+# A copy shares its gate's enable net, which then reaches up to 28 gates over the
+# gate's whole span unbuffered (1.35 ns of slew on run 7's placement), so the
+# design's nets are repaired once more before the tree. The new buffers are
+# legalized with the tree.
+estimate_parasitics -placement
+repair_design -verbose
