@@ -354,8 +354,8 @@ The spacing costs one select slot each time two operations of one set come
 back to back. Consecutive lines of a stream use consecutive sets, so it mostly
 hits the two copies of a line that packed descriptors share. ``test=workload``
 measures 31.83 B per core cycle with it (bench run of the four-stage lookup),
-the same figure as the three-stage lookup, and 21.20 B per core cycle for the
-packed 128 B descriptors, against 21.33 before. A snoop of the set in compare
+the same figure as the three-stage lookup, and 21.24 B per core cycle for the
+packed 128 B descriptors (bench on 7948961 and later), against 21.33 before. A snoop of the set in compare
 waits one cycle (see Snoop path).
 
 The correction does not follow a line in ``WAIT`` whose older line leaves in
