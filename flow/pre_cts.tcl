@@ -65,6 +65,7 @@ foreach row [$block getRows] {
 lassign [lindex [lsort -integer -index 0 $rows] 0] distance row_x row_y site
 
 set ::divider_clock_pins {}
+set ::divider_latches 0
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
   set paths [divider_paths [get_property $clock sources]]
@@ -89,9 +90,12 @@ foreach clock [all_clocks] {
       lappend latches $inst
     }
   }
-  if {[llength $latches] != 1} {
+  # Both divider flops can fall in one chain (run 8), where the first feeds the
+  # second and only the second has a latch behind it.
+  if {[llength $latches] > 1} {
     error "pre_cts: [llength $latches] lockup latches behind [$flop getName], not 1"
   }
+  incr ::divider_latches [llength $latches]
 
   set x [expr {$row_x + 4 * $site}]
   foreach cell [concat [list $flop] $cells $latches] {
@@ -130,6 +134,10 @@ foreach clock [all_clocks] {
   lappend ::divider_clock_pins [list [lindex $scan_inputs 0] [$root getName]]
   [lindex $scan_inputs 0] disconnect
   puts "Clock tree: [$flop getName] and [llength $cells] cells up to the source of [get_name $clock] and its lockup latch placed at the clk_core pin, flop, latch and the scan input of the mux taken off their net"
+}
+
+if {$::divider_latches == 0} {
+  error "pre_cts: no lockup latch behind either divider flop"
 }
 
 # Clock gates split by location
