@@ -133,7 +133,7 @@ foreach clock [all_clocks] {
   }
   lappend ::divider_clock_pins [list [lindex $scan_inputs 0] [$root getName]]
   [lindex $scan_inputs 0] disconnect
-  puts "Clock tree: [$flop getName] and [llength $cells] cells up to the source of [get_name $clock] and its lockup latch placed at the clk_core pin, flop, latch and the scan input of the mux taken off their net"
+  puts "Clock tree: [$flop getName] and [llength $cells] cells up to the source of [get_name $clock] and [llength $latches] lockup latch placed at the clk_core pin, and with the scan input of the mux taken off their net"
 }
 
 if {$::divider_latches == 0} {
