@@ -74,7 +74,7 @@ export SCAN_CHAIN_LENGTH = 600
 # 406 ps), and so did groups of 40 um against 24 um.
 # CTS_ARGS replaces the flow's own flags, so they are repeated here.
 # Port budgets count from the built tree, so the hook reads the SDC again with
-# the tree in place and repairs setup and then hold (flow/post_cts.tcl).
+# the tree in place and repairs setup (flow/post_cts.tcl).
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -macro_clustering_size 16 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -92,12 +92,12 @@ source $::env(MODE_SDC)
 estimate_parasitics -placement
 
 # Timing repair
-# Setup first, on the worst tenth of the failing endpoints, and then hold with the
-# flow's margin at both corners. The divider flops no longer end a chain on
-# scan_out (flow/scan_stitch.tcl adds a lockup latch), which stopped hold repair on
-# run 5's placement at -225 ps.
+# Setup only, on the worst tenth of the failing endpoints. Hold repair with the
+# flow's margin found 14,387 endpoints on run 8's tree and inserted 16,590 buffers
+# (+5.5% area), after which detailed placement could not legalize the design
+# (DPL-0036), so it is left out until the misses are split between scan and
+# functional paths.
 repair_timing -setup -repair_tns 10 -max_passes 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
