@@ -86,8 +86,9 @@ export HOLD_SLACK_MARGIN      = 20
 # Layers and their capacity for global routing are set in the hook, so that
 # placement keeps the platform's flat adjustment.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
-# The repair after global routing is left out while setup misses by about 450 ps
-# (see flow/post_cts.tcl), because it does not end. Hold is repaired after the tree.
+# The repair after global routing is left out: with setup missed by 200 ps or more
+# after the tree it does not end, and hold repair overfills the rows (run 8, see
+# flow/post_cts.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
