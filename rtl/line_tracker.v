@@ -1101,51 +1101,35 @@ module line_tracker #(
         s3_parked_txid <= {oldest_way, s2_set};
     end
 
-    // Write-stage commands, one copy for each group of 16 entries
+    // Park and conflict commands, one copy for each group of 16 entries
     // A single register per way drove its 64 entries across the core through a buffer
     // tree of about 370 ps (run 8), so each group gets a copy loaded exactly as the
-    // way's s3 register. The s3 registers stay for the compare-stage bypass.
-    wire [GROUPS-1:0] group_alloc;
-    wire [GROUPS-1:0] group_follow;
+    // way's s3 register. The s3 registers stay for the compare-stage bypass. Only the
+    // two commands that missed are copied, because the 32 scan ports leave room for
+    // few more clk_core flops in chains of at most 600.
     wire [GROUPS-1:0] group_park;
     wire [GROUPS-1:0] group_conflict;
-    wire [GROUPS-1:0] group_service;
 
     generate
         for (w = 0; w < GROUPS; w = w + 1) begin : g_command
             (* keep *)
-            reg alloc;
-            (* keep *)
-            reg follow;
-            (* keep *)
             reg park;
             (* keep *)
             reg conflict;
-            (* keep *)
-            reg service;
 
             (* keep *)
             always @(posedge clk) begin
                 if (rst) begin
-                    alloc <= 1'b0;
-                    follow <= 1'b0;
                     park <= 1'b0;
                     conflict <= 1'b0;
-                    service <= 1'b0;
                 end else begin
-                    alloc <= alloc_hot[w / 4];
-                    follow <= follow_hot[w / 4];
                     park <= park_hot[w / 4];
                     conflict <= conflict_hot[w / 4];
-                    service <= service_hot[w / 4];
                 end
             end
 
-            assign group_alloc[w] = alloc;
-            assign group_follow[w] = follow;
             assign group_park[w] = park;
             assign group_conflict[w] = conflict;
-            assign group_service[w] = service;
         end
     endgenerate
 
@@ -1175,16 +1159,16 @@ module line_tracker #(
                     .rst            (rst),
                     .scan_en        (scan_en),
                     .flush          (entry_flush[POSITION / 16]),
-                    .alloc          (in_set && group_alloc[POSITION / 16]),
+                    .alloc          (in_set && s3_alloc[w]),
                     .alloc_wait     (s3_wait[w]),
                     .alloc_kind     (s3_kind[2*w +: 2]),
                     .alloc_desc     (s3_desc[6*w +: 6]),
                     .alloc_leader   (s3_leader[3*w +: 3]),
-                    .follow         (in_set && group_follow[POSITION / 16]),
+                    .follow         (in_set && s3_follow[w]),
                     .park           (in_set && group_park[POSITION / 16]),
                     .conflict       (in_set && group_conflict[POSITION / 16]),
                     .grant_met      (s3_met[w]),
-                    .serviced       (in_set && group_service[POSITION / 16]),
+                    .serviced       (in_set && s3_service[w]),
                     .grant          (grant_set[s] && grant_way[w]),
                     .complete       (complete_set[s] && complete_way[w]),
                     .host_beat      (beat_set[s] && beat_way[w]),
