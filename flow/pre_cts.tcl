@@ -62,7 +62,7 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] row_x origin_y
   lappend rows [list [expr {abs($origin_y - [$pin_box yMin])}] $row_x $origin_y [[$row getSite] getWidth] [$row getOrient]]
 }
-lassign [lindex [lsort -integer -index 0 $rows] 0] distance row_x row_y site
+lassign [lindex [lsort -integer -index 0 $rows] 0] distance row_x row_y site row_orient
 
 set ::divider_clock_pins {}
 set ::divider_latches 0
@@ -97,8 +97,12 @@ foreach clock [all_clocks] {
   }
   incr ::divider_latches [llength $latches]
 
+  # The cells take the row's orientation. The inverter and the mux stay FIRM, so
+  # detailed placement does not flip them, and in run 7 the dp mux and inverter sat
+  # with their supply pins on the wrong rails (PSM-0069 in the final report).
   set x [expr {$row_x + 4 * $site}]
   foreach cell [concat [list $flop] $cells $latches] {
+    $cell setOrient $row_orient
     $cell setLocation $x $row_y
     $cell setPlacementStatus PLACED
     set x [expr {$x + [[$cell getMaster] getWidth] + 4 * $site}]
