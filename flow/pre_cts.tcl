@@ -225,7 +225,8 @@ puts "Clock tree: $copies copies of $gates clock gates placed at their register 
 # Enable nets of the copies
 # A copy shares its gate's enable net, which then reaches up to 28 gates over the
 # gate's whole span unbuffered (1.35 ns of slew on run 7's placement), so the
-# design's nets are repaired once more before the tree. The new buffers are
-# legalized with the tree.
+# design's nets are repaired once more before the tree, and the copies and the
+# new buffers are legalized before the tree builder sees them.
 estimate_parasitics -placement
 repair_design -verbose
+detailed_placement
