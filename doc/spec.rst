@@ -978,7 +978,9 @@ Before the tree is built, the block is prepared as follows:
   registers within 24 um, and each copy is placed at the middle of its group
   with the enable net shared. A merge entry, for example, has 266 registers
   spread over most of the east half of the core, and gets about 30 gates.
-  The gates become ``ICGx2_ASAP7_75t_SL``.
+  The gates become ``ICGx2_ASAP7_75t_SL``. The shared enable nets are then
+  buffered by a repair of the design's nets, and the copies and buffers are
+  legalized before the tree is built.
 * The SRAM clock pins come off their nets. After the tree each gets a buffer
   of its own beside the nearest register leaf buffer, fed from the same net.
 

@@ -17,6 +17,9 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 5    a0a6437  clock tree          -619.2    -1121.0   -299.3     n/a       n/a      16,202 synth, 19,459 placed
 6    f2e5612  global route        -663.3    -1392.8   -310.4     0         134,310  20,479 after tree (DRC after the first detailed routing pass, stopped)
 7    7948961  global route        -387.1    -243.0    -196.5     0         n/a      16,460 synth, 18,970 placed, 20,380 after tree
+7    0feeb0b  sign-off            -539.9    -362.9    -599.8     0         194,198  20,391 routed (one detailed routing pass, extracted; figures from the full sign-off run)
+8    c24d647  clock tree, failed  -289.6    -42.7     -6.4       n/a       n/a      16,477 synth, 19,223 placed; CTS repair then DPL-0036
+9    19beeff  clock tree, failed  -321.6    -36.7     -5.8       n/a       n/a      16,457 synth, 19,010 placed; CTS legalization DPL-0036
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 Records:
@@ -41,14 +44,30 @@ Records:
   the new clock tree settings and the scan lockup latches, through the clock
   tree.
 
+- ``run7_route.rst``: run 7 through one detailed routing pass, finishing and
+  the first full ``make signoff``.
+
+- ``cts_study.rst``: clock tree trials on run 7's placement (clock gates
+  copied by location).
+
+- ``run8.rst``: run 8, the registered tracker broadcasts and the data pick
+  change through placement, and the clock tree with setup and hold repair.
+
+- ``run9.rst``: run 9, copies of the write stage's park and conflict
+  registers, through placement, and the clock tree that could not be
+  legalized.
+
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
 and the worst path of run 1), ``run3_place_timing.txt``,
 ``run4_place_timing.txt``, ``run5_place_timing.txt`` and
-``run7_place_timing.txt`` (timing per clock pair, and for run 7 the failing
-path families), ``run7_clock.txt`` (insertion and skew after run 7's tree),
+``run7_place_timing.txt``, ``run8_place_timing.txt`` and
+``run9_place_timing.txt`` (timing per clock pair, and from run 7 on the failing
+path families), ``run7_signoff.txt`` (the first full sign-off run),
+``cts_study_clock.txt`` (clock reports of the tree trials), ``run7_clock.txt`` (insertion and skew after run 7's tree),
 ``run4_scan_shift.txt``, ``run4_divider_phase.txt`` and ``run7_scan_shift.txt``
 (own scripts on the netlists of runs 4 and 7), and the layout pictures
 ``trial_place.png`` (run 1 placed), ``run4_place.png`` (run 4 placed) and
-``run7_cts.png`` (run 7 after the clock tree), drawn by
+``run7_cts.png`` (run 7 after the clock tree) and ``run7_route.png`` (run 7
+routed), drawn by
 ``scripts/layout_picture.py`` with cells coloured by unit (gates whose names
 carry no unit are grey).

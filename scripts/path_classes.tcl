@@ -204,13 +204,14 @@ read_db $db
 
 # The clk_core port net drives every register until a tree is built. This is looked
 # at before the constraints are read, because propagated clocks without a tree take
-# very long to time.
+# very long to time. The divider flops, their lockup latches and the clock muxes are
+# tapped at the root on purpose (flow/pre_cts.tcl) and do not count.
 set core_net [[[ord::get_db_block] findBTerm clk_core] getNet]
 set direct 0
 foreach iterm [$core_net getITerms] {
-  if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-    incr direct
-  }
+  if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+  if {[regexp {^(u_clock_reset\.(d[pq]_divider|u_clk_d[pq]_mux)|scan_lockup_)} [[$iterm getInst] getName]]} continue
+  incr direct
 }
 if {$direct > 0} {
   stop "$direct clock pins hang on the clk_core port net, so no tree is built"
@@ -256,9 +257,9 @@ foreach name {clk_core clk_dp clk_dq} {
   }
   set direct 0
   foreach iterm [$root getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      incr direct
-    }
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    if {[regexp {^(u_clock_reset\.(d[pq]_divider|u_clk_d[pq]_mux)|scan_lockup_)} [[$iterm getInst] getName]]} continue
+    incr direct
   }
   if {$direct > 0} {
     stop "$direct clock pins hang on [$root getName], the source net of $name, so no tree is built"

@@ -52,6 +52,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the divider flops are clocked at the root of clk_core, half a period ahead of the registers and the scan_out budget, so their chains end in a latch open while that clock is low (flow/scan_stitch.tcl)"
 
+# Reserved fields of the ports
+[[allow]]
+what = "unread_input"
+names = ["desc_data[68]", "desc_data[69]", "desc_data[70]", "desc_data[71]", "desc_data[72]", "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]"]
+reason = "descriptor bits 79:68 are reserved and not checked (interface specification, descriptor format)"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "completion record bits 31:24 are 0, and the status field 23:20 takes only the values 0 to 2, so its bits 23:22 are 0 (interface specification, completion record)"
+
 # Ports outside the interface budgets
 [[timing.port]]
 name = "*"

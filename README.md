@@ -8,40 +8,48 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 7 after the clock tree, cells coloured by unit](runs/run7_cts.png)
+![Run 7 routed, cells coloured by unit](runs/run7_route.png)
 
-The block is **not signed off**. It is placed at full size with a clock tree on
-the four-stage tracker lookup (run 7): setup misses by about 190 ps placed and
-240 ps after the tree in the lookup's select and decide stages and in two
-broadcasts to the tracker entries, the clock tree is over its insertion and
-skew limits, no timing repair runs yet, and no run has reached the end of
-detailed routing, GDS or the sign-off timing. Global routing converges with no
-overflow (runs 6 and 7; run 7 reads -387.1 ps setup and -196.5 ps hold with its
-parasitics), but the detailed routing of run 6 left 134,310 violations after
-the first pass and was stopped. The README's figures come from the commit and run
-named in each row; runs are recorded in runs/.
+The block is **not signed off**. The first full `make signoff` ran on run 7
+(commit 0feeb0b, runs/run7_route.rst) with its detailed routing cut to one pass,
+no timing repair after the tree and two divider cells placed unflipped on a
+flipped row. Its verdict was SIGNOFF FAIL only because nine groups passed under
+pending rows that named misses no longer there. Those rows are gone, and the
+rest stand open in `signoff/pending` with their figures: setup -539.9 ps and
+hold -599.8 ps with extracted parasitics, clock skew and slew, 110,789 routing
+violations, 3,156 LVS shorts and the cut power rails. The RTL has since taken
+the fixes of design review rows R34 and R35 and copies of the tracker's
+write-stage registers (runs 8 and 9): placed, the failing `clk_core` endpoints
+fell from 1,260 to 449 and the total negative slack from -92.4 to -36.7 ns, but
+the worst slack moved to the select stage (-321.6 ps). The clock tree with
+gates copied by location met the divided clocks' insertion limits on run 7's
+placement, and on run 9's placement its buffers could not be legalized in the
+tracker entries (DPL-0036). Detailed routing takes 84 minutes a pass at 41 GB
+and does not converge at this density. The README's figures come from the
+commit and run named in each row; runs are recorded in runs/.
 
 ## Targets
 
 "Bench" is `make bench` (`signoff run --only lock,design,bench`) on commit
-7948961; runs 6 and 7 are the flow runs in runs/run6.rst and runs/run7.rst.
+17e4740. "Sign-off, run 7" is the full `signoff run` of `make signoff` on run
+7's routed database (runs/run7_route.rst); runs 7 to 9 are in runs/.
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | clk_core -193.8 ps placed with ideal clocks (1,260 endpoints), -240.5 ps after the clock tree; clk_dp, clk_dq and every crossing met (+451.7 ps or more, placed) | run 7 |
-| hold, func, FF | no negative slack | -166.5 ps after the clock tree, with no hold repair | run 7 |
-| setup and hold, shift | no negative slack | not yet measured | |
-| skew within each clock | 80 ps | clk_dp 98.4 ps, clk_dq 81.1 ps at SS after the tree; clk_core 602.7 ps counting the divider flops and lockup latches at its root (placement parasitics) | run 7, scripts/clock_report.tcl |
-| insertion delay | 350 ps clk_core, 420 ps divided | 624.6 ps clk_core, 515.6 ps clk_dp, 445.8 ps clk_dq at SS (placement parasitics) | run 7, scripts/clock_report.tcl |
-| SLVT share of cells | 35% | 12.6% | run 7, scripts/clock_report.tcl |
-| static IR drop per rail | 3% | not yet measured | |
+| setup, func, SS | no negative slack | -539.9 ps with extracted parasitics, one routing pass, no repair (1,687 endpoints); placed, -321.6 ps on 449 endpoints, every crossing met (+465.9 ps or more) | sign-off, run 7; run 9 placed |
+| hold, func, FF | no negative slack | -197.9 ps, no hold repair | sign-off, run 7 |
+| setup and hold, shift | no negative slack | setup +953 ps, hold -599.8 ps at SS | sign-off, run 7 |
+| skew within each clock | 80 ps | clk_core 660.9 ps counting the divider flops at its root, clk_dp 111.6 ps, clk_dq 37.3 ps at SS (routed, SPEF) | run 7, scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 675.5 ps clk_core, 479.5 ps clk_dp, 396.0 ps clk_dq at SS (routed, SPEF); 406 / 398 / 337 ps with the gate copies on run 7's placement (M5 estimate) | run 7; runs/cts_study.rst |
+| SLVT share of cells | 35% | 12.6% (15.7% with the gate copies) | run 7, scripts/clock_report.tcl |
+| static IR drop per rail | 3% | not measured: the rails of run 7 were cut by two flipped cells | sign-off, run 7 |
 | snoop latency, uncontended | 5 core cycles | 4 | bench, test=latency |
 | sustained throughput | 32 B per core cycle | 31.83 (workload); 32.0 for page-strided 256 B to 4 KB | bench, test=workload, test=stride |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.24 | bench, test=workload |
-| cells | about 50,000 (ceiling 100,000) | 99,114 after ORFS synthesis, 109,619 placed, 113,454 after the tree | run 7 |
-| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 7 |
-| outline | 5:2, 52% start | 298.35 x 119.34 um, 52.1% | run 7, flow/check_floorplan.tcl |
-| scan chains | about 20, at most 600 flops | 32 chains of 375 to 577 flops | run 7, flow/check_floorplan.tcl |
+| cells | about 50,000 (ceiling 100,000) | 98,519 after ORFS synthesis, 109,040 placed | run 9 |
+| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 9 |
+| outline | 5:2, 52% start | 298.35 x 119.34 um, 52.1% | run 9, flow/check_floorplan.tcl |
+| scan chains | about 20, at most 600 flops | 32 chains of 375 to 598 flops | run 9, flow/check_floorplan.tcl |
 
 Open items and their figures stand in `signoff/pending`.
 
@@ -58,7 +66,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 `.ci/run` installs what it needs and calls it. It runs the function checks of `signoff`
 (lock, design rules, testbench, mutants, coverage), the flow through global placement, the
 floorplan and scan check (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
-database. A CI run takes about 35 minutes (2,085 s for the last landed one), over the 20
+database. A CI run takes about 26 minutes (1,561 s for the last landed one), over the 20
 minutes aimed at; synthesis takes about 10 minutes and placement about 20 to 35.
 
 ## Make targets
@@ -73,8 +81,9 @@ minutes aimed at; synthesis takes about 10 minutes and placement about 20 to 35.
 | `ci` | the CI steps |
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
-`make route`, `finish`, `views` and `signoff` have not yet run to their end on this design
-(run 6 stopped in detailed routing).
+`make route`, `finish` and `signoff` ran to their end on run 7, with detailed routing cut
+to one pass and the flow's own drop analysis skipped in finishing (runs/run7_route.rst);
+`views` has not run yet.
 
 ## Own scripts
 
@@ -82,10 +91,10 @@ minutes aimed at; synthesis takes about 10 minutes and placement about 20 to 35.
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share) and
 `scripts/path_classes.tcl` (hand-off table of path classes). Each has a failing input in
-tests/cases. None has run on a routed database yet. Scan shift passes on the placed
-netlist of run 7, through the lockup latches that end the chains of the divider flops,
-and divider phase and the four-state check passed on the netlists and RTL of run 4
-(runs/run4.rst). The block is flat, so there is no
+tests/cases. `make signoff` ran them on run 7's routed database: the four-state check,
+divider phase and scan shift passed, the clock report failed on insertion and skew, and
+the path-class table stopped on the divider flops at the clock root, which the script
+now allows (runs/run7_route.rst). The block is flat, so there is no
 flat-across-hierarchy timing script. `scripts/layout_picture.py` draws the layout pictures in
 runs/.
 
