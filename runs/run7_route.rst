@@ -77,5 +77,24 @@ final netlist::
     DIVIDER_PHASE PASS 8 start states, both dividers restart on one clk_core edge with periods 2 and 4
     SCAN_SHIFT PASS 32 chains, 17819 flops, 96 or more bits through each
 
+The path-class table stopped at first, because the script took the divider
+flops and the lockup latches on the ``clk_core`` root for a missing tree::
+
+    SS PATH_CLASSES FAIL 4 clock pins hang on the clk_core port net, so no tree is built
+
+The script now passes over the cells that are tapped at the root on purpose,
+and on the same database it wrote ``run7_path_classes.rst`` (24 classes, each
+with its exception or none, worst setup and hold at both corners and the
+offsets between the trees). The clock report read, with the extracted
+parasitics::
+
+    SS  clk_core 14438 sinks, insertion min 14.5 mean 516.4 max 675.5 ps
+    SS  clk_dp     759 sinks, insertion min 367.8 mean 401.5 max 479.5 ps
+    SS  clk_dq    2648 sinks, insertion min 358.7 mean 373.9 max 396.0 ps
+    FF  clk_core 14438 sinks, insertion min 6.1 mean 369.2 max 526.4 ps
+
+This is the script as run 7 had it, which counts the divider flops in the
+``clk_core`` skew (660.9 ps at SS).
+
 ``runs/signoff.csv`` was not recorded, since these figures are not to hold.
 The layout picture of the routed database is ``run7_route.png``.

@@ -93,8 +93,8 @@ chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share) and
 `scripts/path_classes.tcl` (hand-off table of path classes). Each has a failing input in
 tests/cases. `make signoff` ran them on run 7's routed database: the four-state check,
 divider phase and scan shift passed, the clock report failed on insertion and skew, and
-the path-class table stopped on the divider flops at the clock root, which the script
-now allows (runs/run7_route.rst). The block is flat, so there is no
+the path-class table stopped on the divider flops at the clock root. The script now
+allows them, and its table for run 7 is runs/run7_path_classes.rst. The block is flat, so there is no
 flat-across-hierarchy timing script. `scripts/layout_picture.py` draws the layout pictures in
 runs/.
 
