@@ -24,8 +24,9 @@ fell from 1,260 to 449 and the total negative slack from -92.4 to -36.7 ns, but
 the worst slack moved to the select stage (-321.6 ps). The clock tree with
 gates copied by location met the divided clocks' insertion limits on run 7's
 placement, and on run 9's placement its buffers could not be legalized in the
-tracker entries (DPL-0036). Detailed routing takes 84 minutes a pass at 41 GB
-and does not converge at this density. The README's figures come from the
+tracker entries (DPL-0036). The first detailed routing pass takes 84 minutes at
+41 GB and leaves 194,198 violations, and the second pass was far slower, so
+routing has not been run to its end. The README's figures come from the
 commit and run named in each row; runs are recorded in runs/.
 
 ## Targets
