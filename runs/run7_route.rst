@@ -96,5 +96,11 @@ parasitics::
 This is the script as run 7 had it, which counts the divider flops in the
 ``clk_core`` skew (660.9 ps at SS).
 
+The sign-off run was repeated on the same database with the updated
+``signoff/pending`` and the reserved port bits under ``[[allow]]``
+(31 minutes)::
+
+    SIGNOFF OPEN aqaba_wpa (not signed off): 17 passed; open: structure, crossings, grid, routing, ir, drc, lvs, slack, clocks, electrical, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ``runs/signoff.csv`` was not recorded, since these figures are not to hold.
 The layout picture of the routed database is ``run7_route.png``.

@@ -14,8 +14,9 @@ The block is **not signed off**. The first full `make signoff` ran on run 7
 (commit 0feeb0b, runs/run7_route.rst) with its detailed routing cut to one pass,
 no timing repair after the tree and two divider cells placed unflipped on a
 flipped row. Its verdict was SIGNOFF FAIL only because nine groups passed under
-pending rows that named misses no longer there. Those rows are gone, and the
-rest stand open in `signoff/pending` with their figures: setup -539.9 ps and
+pending rows that named misses no longer there. With those rows gone, the same
+database reads SIGNOFF OPEN (17 groups pass), and the rest stand open in
+`signoff/pending` with their figures: setup -539.9 ps and
 hold -599.8 ps with extracted parasitics, clock skew and slew, 110,789 routing
 violations, 3,156 LVS shorts and the cut power rails. The RTL has since taken
 the fixes of design review rows R34 and R35 and copies of the tracker's
