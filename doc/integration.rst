@@ -126,7 +126,7 @@ clock muxes (``u_clock_reset.u_clk_dp_mux.u_cell/Y`` and
 ``u_clock_reset.u_clk_dq_mux.u_cell/Y``), divide-by-2 and divide-by-4 of
 ``clk_core``. In shift ``scan_mode`` makes both muxes pass ``clk_core``, so
 there are no divided clocks and every flop, the dividers' own included, shifts
-on ``clk_core``. The 32 chains (``scan_in[31:0]`` to ``scan_out[31:0]``) are
+on ``clk_core``. The 40 chains (``scan_in[39:0]`` to ``scan_out[39:0]``) are
 stitched by location with at most 600 flops each, and they never mix
 functional clock domains. The two divider flops are clocked at the root of
 ``clk_core``, about half a period ahead of the other registers, so each ends its

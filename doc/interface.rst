@@ -26,8 +26,8 @@ rst_dp_n       in   1      async       transport-side reset (write-data side), a
 rst_dq_n       in   1      async       transport-side reset (descriptor side), active low
 scan_en        in   1                  scan shift enable, 0 in mode func
 scan_mode      in   1                  1 puts every flop on ``clk_core``, 0 in mode func
-scan_in        in   32     clk_core    scan chain inputs, used in mode shift
-scan_out       out  32     clk_core    scan chain outputs, used in mode shift
+scan_in        in   40     clk_core    scan chain inputs, used in mode shift
+scan_out       out  40     clk_core    scan chain outputs, used in mode shift
 phase_dp       out  1      clk_core    1 in each core cycle that starts with a ``clk_dp`` rising edge
 phase_dq       out  1      clk_core    1 in each core cycle that starts with a ``clk_dq`` rising edge
 =============  ===  =====  ==========  ============================================================

@@ -1263,8 +1263,8 @@ lrx\_      335     176.9 to 228.0      rsp 13, dat 268, snp 54
 
 Spread over 228 um the pins are 152 nm apart, so each layer has a pin every
 305 nm. That is one track in 6.4 on M5 (48 nm pitch) and one in 4.8 on M7
-(64 nm pitch). Clock, reset, scan and phase pins (72 in all, with 32 scan
-inputs and 32 scan outputs) are on the west edge. ``clk_core`` sits near the
+(64 nm pitch). Clock, reset, scan and phase pins (88 in all, with 40 scan
+inputs and 40 scan outputs) are on the west edge. ``clk_core`` sits near the
 middle of the pins there, so that its tree reaches the north and south of the
 core over about the same distance, and the flow moves the divider flops, their
 clock muxes and the scan lockup latches into the rows beside it.

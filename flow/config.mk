@@ -61,8 +61,9 @@ export MAX_ROUTING_LAYER     = M7
 export FLOW_SCAN_EN_FREE = 1
 export PLACE_DENSITY     = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-# The RTL has 32 scan ports, so that no chain passes 600 flops.
-export SCAN_CHAINS       = 32
+# The RTL has 40 scan ports. Run 9 needed 32 chains of at most 600 flops, and
+# the spare chains shorten the longest ones.
+export SCAN_CHAINS       = 40
 export SCAN_CHAIN_LENGTH = 600
 
 # Clock tree

@@ -9,9 +9,9 @@ module aqaba_wpa #(
     input  wire          scan_en,
     input  wire          scan_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [31:0]   scan_in,
+    input  wire [39:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [31:0]   scan_out,
+    output wire [39:0]   scan_out,
     output wire          phase_dp,
     output wire          phase_dq,
 
@@ -63,7 +63,7 @@ module aqaba_wpa #(
 );
 
     // Chains are stitched by the flow
-    assign scan_out = 32'd0;
+    assign scan_out = 40'd0;
 
     // Clocks and resets
     wire clk_dp;
