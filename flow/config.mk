@@ -71,17 +71,21 @@ export SCAN_CHAIN_LENGTH = 600
 # nets, the divider flops, lockup latches and the muxes' scan clock inputs move to
 # the root, and every clock gate is copied for each group of its registers
 # (flow/pre_cts.tcl). The gates are the tree builder's macro sinks, clustered 16 a
-# buffer. On run 7's placement, 8 a buffer gave a later latest sink (439 against
-# 406 ps), and so did groups of 40 um against 24 um.
+# buffer, and each drives its group with no tree below it. On run 7's placement,
+# 8 a buffer gave a later latest sink (439 against 406 ps), and so did groups of
+# 40 um against 24 um. After the tree the divided clocks get delay at their roots
+# to meet clk_core at the fast corner (flow/post_cts.tcl).
 # CTS_ARGS replaces the flow's own flags, so they are repeated here.
 # Port budgets count from the built tree, so the hook reads the SDC again with
-# the tree in place and repairs setup (flow/post_cts.tcl).
+# the tree in place and repairs setup and hold (flow/post_cts.tcl).
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -macro_clustering_size 16 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export MODE_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired to 5 ps over the limit. At 20 ps nearly every scan link on run
+# 9's tree needed a buffer.
+export HOLD_SLACK_MARGIN      = 5
 
 # Routing
 # Layers and their capacity for global routing are set in the hook, so that

@@ -91,13 +91,54 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC)
 estimate_parasitics -placement
 
+# Divided trees against clk_core
+# The divided clocks start at their divider flops on the clk_core root, and their
+# trees are shallower than the core's. On run 9's placement clk_dq reached its
+# registers about 55 ps before clk_core at the fast corner, and the line splitter's
+# registers missed hold into the line queue by up to 68 ps. Each divided tree gets
+# buffers at its root until its mean arrival at the fast corner is within 10 ps of
+# clk_core's. The SDC is then read once more, for the port delays' reference pins.
+proc mean_arrival {clock} {
+  set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+  if {![llength $pins]} { error "post_cts: no register on $clock" }
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_min_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+set delay_master BUFx2_ASAP7_75t_SL
+foreach clock {clk_dp clk_dq} {
+  set source [sta::sta_to_db_pin [lindex [get_property [get_clocks $clock] sources] 0]]
+  lassign [$source getAvgXY] found x y
+  set gap [expr {[mean_arrival clk_core] - [mean_arrival $clock]}]
+  set count 0
+  while {$gap > 10.0 && $count < 10} {
+    insert_buffer -net [get_nets [[$source getNet] getName]] -buffer_cell $delay_master \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_delay_${clock}_$count -net_name clknet_delay_${clock}_$count
+    incr count
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival clk_core] - [mean_arrival $clock]}]
+  }
+  puts [format "Clock tree: %d %s at the root of %s, mean arrival %.1f ps before clk_core at the fast corner" \
+    $count $delay_master $clock $gap]
+}
+source $::env(MODE_SDC)
+estimate_parasitics -placement
+
 # Timing repair
-# Setup only, on the worst tenth of the failing endpoints. Hold repair with the
-# flow's margin found 14,387 endpoints on run 8's tree and inserted 16,590 buffers
-# (+5.5% area), after which detailed placement could not legalize the design
-# (DPL-0036), so it is left out until the misses are split between scan and
-# functional paths.
+# Setup first, on the worst tenth of the failing endpoints, then hold. Most hold
+# misses are scan links between registers on different branches, where the 5%
+# derate on about 230 ps of fast-corner insertion leaves little of a flop's
+# clock-to-output. The platform bars the hold buffers (HB*), and with plain
+# buffers hold repair inserted 16,590 cells on run 8's tree and could not be
+# legalized. With HB4 freed for this step, run 9's tree needed 8,209 cells and
+# legalized.
 repair_timing -setup -repair_tns 10 -max_passes 100 -verbose
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -168,7 +168,9 @@ proc split_sinks {sinks limit span} {
 # The gates get the clock buffers' SLVT and twice the drive of the RTL's cell.
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 if {$gate_master eq "NULL"} { error "pre_cts: no master ICGx2_ASAP7_75t_SL" }
-set group_limit 32
+# With no tree below the gates (see Tree roots), groups of 16 gave a latest
+# clk_core sink 8 ps earlier than groups of 32 on run 9's placement.
+set group_limit 16
 set group_span [expr {24 * $dbu}]
 set gate_offset [expr {10 * $dbu}]
 set gates 0
@@ -230,3 +232,20 @@ puts "Clock tree: $copies copies of $gates clock gates placed at their register 
 estimate_parasitics -placement
 repair_design -verbose
 detailed_placement
+
+# Tree roots
+# The tree builder gets only the three roots. Left to find its own, it also built
+# an H-tree of three BUFx24 below every gate copy, even one with two registers
+# (about 3,000 buffers on run 9), and they could not be legalized among the
+# tracker's entries (DPL-0036). Each copy drives its own group of at most 16
+# registers within 24 um directly.
+set roots [list [[$block findBTerm clk_core] getNet]]
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  set net [[sta::sta_to_db_pin [get_property $clock sources]] getNet]
+  if {$net eq "NULL"} { error "pre_cts: the source of [get_name $clock] drives no net" }
+  lappend roots $net
+}
+set root_names [lmap net $roots {$net getName}]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$root_names}"
+puts "Clock tree: roots $root_names"
