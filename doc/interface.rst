@@ -230,6 +230,9 @@ ltx_req_steer         16     steering tag of the line's descriptor
 ltx_req_credit        1      in
 ====================  =====  ======================================================================
 
+The way field is three bits wide so that the TXID serves every ``TRACKER_WAYS``
+from 3 to 5. At 3 and 4 ways its top bit, TXID bit 8, is always 0.
+
 ``ltx_rsp``, snoop response sub-channel:
 
 ====================  =====  ======================================================================
@@ -297,6 +300,10 @@ lrx_snp_addr          42     line address
 lrx_snp_id            8      snoop ID, returned in the answer
 lrx_snp_credit        1      out
 ====================  =====  ======================================================================
+
+SNP_INV is the only snoop the link sends to this agent. The other opcode values
+are reserved, the opcode is not decoded, and every snoop is answered as a
+SNP_INV.
 
 Message sequences
 -----------------

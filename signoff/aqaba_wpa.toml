@@ -33,12 +33,6 @@ modes = ["func"]
 from = ["rst_core_n", "rst_dp_n", "rst_dq_n"]
 reason = "asynchronous reset pins, each taken through a two-flop reset_sync on clk_core"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_dp_n", "rst_dq_n"]
-reason = "in shift the reset pins are held and the synchronizer flops are scan cells on clk_core"
-
 # Scan inserted by the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -62,6 +56,16 @@ reason = "descriptor bits 79:68 are reserved and not checked (interface specific
 what = "constant_output"
 names = ["cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
 reason = "completion record bits 31:24 are 0, and the status field 23:20 takes only the values 0 to 2, so its bits 23:22 are 0 (interface specification, completion record)"
+
+[[allow]]
+what = "constant_output"
+names = ["ltx_req_txid[8]", "ltx_dat_txid[8]"]
+reason = "the TXID way field is three bits wide for up to 5 tracker ways, and at TRACKER_WAYS = 4 its top bit is 0 (interface specification, link request and data)"
+
+[[allow]]
+what = "unread_input"
+names = ["lrx_snp_opcode[0]", "lrx_snp_opcode[1]"]
+reason = "SNP_INV is the only snoop the link sends, other opcode values are reserved, and every snoop is answered as a SNP_INV (interface specification, snoop sub-channel)"
 
 # Ports outside the interface budgets
 [[timing.port]]
