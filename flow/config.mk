@@ -96,6 +96,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 # flow/post_cts.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing
+# The kit has no antenna rules, so the repair after detailed routing, which
+# reruns the router, is left out.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Finishing
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_timing.tcl

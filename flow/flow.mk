@@ -92,7 +92,10 @@ $(FLOW_WORK)/route.sum: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_WORK)/route.sum
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_WORK)/drt.sum: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call content_sum,$(FLOW_RESULTS)/5_1_grt.odb,"$$($(call settings_of,Detailed routing))")
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/drt.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, final report and GDS
