@@ -100,6 +100,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, so the repair after detailed routing, which
 # reruns the router, is left out.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Only the first pass runs. On run 7 it took 84 minutes at 12 threads and left
+# 194,198 violations, and the second pass would have taken about four hours, so
+# the route is dirty until global routing leaves M2 and M4 less crowded.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Finishing
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_rc.tcl
