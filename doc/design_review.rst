@@ -507,3 +507,31 @@ breaks one rule and must report the matching error.
        Not yet placed.
      - ``make model`` (pipeline with the delayed answer, fault run
        pipeline-answered), testbench (all runs), mutants
+   * - R36 select stage and broadcasts at placement
+     - Placed in run 9 at the slow corner, ``clk_core`` misses by up to
+       321.6 ps on 449 endpoints. The worst paths start at the compare
+       stage's operation code. Select decoded it and the decide stage's code,
+       added the request and answer credits they hold, compared the sums with
+       the credit counters and ran the priority chain, and the chain's result
+       then steered ``s1_addr`` (-321.6 ps), the service pick's masked search
+       (-263.9 ps), the set decode for compare (-160.7 ps) and the tag macros'
+       read address (-150.1 ps), with about 600 ps of that in wires and
+       buffers.
+     - serious
+     - Compare and decide keep their operation's kind in flops of their own,
+       and the credit tests compare each counter with constants. The macro
+       set and the line record are chosen by candidate terms that leave out
+       the candidates ahead and the shared request credit, and only the
+       operation's valid and kind wait for the whole chain. Compare
+       registers the snoop address and the line record separately and picks
+       one by kind, and the macros read whenever a candidate is present. The
+       service pick runs its search also as if its offer were taken, so the
+       take only selects a result. Select takes the same operations in the
+       same cycles, and the bench figures are unchanged. In a flattened Yosys
+       and ABC mapping of the tracker to the RVT slow-corner cells, the
+       deepest path from the compare stage's registers to the compare
+       registers fell from 15 to 12 cells, into the service pick from 18 to
+       13, and none runs from the operation code into the address or record
+       registers (12 before). The line queue's read into the macro address
+       (18 cells) is left. 46 flops were added. Not yet placed.
+     - testbench (all runs), mutants, placed timing of the next flow run

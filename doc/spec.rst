@@ -260,6 +260,29 @@ operation waits, and the next one in priority order can go instead. At the end
 of the cycle select also registers its set as a one-hot decode, one copy per
 way, for the compare stage.
 
+The choice is built so that few gates lie between the stage registers and the
+macro address. Compare and decide each keep the kind of their operation in two
+flops of their own (a snoop, or an operation that holds a request credit), and
+the credit tests compare each counter with the constants 0 to 3, so no adder
+or opcode decode sits in front of the choice. Each candidate is first
+qualified alone: the line action when its set is not in compare, the held line
+when it is awake and no held line is in compare or decide. The set sent to the
+macros and the line record are chosen by these terms and not by the full
+priority chain. They agree with it whenever their operation is taken, because
+every candidate after the snoop needs the same request credit, and in a cycle
+that starts nothing the address does not matter. Only the operation's valid
+and kind wait for the whole chain. Compare registers the snoop address and the
+line record in every cycle and takes one of them by its operation's kind. The
+macros read in every cycle in which some candidate is present, so the read
+enable does not wait for the choice either. These are ways of building the
+priority above and change no choice.
+
+The service picker masks its offer in the cycle in which select takes it,
+because the line's request falls only when the write stage reaches the entry.
+It runs its search twice, once as if its
+offer were taken, and the late take only selects between the two results at
+the picker's registers.
+
 Compare has the macro data about 218 ps after the edge. It compares the tag in
 every way with the macro word, or with a tag whose macro write is still in
 flight (see below), and registers the match of each way. For a line action it

@@ -225,18 +225,26 @@ module line_tracker #(
     reg  [5:0]  s1_set;
     reg  [64*WAYS-1:0] s1_set_hot;
     reg  [2:0]  s1_way;
-    reg  [41:0] s1_addr;
+    reg  [41:0] s1_snoop_addr;
+    reg  [65:0] s1_line;
     reg  [7:0]  s1_snpid;
-    reg  [15:0] s1_steer;
-    reg         s1_push;
-    reg         s1_full;
-    reg  [5:0]  s1_desc;
     reg         s1_held;
     reg  [HOLD_BITS-1:0] s1_hold;
 
-    wire s1_is_snoop = s1_valid && s1_op == OP_SNOOP;
-    wire s1_is_service = s1_valid && s1_op == OP_SERVICE;
+    // Operation kinds again as single flops, for the credit count of select
+    reg         s1_snoop;
+    reg         s1_request;
+    reg         s2_snoop;
+    reg         s2_request;
+
     wire s1_is_line = s1_valid && s1_op == OP_LINE;
+
+    // Both candidates' records are registered, and the operation picks one in compare
+    wire [41:0] s1_addr = s1_snoop ? s1_snoop_addr : s1_line[41:0];
+    wire        s1_push = s1_line[42];
+    wire        s1_full = s1_line[43];
+    wire [15:0] s1_steer = s1_line[59:44];
+    wire [5:0]  s1_desc = s1_line[65:60];
     wire [35:0] s1_tag = s1_addr[41:6];
 
     // Decision stage registers
@@ -370,6 +378,7 @@ module line_tracker #(
     wire [WAYS-1:0] way_service;
 
     wire s0_go;
+    wire read_enable;
     wire [5:0] s0_set;
 
     // Events that the entries take in this cycle
@@ -394,7 +403,9 @@ module line_tracker #(
     wire [7:0] park_snpid;
     wire [8:0] park_txid;
     wire park_empty;
-    wire park_send = park_ready && !s2_is_snoop && rsp_credits > {5'd0, s1_is_snoop};
+    wire rsp_first = s1_snoop ? rsp_credits > 6'd1 : rsp_credits != 6'd0;
+    wire rsp_second = s1_snoop ? rsp_credits > 6'd2 : rsp_credits > 6'd1;
+    wire park_send = park_ready && !s2_snoop && rsp_first;
 
     // An entry's flags after one cycle, computed as the entry computes them from its write
     // stage command and its events. The decision uses it to bring the flags gathered in the
@@ -649,7 +660,7 @@ module line_tracker #(
 
             tag_ram u_tag_ram (
                 .clk     (clk),
-                .rd_en   (s0_go),
+                .rd_en   (read_enable),
                 .rd_set  (s0_set),
                 .rd_data (tag_data[64*w +: 64]),
                 .wr_en   (write_valid && write_way == w),
@@ -1331,11 +1342,20 @@ module line_tracker #(
     // the counter takes one cycle late. New lines in those stages are read from the
     // queue ahead of the next one. An operation whose set is in compare waits, and the
     // next one in priority may go instead.
-    wire [1:0] rsp_held = {1'b0, s1_is_snoop} + {1'b0, s2_is_snoop || park_send};
-    wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line}
-                        + {1'b0, req_sent};
-    wire rsp_room = rsp_credits > {4'd0, rsp_held};
-    wire req_room = req_credits > {4'd0, req_held};
+    //
+    // The credit tests compare the counters with constants and take the number of
+    // operations held from single flops, so no adder or opcode decode sits in front of
+    // the choice. A parked answer is sent only when the first credit is free, so the
+    // snoop then needs the second.
+    wire rsp_room = (s2_snoop || park_ready) ? rsp_second : rsp_first;
+
+    wire req_one = s1_request || s2_request || req_sent;
+    wire req_two = (s1_request && s2_request) || (s1_request && req_sent) || (s2_request && req_sent);
+    wire req_three = s1_request && s2_request && req_sent;
+    wire req_room = req_credits != 6'd0
+                  && (!req_one || req_credits > 6'd1)
+                  && (!req_two || req_credits > 6'd2)
+                  && (!req_three || req_credits > 6'd3);
     wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};
     wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
     wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
@@ -1376,28 +1396,45 @@ module line_tracker #(
     wire retry_busy = s1_valid && s1_set == retry_set;
     wire queue_busy = s1_valid && s1_set == queue_set;
 
+    // Each candidate is first qualified without the ones ahead of it and without the
+    // request credit, which all of them need. The set and record selects use these
+    // terms, which are right whenever their choice is taken, so only the operation
+    // kind waits for the whole priority chain. A held line in compare is always a line
+    // operation, so s1_held alone marks it.
+    wire service_first = service_pick_valid && !service_busy;
+    wire service_ready = service_first && req_room;
+    wire held_first = |held_ready && !retry_busy && !s1_held && !s2_held_line;
+
     wire s0_snoop = snoop_valid && rsp_room && !snoop_busy;
-    assign s0_service = !s0_snoop && service_pick_valid && req_room && !service_busy;
+    assign s0_service = !s0_snoop && service_ready;
     // A held line is tried again once a way of its set has been freed
-    assign s0_held = !s0_snoop && !s0_service && !flush && |held_ready && req_room && !retry_busy
-                   && !(s1_is_line && s1_held) && !s2_held_line;
-    wire s0_line = !s0_snoop && !s0_service && !s0_held && !flush && line_present && !queue_busy
+    assign s0_held = !s0_snoop && !service_ready && !flush && req_room && held_first;
+    wire s0_line = !s0_snoop && !service_ready && !held_first && !flush && line_present && !queue_busy
                  && req_room && lookahead_room;
-    wire [65:0] line_record = s0_held ? held_line[retry_hold] : queue_record;
+    wire [65:0] line_record = held_first ? held_line[retry_hold] : queue_record;
 
     assign s0_go = s0_snoop || s0_service || s0_held || s0_line;
-    assign s0_set = s0_snoop   ? snoop_set
-                  : s0_service ? service_pick[5:0]
-                  : s0_held    ? retry_set
-                  :              queue_set;
+    assign s0_set = s0_snoop      ? snoop_set
+                  : service_first ? service_pick[5:0]
+                  : held_first    ? retry_set
+                  :                 queue_set;
     assign snoop_take = s0_snoop;
+
+    // The macros read whenever an operation may be taken, ahead of the full choice
+    assign read_enable = snoop_valid || service_pick_valid || |held_ready || head_valid;
 
     integer h;
     always @(posedge clk) begin
         if (rst) begin
             s1_valid <= 1'b0;
+            s1_snoop <= 1'b0;
+            s1_request <= 1'b0;
+            s1_held <= 1'b0;
         end else begin
             s1_valid <= s0_go;
+            s1_snoop <= s0_snoop;
+            s1_request <= s0_service || s0_held || s0_line;
+            s1_held <= s0_held;
         end
         s1_op <= s0_snoop ? OP_SNOOP : s0_service ? OP_SERVICE : OP_LINE;
         s1_set <= s0_set;
@@ -1405,13 +1442,9 @@ module line_tracker #(
             s1_set_hot[h] <= s0_set == h[5:0];
         end
         s1_way <= service_pick[8:6];
-        s1_addr <= s0_snoop ? snoop_addr : line_record[41:0];
+        s1_snoop_addr <= snoop_addr;
+        s1_line <= line_record;
         s1_snpid <= snoop_id;
-        s1_push <= line_record[42];
-        s1_full <= line_record[43];
-        s1_steer <= line_record[59:44];
-        s1_desc <= line_record[65:60];
-        s1_held <= s0_held;
         s1_hold <= retry_hold;
     end
 
@@ -1424,11 +1457,15 @@ module line_tracker #(
     always @(posedge clk) begin
         if (rst) begin
             s2_valid <= 1'b0;
+            s2_snoop <= 1'b0;
+            s2_request <= 1'b0;
             line_failed <= 1'b0;
             s1_from_queue <= 1'b0;
             s2_from_queue <= 1'b0;
         end else begin
             s2_valid <= s1_valid && !(s1_is_line && (flush || (!s1_held && (line_fail || line_failed))));
+            s2_snoop <= s1_snoop;
+            s2_request <= s1_request && !(s1_is_line && (flush || (!s1_held && (line_fail || line_failed))));
             line_failed <= line_fail;
             s1_from_queue <= s0_line && !line_fail;
             s2_from_queue <= s1_from_queue && !flush && !line_fail;
