@@ -516,7 +516,13 @@ breaks one rule and must report the matching error.
        then steered ``s1_addr`` (-321.6 ps), the service pick's masked search
        (-263.9 ps), the set decode for compare (-160.7 ps) and the tag macros'
        read address (-150.1 ps), with about 600 ps of that in wires and
-       buffers.
+       buffers. Registers that reach many entries missed too: the arrival
+       queue's event flag through the choice between a queue event and a
+       held line's kept beat into every entry's phase (-83.9 ps), the write
+       stage's set decode, which each line of a set also read for its
+       neighbours' park command (-71.6 ps, and -107.4 ps into the data
+       pick), and the leader of an allocated line, one register per way
+       (-64.0 ps).
      - serious
      - Compare and decide keep their operation's kind in flops of their own,
        and the credit tests compare each counter with constants. The macro
@@ -533,5 +539,10 @@ breaks one rule and must report the matching error.
        registers fell from 15 to 12 cells, into the service pick from 18 to
        13, and none runs from the operation code into the address or record
        registers (12 before). The line queue's read into the macro address
-       (18 cells) is left. 46 flops were added. Not yet placed.
+       (18 cells) is left. The arrival flag, the leader and a flag for a
+       park landing on the leaving line are copied per group of 16 entries,
+       and arrivals are decoded once for each source, so each set decode
+       flop now serves its own entry alone and the arrival flag reaches an
+       entry's phase through 15 cells instead of 21. The two steps add 114
+       flops. Not yet placed.
      - testbench (all runs), mutants, placed timing of the next flow run

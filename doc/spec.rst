@@ -322,6 +322,17 @@ so every entry input and every clock gate enable in the entries comes from a
 register through one gate. The entry applies the command at the end of the
 write cycle, one cycle after the decision.
 
+A register that would reach the entries of a whole way, or of every way, is
+copied once for each group of 16 entries and each copy is loaded exactly as
+the original. The copies are the flush, the park and conflict commands, the
+way of the line that an allocated line waits behind, and the arrival queue's
+event flag. One more flag per group says whether the write stage's park lands
+on the line that leaves in the same cycle. Only one line leaves per cycle, so
+this flag replaces the look that each line of the leaving line's set took at
+its neighbours' park commands. Arrival events are decoded twice, once for the
+arrival queue's event and once for a beat kept by a held line, and each group
+takes one of the two by its own copy of the queue's flag.
+
 Up to two new lines can be in compare and decide at once, and select takes the
 line queue record after them (the head, the next or the third line). A new line
 whose set turns out to be full in decide, with the hold table full, is not

@@ -306,7 +306,6 @@ module line_tracker #(
     reg  [WAYS-1:0] s3_wait;
     reg  [2*WAYS-1:0] s3_kind;
     reg  [6*WAYS-1:0] s3_desc;
-    reg  [3*WAYS-1:0] s3_leader;
     reg  [WAYS-1:0] s3_met;
     reg         s3_parked;
     reg  [8:0]  s3_parked_txid;
@@ -384,7 +383,6 @@ module line_tracker #(
     // Events that the entries take in this cycle
     wire       order_event;
     wire [8:0] order_txid;
-    wire [6:0] order_slot;
     wire       order_full;
     wire       done_parked;
 
@@ -860,7 +858,11 @@ module line_tracker #(
     end
 
     // Arrival pairing
-    order_queue u_order_queue (
+    wire [GROUPS-1:0] queue_event_copies;
+
+    order_queue #(
+        .COPIES (GROUPS)
+    ) u_order_queue (
         .clk          (clk),
         .rst          (rst || flush),
         .scan_en      (scan_en),
@@ -873,6 +875,7 @@ module line_tracker #(
         .ahead_full   (ahead_full),
         .lines_ahead  (lines_ahead),
         .event_valid  (queue_event),
+        .event_copies (queue_event_copies),
         .event_txid   (queue_txid),
         .event_slot   (queue_slot),
         .event_full   (queue_full)
@@ -898,7 +901,6 @@ module line_tracker #(
     wire [HOLD_BITS-1:0] out_hold = queue_event ? mark_hold : event_hold;
     assign order_event = queue_event ? !mark_capture : |held_event;
     assign order_txid = !queue_event || mark_redirect ? held_txid[out_hold] : queue_txid;
-    assign order_slot = queue_event ? queue_slot : held_slot[event_hold];
     assign order_full = queue_event ? queue_full : held_full[event_hold];
 
     // Retry choice
@@ -1032,13 +1034,31 @@ module line_tracker #(
         .way_hot (beat_way)
     );
 
+    // Arrival events are decoded once for the queue's event and once for a beat kept by
+    // a held line. Each group of 16 entries takes one of the two by its own copy of the
+    // queue's event flag, so that flag reaches the entries through one gate.
+    wire queue_mark = queue_txid[8:6] == MARK_WAY;
+    wire [6:0] kept_slot = held_slot[event_hold];
+    wire kept_full = held_full[event_hold];
+    wire [63:0]     kept_set;
+    wire [WAYS-1:0] kept_way;
+
     txid_decode #(
         .TRACKER_WAYS (WAYS)
     ) u_arrive_decode (
-        .valid   (order_event),
-        .txid    (order_txid),
+        .valid   (!queue_mark || held_redirect[mark_hold]),
+        .txid    (queue_mark ? held_txid[mark_hold] : queue_txid),
         .set_hot (arrive_set),
         .way_hot (arrive_way)
+    );
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_kept_decode (
+        .valid   (|held_event),
+        .txid    (held_txid[event_hold]),
+        .set_hot (kept_set),
+        .way_hot (kept_way)
     );
 
     integer d;
@@ -1107,19 +1127,25 @@ module line_tracker #(
         s3_wait <= {WAYS{line_waits}};
         s3_kind <= {WAYS{line_kind}};
         s3_desc <= {WAYS{s2_desc}};
-        s3_leader <= {WAYS{leader_way}};
         s3_met <= {WAYS{grant_met}};
         s3_parked_txid <= {oldest_way, s2_set};
     end
 
-    // Park and conflict commands, one copy for each group of 16 entries
+    // Park and conflict commands, the leader of an allocated line and the leave of a
+    // line that a park lands on, one copy for each group of 16 entries
     // A single register per way drove its 64 entries across the core through a buffer
     // tree of about 370 ps (run 8), so each group gets a copy loaded exactly as the
     // way's s3 register. The s3 registers stay for the compare-stage bypass. Only the
-    // two commands that missed are copied, because the 32 scan ports leave room for
-    // few more clk_core flops in chains of at most 600.
+    // commands that missed are copied, because the 32 scan ports leave room for few
+    // more clk_core flops in chains of at most 600.
     wire [GROUPS-1:0] group_park;
     wire [GROUPS-1:0] group_conflict;
+    wire [3*GROUPS-1:0] group_leader;
+    wire [GROUPS-1:0] group_leave_parked;
+
+    // Only one line leaves per cycle, so one flag says whether this cycle's park lands
+    // on it, and the leave's own entry need not look at its set's park command.
+    wire leave_parked = snoop_park && done_next_valid && done_next_txid == {oldest_way, s2_set};
 
     generate
         for (w = 0; w < GROUPS; w = w + 1) begin : g_command
@@ -1127,20 +1153,29 @@ module line_tracker #(
             reg park;
             (* keep *)
             reg conflict;
+            (* keep *)
+            reg [2:0] leader;
+            (* keep *)
+            reg leave;
 
             (* keep *)
             always @(posedge clk) begin
                 if (rst) begin
                     park <= 1'b0;
                     conflict <= 1'b0;
+                    leave <= 1'b0;
                 end else begin
                     park <= park_hot[w / 4];
                     conflict <= conflict_hot[w / 4];
+                    leave <= leave_parked;
                 end
+                leader <= leader_way;
             end
 
             assign group_park[w] = park;
             assign group_conflict[w] = conflict;
+            assign group_leader[3*w +: 3] = leader;
+            assign group_leave_parked[w] = leave;
         end
     endgenerate
 
@@ -1159,7 +1194,7 @@ module line_tracker #(
                 for (u = 0; u < WAYS; u = u + 1) begin : g_freed
                     localparam integer SIBLING = u * 64 + s;
                     assign set_freed[u] = (done_hot[SIBLING] && !entry_parked[SIBLING]
-                                           && !(s3_set_hot[SIBLING] && group_park[SIBLING / 16]))
+                                           && !group_leave_parked[POSITION / 16])
                                         || answer_hot[SIBLING];
                 end
 
@@ -1174,7 +1209,7 @@ module line_tracker #(
                     .alloc_wait     (s3_wait[w]),
                     .alloc_kind     (s3_kind[2*w +: 2]),
                     .alloc_desc     (s3_desc[6*w +: 6]),
-                    .alloc_leader   (s3_leader[3*w +: 3]),
+                    .alloc_leader   (group_leader[3*(POSITION / 16) +: 3]),
                     .follow         (in_set && s3_follow[w]),
                     .park           (in_set && group_park[POSITION / 16]),
                     .conflict       (in_set && group_conflict[POSITION / 16]),
@@ -1184,9 +1219,10 @@ module line_tracker #(
                     .complete       (complete_set[s] && complete_way[w]),
                     .host_beat      (beat_set[s] && beat_way[w]),
                     .beat_room      (beat_room),
-                    .arrive         (arrive_set[s] && arrive_way[w]),
-                    .arrive_slot    (order_slot),
-                    .arrive_full    (order_full),
+                    .arrive         (queue_event_copies[POSITION / 16] ? arrive_set[s] && arrive_way[w]
+                                                                       : kept_set[s] && kept_way[w]),
+                    .arrive_slot    (queue_event_copies[POSITION / 16] ? queue_slot : kept_slot),
+                    .arrive_full    (queue_event_copies[POSITION / 16] ? queue_full : kept_full),
                     .take           (pick_take && data_group[POSITION / 16] && data_member[POSITION % 16]),
                     .done           (done_hot[POSITION]),
                     .answered       (answer_hot[POSITION]),

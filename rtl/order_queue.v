@@ -2,7 +2,9 @@
 // Whichever side is ahead waits in one queue: line TXIDs while lookups lead, buffer
 // slots while the data leads. The signed count says which side the queue holds. An item
 // is written into its entry one cycle after it is pushed, from registers.
-module order_queue (
+module order_queue #(
+    parameter COPIES = 1
+) (
     input  wire             clk,
     input  wire             rst,
     input  wire             scan_en,
@@ -15,6 +17,7 @@ module order_queue (
     output wire             ahead_full,
     output reg signed [8:0] lines_ahead,
     output reg              event_valid,
+    output wire [COPIES-1:0] event_copies,
     output reg  [8:0]       event_txid,
     output reg  [6:0]       event_slot,
     output reg              event_full
@@ -117,5 +120,25 @@ module order_queue (
         event_slot <= (pair_lookup && data_leads) ? head_item[6:0] : arrive_slot;
         event_full <= (pair_lookup && data_leads) ? head_item[7] : arrive_full;
     end
+
+    // Copies of event_valid, each for a share of the tracker entries
+    genvar c;
+    generate
+        for (c = 0; c < COPIES; c = c + 1) begin : g_copy
+            (* keep *)
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst) begin
+                    copy <= 1'b0;
+                end else begin
+                    copy <= pair_lookup || pair_arrival;
+                end
+            end
+
+            assign event_copies[c] = copy;
+        end
+    endgenerate
 
 endmodule
