@@ -347,8 +347,14 @@ cancel does not run through select into the macro address. A new line is
 counted in compare when select took it in the cycle before and that cycle's
 cancel did not hit it, and in decide when it was counted in compare in the
 cycle before and neither the flush nor that cycle's cancel took it, which is
-the count the stages themselves give. The sets of the three queue records are
-hashed and compared with the set in compare before the count picks one of them.
+the count the stages themselves give. The line queue stores each record's set,
+hashed as the record enters, and keeps the rows of its head and of the line
+after it one-hot, so the three records and their sets come out of one AND-OR.
+Each set is compared with the set in compare before the count picks one. The
+lookahead limit is also kept less one and less two in registers loaded with
+it, so the count chooses among three compares and no adder stands in front of
+them. The held lines' sets are compared with compare's set in the same way,
+before the retry choice picks one.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a

@@ -10,13 +10,17 @@ module line_queue (
     input  wire [1:0]  in_full,
     input  wire [31:0] in_steer,
     input  wire [11:0] in_desc,
+    input  wire [11:0] in_set,
     input  wire        pop,
     output wire        head_valid,
     output wire [65:0] head_line,
+    output wire [5:0]  head_set,
     output wire        next_valid,
     output wire [65:0] next_line,
+    output wire [5:0]  next_set,
     output wire        third_valid,
     output wire [65:0] third_line,
+    output wire [5:0]  third_set,
     output wire        empty,
     output reg         line_room
 );
@@ -30,9 +34,10 @@ module line_queue (
     wire [3:0] head_next = (head == DEPTH - 1) ? 4'd0 : head + 4'd1;
     wire [1:0] pushes = capture ? {1'b0, in_valid[0]} + {1'b0, in_valid[1]} : 2'd0;
 
-    // record: {desc, steer, full, push, line address}
-    wire [65:0] record0 = {in_desc[5:0], in_steer[15:0], in_full[0], in_push[0], in_addr[41:0]};
-    wire [65:0] record1 = {in_desc[11:6], in_steer[31:16], in_full[1], in_push[1], in_addr[83:42]};
+    // record: {set, desc, steer, full, push, line address}
+    localparam WIDTH = 72;
+    wire [WIDTH-1:0] record0 = {in_set[5:0], in_desc[5:0], in_steer[15:0], in_full[0], in_push[0], in_addr[41:0]};
+    wire [WIDTH-1:0] record1 = {in_set[11:6], in_desc[11:6], in_steer[31:16], in_full[1], in_push[1], in_addr[83:42]};
 
     assign head_valid = count != 4'd0;
     assign next_valid = count > 4'd1;
@@ -41,13 +46,14 @@ module line_queue (
 
     // Entries alternate between two banks, so the head and the line after it are
     // read from different banks and each read selects among six rows only. The
-    // third line sits in the head's bank, one row on.
-    wire [2:0] head_row = head[3:1];
-    wire [2:0] after_row = (head_row == 3'd5) ? 3'd0 : head_row + 3'd1;
-    wire [2:0] even_row = head[0] ? after_row : head_row;
-    wire [65:0] even_data = tail[0] ? record1 : record0;
-    wire [65:0] odd_data = tail[0] ? record0 : record1;
-    wire [66*DEPTH-1:0] entries;
+    // third line sits in the head's bank, one row on. The head's row and the row
+    // after it are kept one-hot, so each read is one AND-OR.
+    reg  [5:0] head_row;
+    reg  [5:0] after_row;
+    wire [5:0] even_row = head[0] ? after_row : head_row;
+    wire [WIDTH-1:0] even_data = tail[0] ? record1 : record0;
+    wire [WIDTH-1:0] odd_data = tail[0] ? record0 : record1;
+    wire [WIDTH*DEPTH-1:0] entries;
 
     genvar k;
     generate
@@ -55,7 +61,7 @@ module line_queue (
             wire write0 = capture && in_valid[0] && tail == k;
             wire write1 = capture && in_valid[1] && tail_next == k;
             wire entry_clk;
-            reg  [65:0] record;
+            reg  [WIDTH-1:0] record;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -68,16 +74,38 @@ module line_queue (
                 record <= (k % 2 == 0) ? even_data : odd_data;
             end
 
-            assign entries[66*k +: 66] = record;
+            assign entries[WIDTH*k +: WIDTH] = record;
         end
     endgenerate
 
-    wire [65:0] even_read = entries[66*(2*even_row) +: 66];
-    wire [65:0] odd_read = entries[66*(2*head_row + 1) +: 66];
+    reg [WIDTH-1:0] even_read;
+    reg [WIDTH-1:0] odd_read;
+    reg [WIDTH-1:0] even_after;
+    reg [WIDTH-1:0] odd_after;
+    integer r;
+    always @* begin
+        even_read = {WIDTH{1'b0}};
+        odd_read = {WIDTH{1'b0}};
+        even_after = {WIDTH{1'b0}};
+        odd_after = {WIDTH{1'b0}};
+        for (r = 0; r < DEPTH / 2; r = r + 1) begin
+            even_read = even_read | ({WIDTH{even_row[r]}} & entries[WIDTH*(2*r) +: WIDTH]);
+            odd_read = odd_read | ({WIDTH{head_row[r]}} & entries[WIDTH*(2*r + 1) +: WIDTH]);
+            even_after = even_after | ({WIDTH{after_row[r]}} & entries[WIDTH*(2*r) +: WIDTH]);
+            odd_after = odd_after | ({WIDTH{after_row[r]}} & entries[WIDTH*(2*r + 1) +: WIDTH]);
+        end
+    end
 
-    assign head_line = head[0] ? odd_read : even_read;
-    assign next_line = head[0] ? even_read : odd_read;
-    assign third_line = head[0] ? entries[66*(2*after_row + 1) +: 66] : entries[66*(2*after_row) +: 66];
+    wire [WIDTH-1:0] head_read = head[0] ? odd_read : even_read;
+    wire [WIDTH-1:0] next_read = head[0] ? even_read : odd_read;
+    wire [WIDTH-1:0] third_read = head[0] ? odd_after : even_after;
+
+    assign head_line = head_read[65:0];
+    assign head_set = head_read[71:66];
+    assign next_line = next_read[65:0];
+    assign next_set = next_read[71:66];
+    assign third_line = third_read[65:0];
+    assign third_set = third_read[71:66];
 
     // The pop comes late from the lookup's decision, so both next counts are formed
     // first and the pop picks one. Synthesis keeps them as nets so that it cannot fold
@@ -90,12 +118,18 @@ module line_queue (
     always @(posedge clk) begin
         if (rst) begin
             head <= 4'd0;
+            head_row <= 6'd1;
+            after_row <= 6'd2;
             tail <= 4'd0;
             count <= 4'd0;
             line_room <= 1'b1;
         end else begin
             if (pop) begin
                 head <= head_next;
+            end
+            if (pop && head[0]) begin
+                head_row <= {head_row[4:0], head_row[5]};
+                after_row <= {after_row[4:0], after_row[5]};
             end
             if (pushes == 2'd1) begin
                 tail <= tail_next;

@@ -156,6 +156,8 @@ module line_tracker #(
     reg  [6:0] arrival_slot;
     reg        arrival_full;
     reg  [6:0] lookahead;
+    reg  signed [7:0] lookahead_less_one;
+    reg  signed [7:0] lookahead_less_two;
 
     always @(posedge clk) begin
         if (rst || flush) begin
@@ -167,8 +169,12 @@ module line_tracker #(
         arrival_full <= arrive_full;
         if (rst) begin
             lookahead <= 7'd64;
+            lookahead_less_one <= 8'sd63;
+            lookahead_less_two <= 8'sd62;
         end else if (dq_first) begin
             lookahead <= cfg_lookahead;
+            lookahead_less_one <= $signed({1'b0, cfg_lookahead}) - 8'sd1;
+            lookahead_less_two <= $signed({1'b0, cfg_lookahead}) - 8'sd2;
         end
     end
 
@@ -177,10 +183,13 @@ module line_tracker #(
     // Line queue
     wire        head_valid;
     wire [65:0] head_line;
+    wire [5:0]  head_set;
     wire        next_valid;
     wire [65:0] next_line;
+    wire [5:0]  next_set;
     wire        third_valid;
     wire [65:0] third_line;
+    wire [5:0]  third_set;
     wire        queue_empty;
     wire        line_commit;
     wire        queue_pop;
@@ -196,13 +205,17 @@ module line_tracker #(
         .in_full    (line_full),
         .in_steer   (line_steer),
         .in_desc    (line_desc),
+        .in_set     ({set_hash(line_addr[83:42]), set_hash(line_addr[41:0])}),
         .pop        (queue_pop),
         .head_valid (head_valid),
         .head_line  (head_line),
+        .head_set   (head_set),
         .next_valid (next_valid),
         .next_line  (next_line),
+        .next_set   (next_set),
         .third_valid (third_valid),
         .third_line (third_line),
+        .third_set  (third_set),
         .empty      (queue_empty),
         .line_room  (line_room)
     );
@@ -1393,14 +1406,18 @@ module line_tracker #(
                   && (!req_two || req_credits > 6'd2)
                   && (!req_three || req_credits > 6'd3);
     wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};
-    wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
-    wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
 
-    // The set of each of the three queue records is hashed and checked against compare
-    // before the count picks one.
-    wire [5:0] head_set = set_hash(head_line[41:0]);
-    wire [5:0] next_set = set_hash(next_line[41:0]);
-    wire [5:0] third_set = set_hash(third_line[41:0]);
+    // The limit less the lines in compare and decide is kept in registers, so the
+    // count is compared without an adder in front
+    wire room_none = lines_ahead < $signed({2'd0, lookahead});
+    wire room_one = lines_ahead < $signed({lookahead_less_one[7], lookahead_less_one});
+    wire room_two = lines_ahead < $signed({lookahead_less_two[7], lookahead_less_two});
+    wire lookahead_room = !s1_from_queue && !s2_from_queue ? room_none
+                        : s1_from_queue && s2_from_queue   ? room_two
+                        :                                    room_one;
+
+    // The queue holds each record's set, hashed on the way in, and the set of each of
+    // the three records is checked against compare before the count picks one.
 
     reg [65:0] queue_record;
     reg [5:0] queue_set;
@@ -1429,7 +1446,15 @@ module line_tracker #(
     wire [5:0] retry_set = held_set[retry_hold];
     wire snoop_busy = s1_valid && s1_set == snoop_set;
     wire service_busy = s1_valid && s1_set == service_pick[5:0];
-    wire retry_busy = s1_valid && s1_set == retry_set;
+    // Each held set is compared with compare's set before the retry choice picks one
+    reg [HOLDS-1:0] held_set_busy;
+    integer n;
+    always @* begin
+        for (n = 0; n < HOLDS; n = n + 1) begin
+            held_set_busy[n] = s1_valid && s1_set == held_set[n];
+        end
+    end
+    wire retry_busy = held_set_busy[retry_hold];
     wire queue_busy = s1_valid && s1_set == queue_set;
 
     // Each candidate is first qualified without the ones ahead of it and without the
