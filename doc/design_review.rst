@@ -331,10 +331,13 @@ breaks one rule and must report the matching error.
        request in that same cycle. The interface specification says the request
        leaves in a later cycle.
      - minor
-     - Open. Either the interface allows the same cycle, since the host holds a
-       request for an address whose snoop is outstanding, or the younger line's
-       release waits one cycle. Neither model checks requests against answers.
-     - none yet
+     - A new line decided in the cycle in which the older line's answer is
+       written now matches that line and waits behind it for one cycle, so
+       its request leaves as a line action after the answer. Snoops still
+       ignore the line in that cycle. The pipeline model checks that no
+       request leaves beside a parked answer for its address. The testbench
+       has no check of this order.
+     - ``make model`` (fault run pipeline-answer-order)
    * - R28 decision loop across the block
      - Placed in run 4, the decision stage still misses by 454 ps. It reads the
        flags of the looked-up set from 64 entries a way, decides and writes back

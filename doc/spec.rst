@@ -301,8 +301,10 @@ the end of the cycle it writes the ``ltx_req`` or ``ltx_rsp`` port register, the
 tag write register, the order queue, the hold table, the park table and the
 write stage. Link responses and data events of the decision cycle itself are
 handled as before. A line that leaves in the decision cycle is not matched, nor
-is a line whose parked answer is written in the decision cycle or the cycle
-before, and the rules of the entries below settle the rest.
+is a line whose parked answer was written in the cycle before, and the rules of
+the entries below settle the rest. A line whose parked answer is written in the
+decision cycle is not matched by a snoop, but a new line still matches it (see
+Order within a cycle).
 
 A new or held line never reaches decide in the cycle after a flush cycle,
 because the flush cancels it in compare. Its decision (set full, free way, line
@@ -451,6 +453,13 @@ the state from the start of the cycle. The following precedences hold.
   freed does not wait behind it, and sends its request at once. If the older
   line is freed in the write cycle, the new line lands in ``WAIT`` and leaves it
   in the same edge.
+* A new line decided in the cycle in which the parked answer of an older line
+  to its address is written waits behind that line. It lands in ``WAIT`` in the
+  write cycle, in which the older entry takes the answer, and leaves it at the
+  same edge, so its request goes out later as a line action. At the ports, the
+  younger line's request is in the ``ltx_req`` port register in a later cycle
+  than the RSP_I_WB in the ``ltx_rsp`` port register, as the interface requires.
+  Sent at once, the request would have been in the same cycle.
 * A line allocated with its write data already paired takes the arrival event
   in the write cycle, together with the allocation.
 * A line action whose line's beat arrives in the decision cycle with an enable
@@ -513,7 +522,7 @@ the one way to an address that is not in ``WAIT``.
   behind the youngest line to that address. It moves to ``ISSUE`` when that
   line's entry is freed (one cycle after its parked answer has been written),
   and only then sends its request, in a later cycle than the older line's last
-  beat. It does not stall the pipeline.
+  beat and than its parked answer. It does not stall the pipeline.
 * A snoop is resolved against the oldest matching way.
 * A snoop that misses, or hits a line in ``ISSUE``, ``STALE`` or
   ``EVICTING``, or a push line, is answered RSP_I at once. It changes nothing,
@@ -1232,7 +1241,9 @@ lookup. With the entry written a cycle late, a decision that matched a line
 leaving in its own cycle would leave the new line waiting for a leave that has
 already happened, so that rule is now needed for progress as well as for the
 address of the request. The same holds for a line whose parked answer was
-written in the cycle before the decision.
+written in the cycle before the decision. A new line decided in the cycle of
+that answer, on the other hand, must match the line, or its request leaves
+beside the answer, which the model reports.
 
 
 Floorplan

@@ -89,6 +89,7 @@ faults:
 	$(call fault,pipeline-conflict-hold,pipeline.m,'s/^  CONFLICT_HOLDS_LINE: true;/  CONFLICT_HOLDS_LINE: false;/',write after the line was given up)
 	$(call fault,pipeline-freed,pipeline.m,$(call settings,FREED_LINE_MISSES=false LINES=2 CHECK_LIVENESS=true),deadlock|entry can be freed" violated)
 	$(call fault,pipeline-answered,pipeline.m,$(call settings,ANSWERED_LINE_MISSES=false LINES=2 CHECK_LIVENESS=true),deadlock|entry can be freed" violated|unexpected state)
+	$(call fault,pipeline-answer-order,pipeline.m,$(call settings,ANSWER_BEFORE_REQUEST=false LINES=2),request beside the parked answer)
 	$(call fault,pipeline-grant-wins,pipeline.m,'s/^  MEET_RULE: 0;/  MEET_RULE: 1;/',write after the line was given up)
 	$(call fault,pipeline-grant-lost,pipeline.m,$(call settings,MEET_RULE=2 LINES=2 CHECK_LIVENESS=true),entry can be freed" violated)
 	$(call fault,pipeline-cancel,pipeline.m,$(call settings,CANCEL_BEHIND_FULL_SET=false LINES=4 HOLDS=0),beat paired with another line)

@@ -21,6 +21,7 @@ const
   CONFLICT_HOLDS_LINE: true;
   FREED_LINE_MISSES: true;
   ANSWERED_LINE_MISSES: true;
+  ANSWER_BEFORE_REQUEST: true;
   MEET_RULE: 0;
   CANCEL_BEHIND_FULL_SET: true;
   PARK_WAITS_FOR_SNOOP: true;
@@ -374,6 +375,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
   var freed: array[Way] of boolean;
   var park_send: boolean;
   var park_way: Way;
+  var line_freed: array[Way] of boolean;
   var held: 0 .. 2;
   var line_fail: boolean;
   var blocked: boolean;
@@ -512,14 +514,27 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
         end;
 
       case LINE:
+        -- A line whose parked answer is written in this cycle is still matched
+        -- by a new line, which waits behind it for one cycle, so that its
+        -- request leaves after the answer.
+        for w: Way do
+          line_freed[w] := freed[w];
+        end;
+        if park_send then
+          if ANSWER_BEFORE_REQUEST then
+            line_freed[park_way] := false;
+          end;
+          cover "new line meets a line whose parked answer is written"
+            LINES < 2 | (view[park_way].valid & decide.equal[park_way]);
+        end;
         hit := false;
         true_hit := false;
         free := false;
         for w: Way do
-          if view[w].valid & !freed[w] & decide.equal[w] then
+          if view[w].valid & !line_freed[w] & decide.equal[w] then
             hit := true;
           end;
-          if (ways[w].valid & !freed[w] & ways[w].tag = decide.addr)
+          if (ways[w].valid & !line_freed[w] & ways[w].tag = decide.addr)
              | (command.valid & command.kind = ALLOC & command.way = w & command.tag = decide.addr) then
             true_hit := true;
           end;
@@ -565,6 +580,10 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
           issued.tag := decide.addr;
           issued.waiting := hit;
           if !hit then
+            if park_send then
+              assert ways[park_way].tag != decide.addr
+                "request beside the parked answer of an older line";
+            end;
             send_request(fw);
           end;
           alloc.valid := true;
@@ -583,6 +602,10 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
           issued.kind := SERVICE;
           issued.way := sw;
           if !view[sw].push then
+            if park_send then
+              assert park_way = sw | ways[park_way].tag != ways[sw].tag
+                "request beside the parked answer of an older line";
+            end;
             send_request(sw);
           end;
         end;

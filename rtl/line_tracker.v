@@ -646,10 +646,12 @@ module line_tracker #(
                                     :                                   3'd3;
 
             // A line freed in this cycle, or whose parked answer is written in this cycle
-            // or the one before, no longer counts as a match
+            // or the one before, no longer counts as a match for a snoop. A new line still
+            // matches a line answered in this cycle and waits behind it for one cycle, so
+            // that its request leaves after the answer.
             wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s2_set};
-            wire answer_here = (park_send && park_txid == {WAY, s2_set})
-                             || (answer_valid && answer_txid == {WAY, s2_set});
+            wire answer_before = answer_valid && answer_txid == {WAY, s2_set};
+            wire answer_here = (park_send && park_txid == {WAY, s2_set}) || answer_before;
             assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && s2_equal[w];
             assign way_oldest[w] = way_hit[w] && !way_waiting[w];
 
@@ -665,7 +667,7 @@ module line_tracker #(
                                               : (!s2_alloc[w] && gathered_phase == FREE));
             assign way_live[w] = !(stays_free || (s2_done[w] && !parked_after)
                                    || (s2_answered[w] && gathered_phase == SEND));
-            assign line_hit[w] = way_live[w] && !leave_here && !answer_here && s2_equal[w];
+            assign line_hit[w] = way_live[w] && !leave_here && !answer_before && s2_equal[w];
             assign line_youngest[w] = line_hit[w] && !way_follower[w];
             assign way_service[w] = s2_way == w;
 
