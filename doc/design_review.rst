@@ -529,32 +529,36 @@ breaks one rule and must report the matching error.
        and ``s1_from_queue`` through a binary row decode, the set hash and
        the lookahead adder (-93.1 and -78.3 ps).
      - serious
-     - Compare and decide keep their operation's kind in flops of their own,
-       and the credit tests compare each counter with constants. The macro
-       set and the line record are chosen by candidate terms that leave out
-       the candidates ahead and the shared request credit, and only the
-       operation's valid and kind wait for the whole chain. Compare
-       registers the snoop address and the line record separately and picks
-       one by kind, and the macros read whenever a candidate is present. The
-       service pick runs its search also as if its offer were taken, so the
-       take only selects a result. Select takes the same operations in the
-       same cycles, and the bench figures are unchanged. In a flattened Yosys
-       and ABC mapping of the tracker to the RVT slow-corner cells, the
-       deepest path from the compare stage's registers to the compare
-       registers fell from 15 to 12 cells, into the service pick from 18 to
-       13, and none runs from the operation code into the address or record
-       registers (12 before). The line queue's read into the macro address
-       (18 cells) was then shortened too: the queue stores each record's
-       set and keeps its head rows one-hot, the lookahead limit less one and
-       less two is registered, and each held set is compared before the
-       retry choice. The deepest path into the set decode for compare went
-       from 19 to 15 cells and into ``s1_from_queue`` from 18 to 13. The
-       arrival flag, the leader and a flag for a
-       park landing on the leaving line are copied per group of 16 entries,
-       and arrivals are decoded once for each source, so each set decode
-       flop now serves its own entry alone and the arrival flag reaches an
-       entry's phase through 15 cells instead of 21. The changes add 214
-       flops (203 in that mapping). The link units' TXID registers into the entries and the merge
-       queue's keep bit (-64.9 to -35.4 ps) are left, because copies of them
-       would need new ports on the top level. Not yet placed.
+     - Compare and decide keep their operation's kind in flops of their
+       own, and the credit tests compare each counter with constants.
+       The macro set and the line record are chosen by candidate terms
+       that leave out the candidates ahead and the shared request
+       credit, and only the operation's valid and kind wait for the
+       whole chain. Compare registers the snoop address and the line
+       record separately and picks one by kind, and the macros read
+       whenever a candidate is present. The service pick runs its search
+       also as if its offer were taken, so the take only selects a
+       result. Select takes the same operations in the same cycles, and
+       the bench figures are unchanged. In a flattened Yosys and ABC
+       mapping of the tracker to the RVT slow-corner cells, the deepest
+       path from the compare stage's registers to the compare registers
+       fell from 15 to 12 cells, into the service pick from 18 to 13,
+       and none runs from the operation code into the address or record
+       registers (12 before). The line queue's read into the macro
+       address (18 cells) was then shortened too: the queue stores each
+       record's set and keeps its head rows one-hot, the lookahead limit
+       less one and less two is registered, and each held set is
+       compared before the retry choice. The deepest path into the set
+       decode for compare went from 19 to 15 cells and into
+       ``s1_from_queue`` from 18 to 13. The arrival flag, the leader and
+       a flag for a park landing on the leaving line are copied per
+       group of 16 entries, and arrivals are decoded once for each
+       source, so each set decode flop now serves its own entry alone
+       and the arrival flag reaches an entry's phase through 15 cells
+       instead of 21. The data pick's own search from the entries' ready
+       flags is unchanged. The changes add 214 flops (203 in that
+       mapping). The link units' TXID registers into the entries and the
+       merge queue's keep bit (-64.9 to -35.4 ps) are left, because
+       copies of them would need new ports on the top level. Not yet
+       placed.
      - testbench (all runs), mutants, placed timing of the next flow run
