@@ -527,7 +527,8 @@ breaks one rule and must report the matching error.
        pick), and the leader of an allocated line, one register per way
        (-64.0 ps). The line queue's head pointer reached the macro address
        and ``s1_from_queue`` through a binary row decode, the set hash and
-       the lookahead adder (-93.1 and -78.3 ps).
+       the lookahead adder (-93.1 and -78.3 ps), and the decision's lookup
+       ran through the arrival queue's push into its tail (-34.1 ps).
      - serious
      - Compare and decide keep their operation's kind in flops of their
        own, and the credit tests compare each counter with constants.
@@ -559,6 +560,8 @@ breaks one rule and must report the matching error.
        flags is unchanged. The changes add 214 flops (203 in that
        mapping). The link units' TXID registers into the entries and the
        merge queue's keep bit (-64.9 to -35.4 ps) are left, because
-       copies of them would need new ports on the top level. Not yet
+       copies of them would need new ports on the top level, and so is
+       the lookup into the arrival queue's tail, where forming the push
+       for both values of the lookup gave no shorter mapping. Not yet
        placed.
      - testbench (all runs), mutants, placed timing of the next flow run
