@@ -331,10 +331,13 @@ breaks one rule and must report the matching error.
        request in that same cycle. The interface specification says the request
        leaves in a later cycle.
      - minor
-     - Open. Either the interface allows the same cycle, since the host holds a
-       request for an address whose snoop is outstanding, or the younger line's
-       release waits one cycle. Neither model checks requests against answers.
-     - none yet
+     - A new line decided in the cycle in which the older line's answer is
+       written now matches that line and waits behind it for one cycle, so
+       its request leaves as a line action after the answer. Snoops still
+       ignore the line in that cycle. The pipeline model checks that no
+       request leaves beside a parked answer for its address. The testbench
+       has no check of this order.
+     - ``make model`` (fault run pipeline-answer-order)
    * - R28 decision loop across the block
      - Placed in run 4, the decision stage still misses by 454 ps. It reads the
        flags of the looked-up set from 64 entries a way, decides and writes back
@@ -507,3 +510,58 @@ breaks one rule and must report the matching error.
        Not yet placed.
      - ``make model`` (pipeline with the delayed answer, fault run
        pipeline-answered), testbench (all runs), mutants
+   * - R36 select stage and broadcasts at placement
+     - Placed in run 9 at the slow corner, ``clk_core`` misses by up to
+       321.6 ps on 449 endpoints. The worst paths start at the compare
+       stage's operation code. Select decoded it and the decide stage's code,
+       added the request and answer credits they hold, compared the sums with
+       the credit counters and ran the priority chain, and the chain's result
+       then steered ``s1_addr`` (-321.6 ps), the service pick's masked search
+       (-263.9 ps), the set decode for compare (-160.7 ps) and the tag macros'
+       read address (-150.1 ps), with about 600 ps of that in wires and
+       buffers. Registers that reach many entries missed too: the arrival
+       queue's event flag through the choice between a queue event and a
+       held line's kept beat into every entry's phase (-83.9 ps), the write
+       stage's set decode, which each line of a set also read for its
+       neighbours' park command (-71.6 ps, and -107.4 ps into the data
+       pick), and the leader of an allocated line, one register per way
+       (-64.0 ps). The line queue's head pointer reached the macro address
+       and ``s1_from_queue`` through a binary row decode, the set hash and
+       the lookahead adder (-93.1 and -78.3 ps), and the decision's lookup
+       ran through the arrival queue's push into its tail (-34.1 ps).
+     - serious
+     - Compare and decide keep their operation's kind in flops of their
+       own, and the credit tests compare each counter with constants.
+       The macro set and the line record are chosen by candidate terms
+       that leave out the candidates ahead and the shared request
+       credit, and only the operation's valid and kind wait for the
+       whole chain. Compare registers the snoop address and the line
+       record separately and picks one by kind, and the macros read
+       whenever a candidate is present. The service pick runs its search
+       also as if its offer were taken, so the take only selects a
+       result. Select takes the same operations in the same cycles, and
+       the bench figures are unchanged. In a flattened Yosys and ABC
+       mapping of the tracker to the RVT slow-corner cells, the deepest
+       path from the compare stage's registers to the compare registers
+       fell from 15 to 12 cells, into the service pick from 18 to 13,
+       and none runs from the operation code into the address or record
+       registers (12 before). The line queue's read into the macro
+       address (18 cells) was then shortened too: the queue stores each
+       record's set and keeps its head rows one-hot, the lookahead limit
+       less one and less two is registered, and each held set is
+       compared before the retry choice. The deepest path into the set
+       decode for compare went from 19 to 15 cells and into
+       ``s1_from_queue`` from 18 to 13. The arrival flag, the leader and
+       a flag for a park landing on the leaving line are copied per
+       group of 16 entries, and arrivals are decoded once for each
+       source, so each set decode flop now serves its own entry alone
+       and the arrival flag reaches an entry's phase through 15 cells
+       instead of 21. The data pick's own search from the entries' ready
+       flags is unchanged. The changes add 214 flops (203 in that
+       mapping). The link units' TXID registers into the entries and the
+       merge queue's keep bit (-64.9 to -35.4 ps) are left, because
+       copies of them would need new ports on the top level, and so is
+       the lookup into the arrival queue's tail, where forming the push
+       for both values of the lookup gave no shorter mapping. Not yet
+       placed.
+     - testbench (all runs), mutants, placed timing of the next flow run

@@ -260,6 +260,29 @@ operation waits, and the next one in priority order can go instead. At the end
 of the cycle select also registers its set as a one-hot decode, one copy per
 way, for the compare stage.
 
+The choice is built so that few gates lie between the stage registers and the
+macro address. Compare and decide each keep the kind of their operation in two
+flops of their own (a snoop, or an operation that holds a request credit), and
+the credit tests compare each counter with the constants 0 to 3, so no adder
+or opcode decode sits in front of the choice. Each candidate is first
+qualified alone: the line action when its set is not in compare, the held line
+when it is awake and no held line is in compare or decide. The set sent to the
+macros and the line record are chosen by these terms and not by the full
+priority chain. They agree with it whenever their operation is taken, because
+every candidate after the snoop needs the same request credit, and in a cycle
+that starts nothing the address does not matter. Only the operation's valid
+and kind wait for the whole chain. Compare registers the snoop address and the
+line record in every cycle and takes one of them by its operation's kind. The
+macros read in every cycle in which some candidate is present, so the read
+enable does not wait for the choice either. These are ways of building the
+priority above and change no choice.
+
+The service picker masks its offer in the cycle in which select takes it,
+because the line's request falls only when the write stage reaches the entry.
+It runs its search twice, once as if its
+offer were taken, and the late take only selects between the two results at
+the picker's registers.
+
 Compare has the macro data about 218 ps after the edge. It compares the tag in
 every way with the macro word, or with a tag whose macro write is still in
 flight (see below), and registers the match of each way. For a line action it
@@ -278,8 +301,10 @@ the end of the cycle it writes the ``ltx_req`` or ``ltx_rsp`` port register, the
 tag write register, the order queue, the hold table, the park table and the
 write stage. Link responses and data events of the decision cycle itself are
 handled as before. A line that leaves in the decision cycle is not matched, nor
-is a line whose parked answer is written in the decision cycle or the cycle
-before, and the rules of the entries below settle the rest.
+is a line whose parked answer was written in the cycle before, and the rules of
+the entries below settle the rest. A line whose parked answer is written in the
+decision cycle is not matched by a snoop, but a new line still matches it (see
+Order within a cycle).
 
 A new or held line never reaches decide in the cycle after a flush cycle,
 because the flush cancels it in compare. Its decision (set full, free way, line
@@ -299,6 +324,17 @@ so every entry input and every clock gate enable in the entries comes from a
 register through one gate. The entry applies the command at the end of the
 write cycle, one cycle after the decision.
 
+A register that would reach the entries of a whole way, or of every way, is
+copied once for each group of 16 entries and each copy is loaded exactly as
+the original. The copies are the flush, the park and conflict commands, the
+way of the line that an allocated line waits behind, and the arrival queue's
+event flag. One more flag per group says whether the write stage's park lands
+on the line that leaves in the same cycle. Only one line leaves per cycle, so
+this flag replaces the look that each line of the leaving line's set took at
+its neighbours' park commands. Arrival events are decoded twice, once for the
+arrival queue's event and once for a beat kept by a held line, and each group
+takes one of the two by its own copy of the queue's flag.
+
 Up to two new lines can be in compare and decide at once, and select takes the
 line queue record after them (the head, the next or the third line). A new line
 whose set turns out to be full in decide, with the hold table full, is not
@@ -313,8 +349,14 @@ cancel does not run through select into the macro address. A new line is
 counted in compare when select took it in the cycle before and that cycle's
 cancel did not hit it, and in decide when it was counted in compare in the
 cycle before and neither the flush nor that cycle's cancel took it, which is
-the count the stages themselves give. The sets of the three queue records are
-hashed and compared with the set in compare before the count picks one of them.
+the count the stages themselves give. The line queue stores each record's set,
+hashed as the record enters, and keeps the rows of its head and of the line
+after it one-hot, so the three records and their sets come out of one AND-OR.
+Each set is compared with the set in compare before the count picks one. The
+lookahead limit is also kept less one and less two in registers loaded with
+it, so the count chooses among three compares and no adder stands in front of
+them. The held lines' sets are compared with compare's set in the same way,
+before the retry choice picks one.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a
@@ -411,6 +453,13 @@ the state from the start of the cycle. The following precedences hold.
   freed does not wait behind it, and sends its request at once. If the older
   line is freed in the write cycle, the new line lands in ``WAIT`` and leaves it
   in the same edge.
+* A new line decided in the cycle in which the parked answer of an older line
+  to its address is written waits behind that line. It lands in ``WAIT`` in the
+  write cycle, in which the older entry takes the answer, and leaves it at the
+  same edge, so its request goes out later as a line action. At the ports, the
+  younger line's request is in the ``ltx_req`` port register in a later cycle
+  than the RSP_I_WB in the ``ltx_rsp`` port register, as the interface requires.
+  Sent at once, the request would have been in the same cycle.
 * A line allocated with its write data already paired takes the arrival event
   in the write cycle, together with the allocation.
 * A line action whose line's beat arrives in the decision cycle with an enable
@@ -473,7 +522,7 @@ the one way to an address that is not in ``WAIT``.
   behind the youngest line to that address. It moves to ``ISSUE`` when that
   line's entry is freed (one cycle after its parked answer has been written),
   and only then sends its request, in a later cycle than the older line's last
-  beat. It does not stall the pipeline.
+  beat and than its parked answer. It does not stall the pipeline.
 * A snoop is resolved against the oldest matching way.
 * A snoop that misses, or hits a line in ``ISSUE``, ``STALE`` or
   ``EVICTING``, or a push line, is answered RSP_I at once. It changes nothing,
@@ -1192,7 +1241,9 @@ lookup. With the entry written a cycle late, a decision that matched a line
 leaving in its own cycle would leave the new line waiting for a leave that has
 already happened, so that rule is now needed for progress as well as for the
 address of the request. The same holds for a line whose parked answer was
-written in the cycle before the decision.
+written in the cycle before the decision. A new line decided in the cycle of
+that answer, on the other hand, must match the line, or its request leaves
+beside the answer, which the model reports.
 
 
 Floorplan

@@ -156,6 +156,8 @@ module line_tracker #(
     reg  [6:0] arrival_slot;
     reg        arrival_full;
     reg  [6:0] lookahead;
+    reg  signed [7:0] lookahead_less_one;
+    reg  signed [7:0] lookahead_less_two;
 
     always @(posedge clk) begin
         if (rst || flush) begin
@@ -167,8 +169,12 @@ module line_tracker #(
         arrival_full <= arrive_full;
         if (rst) begin
             lookahead <= 7'd64;
+            lookahead_less_one <= 8'sd63;
+            lookahead_less_two <= 8'sd62;
         end else if (dq_first) begin
             lookahead <= cfg_lookahead;
+            lookahead_less_one <= $signed({1'b0, cfg_lookahead}) - 8'sd1;
+            lookahead_less_two <= $signed({1'b0, cfg_lookahead}) - 8'sd2;
         end
     end
 
@@ -177,10 +183,13 @@ module line_tracker #(
     // Line queue
     wire        head_valid;
     wire [65:0] head_line;
+    wire [5:0]  head_set;
     wire        next_valid;
     wire [65:0] next_line;
+    wire [5:0]  next_set;
     wire        third_valid;
     wire [65:0] third_line;
+    wire [5:0]  third_set;
     wire        queue_empty;
     wire        line_commit;
     wire        queue_pop;
@@ -196,13 +205,17 @@ module line_tracker #(
         .in_full    (line_full),
         .in_steer   (line_steer),
         .in_desc    (line_desc),
+        .in_set     ({set_hash(line_addr[83:42]), set_hash(line_addr[41:0])}),
         .pop        (queue_pop),
         .head_valid (head_valid),
         .head_line  (head_line),
+        .head_set   (head_set),
         .next_valid (next_valid),
         .next_line  (next_line),
+        .next_set   (next_set),
         .third_valid (third_valid),
         .third_line (third_line),
+        .third_set  (third_set),
         .empty      (queue_empty),
         .line_room  (line_room)
     );
@@ -225,18 +238,26 @@ module line_tracker #(
     reg  [5:0]  s1_set;
     reg  [64*WAYS-1:0] s1_set_hot;
     reg  [2:0]  s1_way;
-    reg  [41:0] s1_addr;
+    reg  [41:0] s1_snoop_addr;
+    reg  [65:0] s1_line;
     reg  [7:0]  s1_snpid;
-    reg  [15:0] s1_steer;
-    reg         s1_push;
-    reg         s1_full;
-    reg  [5:0]  s1_desc;
     reg         s1_held;
     reg  [HOLD_BITS-1:0] s1_hold;
 
-    wire s1_is_snoop = s1_valid && s1_op == OP_SNOOP;
-    wire s1_is_service = s1_valid && s1_op == OP_SERVICE;
+    // Operation kinds again as single flops, for the credit count of select
+    reg         s1_snoop;
+    reg         s1_request;
+    reg         s2_snoop;
+    reg         s2_request;
+
     wire s1_is_line = s1_valid && s1_op == OP_LINE;
+
+    // Both candidates' records are registered, and the operation picks one in compare
+    wire [41:0] s1_addr = s1_snoop ? s1_snoop_addr : s1_line[41:0];
+    wire        s1_push = s1_line[42];
+    wire        s1_full = s1_line[43];
+    wire [15:0] s1_steer = s1_line[59:44];
+    wire [5:0]  s1_desc = s1_line[65:60];
     wire [35:0] s1_tag = s1_addr[41:6];
 
     // Decision stage registers
@@ -298,7 +319,6 @@ module line_tracker #(
     reg  [WAYS-1:0] s3_wait;
     reg  [2*WAYS-1:0] s3_kind;
     reg  [6*WAYS-1:0] s3_desc;
-    reg  [3*WAYS-1:0] s3_leader;
     reg  [WAYS-1:0] s3_met;
     reg         s3_parked;
     reg  [8:0]  s3_parked_txid;
@@ -370,12 +390,12 @@ module line_tracker #(
     wire [WAYS-1:0] way_service;
 
     wire s0_go;
+    wire read_enable;
     wire [5:0] s0_set;
 
     // Events that the entries take in this cycle
     wire       order_event;
     wire [8:0] order_txid;
-    wire [6:0] order_slot;
     wire       order_full;
     wire       done_parked;
 
@@ -394,7 +414,9 @@ module line_tracker #(
     wire [7:0] park_snpid;
     wire [8:0] park_txid;
     wire park_empty;
-    wire park_send = park_ready && !s2_is_snoop && rsp_credits > {5'd0, s1_is_snoop};
+    wire rsp_first = s1_snoop ? rsp_credits > 6'd1 : rsp_credits != 6'd0;
+    wire rsp_second = s1_snoop ? rsp_credits > 6'd2 : rsp_credits > 6'd1;
+    wire park_send = park_ready && !s2_snoop && rsp_first;
 
     // An entry's flags after one cycle, computed as the entry computes them from its write
     // stage command and its events. The decision uses it to bring the flags gathered in the
@@ -624,10 +646,12 @@ module line_tracker #(
                                     :                                   3'd3;
 
             // A line freed in this cycle, or whose parked answer is written in this cycle
-            // or the one before, no longer counts as a match
+            // or the one before, no longer counts as a match for a snoop. A new line still
+            // matches a line answered in this cycle and waits behind it for one cycle, so
+            // that its request leaves after the answer.
             wire leave_here = done_valid && !way_parked[w] && done_txid == {WAY, s2_set};
-            wire answer_here = (park_send && park_txid == {WAY, s2_set})
-                             || (answer_valid && answer_txid == {WAY, s2_set});
+            wire answer_before = answer_valid && answer_txid == {WAY, s2_set};
+            wire answer_here = (park_send && park_txid == {WAY, s2_set}) || answer_before;
             assign way_hit[w] = way_valid[w] && !leave_here && !answer_here && s2_equal[w];
             assign way_oldest[w] = way_hit[w] && !way_waiting[w];
 
@@ -643,13 +667,13 @@ module line_tracker #(
                                               : (!s2_alloc[w] && gathered_phase == FREE));
             assign way_live[w] = !(stays_free || (s2_done[w] && !parked_after)
                                    || (s2_answered[w] && gathered_phase == SEND));
-            assign line_hit[w] = way_live[w] && !leave_here && !answer_here && s2_equal[w];
+            assign line_hit[w] = way_live[w] && !leave_here && !answer_before && s2_equal[w];
             assign line_youngest[w] = line_hit[w] && !way_follower[w];
             assign way_service[w] = s2_way == w;
 
             tag_ram u_tag_ram (
                 .clk     (clk),
-                .rd_en   (s0_go),
+                .rd_en   (read_enable),
                 .rd_set  (s0_set),
                 .rd_data (tag_data[64*w +: 64]),
                 .wr_en   (write_valid && write_way == w),
@@ -849,7 +873,11 @@ module line_tracker #(
     end
 
     // Arrival pairing
-    order_queue u_order_queue (
+    wire [GROUPS-1:0] queue_event_copies;
+
+    order_queue #(
+        .COPIES (GROUPS)
+    ) u_order_queue (
         .clk          (clk),
         .rst          (rst || flush),
         .scan_en      (scan_en),
@@ -862,6 +890,7 @@ module line_tracker #(
         .ahead_full   (ahead_full),
         .lines_ahead  (lines_ahead),
         .event_valid  (queue_event),
+        .event_copies (queue_event_copies),
         .event_txid   (queue_txid),
         .event_slot   (queue_slot),
         .event_full   (queue_full)
@@ -887,7 +916,6 @@ module line_tracker #(
     wire [HOLD_BITS-1:0] out_hold = queue_event ? mark_hold : event_hold;
     assign order_event = queue_event ? !mark_capture : |held_event;
     assign order_txid = !queue_event || mark_redirect ? held_txid[out_hold] : queue_txid;
-    assign order_slot = queue_event ? queue_slot : held_slot[event_hold];
     assign order_full = queue_event ? queue_full : held_full[event_hold];
 
     // Retry choice
@@ -1021,13 +1049,31 @@ module line_tracker #(
         .way_hot (beat_way)
     );
 
+    // Arrival events are decoded once for the queue's event and once for a beat kept by
+    // a held line. Each group of 16 entries takes one of the two by its own copy of the
+    // queue's event flag, so that flag reaches the entries through one gate.
+    wire queue_mark = queue_txid[8:6] == MARK_WAY;
+    wire [6:0] kept_slot = held_slot[event_hold];
+    wire kept_full = held_full[event_hold];
+    wire [63:0]     kept_set;
+    wire [WAYS-1:0] kept_way;
+
     txid_decode #(
         .TRACKER_WAYS (WAYS)
     ) u_arrive_decode (
-        .valid   (order_event),
-        .txid    (order_txid),
+        .valid   (!queue_mark || held_redirect[mark_hold]),
+        .txid    (queue_mark ? held_txid[mark_hold] : queue_txid),
         .set_hot (arrive_set),
         .way_hot (arrive_way)
+    );
+
+    txid_decode #(
+        .TRACKER_WAYS (WAYS)
+    ) u_kept_decode (
+        .valid   (|held_event),
+        .txid    (held_txid[event_hold]),
+        .set_hot (kept_set),
+        .way_hot (kept_way)
     );
 
     integer d;
@@ -1096,19 +1142,25 @@ module line_tracker #(
         s3_wait <= {WAYS{line_waits}};
         s3_kind <= {WAYS{line_kind}};
         s3_desc <= {WAYS{s2_desc}};
-        s3_leader <= {WAYS{leader_way}};
         s3_met <= {WAYS{grant_met}};
         s3_parked_txid <= {oldest_way, s2_set};
     end
 
-    // Park and conflict commands, one copy for each group of 16 entries
+    // Park and conflict commands, the leader of an allocated line and the leave of a
+    // line that a park lands on, one copy for each group of 16 entries
     // A single register per way drove its 64 entries across the core through a buffer
     // tree of about 370 ps (run 8), so each group gets a copy loaded exactly as the
     // way's s3 register. The s3 registers stay for the compare-stage bypass. Only the
-    // two commands that missed are copied, because the 32 scan ports leave room for
-    // few more clk_core flops in chains of at most 600.
+    // commands that missed are copied, because the 32 scan ports leave room for few
+    // more clk_core flops in chains of at most 600.
     wire [GROUPS-1:0] group_park;
     wire [GROUPS-1:0] group_conflict;
+    wire [3*GROUPS-1:0] group_leader;
+    wire [GROUPS-1:0] group_leave_parked;
+
+    // Only one line leaves per cycle, so one flag says whether this cycle's park lands
+    // on it, and the leave's own entry need not look at its set's park command.
+    wire leave_parked = snoop_park && done_next_valid && done_next_txid == {oldest_way, s2_set};
 
     generate
         for (w = 0; w < GROUPS; w = w + 1) begin : g_command
@@ -1116,20 +1168,29 @@ module line_tracker #(
             reg park;
             (* keep *)
             reg conflict;
+            (* keep *)
+            reg [2:0] leader;
+            (* keep *)
+            reg leave;
 
             (* keep *)
             always @(posedge clk) begin
                 if (rst) begin
                     park <= 1'b0;
                     conflict <= 1'b0;
+                    leave <= 1'b0;
                 end else begin
                     park <= park_hot[w / 4];
                     conflict <= conflict_hot[w / 4];
+                    leave <= leave_parked;
                 end
+                leader <= leader_way;
             end
 
             assign group_park[w] = park;
             assign group_conflict[w] = conflict;
+            assign group_leader[3*w +: 3] = leader;
+            assign group_leave_parked[w] = leave;
         end
     endgenerate
 
@@ -1148,7 +1209,7 @@ module line_tracker #(
                 for (u = 0; u < WAYS; u = u + 1) begin : g_freed
                     localparam integer SIBLING = u * 64 + s;
                     assign set_freed[u] = (done_hot[SIBLING] && !entry_parked[SIBLING]
-                                           && !(s3_set_hot[SIBLING] && group_park[SIBLING / 16]))
+                                           && !group_leave_parked[POSITION / 16])
                                         || answer_hot[SIBLING];
                 end
 
@@ -1163,7 +1224,7 @@ module line_tracker #(
                     .alloc_wait     (s3_wait[w]),
                     .alloc_kind     (s3_kind[2*w +: 2]),
                     .alloc_desc     (s3_desc[6*w +: 6]),
-                    .alloc_leader   (s3_leader[3*w +: 3]),
+                    .alloc_leader   (group_leader[3*(POSITION / 16) +: 3]),
                     .follow         (in_set && s3_follow[w]),
                     .park           (in_set && group_park[POSITION / 16]),
                     .conflict       (in_set && group_conflict[POSITION / 16]),
@@ -1173,9 +1234,10 @@ module line_tracker #(
                     .complete       (complete_set[s] && complete_way[w]),
                     .host_beat      (beat_set[s] && beat_way[w]),
                     .beat_room      (beat_room),
-                    .arrive         (arrive_set[s] && arrive_way[w]),
-                    .arrive_slot    (order_slot),
-                    .arrive_full    (order_full),
+                    .arrive         (queue_event_copies[POSITION / 16] ? arrive_set[s] && arrive_way[w]
+                                                                       : kept_set[s] && kept_way[w]),
+                    .arrive_slot    (queue_event_copies[POSITION / 16] ? queue_slot : kept_slot),
+                    .arrive_full    (queue_event_copies[POSITION / 16] ? queue_full : kept_full),
                     .take           (pick_take && data_group[POSITION / 16] && data_member[POSITION % 16]),
                     .done           (done_hot[POSITION]),
                     .answered       (answer_hot[POSITION]),
@@ -1331,20 +1393,33 @@ module line_tracker #(
     // the counter takes one cycle late. New lines in those stages are read from the
     // queue ahead of the next one. An operation whose set is in compare waits, and the
     // next one in priority may go instead.
-    wire [1:0] rsp_held = {1'b0, s1_is_snoop} + {1'b0, s2_is_snoop || park_send};
-    wire [1:0] req_held = {1'b0, s1_is_service || s1_is_line} + {1'b0, s2_is_service || s2_is_line}
-                        + {1'b0, req_sent};
-    wire rsp_room = rsp_credits > {4'd0, rsp_held};
-    wire req_room = req_credits > {4'd0, req_held};
-    wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};
-    wire signed [9:0] lines_planned = lines_ahead + $signed({8'd0, lines_in_flight});
-    wire lookahead_room = lines_planned < $signed({3'd0, lookahead});
+    //
+    // The credit tests compare the counters with constants and take the number of
+    // operations held from single flops, so no adder or opcode decode sits in front of
+    // the choice. A parked answer is sent only when the first credit is free, so the
+    // snoop then needs the second.
+    wire rsp_room = (s2_snoop || park_ready) ? rsp_second : rsp_first;
 
-    // The set of each of the three queue records is hashed and checked against compare
-    // before the count picks one.
-    wire [5:0] head_set = set_hash(head_line[41:0]);
-    wire [5:0] next_set = set_hash(next_line[41:0]);
-    wire [5:0] third_set = set_hash(third_line[41:0]);
+    wire req_one = s1_request || s2_request || req_sent;
+    wire req_two = (s1_request && s2_request) || (s1_request && req_sent) || (s2_request && req_sent);
+    wire req_three = s1_request && s2_request && req_sent;
+    wire req_room = req_credits != 6'd0
+                  && (!req_one || req_credits > 6'd1)
+                  && (!req_two || req_credits > 6'd2)
+                  && (!req_three || req_credits > 6'd3);
+    wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};
+
+    // The limit less the lines in compare and decide is kept in registers, so the
+    // count is compared without an adder in front
+    wire room_none = lines_ahead < $signed({2'd0, lookahead});
+    wire room_one = lines_ahead < $signed({lookahead_less_one[7], lookahead_less_one});
+    wire room_two = lines_ahead < $signed({lookahead_less_two[7], lookahead_less_two});
+    wire lookahead_room = !s1_from_queue && !s2_from_queue ? room_none
+                        : s1_from_queue && s2_from_queue   ? room_two
+                        :                                    room_one;
+
+    // The queue holds each record's set, hashed on the way in, and the set of each of
+    // the three records is checked against compare before the count picks one.
 
     reg [65:0] queue_record;
     reg [5:0] queue_set;
@@ -1373,31 +1448,56 @@ module line_tracker #(
     wire [5:0] retry_set = held_set[retry_hold];
     wire snoop_busy = s1_valid && s1_set == snoop_set;
     wire service_busy = s1_valid && s1_set == service_pick[5:0];
-    wire retry_busy = s1_valid && s1_set == retry_set;
+    // Each held set is compared with compare's set before the retry choice picks one
+    reg [HOLDS-1:0] held_set_busy;
+    integer n;
+    always @* begin
+        for (n = 0; n < HOLDS; n = n + 1) begin
+            held_set_busy[n] = s1_valid && s1_set == held_set[n];
+        end
+    end
+    wire retry_busy = held_set_busy[retry_hold];
     wire queue_busy = s1_valid && s1_set == queue_set;
 
+    // Each candidate is first qualified without the ones ahead of it and without the
+    // request credit, which all of them need. The set and record selects use these
+    // terms, which are right whenever their choice is taken, so only the operation
+    // kind waits for the whole priority chain. A held line in compare is always a line
+    // operation, so s1_held alone marks it.
+    wire service_first = service_pick_valid && !service_busy;
+    wire service_ready = service_first && req_room;
+    wire held_first = |held_ready && !retry_busy && !s1_held && !s2_held_line;
+
     wire s0_snoop = snoop_valid && rsp_room && !snoop_busy;
-    assign s0_service = !s0_snoop && service_pick_valid && req_room && !service_busy;
+    assign s0_service = !s0_snoop && service_ready;
     // A held line is tried again once a way of its set has been freed
-    assign s0_held = !s0_snoop && !s0_service && !flush && |held_ready && req_room && !retry_busy
-                   && !(s1_is_line && s1_held) && !s2_held_line;
-    wire s0_line = !s0_snoop && !s0_service && !s0_held && !flush && line_present && !queue_busy
+    assign s0_held = !s0_snoop && !service_ready && !flush && req_room && held_first;
+    wire s0_line = !s0_snoop && !service_ready && !held_first && !flush && line_present && !queue_busy
                  && req_room && lookahead_room;
-    wire [65:0] line_record = s0_held ? held_line[retry_hold] : queue_record;
+    wire [65:0] line_record = held_first ? held_line[retry_hold] : queue_record;
 
     assign s0_go = s0_snoop || s0_service || s0_held || s0_line;
-    assign s0_set = s0_snoop   ? snoop_set
-                  : s0_service ? service_pick[5:0]
-                  : s0_held    ? retry_set
-                  :              queue_set;
+    assign s0_set = s0_snoop      ? snoop_set
+                  : service_first ? service_pick[5:0]
+                  : held_first    ? retry_set
+                  :                 queue_set;
     assign snoop_take = s0_snoop;
+
+    // The macros read whenever an operation may be taken, ahead of the full choice
+    assign read_enable = snoop_valid || service_pick_valid || |held_ready || head_valid;
 
     integer h;
     always @(posedge clk) begin
         if (rst) begin
             s1_valid <= 1'b0;
+            s1_snoop <= 1'b0;
+            s1_request <= 1'b0;
+            s1_held <= 1'b0;
         end else begin
             s1_valid <= s0_go;
+            s1_snoop <= s0_snoop;
+            s1_request <= s0_service || s0_held || s0_line;
+            s1_held <= s0_held;
         end
         s1_op <= s0_snoop ? OP_SNOOP : s0_service ? OP_SERVICE : OP_LINE;
         s1_set <= s0_set;
@@ -1405,13 +1505,9 @@ module line_tracker #(
             s1_set_hot[h] <= s0_set == h[5:0];
         end
         s1_way <= service_pick[8:6];
-        s1_addr <= s0_snoop ? snoop_addr : line_record[41:0];
+        s1_snoop_addr <= snoop_addr;
+        s1_line <= line_record;
         s1_snpid <= snoop_id;
-        s1_push <= line_record[42];
-        s1_full <= line_record[43];
-        s1_steer <= line_record[59:44];
-        s1_desc <= line_record[65:60];
-        s1_held <= s0_held;
         s1_hold <= retry_hold;
     end
 
@@ -1424,11 +1520,15 @@ module line_tracker #(
     always @(posedge clk) begin
         if (rst) begin
             s2_valid <= 1'b0;
+            s2_snoop <= 1'b0;
+            s2_request <= 1'b0;
             line_failed <= 1'b0;
             s1_from_queue <= 1'b0;
             s2_from_queue <= 1'b0;
         end else begin
             s2_valid <= s1_valid && !(s1_is_line && (flush || (!s1_held && (line_fail || line_failed))));
+            s2_snoop <= s1_snoop;
+            s2_request <= s1_request && !(s1_is_line && (flush || (!s1_held && (line_fail || line_failed))));
             line_failed <= line_fail;
             s1_from_queue <= s0_line && !line_fail;
             s2_from_queue <= s1_from_queue && !flush && !line_fail;
