@@ -335,9 +335,15 @@ breaks one rule and must report the matching error.
        written now matches that line and waits behind it for one cycle, so
        its request leaves as a line action after the answer. Snoops still
        ignore the line in that cycle. The pipeline model checks that no
-       request leaves beside a parked answer for its address. The testbench
-       has no check of this order.
-     - ``make model`` (fault run pipeline-answer-order)
+       request leaves beside a parked answer for its address, and the
+       testbench's host fails a request for the address that it takes in
+       the cycle of the RSP_I_WB, or after the snoop reached the block and
+       before that answer.
+     - ``make model`` (fault run pipeline-answer-order), ``test=snoop``
+       (a younger line decided at 16 offsets around the parked answer,
+       which fails at one of them on the RTL without the fix, and a younger
+       line behind a conflict on a line awaiting ownership and on one
+       granted without its write data)
    * - R28 decision loop across the block
      - Placed in run 4, the decision stage still misses by 454 ps. It reads the
        flags of the looked-up set from 64 entries a way, decides and writes back

@@ -43,6 +43,8 @@ package aqaba_tb_host_pkg;
     bit              delivered;
     longint          delivered_edge;
     bit              write_back_seen;
+    bit              request_seen;
+    longint          request_edge;
   } snoop_t;
 
   // A message the host takes later than it was sent, in the order sent per TXID
@@ -109,6 +111,7 @@ package aqaba_tb_host_pkg;
     longint          wb_edge[longint unsigned];
     longint          request_edge_of[longint unsigned];
     longint          leave_edge_of[longint unsigned];
+    longint          write_back_answer_edge[longint unsigned];
     deferred_t       deferred[int][$];
     longint unsigned deferred_line[int];
     longint          deferred_release[int];
@@ -315,6 +318,7 @@ package aqaba_tb_host_pkg;
       snoops.delete();
       recent.delete();
       wb_edge.delete();
+      write_back_answer_edge.delete();
       deferred.delete();
       deferred_line.delete();
       deferred_release.delete();
@@ -499,6 +503,17 @@ package aqaba_tb_host_pkg;
       if (seen.req_opcode != REQ_EVICT && line_done_now && line_done_line == line)
         bench_error($sformatf("request for line %011h in the cycle of the older line's second beat",
                               line));
+
+      // A line waiting behind one with a parked snoop requests only after the RSP_I_WB
+      if (write_back_answer_edge.exists(line) && write_back_answer_edge[line] == at)
+        bench_error($sformatf("request %0d on TXID %03h for line %011h in the cycle of the RSP_I_WB for the older line",
+                              seen.req_opcode, t, line));
+      foreach (snoops[id])
+        if (snoops[id].line == line && snoops[id].delivered && at > snoops[id].delivered_edge &&
+            !snoops[id].request_seen) begin
+          snoops[id].request_seen = 1;
+          snoops[id].request_edge = at;
+        end
       if (deferred.exists(t) || (seen.req_opcode != REQ_EVICT && hold_requests.exists(line)))
         defer(0, at, seen);
       else
@@ -613,6 +628,11 @@ package aqaba_tb_host_pkg;
       else if (wb_edge.exists(s.line) && wb_edge[s.line] == at)
         bench_error($sformatf("snoop answer %0d for line %011h in the cycle of its WB beat",
                               seen.rsp_opcode, s.line));
+      else if (seen.rsp_opcode == RSP_I_WB && s.request_seen)
+        bench_error($sformatf("request for line %011h at cycle %0d, ahead of the RSP_I_WB for the older line at cycle %0d",
+                              s.line, s.request_edge, at));
+      if (seen.rsp_opcode == RSP_I_WB)
+        write_back_answer_edge[s.line] = at;
       if (keep_log) begin
         event_t entry;
         entry = '{at: at, response: 1, opcode: {1'b0, seen.rsp_opcode}, line: s.line, txid: 0};

@@ -1127,6 +1127,7 @@ module aqaba_wpa_tb;
       end
 
     test_late_grant(fresh + 700);
+    test_answer_order(fresh + 800);
     test_push_reuse();
     test_push_behind_snoop(fresh + 720);
     for (int way = 0; way < TRACKER_WAYS; way++)
@@ -1253,6 +1254,84 @@ module aqaba_wpa_tb;
     if (seen != wanted)
       bench_error($sformatf("late GNT on line %011h: host saw%s, expected%s", line, seen, wanted));
     host.log.delete();
+  endtask
+
+  // A younger line to an address whose older line has a snoop parked on it. ltx_dat is
+  // starved with no credit left in the block, so the older line waits ready with its snoop
+  // parked, and the credits return a few cycles after the younger descriptor has gone in.
+  // Across the offsets the younger line is decided before, in and after the cycle in which
+  // the RSP_I_WB is written, and its request must leave in a later cycle than that answer.
+  task automatic test_answer_order(longint unsigned base);
+    longint unsigned line;
+    descriptor younger;
+    int waited;
+    for (int offset = 0; offset < 16; offset++) begin
+      line = base + offset * 3;
+
+      // Lines that spend the block's data credits
+      host.starve[TX_DAT] = 1;
+      if (host.credits_held[TX_DAT] > 0)
+        engine.send(write_descriptor((base + 64) * 64 + offset * 4096, host.credits_held[TX_DAT] * 32, 0));
+      for (waited = 0; host.credits_held[TX_DAT] != 0; waited++) begin
+        if (waited > 2000) begin
+          bench_error($sformatf("block still holds %0d ltx_dat credits", host.credits_held[TX_DAT]));
+          break;
+        end
+        tick(1);
+      end
+
+      // Older line owned and ready, its snoop parked
+      engine.send(write_descriptor(line * 64, 64, 0));
+      wait_grant_delivered(line);
+      tick(10);
+      host.snoop(line, RSP_I_WB, 0, 0, 0);
+      tick(20);
+
+      // Younger line, then the credits
+      younger = write_descriptor(line * 64 + 8, 56, 0);
+      engine.send(younger);
+      for (waited = 0; younger.accept_edge == 0; waited++) begin
+        if (waited > 2000) begin
+          bench_error($sformatf("descriptor tag %04h not accepted", younger.tag));
+          break;
+        end
+        tick(1);
+      end
+      tick(offset);
+      host.starve[TX_DAT] = 0;
+      wait_snoops();
+      wait_idle();
+      if (host.requests_of(line) != 2)
+        bench_error($sformatf("line %011h requested %0d times around a parked answer, expected 2",
+                              line, host.requests_of(line)));
+    end
+
+    // The same order with the snoop on an older line awaiting ownership, and on one granted
+    // without its write data: RSP_I at once, then the reissue, its write-back, and the younger request
+    for (int granted = 0; granted < 2; granted++) begin
+      line = base + 60 + granted;
+      if (granted)
+        engine.beat_budget = 0;
+      else
+        host.hold_line(line);
+      engine.send(write_descriptor(line * 64, 64, 0));
+      engine.send(write_descriptor(line * 64 + 16, 48, 0));
+      if (granted)
+        wait_grant_delivered(line);
+      else
+        wait_grant_in_flight(line);
+      tick(10);
+      host.snoop(line, RSP_I);
+      wait_snoops();
+      tick(10);
+      engine.beat_budget = -1;
+      if (!granted)
+        host.release_line(line, cycles + 2, cycles + 2);
+      wait_idle();
+      if (host.requests_of(line) != 3)
+        bench_error($sformatf("line %011h requested %0d times with a younger line behind its conflict, expected 3",
+                              line, host.requests_of(line)));
+    end
   endtask
 
   // Two pushes back to back on one way. Three held lines fill the other ways of the set,
