@@ -484,7 +484,10 @@ breaks one rule and must report the matching error.
        is now the OR of the registered group's requests, ahead of the
        member search, and its member and group registers (-42.6 and
        -33.0 ps) are still open. Not yet placed.
-     - testbench (all runs), mutants, placed timing of the next flow run
+     - testbench (all runs), ``test=latency`` (every entry of every way
+       holds the only ready line once, and its second WB beat must enter
+       the port register no later than 6 edges after its GNT), mutants,
+       placed timing of the next flow run
    * - R35 last long tracker paths at placement
      - Placed in run 7 at the slow corner, ``clk_core`` misses by up to
        193.8 ps on 1,260 endpoints, and the large groups are in the tracker.

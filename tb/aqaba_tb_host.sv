@@ -17,6 +17,7 @@ package aqaba_tb_host_pkg;
     bit              evicting;
     bit              late_grant;
     longint          request_edge;
+    longint          gnt_edge;
   } transaction_t;
 
   typedef struct {
@@ -112,6 +113,7 @@ package aqaba_tb_host_pkg;
     longint          request_edge_of[longint unsigned];
     longint          leave_edge_of[longint unsigned];
     longint          write_back_answer_edge[longint unsigned];
+    int              leave_limit[longint unsigned];
     deferred_t       deferred[int][$];
     longint unsigned deferred_line[int];
     longint          deferred_release[int];
@@ -319,6 +321,7 @@ package aqaba_tb_host_pkg;
       recent.delete();
       wb_edge.delete();
       write_back_answer_edge.delete();
+      leave_limit.delete();
       deferred.delete();
       deferred_line.delete();
       deferred_release.delete();
@@ -451,6 +454,12 @@ package aqaba_tb_host_pkg;
             wb_edge[line] = at;
             txn[t].written[beat] = 1;
             if (txn[t].written == 2'b11) begin
+              if (leave_limit.exists(line)) begin
+                if (at - txn[t].gnt_edge > leave_limit[line])
+                  bench_error($sformatf("line %011h on TXID %03h left %0d edges after its GNT, limit %0d",
+                                        line, t, at - txn[t].gnt_edge, leave_limit[line]));
+                leave_limit.delete(line);
+              end
               txn[t].owner = 0;
               txn[t].active = 0;
               owner_of.delete(line);
@@ -736,6 +745,7 @@ package aqaba_tb_host_pkg;
           txn[m.txid].messages--;
           if (m.opcode == RSP_GNT) begin
             txn[m.txid].gnt_delivered = 1;
+            txn[m.txid].gnt_edge = at;
 
             // Sent after the host took the snoop answer, so the block must give it back
             if (txn[m.txid].revoked)

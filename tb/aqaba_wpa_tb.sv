@@ -15,6 +15,10 @@ module aqaba_wpa_tb;
   // Uncontended snoop, from the edge that samples lrx_snp_valid to the host's sample of the answer
   localparam int SNOOP_LIMIT  = 5;
 
+  // Line alone with its data in the buffer, from the edge that samples its GNT to the host's
+  // sample of its second WB beat
+  localparam int LEAVE_LIMIT  = 7;
+
   // Design pins
   logic         clk_core;
   logic         rst_core_n;
@@ -1460,6 +1464,9 @@ module aqaba_wpa_tb;
     end
     $display("FIGURE snoop_cycles %0d", worst);
 
+    for (int way = 0; way < TRACKER_WAYS; way++)
+      test_entry_leave(way, 64'hD000_0000 + way * 64'h10_0000);
+
     // Contended snoops over colliding traffic, not measured
     host.rtt = 20;
     host.rtt_spread = 60;
@@ -1472,6 +1479,43 @@ module aqaba_wpa_tb;
     engine.cpl_stall_percent = 30;
     random_traffic(60, 64'h0940_0000, 1, 900, 40, 6, 3, 25);
     wait_idle(40000);
+  endtask
+
+  // One way of every set. The lines of that way are granted one at a time with their data in
+  // the buffer, so each is the only ready line while it waits for the data scheduler, and
+  // each must leave within the latency of a line alone.
+  task automatic test_entry_leave(int way, longint unsigned base);
+    for (int first = 0; first < 64; first += sets_at_once(way)) begin
+      longint unsigned held[$];
+      descriptor d;
+      int count;
+      int beats_before;
+      int waited;
+      count = sets_at_once(way);
+      occupy_ways(way, base, first, count, held);
+      beats_before = engine.beats_accepted;
+      d = write_descriptor(base + first * 64, count * 64, 0);
+      foreach (d.beats[i])
+        host.hold_line(d.beats[i].line);
+      engine.send(d);
+      wait_beats(beats_before + count);
+      foreach (d.beats[i])
+        wait_grant_in_flight(d.beats[i].line);
+      tick(10);
+
+      // GNTs 12 cycles apart
+      foreach (d.beats[i]) begin
+        host.leave_limit[d.beats[i].line] = LEAVE_LIMIT;
+        host.release_line(d.beats[i].line, cycles + 2, cycles + 2);
+        tick(12);
+      end
+      for (waited = 0; host.leave_limit.size() != 0 && waited < 200; waited++)
+        tick(1);
+      if (host.leave_limit.size() != 0)
+        bench_error($sformatf("way %0d: %0d granted lines never left", way, host.leave_limit.size()));
+      release_held(held);
+      wait_idle();
+    end
   endtask
 
   // Lines to one address a few lookups apart, and a full set
