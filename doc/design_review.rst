@@ -341,9 +341,10 @@ breaks one rule and must report the matching error.
        before that answer.
      - ``make model`` (fault run pipeline-answer-order), ``test=snoop``
        (a younger line decided at 16 offsets around the parked answer,
-       which fails at one of them on the RTL without the fix, and a younger
-       line behind a conflict on a line awaiting ownership and on one
-       granted without its write data)
+       which fails at one of them on the RTL without the fix, once more
+       with the answer held back by ``ltx_rsp`` credits after the older
+       line has left, and a younger line behind a conflict on a line
+       awaiting ownership and on one granted without its write data)
    * - R28 decision loop across the block
      - Placed in run 4, the decision stage still misses by 454 ps. It reads the
        flags of the looked-up set from 64 entries a way, decides and writes back

@@ -1267,48 +1267,22 @@ module aqaba_wpa_tb;
   // the RSP_I_WB is written, and its request must leave in a later cycle than that answer.
   task automatic test_answer_order(longint unsigned base);
     longint unsigned line;
-    descriptor younger;
     int waited;
-    for (int offset = 0; offset < 16; offset++) begin
-      line = base + offset * 3;
+    for (int offset = 0; offset < 16; offset++)
+      park_with_follower(base + offset * 3, (base + 64) * 64 + offset * 4096, offset, 0);
 
-      // Lines that spend the block's data credits
-      host.starve[TX_DAT] = 1;
-      if (host.credits_held[TX_DAT] > 0)
-        engine.send(write_descriptor((base + 64) * 64 + offset * 4096, host.credits_held[TX_DAT] * 32, 0));
-      for (waited = 0; host.credits_held[TX_DAT] != 0; waited++) begin
-        if (waited > 2000) begin
-          bench_error($sformatf("block still holds %0d ltx_dat credits", host.credits_held[TX_DAT]));
-          break;
-        end
-        tick(1);
+    // Once more with the answer held back by ltx_rsp credits after the older line has left.
+    // Snoops that miss spend all but one credit, and one more takes the last after the park.
+    host.starve[TX_RSP] = 1;
+    for (waited = 0; host.credits_held[TX_RSP] > 1; waited++) begin
+      if (waited > 20) begin
+        bench_error($sformatf("block still holds %0d ltx_rsp credits", host.credits_held[TX_RSP]));
+        break;
       end
-
-      // Older line owned and ready, its snoop parked
-      engine.send(write_descriptor(line * 64, 64, 0));
-      wait_grant_delivered(line);
-      tick(10);
-      host.snoop(line, RSP_I_WB, 0, 0, 0);
-      tick(20);
-
-      // Younger line, then the credits
-      younger = write_descriptor(line * 64 + 8, 56, 0);
-      engine.send(younger);
-      for (waited = 0; younger.accept_edge == 0; waited++) begin
-        if (waited > 2000) begin
-          bench_error($sformatf("descriptor tag %04h not accepted", younger.tag));
-          break;
-        end
-        tick(1);
-      end
-      tick(offset);
-      host.starve[TX_DAT] = 0;
+      host.snoop(64'h7B_0000 + waited, RSP_I);
       wait_snoops();
-      wait_idle();
-      if (host.requests_of(line) != 2)
-        bench_error($sformatf("line %011h requested %0d times around a parked answer, expected 2",
-                              line, host.requests_of(line)));
     end
+    park_with_follower(base + 50, (base + 64) * 64 + 16 * 4096, 15, 1);
 
     // The same order with the snoop on an older line awaiting ownership, and on one granted
     // without its write data: RSP_I at once, then the reissue, its write-back, and the younger request
@@ -1336,6 +1310,57 @@ module aqaba_wpa_tb;
         bench_error($sformatf("line %011h requested %0d times with a younger line behind its conflict, expected 3",
                               line, host.requests_of(line)));
     end
+  endtask
+
+  task automatic park_with_follower(longint unsigned line, longint unsigned filler, int offset,
+                                    bit answer_held);
+    descriptor younger;
+    int waited;
+
+    // Lines that spend the block's data credits
+    host.starve[TX_DAT] = 1;
+    if (host.credits_held[TX_DAT] > 0)
+      engine.send(write_descriptor(filler, host.credits_held[TX_DAT] * 32, 0));
+    for (waited = 0; host.credits_held[TX_DAT] != 0; waited++) begin
+      if (waited > 2000) begin
+        bench_error($sformatf("block still holds %0d ltx_dat credits", host.credits_held[TX_DAT]));
+        break;
+      end
+      tick(1);
+    end
+
+    // Older line owned and ready, its snoop parked
+    engine.send(write_descriptor(line * 64, 64, 0));
+    wait_grant_delivered(line);
+    tick(10);
+    host.snoop(line, RSP_I_WB, 0, 0, 0);
+    tick(20);
+    if (answer_held) begin
+      host.snoop(64'h7B_0040, RSP_I, 0, 0, 0);
+      tick(20);
+    end
+
+    // Younger line, then the credits
+    younger = write_descriptor(line * 64 + 8, 56, 0);
+    engine.send(younger);
+    for (waited = 0; younger.accept_edge == 0; waited++) begin
+      if (waited > 2000) begin
+        bench_error($sformatf("descriptor tag %04h not accepted", younger.tag));
+        break;
+      end
+      tick(1);
+    end
+    tick(offset);
+    host.starve[TX_DAT] = 0;
+    if (answer_held) begin
+      tick(60);
+      host.starve[TX_RSP] = 0;
+    end
+    wait_snoops();
+    wait_idle();
+    if (host.requests_of(line) != 2)
+      bench_error($sformatf("line %011h requested %0d times around a parked answer, expected 2",
+                            line, host.requests_of(line)));
   endtask
 
   // Two pushes back to back on one way. Three held lines fill the other ways of the set,
