@@ -20,6 +20,10 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 7    0feeb0b  sign-off            -539.9    -362.9    -599.8     0         194,198  20,391 routed (one detailed routing pass, extracted; figures from the full sign-off run)
 8    c24d647  clock tree, failed  -289.6    -42.7     -6.4       n/a       n/a      16,477 synth, 19,223 placed; CTS repair then DPL-0036
 9    19beeff  clock tree, failed  -321.6    -36.7     -5.8       n/a       n/a      16,457 synth, 19,010 placed; CTS legalization DPL-0036
+10   417df9a  detailed placement  -195.1    -41.1     -6.0       n/a       n/a      16,458 synth, 19,205 placed
+10   c0efdf2  clock tree          -66.0     -10.5     +3.7       n/a       n/a      hold repair 5,129 cells
+10   5cfc88a  global route        -304.8    -69.4     -78.1      0         n/a      20,439 after the tree
+10   5cfc88a  sign-off            -416.2    -203.7    -92.1      0         4,465    20,439 routed (one detailed routing pass, extracted; 106,969 routing violations)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 Records:
@@ -57,17 +61,21 @@ Records:
   registers, through placement, and the clock tree that could not be
   legalized.
 
+- ``run10.rst``: run 10, the clock tree built from its three roots only, the
+  divided roots delayed to meet ``clk_core``, hold repair with the hold
+  buffers, one detailed routing pass and the full sign-off run.
+
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
 and the worst path of run 1), ``run3_place_timing.txt``,
 ``run4_place_timing.txt``, ``run5_place_timing.txt`` and
 ``run7_place_timing.txt``, ``run8_place_timing.txt`` and
-``run9_place_timing.txt`` (timing per clock pair, and from run 7 on the failing
-path families), ``run7_signoff.txt`` (the first full sign-off run),
+``run9_place_timing.txt`` and ``run10_place_timing.txt`` (timing per clock pair, and from run 7 on the failing
+path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run7_signoff.txt`` (the first full sign-off run),
 ``cts_study_clock.txt`` (clock reports of the tree trials), ``run7_clock.txt`` (insertion and skew after run 7's tree),
 ``run4_scan_shift.txt``, ``run4_divider_phase.txt`` and ``run7_scan_shift.txt``
 (own scripts on the netlists of runs 4 and 7), and the layout pictures
 ``trial_place.png`` (run 1 placed), ``run4_place.png`` (run 4 placed) and
 ``run7_cts.png`` (run 7 after the clock tree) and ``run7_route.png`` (run 7
-routed), drawn by
+routed) and ``run10_route.png`` (run 10 routed), drawn by
 ``scripts/layout_picture.py`` with cells coloured by unit (gates whose names
 carry no unit are grey).
