@@ -575,44 +575,3 @@ breaks one rule and must report the matching error.
        for both values of the lookup gave no shorter mapping. Not yet
        placed.
      - testbench (all runs), mutants, placed timing of the next flow run
-   * - R37 last placed ``clk_core`` paths after the select rework
-     - Placed in run 11 at the slow corner with ideal clocks, ``clk_core``
-       misses by up to 269.7 ps on 91 endpoints (TNS -5.0 ns). The line
-       queue's head pointer reached ``s1_valid`` (-269.7 ps), ``s1_request``
-       (-248.1 ps) and ``s1_from_queue`` (-83.9 ps), because the compare
-       with compare's set sat behind the head record's AND-OR, whose select
-       drives about 120 loads, and about 100 um of wire. The write stage's
-       set decode reached the data pick's member and group registers through
-       each entry's conflict mask on its ready flag (-214.8 and -130.1 ps).
-       An AND over every entry's phase ran into ``flush_done`` (-123.5 ps),
-       the host beat's TXID ran through its decoder and the keep select over
-       all entries into the merge queue's keep and drop registers (-105.5
-       and -84.9 ps), the write stage's wait flag, one register for the 64
-       entries of a way, into their phase (-45.2 ps, 50 endpoints), and the
-       order queue's head pointer through its 128-entry read into the
-       request opcode (-39.1 ps).
-     - serious
-     - Each line queue entry registers whether its set equals the set that
-       select chooses, which is compare's set in the next cycle, and the
-       one-hot head rows pick the match bit of the candidate. Each group of
-       16 entries keeps its own copy of the conflict command for its quarter
-       of the sets, of the set's low four bits and of the wait flag, and the
-       entries' offer to the data pick is masked from those copies.
-       ``flush_done`` reads the registered entry count of each group, with
-       the write stage's second register covering a line allocated in the
-       cycle the counts lag by, so the flush can end one cycle later than
-       before. Each group also registers its part of the keep select, and
-       the tracker forms the keep bit in the next cycle, when the merge queue
-       applies it. The order queue loads the full bit of the next cycle's
-       head slot into a register of its own. Only the end of the flush can
-       move, by at most one cycle, and the link model leaves that cycle
-       free, so the models are unchanged. The sign-off bench run gives the
-       same figures, 31.829 and 21.237 B per core cycle with snoops answered
-       in 4 cycles. The room that the entries read from the merge queue now
-       passes the OR of the keep registers, which adds gates to that path. The changes add 140 flops at four ways in a
-       Yosys elaboration. The
-       host beat's TXID into the entries' phase (-32.6 ps) is left, because
-       a copy of the TXID register would need a new port on the top level.
-       Not yet placed.
-     - testbench (all runs), coverage, mutants, ``make model``, placed
-       timing of the next flow run

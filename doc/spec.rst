@@ -169,9 +169,7 @@ macro's behaviour when they do is not relied on.
 
 A beat can arrive before its line has been looked up (the descriptor is late,
 or its set is full). Its slot then waits in the core's arrival queue and the
-line takes it at lookup. The queue keeps the full bit of its head slot in a
-register of its own, loaded with the bit of the next cycle's head, so the
-lookup's choice of request reads no 128-entry select.
+line takes it at lookup.
 
 
 Line tracker
@@ -329,17 +327,13 @@ write cycle, one cycle after the decision.
 A register that would reach the entries of a whole way, or of every way, is
 copied once for each group of 16 entries and each copy is loaded exactly as
 the original. The copies are the flush, the park and conflict commands, the
-wait flag of an allocated line and the way of the line that it waits behind,
-and the arrival queue's event flag. One more flag per group says whether the
-write stage's park lands on the line that leaves in the same cycle. Only one line leaves per cycle, so
+way of the line that an allocated line waits behind, and the arrival queue's
+event flag. One more flag per group says whether the write stage's park lands
+on the line that leaves in the same cycle. Only one line leaves per cycle, so
 this flag replaces the look that each line of the leaving line's set took at
 its neighbours' park commands. Arrival events are decoded twice, once for the
 arrival queue's event and once for a beat kept by a held line, and each group
-takes one of the two by its own copy of the queue's flag. The data
-scheduler's offer of a line sees the conflict command through two more
-registers per group, the command for the group's quarter of the sets and the
-low four bits of the set, so that the ready flags do not wait for the shared
-set decode.
+takes one of the two by its own copy of the queue's flag.
 
 Up to two new lines can be in compare and decide at once, and select takes the
 line queue record after them (the head, the next or the third line). A new line
@@ -358,14 +352,10 @@ cycle before and neither the flush nor that cycle's cancel took it, which is
 the count the stages themselves give. The line queue stores each record's set,
 hashed as the record enters, and keeps the rows of its head and of the line
 after it one-hot, so the three records and their sets come out of one AND-OR.
-Each of the 12 queue entries also registers whether its set equals the set that
-select chooses in this cycle, which is the set in compare in the next cycle,
-taking the record that is being written into it if there is one. The busy test
-for a new line is then compare's valid and one match bit, which the one-hot
-rows and the count pick, and the record AND-OR only feeds the macro address and
-the line record. The lookahead limit is also kept less one and less two in
-registers loaded with it, so the count chooses among three compares and no
-adder stands in front of them. The held lines' sets are compared with compare's set in the same way,
+Each set is compared with the set in compare before the count picks one. The
+lookahead limit is also kept less one and less two in registers loaded with
+it, so the count chooses among three compares and no adder stands in front of
+them. The held lines' sets are compared with compare's set in the same way,
 before the retry choice picks one.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
@@ -669,21 +659,19 @@ data for a line without write data is therefore dropped, as the line rules
 say, and the merge queue only holds beats whose line has its data.
 
 The tracker's decision to keep a host beat comes out of a select across all
-its entries. Each group of 16 entries registers its part of that select (a kept
-line and a line due its first beat), with the room seen by the beat, and the
-tracker forms the keep bit from these registers in the next cycle. We therefore
-write every arriving beat into the lowest free entry and register only that it
-arrived. From the next cycle on, the entry counts as held if the keep bit is
-set, which is the state the entry's own flag would have had. The room test is
-built the same way. In each cycle the queue works it out for the
+its entries, so little of the beat's cycle is left when it reaches the merge
+queue. We therefore write every arriving beat into the lowest free entry and
+register only its keep bit. From the next cycle on, the entry counts as held if
+that bit is set, which is the state the entry's own flag would have had. The
+room test is built the same way. In each cycle the queue works it out for the
 entries that stay after this cycle's merge reads and purges, once without and
 once with the arriving beat, and registers both results. The keep bit picks one
-in the next cycle, so the tracker reads the room from flops through the few
-gates of the keep bit. The credit return is split the same way. The queue
-registers the number of entries freed in the cycle, and a beat of the cycle
-before that was not kept adds one after that register on the way to the credit
-counter in ``link_rx``. The credit pulse leaves in the same cycle as it would
-from a registered sum.
+in the next cycle, so the tracker reads the room from flops. The credit return
+is split the same way. The queue registers the number of entries freed in
+the cycle and, beside it, one bit for a beat that was dropped, and the two are
+added after these registers on the way to the credit counter in ``link_rx``.
+The keep bit thus ends at a single gate, and the credit pulse leaves in the same
+cycle as it would from a registered sum.
 
 The pick register is loaded in every cycle with the first ready line after the
 last line taken, searched in round-robin order over the entries in two levels of
@@ -1199,11 +1187,8 @@ Snoops are answered by the normal rules during the flush, except that no line
 becomes ready to leave, so a snoop that hits an owned line not yet taken by the
 data scheduler is a conflict and is answered RSP_I at once. The flush ends when
 the tracker, the park table, the lookup pipeline, the merge queue and the line
-queue are empty, which sets ``flush_done``. The tracker's entries are read
-through the registered count of each group of 16, so ``flush_done`` can come
-one cycle after the last line is freed. The flush takes about two round trips
-at most (a GNT, then an EVICT and its CMP), longer if the host holds back
-credits.
+queue are empty, which sets ``flush_done``. It takes about two round trips at
+most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.
 
 
 Protocol models

@@ -190,13 +190,9 @@ module line_tracker #(
     wire        third_valid;
     wire [65:0] third_line;
     wire [5:0]  third_set;
-    wire        head_match;
-    wire        next_match;
-    wire        third_match;
     wire        queue_empty;
     wire        line_commit;
     wire        queue_pop;
-    wire [5:0]  s0_set;
 
     line_queue u_line_queue (
         .clk        (clk),
@@ -211,7 +207,6 @@ module line_tracker #(
         .in_desc    (line_desc),
         .in_set     ({set_hash(line_addr[83:42]), set_hash(line_addr[41:0])}),
         .pop        (queue_pop),
-        .select_set (s0_set),
         .head_valid (head_valid),
         .head_line  (head_line),
         .head_set   (head_set),
@@ -221,9 +216,6 @@ module line_tracker #(
         .third_valid (third_valid),
         .third_line (third_line),
         .third_set  (third_set),
-        .head_match (head_match),
-        .next_match (next_match),
-        .third_match (third_match),
         .empty      (queue_empty),
         .line_room  (line_room)
     );
@@ -399,6 +391,7 @@ module line_tracker #(
 
     wire s0_go;
     wire read_enable;
+    wire [5:0] s0_set;
 
     // Events that the entries take in this cycle
     wire       order_event;
@@ -1153,8 +1146,8 @@ module line_tracker #(
         s3_parked_txid <= {oldest_way, s2_set};
     end
 
-    // Park and conflict commands, the wait and leader of an allocated line and the
-    // leave of a line that a park lands on, one copy for each group of 16 entries
+    // Park and conflict commands, the leader of an allocated line and the leave of a
+    // line that a park lands on, one copy for each group of 16 entries
     // A single register per way drove its 64 entries across the core through a buffer
     // tree of about 370 ps (run 8), so each group gets a copy loaded exactly as the
     // way's s3 register. The s3 registers stay for the compare-stage bypass. Only the
@@ -1162,9 +1155,6 @@ module line_tracker #(
     // more clk_core flops in chains of at most 600.
     wire [GROUPS-1:0] group_park;
     wire [GROUPS-1:0] group_conflict;
-    wire [GROUPS-1:0] group_conflict_near;
-    wire [GROUPS-1:0] group_wait;
-    wire [4*GROUPS-1:0] group_conflict_member;
     wire [3*GROUPS-1:0] group_leader;
     wire [GROUPS-1:0] group_leave_parked;
 
@@ -1183,43 +1173,24 @@ module line_tracker #(
             (* keep *)
             reg leave;
 
-            // The data pick's request sees the conflict through these two alone, the
-            // command for this group's quarter of the sets and the set's low bits, so
-            // the shared set decode stays off its path
-            localparam integer QUARTER_INDEX = w % 4;
-            localparam [1:0] QUARTER = QUARTER_INDEX[1:0];
-            (* keep *)
-            reg conflict_near;
-            (* keep *)
-            reg [3:0] conflict_member;
-            (* keep *)
-            reg wait_behind;
-
             (* keep *)
             always @(posedge clk) begin
                 if (rst) begin
                     park <= 1'b0;
                     conflict <= 1'b0;
                     leave <= 1'b0;
-                    conflict_near <= 1'b0;
                 end else begin
                     park <= park_hot[w / 4];
                     conflict <= conflict_hot[w / 4];
                     leave <= leave_parked;
-                    conflict_near <= conflict_hot[w / 4] && s2_set[5:4] == QUARTER;
                 end
                 leader <= leader_way;
-                conflict_member <= s2_set[3:0];
-                wait_behind <= line_waits;
             end
 
             assign group_park[w] = park;
             assign group_conflict[w] = conflict;
             assign group_leader[3*w +: 3] = leader;
             assign group_leave_parked[w] = leave;
-            assign group_conflict_near[w] = conflict_near;
-            assign group_conflict_member[4*w +: 4] = conflict_member;
-            assign group_wait[w] = wait_behind;
         end
     endgenerate
 
@@ -1229,8 +1200,6 @@ module line_tracker #(
             genvar s;
             for (s = 0; s < 64; s = s + 1) begin : g_sets
                 localparam integer POSITION = w * 64 + s;
-                localparam integer MEMBER_INDEX = s % 16;
-                localparam [3:0] MEMBER = MEMBER_INDEX[3:0];
                 wire in_set = s3_set_hot[POSITION];
                 wire [WAYS-1:0] set_freed;
 
@@ -1252,15 +1221,13 @@ module line_tracker #(
                     .scan_en        (scan_en),
                     .flush          (entry_flush[POSITION / 16]),
                     .alloc          (in_set && s3_alloc[w]),
-                    .alloc_wait     (group_wait[POSITION / 16]),
+                    .alloc_wait     (s3_wait[w]),
                     .alloc_kind     (s3_kind[2*w +: 2]),
                     .alloc_desc     (s3_desc[6*w +: 6]),
                     .alloc_leader   (group_leader[3*(POSITION / 16) +: 3]),
                     .follow         (in_set && s3_follow[w]),
                     .park           (in_set && group_park[POSITION / 16]),
                     .conflict       (in_set && group_conflict[POSITION / 16]),
-                    .offer_block    (group_conflict_near[POSITION / 16]
-                                     && group_conflict_member[4*(POSITION / 16) +: 4] == MEMBER),
                     .grant_met      (s3_met[w]),
                     .serviced       (in_set && s3_service[w]),
                     .grant          (grant_set[s] && grant_way[w]),
@@ -1300,31 +1267,19 @@ module line_tracker #(
         end
     endgenerate
 
-    // Keep decision for a host beat. Each group of 16 entries registers its part of
-    // the gather, and beat_keep is formed from those registers in the next cycle, which
-    // is the cycle in which the merge queue applies it. The gather over all entries
-    // from the decoded TXID was too long to end in the merge queue's own register.
-    reg [GROUPS-1:0] keep_group;
-    reg [GROUPS-1:0] first_group;
-    reg              keep_room;
+    // Entry flags at the TXIDs of this cycle's host beat and leaving line
+    wire [WAYS-1:0] beat_keeps;
+    wire [WAYS-1:0] beat_firsts;
 
     generate
-        for (w = 0; w < GROUPS; w = w + 1) begin : g_keep
-            wire [15:0] beat_hot = {16{beat_way[w / 4]}} & beat_set[16*(w % 4) +: 16];
-
-            always @(posedge clk) begin
-                keep_group[w] <= |(entry_keep[16*w +: 16] & beat_hot);
-                first_group[w] <= |(entry_first[16*w +: 16] & beat_hot);
-            end
+        for (w = 0; w < WAYS; w = w + 1) begin : g_flags
+            assign beat_keeps[w] = beat_way[w] && |(entry_keep[64*w +: 64] & beat_set);
+            assign beat_firsts[w] = beat_way[w] && |(entry_first[64*w +: 64] & beat_set);
         end
     endgenerate
 
-    always @(posedge clk) begin
-        keep_room <= beat_room;
-    end
-
     assign done_parked_entry = |(done_hot & entry_parked);
-    assign beat_keep = |keep_group && (keep_room || !(|first_group));
+    assign beat_keep = |beat_keeps && (beat_room || !(|beat_firsts));
 
     // Pickers for address-needing requests and for lines ready to leave
     wire urgent_force;
@@ -1463,32 +1418,27 @@ module line_tracker #(
                         : s1_from_queue && s2_from_queue   ? room_two
                         :                                    room_one;
 
-    // The queue holds each record's set, hashed on the way in. Its entries register
-    // their match with select's set, which is compare's set in the next cycle, and the
-    // count picks the match bit of the candidate record.
+    // The queue holds each record's set, hashed on the way in, and the set of each of
+    // the three records is checked against compare before the count picks one.
 
     reg [65:0] queue_record;
     reg [5:0] queue_set;
-    reg queue_match;
     reg line_present;
     always @* begin
         case (lines_in_flight)
             2'd0: begin
                 queue_record = head_line;
                 queue_set = head_set;
-                queue_match = head_match;
                 line_present = head_valid;
             end
             2'd1: begin
                 queue_record = next_line;
                 queue_set = next_set;
-                queue_match = next_match;
                 line_present = next_valid;
             end
             default: begin
                 queue_record = third_line;
                 queue_set = third_set;
-                queue_match = third_match;
                 line_present = third_valid;
             end
         endcase
@@ -1507,7 +1457,7 @@ module line_tracker #(
         end
     end
     wire retry_busy = held_set_busy[retry_hold];
-    wire queue_busy = s1_valid && queue_match;
+    wire queue_busy = s1_valid && s1_set == queue_set;
 
     // Each candidate is first qualified without the ones ahead of it and without the
     // request credit, which all of them need. The set and record selects use these
@@ -1599,10 +1549,7 @@ module line_tracker #(
         s2_service_steer <= service_steer;
     end
 
-    // Counters read through the configuration registers. The flush test reads the
-    // registered group counts too, because an OR over every entry crossed the tracker.
-    // The counts lag the entries by a cycle, so a line allocated in that cycle is
-    // covered by written_valid, and flush_done may follow the last free a cycle later.
+    // Counters read through the configuration registers
     reg [5*GROUPS-1:0] group_count;
     reg [5*GROUPS-1:0] group_next;
     reg [8:0] group_sum;
@@ -1634,8 +1581,8 @@ module line_tracker #(
             if (s3_fallback) begin
                 stat_fallbacks <= stat_fallbacks + 32'd1;
             end
-            flush_done <= flush && !(|group_count) && !written_valid && park_empty && !s2_valid && !s3_valid
-                       && merge_empty && tx_idle && queue_empty && !write_valid && !s1_valid && !(|held_busy);
+            flush_done <= flush && !(|entry_valid) && park_empty && !s2_valid && !s3_valid && merge_empty
+                       && tx_idle && queue_empty && !write_valid && !s1_valid && !(|held_busy);
         end
     end
 
