@@ -572,6 +572,27 @@ breaks one rule and must report the matching error.
        merge queue's keep bit (-64.9 to -35.4 ps) are left, because
        copies of them would need new ports on the top level, and so is
        the lookup into the arrival queue's tail, where forming the push
-       for both values of the lookup gave no shorter mapping. Not yet
-       placed.
-     - testbench (all runs), mutants, placed timing of the next flow run
+       for both values of the lookup gave no shorter mapping. Placed in
+       run 11, ``clk_core`` missed by up to 269.7 ps on 91 endpoints
+       (TNS -5.0 ns, from -41.1 ns on run 10), and after the tree and
+       hold repair the flow read -69.8 ps and -0.15 ns.
+     - testbench (all runs), mutants, placed timing of run 11
+       (``runs/run11.rst``)
+   * - R37 line queue head, data pick and flush done at placement
+     - Placed in run 11, the line queue's head row reaches ``s1_valid``
+       through the head record multiplexer and a set compare across the
+       block (-269.7 ps), the write stage's set decode reaches the data
+       pick (-214.8 ps on 16 endpoints), the entries' phases reach
+       ``flush_done`` (-123.5 ps) and the link's data TXID reaches the
+       merge queue's keep bit (-105.5 ps).
+     - serious
+     - Open. A first set of fixes registered each queue entry's set
+       match against the next compare set, took the data pick's
+       conflict mask and ``flush_done`` from per-group registers, and
+       formed the keep bit from registered group terms. Placed as run 12
+       (commit 5e877f0), it removed those families but hung the queue's
+       new set match and the select stage on the snoop FIFO's head
+       pointer, and ``clk_core`` missed by 246.8 ps on 666 endpoints
+       (TNS -64.8 ns), so it was reverted. The snoop candidate's set has
+       to be registered ahead of select before those fixes can return.
+     - placed timing of runs 11 and 12 (``runs/run11.rst``)

@@ -1151,8 +1151,7 @@ module line_tracker #(
     // A single register per way drove its 64 entries across the core through a buffer
     // tree of about 370 ps (run 8), so each group gets a copy loaded exactly as the
     // way's s3 register. The s3 registers stay for the compare-stage bypass. Only the
-    // commands that missed are copied, because the 32 scan ports leave room for few
-    // more clk_core flops in chains of at most 600.
+    // commands that missed are copied.
     wire [GROUPS-1:0] group_park;
     wire [GROUPS-1:0] group_conflict;
     wire [3*GROUPS-1:0] group_leader;

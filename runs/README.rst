@@ -24,7 +24,14 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 10   c0efdf2  clock tree          -66.0     -10.5     +3.7       n/a       n/a      hold repair 5,129 cells
 10   5cfc88a  global route        -304.8    -69.4     -78.1      0         n/a      20,439 after the tree
 10   5cfc88a  sign-off            -416.2    -203.7    -92.1      0         4,465    20,439 routed (one detailed routing pass, extracted; 106,969 routing violations)
+11   9a137c7  detailed placement  -269.7    -5.0      -7.4       n/a       n/a      16,860 synth, 19,410 placed
+11   9a137c7  clock tree          -69.8     -0.15     +4.9       n/a       n/a      hold repair 5,632 cells
+11   9a137c7  global route, stop  n/a       n/a       n/a        1,055     n/a      overflow after 30 extra iterations, second round stopped
+12   5e877f0  detailed placement  -246.8    -64.8     -9.2       n/a       n/a      16,892 synth, 19,427 placed; reverted
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
+
+RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
+RTL, see that record). Later RTL changes name their reason in the commit message.
 
 Records:
 
@@ -61,6 +68,10 @@ Records:
   registers, through placement, and the clock tree that could not be
   legalized.
 
+- ``run11.rst``: runs 11 and 12, the select stage rework through the clock
+  tree and global routing, the first R37 fixes placed and reverted, and the
+  RTL freeze.
+
 - ``run10.rst``: run 10, the clock tree built from its three roots only, the
   divided roots delayed to meet ``clk_core``, hold repair with the hold
   buffers, one detailed routing pass and the full sign-off run.
@@ -69,7 +80,7 @@ Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
 and the worst path of run 1), ``run3_place_timing.txt``,
 ``run4_place_timing.txt``, ``run5_place_timing.txt`` and
 ``run7_place_timing.txt``, ``run8_place_timing.txt`` and
-``run9_place_timing.txt`` and ``run10_place_timing.txt`` (timing per clock pair, and from run 7 on the failing
+``run9_place_timing.txt``, ``run10_place_timing.txt`` and ``run11_place_timing.txt`` (timing per clock pair, and from run 7 on the failing
 path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run7_signoff.txt`` (the first full sign-off run),
 ``cts_study_clock.txt`` (clock reports of the tree trials), ``run7_clock.txt`` (insertion and skew after run 7's tree),
 ``run4_scan_shift.txt``, ``run4_divider_phase.txt`` and ``run7_scan_shift.txt``

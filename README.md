@@ -8,50 +8,60 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 7 routed, cells coloured by unit](runs/run7_route.png)
+![Run 10 routed, cells coloured by unit](runs/run10_route.png)
 
-The block is **not signed off**. The first full `make signoff` ran on run 7
-(commit 0feeb0b, runs/run7_route.rst) with its detailed routing cut to one pass,
-no timing repair after the tree and two divider cells placed unflipped on a
-flipped row. Its verdict was SIGNOFF FAIL only because nine groups passed under
-pending rows that named misses no longer there. With those rows gone, the same
-database reads SIGNOFF OPEN (17 groups pass), and the rest stand open in
-`signoff/pending` with their figures: setup -539.9 ps and
-hold -599.8 ps with extracted parasitics, clock skew and slew, 110,789 routing
-violations, 3,156 LVS shorts and the cut power rails. The RTL has since taken
-the fixes of design review rows R34 and R35 and copies of the tracker's
-write-stage registers (runs 8 and 9): placed, the failing `clk_core` endpoints
-fell from 1,260 to 449 and the total negative slack from -92.4 to -36.7 ns, but
-the worst slack moved to the select stage (-321.6 ps). The clock tree with
-gates copied by location met the divided clocks' insertion limits on run 7's
-placement, and on run 9's placement its buffers could not be legalized in the
-tracker entries (DPL-0036). The first detailed routing pass takes 84 minutes at
-41 GB and leaves 194,198 violations, and the second pass was far slower, so
-routing has not been run to its end. The README's figures come from the
-commit and run named in each row; runs are recorded in runs/.
+The block is **not signed off**. The latest full `make signoff` ran on run 10
+(commit 5cfc88a, runs/run10.rst), with the detailed routing cut to its first
+pass, and reads SIGNOFF OPEN: 20 groups pass (structure, crossings and the power
+grid for the first time), and routing, IR drop, DRC, LVS, slack, clocks,
+electrical, the two throughput goals and the record stand open in
+`signoff/pending` with their figures. Against run 7, the first such run, the
+clock tree is now built from its three roots only (the gate copies drive their
+registers directly), the divided trees are delayed to meet `clk_core` at the
+fast corner, and hold is repaired after the tree with the kit's hold buffers:
+sign-off hold went from -599.8 to -92.1 ps and setup from -539.9 to -416.2 ps,
+both on a route that still has 142,265 router violations after its first pass.
+
+**RTL freeze.** The RTL is frozen at the commit that adds runs/run11.rst: the select
+stage rework of design review R36 and the R27 ordering fix, with the testbench's checks for
+R27 and for every tracker entry leaving alone (bench 31.829 and 21.237 B per core cycle,
+snoop 4 cycles, coverage 99.76% of lines and 99.81% of branches, 29 of 30 and 19 of 20
+mutants). From here an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit message. Placed, this RTL (run 11) misses `clk_core` by
+269.7 ps on 91 endpoints (TNS -5.0 ns, from -41.1 ns on run 10), and after the tree and hold
+repair the flow reads -69.8 ps (TNS -0.15 ns). A first fix of those last paths (design
+review R37, run 12) loaded the snoop FIFO's head pointer instead and was reverted. Run 11's
+global routing still overflowed after 30 extra iterations (1,055 horizontal overflows in
+the middle of the core, where run 10 converged), so it has not been routed or signed off,
+and run 10 (the RTL before R36) is the latest sign-off.
+
+The README's figures come from the commit and run named in each row; runs are
+recorded in runs/.
 
 ## Targets
 
-"Bench" is `make bench` (`signoff run --only lock,design,bench`) on commit
-17e4740. "Sign-off, run 7" is the full `signoff run` of `make signoff` on run
-7's routed database (runs/run7_route.rst); runs 7 to 9 are in runs/.
+"Bench" is `make bench` (`signoff run --only lock,design,bench`) on the commit
+named. "Sign-off, run 10" is the full `signoff run` of `make signoff` on run
+10's routed database (runs/run10.rst).
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | -539.9 ps with extracted parasitics, one routing pass, no repair (1,687 endpoints); placed, -321.6 ps on 449 endpoints, every crossing met (+465.9 ps or more) | sign-off, run 7; run 9 placed |
-| hold, func, FF | no negative slack | -197.9 ps, no hold repair | sign-off, run 7 |
-| setup and hold, shift | no negative slack | setup +953 ps, hold -599.8 ps at SS | sign-off, run 7 |
-| skew within each clock | 80 ps | clk_core 660.9 ps counting the divider flops at its root, clk_dp 111.6 ps, clk_dq 37.3 ps at SS (routed, SPEF) | run 7, scripts/clock_report.tcl |
-| insertion delay | 350 ps clk_core, 420 ps divided | 675.5 ps clk_core, 479.5 ps clk_dp, 396.0 ps clk_dq at SS (routed, SPEF); 406 / 398 / 337 ps with the gate copies on run 7's placement (M5 estimate) | run 7; runs/cts_study.rst |
-| SLVT share of cells | 35% | 12.6% (15.7% with the gate copies) | run 7, scripts/clock_report.tcl |
-| static IR drop per rail | 3% | not measured: the rails of run 7 were cut by two flipped cells | sign-off, run 7 |
+| setup, func, SS | no negative slack | -416.2 ps with extracted parasitics of one routing pass, no repair after global routing (2,068 endpoints); placed, -269.7 ps on 91 endpoints (TNS -5.0 ns), -69.8 ps after the tree and hold repair, every crossing met (+424.7 ps or more) | sign-off, run 10; run 11 (frozen RTL) placed and after the tree |
+| hold, func, FF | no negative slack | -92.1 ps (595 endpoints), hold repaired after the tree | sign-off, run 10 |
+| setup and hold, shift | no negative slack | setup +952.6 ps, hold -92.1 ps at FF (616 endpoints) | sign-off, run 10 |
+| skew within each clock | 80 ps | clk_core 140.0 ps, clk_dp 111.2 ps, clk_dq 52.1 ps at SS (routed, SPEF); 106.8 / 79.5 / 41.1 ps on the tree before routing | run 10, scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 416.3 ps clk_core, 419.1 ps clk_dp, 407.8 ps clk_dq at SS (routed, SPEF); 393.6 / 393.5 / 409.1 ps before routing | run 10, scripts/clock_report.tcl |
+| SLVT share of cells | 35% | 11.9% | run 10, scripts/clock_report.tcl |
+| static IR drop per rail | 3% | 5.10% VSS, 4.64% VDD at the way 3 tag macro | sign-off, run 10 |
 | snoop latency, uncontended | 5 core cycles | 4 | bench, test=latency |
 | sustained throughput | 32 B per core cycle | 31.83 (workload); 32.0 for page-strided 256 B to 4 KB | bench, test=workload, test=stride |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.24 | bench, test=workload |
-| cells | about 50,000 (ceiling 100,000) | 98,519 after ORFS synthesis, 109,040 placed | run 9 |
-| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 9 |
-| outline | 5:2, 52% start | 298.35 x 119.34 um, 52.1% | run 9, flow/check_floorplan.tcl |
-| scan chains | about 20, at most 600 flops | 32 chains of 375 to 598 flops | run 9, flow/check_floorplan.tcl |
+| cells | about 50,000 (ceiling 100,000) | 100,837 after ORFS synthesis of the frozen RTL (run 11); 98,514 in sign-off's count on run 10 (its limit is 1.5 times 100,000) | run 11; sign-off, run 10 |
+| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 10 |
+| outline | 5:2, 52% start | 298.35 x 119.34 um, 52.2% | run 10, flow/check_floorplan.tcl |
+| scan chains | about 20, at most 600 flops | 40 chains of 375 to 469 flops (40 scan ports) | run 10, flow/check_floorplan.tcl |
+| coverage | 90% of lines and branches | 99.76% lines, 99.81% branches | bench on efe49a5 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | bench on efe49a5 |
 
 Open items and their figures stand in `signoff/pending`.
 
@@ -68,7 +78,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 `.ci/run` installs what it needs and calls it. It runs the function checks of `signoff`
 (lock, design rules, testbench, mutants, coverage), the flow through global placement, the
 floorplan and scan check (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
-database. A CI run takes about 26 minutes (1,561 s for the last landed one), over the 20
+database. A CI run takes about 34 minutes (2,014 s for the last landed one), over the 20
 minutes aimed at; synthesis takes about 10 minutes and placement about 20 to 35.
 
 ## Make targets
@@ -83,8 +93,8 @@ minutes aimed at; synthesis takes about 10 minutes and placement about 20 to 35.
 | `ci` | the CI steps |
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
-`make route`, `finish` and `signoff` ran to their end on run 7, with detailed routing cut
-to one pass and the flow's own drop analysis skipped in finishing (runs/run7_route.rst);
+`make route`, `finish` and `signoff` ran to their end on run 10, with detailed routing
+stopping after its first pass (`DETAILED_ROUTE_END_ITERATION = 0` in flow/config.mk);
 `views` has not run yet.
 
 ## Own scripts
@@ -93,10 +103,10 @@ to one pass and the flow's own drop analysis skipped in finishing (runs/run7_rou
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share) and
 `scripts/path_classes.tcl` (hand-off table of path classes). Each has a failing input in
-tests/cases. `make signoff` ran them on run 7's routed database: the four-state check,
-divider phase and scan shift passed, the clock report failed on insertion and skew, and
-the path-class table stopped on the divider flops at the clock root. The script now
-allows them, and its table for run 7 is runs/run7_path_classes.rst. The block is flat, so there is no
+tests/cases. `make signoff` ran them on run 10's routed database: the four-state check,
+divider phase, scan shift (40 chains, 18,376 flops) and path-class table passed
+(runs/run10_path_classes.rst), and the clock report failed on `clk_core` insertion and
+on skew. The block is flat, so there is no
 flat-across-hierarchy timing script. `scripts/layout_picture.py` draws the layout pictures in
 runs/.
 
