@@ -1343,7 +1343,9 @@ Power
 
 M1 and M2 carry the follow-pin rails. M5 and M6 straps run over the rows and
 across the macros, whose supply pins are M4 stripes. An M8 and M9 mesh carries
-the block's supply pins. Signals stay on M1 to M7. Static IR drop is judged at
+the block's supply pins, and M7 straps every 10.8 um join it to M6. The macro
+row draws most of the current, so the M8 straps run every 9.6 um, twice as
+dense as M9, which costs no signal tracks. Signals stay on M1 to M7. Static IR drop is judged at
 the workload's power with 4 mW per 128x64 macro and 2.5 mW per 64x64, so the
 macros draw 46 mW. The limit is 3% per rail (21 mV at 0.7 V), and since the
 block is one flat level, all of it belongs to this level.

@@ -61,6 +61,8 @@ export MAX_ROUTING_LAYER     = M7
 export FLOW_SCAN_EN_FREE = 1
 export PLACE_DENSITY     = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Setup is repaired after detailed placement, ahead of the tree (flow/place_repair.tcl).
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 # The RTL has 40 scan ports. Run 9 needed 32 chains of at most 600 flops, and
 # the spare chains shorten the longest ones.
 export SCAN_CHAINS       = 40

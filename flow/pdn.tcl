@@ -12,17 +12,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 straps at 5.4 um, the pitch of M5 and M6. At 10.8 um the macro row read up to 21.0 mV
-# on VSS (3.005%) and the rest of the core 1 to 6 mV (run 13); M7 carries few signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M8 straps at 9.6 um, twice as many as M9's. With both at 19.2 um the macro row read
+# up to 21.0 mV on VSS (3.005%, run 13). M8 carries no signals, and M7 straps at half
+# the pitch took 12% of M7's routing resources and overflowed global routing (run 17).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays break the deck's cut spacing above M6, so these get a cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+# At 0.078 um the V6 arrays still broke V6.S.1-2-3 in 20 places (run 13).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
