@@ -39,7 +39,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 16   356eca2  detailed placement  -279.4    -5.3      -7.6       n/a       n/a      16,860 synth, 19,404 placed; M7 straps every 5.4 um (runs/run13.rst)
 17   c3d8904  detailed placement  -225.2    -5.6      -8.8       n/a       n/a      16,767 synth, 19,528 placed; the R38 sequencer and the doubled M7 straps, placed by .ci/run on a clean clone (8 threads, 36 minutes in all)
 17   c3d8904  clock tree          -113.0    -9.5      -6.4       n/a       n/a      hold repair 3,108 cells; legalization failed (DPL-0036, 46 cells), passed with the second pass of flow/post_cts.tcl
-17   c3d8904  global route, stop  n/a       n/a       n/a        3,369     n/a      stopped at the 5th extra iteration; the same placement with M7 straps every 10.8 um read 3,238 there, 3,221 of them at x < 50 um (runs/run19.rst)
+17   c3d8904  global route, stop  n/a       n/a       n/a        3,369     n/a      stopped at the 5th extra iteration; the same placement with M7 straps every 10.8 um read 3,327 there and 3,554 at the 25th, all but 36 at x < 50 um (runs/run19.rst)
 19   76b6527  detailed placement  -39.1     -0.09     -9.9       n/a       n/a      16,767 synth, 19,375 placed; setup repaired after detailed placement (flow/place_repair.tcl); M8 straps every 9.6 um
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
