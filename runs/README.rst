@@ -41,6 +41,8 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 17   c3d8904  clock tree          -113.0    -9.5      -6.4       n/a       n/a      hold repair 3,108 cells; legalization failed (DPL-0036, 46 cells), passed with the second pass of flow/post_cts.tcl
 17   c3d8904  global route, stop  n/a       n/a       n/a        3,369     n/a      stopped at the 5th extra iteration; the same placement with M7 straps every 10.8 um read 3,327 there and 3,554 at the 25th, all but 36 at x < 50 um (runs/run19.rst)
 19   76b6527  detailed placement  -39.1     -0.09     -9.9       n/a       n/a      16,767 synth, 19,375 placed; setup repaired after detailed placement (flow/place_repair.tcl); M8 straps every 9.6 um
+19   76b6527  clock tree          -54.8     -0.10     +2.3       n/a       n/a      hold repair 3,163 cells; clk_core 386.4 ps latest, 98.2 ps skew (placement estimate)
+19   76b6527  global route        -106.8    -13.8     -65.7      0         n/a      no overflow after 14 extra iterations
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -93,6 +95,10 @@ Records:
   every track of M4 and M6, one detailed routing pass and the full sign-off
   run; and run 15, the line queue placement region that the placer could not
   converge.
+
+- ``run19.rst``: run 19, setup repair after detailed placement, the M8
+  straps and the power grid study, run 17's overflow traced to its
+  placement, and the run through the tree, routing and sign-off.
 
 - ``run17.rst``: run 17, the CI placement of the R38 sequencer and the doubled
   M7 straps through the clock tree, whose legalization needed a second pass.
