@@ -23,8 +23,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays break the deck's cut spacing above M6, so these get a cut pitch.
-# At 0.078 um the V6 arrays still broke V6.S.1-2-3 in 20 places (run 13).
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# The V6.S.1-2-3 markers of runs 13 and 19 all lie on signal vias, none at these
+# arrays, and a pitch of 0.34 by 0.08 um (run 19) only took cuts out of the grid.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -102,3 +102,60 @@ south-west. M2 is 60.8% used, M3 49.4%, M4 54.2%, M5 28.7%, M6 48.2% and M7
 5.0%. With global routing parasitics the flow reads setup -106.8 ps (TNS
 -13.8 ns) and hold -65.7 ps, against run 13's -148.9 ps, -28.5 ns and -76.2
 ps. No repair runs after global routing (``SKIP_INCREMENTAL_REPAIR = 1``).
+
+Detailed routing and sign-off
+=============================
+
+Detailed routing ran its first pass only (``DETAILED_ROUTE_END_ITERATION =
+0``), 53 minutes at 8 threads with a peak of 41.9 GB, and left 169,758
+violations (run 13: 148,797 at 10 threads). ``make signoff`` then ran every
+group and the own scripts (``runs/run19_signoff.txt``)::
+
+    SIGNOFF FAIL aqaba_wpa (not signed off): 20 passed; failed: ir, record; open: routing,
+    drc, lvs, slack, clocks, electrical, goals
+
+The two failures are bookkeeping. The IR drop now meets its limit, so the
+pending row for it had to go, and the slack figures moved by more than 2% of
+the period from those recorded for run 13, so they were recorded again
+(``signoff run --record --only slack``).
+
+=====================================  ==================  ==================
+sign-off figure                        run 13 (a507fc4)    run 19 (76b6527)
+=====================================  ==================  ==================
+setup func SS (ps) / endpoints / TNS   -267.5 / 1,369 / -117.2 ns  -235.6 / 1,177 / -79.8 ns
+hold func FF (ps) / endpoints          -92.9 / 1,020       -33.0 / 348
+hold shift FF (ps) / endpoints         -92.9 / 1,487       -39.5 / 992
+router violations after one pass       148,797             169,758
+LVS shorts                             3,484               3,352
+DRC markers judged (81 windows)        4,920               5,376
+slew pins over at SS                   1,558               1,492
+IR drop VDD / VSS                      2.73 / 3.005%       1.90 / 1.87%
+clk_core latest / skew, SS, SPEF (ps)  496.0 / 205.6       400.5 / 118.4
+clk_dp latest, SS, SPEF (ps)           428.6               434.0
+power (mW)                             143.4               143.4
+cells (sign-off's count)               100,824             100,310
+=====================================  ==================  ==================
+
+The setup repair at placement carried through the tree and routing. Setup at
+sign-off is still far off, because the route is dirty: the worst path goes
+from the link's data TXID register to a tracker entry's phase, whose nets are
+loaded by the router's shorts, and nothing is repaired after global routing.
+The four-state reset check, the divider phase simulation, the scan shift
+through 40 chains of 18,579 flops and the path-class table passed
+(``runs/run19_path_classes.rst``). The clock report failed on ``clk_core``
+insertion (400.5 ps) and skew (118.4 ps at SS, 111.2 ps at FF) and on
+``clk_dp`` insertion (434.0 ps).
+
+Global routing leaves M5 and M7 mostly empty (28.7% and 5.0%) while M2 to M4
+run at 49 to 61%, and 102,696 of the 113,807 routing violations that sign-off
+counts are on M2 to M4. A trial on run 19's tree database with more capacity
+held back on M2 (0.25) and M3 (0.35) and none on M5 and M7 was converging
+more slowly (277 overflows at the 5th extra iteration, 108 at the 10th) when
+it was stopped to free memory for detailed routing. The 25 V6.S.1-2-3 markers
+lie on signal vias, none at the grid's M6 to M7 crossings, and so did run 13's
+20. The new V6 cut pitch therefore removed none of them and only took cuts out
+of the grid, and ``flow/pdn.tcl`` is back at 0.078 um after this run (variant
+"M8 every 9.6 um" of the table above, not yet signed off).
+
+Not run: detailed routing past its first pass, repair after global or
+detailed routing, antenna repair (the kit has no rules) and ``make views``.
