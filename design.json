@@ -14,6 +14,7 @@
     "rtl/wdata_intake.v",
     "rtl/round_robin.v",
     "rtl/line_queue.v",
+    "rtl/front_buffer.v",
     "rtl/order_queue.v",
     "rtl/retire_counter.v",
     "rtl/snoop_park.v",

@@ -180,19 +180,15 @@ module line_tracker #(
 
     wire capture = dq_first && !flush;
 
-    // Line queue
+    // Line queue and front buffer
     wire        head_valid;
     wire [65:0] head_line;
     wire [5:0]  head_set;
-    wire        next_valid;
-    wire [65:0] next_line;
-    wire [5:0]  next_set;
-    wire        third_valid;
-    wire [65:0] third_line;
-    wire [5:0]  third_set;
-    wire        queue_empty;
+    wire        front_room;
+    wire        front_empty;
     wire        line_commit;
     wire        queue_pop;
+    wire        front_load = head_valid && front_room;
 
     line_queue u_line_queue (
         .clk        (clk),
@@ -206,17 +202,10 @@ module line_tracker #(
         .in_steer   (line_steer),
         .in_desc    (line_desc),
         .in_set     ({set_hash(line_addr[83:42]), set_hash(line_addr[41:0])}),
-        .pop        (queue_pop),
+        .pop        (front_load),
         .head_valid (head_valid),
         .head_line  (head_line),
         .head_set   (head_set),
-        .next_valid (next_valid),
-        .next_line  (next_line),
-        .next_set   (next_set),
-        .third_valid (third_valid),
-        .third_line (third_line),
-        .third_set  (third_set),
-        .empty      (queue_empty),
         .line_room  (line_room)
     );
 
@@ -1390,8 +1379,8 @@ module line_tracker #(
     // new lines. Link credits are held back for the operations already in the compare
     // and decision stages, and for a request in the ltx_req port register, whose credit
     // the counter takes one cycle late. New lines in those stages are read from the
-    // queue ahead of the next one. An operation whose set is in compare waits, and the
-    // next one in priority may go instead.
+    // front buffer ahead of the next one. An operation whose set is in compare waits,
+    // and the next one in priority may go instead.
     //
     // The credit tests compare the counters with constants and take the number of
     // operations held from single flops, so no adder or opcode decode sits in front of
@@ -1406,8 +1395,6 @@ module line_tracker #(
                   && (!req_one || req_credits > 6'd1)
                   && (!req_two || req_credits > 6'd2)
                   && (!req_three || req_credits > 6'd3);
-    wire [1:0] lines_in_flight = {1'b0, s1_from_queue} + {1'b0, s2_from_queue};
-
     // The limit less the lines in compare and decide is kept in registers, so the
     // count is compared without an adder in front
     wire room_none = lines_ahead < $signed({2'd0, lookahead});
@@ -1417,31 +1404,34 @@ module line_tracker #(
                         : s1_from_queue && s2_from_queue   ? room_two
                         :                                    room_one;
 
-    // The queue holds each record's set, hashed on the way in, and the set of each of
-    // the three records is checked against compare before the count picks one.
+    // New lines come from the front buffer only, so nothing in this cycle reads the
+    // line queue. A line that stays at the head for a full set stays in the buffer's
+    // first slot, since only decide pops it.
+    wire [65:0] queue_record;
+    wire [5:0] queue_set;
+    wire line_present;
+    wire queue_busy;
 
-    reg [65:0] queue_record;
-    reg [5:0] queue_set;
-    reg line_present;
-    always @* begin
-        case (lines_in_flight)
-            2'd0: begin
-                queue_record = head_line;
-                queue_set = head_set;
-                line_present = head_valid;
-            end
-            2'd1: begin
-                queue_record = next_line;
-                queue_set = next_set;
-                line_present = next_valid;
-            end
-            default: begin
-                queue_record = third_line;
-                queue_set = third_set;
-                line_present = third_valid;
-            end
-        endcase
-    end
+    front_buffer u_front_buffer (
+        .clk           (clk),
+        .rst           (rst || flush),
+        .scan_en       (scan_en),
+        .load          (front_load),
+        .load_line     (head_line),
+        .load_set      (head_set),
+        .pop           (queue_pop),
+        .pop_possible  (s2_new_line),
+        .compare_valid (s1_valid),
+        .compare_set   (s1_set),
+        .compare_line  (s1_from_queue),
+        .decide_line   (s2_from_queue),
+        .room          (front_room),
+        .empty         (front_empty),
+        .line_valid    (line_present),
+        .line          (queue_record),
+        .line_set      (queue_set),
+        .line_busy     (queue_busy)
+    );
 
     wire [5:0] snoop_set = set_hash(snoop_addr);
     wire [5:0] retry_set = held_set[retry_hold];
@@ -1456,7 +1446,6 @@ module line_tracker #(
         end
     end
     wire retry_busy = held_set_busy[retry_hold];
-    wire queue_busy = s1_valid && s1_set == queue_set;
 
     // Each candidate is first qualified without the ones ahead of it and without the
     // request credit, which all of them need. The set and record selects use these
@@ -1483,7 +1472,7 @@ module line_tracker #(
     assign snoop_take = s0_snoop;
 
     // The macros read whenever an operation may be taken, ahead of the full choice
-    assign read_enable = snoop_valid || service_pick_valid || |held_ready || head_valid;
+    assign read_enable = snoop_valid || service_pick_valid || |held_ready || !front_empty;
 
     integer h;
     always @(posedge clk) begin
@@ -1511,7 +1500,7 @@ module line_tracker #(
     end
 
     // A new line that finds its set full with the hold table full stays at the head of the
-    // line queue. The new line behind it in compare is cancelled at once, and the one that
+    // front buffer. The new line behind it in compare is cancelled at once, and the one that
     // select took in the same cycle is cancelled a cycle later, so that select does not
     // wait for the decision. All of them then look up again in order. Select counts the
     // new lines in compare and decide that will not be cancelled from two registers,
@@ -1581,7 +1570,7 @@ module line_tracker #(
                 stat_fallbacks <= stat_fallbacks + 32'd1;
             end
             flush_done <= flush && !(|entry_valid) && park_empty && !s2_valid && !s3_valid && merge_empty
-                       && tx_idle && queue_empty && !write_valid && !s1_valid && !(|held_busy);
+                       && tx_idle && !head_valid && front_empty && !write_valid && !s1_valid && !(|held_busy);
         end
     end
 
