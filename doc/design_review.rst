@@ -84,8 +84,9 @@ breaks one rule and must report the matching error.
      - Ownership is requested at lookup and the slot is taken at the data's
        arrival. A granted line without its data gives the line up to a snoop and
        is reissued. From the built pipeline the specification puts L at about
-       25.5 ns, and needs a lead of 19.5 ns at R = 250 ns and 24.5 ns at
-       255 ns, or R of at most about 230 ns with no lead.
+       26.5 ns with the front buffer of R37, and needs a lead of 20.5 ns at
+       R = 250 ns and 25.5 ns at 255 ns, or R of at most about 229 ns with no
+       lead.
      - ``test=workload`` at R = 250 ns (``FIGURE bytes_per_core_cycle``),
        ``test=stride`` with no lead at R = 232 ns
    * - R7 snoop latency

@@ -378,9 +378,9 @@ request to the edge at which the block samples its GNT (and, for RD_OWN_DATA,
 its later data beat). The block sustains 32 B per core cycle under these
 conditions, derived in the specification:
 
-* R of at most about 230 ns with descriptors not ahead of their data, or a
-  descriptor lead of 19.5 ns (10 lines) at R = 250 ns and 24.5 ns (13 lines) at
-  R = 255 ns. These figures rest on the block's own latency of about 25.5 ns,
+* R of at most about 229 ns with descriptors not ahead of their data, or a
+  descriptor lead of 20.5 ns (11 lines) at R = 250 ns and 25.5 ns (13 lines) at
+  R = 255 ns. These figures rest on the block's own latency of about 26.5 ns,
   taken from the built pipeline.
 * Descriptors of two lines or more on average at the descriptor port, and of
   about 2.2 lines or more on average because at most 64 descriptors wait for
@@ -388,7 +388,7 @@ conditions, derived in the specification:
 * For partial lines, the host answers an ``lrx_dat`` credit at once and sends
   the GNT no later than the data. Even then the eight ``lrx_dat`` credits hold a
   stream of partial lines only to about 30 B per core cycle.
-* ``LOOKAHEAD`` of at least about (lead - 9 ns) / 2 ns lines, and of at most
+* ``LOOKAHEAD`` of at least about (lead - 10 ns) / 2 ns lines, and of at most
   about R / 2 ns lines, to avoid host data arriving ahead of the write data.
 
 Packed 128 B descriptors at an offset of 32 B inside a line share a line with

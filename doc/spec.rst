@@ -59,9 +59,9 @@ unit                      clock         contents
 ``cpl_queue``             clk_dq        completion records in descriptor order, CFG_RD values
 ``wdata_intake``          clk_dp        write-data port, slot free list, buffer writes
 ``data_buffer``           dp / core     nine ``buffer_ram`` (fakeregfile_128x64)
-``line_tracker``          clk_core      line queue, lookup pipeline, ``tag_ram`` macros, entry
-                                        flops (``line_entry``), order queue, park table, snoop
-                                        resolution, completion accounting
+``line_tracker``          clk_core      line queue, front buffer, lookup pipeline, ``tag_ram``
+                                        macros, entry flops (``line_entry``), order queue, park
+                                        table, snoop resolution, completion accounting
 ``link_tx``               clk_core      ``ltx_`` port registers, credit counters, data
                                         scheduler, slot release queue
 ``link_rx``               clk_core      ``lrx_`` port registers, receive buffers, credit return
@@ -99,8 +99,8 @@ the steering tag, the descriptor's sequence number (6 bits) and a flag for the
 last line of its descriptor.
 
 A descriptor that transfers at ``clk_dq`` edge e has its first line record in
-the splitter's output registers at e + 8 core cycles, and the core takes it
-into the line queue at e + 9.
+the splitter's output registers at e + 8 core cycles, the core takes it into
+the line queue at e + 9, and it reaches the front buffer at e + 10.
 
 Without this pairing, aligned 192 B descriptors would take two cycles for three
 lines. With it, back-to-back descriptors of any length give two lines per
@@ -336,7 +336,10 @@ arrival queue's event and once for a beat kept by a held line, and each group
 takes one of the two by its own copy of the queue's flag.
 
 Up to two new lines can be in compare and decide at once, and select takes the
-line queue record after them (the head, the next or the third line). A new line
+line queue record after them (the head, the next or the third line). Select
+reads these records from the front buffer, four records in flops at the head
+of the line queue, and never from the queue's own entries (see Front buffer
+below). A new line leaves the line queue when decide takes it. A new line
 whose set turns out to be full in decide, with the hold table full, is not
 taken from the line queue. The line behind it in compare is cancelled in the
 same cycle, and the new line that select took in that cycle is cancelled one
@@ -350,13 +353,47 @@ counted in compare when select took it in the cycle before and that cycle's
 cancel did not hit it, and in decide when it was counted in compare in the
 cycle before and neither the flush nor that cycle's cancel took it, which is
 the count the stages themselves give. The line queue stores each record's set,
-hashed as the record enters, and keeps the rows of its head and of the line
-after it one-hot, so the three records and their sets come out of one AND-OR.
-Each set is compared with the set in compare before the count picks one. The
+hashed as the record enters, and the front buffer compares the set of each of
+its first three records with the set in compare before the count picks one. The
 lookahead limit is also kept less one and less two in registers loaded with
 it, so the count chooses among three compares and no adder stands in front of
 them. The held lines' sets are compared with compare's set in the same way,
 before the retry choice picks one.
+
+Front buffer
+------------
+
+The line queue takes the records from the splitter and is placed beside it, at
+the west edge of the core, while select, the snoop port and the tag macros are
+at the east edge. When select read the queue's head, next and third records
+directly, its choice crossed the core twice in one cycle, out to the queue's
+head row and set compare and back to the priority chain (design review R37).
+The queue's first four places are therefore flops of their own, the front
+buffer, and select reads these alone. Its choice then crosses the core at most
+once, from the front buffer's valid bits and sets to the priority chain.
+
+=================  ===============================================================
+register           content
+=================  ===============================================================
+slots 0 to 3       line record and its set, slot 0 the oldest line
+valid              one bit per slot, filled from slot 0 upwards
+=================  ===============================================================
+
+In every cycle in which the queue holds a record and slot 3 is free, the
+queue's head record moves into the lowest free slot. That choice reads only
+the queue's count and the front buffer's valid bits, so the move has a whole
+cycle to cross the core. A record therefore reaches select one cycle after it
+enters the queue (1 ns of block latency, see Block latency). When decide takes
+the line in slot 0, the slots shift down by one in the same edge. Select reads
+slot 0, 1 or 2, after the new lines in compare and decide, so with four slots
+the slot freed by a decision is refilled before select needs it, and a new line
+can still start in every cycle while the queue holds lines.
+
+A line that waits for a full set with the hold table full stays in slot 0,
+which is the head of the line queue, and the lines behind it wait with it. A
+flush or a reset empties the front buffer together with the queue.
+``line_room`` counts the queue's own entries, so the splitter can run up to four
+lines further ahead than without the front buffer.
 
 The parked answers of snoops (RSP_I_WB) do not pass through select. They wait
 in a park table of four and are written into the ``ltx_rsp`` port register in a
@@ -754,10 +791,11 @@ step, descriptor to request                                    ns
 descriptor transfer into the ``desc_`` port register           0
 first line record in the splitter's output registers           8
 line queue, at the end of the ``dq_first`` cycle               9
-select, tag macro read address sampled                         10
-compare, match register                                        11
-decide, ``ltx_req`` port register                              12
-host samples the request                                       13
+front buffer                                                   10
+select, tag macro read address sampled                         11
+compare, match register                                        12
+decide, ``ltx_req`` port register                              13
+host samples the request                                       14
 =============================================================  ==========
 
 =============================================================  ==========
@@ -772,8 +810,8 @@ release taken by the dp domain                                 8 to 9
 first beat that can take the slot                              12 to 13
 =============================================================  ==========
 
-So L is about 13 + 12.5 = 25.5 ns. The compare stage added 1 ns to the first
-part, and the second part does not pass through the lookup pipeline.
+So L is about 14 + 12.5 = 26.5 ns. The compare stage added 1 ns to the first
+part and the front buffer another, and the second part does not pass through the lookup pipeline.
 
 Descriptor lead
 ---------------
@@ -784,13 +822,13 @@ Full rate needs R + L - D of at most 256 ns, so D must be at least R + L -
 ===========  ==========================  ==================================
 R            lead D needed at full rate  in whole ``clk_dp`` cycles (lines)
 ===========  ==========================  ==================================
-250 ns       19.5 ns                     10
-255 ns       24.5 ns                     13
+250 ns       20.5 ns                     11
+255 ns       25.5 ns                     13
 ===========  ==========================  ==================================
 
 With no lead (a line's beat transfers in the same cycle as its descriptor),
-full rate holds up to R = 256 - 25.5, about 230 ns. At R = 232 ns with no lead
-the estimate gives 31.8 B per core cycle. This condition applies to every write
+full rate holds up to R = 256 - 26.5, about 229.5 ns. At R = 232 ns with no lead
+the estimate gives 31.7 B per core cycle. This condition applies to every write
 kind. In a steady stream the splitter makes lines as fast as the data port
 brings beats, so every line of a descriptor sees about the same lead as its
 first.
@@ -800,25 +838,25 @@ the block takes them. Note that this does not give the lookups a large lead. The
 splitter makes lines no faster than the data port takes beats, so the lookups
 gain on the data only while ``wdata_ready`` is low, and every cycle in which the
 splitter waits gives that lead back. In the workload run the requests lead their
-beats by about 12 core cycles on average, which keeps the buffer just full. The
-stride run measures the no-lead case at R = 232 ns, which has been 2 ns past
-that limit since the compare stage was added.
+beats by about 16.5 core cycles on average, which keeps the buffer just full.
+The stride run measures the no-lead case at R = 232 ns, which is 2.5 ns past
+that limit since the compare stage and the front buffer were added.
 
-The lead must also fit under ``LOOKAHEAD``. A line is decided 12 ns after its
+The lead must also fit under ``LOOKAHEAD``. A line is decided 13 ns after its
 descriptor, and its beat's arrival reaches the core D + 3 ns after, so about
-(D - 9 ns) / 2 ns lines are looked up ahead of their data. The 24.5 ns lead
+(D - 10 ns) / 2 ns lines are looked up ahead of their data. The 25.5 ns lead
 needs a limit of at least 8 lines, well under the default of 64.
 
-Too much lead has the opposite cost. Host data returns R + 13 ns after the
+Too much lead has the opposite cost. Host data returns R + 14 ns after the
 descriptor, and a line whose host data arrives before its write data is redone
 (EVICT, CMP and a second request). With the lookahead full, D can reach
-2 ns x ``LOOKAHEAD`` + 9 ns, so with a host faster than about 2 ns x
+2 ns x ``LOOKAHEAD`` + 10 ns, so with a host faster than about 2 ns x
 ``LOOKAHEAD`` the limit should be lowered to about R / 2 ns lines.
 
 Tracker sizing
 --------------
 
-An entry is taken at the end of the write cycle (13 ns) and freed one cycle
+An entry is taken at the end of the write cycle (14 ns) and freed one cycle
 after its second beat has entered the ``ltx_dat`` register, 7 ns after the GNT.
 It lives about R + 7 ns when the data is in time. At one line per 2 ns that is
 about 129 lines in flight at R = 250 ns and 131 at R = 255 ns. As an upper bound, every entry
@@ -843,12 +881,12 @@ Descriptor limit
 ----------------
 
 At most 64 descriptors wait for their completion. A descriptor of n lines lives
-from its transfer to the transfer of its completion for about R + 34 ns +
-2 ns x (n - 1) (request 13 ns, last beat 6 ns after its GNT, retirement and the
+from its transfer to the transfer of its completion for about R + 35 ns +
+2 ns x (n - 1) (request 14 ns, last beat 6 ns after its GNT, retirement and the
 completion path about 15 ns). At full rate one arrives every 2n ns. Keeping 64
 or fewer in flight at R = 250 ns therefore needs an average of about 2.2 lines
 (about 140 B) per descriptor. For example, aligned 128 B descriptors live about
-286 ns and would need 72 in flight, so 64 give them about 28.6 B per core
+287 ns and would need 72 in flight, so 64 give them about 28.5 B per core
 cycle.
 
 Host data credits
@@ -876,6 +914,7 @@ completion queue                        64 records          ``desc_ready`` is 0
 CFG_RD read values                      4 values            ``desc_ready`` is 0 while nearly full
 line queue                              12 lines            ``line_room`` is 0 above 6 lines, the
                                                             splitter waits
+front buffer                            4 lines             the queue's head stays in the queue
 arrival (order) queue                   128 entries         cannot overflow (one entry per slot or
                                                             per line looked up ahead)
 slot free list                          128 slots           empty: ``wdata_ready`` is 0
@@ -887,7 +926,8 @@ merge queue (``lrx_dat`` buffer)        8 beats             host holds no credit
 retire table                            64 descriptors      cannot overflow (64 wait at most)
 in-flight tag compare                   2 tags              never (one per cycle)
 hold table                              2 lines             a new line whose set is full waits at
-                                                            the head of the line queue
+                                                            the head of the line queue (slot 0 of
+                                                            the front buffer)
 ======================================  ==================  =========================================
 
 The ``desc_`` and ``wdata_`` ports raise ready only if every queue behind them
@@ -901,8 +941,8 @@ Descriptors that share a line (packed back to back at an offset inside a line)
 make the younger copy of the shared line wait for the older one, which costs a
 second round trip on that line. Take 128 B descriptors packed at offset 32, so
 each has three lines and its first line is the last line of the one before.
-With R = 250 ns and a 19.5 ns lead, the younger copy of the shared line holds
-its slot for about 2R + 33.5 ns - D, about 514 ns, and the other two lines for
+With R = 250 ns and a 20.5 ns lead, the younger copy of the shared line holds
+its slot for about 2R + 34.5 ns - D, about 514 ns, and the other two lines for
 256 ns, so the mean is about 342 ns and 128 slots give about 24 B per core
 cycle. With lookups running the full lookahead ahead, the slots no longer bind,
 but each descriptor lives about two round trips (about 547 ns) and the 64
@@ -1204,8 +1244,8 @@ push line, request sent, not yet leaving          both PUSH_DATA beats with all 
 Snoops are answered by the normal rules during the flush, except that no line
 becomes ready to leave, so a snoop that hits an owned line not yet taken by the
 data scheduler is a conflict and is answered RSP_I at once. The flush ends when
-the tracker, the park table, the lookup pipeline, the merge queue and the line
-queue are empty, which sets ``flush_done``. It takes about two round trips at
+the tracker, the park table, the lookup pipeline, the merge queue, the line
+queue and the front buffer are empty, which sets ``flush_done``. It takes about two round trips at
 most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.
 
 
@@ -1307,8 +1347,9 @@ four tag macros (two pairs, about x = 171 to 228 um) sit in the north-east above
 ``ltx_`` and ``lrx_``, so the snoop path from the ``lrx_`` port register to the
 macro address and from the macro data to the ``ltx_rsp`` register is short. The
 dq logic sits in the south-west near its pins, below the dividers. The line records
-go from the splitter's output registers straight into the line queue, so that
-crossing must fit one core period across the block.
+go from the splitter's output registers straight into the line queue beside
+it, and the queue's head moves to the front buffer on the way to select, in one
+core period.
 
 Pins
 ----
