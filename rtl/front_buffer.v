@@ -1,10 +1,8 @@
-// Front buffer: the first four line records of the lookup order, in flops. Select reads
-// only these, taking the record after the new lines already in compare and decide, and
-// decide pops the head as it used to pop the line queue's head. The line queue's head
-// moves in whenever the last slot is free, a choice made from registers alone, so that
-// move has a whole cycle to cross the block. The sets, which reach the priority chain
-// and the macro address, are held apart from the line records with their own copy of the
-// valid bits, so that they can be placed beside select.
+// Front buffer: the first four line records of the lookup order, held in flops beside
+// select. Select reads only these flops, taking the record after the new lines already
+// in compare and decide, and decide pops the head as the line queue's head used to be
+// popped. The line queue's head moves in whenever the last slot is free, a choice made
+// from registers alone, so that transfer has a whole cycle to cross the block.
 module front_buffer (
     input  wire        clk,
     input  wire        rst,
@@ -27,15 +25,12 @@ module front_buffer (
 );
 
     localparam SLOTS = 4;
+    localparam WIDTH = 72;
 
-    // Slot of the new line that select may take: the head, the next or the third
-    wire [2:0] choose = {compare_line && decide_line,
-                         compare_line != decide_line,
-                         !compare_line && !decide_line};
-
-    // Line records. Slots fill from 0 upwards, so the valid bits are a thermometer code.
+    // Slots fill from 0 upwards, so the valid bits are a thermometer code
     reg  [SLOTS-1:0] valid;
-    wire [66*SLOTS-1:0] records;
+    wire [WIDTH*SLOTS-1:0] records;
+    wire [WIDTH-1:0] load_record = {load_set, load_line};
 
     wire [SLOTS:0] valid_above = {1'b0, valid};
     wire [SLOTS-1:0] kept = pop ? valid_above[SLOTS:1] : valid;
@@ -59,21 +54,21 @@ module front_buffer (
     genvar k;
     generate
         for (k = 0; k < SLOTS; k = k + 1) begin : g_slot
-            reg  [65:0] record;
-            wire [65:0] above;
-            wire [65:0] shifted = pop ? above : record;
+            reg  [WIDTH-1:0] record;
+            wire [WIDTH-1:0] above;
+            wire [WIDTH-1:0] shifted = pop ? above : record;
 
             if (k == SLOTS - 1) begin : g_last
                 assign above = record;
             end else begin : g_inner
-                assign above = records[66*(k+1) +: 66];
+                assign above = records[WIDTH*(k+1) +: WIDTH];
             end
 
             always @(posedge records_clk) begin
-                record <= target[k] ? load_line : shifted;
+                record <= target[k] ? load_record : shifted;
             end
 
-            assign records[66*k +: 66] = record;
+            assign records[WIDTH*k +: WIDTH] = record;
         end
     endgenerate
 
@@ -85,70 +80,25 @@ module front_buffer (
         end
     end
 
-    reg [65:0] chosen;
+    // Select's candidate: the head, the next or the third record, after the new lines
+    // in compare and decide. Each set is compared with compare's set ahead of the choice.
+    wire [2:0] choose = {compare_line && decide_line,
+                         compare_line != decide_line,
+                         !compare_line && !decide_line};
+    reg [2:0] busy;
+    reg [WIDTH-1:0] chosen;
     integer i;
     always @* begin
-        chosen = 66'd0;
+        chosen = {WIDTH{1'b0}};
         for (i = 0; i < 3; i = i + 1) begin
-            chosen = chosen | ({66{choose[i]}} & records[66*i +: 66]);
+            busy[i] = compare_valid && compare_set == records[WIDTH*i + 66 +: 6];
+            chosen = chosen | ({WIDTH{choose[i]}} & records[WIDTH*i +: WIDTH]);
         end
     end
 
-    assign line = chosen;
-
-    // Sets beside select. Their valid bits are a copy loaded exactly as the record
-    // slots' own, and the copy is kept, or synthesis merges the two.
-    (* keep *)
-    reg  [SLOTS-1:0] set_valid;
-    wire [6*SLOTS-1:0] sets;
-
-    wire [SLOTS:0] set_valid_above = {1'b0, set_valid};
-    wire [SLOTS-1:0] set_kept = pop ? set_valid_above[SLOTS:1] : set_valid;
-    wire [SLOTS:0] set_kept_below = {set_kept, 1'b1};
-    wire [SLOTS-1:0] set_target = {SLOTS{load}} & ~set_kept & set_kept_below[SLOTS-1:0];
-
-    generate
-        for (k = 0; k < SLOTS; k = k + 1) begin : g_set
-            reg  [5:0] set;
-            wire [5:0] above;
-
-            if (k == SLOTS - 1) begin : g_last
-                assign above = set;
-            end else begin : g_inner
-                assign above = sets[6*(k+1) +: 6];
-            end
-
-            always @(posedge clk) begin
-                set <= set_target[k] ? load_set : pop ? above : set;
-            end
-
-            assign sets[6*k +: 6] = set;
-        end
-    endgenerate
-
-    (* keep *)
-    always @(posedge clk) begin
-        if (rst) begin
-            set_valid <= {SLOTS{1'b0}};
-        end else begin
-            set_valid <= set_kept | set_target;
-        end
-    end
-
-    // Each set is compared with compare's set ahead of the choice
-    reg [2:0] busy;
-    reg [5:0] chosen_set;
-    integer j;
-    always @* begin
-        chosen_set = 6'd0;
-        for (j = 0; j < 3; j = j + 1) begin
-            busy[j] = compare_valid && compare_set == sets[6*j +: 6];
-            chosen_set = chosen_set | ({6{choose[j]}} & sets[6*j +: 6]);
-        end
-    end
-
-    assign line_valid = |(choose & set_valid[2:0]);
+    assign line_valid = |(choose & valid[2:0]);
     assign line_busy = |(choose & busy);
-    assign line_set = chosen_set;
+    assign line = chosen[65:0];
+    assign line_set = chosen[71:66];
 
 endmodule

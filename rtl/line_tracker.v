@@ -299,16 +299,16 @@ module line_tracker #(
     // command's fields, so that no register drives more than one way's 64 entries.
     reg         s3_valid;
     reg  [5:0]  s3_set;
-    wire [64*WAYS-1:0] s3_set_hot;
+    reg  [64*WAYS-1:0] s3_set_hot;
     reg  [WAYS-1:0] s3_alloc;
     reg  [WAYS-1:0] s3_follow;
     reg  [WAYS-1:0] s3_park;
     reg  [WAYS-1:0] s3_conflict;
     reg  [WAYS-1:0] s3_service;
-    wire [WAYS-1:0] s3_wait;
-    wire [2*WAYS-1:0] s3_kind;
-    wire [6*WAYS-1:0] s3_desc;
-    wire [WAYS-1:0] s3_met;
+    reg  [WAYS-1:0] s3_wait;
+    reg  [2*WAYS-1:0] s3_kind;
+    reg  [6*WAYS-1:0] s3_desc;
+    reg  [WAYS-1:0] s3_met;
     reg         s3_parked;
     reg  [8:0]  s3_parked_txid;
     reg         s3_reissue;
@@ -1101,6 +1101,7 @@ module line_tracker #(
     endgenerate
 
     // Write stage: the decision's command, applied by the entries in the next cycle
+    integer c3;
     always @(posedge clk) begin
         if (rst) begin
             s3_valid <= 1'b0;
@@ -1124,45 +1125,15 @@ module line_tracker #(
             s3_fallback <= service_retry && service_op == 3'd3;
         end
         s3_set <= s2_set;
+        for (c3 = 0; c3 < 64 * WAYS; c3 = c3 + 1) begin
+            s3_set_hot[c3] <= s2_set == c3[5:0];
+        end
+        s3_wait <= {WAYS{line_waits}};
+        s3_kind <= {WAYS{line_kind}};
+        s3_desc <= {WAYS{s2_desc}};
+        s3_met <= {WAYS{grant_met}};
         s3_parked_txid <= {oldest_way, s2_set};
     end
-
-    // Set decode and command fields, one copy for each way. The copies have equal
-    // inputs, so they are kept, or synthesis merges them into one register that drives
-    // all four ways across the core (run 18 placed one such set decode flop 90 um from
-    // its entry).
-    generate
-        for (w = 0; w < WAYS; w = w + 1) begin : g_write
-            (* keep *)
-            reg [63:0] set_hot;
-            (* keep *)
-            reg waits;
-            (* keep *)
-            reg [1:0] kind;
-            (* keep *)
-            reg [5:0] desc;
-            (* keep *)
-            reg met;
-            integer i;
-
-            (* keep *)
-            always @(posedge clk) begin
-                for (i = 0; i < 64; i = i + 1) begin
-                    set_hot[i] <= s2_set == i[5:0];
-                end
-                waits <= line_waits;
-                kind <= line_kind;
-                desc <= s2_desc;
-                met <= grant_met;
-            end
-
-            assign s3_set_hot[64*w +: 64] = set_hot;
-            assign s3_wait[w] = waits;
-            assign s3_kind[2*w +: 2] = kind;
-            assign s3_desc[6*w +: 6] = desc;
-            assign s3_met[w] = met;
-        end
-    endgenerate
 
     // Park and conflict commands, the leader of an allocated line and the leave of a
     // line that a park lands on, one copy for each group of 16 entries

@@ -47,22 +47,8 @@ module order_queue #(
     wire data_leads = lines_ahead[8];
     wire level = lines_ahead == 9'sd0;
 
-    // The full flag of the slot at the head, kept in a register. The decision reads it
-    // for the line it pairs with that slot, and a read of the entries there crossed the
-    // core into the request port (run 18). The flag is loaded for both possible heads of
-    // the next cycle, and the late lookup only picks one. A head at the tail takes the
-    // arriving slot, and a head in the write register takes that item.
-    reg head_full;
-    wire [6:0] head_after = head + 7'd1;
-    wire full_here = (write_valid && write_index == head) ? write_item[7]
-                   : (tail == head)                        ? arrive_full
-                   :                                         entries[9*head + 7];
-    wire full_after = (write_valid && write_index == head_after) ? write_item[7]
-                    : (tail == head_after)                        ? arrive_full
-                    :                                               entries[9*head_after + 7];
-
     assign data_ahead = data_leads || (level && arrive_valid);
-    assign ahead_full = data_leads ? head_full : arrive_full;
+    assign ahead_full = data_leads ? head_item[7] : arrive_full;
 
     // Every pairing gives one event for the line's entry, a cycle later
     wire pair_lookup = lookup && data_ahead;
@@ -130,10 +116,9 @@ module order_queue #(
             lines_ahead <= lines_ahead + $signed({8'd0, lookup}) - $signed({8'd0, arrive_valid});
             event_valid <= pair_lookup || pair_arrival;
         end
-        head_full <= pop ? full_after : full_here;
         event_txid <= pair_arrival ? head_item : lookup_txid;
         event_slot <= (pair_lookup && data_leads) ? head_item[6:0] : arrive_slot;
-        event_full <= (pair_lookup && data_leads) ? head_full : arrive_full;
+        event_full <= (pair_lookup && data_leads) ? head_item[7] : arrive_full;
     end
 
     // Copies of event_valid, each for a share of the tracker entries

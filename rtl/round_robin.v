@@ -33,31 +33,23 @@ module round_robin #(
 
     localparam GROUP_BITS = INDEX - 4;
 
-    // Last accepted pick, taken from the pick register in the cycle it is accepted: the
-    // group one-hot, and the members above the picked one as a mask, so that the
-    // search starts from that mask's register
+    // Last accepted pick, one-hot, taken from the pick register in the cycle it is accepted
     reg  [GROUPS-1:0] last_group_hot;
-    reg  [15:0]       last_member_above;
+    reg  [15:0]       last_member_hot;
     reg               forced;
     wire              advance = accept && !forced;
 
-    // Bits above the lowest set bit, through a prefix OR
-    function [15:0] above16;
-        input [15:0] bits;
-        integer step;
-        begin
-            above16 = bits << 1;
-            for (step = 1; step < 16; step = step * 2) begin
-                above16 = above16 | (above16 << step);
-            end
-        end
-    endfunction
-
-    // Lowest set bit
+    // Lowest set bit, through a prefix OR of the bits below
     function [15:0] lowest16;
         input [15:0] bits;
+        reg [15:0] below;
+        integer step;
         begin
-            lowest16 = bits & ~above16(bits);
+            below = bits << 1;
+            for (step = 1; step < 16; step = step * 2) begin
+                below = below | (below << step);
+            end
+            lowest16 = bits & ~below;
         end
     endfunction
 
@@ -118,7 +110,17 @@ module round_robin #(
             wire              taken_now = o == 1;
             wire              moved_now = taken_now && !forced;
             wire [GROUPS-1:0] group_last = moved_now ? pick_group : last_group_hot;
-            wire [15:0]       member_above = moved_now ? above16(pick_member) : last_member_above;
+            wire [15:0]       member_last = moved_now ? pick_member : last_member_hot;
+
+            // Members above the last pick, as a mask
+            reg [15:0] member_above;
+            integer step;
+            always @* begin
+                member_above = member_last << 1;
+                for (step = 1; step < 16; step = step * 2) begin
+                    member_above = member_above | (member_above << step);
+                end
+            end
 
             // Per-group first requests, the accepted pick masked
             wire [GROUPS-1:0] group_any;
@@ -210,14 +212,14 @@ module round_robin #(
             pick_valid <= 1'b0;
             forced <= 1'b0;
             last_group_hot <= {GROUPS{1'b0}};
-            last_member_above <= 16'd0;
+            last_member_hot <= 16'd0;
         end else begin
             group <= group_next;
             pick_valid <= jump || pick_any;
             forced <= jump;
             if (advance) begin
                 last_group_hot <= pick_group;
-                last_member_above <= above16(pick_member);
+                last_member_hot <= pick_member;
             end
         end
         pick_group <= jump ? jump_group : group_used;
