@@ -617,9 +617,27 @@ breaks one rule and must report the matching error.
        (up to -84.4 ps) were left. Against run 11 only the worst slack
        improved, while the failing endpoints and TNS grew, the cells rose
        to 102,309 and two new control mutants survived, so the attempt was
-       reverted as well and the frozen RTL stands.
-     - testbench (all runs), coverage, mutants, placed timing of runs 11,
-       12 and 14 (``runs/run11.rst``, ``runs/run14_place.rst``)
+       reverted as well and the frozen RTL stands. Run 17 still read
+       -225.2 ps on 135 endpoints (TNS -5.6 ns) in the queue head family. A
+       fourth attempt (run 18) puts a front buffer of four records in flops
+       between the line queue and select. Select takes new lines, their sets
+       and the set-busy terms from it alone, decide pops its slot 0, and the
+       queue's head moves in whenever slot 3 is free, a choice made from
+       registers, so the move has a whole cycle to cross the core. A record
+       reaches select 1 ns later (L = 26.5 ns), and the bench reads 31.767 B
+       per core cycle and 4 snoop cycles. Placed, the queue head families
+       are gone and ``clk_core`` misses by 96.8 ps on 70 endpoints (TNS
+       -2.3 ns). The placer leaves the front buffer beside the queue, so
+       select's inputs still cross the core once. Three further placements
+       (write stage copies kept per way, a registered head full flag in the
+       order queue, the sets apart from the records) and a region for the
+       front buffer (GPL-0307) gave -82.7 to -166.9 ps with up to 538
+       failing endpoints, in units that they did not touch, and were
+       reverted. Open at -96.8 ps: the data pick's search, the order queue's
+       head, and the link TXIDs into the entries and the merge queue.
+     - testbench (all runs), coverage, mutants, ``scripts/reset_seeds``,
+       placed timing of runs 11, 12, 14 and 18 (``runs/run11.rst``,
+       ``runs/run14_place.rst``, ``runs/run18_place.rst``)
    * - R38 block reset from a random start state
      - ``test=reset_all`` failed for 4 of 150 Verilator random-reset seeds
        (109, 113, 135 and 136) with a request or a completion for nothing in

@@ -39,6 +39,11 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 16   356eca2  detailed placement  -279.4    -5.3      -7.6       n/a       n/a      16,860 synth, 19,404 placed; M7 straps every 5.4 um (runs/run13.rst)
 17   c3d8904  detailed placement  -225.2    -5.6      -8.8       n/a       n/a      16,767 synth, 19,528 placed; the R38 sequencer and the doubled M7 straps, placed by .ci/run on a clean clone (8 threads, 36 minutes in all)
 17   c3d8904  clock tree          -113.0    -9.5      -6.4       n/a       n/a      hold repair 3,108 cells; legalization failed (DPL-0036, 46 cells), passed with the second pass of flow/post_cts.tcl
+18   664ac24  detailed placement  -96.8     -2.3      -9.8       n/a       n/a      16,899 synth, 19,283 placed; front buffer ahead of select (runs/run18_place.rst)
+18   289aad3  detailed placement  -157.5    -6.8      n/a        n/a       n/a      19,452 placed; write stage copies kept per way; reverted
+18   4ad9e1b  detailed placement  -166.9    -19.6     n/a        n/a       n/a      19,505 placed; registered head full flag, data pick mask; reverted
+18   4ad9e1b  global placement    n/a       n/a       n/a        n/a       n/a      front buffer placement region; stopped, GPL-0307; not kept
+18   2538186  detailed placement  -82.7     -17.3     -7.2       n/a       n/a      16,976 synth, 19,413 placed; front buffer sets apart; reverted
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -94,6 +99,10 @@ Records:
 
 - ``run17.rst``: run 17, the CI placement of the R38 sequencer and the doubled
   M7 straps through the clock tree, whose legalization needed a second pass.
+
+- ``run18_place.rst``: run 18, the front buffer ahead of select (design review
+  R37) through placement, three further placements and a placement region,
+  and the RTL reverted to the first placement's.
 
 - ``run10.rst``: run 10, the clock tree built from its three roots only, the
   divided roots delayed to meet ``clk_core``, hold repair with the hold
