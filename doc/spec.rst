@@ -811,7 +811,8 @@ first beat that can take the slot                              12 to 13
 =============================================================  ==========
 
 So L is about 14 + 12.5 = 26.5 ns. The compare stage added 1 ns to the first
-part and the front buffer another, and the second part does not pass through the lookup pipeline.
+part and the front buffer another, and the second part does not pass through
+the lookup pipeline.
 
 Descriptor lead
 ---------------
@@ -1245,8 +1246,8 @@ Snoops are answered by the normal rules during the flush, except that no line
 becomes ready to leave, so a snoop that hits an owned line not yet taken by the
 data scheduler is a conflict and is answered RSP_I at once. The flush ends when
 the tracker, the park table, the lookup pipeline, the merge queue, the line
-queue and the front buffer are empty, which sets ``flush_done``. It takes about two round trips at
-most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.
+queue and the front buffer are empty, which sets ``flush_done``. It takes about
+two round trips at most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.
 
 
 Protocol models
