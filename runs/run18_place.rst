@@ -110,7 +110,10 @@ We read the spread between these placements as the placer's, since each new
 family sits in a unit that the change did not touch and stands where the
 placer put that unit. Only the first placement improved every figure against
 run 17, so 630f212 reverted the three RTL changes and the branch's RTL is
-664ac24's. The region was not kept.
+664ac24's. The region was not kept. Placed again from a clean synthesis after
+the revert, the branch's head read the first placement's figures to the
+picosecond (-96.8 ps on 70 endpoints, TNS -2301.6 ps, the same families), so
+the flow repeats a netlist's placement exactly.
 
 =================================  ========  ========  ========  ========  ========
 figure                             run 17    run 18,   run 18,   run 18,   run 18,
@@ -135,7 +138,7 @@ third placements were overwritten before they were read.
 What was checked
 ================
 
-On 664ac24 (the branch's RTL): ``make rtl`` (lint and elaboration at 3, 4
+On 664ac24 and again on the branch's head after the revert: ``make rtl`` (lint and elaboration at 3, 4
 and 5 ways), ``make bench`` (figures above), ``signoff run --only
 lock,design,bench,coverage,mutants`` (99.75% of lines and 99.81% of branches,
 29 of 30 and 19 of 20 mutants, the two survivors already listed in
