@@ -106,8 +106,8 @@ placement region was tried once:
   arrival event into the entry phases led (-82.5 ps on 438 endpoints), with
   the ``ltx_dat_credit`` input at -82.7 ps.
 
-We read the spread between these placements as the placer's, since each new
-family sits in a unit that the change did not touch and stands where the
+We read the spread between these placements as the placer's, since most new
+families sit in units that the change did not touch and stand where the
 placer put that unit. Only the first placement improved every figure against
 run 17, so 630f212 reverted the three RTL changes and the branch's RTL is
 664ac24's. The region was not kept. Placed again from a clean synthesis after
