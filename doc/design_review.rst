@@ -84,8 +84,9 @@ breaks one rule and must report the matching error.
      - Ownership is requested at lookup and the slot is taken at the data's
        arrival. A granted line without its data gives the line up to a snoop and
        is reissued. From the built pipeline the specification puts L at about
-       25.5 ns, and needs a lead of 19.5 ns at R = 250 ns and 24.5 ns at
-       255 ns, or R of at most about 230 ns with no lead.
+       26.5 ns with the front buffer of R37, and needs a lead of 20.5 ns at
+       R = 250 ns and 25.5 ns at 255 ns, or R of at most about 229 ns with no
+       lead.
      - ``test=workload`` at R = 250 ns (``FIGURE bytes_per_core_cycle``),
        ``test=stride`` with no lead at R = 232 ns
    * - R7 snoop latency
@@ -591,13 +592,14 @@ breaks one rule and must report the matching error.
        followed in one cycle into the macro address (-246.8 ps, 666
        endpoints, TNS -64.8 ns).
      - serious
-     - Met at placement since run 19 by a flow change, with the tracker's
-       RTL as frozen. Setup is now repaired right after detailed placement, as it
-       was after the tree, and run 19 placed at -39.1 ps on 9 endpoints
-       (TNS -0.09 ns), against run 17's -225.2 ps on 135 on the same
-       netlist. Select's loop between the line queue and the snoop
-       port is still the worst path (-39.1 ps). Two RTL attempts came
-       before it. The second (run 14) went as follows. The snoop buffer keeps its head record and set in
+     - Met at placement. Setup is now repaired right after detailed
+       placement, as it was after the tree, and with the frozen tracker RTL
+       run 19 placed at -39.1 ps on 9 endpoints (TNS -0.09 ns), against run
+       17's -225.2 ps on 135 on the same netlist, with select's loop between
+       the line queue and the snoop port as the worst path. The front buffer
+       of the fourth attempt below removes that loop, and with both it
+       placed at -2.5 ps (TNS -0.005 ns, run 20). Of the RTL attempts, the
+       first is given with the finding. The second (run 14) went as follows. The snoop buffer keeps its head record and set in
        registers loaded with the record at the head in the next cycle, so
        select reads a buffered snoop's set from a flop. While the buffer
        is empty the ``lrx_`` port register still drives the macro address
@@ -622,9 +624,27 @@ breaks one rule and must report the matching error.
        (up to -84.4 ps) were left. Against run 11 only the worst slack
        improved, while the failing endpoints and TNS grew, the cells rose
        to 102,309 and two new control mutants survived, so the attempt was
-       reverted as well and the frozen RTL stands.
-     - testbench (all runs), coverage, mutants, placed timing of runs 11,
-       12, 14 and 19 (``runs/run11.rst``, ``runs/run14_place.rst``,
+       reverted as well and the frozen RTL stands. Run 17 still read
+       -225.2 ps on 135 endpoints (TNS -5.6 ns) in the queue head family. A
+       fourth attempt (run 18) puts a front buffer of four records in flops
+       between the line queue and select. Select takes new lines, their sets
+       and the set-busy terms from it alone, decide pops its slot 0, and the
+       queue's head moves in whenever slot 3 is free, a choice made from
+       registers, so the move has a whole cycle to cross the core. A record
+       reaches select 1 ns later (L = 26.5 ns), and the bench reads 31.767 B
+       per core cycle and 4 snoop cycles. Placed, the queue head families
+       are gone and ``clk_core`` misses by 96.8 ps on 70 endpoints (TNS
+       -2.3 ns). The placer leaves the front buffer beside the queue, so
+       select's inputs still cross the core once. Three further placements
+       (write stage copies kept per way, a registered head full flag in the
+       order queue, the sets apart from the records) and a region for the
+       front buffer (GPL-0307) gave -82.7 to -166.9 ps with up to 538
+       failing endpoints, in units that they did not touch, and were
+       reverted. The front buffer is kept, since with the setup repair after
+       placement it leaves 2.5 ps against 39.1 ps without it.
+     - testbench (all runs), coverage, mutants, ``scripts/reset_seeds``,
+       placed timing of runs 11, 12, 14, 18, 19 and 20 (``runs/run11.rst``,
+       ``runs/run14_place.rst``, ``runs/run18_place.rst``,
        ``runs/run19.rst``)
    * - R38 block reset from a random start state
      - ``test=reset_all`` failed for 4 of 150 Verilator random-reset seeds

@@ -40,6 +40,11 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 17   c3d8904  detailed placement  -225.2    -5.6      -8.8       n/a       n/a      16,767 synth, 19,528 placed; the R38 sequencer and the doubled M7 straps, placed by .ci/run on a clean clone (8 threads, 36 minutes in all)
 17   c3d8904  clock tree          -113.0    -9.5      -6.4       n/a       n/a      hold repair 3,108 cells; legalization failed (DPL-0036, 46 cells), passed with the second pass of flow/post_cts.tcl
 17   c3d8904  global route, stop  n/a       n/a       n/a        3,369     n/a      stopped at the 5th extra iteration; the same placement with M7 straps every 10.8 um read 3,327 there and 3,554 at the 25th, all but 36 at x < 50 um (runs/run19.rst)
+18   664ac24  detailed placement  -96.8     -2.3      -9.8       n/a       n/a      16,899 synth, 19,283 placed; front buffer ahead of select (runs/run18_place.rst)
+18   289aad3  detailed placement  -157.5    -6.8      n/a        n/a       n/a      19,452 placed; write stage copies kept per way; reverted
+18   4ad9e1b  detailed placement  -166.9    -19.6     n/a        n/a       n/a      19,505 placed; registered head full flag, data pick mask; reverted
+18   4ad9e1b  global placement    n/a       n/a       n/a        n/a       n/a      front buffer placement region; stopped, GPL-0307; not kept
+18   2538186  detailed placement  -82.7     -17.3     -7.2       n/a       n/a      16,976 synth, 19,413 placed; front buffer sets apart; reverted
 19   76b6527  detailed placement  -39.1     -0.09     -9.9       n/a       n/a      16,767 synth, 19,375 placed; setup repaired after detailed placement (flow/place_repair.tcl); M8 straps every 9.6 um
 19   76b6527  clock tree          -54.8     -0.10     +2.3       n/a       n/a      hold repair 3,163 cells, 20,054 after the tree; clk_core 386.4 ps latest, 98.2 ps skew (placement estimate)
 19   76b6527  global route        -106.8    -13.8     -65.7      0         n/a      no overflow after 14 extra iterations
@@ -103,6 +108,10 @@ Records:
 
 - ``run17.rst``: run 17, the CI placement of the R38 sequencer and the doubled
   M7 straps through the clock tree, whose legalization needed a second pass.
+
+- ``run18_place.rst``: run 18, the front buffer ahead of select (design review
+  R37) through placement, three further placements and a placement region,
+  and the RTL reverted to the first placement's.
 
 - ``run10.rst``: run 10, the clock tree built from its three roots only, the
   divided roots delayed to meet ``clk_core``, hold repair with the hold

@@ -33,9 +33,13 @@ R27 and for every tracker entry leaving alone. From here an RTL change needs a r
 a report, a review finding or a failing test, written in its commit message. One such
 change has been made: the reset sequencer of design review R38, for `test=reset_all`,
 which failed for 4 of 150 random-reset seeds on the frozen RTL because the sequencer did
-not restart from every start state. Two RTL fixes of the placed paths of design review R37
-(runs 12 and 14) and a placement region for the line queue (run 15) were not kept, and the
-placement target was met by the flow change above instead.
+not restart from every start state. The second is the front buffer of design review R37
+(runs 18 and 20): the line queue's first four records are held in flops ahead of select,
+so that select's choice no longer reaches the queue across the core. With it and the setup
+repair after placement, `clk_core` places at -2.5 ps (run 20) against -39.1 ps without it
+(run 19). Two earlier RTL fixes of those paths (runs 12 and 14) and placement regions for
+the line queue and the front buffer (runs 15 and 18) were not kept. Run 19's sign-off
+figures below are from the RTL before the front buffer.
 
 The README's figures come from the commit and run named in each row; runs are
 recorded in runs/.
@@ -55,15 +59,15 @@ named. "Sign-off, run 19" is the full `signoff run` of `make signoff` on run
 | insertion delay | 350 ps clk_core, 420 ps divided | 400.5 ps clk_core, 434.0 ps clk_dp, 412.6 ps clk_dq at SS (routed); 386.4 / 425.2 / 415.9 ps before routing | run 19, scripts/clock_report.tcl |
 | SLVT share of cells | 35% | 11.1% | run 19, scripts/clock_report.tcl |
 | static IR drop per rail | 3% | 1.90% VDD, 1.87% VSS | sign-off, run 19 |
-| snoop latency, uncontended | 5 core cycles | 4 | bench, test=latency |
-| sustained throughput | 32 B per core cycle | 31.68 (workload; 31.83 before design review R38); 32.0 for page-strided 256 B to 4 KB | bench on the R38 merge, test=workload, test=stride; sign-off, run 19 |
-| packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.24 | bench, test=workload |
+| snoop latency, uncontended | 5 core cycles | 4 | bench on 664ac24 (front buffer), test=latency |
+| sustained throughput | 32 B per core cycle | 31.77 with the front buffer (workload; 31.68 before it, 31.83 before design review R38); 31.96 for page-strided 256 B to 4 KB with no lead at 232 ns, 3 ns over the no-lead round trip that the specification now gives (about 229 ns) | bench on 664ac24, test=workload, test=stride; 31.68 in sign-off, run 19 |
+| packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.31 (21.24 before the front buffer) | bench on 664ac24, test=workload |
 | cells | about 50,000 (ceiling 100,000) | 100,310 in sign-off's count of run 19's netlist; 100,837 after ORFS synthesis of the frozen RTL (run 11) | sign-off, run 19; run 11 |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 19 |
 | outline | 5:2, 52% start | 301.05 x 120.42 um, 52.1% | run 19, flow/check_floorplan.tcl |
 | scan chains | about 20, at most 600 flops | 40 chains of 375 to 475 flops, 18,579 in all (40 scan ports) | run 19, flow/check_floorplan.tcl and scripts/scan_shift |
-| coverage | 90% of lines and branches | 99.76% lines, 99.81% branches | bench on efe49a5 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | bench on efe49a5; sign-off, run 19 |
+| coverage | 90% of lines and branches | 99.75% lines, 99.81% branches | bench on 664ac24 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | bench on 664ac24; sign-off, run 19 |
 
 Open items and their figures stand in `signoff/pending`.
 
