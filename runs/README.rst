@@ -49,6 +49,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 19   76b6527  clock tree          -54.8     -0.10     +2.3       n/a       n/a      hold repair 3,163 cells, 20,054 after the tree; clk_core 386.4 ps latest, 98.2 ps skew (placement estimate)
 19   76b6527  global route        -106.8    -13.8     -65.7      0         n/a      no overflow after 14 extra iterations
 19   76b6527  sign-off            -235.6    -79.8     -39.5      0         5,376    20,630 routed (one detailed routing pass, 169,758 router violations, extracted)
+20   cfdfe73  detailed placement  -2.5      -0.005    -9.8       n/a       n/a      16,899 synth, 19,327 placed; the front buffer of run 18 with the setup repair after placement
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -102,6 +103,8 @@ Records:
   run; and run 15, the line queue placement region that the placer could not
   converge.
 
+- ``run20_place.rst``: run 20, the front buffer placed with the setup repair.
+
 - ``run19.rst``: run 19, setup repair after detailed placement, the M8
   straps and the power grid study, run 17's overflow traced to its
   placement, and the run through the tree, routing and sign-off.
@@ -128,7 +131,7 @@ and the worst path of run 1), ``run3_place_timing.txt``,
 ``run4_place_timing.txt``, ``run5_place_timing.txt`` and
 ``run7_place_timing.txt``, ``run8_place_timing.txt`` and
 ``run9_place_timing.txt``, ``run10_place_timing.txt`` and ``run11_place_timing.txt`` (timing per clock pair, and ``run14_place_timing.txt`` per capture clock, and from run 7 on the failing
-path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run13_signoff.txt`` and ``run13_path_classes.rst`` (run 13's sign-off), ``run19_signoff.txt``, ``run19_path_classes.rst`` and ``run19_place_timing.txt`` (run 19), ``run7_signoff.txt`` (the first full sign-off run),
+path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run13_signoff.txt`` and ``run13_path_classes.rst`` (run 13's sign-off), ``run19_signoff.txt``, ``run19_path_classes.rst`` and ``run19_place_timing.txt`` (run 19), ``run20_place_timing.txt`` (run 20), ``run7_signoff.txt`` (the first full sign-off run),
 ``cts_study_clock.txt`` (clock reports of the tree trials), ``run7_clock.txt`` (insertion and skew after run 7's tree),
 ``run4_scan_shift.txt``, ``run4_divider_phase.txt`` and ``run7_scan_shift.txt``
 (own scripts on the netlists of runs 4 and 7), and the layout pictures

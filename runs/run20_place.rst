@@ -1,0 +1,31 @@
+=================================================
+Run 20: the front buffer with the setup repair
+=================================================
+
+Run 20 is ``make place`` (8 threads) on commit cfdfe73, which merges the front
+buffer of run 18 into the flow of run 19 (the setup repair after detailed
+placement, M8 straps every 9.6 um). The netlist is run 18's first one, and
+the placement stopped there. The hook's repair took 66 s::
+
+    worst slack max -2.48
+    tns max -5.40
+
+=====================================  ==================  ==================
+figure (slow corner, placed)           run 19 (76b6527)    run 20 (cfdfe73)
+=====================================  ==================  ==================
+clk_core WNS / endpoints / TNS         -39.1 / 9 / -92.8 ps   -2.5 / 5 / -5.4 ps
+clk_dp WNS                             +552.4              +535.6
+clk_dq WNS                             +485.8              +507.6
+hold WNS before the tree               -9.9                -9.8
+placement area (um2)                   19,375              19,327
+=====================================  ==================  ==================
+
+Select's loop is gone from the list. What is left are five endpoints of the
+write stage (``s3_kind`` and ``s3_set_hot``) into the tracker entries, the
+data pick and the merge queue, within 2.5 ps (``runs/run20_place_timing.txt``).
+An evaluation placement of the same RTL on the flow with run 19's V6 cut pitch
+gave the same figures to the picosecond, so the cut pitch does not reach placement.
+
+Not run: the clock tree, routing and sign-off of this placement, and ``make
+model`` (the front buffer changes when a line can be selected, but no rule
+that the models check).
