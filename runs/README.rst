@@ -137,6 +137,6 @@ path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's s
 (own scripts on the netlists of runs 4 and 7), and the layout pictures
 ``trial_place.png`` (run 1 placed), ``run4_place.png`` (run 4 placed) and
 ``run7_cts.png`` (run 7 after the clock tree) and ``run7_route.png`` (run 7
-routed) and ``run10_route.png`` (run 10 routed), ``run13_route.png`` (run 13 routed), ``run19_place.png`` and ``run19_route.png`` (run 19 placed and routed), drawn by
+routed) and ``run10_route.png`` (run 10 routed), ``run13_route.png`` (run 13 routed), ``run19_place.png`` and ``run19_route.png`` (run 19 placed and routed), ``run20_place.png`` (run 20 placed), drawn by
 ``scripts/layout_picture.py`` with cells coloured by unit (gates whose names
 carry no unit are grey).
