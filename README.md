@@ -26,12 +26,14 @@ Setup is now repaired right after detailed placement as well as after the tree
 endpoints (TNS -0.09 ns), within the placement target of about 5% of the
 period, and `clk_dp` and `clk_dq` meet setup by 552 and 486 ps. Run 17, the
 same netlist placed without that repair, missed by 225.2 ps on 135 endpoints.
+The current RTL, with the front buffer below, places at -2.5 ps on 5 endpoints
+(run 20, commit cfdfe73), with `clk_dp` and `clk_dq` at +536 and +508 ps.
 
 **RTL freeze.** The RTL is frozen at the commit that adds runs/run11.rst: the select
 stage rework of design review R36 and the R27 ordering fix, with the testbench's checks for
 R27 and for every tracker entry leaving alone. From here an RTL change needs a reason from
-a report, a review finding or a failing test, written in its commit message. One such
-change has been made: the reset sequencer of design review R38, for `test=reset_all`,
+a report, a review finding or a failing test, written in its commit message. Two such
+changes have been made. The first is the reset sequencer of design review R38, for `test=reset_all`,
 which failed for 4 of 150 random-reset seeds on the frozen RTL because the sequencer did
 not restart from every start state. The second is the front buffer of design review R37
 (runs 18 and 20): the line queue's first four records are held in flops ahead of select,
