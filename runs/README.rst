@@ -50,6 +50,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 19   76b6527  global route        -106.8    -13.8     -65.7      0         n/a      no overflow after 14 extra iterations
 19   76b6527  sign-off            -235.6    -79.8     -39.5      0         5,376    20,630 routed (one detailed routing pass, 169,758 router violations, extracted)
 20   cfdfe73  detailed placement  -2.5      -0.005    -9.8       n/a       n/a      16,899 synth, 19,327 placed; the front buffer of run 18 with the setup repair after placement
+20   cfdfe73  clock tree          +0.3      0         +2.7       n/a       n/a      hold repair 3,861 cells, 19,985 after the tree; clk_core 384.6 ps latest, 92.9 ps skew (placement estimate)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -103,7 +104,8 @@ Records:
   run; and run 15, the line queue placement region that the placer could not
   converge.
 
-- ``run20_place.rst``: run 20, the front buffer placed with the setup repair.
+- ``run20_place.rst``: run 20, the front buffer placed with the setup repair,
+  through the clock tree and global routing.
 
 - ``run19.rst``: run 19, setup repair after detailed placement, the M8
   straps and the power grid study, run 17's overflow traced to its

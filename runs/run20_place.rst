@@ -26,6 +26,25 @@ data pick and the merge queue, within 2.5 ps (``runs/run20_place_timing.txt``).
 An evaluation placement of the same RTL on the flow with run 19's V6 cut pitch
 gave the same figures to the picosecond, so the cut pitch does not reach placement.
 
-Not run: the clock tree, routing and sign-off of this placement, and ``make
-model`` (the front buffer changes when a line can be selected, but no rule
-that the models check).
+The tree
+========
+
+``make cts`` (10 threads) then built the tree on this placement. Its setup
+repair ended with every endpoint met (+0.3 ps, 161 buffers), hold repair added
+3,861 cells, and every cell legalized in the first pass. Clock figures from
+``scripts/clock_report.tcl`` on ``4_cts.odb`` (placement estimate):
+
+=====================================  ==================  ==================
+figure (after the tree)                run 19              run 20
+=====================================  ==================  ==================
+setup WNS / TNS                        -54.8 / -0.10 ns    +0.3 / 0
+hold WNS / hold cells                  +2.3 / 3,163        +2.7 / 3,861
+clk_core latest / skew, SS (ps)        386.4 / 98.2        384.6 / 92.9
+clk_dp latest / skew, SS (ps)          425.2 / 53.1        425.7 / 92.0
+clk_dq latest / skew, SS (ps)          415.9 / 50.5        416.7 / 39.4
+SLVT share                             11.1%               11.3%
+=====================================  ==================  ==================
+
+Not run: routing and sign-off of this placement, and ``make model`` (the
+front buffer changes when a line can be selected, but no rule that the
+models check).
