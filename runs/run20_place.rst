@@ -26,8 +26,8 @@ data pick and the merge queue, within 2.5 ps (``runs/run20_place_timing.txt``).
 An evaluation placement of the same RTL on the flow with run 19's V6 cut pitch
 gave the same figures to the picosecond, so the cut pitch does not reach placement.
 
-The tree
-========
+The tree and global routing
+===========================
 
 ``make cts`` (10 threads) then built the tree on this placement. Its setup
 repair ended with every endpoint met (+0.3 ps, 161 buffers), hold repair added
@@ -45,6 +45,12 @@ clk_dq latest / skew, SS (ps)          415.9 / 50.5        416.7 / 39.4
 SLVT share                             11.1%               11.3%
 =====================================  ==================  ==================
 
-Not run: routing and sign-off of this placement, and ``make model`` (the
+Global routing (10 threads) ended with no overflow after 10 extra
+iterations, with 39.9% of the resources used against run 19's 42.9% (M2
+60.2%, M3 47.3%, M4 49.7%, M5 23.8%, M6 43.7%, M7 3.9%). With global routing
+parasitics the flow reads setup -78.7 ps (TNS -6.3 ns) and hold -49.8 ps,
+against run 19's -106.8 ps, -13.8 ns and -65.7 ps.
+
+Not run: detailed routing and sign-off of this placement, and ``make model`` (the
 front buffer changes when a line can be selected, but no rule that the
 models check).

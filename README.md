@@ -54,7 +54,7 @@ named. "Sign-off, run 19" is the full `signoff run` of `make signoff` on run
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | -235.6 ps with extracted parasitics of one routing pass, no repair after global routing (1,177 endpoints, TNS -79.8 ns); placed, -39.1 ps on 9 endpoints (TNS -0.09 ns), -54.8 ps after the tree and hold repair, -106.8 ps at global routing; with the front buffer, -2.5 ps placed on 5 endpoints (run 20); every crossing meets setup (+360 ps or more routed) | sign-off, run 19; run 19 placed, after the tree and at global routing; run 20 placed |
+| setup, func, SS | no negative slack | -235.6 ps with extracted parasitics of one routing pass, no repair after global routing (1,177 endpoints, TNS -79.8 ns); placed, -39.1 ps on 9 endpoints (TNS -0.09 ns), -54.8 ps after the tree and hold repair, -106.8 ps at global routing; with the front buffer, -2.5 ps placed on 5 endpoints, met (+0.3 ps) after the tree and -78.7 ps at global routing (run 20); every crossing meets setup (+360 ps or more routed) | sign-off, run 19; run 19 and run 20 placed, after the tree and at global routing |
 | hold, func, FF | no negative slack | -33.0 ps (348 endpoints), hold repaired after the tree | sign-off, run 19 |
 | setup and hold, shift | no negative slack | setup met, hold -39.5 ps at FF (992 endpoints) | sign-off, run 19 |
 | skew within each clock | 80 ps | clk_core 118.4 ps, clk_dp 67.9 ps, clk_dq 52.3 ps at SS (routed, SPEF of one pass); 98.2 / 53.1 / 50.5 ps on the tree before routing | run 19, scripts/clock_report.tcl |
