@@ -1,5 +1,5 @@
 # Aqaba-WPA sign-off limits, from the requirements' Targets, Clocks and modes,
-# and Interfaces and outline sections. The outline is added at RTL freeze.
+# and Interfaces and outline sections, with the outline held from RTL freeze.
 
 kind = "block"
 kit = "asap7"
@@ -90,3 +90,9 @@ max = 5
 [[goal]]
 figure = "macro_area_um2"
 min = 3230.0
+
+# Outline held from RTL freeze: 302.40 x 120.96 um (5:2, long side south), the die
+# that 52% starting utilization gave the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 36600.0
