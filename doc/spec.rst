@@ -1309,25 +1309,59 @@ Floorplan
 =========
 
 The block is hardened flat as ``aqaba_wpa``. The outline is a 5:2 rectangle with
-its long side south, at 52% starting utilization (the requirements, Interfaces
-and outline).
+its long side south, sized for 52% starting utilization (the requirements, Interfaces
+and outline). The plan sized it from an estimate of about 50,000 cells and 10,600
+flops (228 x 91 um). The synthesized netlist is about twice that, so the outline was
+set from the netlist at RTL freeze (run 21's synthesis, flow of 9855297, RTL of
+cfdfe73) and is now held: the flow takes the die and core as fixed figures, and later
+RTL changes cannot move them.
 
 ==============================================  ===============  ====================
-item                                            estimate         source
+item                                            run 21 netlist   source
 ==============================================  ===============  ====================
-scan flops, 10,600 at 0.36 um2                  3,816 um2        planning estimate
-other cells, 38,000 at 0.09 um2                 3,420 um2        planning estimate
-cells, rounded                                  7,300 um2
+registers, every one a scan flop                18,870           synthesized netlist
+clock gates                                     742              synthesized netlist
+other cells                                     81,789           synthesized netlist
+cells in all                                    101,401          synthesized netlist
+cell area, flops at their scan twin's area      14,881 um2       floorplan log
 9 x fakeregfile_128x64, 8.36 x 33.60 um         2,528 um2        macro LEF
 4 x fakeregfile_64x64, 8.36 x 28.00 um          936 um2          macro LEF
-total                                           10,764 um2
-core at 52%                                     20,700 um2
-5:2 outline                                     228 x 91 um
+total                                           18,345 um2
+core at 52%                                     35,279 um2
+core, 440 rows                                  297.00 x 118.80 um
+die, with 4 rows and 2.7 um of margin           302.40 x 120.96 um (36,578 um2)
 ==============================================  ===============  ====================
 
-The cell figure is the planning estimate, and the trial synthesis replaces it.
-Outside the macros the cell density starts at 7,300 / (20,748 - 3,464), about
-42%, and about 50% once the macro channels are left out.
+Flat synthesis keeps unit names only on registers, so the registers are counted by
+unit and the other cells in total.
+
+=================  =========
+unit               registers
+=================  =========
+line_tracker       12,221
+merge              2,160
+cpl_queue          1,695
+wdata_intake       748
+line_splitter      746
+link_rx            551
+link_tx            513
+desc_intake        205
+clock_reset        29
+top level          2
+=================  =========
+
+The tracker dominates. Its 256 entries carry about 45 registers each (state, line
+address, slot, waiting links) with their own next-state logic, which is most of the
+difference from the plan's 1,024 state flops. ``TRACKER_WAYS`` stays 4. Four ways give
+the 13 macros that the requirements place (nine buffer and four tag macros), and the
+workload run with the RTL of 1d164f5 built at 3 ways measured 22.8 B per core cycle
+against the 32 required, since two streams in flight fill 3-way sets (see Tracker
+sizing above).
+
+The die area is held to 36,600 um2 at most. The flow's Floorplan settings give the
+die and core, and ``flow/check_floorplan.tcl`` holds the placed database to them.
+Outside the macros the cells start at about 14,900 / (35,284 - 3,464), 47% of the
+free core area.
 
 Macros
 ------

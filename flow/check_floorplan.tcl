@@ -55,8 +55,10 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-verdict [expr {abs($utilization - [setting START_UTILIZATION]) <= 1.0}] \
-  [format "start utilization %.1f%% (target %s%%, within 1 point)" $utilization [setting START_UTILIZATION]]
+# The outline is held from RTL freeze, so later netlists may move the start
+# utilization a little off the 52% that sized it.
+verdict [expr {abs($utilization - [setting START_UTILIZATION]) <= 2.0}] \
+  [format "start utilization %.1f%% in the held outline (target %s%%, within 2 points)" $utilization [setting START_UTILIZATION]]
 odb::dbDatabase_destroy $start
 
 # Placed database
@@ -68,6 +70,16 @@ set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio - 2.5) < 0.01}] \
   [format "outline %.2f x %.2f um is 5:2 with the long side south" [um [$die dx]] [um [$die dy]]]
+
+# Held outline: the die and core of the Floorplan settings, within the
+# specification's die area limit of 36,600 um2
+set held_die [lmap value [setting DIE_AREA] {expr {round($value * $dbu)}}]
+set held_core [lmap value [setting CORE_AREA] {expr {round($value * $dbu)}}]
+verdict [expr {$held_die eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] && \
+               $held_core eq [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}] \
+  "die and core are the held outline ([setting DIE_AREA]; [setting CORE_AREA])"
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict [expr {$die_area <= 36600.0}] [format "die area %.1f um2 (at most 36,600)" $die_area]
 
 set macros {}
 set cells {}

@@ -37,8 +37,13 @@ export ADDER_MAP_FILE =
 export ABC_AREA       = 0
 
 # Floorplan
-# The outline is computed from the netlist, the pins come from the spine order,
-# and every flop becomes a scan flop before the macros are placed.
+# The outline is held from RTL freeze: 52% starting utilization of run 21's netlist
+# (cells at their scan twins' area plus the 13 macros) gave a core of 297.0 x 118.8 um
+# (440 rows), and margins of 4 rows at south and north and 2.7 um at west and east
+# keep the die at 5:2. The pins come from the spine order, and every flop becomes a
+# scan flop before the macros are placed.
+export DIE_AREA            = 0 0 302.400 120.960
+export CORE_AREA           = 2.700 1.080 299.700 119.880
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl

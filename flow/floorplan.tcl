@@ -1,4 +1,9 @@
-# Outline from the synthesized netlist
+# Outline held from RTL freeze
+
+# The die and core come from the Floorplan settings (DIE_AREA and CORE_AREA), the
+# figures that 52% starting utilization gave the frozen netlist. They no longer
+# follow the netlist, so RTL changes after the freeze cannot move the outline; this
+# hook only reports the start utilization that the current netlist gives.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -21,23 +26,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core and die
-# Die and core are both 5:2 with the long side south. The margins (4 rows at
-# south and north, 50 sites at west and east) keep that ratio, and a core height
-# of an even number of rows puts every edge on the site grid.
-set row 0.27
-set margin_y [expr {4 * $row}]
-set margin_x [expr {2.5 * $margin_y}]
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(START_UTILIZATION)}]
-set core_height [expr {2 * $row * round(sqrt($core_target / 2.5) / (2 * $row))}]
-set core_width [expr {2.5 * $core_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%%), die %s" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(DIE_AREA)]
