@@ -1249,6 +1249,30 @@ the tracker, the park table, the lookup pipeline, the merge queue, the line
 queue and the front buffer are empty, which sets ``flush_done``. It takes about
 two round trips at most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.
 
+``flush_done`` is gathered over two cycles, because the AND of every entry's
+valid bit (256 at four ways) ran across the core and was the worst routed setup path. Each group
+of 16 entries registers whether it is empty, and one more register takes every
+other term with ``flush``. ``flush_done`` is then the AND of these registers and
+the current ``flush``, so it rises two cycles after the first cycle in which
+everything is empty, where it used to rise one cycle after. The earliest end
+stays at n + 16, because the sequencer reads ``flush_done`` no earlier than
+n + 15.
+
+The late view is still exact, because once every term holds during a flush,
+nothing can make the block busy again:
+
+* An entry leaves ``FREE`` only by an allocation from the write stage, and
+  with the lookup pipeline, the tag write register, the line queue, the front
+  buffer and the hold table empty there is none. The flush keeps the queues and
+  the hold table empty and blocks new and held lines in select.
+* A line action, a park, a kept host data beat and a take by the data
+  scheduler all need a valid entry, so the park table, the merge queue and the
+  data scheduler stay empty.
+* Only a snoop can still enter the lookup pipeline. It finds no entry, is
+  answered RSP_I and changes nothing else, as it would after the flush.
+
+A view one cycle late therefore never reports an end that has not happened.
+
 
 Protocol models
 ===============

@@ -1560,7 +1560,6 @@ module line_tracker #(
             stat_inflight <= 9'd0;
             stat_reissues <= 32'd0;
             stat_fallbacks <= 32'd0;
-            flush_done <= 1'b0;
         end else begin
             stat_inflight <= group_sum;
             if (s3_reissue) begin
@@ -1569,8 +1568,36 @@ module line_tracker #(
             if (s3_fallback) begin
                 stat_fallbacks <= stat_fallbacks + 32'd1;
             end
-            flush_done <= flush && !(|entry_valid) && park_empty && !s2_valid && !s3_valid && merge_empty
-                       && tx_idle && !head_valid && front_empty && !write_valid && !s1_valid && !(|held_busy);
+        end
+    end
+
+    // Flush end, over two cycles
+    // The entries are ORed per group of 16 and registered with the other terms, and
+    // flush_done follows a cycle later, which keeps the 256-entry gather off one path across
+    // the core. Once every term holds in a flush, nothing can allocate an entry or fill a
+    // queue, so the terms stay true and the late view never reports an early end. A snoop
+    // can still enter the pipeline, but it finds no entry and changes nothing.
+    wire [GROUPS-1:0] group_empty;
+
+    generate
+        for (w = 0; w < GROUPS; w = w + 1) begin : g_group_empty
+            assign group_empty[w] = !(|entry_valid[16*w +: 16]);
+        end
+    endgenerate
+
+    reg [GROUPS-1:0] group_idle;
+    reg              rest_idle;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            group_idle <= {GROUPS{1'b0}};
+            rest_idle <= 1'b0;
+            flush_done <= 1'b0;
+        end else begin
+            group_idle <= group_empty;
+            rest_idle <= flush && park_empty && !s1_valid && !s2_valid && !s3_valid && !write_valid
+                      && merge_empty && tx_idle && !head_valid && front_empty && !(|held_busy);
+            flush_done <= flush && rest_idle && &group_idle;
         end
     end
 
