@@ -246,7 +246,7 @@ foreach port {rst_core_n rst_dp_n rst_dq_n} {
 set flops {}
 foreach cell $cells {
   set name [[$cell getMaster] getName]
-  # The lockup latches at the ends of the divider chains are the only latches allowed.
+  # The lockup latches behind the divider flops are the only latches allowed.
   if {[regexp {^(DFF|DHL|DLL)} $name] && !([string match DLL* $name] && [string match scan_lockup_* [$cell getName]])} {
     lappend faults_scan [$cell getName]
   }
@@ -271,10 +271,10 @@ proc next_stage {net} {
       set found [next_stage [[$inst findITerm Y] getNet]]
       if {[llength $found]} { return $found }
     }
-    # A lockup latch must lead straight on to the scan_out pin.
+    # A lockup latch leads straight on to the next scan flop.
     if {[string match scan_lockup_* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
       set found [next_stage [[$inst findITerm Q] getNet]]
-      if {[lindex $found 0] eq "out"} { return $found }
+      if {[lindex $found 0] eq "flop"} { return $found }
     }
   }
   return {}

@@ -77,16 +77,18 @@ export SCAN_CHAIN_LENGTH = 600
 # The tree is sized for M5 wires. Before it, the SRAM clock pins come off their
 # nets, the divider flops, lockup latches and the muxes' scan clock inputs move to
 # the root, and every clock gate is copied for each group of its registers
-# (flow/pre_cts.tcl). The gates are the tree builder's macro sinks, clustered 16 a
-# buffer, and each drives its group with no tree below it. On run 7's placement,
-# 8 a buffer gave a later latest sink (439 against 406 ps), and so did groups of
-# 40 um against 24 um. After the tree the divided clocks get delay at their roots
+# (flow/pre_cts.tcl). The gates are the tree builder's macro sinks, and each drives
+# its group with no tree below it. The gates are clustered 8 a buffer within 24 um:
+# at 16 a buffer the builder's own diameter of 67 um left 100 gate clusters, and one
+# level-3 net of run 21 reached eleven of them over 100 um (0.47 ns of slew routed).
+# On run 21's placement the smaller clusters gave 207 clusters and clk_core 385.0 ps
+# and 77.1 ps at SS before routing, against 384.6 and 92.9 ps. After the tree the divided clocks get delay at their roots
 # to meet clk_core at the fast corner (flow/post_cts.tcl).
 # CTS_ARGS replaces the flow's own flags, so they are repeated here.
 # Port budgets count from the built tree, so the hook reads the SDC again with
 # the tree in place and repairs setup and hold (flow/post_cts.tcl).
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -macro_clustering_size 16 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -macro_clustering_size 8 -macro_clustering_max_diameter 24 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 export MODE_SDC               = $(PROJECT_ROOT)/constraints/func.sdc

@@ -10,7 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 and M6 straps alternate VDD and VSS every 5.4 um, so each net has a strap every
+# 10.8 um. Each M5 strap lands a via stack from M2 to M5 on every rail of its net,
+# and with the kit's pairs every 5.4 um those stacks held 37% of run 21's router
+# violations in 17% of the core (M2 shorts and end-of-line keep-outs, M3 spacing,
+# V3 cut spacing). Single straps halve the stacks and leave routing room on both
+# sides of each. M6 keeps the kit's pairs, which feed the macros: with single M6
+# straps every 10.8 um as well, the drop at the macros doubled (24.6 mV on VDD).
+# Rebuilt on run 21's routed database and solved as sign-off solves it, this grid
+# with the channel straps below drops 2.09% on VDD and 1.88% on VSS, against 1.63%
+# and 1.76% with the kit's pairs.
+add_pdn_stripe -grid core -layer M5 -nets VDD -width 0.12 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -nets VSS -width 0.12 -pitch 10.8 -offset 5.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # M8 straps at 9.6 um, twice as many as M9's. With both at 19.2 um the macro row read
@@ -18,6 +29,38 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 # the pitch took 12% of M7's routing resources and overflowed global routing (run 17).
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
+
+# Straps in the macro channels
+# A channel between macros (a pin channel or the gap between the buffer and tag
+# macros) can fall between two straps of one net, and its cells are then fed only
+# along their rails: 5.9% of drop on VDD in the gap at x = 230 um without these
+# straps (and with single M6 straps). Each channel gets one strap of each net at
+# its thirds.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+set spans [lsort -real -index 0 $spans]
+set channel_straps 0
+foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+  set x0 [expr {[lindex $west 1] + 1.0}]
+  set x1 [expr {[lindex $east 0] - 1.0}]
+  puts [format "Power grid: channel from %.2f to %.2f um" $x0 $x1]
+  if {$x1 - $x0 < 3.0} continue
+  foreach net {VDD VSS} third {1 2} {
+    set offset [expr {$x0 + $third * ($x1 - $x0) / 3.0 - $core_left}]
+    set offset [expr {0.024 * round($offset / 0.024)}]
+    add_pdn_stripe -grid core -layer M5 -nets $net -width 0.12 -pitch 10.8 -number_of_straps 1 -offset $offset
+  }
+  incr channel_straps
+}
+puts "Power grid: straps of each net in $channel_straps macro channels"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

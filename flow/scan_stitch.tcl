@@ -67,9 +67,10 @@ if {[tcl::mathop::+ {*}[dict values $counts]] > $total} {
 
 # Divider flops
 # The clock tree clocks the divider flops at the root of clk_core, well ahead of
-# the registers around them (flow/pre_cts.tcl), so each goes last in its chain.
-# What follows it is then a lockup latch and the scan output pin, not a register
-# that would miss hold by the tree's insertion delay.
+# the registers around them (flow/pre_cts.tcl), so each goes just before the last
+# register of its chain, behind a lockup latch. The register after the latch then
+# drives the scan output, like every other chain's, and the port skew stays that
+# of the tree. With the latch itself on scan_out (run 21), its port skew was 303 ps.
 set dividers {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
@@ -123,7 +124,9 @@ dict for {clock flops} $domains {
       if {[dict exists $dividers $inst]} { lappend last $inst }
     }
     if {[llength $last]} {
-      set order [concat [lmap inst $order { expr {[dict exists $dividers $inst] ? [continue] : $inst} }] $last]
+      set rest [lmap inst $order { expr {[dict exists $dividers $inst] ? [continue] : $inst} }]
+      if {![llength $rest]} { error "scan stitch: a chain of $clock holds only divider flops" }
+      set order [concat [lrange $rest 0 end-1] $last [lrange $rest end end]]
     }
 
     lappend chains [list [lindex [lindex $band 0] 2] $clock $order]
@@ -166,28 +169,26 @@ foreach item $chains {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
-  foreach inst $order {
+  foreach inst $order next [lrange $order 1 end] {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
-  }
 
-  # Lockup latch behind a divider flop
-  # The divider flop is clocked at the root, about half a period ahead of the
-  # registers and of the scan_out budget, so its chain ends in a latch that is open
-  # while the root clock is low. scan_out then changes half a period after the flop,
-  # with no extra stage in the chain.
-  set last [lindex $order end]
-  if {[dict exists $dividers $last]} {
-    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-    if {$master eq "NULL"} { error "scan stitch: no DLLx1_ASAP7_75t_L for the lockup latch of chain $chain" }
-    set latch [odb::dbInst_create $block $master scan_lockup_$chain]
-    lassign [$last getLocation] x y
-    $latch setLocation $x $y
-    $latch setPlacementStatus PLACED
-    [$latch findITerm D] connect $net
-    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set net [odb::dbNet_create $block scan_lockup_${chain}_q]
-    [$latch findITerm Q] connect $net
+    # Lockup latch behind a divider flop
+    # The divider flop is clocked at the root, about half a period ahead of the
+    # register that follows it, so a latch open while the root clock is low passes
+    # its state on half a period later, with no extra stage in the chain.
+    if {[dict exists $dividers $inst] && ![dict exists $dividers $next]} {
+      set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+      if {$master eq "NULL"} { error "scan stitch: no DLLx1_ASAP7_75t_L for the lockup latch of chain $chain" }
+      set latch [odb::dbInst_create $block $master scan_lockup_$chain]
+      lassign [$inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
+      set net [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $net
+    }
   }
 
   # scan_out is tied low in the RTL: its tie goes and the port moves to the end of the chain.
@@ -203,4 +204,4 @@ foreach item $chains {
   incr chain
 }
 close $record
-puts "Scan stitch: $chain chains, [dict size $clocked] flops, [dict size $first_stages] synchronizer first stages, [dict size $dividers] divider flops last in their chains, behind lockup latches"
+puts "Scan stitch: $chain chains, [dict size $clocked] flops, [dict size $first_stages] synchronizer first stages, [dict size $dividers] divider flops before the last register of their chains, behind lockup latches"

@@ -44,7 +44,7 @@ reason = "scan flops are swapped in and stitched by location after floorplan and
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the divider flops are clocked at the root of clk_core, half a period ahead of the registers and the scan_out budget, so their chains end in a latch open while that clock is low (flow/scan_stitch.tcl)"
+reason = "the divider flops are clocked at the root of clk_core, ahead of the registers, so each is followed in its chain by a latch open while that clock is low, which passes its state on half a period later (flow/scan_stitch.tcl)"
 
 # Reserved fields of the ports
 [[allow]]
