@@ -96,3 +96,37 @@ output_ns = [0.0, 0.45]
 [[goal]]
 figure = "bench_packed128_bytes_per_core_cycle"
 min = 32.0
+
+# Each write kind alone and the mix, at round trips of 255 and 250 ns with the
+# descriptor lead that the specification gives for full rate (test=stride)
+[[goal]]
+figure = "bench_bytes_per_core_cycle_full_255"
+min = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_core_cycle_partial_255"
+min = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_core_cycle_push_255"
+min = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_core_cycle_mix_255"
+min = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_core_cycle_full_250"
+min = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_core_cycle_partial_250"
+min = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_core_cycle_push_250"
+min = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_core_cycle_mix_250"
+min = 32.0

@@ -30,6 +30,12 @@ package aqaba_tb_transport_pkg;
     // keeps the data port busy with a lead of at most one clk_dp cycle
     bit lockstep;
 
+    // With a lead, each beat waits lead_cycles after its descriptor's transfer, and a
+    // descriptor is offered only once the older beats still due fill about that lead.
+    // Every descriptor then leads its first beat by the lead or one clk_dp cycle more,
+    // never by more, so the lookups get no head start beyond it.
+    int lead_cycles = -1;
+
     // Reset handling
     bit          quiet;
     longint      ready_blocked_from;
@@ -48,6 +54,8 @@ package aqaba_tb_transport_pkg;
     longint      beat_edges[$];
     longint      held_edges[$];
     longint      empty_edges[$];
+    longint      desc_held_edges[$];
+    int          desc_held_waiting[$];
     bit          cpl_waiting;
     logic [63:0] cpl_waiting_data;
 
@@ -149,7 +157,8 @@ package aqaba_tb_transport_pkg;
           queue.push_front(offer);
         offer_valid = 0;
       end else if (!offer_valid && queue.size() > 0 && !chance(desc_gap_percent) &&
-                   !(lockstep && beat_owner.size() > int'(beat_taken) + 1)) begin
+                   !(lockstep && beat_owner.size() > int'(beat_taken) + 1) &&
+                   !(lead_cycles >= 0 && beat_owner.size() - int'(beat_taken) > lead_cycles / 2 + 1)) begin
         offer = queue.pop_front();
         offer_valid = 1;
         if (beats_lead)
@@ -160,6 +169,10 @@ package aqaba_tb_transport_pkg;
       check_ready(at, ready, "desc_ready");
       if (ready && awaiting_ready && first_desc_ready_edge == 0)
         first_desc_ready_edge = at;
+      if (offer_valid && !ready && !quiet) begin
+        desc_held_edges.push_back(at);
+        desc_held_waiting.push_back(reference.pending.size());
+      end
       if (offer_valid && ready) begin
         offer_taken = 1;
         descriptors_accepted++;
@@ -215,7 +228,8 @@ package aqaba_tb_transport_pkg;
       end
       if (quiet)
         beat_valid = 0;
-      else if (!beat_valid && beat_owner.size() > 0 && beat_budget != 0 && !chance(beat_gap_percent))
+      else if (!beat_valid && beat_owner.size() > 0 && beat_budget != 0 && !chance(beat_gap_percent) &&
+               (lead_cycles < 0 || at >= beat_owner[0].accept_edge + lead_cycles))
         beat_valid = 1;
       wdata_valid = beat_valid;
       if (beat_valid) begin

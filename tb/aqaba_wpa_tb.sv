@@ -1,4 +1,12 @@
 // Top-level testbench of aqaba_wpa
+//
+// Rates per write kind. The stride run (+test=stride) ends with streams of full-line
+// writes, partial-line writes and pushes, each alone, and a mix of the three, at a host
+// round trip of 255 ns and then 250 ns. Descriptors lead their data by 13 clk_dp cycles
+// at 255 ns and 11 at 250 ns, which is the lead the specification gives for full rate
+// there. Each stream prints its rate over 2,048 beats as
+// FIGURE bytes_per_core_cycle_KIND_RTT, with KIND full, partial, push or mix and RTT
+// 255 or 250. No other run holds descriptors to a lead.
 `timescale 1ns/1ps
 
 module aqaba_wpa_tb;
@@ -447,6 +455,9 @@ module aqaba_wpa_tb;
     longint to_edge;
     int held;
     int empty;
+    int desc_held;
+    int least_waiting;
+    int most_waiting;
     from_edge = engine.beat_edges[first];
     to_edge = engine.beat_edges[first + count];
     span = to_edge - from_edge;
@@ -458,8 +469,22 @@ module aqaba_wpa_tb;
     foreach (engine.empty_edges[k])
       if (engine.empty_edges[k] > from_edge && engine.empty_edges[k] < to_edge)
         empty++;
+    desc_held = 0;
+    least_waiting = 0;
+    most_waiting = 0;
+    foreach (engine.desc_held_edges[k])
+      if (engine.desc_held_edges[k] > from_edge && engine.desc_held_edges[k] < to_edge) begin
+        if (desc_held == 0 || engine.desc_held_waiting[k] < least_waiting)
+          least_waiting = engine.desc_held_waiting[k];
+        if (engine.desc_held_waiting[k] > most_waiting)
+          most_waiting = engine.desc_held_waiting[k];
+        desc_held++;
+      end
     $display("window of %0d beats over %0d cycles: %0d clk_dp edges with wdata_ready low, %0d with no beat to offer",
              count, span, held, empty);
+    if (desc_held > 0)
+      $display("descriptor held by desc_ready at %0d clk_dq edges, with %0d to %0d descriptors waiting for their completion",
+               desc_held, least_waiting, most_waiting);
     return 64.0 * count / span;
   endfunction
 
@@ -803,6 +828,84 @@ module aqaba_wpa_tb;
         bench_error($sformatf("no lead at 232 ns reaches %0.2f bytes per core cycle", rate));
       wait_idle();
     end
+
+    kind_rates();
+  endtask
+
+  // One descriptor of a rate stream at address, which then moves past its lines. Full
+  // writes are aligned, 4 to 64 lines. Partial writes cover two lines, neither of them
+  // whole, because a longer write has full lines between its ends. Pushes start anywhere
+  // and are 256 B to 4 KB long. The mix draws one of the three for each descriptor, with
+  // the partial pair nine times in ten, so each kind carries about a third of the lines.
+  function automatic descriptor stream_descriptor(string kind, ref longint unsigned address);
+    descriptor d;
+    int unsigned offset;
+    int unsigned length;
+    if (kind == "mix")
+      kind = chance(90) ? "partial" : chance(50) ? "full" : "push";
+    case (kind)
+      "full": begin
+        length = 64 * random_range(4, 64);
+        d = write_descriptor(address, length, 0);
+        address += length;
+      end
+      "partial": begin
+        offset = random_range(1, 63);
+        length = random_range(64, 126) - offset + 1;
+        d = write_descriptor(address + offset, length, 0);
+        address += 128;
+      end
+      default: begin
+        offset = random_range(0, 63);
+        length = random_range(256, 4096);
+        d = write_descriptor(address + offset, length, 1);
+        address += 64 * ((offset + length + 63) / 64);
+      end
+    endcase
+    return d;
+  endfunction
+
+  // Rate of one stream over 2,048 beats after 256 beats of warm-up
+  task automatic measure_stream(string kind, int round_trip, longint unsigned base);
+    int first;
+    int lines;
+    longint unsigned address;
+    descriptor d;
+    descriptor sent[$];
+    first = engine.beats_accepted;
+    address = base;
+    lines = 0;
+    while (lines < 256 + 2048 + 64) begin
+      d = stream_descriptor(kind, address);
+      lines += d.beats.size();
+      sent.push_back(d);
+      engine.send(d);
+    end
+    wait_beats(first + 256 + 2048 + 1);
+    $display("FIGURE bytes_per_core_cycle_%s_%0d %0.3f", kind, round_trip,
+             window_rate(first + 256, 2048));
+    report_lead(sent, first + 256, 2048);
+    wait_idle();
+  endtask
+
+  // Each write kind alone and the mix, at round trips of 255 and 250 ns. Descriptors lead
+  // their data by 13 and 11 clk_dp cycles, the least that full rate needs there.
+  task automatic kind_rates();
+    int round_trips[2];
+    int leads[2];
+    string kinds[4];
+    round_trips = '{255, 250};
+    leads = '{26, 22};
+    kinds = '{"full", "partial", "push", "mix"};
+    engine.beats_lead = 0;
+    engine.lockstep = 0;
+    foreach (round_trips[r]) begin
+      host.rtt = round_trips[r];
+      engine.lead_cycles = leads[r];
+      foreach (kinds[k])
+        measure_stream(kinds[k], round_trips[r], 64'h7000_0000 + (4 * r + k) * 64'h100_0000);
+    end
+    engine.lead_cycles = -1;
   endtask
 
   // Write kinds, enables, configuration and bad descriptors
@@ -1976,7 +2079,7 @@ module aqaba_wpa_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
-      timeout_cycles = 60000;
+      timeout_cycles = test == "stride" ? 100000 : 60000;
     if ($value$plusargs("error_limit=%d", error_limit))
       ;
     if ($value$plusargs("descriptors_waiting=%d", descriptors_waiting))
