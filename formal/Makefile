@@ -8,7 +8,7 @@ CC_CHECKER := cc -O2 -mcx16
 
 # Every checker uses eight threads, so the runs go one after another.
 .NOTPARALLEL:
-.PHONY: model link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline4 faults
+.PHONY: model link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline4 faults survivors
 
 model: link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline4 faults
 
@@ -99,3 +99,28 @@ faults:
 	$(call fault,pipeline-hold-late,pipeline.m,$(call settings,HOLD_LATE_COMMIT=false),every beat is kept for its own line)
 	$(call fault,pipeline-hold-busy,pipeline.m,$(call settings,HOLD_KEEPS_BUSY=false SETS=2 WAYS=1),beat paired with another line)
 	$(call fault,pipeline-hold-wake,pipeline.m,$(call settings,HOLD_SEES_FREE=false LINES=2 SETS=2 WAYS=1 CHECK_LIVENESS=true),queued line can be looked up" violated)
+
+# Mutants of line_entry.v that the bench leaves, proved by SymbiYosys to change nothing
+# that the tracker reads, and one change that the proof must reject. entry_compare.sby
+# reads the generated files from SURVIVORS.
+SURVIVORS := ../build/formal/survivors
+ENTRY := ../rtl/line_entry.v
+
+# $(call entry_change,NAME,SED ARGUMENTS): line_entry.v renamed, with one more line changed
+define entry_change
+	sed $(2) -e 's/^module line_entry /module line_entry_changed /' $(ENTRY) > $(SURVIVORS)/$(1).v
+	test "$$(diff $(ENTRY) $(SURVIVORS)/$(1).v | grep -c '^>')" = 2
+endef
+
+survivors:
+	mkdir -p $(SURVIVORS)
+	sed -n -e '/^    localparam \(FULL\|PART\|PUSH\|FREE\|WAIT\|ISSUE\|REQ\|READY\|SEND\|STALE\|EVICTING\|FLAGS\) /p' \
+	    -e '/^    function \[9:0\] after_cycle;/,/^    endfunction/p' ../rtl/line_tracker.v > $(SURVIVORS)/after_cycle.vh
+	test "$$(grep -c '^    localparam' $(SURVIVORS)/after_cycle.vh)" = 12
+	grep -q '^    endfunction' $(SURVIVORS)/after_cycle.vh
+	$(call entry_change,ready_guard,-e 's/if (serviced && phase != READY) begin/if (serviced \&\& phase != FREE) begin/')
+	$(call entry_change,wait_grant,-e "s/next_grant_wait = !alloc_wait && alloc_kind != PUSH;/next_grant_wait = 1'b1 \&\& alloc_kind != PUSH;/")
+	$(call entry_change,no_grant_wait,-f ../tests/cases/line_entry_no_grant_wait.sed)
+	sby -f --prefix $(SURVIVORS)/run entry_compare.sby > $(SURVIVORS)/sby.log 2>&1 || { grep -E 'DONE|summary' $(SURVIVORS)/sby.log; exit 1; }
+	grep -E 'DONE' $(SURVIVORS)/sby.log
+
