@@ -110,10 +110,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, so the repair after detailed routing, which
 # reruns the router, is left out.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The first pass takes about 45 minutes at 8 threads and 41 GB and leaves about
-# 170,000 violations (runs 13 and 19). The next three passes rip up and reroute
-# around the violations.
-export DETAILED_ROUTE_END_ITERATION = 3
+# A pass takes 35 to 43 minutes at 8 threads with run 21's congestion, and the
+# router's memory grows with the routes and markers of the first pass (4 GB before
+# it, 40 GB after it, 44.5 GB at the peak). Five passes keep a run from synthesis
+# with its sign-off within about eight hours; run 21's four left 38,710 violations.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # Finishing
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_rc.tcl
