@@ -1,21 +1,74 @@
 #!/usr/bin/env bash
 # CI steps, called by 'make ci'
-set -euo pipefail
+set -uo pipefail
 
 config=signoff/aqaba_wpa.toml
 results=build/aqaba_wpa/results/asap7/aqaba_wpa/base
-threads=${THREADS:-8}
+logs=build/ci
+
+# The function checks run beside the flow, so the threads are shared between
+# them. The flow gets the larger half because placement is the longer path.
+threads=${THREADS:-$(nproc)}
+flow_threads=$(( (threads + 1) / 2 ))
+check_threads=$(( threads > flow_threads ? threads - flow_threads : 1 ))
+early_threads=$(( flow_threads > 1 ? flow_threads - 1 : 1 ))
+
+rm -rf "$logs"
+mkdir -p "$logs"
+
+declare -A pid
+passed=0
+failed=0
+trap 'kill "${pid[@]}" 2>/dev/null' INT TERM
+
+# Background steps, each with its own log
+start() {
+  local name=$1
+  shift
+  echo "start $name: $*"
+  "$@" > "$logs/$name.log" 2>&1 &
+  pid[$name]=$!
+}
+
+# Wait for a step, print its log and count its verdict
+collect() {
+  local name=$1
+  local status=0
+  wait "${pid[$name]}" || status=$?
+  unset "pid[$name]"
+  echo
+  echo "==== $name (exit $status)"
+  cat "$logs/$name.log"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    echo "CI FAIL: $name exited with $status"
+    failed=$((failed + 1))
+  fi
+  return "$status"
+}
 
 # Lock, design rules, the testbench on the RTL, its mutants and its coverage
-signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j "$threads"
+start function signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j "$check_threads"
 
 # Flow through global placement
-make place THREADS="$threads"
+# The stage reports are left out here. They change nothing in the databases,
+# and on this design they take about seven minutes of the floorplan and placement.
+start flow make place THREADS="$flow_threads" SKIP_REPORT_METRICS=1
 
-# Floorplan and scan rules on the placed database
-openroad -exit -no_init flow/check_floorplan.tcl
+# Checks on the placed database
+if collect flow; then
+  start floorplan openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+  start early signoff run "$config" --early "$results/3_place.odb" --out build/signoff/ci_early -j "$early_threads"
+  collect floorplan
+  collect early
+else
+  echo "CI FAIL: floorplan and early not run, because the flow failed"
+  failed=$((failed + 2))
+fi
 
-# Constraints and taps on the placed database
-signoff run "$config" --early "$results/3_place.odb" --out build/signoff/ci_early -j "$threads"
+collect function
 
-echo "4 passed, 0 failed"
+echo
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
