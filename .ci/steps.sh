@@ -11,7 +11,6 @@ logs=build/ci
 threads=${THREADS:-$(nproc)}
 flow_threads=$(( (threads + 1) / 2 ))
 check_threads=$(( threads > flow_threads ? threads - flow_threads : 1 ))
-early_threads=$(( flow_threads > 1 ? flow_threads - 1 : 1 ))
 
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -53,11 +52,17 @@ start function signoff run "$config" --only lock,design,bench,mutants,coverage -
 
 # Flow through global placement
 # The stage reports are left out here. They change nothing in the databases,
-# and on this design they take about seven minutes of the floorplan and placement.
+# and on this design they took about eight of the 24 minutes to a placed database.
 start flow make place THREADS="$flow_threads" SKIP_REPORT_METRICS=1
 
 # Checks on the placed database
+# The early run times eight views, so it takes the threads of the function checks
+# too when those have ended. At 3 threads it took 179 s against 94 s at 7.
 if collect flow; then
+  early_threads=$(( flow_threads > 1 ? flow_threads - 1 : 1 ))
+  if ! kill -0 "${pid[function]}" 2>/dev/null; then
+    early_threads=$(( threads > 1 ? threads - 1 : 1 ))
+  fi
   start floorplan openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
   start early signoff run "$config" --early "$results/3_place.odb" --out build/signoff/ci_early -j "$early_threads"
   collect floorplan
