@@ -51,13 +51,14 @@ collect() {
 start function signoff run "$config" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j "$check_threads"
 
 # Flow through global placement
-# The stage reports are left out here. They change nothing in the databases,
-# and on this design they took about eight of the 24 minutes to a placed database.
+# The stage reports are left out here. They change no database (3_place.odb of
+# ca8ef21 is the same with and without them) and took about eight of the flow's
+# 24 minutes on a clean clone at 7 threads.
 start flow make place THREADS="$flow_threads" SKIP_REPORT_METRICS=1
 
 # Checks on the placed database
-# The early run times eight views, so it takes the threads of the function checks
-# too when those have ended. At 3 threads it took 179 s against 94 s at 7.
+# The early run times eight views, so it also takes the threads of the function
+# checks when those have ended (179 s at 3 threads, 94 s at 7).
 if collect flow; then
   early_threads=$(( flow_threads > 1 ? flow_threads - 1 : 1 ))
   if ! kill -0 "${pid[function]}" 2>/dev/null; then
