@@ -84,10 +84,14 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
     make ci
 
 `.ci/run` installs what it needs and calls it. It runs the function checks of `signoff`
-(lock, design rules, testbench, mutants, coverage), the flow through global placement, the
-floorplan and scan check (`flow/check_floorplan.tcl`) and `signoff run --early` on the placed
-database. A CI run takes about 36 minutes (a clean clone of c3d8904 at 8 threads), over the 20
-minutes aimed at; synthesis takes about 10 minutes and placement about 20 to 35.
+(lock, design rules, testbench, mutants, coverage) beside the flow through global placement,
+then the floorplan and scan check (`flow/check_floorplan.tcl`) beside `signoff run --early` on
+the placed database. `THREADS` (all cores by default) is shared between the function checks
+and the flow, and a failure of any step fails the run. CI leaves out the flow's stage reports
+(`SKIP_REPORT_METRICS=1`), which change no database: `3_place.odb` of ca8ef21 is the same
+with and without them. A clean clone of c127657 ran CI in 18 minutes at `THREADS=7` (21.5
+minutes on a loaded machine), against 32 minutes for ca8ef21 with the steps one after another.
+Synthesis takes about 4 minutes, placement about 11 and the early run about 2.
 
 ## Make targets
 
