@@ -57,6 +57,10 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 22   9855297  global route        -55.3     -4.0      -73.5      0         n/a      trial on run 20's tree, clock nets on M5 to M7, no repair; not kept (runs/run21.rst)
 23   9855297  clock tree          -1.8      -0.002    +3.6       n/a       n/a      trial on run 20's placement, tree with -distance_between_buffers 40; clk_core 381.1 ps latest, 90.9 ps skew
 23   9855297  global route        -104.6    -7.3      -73.8      0         n/a      no repair; gate-tree leaf slew 389.9 ps; not kept (runs/run21.rst)
+24   2229be7  detailed placement  -3.8      -0.024    n/a        n/a       n/a      19,340 placed; held outline, single M5 straps, divider flops before their chains' last register, flush end registered (RTL 17c5438)
+24   2229be7  clock tree          -0.8      -0.002    +3.7       n/a       n/a      20,101 after the tree, gate clusters of 8 within 24 um; clk_core 390.4 ps latest, 80.1 ps skew (placement estimate)
+24   2229be7  global route        -0.45     -0.0006   -0.90      0         n/a      20,604; -58.9 / -23.8 ps before the repair there; global routing 45 s
+24   2229be7  sign-off            -136.6    -46.5     -31.7      0         153      20,724 routed (five detailed routing passes, 12,893 router violations, extracted; clk_core 418.1 ps latest, 101.1 ps skew routed)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -123,6 +127,11 @@ Records:
 - ``run18_place.rst``: run 18, the front buffer ahead of select (design review
   R37) through placement, three further placements and a placement region,
   and the RTL reverted to the first placement's.
+
+- ``run24.rst``: run 24, the map of run 21's router violations, single M5
+  straps, smaller clock gate clusters, the divider flops off the chains' ends,
+  five detailed routing passes and the full sign-off run, and the wires across
+  the core traced to the tracker's one-hot vectors and gathers.
 
 - ``run21.rst``: run 21, run 20's tree repaired with global routing
   parasitics, four detailed routing passes, the full sign-off run and the

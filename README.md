@@ -8,26 +8,33 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 21 routed, cells coloured by unit](runs/run21_route.png)
+![Run 24 routed, cells coloured by unit](runs/run24_route.png)
 
-The block is **not signed off**. The latest full `make signoff` ran on run 21
-(the flow of commit 9855297 with the current RTL, runs/run21.rst), with four
-detailed routing passes. It read SIGNOFF FAIL with 21 groups passed. Only the
-record failed, because the slack moved by more than 2% of the period, and the
-slack was recorded again in runs/signoff.csv. Routing, DRC, LVS, slack, clocks,
-electrical and the two throughput goals stand open in `signoff/pending` with
-their figures. The route still has 38,710 router violations after its fourth
-pass (169,758 after run 19's single pass), which leaves 991 LVS shorts and
-1,256 judged DRC markers. Setup misses by 160.9 ps at SS on routed wires that
-global routing did not show, and one net of the clock gates' tree that routed
-long puts `clk_core` at 495.8 ps of insertion and 202.7 ps of skew.
+Colours: tracker red, data buffer macros dark grey, write-data intake blue, link out light blue,
+link in pale blue, merge orange, descriptor intake green, splitter light green, completion queue
+dark green, clocks and resets purple, logic without a unit name light grey.
+
+The block is **not signed off**. The latest full `make signoff` ran on run 24
+(the flow of commit 2229be7 with the RTL of 17c5438, runs/run24.rst): five
+detailed routing passes in the outline held from RTL freeze, with single M5
+power straps and the divider flops off the scan chains' ends. It read SIGNOFF
+FAIL with 21 groups passed. Only the record failed, because the slack and the
+new rate figures of the bench moved, and they were recorded again in
+runs/signoff.csv. Routing, DRC, LVS, slack, clocks, electrical and the
+throughput goals stand open in `signoff/pending` with their figures. The route
+still has 12,893 router violations after its fifth pass (38,710 after run 21's
+fourth), which leaves 884 LVS shorts and 153 judged DRC markers. Setup misses
+by 136.6 ps at SS on routed wires that global routing did not show (-0.45 ps
+there), and `clk_core` reads 418.1 ps of insertion and 101.1 ps of skew routed.
+The wires that cross the middle of the core, mostly the tracker's one-hot
+vectors and per-entry gathers, are the lasting cause of the routing misses
+(runs/run24.rst).
 
 Setup is repaired after detailed placement (flow/place_repair.tcl), after the
-tree (flow/post_cts.tcl) and, from run 21 on, with global routing parasitics
-(flow/route_repair.tcl). The current RTL places at -2.5 ps on 5 endpoints (run
-20), meets setup after the tree (+0.3 ps), and reads -6.4 ps setup and -0.5 ps
-hold at global routing after the repair there (run 21), against -78.7 ps and
--49.8 ps without it.
+tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
+Run 24 places at -3.8 ps, reads -0.8 ps after the tree, and -0.45 ps setup and
+-0.9 ps hold at global routing after the repair there, against -58.9 ps and
+-23.8 ps before it.
 
 **RTL freeze.** The RTL is frozen at the commit that adds runs/run11.rst: the select
 stage rework of design review R36 and the R27 ordering fix, with the testbench's checks for
@@ -40,8 +47,9 @@ not restart from every start state. The second is the front buffer of design rev
 so that select's choice no longer reaches the queue across the core. With it and the setup
 repair after placement, `clk_core` places at -2.5 ps (run 20) against -39.1 ps without it
 (run 19). Two earlier RTL fixes of those paths (runs 12 and 14) and placement regions for
-the line queue and the front buffer (runs 15 and 18) were not kept. Run 21's sign-off
-figures below are from the current RTL.
+the line queue and the front buffer (runs 15 and 18) were not kept. A third change
+registers the flush end's gather over all 256 entries (commit 12d9970), which was the worst
+routed setup path of run 21. Run 24's sign-off figures below are from that RTL.
 
 The README's figures come from the commit and run named in each row; runs are
 recorded in runs/.
@@ -49,27 +57,27 @@ recorded in runs/.
 ## Targets
 
 "Bench" is `make bench` (`signoff run --only lock,design,bench`) on the commit
-named. "Sign-off, run 21" is the full `signoff run` of `make signoff` on run
-21's routed database (runs/run21.rst).
+named. "Sign-off, run 24" is the full `signoff run` of `make signoff` on run
+24's routed database (runs/run24.rst).
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | -160.9 ps with extracted parasitics after four routing passes (1,325 endpoints, TNS -66.5 ns); -2.5 ps placed on 5 endpoints, met (+0.3 ps) after the tree, -6.4 ps at global routing after the repair there; every crossing meets setup (+274 ps or more routed) | sign-off, run 21; run 20 placed and after the tree; run 21 at global routing |
-| hold, func, FF | no negative slack | -54.5 ps (508 endpoints), scan links between tracker entries; -0.5 ps at global routing | sign-off, run 21 |
-| setup and hold, shift | no negative slack | setup met, hold -54.5 ps at FF (830 endpoints) | sign-off, run 21 |
-| skew within each clock | 80 ps | clk_core 202.7 ps, clk_dp 108.7 ps, clk_dq 46.6 ps at SS (routed, SPEF); 92.9 / 92.0 / 39.4 ps on the tree before routing (run 20) | run 21, scripts/clock_report.tcl |
-| insertion delay | 350 ps clk_core, 420 ps divided | 495.8 ps clk_core, 421.5 ps clk_dp, 407.1 ps clk_dq at SS (routed); 384.6 / 425.7 / 416.7 ps before routing (run 20) | run 21, scripts/clock_report.tcl |
-| SLVT share of cells | 35% | 11.3% | run 21, scripts/clock_report.tcl |
-| static IR drop per rail | 3% | 1.63% VDD, 1.76% VSS | sign-off, run 21 |
+| setup, func, SS | no negative slack | -136.6 ps with extracted parasitics after five routing passes (1,187 endpoints, TNS -46.5 ns); -3.8 ps placed, -0.8 ps after the tree, -0.45 ps at global routing after the repair there; every crossing meets setup | sign-off, run 24; run 24 placed, after the tree and at global routing |
+| hold, func, FF | no negative slack | -11.2 ps (30 endpoints), the worst a scan link between tracker entries; -0.9 ps at global routing | sign-off, run 24 |
+| setup and hold, shift | no negative slack | setup met, hold -31.7 ps at FF (571 endpoints) and -8.4 ps at TT (58) | sign-off, run 24 |
+| skew within each clock | 80 ps | clk_core 101.1 ps, clk_dp 114.2 ps, clk_dq 50.5 ps at SS (routed, SPEF); 80.1 / 125.1 / 38.0 ps on the tree before routing | run 24, scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 418.1 ps clk_core, 417.4 ps clk_dp, 401.1 ps clk_dq at SS (routed); 390.4 / 442.9 / 404.1 ps before routing | run 24, scripts/clock_report.tcl |
+| SLVT share of cells | 35% | 12.6% | run 24, scripts/clock_report.tcl |
+| static IR drop per rail | 3% | 1.63% VDD, 2.10% VSS | sign-off, run 24 |
 | snoop latency, uncontended | 5 core cycles | 4 | bench on 664ac24 (front buffer), test=latency |
-| sustained throughput | 32 B per core cycle | 31.77 with the front buffer (workload; 31.68 before it, 31.83 before design review R38); 31.96 for page-strided 256 B to 4 KB with no lead at 232 ns, 3 ns over the no-lead round trip that the specification now gives (about 229 ns) | bench on 664ac24, test=workload, test=stride; 31.77 in sign-off, run 21 |
+| sustained throughput | 32 B per core cycle | 31.77 with the front buffer (workload; 31.68 before it, 31.83 before design review R38); 31.96 for page-strided 256 B to 4 KB with no lead at 232 ns, 3 ns over the no-lead round trip that the specification now gives (about 229 ns); streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines 32.0 / 32.0, pushes 32.0 / 32.0, partial lines 27.31 / 27.79, the mix 30.91 / 30.68 | bench on 664ac24, test=workload, test=stride; 31.77 in sign-off, run 21; test=stride in sign-off, run 24 |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.31 (21.24 before the front buffer) | bench on 664ac24, test=workload |
-| cells | about 50,000 (ceiling 100,000) | 101,401 in sign-off's count of run 21's netlist (93,410 logic cells, 18,870 registers) | sign-off, run 21 |
-| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 21 |
-| outline | 5:2, 52% start | 302.40 x 120.96 um die, 52% start, 58.7% routed | run 20, flow/check_floorplan.tcl; sign-off, run 21 |
-| scan chains | about 20, at most 600 flops | 40 chains of 375 to 484 flops, 18,870 in all (40 scan ports) | run 21, scripts/scan_shift |
+| cells | about 50,000 in the plan (ceiling 100,000); the specification's Floorplan section corrects the plan to the frozen netlist | about 101,000 in sign-off's count of run 24's netlist (1.0101e5; 18,887 registers) | sign-off, run 24; specification, Floorplan |
+| macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
+| outline | 5:2, 52% start; die at most 36,600 um2 | 302.40 x 120.96 um die (36,578 um2), held from RTL freeze, 51.9% start, 59% routed | run 24, flow/check_floorplan.tcl; sign-off, run 24 |
+| scan chains | about 20, at most 600 flops | 40 chains of 375 to 485 flops, 18,887 in all (40 scan ports) | run 24, scripts/scan_shift |
 | coverage | 90% of lines and branches | 99.75% lines, 99.81% branches | bench on 664ac24 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | bench on 664ac24; sign-off, run 21 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | bench on 664ac24; sign-off, run 24 |
 
 Open items and their figures stand in `signoff/pending`.
 
@@ -106,11 +114,11 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2.
 | `ci` | the CI steps |
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
-`make route`, `finish`, `signoff` and `views` ran to their end on run 21, with detailed
-routing stopping after its fourth pass (`DETAILED_ROUTE_END_ITERATION = 3` in
-flow/config.mk, 2 hours 34 minutes at 8 threads and 44.5 GB). `views` wrote GDS, LEF,
+`make route`, `finish` and `signoff` ran to their end on run 24, with detailed routing
+stopping after its fifth pass (`DETAILED_ROUTE_END_ITERATION = 4` in flow/config.mk, 2 hours
+46 minutes at 8 threads and 44.7 GB). `views` last ran on run 21 and wrote GDS, LEF,
 netlist, scan chains, SPEF, the SDC of both modes, and a Liberty timing model per corner,
-each written in an openroad session of its own corner.
+each written in an openroad session of its own corner; it was not run on run 24.
 
 ## Own scripts
 
@@ -118,10 +126,13 @@ each written in an openroad session of its own corner.
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share) and
 `scripts/path_classes.tcl` (hand-off table of path classes). Each has a failing input in
-tests/cases. `make signoff` ran them on run 21's routed database: the four-state check,
-divider phase, scan shift (40 chains, 18,870 flops) and path-class table passed
-(runs/run21_path_classes.rst), and the clock report failed on insertion and skew of
-`clk_core` and `clk_dp`. `scripts/reset_seeds` (`make reset-seeds`, the bench's reset
+tests/cases. `make signoff` ran them on run 24's routed database: the four-state check,
+divider phase, scan shift (40 chains, 18,887 flops) and path-class table passed
+(runs/run24_path_classes.rst), and the clock report failed on insertion and skew of
+`clk_core` and on skew of `clk_dp`. `scripts/violation_map.py` maps the router's
+violations over cell density and the M5 straps, and `scripts/wire_sources.py` counts the
+horizontal wires across a cut and traces the long ones to their driving registers (each
+fails on an unparsed line, shown with the malformed report and guide files in tests/cases). `scripts/reset_seeds` (`make reset-seeds`, the bench's reset
 runs from 150 random start states, on the binary of `make bench`) fails on the RTL of
 a507fc4, the commit before design review R38, in 4 runs of `test=reset_all` and 5 each of
 `test=reset_core` and `test=reset_transport`, and passes after it. The block is flat, so there is no
