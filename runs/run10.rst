@@ -36,19 +36,19 @@ Each trial rebuilt the tree stage (4 threads) on a copy of run 9's
 ``3_place.odb``, with setup repair and no hold repair, and was measured with
 ``scripts/clock_report.tcl`` (placement estimate, clock wires on M5).
 
-===========================================  ==========  ==========  ==========
-figure                                       A           B           C
-===========================================  ==========  ==========  ==========
-gate copies                                  1,016       1,204       1,204
-gate groups, registers at most               32          16          16
-gate cell                                    ICGx2       ICGx2       x1, x2, x4
-tree buffers                                 567         578         578
-cells legalization could not place           0           0           0
-clk_core latest sink, SS (ps)                385.3       377.2       370.0
-clk_core skew, SS / FF (ps)                  100.3/80.6  89.5/69.3   90.1/74.5
-clk_dp / clk_dq latest sink, SS (ps)         389.6/330.5 389.9/318.6 389.9/309.5
-setup WNS after repair (ps)                  -101.5      -107.4      -114.5
-===========================================  ==========  ==========  ==========
+===========================================  ===========  ===========  ===========
+figure                                       A            B            C
+===========================================  ===========  ===========  ===========
+gate copies                                  1,016        1,204        1,204
+gate groups, registers at most               32           16           16
+gate cell                                    ICGx2        ICGx2        x1, x2, x4
+tree buffers                                 567          578          578
+cells legalization could not place           0            0            0
+clk_core latest sink, SS (ps)                385.3        377.2        370.0
+clk_core skew, SS / FF (ps)                  100.3/80.6   89.5/69.3    90.1/74.5
+clk_dp / clk_dq latest sink, SS (ps)         389.6/330.5  389.9/318.6  389.9/309.5
+setup WNS after repair (ps)                  -101.5       -107.4       -114.5
+===========================================  ===========  ===========  ===========
 
 C sized each gate by its group (ICGx1 up to 4 registers, ICGx4 above 10), which
 moved the latest sink by 7 ps and the skew not at all, so B is the flow now.

@@ -1,6 +1,6 @@
-=============================================================
+================================================================
 Run 8: registered tracker broadcasts and gate copies in the tree
-=============================================================
+================================================================
 
 Run 8 took commit 8fed151 through ``make place`` (4 threads, beside run 7's
 detailed routing) and commit c24d647 through ``make cts`` (4 threads). It

@@ -85,13 +85,13 @@ allocation gates of way 3's tracker entries (``clkbuf_0_...alloc_clk`` and
 entry registers. Two trials on copies of run 9's placement, each with the
 setting changed in ``flow/pre_cts.tcl``, did not cure it:
 
-=========================================================  ==========  ===========
-trial                                                      gate copies failures
-=========================================================  ==========  ===========
-groups of at most 32 registers (run 9, 19beeff)            1,016       49
-groups of at most 20, copies legalized before the tree     1,065       53
-groups of at most 64, copies legalized before the tree     937         36
-=========================================================  ==========  ===========
+=========================================================  ===========  ========
+trial                                                      gate copies  failures
+=========================================================  ===========  ========
+groups of at most 32 registers (run 9, 19beeff)            1,016        49
+groups of at most 20, copies legalized before the tree     1,065        53
+groups of at most 64, copies legalized before the tree     937          36
+=========================================================  ===========  ========
 
 The copies and the enable buffers themselves were placed without a failure
 (``Total Placement Failures: 0`` before the tree), so the room runs out for

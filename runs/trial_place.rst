@@ -1,6 +1,6 @@
-==============================
+===============================
 Run 1: trial netlist, placement
-==============================
+===============================
 
 The first full-size netlist (RTL of commit 4d8c91c, ``TRACKER_WAYS`` = 4) was
 taken through synthesis, floorplan, scan swap and stitching, global and
@@ -19,7 +19,7 @@ cell area after synthesis (um2)    about 7,300     14,371
 macro area (um2)                   3,464           3,464
 core outline (um)                  228 x 91        303.75 x 121.50
 utilization at the start           52%             52.0%
-utilization after placement        ..              57%
+utilization after placement        not planned     57%
 SLVT share of cells                at most 35%     9.9%
 =================================  ==============  ==============
 
