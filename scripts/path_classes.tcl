@@ -1,11 +1,10 @@
 #!/bin/sh
-# Path classes between the clocks, with exceptions and slack at SS and FF \
+# Path classes between the clocks in both modes, with exceptions, reasons and slack at SS and FF \
 exec env PATH_CLASSES_OUT="$1" openroad -no_init -no_splash -exit -threads 3 "$0"
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set results $project/build/aqaba_wpa/results/asap7/aqaba_wpa/base
 set work $project/build/scripts/path_classes
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$project/constraints/func.sdc"}]
 
 set clocks {core clk_core dp clk_dp dq clk_dq}
 set pairs {core->core core->dp dp->core core->dq dq->core dp->dq dq->dp dp->dp dq->dq}
@@ -18,46 +17,76 @@ set interfaces {
 
 # Classes that have no paths by design
 set empty {
-  dp->dq {The write-data and descriptor units exchange nothing directly. Every transport crossing passes through the core domain.}
-  dq->dp {The write-data and descriptor units exchange nothing directly. Every transport crossing passes through the core domain.}
-  {mode in} {scan_mode is held at 0 by case analysis in func mode.}
+  {func dp->dq} {The write-data and descriptor units exchange nothing directly. Every transport crossing passes through the core domain.}
+  {func dq->dp} {The write-data and descriptor units exchange nothing directly. Every transport crossing passes through the core domain.}
+  {func mode in} {scan_mode is held at 0 by case analysis in func mode.}
+  {shift dp->dq} {No chain mixes the two trees, and no functional path joins their registers.}
+  {shift dq->dp} {No chain mixes the two trees, and no functional path joins their registers.}
+  {shift mode in} {scan_mode is held at 1 by case analysis in shift mode.}
 }
 
-# Corner sessions, then the table
+# Reasons for the plain checks
+# @core, @dp and @dq stand for the periods in ns, @ratio_dp and @ratio_dq for the
+# divide ratios, as the constraints define them. Port classes get their reason
+# from their external delays instead.
+set reasons {
+  {func core->core} {Paths inside clk_core are single-cycle by design, the tracker's one-cycle allocate-versus-snoop loop included. The plain check over the @core ns period is the requirement.}
+  {func dp->dp} {The write-data unit and the buffer write ports take one clk_dp cycle per stage, and the plain check over @dp ns is what they need.}
+  {func dq->dq} {The descriptor, splitter and completion units take one clk_dq cycle per stage, and the plain check over @dq ns is what they need.}
+  {func core->dp} {Edge-aligned @ratio_dp:1 crossing, so the timer checks setup over one clk_core period (@core ns) and hold on the shared edge. The reset and halt levels for the dp domain can change at any core edge and need exactly that. The release registers are written only at core edges that are clk_dp edges and held for the dp cycle, so they have more time than is checked.}
+  {func dp->core} {Edge-aligned @ratio_dp:1 crossing. The arrival report changes at a clk_dp edge and the core takes it at the end of that core cycle (enable dp_first), so setup over one clk_core period (@core ns) is the real requirement. Hold is checked on the shared edge with the offset between the trees.}
+  {func core->dq} {Edge-aligned @ratio_dq:1 crossing, so the timer checks setup over one clk_core period (@core ns) and hold on the shared edge. The reset and halt levels can change at any core edge and need exactly that. line_room, retire_count and the statistics are written only at core edges that are clk_dq edges and held for the dq cycle.}
+  {func dq->core} {Edge-aligned @ratio_dq:1 crossing. The line records and cfg_lookahead change at a clk_dq edge and the core takes them at the end of that core cycle (enable dq_first), so setup over one clk_core period (@core ns) is the real requirement. Hold is checked on the shared edge with the offset between the trees.}
+  {shift all} {Every register, the dividers' own included, shifts on clk_core at @core ns with scan_en held at 1. A chain link is a single-cycle path, and the plain check is the requirement. This row also holds the SRAM macros, which the tree rows leave out.}
+  {shift core->core} {Chain links and functional paths between registers of the clk_core tree, single-cycle at @core ns.}
+  {shift dp->dp} {Chain links and functional paths inside the clk_dp tree, which in shift gets clk_core through its mux. Single-cycle at @core ns.}
+  {shift dq->dq} {Chain links and functional paths inside the clk_dq tree, which in shift gets clk_core through its mux. Single-cycle at @core ns.}
+  {shift core->dp} {No chain crosses trees, so these are the functional crossings. Their D inputs keep setup and hold checks in shift (the scan flops check D whatever scan_en is), and they are timed as plain clk_core paths at @core ns with the offset between the trees.}
+  {shift dp->core} {No chain crosses trees, so these are the functional crossings. Their D inputs keep setup and hold checks in shift (the scan flops check D whatever scan_en is), and they are timed as plain clk_core paths at @core ns with the offset between the trees.}
+  {shift core->dq} {No chain crosses trees, so these are the functional crossings. Their D inputs keep setup and hold checks in shift (the scan flops check D whatever scan_en is), and they are timed as plain clk_core paths at @core ns with the offset between the trees.}
+  {shift dq->core} {No chain crosses trees, so these are the functional crossings. Their D inputs keep setup and hold checks in shift (the scan flops check D whatever scan_en is), and they are timed as plain clk_core paths at @core ns with the offset between the trees.}
+}
+
+# Sessions, then the tables
 if {![info exists ::env(CORNER)]} {
   if {![info exists ::env(PATH_CLASSES_OUT)] || $::env(PATH_CLASSES_OUT) eq ""} {
     puts "PATH_CLASSES FAIL no output file given"
     exit 1
   }
   set output [file normalize $::env(PATH_CLASSES_OUT)]
+  file delete -force $work
   file mkdir $work
-  foreach corner {SS FF} {
-    file delete $work/$corner.tcl
-    set ::env(CORNER) $corner
-    set log $work/$corner.log
-    if {[catch {exec openroad -no_init -no_splash -exit -threads 3 [info script] > $log 2>@1}]} {
-      catch {puts [exec grep -h "PATH_CLASSES FAIL\\|Error" $log]}
-      puts "PATH_CLASSES FAIL the $corner session stopped (see $log)"
-      exit 1
-    }
-    set handle [open $work/$corner.tcl]
-    set figures($corner) [read $handle]
-    close $handle
-  }
-  unset ::env(CORNER)
 
-  proc slack {corner class kind} {
+  # The func sessions write the registers of each tree, which shift then reads
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      set ::env(MODE) $mode
+      set ::env(CORNER) $corner
+      set log $work/$mode-$corner.log
+      if {[catch {exec openroad -no_init -no_splash -exit -threads 3 [info script] > $log 2>@1}]} {
+        catch {puts [exec grep -h "PATH_CLASSES FAIL\\|Error" $log]}
+        puts "PATH_CLASSES FAIL the $mode $corner session stopped (see $log)"
+        exit 1
+      }
+      set handle [open $work/$mode-$corner.tcl]
+      set figures($mode,$corner) [read $handle]
+      close $handle
+    }
+  }
+  unset ::env(CORNER) ::env(MODE)
+
+  proc slack {mode corner class kind} {
     global figures
-    set value [lindex [dict get $figures($corner) slack $class $kind] 0]
+    set value [lindex [dict get $figures($mode,$corner) slack $class $kind] 0]
     return [expr {$value eq "" ? "no path" : [format %.0f $value]}]
   }
 
   # Launch and capture clock of the worst path found
-  proc clocks_of {class} {
+  proc clocks_of {mode class} {
     global figures
     foreach corner {SS FF} {
       foreach kind {setup hold} {
-        set worst [dict get $figures($corner) slack $class $kind]
+        set worst [dict get $figures($mode,$corner) slack $class $kind]
         if {$worst ne ""} {
           return "[lindex $worst 1] to [lindex $worst 2]"
         }
@@ -73,105 +102,222 @@ if {![info exists ::env(CORNER)]} {
     return $text
   }
 
-  set rows {}
+  proc ns {ps} {
+    return [format %.1f [expr {$ps / 1000.0}]]
+  }
+
+  # Reason of a port class, from the external delays its ports carry
+  proc port_reason {mode class} {
+    global figures failures
+    set budget [dict get $figures($mode,SS) budgets $class]
+    if {[dict get $budget missing] ne ""} {
+      set missing [dict get $budget missing]
+      lappend failures "$mode $class: [llength $missing] ports without an external delay ([lindex $missing 0] first), so no reason can be given"
+      return ""
+    }
+    set direction [expr {[string match "* in" $class] ? "input" : "output"}]
+    set sentences {}
+    foreach entry [dict get $budget entries] {
+      lassign $entry clock period max min referenced
+      set origin [expr {$referenced ? "the mean arrival of $clock at the block's registers" : "the ideal $clock edge"}]
+      lappend sentences "The $direction delay is $max ps (min $min ps) against $clock, counted from $origin, which leaves [format %.0f [expr {$period - $max}]] ps of the [ns $period] ns period inside the block."
+    }
+    return "Registered at the block edge. [join $sentences " "]"
+  }
+
   set failures {}
-  set exceptions [dict get $figures(SS) exceptions]
-  foreach class [dict keys [dict get $figures(SS) slack]] {
-    set found 0
-    foreach corner {SS FF} {
-      foreach kind {setup hold} {
-        if {[dict get $figures($corner) slack $class $kind] ne ""} {
-          set found 1
+  set tables {}
+  foreach mode {func shift} {
+    set info [dict get $figures($mode,SS) clocks]
+    set core_period [dict get $info clk_core period]
+    set substitutions [list @core [ns $core_period]]
+    foreach short {dp dq} {
+      if {[dict exists $info clk_$short]} {
+        set period [dict get $info clk_$short period]
+        lappend substitutions @$short [ns $period] @ratio_$short [format %.0f [expr {$period / $core_period}]]
+      }
+    }
+
+    set rows {}
+    set exceptions [dict get $figures($mode,SS) exceptions]
+    foreach class [dict keys [dict get $figures($mode,SS) slack]] {
+      set found 0
+      foreach corner {SS FF} {
+        foreach kind {setup hold} {
+          if {[dict get $figures($mode,$corner) slack $class $kind] ne ""} {
+            set found 1
+          }
         }
       }
+      set listed [dict exists $empty "$mode $class"]
+      if {!$found && !$listed} {
+        lappend failures "$mode $class has no paths"
+      }
+      if {$found && $listed} {
+        lappend failures "$mode $class is listed as empty but has paths"
+      }
+
+      set applied {}
+      set written {}
+      foreach exception $exceptions {
+        if {$class in [dict get $exception classes]} {
+          lappend applied [dict get $exception command]
+          if {[dict get $exception reason] ni $written} {
+            lappend written [dict get $exception reason]
+          }
+        }
+      }
+
+      # Reason of the plain check
+      set plain ""
+      if {[dict exists $reasons "$mode $class"]} {
+        set plain [string map $substitutions [dict get $reasons "$mode $class"]]
+      } elseif {[dict exists $figures($mode,SS) budgets $class] && ![string match "reset *" $class] && ![string match "mode *" $class]} {
+        set plain [port_reason $mode $class]
+      }
+
+      # A plain crossing is right only while both clocks rise on clk_core rising edges
+      if {$mode eq "func" && $applied eq "" && [regexp {^(\w+)->(\w+)$} $class -> from to] && $from ne $to} {
+        foreach short [list $from $to] {
+          set name [dict get $clocks $short]
+          if {![dict exists $info $name]} {
+            lappend failures "$mode $class: no clock $name"
+            continue
+          }
+          set rise [dict get $info $name rise]
+          set period [dict get $info $name period]
+          set turns [expr {$rise / $core_period}]
+          set cycles [expr {$period / $core_period}]
+          if {abs($turns - round($turns)) > 1e-3 || abs($cycles - round($cycles)) > 1e-3} {
+            lappend failures "$mode $class: $name rises at [format %.0f $rise] ps every [format %.0f $period] ps, not on clk_core rising edges, so the plain one-period check does not hold"
+          }
+        }
+      }
+
+      if {$listed} {
+        lappend written [dict get $empty "$mode $class"]
+      }
+      set reason [join [concat [list $plain] $written] " "]
+      if {[string trim $reason] eq ""} {
+        lappend failures "$mode $class has no written reason"
+      }
+      set shown [expr {$applied eq "" ? "none" : "``[join $applied "``, ``"]``"}]
+      set name [expr {$class eq "all" ? "all registers" : $class}]
+      lappend rows [list $name [clocks_of $mode $class] $shown [rst_text [string trim $reason]] \
+                      [slack $mode SS $class setup] [slack $mode SS $class hold] [slack $mode FF $class setup] [slack $mode FF $class hold]]
     }
-    set listed [dict exists $empty $class]
-    if {!$found && !$listed} {
-      lappend failures "$class has no paths"
-    }
-    if {$found && $listed} {
-      lappend failures "$class is listed as empty but has paths"
-    }
-    set applied {}
-    set reasons {}
     foreach exception $exceptions {
-      if {$class in [dict get $exception classes]} {
-        lappend applied [dict get $exception command]
-        lappend reasons [dict get $exception reason]
+      if {[dict get $exception reason] eq ""} {
+        lappend failures "$mode: no written reason for '[dict get $exception command]'"
+      }
+      if {[dict get $exception classes] eq ""} {
+        lappend failures "$mode: '[dict get $exception command]' matches no class"
       }
     }
-    if {$listed} {
-      lappend reasons [dict get $empty $class]
-    }
-    set applied [expr {$applied eq "" ? "none" : "``[join $applied "``, ``"]``"}]
-    lappend rows [list $class [clocks_of $class] $applied [rst_text [join [lsort -unique $reasons] " "]] \
-                    [slack SS $class setup] [slack SS $class hold] [slack FF $class setup] [slack FF $class hold]]
-  }
-  foreach exception $exceptions {
-    if {[dict get $exception reason] eq ""} {
-      lappend failures "no written reason for '[dict get $exception command]'"
-    }
-    if {[dict get $exception classes] eq ""} {
-      lappend failures "'[dict get $exception command]' matches no class"
+    dict set tables $mode $rows
+
+    foreach corner {SS FF} {
+      lassign [dict get $figures($mode,$corner) untimed] count total first
+      if {$count > 0} {
+        lappend failures "$mode $corner: $count of $total register and macro clock pins see no rising clock edge ($first first), so none of their paths is timed"
+      }
     }
   }
 
-  # Table
+  # Generator line
+  set shown_db [dict get $figures(func,SS) database]
+  if {[string first $project/ $shown_db] == 0} {
+    set shown_db [string range $shown_db [string length $project/] end]
+  }
+  set commit unknown
+  catch {set commit [exec git -C $project rev-parse --short HEAD]}
+  set changed ""
+  catch {set changed [exec git -C $project status --porcelain -- constraints scripts]}
+  set state [expr {$changed eq "" ? "" : ", with local changes to the constraints or scripts"}]
+
+  # Tables
   set handle [open $output w]
+  puts $handle ".. Generated by scripts/path_classes.tcl at commit $commit$state, on $shown_db."
+  puts $handle ""
   puts $handle "Path classes"
   puts $handle "============"
   puts $handle ""
-  puts $handle "Mode func, [dict get $figures(SS) source]. Slack in ps."
-  puts $handle ""
-  puts $handle ".. list-table:: Clock tree offsets"
-  puts $handle "   :header-rows: 1"
-  puts $handle ""
-  puts $handle "   * - Clock\n     - Mean insertion SS (ps)\n     - Mean insertion FF (ps)\n     - Offset to clk_core SS (ps)\n     - Offset to clk_core FF (ps)"
-  foreach name {clk_core clk_dp clk_dq} {
-    set line "   * - $name"
-    foreach corner {SS FF} {
-      append line [format "\n     - %.0f" [dict get $figures($corner) insertion $name]]
+  puts $handle "Every clock gate's falling CLK to GCLK arc is read without its ``(ENA) + (!ENA * SE)`` condition,\
+    because with scan_en held at 1 the timer would otherwise drop the gate's rising arc and leave its registers unclocked."
+  foreach mode {func shift} {
+    set source [dict get $figures($mode,SS) source]
+    puts $handle ""
+    puts $handle "Mode $mode"
+    puts $handle [string repeat - [string length "Mode $mode"]]
+    puts $handle ""
+    if {$mode eq "func"} {
+      puts $handle "[string toupper $source 0 0]. Slack in ps, worst path of each class."
+    } else {
+      puts $handle "[string toupper $source 0 0]. Every register is on clk_core here, so the classes name the\
+        func clock tree of each register, and the offsets are between those trees. Slack in ps."
     }
-    foreach corner {SS FF} {
-      set insertion [dict get $figures($corner) insertion]
-      append line [format "\n     - %.0f" [expr {[dict get $insertion $name] - [dict get $insertion clk_core]}]]
+    lassign [dict get $figures($mode,SS) untimed] count total first
+    if {$count > 0} {
+      puts $handle ""
+      puts $handle "No rising clock edge reaches $count of the $total register and macro clock pins\
+        (``$first``, for example), so their paths are missing from the rows below, and the means leave them out."
     }
-    puts $handle $line
-  }
-  puts $handle ""
-  puts $handle ".. list-table:: Path classes"
-  puts $handle "   :header-rows: 1"
-  puts $handle ""
-  puts $handle "   * - Class\n     - Clocks\n     - Exception\n     - Reason\n     - Setup SS\n     - Hold SS\n     - Setup FF\n     - Hold FF"
-  foreach row $rows {
-    set line "   * - [lindex $row 0]"
-    foreach cell [lrange $row 1 end] {
-      append line "\n     - [expr {$cell eq "" ? "" : $cell}]"
+    puts $handle ""
+    puts $handle ".. list-table:: Clock tree offsets, mode $mode"
+    puts $handle "   :header-rows: 1"
+    puts $handle ""
+    set label [expr {$mode eq "func" ? "Clock" : "Tree (func clock)"}]
+    puts $handle "   * - $label\n     - Mean insertion SS (ps)\n     - Mean insertion FF (ps)\n     - Offset to clk_core SS (ps)\n     - Offset to clk_core FF (ps)"
+    foreach name {clk_core clk_dp clk_dq} {
+      set line "   * - $name"
+      foreach corner {SS FF} {
+        append line [format "\n     - %.0f" [dict get $figures($mode,$corner) insertion $name]]
+      }
+      foreach corner {SS FF} {
+        set insertion [dict get $figures($mode,$corner) insertion]
+        append line [format "\n     - %.0f" [expr {[dict get $insertion $name] - [dict get $insertion clk_core]}]]
+      }
+      puts $handle $line
     }
-    puts $handle $line
+    puts $handle ""
+    puts $handle ".. list-table:: Path classes, mode $mode"
+    puts $handle "   :header-rows: 1"
+    puts $handle ""
+    puts $handle "   * - Class\n     - Clocks\n     - Exception\n     - Reason\n     - Setup SS\n     - Hold SS\n     - Setup FF\n     - Hold FF"
+    foreach row [dict get $tables $mode] {
+      set line "   * - [lindex $row 0]"
+      foreach cell [lrange $row 1 end] {
+        append line "\n     - $cell"
+      }
+      puts $handle $line
+    }
   }
   close $handle
 
-  foreach row $rows {
-    lassign $row class pair applied reason setup_ss hold_ss setup_ff hold_ff
-    puts [format "%-10s %-22s setup %8s %8s  hold %8s %8s  %s" $class $pair $setup_ss $setup_ff $hold_ss $hold_ff $applied]
+  foreach mode {func shift} {
+    foreach row [dict get $tables $mode] {
+      lassign $row class pair applied reason setup_ss hold_ss setup_ff hold_ff
+      puts [format "%-5s %-13s %-22s setup %8s %8s  hold %8s %8s  %s" $mode $class $pair $setup_ss $setup_ff $hold_ss $hold_ff $applied]
+    }
   }
   foreach failure $failures {
     puts "  $failure"
   }
+  set count [expr {[llength [dict get $tables func]] + [llength [dict get $tables shift]]}]
   if {[llength $failures] > 0} {
     puts "PATH_CLASSES FAIL [llength $failures] problems, table in $output"
     exit 1
   }
-  puts "PATH_CLASSES PASS [llength $rows] classes, table in $output"
+  puts "PATH_CLASSES PASS $count classes in func and shift, each with its reason, table in $output"
   exit 0
 }
 
-# One corner
+# One mode at one corner
 set corner $::env(CORNER)
+set mode $::env(MODE)
 proc stop {message} {
-  global corner
-  puts "$corner PATH_CLASSES FAIL $message"
+  global corner mode
+  puts "$mode $corner PATH_CLASSES FAIL $message"
   exit 1
 }
 
@@ -189,13 +335,75 @@ if {[info exists ::env(DB)]} {
 if {$db eq "" || ![file exists $db]} {
   stop "no database with a clock tree (set DB)"
 }
+if {$mode eq "func"} {
+  set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$project/constraints/func.sdc"}]
+  set mode_clocks {clk_core clk_dp clk_dq}
+} else {
+  set sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$project/constraints/shift.sdc"}]
+  set mode_clocks {clk_core}
+}
+
+# Clock gate arcs
+# The kit makes each clock gate's falling CLK to GCLK arc conditional on
+# (ENA) + (!ENA * SE). With scan_en held at 1 the condition is constant, and the
+# timer then disables the gate's unconditional rising arc as well, so no register
+# behind a gate is clocked in shift. The sessions read the sequential libraries
+# with that condition removed from the GCLK timing groups.
+proc gate_arcs_unconditional {source target} {
+  set handle [open $source]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set removed 0
+  set depth 0
+  set cell ""
+  set gclk_depth -1
+  set timing_depth -1
+  foreach line $lines {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+      set cell $name
+    }
+    if {[string match ICG* $cell] && [regexp {^\s*pin\s*\(\s*"?GCLK"?\s*\)} $line]} {
+      set gclk_depth $depth
+    }
+    if {$gclk_depth >= 0 && [regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set timing_depth $depth
+    }
+    if {$timing_depth >= 0 && [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+      incr removed
+      continue
+    }
+    lappend kept $line
+    incr depth [expr {[regexp -all "\\{" $line] - [regexp -all "\\}" $line]}]
+    if {$timing_depth >= 0 && $depth <= $timing_depth} {
+      set timing_depth -1
+    }
+    if {$gclk_depth >= 0 && $depth <= $gclk_depth} {
+      set gclk_depth -1
+    }
+  }
+  if {$removed == 0} {
+    stop "no conditional clock gate arc found in [file tail $source]"
+  }
+  set handle [open $target w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  return $removed
+}
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $work/liberty
 foreach vt {L R SL} {
   foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
                    OA_${vt}VT_${corner}_nldm_211120.lib.gz SEQ_${vt}VT_${corner}_nldm_220123.lib \
                    SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$group
+    set library $lib_dir/asap7sc7p5t_$group
+    if {[string match SEQ_* $group]} {
+      set derived $work/liberty/$mode-asap7sc7p5t_$group
+      puts "[gate_arcs_unconditional $library $derived] clock gate arcs made unconditional in $group"
+      set library $derived
+    }
+    read_liberty $library
   }
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -217,7 +425,7 @@ if {$direct > 0} {
   stop "$direct clock pins hang on the clk_core port net, so no tree is built"
 }
 
-# Exceptions as the constraints run
+# Exceptions and port delays as the constraints run
 # Each exception command is recorded with its file and its text as written, so
 # that the comment above it can be found, and with its objects by name.
 set recorded {}
@@ -230,6 +438,49 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
     uplevel 1 \[linsert \$args 0 ::sdc_$command\]
   "
 }
+set delays {input {} output {}}
+proc record_delay {direction arguments} {
+  global delays
+  set clock ""
+  set referenced 0
+  set sides {max min}
+  set positional {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    switch -- $word {
+      -clock {
+        set clock [lindex $arguments [incr index]]
+        if {[regexp {_p_Clock$} $clock]} {
+          set clock [get_full_name $clock]
+        }
+      }
+      -reference_pin { incr index; set referenced 1 }
+      -max { set sides max }
+      -min { set sides min }
+      default {
+        if {[string is double -strict $word] || [string index $word 0] ne "-"} {
+          lappend positional $word
+        }
+      }
+    }
+  }
+  lassign $positional value objects
+  foreach object $objects {
+    set name [expr {[regexp {_p_(Port|Pin)$} $object] ? [get_full_name $object] : $object}]
+    foreach side $sides {
+      dict set delays $direction $name $side $value
+    }
+    dict set delays $direction $name clock $clock
+    dict set delays $direction $name referenced $referenced
+  }
+}
+foreach direction {input output} {
+  rename ::set_${direction}_delay ::sdc_set_${direction}_delay
+  proc ::set_${direction}_delay {args} "
+    record_delay $direction \$args
+    uplevel 1 \[linsert \$args 0 ::sdc_set_${direction}_delay\]
+  "
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -237,7 +488,7 @@ read_sdc $sdc
 # A built tree leaves no clock pin of a register or clock gate on the net at a
 # clock's source.
 set block [ord::get_db_block]
-foreach name {clk_core clk_dp clk_dq} {
+foreach name $mode_clocks {
   set clock [get_clocks -quiet $name]
   if {$clock eq ""} {
     stop "no clock $name in $sdc"
@@ -264,6 +515,14 @@ foreach name {clk_core clk_dp clk_dq} {
   if {$direct > 0} {
     stop "$direct clock pins hang on [$root getName], the source net of $name, so no tree is built"
   }
+}
+
+# Period and first rising edge of each clock, in ps
+set clock_info {}
+foreach clock [all_clocks] {
+  set waveform [$clock waveform]
+  dict set clock_info [get_full_name $clock] period [sta::time_sta_ui [$clock period]]
+  dict set clock_info [get_full_name $clock] rise [sta::time_sta_ui [lindex $waveform 0]]
 }
 
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $db].spef"}]
@@ -302,7 +561,31 @@ foreach port [concat [get_ports *]] {
   dict lappend port_class $class $name
 }
 
+# External delays of each port class
+set budgets {}
+dict for {class members} $port_class {
+  set direction [expr {[string match "* in" $class] ? "input" : "output"}]
+  set entries {}
+  set missing {}
+  foreach name $members {
+    if {![dict exists $delays $direction $name max] || ![dict exists $delays $direction $name min]} {
+      lappend missing $name
+      continue
+    }
+    set clock [dict get $delays $direction $name clock]
+    set period [expr {[dict exists $clock_info $clock] ? [dict get $clock_info $clock period] : 0}]
+    set entry [list $clock $period [dict get $delays $direction $name max] [dict get $delays $direction $name min] \
+                 [dict get $delays $direction $name referenced]]
+    if {$entry ni $entries} {
+      lappend entries $entry
+    }
+  }
+  dict set budgets $class [dict create entries $entries missing $missing]
+}
+
 # Reasons from the comments
+# The comment block right above a command is its reason. A command with none takes
+# the comments of its paragraph, and a bare label heading them is dropped.
 set used {}
 proc reason_of {file text} {
   global used
@@ -324,11 +607,20 @@ proc reason_of {file text} {
   set comments {}
   for {set index [expr {$at - 1}]} {$index >= 0} {incr index -1} {
     set line [string trim [lindex $sdc_lines $index]]
-    if {$line eq ""} {
+    if {[string index $line 0] ne "#"} {
       break
     }
-    if {[string index $line 0] eq "#"} {
-      set comments [linsert $comments 0 [string trim [string range $line 1 end]]]
+    set comments [linsert $comments 0 [string trim [string range $line 1 end]]]
+  }
+  if {$comments eq ""} {
+    for {set index [expr {$at - 1}]} {$index >= 0} {incr index -1} {
+      set line [string trim [lindex $sdc_lines $index]]
+      if {$line eq ""} {
+        break
+      }
+      if {[string index $line 0] eq "#"} {
+        set comments [linsert $comments 0 [string trim [string range $line 1 end]]]
+      }
     }
   }
   if {$comments eq ""} {
@@ -449,18 +741,7 @@ foreach class [lsort [dict keys $port_class]] {
   }
 }
 
-# Clock pairs without the ports
-# Ports are measured above, so they are cut here to keep them out of the pairs.
-sdc_set_false_path -from [all_inputs]
-sdc_set_false_path -to [all_outputs]
-foreach pair $pairs {
-  lassign [split [string map {-> " "} $pair]] from to
-  foreach kind {setup hold} {
-    dict set slack $pair $kind [worst $kind [list -from [get_clocks [dict get $clocks $from]] -to [get_clocks [dict get $clocks $to]]]]
-  }
-}
-
-# Mean insertion per clock
+# Clock pins of the registers and macros
 # The macros' write clock pins are not register clock pins to the timer, so every
 # clock input of a macro is added.
 set macros {}
@@ -471,34 +752,111 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set macros [concat {*}[lmap master [dict keys $macros] {get_cells * -filter "ref_name == $master"}]]
 set clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name $pin] $pin
+  dict set register_pins [get_full_name $pin] 1
 }
 if {$macros ne ""} {
   foreach pin [get_pins -of_objects $macros -filter "direction == input && is_clock == 1"] {
     dict set clock_pins [get_full_name $pin] $pin
   }
 }
-set arrivals {clk_core {} clk_dp {} clk_dq {}}
-foreach pin [dict values $clock_pins] {
-  foreach clock [get_property $pin clocks] {
-    set name [get_full_name $clock]
-    if {[dict exists $arrivals $name]} {
-      dict lappend arrivals $name [get_property $pin arrival_max_rise]
+
+# Trees
+# In func each clock pin belongs to the tree of its one clock. Shift reads the
+# trees that func wrote, since every pin has clk_core there.
+set untimed {}
+if {$mode eq "func"} {
+  set trees {clk_core {registers {} pins {}} clk_dp {registers {} pins {}} clk_dq {registers {} pins {}}}
+  dict for {name pin} $clock_pins {
+    set pin_clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    if {$pin_clocks eq ""} {
+      lappend untimed $name
+      continue
+    }
+    if {[llength $pin_clocks] != 1 || ![dict exists $trees [lindex $pin_clocks 0]]} {
+      stop "$name has the clocks '$pin_clocks', not one of clk_core, clk_dp and clk_dq"
+    }
+    dict with trees [lindex $pin_clocks 0] {
+      lappend pins $name
+      if {[dict exists $register_pins $name]} {
+        lappend registers [get_full_name [$pin instance]]
+      }
+    }
+  }
+  set handle [open $work/trees.tcl w]
+  puts $handle $trees
+  close $handle
+} else {
+  if {![file exists $work/trees.tcl]} {
+    stop "no register trees from the func session"
+  }
+  set handle [open $work/trees.tcl]
+  set trees [read $handle]
+  close $handle
+}
+
+# Clock pairs without the ports
+# Ports are measured above, so they are cut here to keep them out of the pairs.
+sdc_set_false_path -from [all_inputs]
+sdc_set_false_path -to [all_outputs]
+if {$mode eq "func"} {
+  foreach pair $pairs {
+    lassign [split [string map {-> " "} $pair]] from to
+    foreach kind {setup hold} {
+      dict set slack $pair $kind [worst $kind [list -from [get_clocks [dict get $clocks $from]] -to [get_clocks [dict get $clocks $to]]]]
+    }
+  }
+} else {
+  set members {}
+  foreach {short name} $clocks {
+    dict set members $short [lmap register [lsort -unique [dict get $trees $name registers]] {sta::find_instance $register}]
+    if {[llength [dict get $members $short]] == 0 || "NULL" in [dict get $members $short]} {
+      stop "the registers of the $name tree are not all found"
+    }
+  }
+  foreach kind {setup hold} {
+    dict set slack all $kind [worst $kind [list -from [get_clocks clk_core] -to [get_clocks clk_core]]]
+  }
+  foreach pair $pairs {
+    lassign [split [string map {-> " "} $pair]] from to
+    foreach kind {setup hold} {
+      dict set slack $pair $kind [worst $kind [list -from [dict get $members $from] -to [dict get $members $to]]]
     }
   }
 }
+
+# Mean insertion of each func clock, or in shift of each func clock's tree
+# A clock pin that its clock's rising edge does not reach has none of its paths
+# timed, so such pins are counted and kept out of the means.
 set insertion {}
+set counted [dict size $clock_pins]
 foreach name {clk_core clk_dp clk_dq} {
-  set values [dict get $arrivals $name]
+  set expected [expr {$mode eq "func" ? $name : "clk_core"}]
+  set values {}
+  foreach pin_name [dict get $trees $name pins] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+      stop "no pin $pin_name"
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$expected ni [lmap clock [get_property $pin clocks] {get_full_name $clock}] || \
+          ![string is double -strict $value] || $value < -1e30} {
+      lappend untimed $pin_name
+    } else {
+      lappend values $value
+    }
+  }
   if {$values eq ""} {
-    stop "$name reaches no register"
+    stop "no rising edge of $expected reaches the $name tree"
   }
   dict set insertion $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-set handle [open $work/$corner.tcl w]
+set handle [open $work/$mode-$corner.tcl w]
 puts $handle [dict create source "database [file tail $db], constraints [file tail $sdc], parasitics from $parasitics" \
-                exceptions $exceptions slack $slack insertion $insertion]
+                database [expr {[file pathtype $db] eq "relative" ? [file join [pwd] $db] : $db}] exceptions $exceptions slack $slack insertion $insertion \
+                budgets $budgets clocks $clock_info untimed [list [llength $untimed] $counted [lindex [lsort $untimed] 0]]]
 close $handle
-puts "$corner path classes measured on [file tail $db]"
+puts "$mode $corner path classes measured on [file tail $db]"
