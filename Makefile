@@ -7,7 +7,7 @@ PYTHON3 ?= python3
 RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 
-.PHONY: all rtl bench reset-seeds model ci signoff
+.PHONY: all rtl bench reset-seeds model ci signoff port-timing
 
 all: place
 
@@ -36,6 +36,10 @@ model:
 	$(MAKE) -C formal
 
 include flow/flow.mk
+
+# Port timing of the Liberty models against the routed block
+port-timing: views
+	scripts/port_timing.tcl
 
 # Continuous integration
 ci:
