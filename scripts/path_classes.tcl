@@ -232,8 +232,8 @@ if {![info exists ::env(CORNER)]} {
   set commit unknown
   catch {set commit [exec git -C $project rev-parse --short HEAD]}
   set changed ""
-  catch {set changed [exec git -C $project status --porcelain -- constraints scripts]}
-  set state [expr {$changed eq "" ? "" : ", with local changes to the constraints or scripts"}]
+  catch {set changed [exec git -C $project status --porcelain -- constraints scripts/path_classes.tcl]}
+  set state [expr {$changed eq "" ? "" : ", with local changes to the constraints or this script"}]
 
   # Tables
   set handle [open $output w]
