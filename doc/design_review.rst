@@ -7,7 +7,8 @@ trace that made it fail. Cases R1 to R12 were found in the architecture plan
 before design work and fixed in the plan. Cases R13 to R19 came up while the
 specification was written, and R20 to R22 are counterexamples of the protocol
 models. R23 came up when the specification was brought in line with the built
-pipeline, and R24 and R25 came from the first bench and flow runs. Test names are the testbench's ``+test=`` plusargs. ``make model``
+pipeline, and R24 and R25 came from the first bench and flow runs. R39
+came from the bench's throughput figures. Test names are the testbench's ``+test=`` plusargs. ``make model``
 runs the two Murphi models (the link's messages, and the lookup pipeline with
 its state flops, at several sizes), as written and once per fault run, which
 breaks one rule and must report the matching error.
@@ -294,9 +295,9 @@ breaks one rule and must report the matching error.
        it, so each set, and so each address, still takes lines in line order.
        The held line keeps its beat through a mark in the arrival queue. A
        ready line of the full set is sent next, out of its round-robin turn.
-       The run now measures 31.83. It is still open: the buffer stays full at
-       the lookahead that the run reaches, and 11 ``clk_dp`` edges of the
-       window have ``wdata_ready`` low.
+       The run then measured 31.83, with the buffer just full at the lead
+       that the lookups reached and 11 ``clk_dp`` edges of the window with
+       ``wdata_ready`` low. R39 closes it.
      - ``test=workload`` (``FIGURE bytes_per_core_cycle``), ``test=hazard``
        (six lines of one set, four in flight), ``make model`` (pipeline with
        the hold table, its mark in the arrival queue and the fallback, fault
@@ -676,3 +677,29 @@ breaks one rule and must report the matching error.
      - ``scripts/reset_seeds`` (every reset run of the bench from Verilator
        seeds 1 to 150, with random start states), ``test=reset_all``,
        ``test=reset_core`` and ``test=reset_transport``
+   * - R39 lookups tied to the data rate
+     - The splitter made at most two lines per ``clk_dq`` cycle, the rate at
+       which the write data comes, so the lookups gained on the data only
+       while ``wdata_ready`` was low and lost that lead for good whenever the
+       splitter waited. In ``test=workload`` seed 1 the sets 0x28 to 0x2f were
+       full at once, the hold table filled, and the line queue held the
+       splitter for 5 ``clk_dq`` cycles from cycle 1,433. The lookups fell
+       from about 7 lines ahead of the data to 2 lines behind it. One round
+       trip later every slot held a line waiting for its GNT, ``ltx_dat`` had
+       nothing to send for 20 cycles and ``wdata_ready`` was low at 15
+       ``clk_dp`` edges of the window. The run measured 31.77 B per core
+       cycle, and workload seeds 1 to 8 gave 31.63 to 32.00.
+     - serious
+     - While the current descriptor has three lines or more left, the
+       splitter sends a third line after lane 1, as three flags beside the
+       two records, and the line queue takes up to three lines per
+       ``clk_dq`` cycle with the same room rule. The lookups then run ahead
+       of the data up to ``LOOKAHEAD`` and make up a lead they lose. Workload
+       seeds 1 to 8 measure 32.00, the requests lead their beats by about
+       100 core cycles, and the packed 128 B figure rises from 21.31 to 22.46.
+       A host faster than about 2 ns x ``LOOKAHEAD`` now sees host data ahead
+       of the write data for partial lines unless the limit is lowered, as
+       the specification states.
+     - ``test=workload`` seeds 1 to 8 (``FIGURE bytes_per_core_cycle``),
+       ``test=stride`` (page-strided packets and the kind and mix streams),
+       testbench (all runs), mutants and coverage

@@ -24,7 +24,8 @@ Data flow
 =========
 
 A descriptor enters on ``desc_`` at 250 MHz and is split into lines. The
-splitter makes two lines per ``clk_dq`` cycle, which is 32 B per core cycle.
+splitter makes up to three lines per ``clk_dq`` cycle, 48 B per core cycle,
+which is more than the write data brings, so the lookups can run ahead of it.
 Each line crosses into the core domain, waits in the line queue and is looked
 up in the line tracker. The lookup takes a tracker entry, whose set and way are
 the line's transaction ID (TXID) on the link, and sends the line's request at
@@ -55,7 +56,7 @@ unit                      clock         contents
 ========================  ============  =======================================================
 ``desc_intake``           clk_dq        descriptor port, decode, configuration registers and
                                         read-back
-``line_splitter``         clk_dq        descriptor queue, line records, two lanes per cycle
+``line_splitter``         clk_dq        descriptor queue, line records, up to three per cycle
 ``cpl_queue``             clk_dq        completion records in descriptor order, CFG_RD values
 ``wdata_intake``          clk_dp        write-data port, slot free list, buffer writes
 ``data_buffer``           dp / core     nine ``buffer_ram`` (fakeregfile_128x64)
@@ -84,11 +85,11 @@ Configuration descriptors (CFG_WR, CFG_RD) and bad descriptors (unknown opcode,
 length 0 or over 4096) make no lines and take no write data. They are handled
 in ``desc_intake`` and only leave a completion record.
 
-Splitter pairing
-----------------
+Splitter lanes
+--------------
 
-The splitter issues at most one pair of line records per ``clk_dq`` cycle, and
-only when the core's ``line_room`` is 1. Lane 0 carries the next line of the
+The splitter issues up to three line records per ``clk_dq`` cycle, and only
+when the core's ``line_room`` is 1. Lane 0 carries the next line of the
 current descriptor. Lane 1 carries the line after it. When the current
 descriptor ends on lane 0, lane 1 takes the first line of the next write
 descriptor, if that descriptor is in the splitter's queue at that edge. The
@@ -98,13 +99,21 @@ without lane 0. Each record carries the line address, the push and full flags,
 the steering tag, the descriptor's sequence number (6 bits) and a flag for the
 last line of its descriptor.
 
+When the current descriptor has three lines or more left, a third line follows
+on lane 1, the line after it. Its record crosses as three flags (valid, full,
+last), and the core forms the rest from lane 1's record, with the line address
+one higher. The third line never starts a descriptor, so it needs no record of
+its own. For example, a 4 KB descriptor starting 32 B into a line (65 lines)
+leaves the splitter in 22 cycles instead of 33.
+
 A descriptor that transfers at ``clk_dq`` edge e has its first line record in
 the splitter's output registers at e + 8 core cycles, the core takes it into
 the line queue at e + 9, and it reaches the front buffer at e + 10.
 
-Without this pairing, aligned 192 B descriptors would take two cycles for three
-lines. With it, back-to-back descriptors of any length give two lines per
-cycle. One-line descriptors are the exception. The descriptor port takes one
+Without the pairing of lane 1, aligned 192 B descriptors would take two cycles
+for three lines. With it, back-to-back descriptors of any length give two lines
+per cycle, and three while the current descriptor has three or more left.
+One-line descriptors are the exception. The descriptor port takes one
 descriptor per ``clk_dq`` cycle, so a stream of one-line descriptors gives one
 line per cycle, 16 B per core cycle.
 
@@ -643,9 +652,10 @@ holds at most its own buffer slot.
 For example, ``test=workload`` at R = 250 ns without the hold table had some
 set with all four ways in flight in 1,583 of 4,404 window cycles. Ten lines
 waited at the head of the line queue, 31 cycles on average, and the line queue
-filled and held up the splitter in 70 of 1,101 ``clk_dq`` cycles. Every such
-cycle is lost for good, because the splitter and the data port both run at
-exactly 32 B per core cycle.
+filled and held up the splitter in 70 of 1,101 ``clk_dq`` cycles. With two
+lanes every such cycle was lost for good, because the splitter and the data
+port both ran at exactly 32 B per core cycle. The third lane makes it up again
+(see Descriptor lead).
 
 Lookahead
 ---------
@@ -655,7 +665,10 @@ counts lines looked up whose beat has not yet arrived (the count is negative
 when data runs ahead), and a new line is selected only while the count is below
 ``LOOKAHEAD``. The limit keeps the tracker within its size (see Tracker sizing
 below) and keeps host data from returning before the write data. The reset
-value is 64, the legal range 1 to 64.
+value is 64, the legal range 1 to 64. Because the splitter makes lines faster
+than the write data comes, the lookups reach this limit whenever descriptors
+are far enough ahead of their data, so it sets the lead that the lookups keep
+(see Descriptor lead).
 
 
 Data leaving and merge
@@ -830,18 +843,24 @@ R            lead D needed at full rate  in whole ``clk_dp`` cycles (lines)
 With no lead (a line's beat transfers in the same cycle as its descriptor),
 full rate holds up to R = 256 - 26.5, about 229.5 ns. At R = 232 ns with no lead
 the estimate gives 31.7 B per core cycle. This condition applies to every write
-kind. In a steady stream the splitter makes lines as fast as the data port
-brings beats, so every line of a descriptor sees about the same lead as its
-first.
+kind. The stride run measures the no-lead case at R = 232 ns, which is 2.5 ns
+past that limit since the compare stage and the front buffer were added.
 
-The workload run holds R at 250 ns and offers descriptors and beats as fast as
-the block takes them. Note that this does not give the lookups a large lead. The
-splitter makes lines no faster than the data port takes beats, so the lookups
-gain on the data only while ``wdata_ready`` is low, and every cycle in which the
-splitter waits gives that lead back. In the workload run the requests lead their
-beats by about 16.5 core cycles on average, which keeps the buffer just full.
-The stride run measures the no-lead case at R = 232 ns, which is 2.5 ns past
-that limit since the compare stage and the front buffer were added.
+The splitter makes up to 48 B per core cycle against the 32 B that the data
+port brings, so while descriptors wait in its queue the lookups gain on the
+write data by up to one line per ``clk_dq`` cycle, until they are
+``LOOKAHEAD`` lines ahead or the descriptors run out. A lead that the block
+loses, for example while a line waits for a full set and the line queue fills,
+is made up again the same way. With two lanes the lookups could gain only
+while ``wdata_ready`` was low, and every cycle in which the splitter waited gave
+that lead back for good. In ``test=workload`` (R = 250 ns, descriptors offered
+as fast as the block takes them) the requests then led their beats by about
+16.5 core cycles, the buffer stayed just full, and the run measured 31.77 B per
+core cycle, with 3 to 24 ``clk_dp`` edges of ``wdata_ready`` low in the window
+for workload seeds 1 and 3 to 8. Each lead lost at a full set came back one
+round trip later as a run of lines waiting for their GNT with every slot taken.
+With the third lane the requests lead their beats by about 100 core cycles and
+every one of those seeds measures 32.0 (see the design review, R39).
 
 The lead must also fit under ``LOOKAHEAD``. A line is decided 13 ns after its
 descriptor, and its beat's arrival reaches the core D + 3 ns after, so about
@@ -852,7 +871,9 @@ Too much lead has the opposite cost. Host data returns R + 14 ns after the
 descriptor, and a line whose host data arrives before its write data is redone
 (EVICT, CMP and a second request). With the lookahead full, D can reach
 2 ns x ``LOOKAHEAD`` + 10 ns, so with a host faster than about 2 ns x
-``LOOKAHEAD`` the limit should be lowered to about R / 2 ns lines.
+``LOOKAHEAD`` the limit should be lowered to about R / 2 ns lines. Since the
+lookups now reach the limit whenever the descriptors allow, this matters at
+the default of 64 for any host faster than about 128 ns.
 
 Tracker sizing
 --------------
@@ -1011,8 +1032,8 @@ period, with no multicycle or false path.
 ====================  ==========================================  ==========================================
 direction             signals                                     rule
 ====================  ==========================================  ==========================================
-dq to core            line records (two lanes),                   the dq register changes at a dq edge, and
-                      ``cfg_lookahead``                           the core takes it at the end of that core
+dq to core            line records (two lanes and a third-line    the dq register changes at a dq edge, and
+                      flag), ``cfg_lookahead``                    the core takes it at the end of that core
                                                                   cycle (enable ``dq_first``)
 dp to core            ``arrive_valid``, ``arrive_slot``,          as above with ``dp_first``, one report per
                       ``arrive_full``                             dp cycle
@@ -1027,9 +1048,10 @@ dp to core (macro)    buffer contents                             written at a d
                                                                   the core edge after the arrival report
 ====================  ==========================================  ==========================================
 
-``line_room`` is 1 while the line queue holds 6 lines or fewer, which leaves
-room for every pair already between the splitter and the queue, including the
-pair the splitter may issue at the same edge. The line queue holds 12 lines.
+``line_room`` is 1 while the line queue holds 6 lines or fewer. The splitter
+samples it two core cycles late, so one issue can be on its way uncounted, and
+the issue it allows adds another. Two issues of up to three lines fill the
+remaining 6 of the queue's 12 lines exactly.
 
 The divided clocks have about 180 to 200 ps of tap buffer, divider flop and mux
 ahead of their trees. The trees are therefore built to their own limits

@@ -138,6 +138,9 @@ module aqaba_wpa #(
     wire [31:0] line_steer;
     wire [11:0] line_desc;
     wire [1:0]  line_last;
+    wire        line_third;
+    wire        line_third_full;
+    wire        line_third_last;
 
     desc_intake u_desc_intake (
         .clk             (clk_dq),
@@ -190,7 +193,10 @@ module aqaba_wpa #(
         .line_full       (line_full),
         .line_steer      (line_steer),
         .line_desc       (line_desc),
-        .line_last       (line_last)
+        .line_last       (line_last),
+        .line_third      (line_third),
+        .line_third_full (line_third_full),
+        .line_third_last (line_third_last)
     );
 
     cpl_queue u_cpl_queue (
@@ -328,6 +334,9 @@ module aqaba_wpa #(
         .line_steer     (line_steer),
         .line_desc      (line_desc),
         .line_last      (line_last),
+        .line_third     (line_third),
+        .line_third_full (line_third_full),
+        .line_third_last (line_third_last),
         .line_room      (line_room),
         .retire_count   (retire_count),
         .arrive_valid   (arrive_valid),

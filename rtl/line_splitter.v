@@ -1,8 +1,11 @@
 // Line splitter. Write descriptors wait in an eight-entry queue, and in every clk_dq cycle the
-// splitter issues up to two line records from the two oldest entries. Lane 0 takes the next
+// splitter issues up to three line records from the two oldest entries. Lane 0 takes the next
 // line of the oldest descriptor. Lane 1 takes the line after it, or, when the oldest
 // descriptor ends on lane 0, the first line of the next descriptor, so descriptors with an
-// odd number of lines leave no lane empty. A pair is issued only while the core reports room.
+// odd number of lines leave no lane empty. While the oldest descriptor has three lines or
+// more left, a third line follows lane 1, so lines are made faster than the write data
+// comes and the lookups can gain a lead on it. Lines are issued only while the core reports
+// room.
 module line_splitter (
     input  wire        clk,
     input  wire        rst,
@@ -23,7 +26,10 @@ module line_splitter (
     output reg  [1:0]  line_full,
     output reg  [31:0] line_steer,
     output reg  [11:0] line_desc,
-    output reg  [1:0]  line_last
+    output reg  [1:0]  line_last,
+    output reg         line_third,
+    output reg         line_third_full,
+    output reg         line_third_last
 );
 
     localparam ENTRY_BITS = 74;
@@ -89,6 +95,8 @@ module line_splitter (
     wire       lane1_from_second = first_ends_lane0 & second_valid;
     wire       second_single = (second_lines == 7'd1);
     wire       lane1_valid = ~first_ends_lane0 | second_valid;
+    wire       first_ends_lane2 = (first_left == 7'd3);
+    wire       triple = issue & (first_left >= 7'd3);
 
     // Line addresses
     wire [41:0] lane0_line = first_line + {35'd0, progress};
@@ -101,7 +109,14 @@ module line_splitter (
     always @* begin
         pops = 2'd0;
         progress_next = progress;
-        if (issue) begin
+        if (triple) begin
+            if (first_ends_lane2) begin
+                pops = 2'd1;
+                progress_next = 7'd0;
+            end else begin
+                progress_next = progress + 7'd3;
+            end
+        end else if (issue) begin
             if (first_left > 7'd2) begin
                 progress_next = progress + 7'd2;
             end else if (lane1_from_second & ~second_single) begin
@@ -136,8 +151,10 @@ module line_splitter (
     always @(posedge clk) begin
         if (rst) begin
             line_valid <= 2'b00;
+            line_third <= 1'b0;
         end else begin
             line_valid <= {issue & lane1_valid, issue};
+            line_third <= triple;
         end
     end
 
@@ -149,6 +166,8 @@ module line_splitter (
         line_last[0] <= first_ends_lane0;
         line_full[0] <= ((progress != 7'd0) | first_head_full) & (~first_ends_lane0 | first_tail_full);
         line_addr[83:42] <= lane1_line;
+        line_third_last <= first_ends_lane2;
+        line_third_full <= ~first_ends_lane2 | first_tail_full;
         if (first_ends_lane0) begin
             line_push[1] <= second_push;
             line_steer[31:16] <= second_steer;

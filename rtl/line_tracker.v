@@ -25,6 +25,9 @@ module line_tracker #(
     input  wire [31:0] line_steer,
     input  wire [11:0] line_desc,
     input  wire [1:0]  line_last,
+    input  wire        line_third,
+    input  wire        line_third_full,
+    input  wire        line_third_last,
     output wire        line_room,
     output wire [6:0]  retire_count,
 
@@ -180,6 +183,9 @@ module line_tracker #(
 
     wire capture = dq_first && !flush;
 
+    // A third line is the one after lane 1, of the same descriptor
+    wire [41:0] third_addr = line_addr[83:42] + 42'd1;
+
     // Line queue and front buffer
     wire        head_valid;
     wire [65:0] head_line;
@@ -202,6 +208,10 @@ module line_tracker #(
         .in_steer   (line_steer),
         .in_desc    (line_desc),
         .in_set     ({set_hash(line_addr[83:42]), set_hash(line_addr[41:0])}),
+        .in_third   (line_third),
+        .in_third_addr (third_addr),
+        .in_third_set  (set_hash(third_addr)),
+        .in_third_full (line_third_full),
         .pop        (front_load),
         .head_valid (head_valid),
         .head_line  (head_line),
@@ -216,6 +226,8 @@ module line_tracker #(
         .in_valid     (line_valid),
         .in_desc      (line_desc),
         .in_last      (line_last),
+        .in_third     (line_third),
+        .in_third_last (line_third_last),
         .resolve      (done_valid),
         .resolve_desc (done_desc),
         .retire_count (retire_count)

@@ -6,6 +6,8 @@ module retire_counter (
     input  wire [1:0]  in_valid,
     input  wire [11:0] in_desc,
     input  wire [1:0]  in_last,
+    input  wire        in_third,
+    input  wire        in_third_last,
     input  wire        resolve,
     input  wire [5:0]  resolve_desc,
     output reg  [6:0]  retire_count
@@ -15,6 +17,8 @@ module retire_counter (
     reg  [5:0] lane_desc0;
     reg  [5:0] lane_desc1;
     reg  [1:0] lane_last;
+    reg        third_valid;
+    reg        third_last;
     reg        resolve_valid;
     reg  [5:0] resolve_index;
 
@@ -24,14 +28,17 @@ module retire_counter (
     always @(posedge clk) begin
         if (rst) begin
             lane_valid <= 2'b00;
+            third_valid <= 1'b0;
             resolve_valid <= 1'b0;
         end else begin
             lane_valid <= capture ? in_valid : 2'b00;
+            third_valid <= capture && in_third;
             resolve_valid <= resolve;
         end
         lane_desc0 <= in_desc[5:0];
         lane_desc1 <= in_desc[11:6];
         lane_last <= in_last;
+        third_last <= in_third_last;
         resolve_index <= resolve_desc;
     end
 
@@ -60,7 +67,8 @@ module retire_counter (
             wire add1 = add1_hot[k];
             wire sub = sub_hot[k];
             wire clear = retire && oldest_hot[k];
-            wire [6:0] delta = {6'd0, add0} + {6'd0, add1} - {6'd0, sub};
+            wire add2 = add1 && third_valid;
+            wire [6:0] delta = {6'd0, add0} + {6'd0, add1} + {6'd0, add2} - {6'd0, sub};
             reg  [6:0] open_lines;
             reg        last_seen;
 
@@ -70,7 +78,7 @@ module retire_counter (
                     last_seen <= 1'b0;
                 end else begin
                     open_lines <= open_lines + delta;
-                    if ((add0 && lane_last[0]) || (add1 && lane_last[1])) begin
+                    if ((add0 && lane_last[0]) || (add1 && lane_last[1]) || (add2 && third_last)) begin
                         last_seen <= 1'b1;
                     end
                 end
