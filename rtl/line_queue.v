@@ -40,6 +40,23 @@ module line_queue (
 
     assign head_valid = count != 4'd0;
 
+    // The lines of one issue fill consecutive entries, so entry k always takes the record
+    // whose lane is (k - tail) mod 3. Each bank of every third entry takes its record
+    // through one shared select.
+    wire [3:0] tail_mod = tail % 4'd3;
+    wire [1:0] tail_bank = tail_mod[1:0];
+    wire [3*WIDTH-1:0] bank_data;
+
+    genvar b;
+    generate
+        for (b = 0; b < 3; b = b + 1) begin : g_bank
+            wire lane0 = tail_bank == b;
+            wire lane1 = tail_bank == (b + 2) % 3;
+
+            assign bank_data[WIDTH*b +: WIDTH] = lane0 ? record0 : lane1 ? record1 : record2;
+        end
+    endgenerate
+
     wire [WIDTH*DEPTH-1:0] entries;
 
     genvar k;
@@ -59,7 +76,7 @@ module line_queue (
             );
 
             always @(posedge entry_clk) begin
-                record <= write0 ? record0 : write1 ? record1 : record2;
+                record <= bank_data[WIDTH*(k % 3) +: WIDTH];
             end
 
             assign entries[WIDTH*k +: WIDTH] = record;
