@@ -7,8 +7,8 @@ trace that made it fail. Cases R1 to R12 were found in the architecture plan
 before design work and fixed in the plan. Cases R13 to R19 came up while the
 specification was written, and R20 to R22 are counterexamples of the protocol
 models. R23 came up when the specification was brought in line with the built
-pipeline, and R24 and R25 came from the first bench and flow runs. R39
-came from the bench's throughput figures. Test names are the testbench's ``+test=`` plusargs. ``make model``
+pipeline, and R24 and R25 came from the first bench and flow runs. R39 and
+R40 came from the bench's throughput figures. Test names are the testbench's ``+test=`` plusargs. ``make model``
 runs the two Murphi models (the link's messages, and the lookup pipeline with
 its state flops, at several sizes), as written and once per fault run, which
 breaks one rule and must report the matching error.
@@ -274,9 +274,13 @@ breaks one rule and must report the matching error.
        beat 1. The eight credits then carry about 16 beats in 17 cycles, so a
        stream of partial lines reaches about 30 B per core cycle.
      - serious
-     - Open. More ``lrx_dat`` credits (with merge queue entries) or an earlier
-       credit return would close it.
-     - none yet: no run measures a stream of partial lines
+     - The pulse of a credit freed in a cycle goes out at the next edge, past
+       the count of credits owed, so a credit turns over in 8 cycles for beat 1
+       and 7 for beat 0. The bench's partial streams measured 28.44 B per core
+       cycle at R = 255 and 250 ns with the descriptor limit of R40 raised and
+       the old credit return, and 32.00 with both.
+     - ``test=stride`` (``FIGURE bytes_per_core_cycle_partial_255`` and
+       ``_250``)
    * - R24 full sets in the mixed workload
      - In ``test=workload`` (mixed kinds, 128 B to 4 KB, packed and
        page-strided, R = 250 ns) some set has all four ways in flight in
@@ -703,3 +707,22 @@ breaks one rule and must report the matching error.
      - ``test=workload`` seeds 1 to 8 (``FIGURE bytes_per_core_cycle``),
        ``test=stride`` (page-strided packets and the kind and mix streams),
        testbench (all runs), mutants and coverage
+   * - R40 descriptors in flight for partial lines
+     - A stream of partial lines comes as descriptors of two lines at most,
+       because a longer write has full lines between its ends. A two-line
+       descriptor lives about 292 ns at R = 255 ns, so full rate needs about 73
+       in flight, and at most 64 could wait for their completion. In the
+       bench's partial streams ``desc_ready`` held a descriptor back at 176
+       and 154 ``clk_dq`` edges of the window with 62 to 64 waiting, and the
+       streams measured 27.31 and 27.79 B per core cycle at R = 255 and 250 ns.
+     - serious
+     - Up to 96 descriptors wait for their completion. The completion queue
+       and the retire table hold 96, the sequence number counts 0 to 95 and
+       ``retire_count`` has 8 bits. With the credit return of R23 the partial
+       streams measure 32.00 at both round trips. The cost is about 1,300
+       flops: 1,695 to 2,436 in the completion queue and 550 to 811 in the
+       retire table (yosys of each module alone, 4,961 to 7,710 and 4,425 to
+       6,523 generic cells), and one more bit of descriptor number in each
+       tracker entry and pipeline register.
+     - ``test=stride`` (partial and mix streams), ``test=mix`` (completion
+       limit at 96 with ``+descriptors_waiting=96``)

@@ -96,7 +96,7 @@ descriptor, if that descriptor is in the splitter's queue at that edge. The
 queue holds eight write descriptors, because with four, lane 1 was left empty
 in some streams. Lane 0 is always the older line, and lane 1 is never valid
 without lane 0. Each record carries the line address, the push and full flags,
-the steering tag, the descriptor's sequence number (6 bits) and a flag for the
+the steering tag, the descriptor's sequence number (0 to 95) and a flag for the
 last line of its descriptor.
 
 When the current descriptor has three lines or more left, a third line follows
@@ -695,7 +695,7 @@ the decision, since the entry is written one cycle after the decision.
 The merge queue holds host data beats of RD_OWN_DATA lines. It is the
 ``lrx_dat`` receive buffer, eight 256-bit entries, one per credit. A beat stays
 in its entry until its half is read for the merge, or until it is dropped, and
-its credit pulse is registered at the pin two edges after the entry is freed. A
+its credit pulse is registered at the pin at the edge after the entry is freed. A
 line with one beat stored keeps an entry free for its second, so the queue
 cannot fill with halves. A first beat is kept only while the held entries plus
 the lone halves among them number 6 or fewer, that is while the free entries
@@ -752,24 +752,25 @@ room seen by each first beat keep the timing given above.
 Completions and configuration
 =============================
 
-``desc_intake`` numbers WRITE and PUSH descriptors with a 6-bit sequence
-number. The core counts, per descriptor, the lines made and the lines resolved,
+``desc_intake`` numbers WRITE and PUSH descriptors with a sequence number that
+counts from 0 to 95 and starts again. The core counts, per descriptor, the lines made and the lines resolved,
 a line being resolved when its last beat has left. A descriptor retires when its
 last line has been seen, every one of its lines is resolved and every older
-write descriptor has retired. The core keeps ``retire_count``, a 7-bit count of
+write descriptor has retired. The core keeps ``retire_count``, an 8-bit count of
 retired write descriptors, and ``cpl_queue`` releases the completion of the k-th
-write descriptor once ``retire_count`` has counted past k (modulo 128).
+write descriptor once ``retire_count`` has counted past k (modulo 256).
 
 Every descriptor gets a record in ``cpl_queue`` when it is accepted. Records
 of configuration and bad descriptors are complete at once, but leave only
-behind every older record. The queue holds 64 records of 23 bits (descriptor
+behind every older record. The queue holds 96 records of 23 bits (descriptor
 tag, opcode, status and a write flag), and the values read by CFG_RD wait in a
 separate queue of four and join their record as it moves into the ``cpl_``
 port register. ``desc_intake`` stops taking descriptors while the records in
 the queue and the one held in the ``cpl_`` port register (while ``cpl_ready`` is
-low) reach 64, or while the read-value queue is nearly full. At most 64
-descriptors of any kind therefore wait for their completion, and the 6-bit
-sequence number and the 7-bit ``retire_count`` never alias.
+low) reach 96, or while the read-value queue is nearly full. At most 96
+descriptors of any kind therefore wait for their completion. The sequence
+number then names at most one descriptor in flight, and the counts of retired
+and released writes, both modulo 256, never differ by more than 96.
 
 With an empty queue, a configuration descriptor's completion reaches
 ``cpl_valid`` 8 core cycles after its transfer.
@@ -902,14 +903,18 @@ from stopping the lookups of every other set.
 Descriptor limit
 ----------------
 
-At most 64 descriptors wait for their completion. A descriptor of n lines lives
+At most 96 descriptors wait for their completion. A descriptor of n lines lives
 from its transfer to the transfer of its completion for about R + 35 ns +
 2 ns x (n - 1) (request 14 ns, last beat 6 ns after its GNT, retirement and the
-completion path about 15 ns). At full rate one arrives every 2n ns. Keeping 64
-or fewer in flight at R = 250 ns therefore needs an average of about 2.2 lines
-(about 140 B) per descriptor. For example, aligned 128 B descriptors live about
-287 ns and would need 72 in flight, so 64 give them about 28.5 B per core
-cycle.
+completion path about 15 ns). At full rate one arrives every 2n ns. A stream of
+partial lines comes as descriptors of two lines at most, because a longer write
+has full lines between its ends. Two-line descriptors live about 292 ns at
+R = 255 ns and need about 73 in flight at full rate. The limit was 64 records,
+which held such a stream to about 27.3 B per core cycle in the bench's partial
+stream at R = 255 ns (design review R40). With 96, full rate holds for two-line
+descriptors up to a descriptor life of 384 ns, R of about 345 ns, and for
+one-line descriptors, which the descriptor port holds to 16 B per core cycle
+anyway, without a limit of its own.
 
 Host data credits
 -----------------
@@ -918,12 +923,14 @@ When every line is RD_OWN_DATA, ``lrx_dat`` must carry one beat per core cycle,
 so each of the eight credits must come back within eight cycles on average.
 Take a host beat 1 sampled at edge h0 whose GNT is already in. Its half is read
 for the merge in the cycle before h5, the entry is freed at h5, the credit pulse
-is registered at h7 and the host sees it at h8. A host that answers at once has
-its next beat sampled at h9, so a credit turns over in 9 cycles for beat 1 and
-8 for beat 0. An all-partial stream is therefore held to about 16 beats in 17
-cycles, about 30 B per core cycle, even when the host answers every credit at
-once and sends the GNT no later than the data. This is listed as open in the
-design review.
+is registered at h6 and the host sees it at h7. A host that answers at once has
+its next beat sampled at h8, so a credit turns over in 8 cycles for beat 1 and
+7 for beat 0, and the eight credits carry a beat in every cycle. The pulse of
+a credit freed in a cycle goes out at the next edge, past the count of credits
+owed. With the count in between, as first built, the pulse came a cycle later,
+a credit turned over in 9 cycles, and the bench's partial stream measured
+28.44 B per core cycle once the descriptor limit no longer bound (design review
+R23).
 
 Queue sizes
 -----------
@@ -932,7 +939,7 @@ Queue sizes
 queue                                   size                when full
 ======================================  ==================  =========================================
 splitter descriptor queue               8 write descr.      ``desc_ready`` is 0
-completion queue                        64 records          ``desc_ready`` is 0
+completion queue                        96 records          ``desc_ready`` is 0
 CFG_RD read values                      4 values            ``desc_ready`` is 0 while nearly full
 line queue                              12 lines            ``line_room`` is 0 above 6 lines, the
                                                             splitter waits
@@ -945,7 +952,7 @@ snoop receive buffer                    4 snoops            host holds no credit
 park table                              4 answers           cannot overflow (one per snoop credit)
 ``lrx_rsp`` credits                     8 messages          host holds no credit
 merge queue (``lrx_dat`` buffer)        8 beats             host holds no credit
-retire table                            64 descriptors      cannot overflow (64 wait at most)
+retire table                            96 descriptors      cannot overflow (96 wait at most)
 in-flight tag compare                   2 tags              never (one per cycle)
 hold table                              2 lines             a new line whose set is full waits at
                                                             the head of the line queue (slot 0 of
@@ -967,9 +974,12 @@ With R = 250 ns and a 20.5 ns lead, the younger copy of the shared line holds
 its slot for about 2R + 34.5 ns - D, about 514 ns, and the other two lines for
 256 ns, so the mean is about 342 ns and 128 slots give about 24 B per core
 cycle. With lookups running the full lookahead ahead, the slots no longer bind,
-but each descriptor lives about two round trips (about 547 ns) and the 64
-descriptors in flight hold the rate to about 22 B per core cycle. This case
-does not reach full rate. The workload run measures it as
+but each descriptor lives about two round trips (about 547 ns). The limit of
+64 descriptors in flight held the rate to about 22 B per core cycle (22.46
+measured). With the limit at 96, about 90 descriptors are in flight, every
+shared line takes two ways, and some sets fill, so that new lines wait at the
+head of the line queue. The run then measures 21.76. This case does not reach
+full rate. The workload run measures it as
 ``FIGURE packed128_bytes_per_core_cycle``, and it is listed as open in the
 design review.
 

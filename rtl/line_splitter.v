@@ -17,7 +17,7 @@ module line_splitter (
     input  wire        split_tail_full,
     input  wire        split_push,
     input  wire [15:0] split_steer,
-    input  wire [5:0]  split_seq,
+    input  wire [6:0]  split_seq,
     output reg  [3:0]  split_level,
     input  wire        line_room,
     output reg  [1:0]  line_valid,
@@ -25,14 +25,14 @@ module line_splitter (
     output reg  [1:0]  line_push,
     output reg  [1:0]  line_full,
     output reg  [31:0] line_steer,
-    output reg  [11:0] line_desc,
+    output reg  [13:0] line_desc,
     output reg  [1:0]  line_last,
     output reg         line_third,
     output reg         line_third_full,
     output reg         line_third_last
 );
 
-    localparam ENTRY_BITS = 74;
+    localparam ENTRY_BITS = 75;
 
     reg [2:0] write_pointer;
     reg [2:0] read_pointer;
@@ -75,14 +75,14 @@ module line_splitter (
     wire        first_tail_full = first[50];
     wire        first_push = first[51];
     wire [15:0] first_steer = first[67:52];
-    wire [5:0]  first_seq = first[73:68];
+    wire [6:0]  first_seq = first[74:68];
     wire [41:0] second_line = second[41:0];
     wire [6:0]  second_lines = second[48:42];
     wire        second_head_full = second[49];
     wire        second_tail_full = second[50];
     wire        second_push = second[51];
     wire [15:0] second_steer = second[67:52];
-    wire [5:0]  second_seq = second[73:68];
+    wire [6:0]  second_seq = second[74:68];
 
     wire first_valid = (split_level != 4'd0);
     wire second_valid = (split_level >= 4'd2);
@@ -162,7 +162,7 @@ module line_splitter (
         line_addr[41:0] <= lane0_line;
         line_push[0] <= first_push;
         line_steer[15:0] <= first_steer;
-        line_desc[5:0] <= first_seq;
+        line_desc[6:0] <= first_seq;
         line_last[0] <= first_ends_lane0;
         line_full[0] <= ((progress != 7'd0) | first_head_full) & (~first_ends_lane0 | first_tail_full);
         line_addr[83:42] <= lane1_line;
@@ -171,13 +171,13 @@ module line_splitter (
         if (first_ends_lane0) begin
             line_push[1] <= second_push;
             line_steer[31:16] <= second_steer;
-            line_desc[11:6] <= second_seq;
+            line_desc[13:7] <= second_seq;
             line_last[1] <= second_single;
             line_full[1] <= second_head_full & (~second_single | second_tail_full);
         end else begin
             line_push[1] <= first_push;
             line_steer[31:16] <= first_steer;
-            line_desc[11:6] <= first_seq;
+            line_desc[13:7] <= first_seq;
             line_last[1] <= first_ends_lane1;
             line_full[1] <= ~first_ends_lane1 | first_tail_full;
         end
