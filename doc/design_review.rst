@@ -7,8 +7,8 @@ trace that made it fail. Cases R1 to R12 were found in the architecture plan
 before design work and fixed in the plan. Cases R13 to R19 came up while the
 specification was written, and R20 to R22 are counterexamples of the protocol
 models. R23 came up when the specification was brought in line with the built
-pipeline, and R24 and R25 came from the first bench and flow runs. R39 and
-R40 came from the bench's throughput figures. Test names are the testbench's ``+test=`` plusargs. ``make model``
+pipeline, and R24 and R25 came from the first bench and flow runs. R39 to
+R41 came from the bench's throughput figures. Test names are the testbench's ``+test=`` plusargs. ``make model``
 runs the two Murphi models (the link's messages, and the lookup pipeline with
 its state flops, at several sizes), as written and once per fault run, which
 breaks one rule and must report the matching error.
@@ -726,3 +726,21 @@ breaks one rule and must report the matching error.
        tracker entry and pipeline register.
      - ``test=stride`` (partial and mix streams), ``test=mix`` (completion
        limit at 96 with ``+descriptors_waiting=96``)
+   * - R41 hold table in the mixed streams
+     - The bench's mixed streams give descriptors just the lead that full rate
+       needs, and nine in ten of them have two lines, so the lookups cannot
+       gain on the data and every wait at the head of the line queue is lost.
+       At R = 250 ns (``test=stride`` seed 2) a set was full while pushes and
+       owned lines waited in it for ``ltx_dat``, the hold table of two lines
+       filled, and the line queue held the splitter at 10 of 25 ``clk_dq``
+       edges. The lookups fell from 10 lines ahead of the data to 7 behind, and
+       the stream measured 31.78 B per core cycle (31.88 at 255 ns).
+     - serious
+     - The hold table holds four lines. The mixed streams measure 32.00 at
+       both round trips for seed 2. Over seeds 2 to 7, 4 of the 12 mix figures
+       still miss, the least 31.80 (seed 3 at 250 ns), against 9 of 12 and
+       31.61 with two lines, and every full, partial and push figure is 32.00.
+       The cause of the rest is not yet found. The two more entries cost about
+       190 flops.
+     - ``test=stride`` (mix streams), ``test=workload``, ``make model``
+       (pipeline model with its hold table of one and two lines)

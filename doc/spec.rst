@@ -613,7 +613,7 @@ Full set
 --------
 
 A new line whose set has no free way leaves the line queue for the hold table,
-which holds two lines, and the lines behind it are looked up as usual. The held
+which holds four lines, and the lines behind it are looked up as usual. The held
 line keeps its place in the pairing of lines with beats: at the hold it enters
 the arrival queue as a mark (a TXID with way 7, which names no entry), so the
 beat that belongs to it is paired with the mark and kept in the hold table, or
@@ -655,7 +655,15 @@ waited at the head of the line queue, 31 cycles on average, and the line queue
 filled and held up the splitter in 70 of 1,101 ``clk_dq`` cycles. With two
 lanes every such cycle was lost for good, because the splitter and the data
 port both ran at exactly 32 B per core cycle. The third lane makes it up again
-(see Descriptor lead).
+(see Descriptor lead), but only while the descriptors are far enough ahead. When
+the host gives them just the lead that full rate needs (see Descriptor lead), or
+the descriptors have two lines, so that the port itself brings lines no faster
+than the data, a wait at the head of the line queue is lost for good. The
+bench's mixed streams at that lead filled a two-line hold table, while ready
+lines of pushes and of owned lines waited for ``ltx_dat`` in full sets, and
+measured 31.88 and 31.78 B per core cycle at R = 255 and 250 ns. With four lines
+both measure 32.0 on the bench's seed, and other seeds still miss by up to
+0.2 B (design review R41).
 
 Lookahead
 ---------
@@ -954,7 +962,7 @@ park table                              4 answers           cannot overflow (one
 merge queue (``lrx_dat`` buffer)        8 beats             host holds no credit
 retire table                            96 descriptors      cannot overflow (96 wait at most)
 in-flight tag compare                   2 tags              never (one per cycle)
-hold table                              2 lines             a new line whose set is full waits at
+hold table                              4 lines             a new line whose set is full waits at
                                                             the head of the line queue (slot 0 of
                                                             the front buffer)
 ======================================  ==================  =========================================

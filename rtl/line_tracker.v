@@ -114,8 +114,8 @@ module line_tracker #(
     localparam FLAGS = 14;
 
     // Held lines, and the order queue mark for a held line's beat (way 7 is no entry)
-    localparam HOLDS = 2;
-    localparam HOLD_BITS = 1;
+    localparam HOLDS = 4;
+    localparam HOLD_BITS = 2;
     localparam [2:0] MARK_WAY = 3'd7;
 
     // Set index from line address bits (byte address 11:6, reversed 17:12, 23:18)
