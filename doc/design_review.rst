@@ -209,7 +209,17 @@ breaks one rule and must report the matching error.
        flight give about 22 B.
      - serious
      - Open. The younger line waits behind the older, so the shared line costs a
-       second round trip.
+       second round trip. The run measures 22.37 B per core cycle with the
+       changes of R39 to R41 (21.31 before). Sending the waiting copy as a
+       PUSH once the older line has left, which needs no round trip, gave
+       31.57 in a trial that was not kept: it changes the request that a WRITE
+       line makes at the port, and ``test=snoop`` seed 4 failed because a push
+       completes without the host while the host still held that line's
+       request. Merging the younger line's bytes into the older line's slot
+       (a masked write of its beat, the enables ORed into the mask macro)
+       under the older line's ownership would keep the write kind. It needs
+       the write-data intake to know, before the beat arrives, that the beat
+       merges, and the tracker to hold the older line until that beat is in.
      - ``test=workload`` (``FIGURE packed128_bytes_per_core_cycle``)
    * - R19 descriptors in flight
      - At most 32 descriptors waited for their completion. An aligned 128 B

@@ -986,8 +986,8 @@ but each descriptor lives about two round trips (about 547 ns). The limit of
 64 descriptors in flight held the rate to about 22 B per core cycle (22.46
 measured). With the limit at 96, about 90 descriptors are in flight, every
 shared line takes two ways, and some sets fill, so that new lines wait at the
-head of the line queue. The run then measures 21.76. This case does not reach
-full rate. The workload run measures it as
+head of the line queue. The run measured 21.76 with the hold table of two lines
+and measures 22.37 with four. This case does not reach full rate. The workload run measures it as
 ``FIGURE packed128_bytes_per_core_cycle``, and it is listed as open in the
 design review.
 
