@@ -8,7 +8,8 @@ before design work and fixed in the plan. Cases R13 to R19 came up while the
 specification was written, and R20 to R22 are counterexamples of the protocol
 models. R23 came up when the specification was brought in line with the built
 pipeline, and R24 and R25 came from the first bench and flow runs. R39 to
-R41 came from the bench's throughput figures. Test names are the testbench's ``+test=`` plusargs. ``make model``
+R41 came from the bench's throughput figures, and R42 from a directed stream
+that the bench's rate runs do not yet hold. Test names are the testbench's ``+test=`` plusargs. ``make model``
 runs the two Murphi models (the link's messages, and the lookup pipeline with
 its state flops, at several sizes), as written and once per fault run, which
 breaks one rule and must report the matching error.
@@ -209,8 +210,8 @@ breaks one rule and must report the matching error.
        flight give about 22 B.
      - serious
      - Open. The younger line waits behind the older, so the shared line costs a
-       second round trip. The run measures 22.37 B per core cycle with the
-       changes of R39 to R41 (21.31 before). Sending the waiting copy as a
+       second round trip. The run measures 22.79 B per core cycle with the
+       changes of R39 to R42 (21.31 before). Sending the waiting copy as a
        PUSH once the older line has left, which needs no round trip, gave
        31.57 in a trial that was not kept: it changes the request that a WRITE
        line makes at the port, and ``test=snoop`` seed 4 failed because a push
@@ -750,7 +751,54 @@ breaks one rule and must report the matching error.
        both round trips for seed 2. Over seeds 2 to 7, 4 of the 12 mix figures
        still miss, the least 31.80 (seed 3 at 250 ns), against 9 of 12 and
        31.61 with two lines, and every full, partial and push figure is 32.00.
-       The cause of the rest is not yet found. The two more entries cost about
-       190 flops.
+       The two more entries cost about 190 flops. R42 makes it six. The
+       misses that are left come from host data waiting for ``lrx_dat``
+       credits while full lines hold ``ltx_dat`` (see R42). In seed 7 at
+       255 ns (31.66 with six lines) about 20 lines were ready at a time, a
+       partial line waited 14 cycles for its turn, a merge entry was held 17
+       cycles, ``lrx_dat`` carried 0.33 beat per cycle with host data queued
+       at the host in 83% of the cycles, and the slots filled (126 of 128).
+       No set was full for long (12 lines found the hold table full in 4,000
+       cycles).
      - ``test=stride`` (mix streams), ``test=workload``, ``make model``
        (pipeline model with its hold table of one and two lines)
+   * - R42 three-line descriptors with gaps
+     - Descriptors of exactly three lines, the first and the last partial,
+       each starting 8 lines after the end of the one before, offered as fast
+       as ``desc_ready`` takes them, with beats following at once and a host
+       that answers credits at once. With the third splitter lane and 64
+       descriptors the stream read 31.72, 31.49 and 30.87 B per core cycle at
+       R = 100, 120 and 140 ns (32.0 with two lanes), with 64 descriptors
+       waiting and up to 75 ``clk_dp`` edges in the window with no beat to
+       offer. The third lane brings the lookups up to ``LOOKAHEAD`` ahead of
+       the data, which at these round trips makes no line leave earlier but
+       adds up to 64 lines in flight. With 3 lines in every 11 used, the set
+       hash then puts five or more of them in some sets. A line that finds its
+       set full waits about a round trip for a way, and every younger
+       descriptor waits for its completion. Host data for the partial lines
+       also queues at the host, because a ready partial line waits about 5
+       cycles behind full lines for ``ltx_dat`` and the eight ``lrx_dat``
+       credits then carry 0.66 beat per cycle, the stream's whole need. A
+       descriptor lived 359 ns at R = 140 ns against 179 ns by the
+       specification's estimate. After R23, R40 and R41 the stream read 32.0
+       up to 140 ns on seeds 1 to 8, with 93 to 96 descriptors waiting, but
+       31.86 to 31.95 at 145 ns and 31.55 to 31.74 at 150 ns.
+     - serious
+     - The hold table holds six lines. The stream reads 32.0 up to 145 ns on
+       seeds 1 to 8 and on five of eight at 150 ns (least 31.91). The mix
+       figures of ``test=stride`` seeds 2 to 11 miss in 2 of 20 cases (least
+       31.66), against 8 with four lines, and the packed 128 B figure rises
+       from 22.37 to 22.79. From about 155 ns on this stream puts more lines
+       into some sets than 4 ways and six held lines carry (31.5 to 31.8 at
+       160 ns, 27.3 at 220 ns, while two lanes read 30.37 at 160 ns). That is
+       a limit of the tracker's sets, not of the descriptor count. With the
+       hold table of four, a limit of 128 changed no figure, and 5 ways gave
+       32.0 up to 180 ns (seed 1). The
+       specification states the set spread that full rate needs and corrects
+       the descriptor life. Three-line descriptors with no gap reach 32.0 up
+       to R = 255 ns. The retry choice of the hold table grows from four
+       candidates to six on the path from select to the tag macro address,
+       which has not been timed. The two more entries cost about 190 flops.
+     - the directed stream at R = 100 to 220 ns, seeds 1 to 8 (to join the
+       bench's rate runs), ``test=stride`` (mix streams), ``test=workload``
+       (``FIGURE packed128_bytes_per_core_cycle``)

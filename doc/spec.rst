@@ -613,7 +613,7 @@ Full set
 --------
 
 A new line whose set has no free way leaves the line queue for the hold table,
-which holds four lines, and the lines behind it are looked up as usual. The held
+which holds six lines, and the lines behind it are looked up as usual. The held
 line keeps its place in the pairing of lines with beats: at the hold it enters
 the arrival queue as a mark (a TXID with way 7, which names no entry), so the
 beat that belongs to it is paired with the mark and kept in the hold table, or
@@ -663,7 +663,10 @@ bench's mixed streams at that lead filled a two-line hold table, while ready
 lines of pushes and of owned lines waited for ``ltx_dat`` in full sets, and
 measured 31.88 and 31.78 B per core cycle at R = 255 and 250 ns. With four lines
 both measure 32.0 on the bench's seed, and other seeds still miss by up to
-0.2 B (design review R41).
+0.2 B (design review R41). Six lines also carry streams whose addresses put
+more than four lines in flight into some sets (see Set spread below), and over
+``test=stride`` seeds 2 to 11 only 2 of the 20 mix figures then miss, against 8
+with four (design review R42).
 
 Lookahead
 ---------
@@ -908,21 +911,91 @@ lines. Two streams in flight together, as in the workload run, still fill a few
 sets for tens of cycles at a time. The hold table (see Full set) keeps such a set
 from stopping the lookups of every other set.
 
+Set spread
+----------
+
+The sizing above counts lines, but each line needs a way of its own set. The
+lines in flight are about (R + 10 ns) / 2 ns, plus the lines looked up ahead of
+their data. Sequential lines take consecutive sets, and the set hash spreads
+page-strided packets, so in both cases no set sees more than two or three of
+them. A stream that uses lines at a regular stride can still put five or more
+of them into one set. A line that finds all four ways of its set in flight waits
+in the hold table until one of them leaves, which is about one round trip. Its
+own request goes out that much later, and since completions leave in order,
+every younger descriptor waits for it as well.
+
+Take descriptors of exactly three lines, with the first and the last partial,
+each starting 8 lines after the end of the one before, so that 3 lines in every
+11 are used. We count, over the first 9,000 lines of such a stream, the lines
+whose set already holds four of the (R + 10 ns) / 2 ns lines before them.
+
+=============  ================================  =============================
+R              lines that find their set full    lines held at once, about
+=============  ================================  =============================
+140 ns         3.1%                              2
+150 ns         6.7%                              5
+160 ns         7.0%                              6
+180 ns         7.9%                              7
+220 ns         14.5%                             16
+=============  ================================  =============================
+
+The held count is that share of the R / 2 ns lines that arrive while one of
+them waits. The hold table of six lines covers this stream up to about 150 ns.
+A directed run of the stream, offered as fast as ``desc_ready`` takes it,
+measures 32.0 B per core cycle on seeds 1 to 8 up to 145 ns and on five of them
+at 150 ns (design review R42). Beyond that the lines that wait
+for a way fill the hold table, the line queue stops behind them, and the rate
+falls to 31.5 to 31.8 B per core cycle at 160 ns and about 27.3 B at 220 ns.
+Such a stream needs more ways, not a larger descriptor limit. Tried with the
+hold table of four, 5 ways gave 32.0 up to 180 ns, while a limit of 128
+descriptors changed no figure. Descriptors of three to four or four to six
+lines with the same gaps spread better and reach 32.0 up to 200 ns, and
+three-line descriptors with no gap reach it up to R = 255 ns.
+
 Descriptor limit
 ----------------
 
-At most 96 descriptors wait for their completion. A descriptor of n lines lives
-from its transfer to the transfer of its completion for about R + 35 ns +
-2 ns x (n - 1) (request 14 ns, last beat 6 ns after its GNT, retirement and the
-completion path about 15 ns). At full rate one arrives every 2n ns. A stream of
-partial lines comes as descriptors of two lines at most, because a longer write
-has full lines between its ends. Two-line descriptors live about 292 ns at
-R = 255 ns and need about 73 in flight at full rate. The limit was 64 records,
-which held such a stream to about 27.3 B per core cycle in the bench's partial
-stream at R = 255 ns (design review R40). With 96, full rate holds for two-line
-descriptors up to a descriptor life of 384 ns, R of about 345 ns, and for
-one-line descriptors, which the descriptor port holds to 16 B per core cycle
-anyway, without a limit of its own.
+At most 96 descriptors wait for their completion. A descriptor of n lines waits
+from its transfer to the transfer of its completion. With nothing queued
+anywhere that takes about R + 35 ns + 2 ns x (n - 1) (request 14 ns, last beat
+6 ns after its GNT, retirement and the completion path about 15 ns). At full
+rate one arrives every 2n ns. A stream of partial lines comes as descriptors of
+two lines at most, because a longer write has full lines between its ends.
+Two-line descriptors live about 292 ns at R = 255 ns by this count and need
+about 73 in flight at full rate. The limit was 64 records, which held such a
+stream to about 27.3 B per core cycle in the bench's partial stream at
+R = 255 ns (design review R40).
+
+That life is a floor, and under full load a descriptor waits longer, for the
+following reasons.
+
+* It is taken as soon as the splitter's queue has room, and its lines are
+  looked up as far as ``LOOKAHEAD`` ahead of their data. The third splitter
+  lane brings the lookups up to that limit whenever descriptors are ahead. As
+  long as R is longer than the lead of the requests over the data, this lead
+  makes no line leave earlier, because ``ltx_dat`` already carries a line every
+  2 ns. The lines only wait for ``ltx_dat`` or for their host data instead of
+  their GNT.
+* While full and partial lines are mixed, the host data of partial lines waits
+  at the host for ``lrx_dat`` credits (see Host data credits).
+* A line of the descriptor, or of an older one, may wait in the hold table for
+  about a round trip (see Set spread), and completions leave in descriptor
+  order.
+* Completions leave at one per ``clk_dq`` cycle. Three-line descriptors come
+  every 6 ns, so a backlog of their completions drains at one per 12 ns.
+
+For example, take the directed run of the three-line descriptors of Set
+spread at R = 140 ns. The floor is 179 ns. In that run (before the hold table
+of six) a descriptor was taken 86 ns before its first
+beat, its last line left 212 ns after that beat (partial lines 204 ns after
+their beat, full lines 131 ns), it then waited 30 ns for older descriptors and
+32 ns for its completion to be sent, 359 ns in all. That is 60 descriptors in
+flight on average, and up to 93 to 96 were counted. With the limit of 64 the
+same stream read 30.87 B per core cycle, 31.49 at 120 ns and 31.72 at 100 ns
+(design review R42). Two-line descriptors reach full rate with 96 up to a life
+of 384 ns, which the bench's partial streams meet at R = 255 ns. One-line
+descriptors are held to 16 B per core cycle by the descriptor port and need no
+limit of their own.
 
 Host data credits
 -----------------
@@ -939,6 +1012,22 @@ owed. With the count in between, as first built, the pulse came a cycle later,
 a credit turned over in 9 cycles, and the bench's partial stream measured
 28.44 B per core cycle once the descriptor limit no longer bound (design review
 R23).
+
+These turnovers hold only while a partial line is taken by the data scheduler
+as soon as its host data is in. When full lines or pushes are ready at the
+same time, the partial line waits its round-robin turn for ``ltx_dat`` and keeps
+both merge entries meanwhile. In the three-line stream of Set spread a partial
+line waited about 5 cycles from ready to take, a merge entry was held about 8
+cycles, a credit turned over in about 12, and the eight credits carried 0.66
+beat per cycle, which is exactly what two partial lines in three need at full
+rate. Host data then queues at the host, and in that run partial lines left
+their beat 162 to 244 ns after it at R = 100 to 150 ns, against 44 to 178 ns
+for the full lines. The queue does not drain while the data port runs at full
+rate, so it lengthens the life of every partial line, and with it the
+descriptor count and the lines in flight per set. Giving the partial lines the
+next turn outright was tried and is worse (28.1 B per core cycle at 100 ns),
+because the full lines then wait in round-robin order behind one another and
+the completions of their descriptors stall.
 
 Queue sizes
 -----------
@@ -962,7 +1051,7 @@ park table                              4 answers           cannot overflow (one
 merge queue (``lrx_dat`` buffer)        8 beats             host holds no credit
 retire table                            96 descriptors      cannot overflow (96 wait at most)
 in-flight tag compare                   2 tags              never (one per cycle)
-hold table                              4 lines             a new line whose set is full waits at
+hold table                              6 lines             a new line whose set is full waits at
                                                             the head of the line queue (slot 0 of
                                                             the front buffer)
 ======================================  ==================  =========================================
@@ -986,8 +1075,8 @@ but each descriptor lives about two round trips (about 547 ns). The limit of
 64 descriptors in flight held the rate to about 22 B per core cycle (22.46
 measured). With the limit at 96, about 90 descriptors are in flight, every
 shared line takes two ways, and some sets fill, so that new lines wait at the
-head of the line queue. The run measured 21.76 with the hold table of two lines
-and measures 22.37 with four. This case does not reach full rate. The workload run measures it as
+head of the line queue. The run measured 21.76 with the hold table of two lines,
+22.37 with four, and measures 22.79 with six. This case does not reach full rate. The workload run measures it as
 ``FIGURE packed128_bytes_per_core_cycle``, and it is listed as open in the
 design review.
 

@@ -5,7 +5,7 @@
 // Decide works from those registers into the link port registers and a write stage, and
 // the write stage updates the entries one cycle later. Select never issues an operation
 // of the set in compare, so the decision sees every earlier decision of its set. A new
-// line whose set is full moves to a hold table of two lines and is looked up again once a
+// line whose set is full moves to a hold table of six lines and is looked up again once a
 // way of its set is freed, and a ready line of that set is sent next.
 module line_tracker #(
     parameter TRACKER_WAYS = 4
@@ -114,8 +114,8 @@ module line_tracker #(
     localparam FLAGS = 14;
 
     // Held lines, and the order queue mark for a held line's beat (way 7 is no entry)
-    localparam HOLDS = 4;
-    localparam HOLD_BITS = 2;
+    localparam HOLDS = 6;
+    localparam HOLD_BITS = 3;
     localparam [2:0] MARK_WAY = 3'd7;
 
     // Set index from line address bits (byte address 11:6, reversed 17:12, 23:18)
