@@ -798,7 +798,8 @@ breaks one rule and must report the matching error.
        the descriptor life. Three-line descriptors with no gap reach 32.0 up
        to R = 255 ns. The retry choice of the hold table grows from four
        candidates to six on the path from select to the tag macro address,
-       which has not been timed. The two more entries cost about 190 flops.
+       which has not been timed. The two more entries cost about 210 flops
+       (record, set, slot, TXID, flags and order bits of each).
      - the directed stream at R = 100 to 220 ns, seeds 1 to 8 (to join the
        bench's rate runs), ``test=stride`` (mix streams), ``test=workload``
        (``FIGURE packed128_bytes_per_core_cycle``)
