@@ -975,7 +975,10 @@ following reasons.
   long as R is longer than the lead of the requests over the data, this lead
   makes no line leave earlier, because ``ltx_dat`` already carries a line every
   2 ns. The lines only wait for ``ltx_dat`` or for their host data instead of
-  their GNT.
+  their GNT. A smaller ``LOOKAHEAD`` saves that wait. In the directed run of
+  the example below, at R = 150 ns with the hold table of six, at most 68
+  descriptors waited with a limit of 8 lines, against 96 at the reset value
+  of 64.
 * While full and partial lines are mixed, the host data of partial lines waits
   at the host for ``lrx_dat`` credits (see Host data credits).
 * A line of the descriptor, or of an older one, may wait in the hold table for
