@@ -405,7 +405,9 @@ conditions, derived in the specification:
   about R / 2 ns lines, to avoid host data arriving ahead of the write data.
   The block makes lines faster than the write data comes, so the lookups reach
   ``LOOKAHEAD`` whenever descriptors are ahead. At the reset value of 64 this
-  matters for a host faster than about 128 ns.
+  matters for a host faster than about 128 ns. Below the round trip a lead
+  makes no line leave earlier, so a limit near the lower bound also keeps
+  fewer descriptors and lines in flight.
 
 Packed 128 B descriptors at an offset of 32 B inside a line share a line with
 each neighbour and reach only about 22 to 24 B per core cycle.
