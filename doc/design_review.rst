@@ -759,7 +759,12 @@ breaks one rule and must report the matching error.
        cycles, ``lrx_dat`` carried 0.33 beat per cycle with host data queued
        at the host in 83% of the cycles, and the slots filled (126 of 128).
        No set was full for long (12 lines found the hold table full in 4,000
-       cycles).
+       cycles). The bench gives these streams the least lead that full rate
+       needs, which assumes that a line leaves as soon as it is ready. From
+       its beat to its last ``ltx_dat`` beat a line took 252 ns on average,
+       which leaves no room in the 256 ns that 128 slots allow, so every
+       cycle spent waiting for ``ltx_dat`` or for host data costs a cycle of
+       the data port.
      - ``test=stride`` (mix streams), ``test=workload``, ``make model``
        (pipeline model with its hold table of one and two lines)
    * - R42 three-line descriptors with gaps
