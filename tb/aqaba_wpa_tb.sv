@@ -794,8 +794,7 @@ module aqaba_wpa_tb;
       rate = window_rate(first + 192, 384);
       $display("page stride %0d B: %0.2f bytes per core cycle", sizes[s], rate);
 
-      // Two-line packets are held below full rate by the 64 descriptors in flight
-      if (sizes[s] >= 256 && rate < 31.0)
+      if (rate < 31.0)
         bench_error($sformatf("page stride %0d B reaches %0.2f bytes per core cycle", sizes[s], rate));
       wait_idle();
     end
