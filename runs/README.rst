@@ -142,18 +142,19 @@ Records:
   buffers, one detailed routing pass and the full sign-off run.
 
 ``signoff.csv`` holds the sign-off figures of run 13, written by ``signoff run
---record`` on run 13's build (commit a507fc4), with the setup and hold slack of
-run 21 (``signoff run --record --only slack`` on run 21's build, flow of 9855297
-and RTL of cfdfe73), since those moved by more than 2% of the period, and with
-run 21's routing figures (``--record --only routing``), since the wire length
-moved by 4.6%; later sign-off runs are held to within 2% of them.
+--record`` on run 13's build (commit a507fc4), with run 21's routing figures
+(``--record --only routing``, flow of 9855297), the setup and hold slack of run
+24 (``signoff run --record --only slack`` on run 24's build, flow of 2229be7 and
+RTL of 17c5438), and the bench figures of commit c8f406d (``--record --only
+bench``), whose RTL gained the throughput changes of design review R39 to R42
+after run 24. Later sign-off runs are held to within 2% of them.
 
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
 and the worst path of run 1), ``run3_place_timing.txt``,
 ``run4_place_timing.txt``, ``run5_place_timing.txt`` and
 ``run7_place_timing.txt``, ``run8_place_timing.txt`` and
 ``run9_place_timing.txt``, ``run10_place_timing.txt`` and ``run11_place_timing.txt`` (timing per clock pair, and ``run14_place_timing.txt`` per capture clock, and from run 7 on the failing
-path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run13_signoff.txt`` and ``run13_path_classes.rst`` (run 13's sign-off), ``run19_signoff.txt``, ``run19_path_classes.rst`` and ``run19_place_timing.txt`` (run 19), ``run20_place_timing.txt`` (run 20), ``run21_signoff.txt``, ``run21_path_classes.rst`` and ``run21_route_timing.txt`` (run 21's sign-off, worst routed paths and global routing usage), ``run7_signoff.txt`` (the first full sign-off run),
+path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run13_signoff.txt`` and ``run13_path_classes.rst`` (run 13's sign-off), ``run19_signoff.txt``, ``run19_path_classes.rst`` and ``run19_place_timing.txt`` (run 19), ``run20_place_timing.txt`` (run 20), ``run21_signoff.txt``, ``run21_path_classes.rst`` and ``run21_route_timing.txt`` (run 21's sign-off, worst routed paths and global routing usage), ``run21_violations.png`` and ``.txt`` (run 21's router violations mapped), ``run24_signoff.txt``, ``run24_path_classes.rst``, ``run24_violations.png`` and ``.txt``, ``run24_wire_sources.txt`` and ``run24_route.png`` (run 24), ``run7_signoff.txt`` (the first full sign-off run),
 ``cts_study_clock.txt`` (clock reports of the tree trials), ``run7_clock.txt`` (insertion and skew after run 7's tree),
 ``run4_scan_shift.txt``, ``run4_divider_phase.txt`` and ``run7_scan_shift.txt``
 (own scripts on the netlists of runs 4 and 7), and the layout pictures
