@@ -225,5 +225,6 @@ What follows
 - Slew misses sit mostly on the clock gates' test and clock enables, whose nets
   span the gate copies; an ECO stage on the routed database is still to be
   written.
-- Not run: ``make views`` on run 24, and the path-class table with its reasons
-  for every row (the table here comes from the script as it stood at 2229be7).
+- Not run: ``make views`` on run 24. The path-class table
+  (``run24_path_classes.rst``) was written again after sign-off with the script
+  of fc08928, which gives every row its reason, on the same database.
