@@ -143,11 +143,10 @@ Records:
 
 ``signoff.csv`` holds the sign-off figures of run 13, written by ``signoff run
 --record`` on run 13's build (commit a507fc4), with run 21's routing figures
-(``--record --only routing``, flow of 9855297), the setup and hold slack of run
-24 (``signoff run --record --only slack`` on run 24's build, flow of 2229be7 and
-RTL of 17c5438), and the bench figures of commit c8f406d (``--record --only
-bench``), whose RTL gained the throughput changes of design review R39 to R42
-after run 24. Later sign-off runs are held to within 2% of them.
+(``--record --only routing``, flow of 9855297), and the setup and hold slack and
+the bench figures of run 24 (``signoff run --record --only slack`` and ``--only
+bench`` on run 24's build and RTL, flow of 2229be7 and RTL of 17c5438). Later
+sign-off runs are held to within 2% of them.
 
 Excerpts and pictures: ``trial_place_timing.txt`` (timing per clock pair
 and the worst path of run 1), ``run3_place_timing.txt``,

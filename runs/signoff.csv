@@ -1,16 +1,14 @@
 name,figure,value
-aqaba_wpa,bench_bytes_per_core_cycle,32
+aqaba_wpa,bench_bytes_per_core_cycle,31.767
 aqaba_wpa,bench_bytes_per_core_cycle_full_250,32
 aqaba_wpa,bench_bytes_per_core_cycle_full_255,32
-aqaba_wpa,bench_bytes_per_core_cycle_mix_250,32
-aqaba_wpa,bench_bytes_per_core_cycle_mix_255,32
-aqaba_wpa,bench_bytes_per_core_cycle_partial_250,32
-aqaba_wpa,bench_bytes_per_core_cycle_partial_255,32
+aqaba_wpa,bench_bytes_per_core_cycle_mix_250,30.682
+aqaba_wpa,bench_bytes_per_core_cycle_mix_255,30.913
+aqaba_wpa,bench_bytes_per_core_cycle_partial_250,27.793
+aqaba_wpa,bench_bytes_per_core_cycle_partial_255,27.307
 aqaba_wpa,bench_bytes_per_core_cycle_push_250,32
 aqaba_wpa,bench_bytes_per_core_cycle_push_255,32
-aqaba_wpa,bench_bytes_per_core_cycle_three_line_100,32
-aqaba_wpa,bench_bytes_per_core_cycle_three_line_140,32
-aqaba_wpa,bench_packed128_bytes_per_core_cycle,22.787
+aqaba_wpa,bench_packed128_bytes_per_core_cycle,21.306
 aqaba_wpa,bench_snoop_cycles,4
 aqaba_wpa,cell_area_um2,17064.8
 aqaba_wpa,core_area_um2,35283.6

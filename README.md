@@ -49,12 +49,12 @@ repair after placement, `clk_core` places at -2.5 ps (run 20) against -39.1 ps w
 (run 19). Two earlier RTL fixes of those paths (runs 12 and 14) and placement regions for
 the line queue and the front buffer (runs 15 and 18) were not kept. A third change
 registers the flush end's gather over all 256 entries (commit 12d9970), which was the worst
-routed setup path of run 21. Run 24's sign-off figures below are from that RTL. After run 24,
-the failing throughput goals gave the reason for four more changes (design review R39 to
-R42): a third line from the splitter while a descriptor has three or more left, 96
-descriptors waiting for their completion, the lrx_dat credit returned a cycle earlier, and a
-hold table of six lines. They have been through the bench, mutants, coverage and the reset
-seeds, but not yet through the flow, so no layout figure below comes from them.
+routed setup path of run 21. Run 24's sign-off figures below are from that RTL. Changes for the failing
+throughput goals (a third line from the splitter, 96 descriptors waiting for their
+completion, an earlier lrx_dat credit, a larger hold table) reach 32.0 on every rate stream
+of the bench but packed 128 B descriptors. They are not in this commit: together they raise
+the start utilization in the held outline from 51.9% to 56.0%, past the floorplan check's
+two points, so they wait for an area budget.
 
 The README's figures come from the commit and run named in each row; runs are
 recorded in runs/.
@@ -75,8 +75,8 @@ named. "Sign-off, run 24" is the full `signoff run` of `make signoff` on run
 | SLVT share of cells | 35% | 12.6% | run 24, scripts/clock_report.tcl |
 | static IR drop per rail | 3% | 1.63% VDD, 2.10% VSS | sign-off, run 24 |
 | snoop latency, uncontended | 5 core cycles | 4 | bench on 664ac24 (front buffer), test=latency |
-| sustained throughput | 32 B per core cycle | 32.0 in the workload run (workload seeds 1 to 8 all 32.0); streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix each 32.0 at the bench's seed (the mix falls short on 2 of 20 other seed figures, lowest 31.66, listed in signoff/pending); three-line writes at 100 / 140 ns 32.0 / 32.0; run 24's netlist predates these RTL changes and read 31.77, with partial lines 27.31 / 27.79 and the mix 30.91 / 30.68 | bench on c8f406d (`signoff run --record --only bench`), test=workload and test=stride; 31.77 in sign-off, run 24 |
-| packed 128 B descriptors at offset 32 | 32 B per core cycle | 22.79 with the hold table of six (21.31 in sign-off, run 24, on its older RTL) | bench on c8f406d, test=workload |
+| sustained throughput | 32 B per core cycle | 31.77 with the front buffer (workload; 31.68 before it, 31.83 before design review R38); streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines 32.0 / 32.0, pushes 32.0 / 32.0, partial lines 27.31 / 27.79, the mix 30.91 / 30.68; 31.96 for page-strided 256 B to 4 KB with no lead at 232 ns | sign-off, run 24 (test=workload, test=stride; RTL of 17c5438) |
+| packed 128 B descriptors at offset 32 | 32 B per core cycle | 21.31 (21.24 before the front buffer) | bench, RTL of 17c5438; sign-off, run 24 |
 | cells | about 50,000 in the plan (ceiling 100,000); the specification's Floorplan section corrects the plan to the frozen netlist | about 101,000 in sign-off's count of run 24's netlist (1.0101e5; 18,887 registers) | sign-off, run 24; specification, Floorplan |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
 | outline | 5:2, 52% start; die at most 36,600 um2 | 302.40 x 120.96 um die (36,578 um2), held from RTL freeze, 51.9% start, 59% routed | run 24, flow/check_floorplan.tcl; sign-off, run 24 |
