@@ -145,8 +145,31 @@ sent to 256 entries spread over the core (``done_hot``, ``answer_hot``,
 per-entry state gathered back to central logic (``phase``, ``parked``,
 ``kind``, ``leader``). For example each ``done_hot`` register drives its entry,
 its set's neighbours and the central OR of ``done_hot & entry_parked``, which
-pulls all 256 of them to the middle. The fix is in the RTL: encoded values
-broadcast and decoded beside each entry, and gathers whose long wires are few.
+pulls all 256 of them to the middle.
+
+A trial RTL (not landed) built the entries as 16 groups of 16, each with its own
+copies of the lookup's registers, decoding sets and transaction IDs beside its
+entries and selecting the looked-up flags inside the group. It is cycle-exact
+(every bench figure unchanged) and cut the bits exchanged between the tracker
+and its entry array from 9,897 to 1,740. Built through global routing on run
+24's flow, it met setup and hold there (+0.08 ps and +4.4 ps after the repair,
+against -0.45 and -0.90 ps), but the crossings barely moved:
+
+==========  ===================  ===================
+x (um)      run 24               trial
+==========  ===================  ===================
+140         4,526                4,464
+160         4,209                4,115
+180         4,431                4,270
+==========  ===================  ===================
+
+The groups of ways 2 and 3 sit west of the cut and the lookup logic east of it,
+so every broadcast into them and every gather out of them still crosses, and
+about 300 of the long nets at x = 160 um are clock gate enables: each entry's
+descriptor and slot registers sit beside their readers in the west and middle,
+and the gate copies there take each entry's enable across the core. Moving
+those fields into tables beside their readers, written by transaction ID, is
+the next step.
 
 The passes took 37, 40, 34, 30 and 18 minutes at 8 threads (2 hours 46 minutes
 with pin access, 44.7 GB at the peak), and the count fell faster than in run 21:
@@ -217,8 +240,11 @@ What follows
 
 - The route converges but needs more passes: the fifth took 18 minutes. The
   next run lifts the cap. The wires across the middle of the core are the
-  lasting cause: the tracker's one-hot vectors and gathers (above) are being
-  rebuilt as encoded broadcasts decoded beside the entries.
+  lasting cause (above).
+- The RTL changes for the failing throughput goals (a third splitter line, 96
+  descriptors waiting, an earlier lrx_dat credit, a larger hold table) raise the
+  start utilization in the held outline from 51.9% to 56.0% (CI on a clean
+  clone), past the floorplan check's two points, and are not in the RTL yet.
 - The clock trees are still over their limits after routing: clk_core by
   68 ps of insertion and 21 ps of skew, clk_dp by 34 ps of skew. The buffer
   macros' write clocks need a buffered path of their own from the clk_dp tree.
