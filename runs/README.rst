@@ -66,7 +66,9 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 26   1da961e  detailed placement  -0.15     -0.0001   n/a        n/a       n/a      throughput RTL with area recovery (RTL of dfc7a62), 53.4% start, 106,630 cells synthesized; -134.4 ps before repair
 26   1da961e  clock tree          +0.01     0         +3.26      n/a       n/a      clk_core tree of flow/clock_tree.tcl; 3,217 hold buffers
 26   1da961e  global route        -1.56     -0.003    +0.31      0         n/a      20,644; -73.8 / -20.8 ps before the repair there; clk_core 324.9 ps latest, 62.3 ps skew (global routing estimate)
-26   1da961e  detailed route      n/a       n/a       n/a        0         56,858   router violations after the second pass (run 24: 56,311), no pass cap; not finished at this commit
+26   4478824  detailed route      n/a       n/a       n/a        0         2,937    router violations after the twelfth pass (3 h 42 min at 10 threads under jemalloc, no pass cap; run 24 stopped at 12,893 after five); not finished at this commit
+26   b2da325  clock tree          +0.01     0         +3.26      n/a       n/a      trial on run 26's placement: four BUFx2 ahead of each clock mux's scan input (flow/post_cts.tcl); in shift the worst divided-clock path met hold (+12.4 ps FF) but the ``wdata_`` inputs missed it by 56.4 ps at SS; not kept
+26   b2da325  global route        -40.6     -2.149    +1.57      0         n/a      trial on run 26's tree: global routing with 85% of M2 and 90% of M4 and M6, 3.3% more wire, -102.5 ps before its repair; detailed routing not run; not kept
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -166,7 +168,7 @@ and the worst path of run 1), ``run3_place_timing.txt``,
 ``run4_place_timing.txt``, ``run5_place_timing.txt`` and
 ``run7_place_timing.txt``, ``run8_place_timing.txt`` and
 ``run9_place_timing.txt``, ``run10_place_timing.txt`` and ``run11_place_timing.txt`` (timing per clock pair, and ``run14_place_timing.txt`` per capture clock, and from run 7 on the failing
-path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run13_signoff.txt`` and ``run13_path_classes.rst`` (run 13's sign-off), ``run19_signoff.txt``, ``run19_path_classes.rst`` and ``run19_place_timing.txt`` (run 19), ``run20_place_timing.txt`` (run 20), ``run21_signoff.txt``, ``run21_path_classes.rst`` and ``run21_route_timing.txt`` (run 21's sign-off, worst routed paths and global routing usage), ``run21_violations.png`` and ``.txt`` (run 21's router violations mapped), ``run24_signoff.txt``, ``run24_path_classes.rst``, ``run24_violations.png`` and ``.txt``, ``run24_wire_sources.txt`` and ``run24_route.png`` (run 24), ``run7_signoff.txt`` (the first full sign-off run),
+path families), ``run10_signoff.txt`` and ``run10_path_classes.rst`` (run 10's sign-off), ``run13_signoff.txt`` and ``run13_path_classes.rst`` (run 13's sign-off), ``run19_signoff.txt``, ``run19_path_classes.rst`` and ``run19_place_timing.txt`` (run 19), ``run20_place_timing.txt`` (run 20), ``run21_signoff.txt``, ``run21_path_classes.rst`` and ``run21_route_timing.txt`` (run 21's sign-off, worst routed paths and global routing usage), ``run21_violations.png`` and ``.txt`` (run 21's router violations mapped), ``run24_signoff.txt``, ``run24_path_classes.rst``, ``run24_violations.png`` and ``.txt``, ``run24_wire_sources.txt`` and ``run24_route.png`` (run 24), ``run26_violations.png`` and ``.txt`` (run 26's router violations after its sixth pass), ``run7_signoff.txt`` (the first full sign-off run),
 ``cts_study_clock.txt`` (clock reports of the tree trials), ``run7_clock.txt`` (insertion and skew after run 7's tree),
 ``run4_scan_shift.txt``, ``run4_divider_phase.txt`` and ``run7_scan_shift.txt``
 (own scripts on the netlists of runs 4 and 7), and the layout pictures

@@ -95,25 +95,106 @@ At x = 220 um the long nets of the done and answer decodes fell from 306 to 219
 with R46, and the nets of 20 to 50 um rose from 1,234 to 1,573, with the
 third splitter lane and the new tables beside the lookup.
 
-Detailed routing so far
-=======================
+Shift mode hold at global routing
+=================================
 
-Detailed routing started on ``5_1_grt.odb`` at 8 threads without a pass cap.
-Its first two passes match run 24's almost exactly, so the RTL and tree changes
-have not given the router more room.
+Sign-off times shift with every register on clk_core through the clock muxes,
+and the flow repairs only func. OpenSTA on ``5_1_grt.odb`` with the global
+routing SPEF of each corner reads func hold at +3.9 ps (SS) and +0.1 ps (FF),
+but shift hold at -10.9 ps (SS) and -27.3 ps (FF) on 23 endpoints: the retire
+counter's lane registers and the tracker's arrival slots, fed from clk_dq and
+clk_dp registers. In func the divided clocks leave the muxes after their
+divider flops' clock-to-output (29 ps at FF); in shift the muxes pass clk_core
+from their scan inputs at once, so both divided trees arrive 33 ps earlier::
 
-=====  =================  =================  ===========
-pass   run 24             run 26             run 26 time
-=====  =================  =================  ===========
-0      117,533            117,524            33 min
-1      56,311             56,858             41 min
-=====  =================  =================  ===========
+    func   FF  u_clock_reset.dq_divider$_DFF_P_/QN   43.0   mux output  59.6 ps
+    shift  FF  u_clock_reset.u_clk_dq_mux.u_cell/Y                      26.5 ps
+    shift  FF  line_desc[12] -> lane_desc1[5]                 slack   -27.3 ps
 
-Run 26's router peaked at 43.9 GB in the second pass (run 24: 43.6 GB there,
-44.7 GB later).
+Two repairs were tried on this build and neither is in the flow:
+
+- Four BUFx2 ahead of each mux's scan input (``flow/post_cts.tcl``, the clock
+  tree stage run again from run 26's placement). The path above then met hold
+  in shift (+12.4 ps at FF, placement parasitics) and func stayed as it was
+  (+0.01 / +3.26 ps after the tree). But the ``wdata_`` inputs, which shift times
+  from clk_core's mean arrival, then missed hold at SS by 56.4 ps, since the
+  clk_dp registers now arrive 109 ps after that reference, and the locked
+  limits give shift no clk_dp of its own to count them from.
+- 33 ps more hold uncertainty from clk_dp and clk_dq to clk_core in the flow's
+  reading of func. That marks 707 endpoints at FF for repair, against the 23
+  that fail in shift, so it would add hold buffers where none are needed.
+
+The shift misses therefore stay listed; the next step is a repair in shift's
+own constraints at the ECO stage.
+
+Detailed routing
+================
+
+The first start of detailed routing (8 threads, the C library's allocator)
+ended with the session that started it, in its third pass. The route was
+started again from the same ``5_1_grt.odb``, at 10 threads and under jemalloc
+(``flow/flow.mk`` now does both for the drt and route targets). The router is
+deterministic here: the first two passes gave the same counts as before.
+
+=====  =================  =================  ============================
+pass   run 24             run 26             run 26 time (10 threads)
+=====  =================  =================  ============================
+0      117,533            117,524            26 min (33 min at 8 threads)
+1      56,311             56,858             31 min (41 min at 8 threads)
+2      55,774             56,663             29 min
+3      21,657             22,601             25 min
+4      12,893             15,454             15 min
+5      cap                11,218             12 min
+6                         9,129              11 min
+7                         8,046              10 min
+8                         6,910              12 min
+9                         5,942              15 min
+10                        4,205              14 min
+11                        2,937              16 min
+=====  =================  =================  ============================
+
+The count now falls by about 30% a pass, and the passes are getting longer
+again as the router rips up more around what is left.
+
+Memory is what jemalloc changes. With the C library the router held 38 GB at
+the end of the first pass and peaked at 43.9 GB in the second; under jemalloc
+it peaks at the same point within a batch of workers (37.9 and 39.0 GB) but
+falls back to 5.2 GB between batches and passes, and from the fifth pass on it
+stays under 14 GB, so the grid study below could run beside it.
+
+Where the violations are
+========================
+
+After the sixth pass (iteration 5) two thirds of the violations lie between
+x = 200 and 240 um, in the band where global routing carries the most
+horizontal wires (4,694 at x = 220 um). Run 24 had two groups, at x = 95 to
+140 um and 200 to 260 um; the middle group is nearly gone, the eastern one is
+denser (``run26_violations.png``, excerpt in ``run26_violations.txt``)::
+
+    VIOLATION_MAP run26_violations.png 1200x481, 11218 violations in 5_route_drc.rpt-5.rpt
+    within 0.45 um of an M5 power strap (68 straps, 21% of the core's width): 4736 (42%)
+    by 20 um band of x: 100:971 120:468 140:135 160:529 180:371 200:3023 220:4656 240:833
+    cell density: 0.45 in the 169 tiles of 2.7 um with 20 or more violations, 0.60 in the 3506 placed tiles with none
+
+As in run 24 the tiles with many violations are less dense than those with
+none, so the router is short of tracks for wires that pass through, not of
+room at the pins.
+
+Global routing with less capacity (trial, not kept)
+===================================================
+
+The flow gives global routing every track of M4 and M6 and 90% of M2, which
+is more than the detailed router can use in that band. Global routing of run
+26's tree with 85% of M2 and 90% of M4 and M6 (``flow/global_route.tcl``
+only, 4 threads, beside the router) removed its overflow in ten extra
+iterations, with 3.3% more wire (1,629,911 um against 1,578,005), and M2, M4
+and M6 at 61.2%, 53.3% and 43.7%. The detours cost setup: -102.5 ps before the
+repair and -40.6 ps after it (the flow's capacity: -73.8 and -1.56 ps), hold
++1.57 ps with 564 hold buffers. Its detailed routing has not run, because the
+router's first passes need about 40 GB and run 26's route held the machine.
 
 Not run yet
 ===========
 
-The rest of detailed routing, the ECO round, the final report, sign-off and
+The end of detailed routing, the ECO round, the final report, sign-off and
 the own scripts on the routed database.

@@ -33,11 +33,16 @@ in the RTL (53.4% start in the held outline), and the `clk_core` tree of
 flow/clock_tree.tcl. At global routing it reads -1.56 ps setup and +0.31 ps hold
 after the repair there, no overflow, and every clock within its insertion and
 skew limits (`clk_core` 324.9 ps and 62.3 ps at SS, estimated). Its detailed
-routing runs without a pass cap and is followed by an ECO round on the routed
-database (flow/eco.tcl). The router's first two passes left 117,524 and 56,858
-violations, as run 24's did (117,533 and 56,311), and neither the route nor the
-ECO round had finished when this commit was made, so none of run 26's figures
-is from routed wires yet.
+routing runs without a pass cap (10 threads, under jemalloc) and is followed by
+an ECO round on the routed database (flow/eco.tcl). The router's count falls as
+run 24's did at first (117,524 after the first pass, 22,601 after the fourth)
+and then below run 24's last count (12,893 when its cap stopped it after five
+passes): 11,218 after the sixth pass and 2,937 after the twelfth, 3 hours 42 minutes in, with two thirds of what is left at
+x = 200 to 240 um. It had not finished when this commit was made, so none of
+run 26's figures is from routed wires yet. In shift mode the flow leaves hold
+misses of up to 27 ps at FF between the divided clocks and `clk_core`, because
+the clock muxes skip the divider flops' clock-to-output there; runs/run26.rst
+gives the cause and the two repairs that were tried.
 
 Setup is repaired after detailed placement (flow/place_repair.tcl), after the
 tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
