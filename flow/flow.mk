@@ -100,7 +100,9 @@ $(FLOW_WORK)/drt.sum: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 # The router builds each batch of its workers at once and peaks near 40 GB. Under
 # jemalloc the memory falls back between batches (5.2 GB after run 26's first pass,
 # against 38 GB with the C library's allocator), so other jobs fit beside it, and
-# that pass gave the same 117,524 violations.
+# that pass gave the same 117,524 violations. The ECO round keeps the C library's
+# allocator: under jemalloc its global route of the changed nets crashed in
+# GlobalRouter::clear (signal 11, on run 24's routed database).
 ROUTER_ALLOCATOR = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 
 $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_WORK)/drt.sum
@@ -113,8 +115,7 @@ $(FLOW_WORK)/eco.sum: $(FLOW_RESULTS)/5_2_drt.odb FORCE
 	$(call content_sum,$(FLOW_RESULTS)/5_2_drt.odb $(ECO_HOOKS),"$$($(call settings_before,Finishing))" "$(FLOW_DONT_USE)")
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/eco.sum
-	test -n "$(ROUTER_ALLOCATOR)" || { echo "route: libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(ROUTER_ALLOCATOR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_INPUT=5_2_drt.odb ECO_OUTPUT=5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -105,9 +105,9 @@ Open items and their figures stand in `signoff/pending`.
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout, and rumur for `make model`
-(Debian package, which the target installs when it is missing). Detailed routing and the ECO
-round run OpenROAD with jemalloc (Debian package libjemalloc2), which gives freed memory back
-between the router's batches; the two targets stop when it is missing.
+(Debian package, which the target installs when it is missing). Detailed routing runs OpenROAD
+with jemalloc (Debian package libjemalloc2), which gives freed memory back between the
+router's batches; the target stops when it is missing.
 
 ## Test command
 
