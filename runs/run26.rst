@@ -151,16 +151,22 @@ pass   run 24             run 26             run 26 time (10 threads)
 9                         5,942              15 min
 10                        4,205              14 min
 11                        2,937              16 min
+12                        2,324              19 min
+13                        1,970              19 min
 =====  =================  =================  ============================
 
-The count now falls by about 30% a pass, and the passes are getting longer
-again as the router rips up more around what is left.
+From the tenth pass on the count fell by 30% a pass at first and then by only
+15%, while the passes grew longer again as the router ripped up more around
+what is left. At that pace the route needs more passes than the rest of the
+session could hold, and a route that ends with its session leaves nothing, so
+it was stopped 4 hours 38 minutes in, after the fourteenth pass, to give the
+machine to the global routing trial below. Run 26 has no routed database.
 
 Memory is what jemalloc changes. With the C library the router held 38 GB at
 the end of the first pass and peaked at 43.9 GB in the second; under jemalloc
 it peaks at the same point within a batch of workers (37.9 and 39.0 GB) but
 falls back to 5.2 GB between batches and passes, and from the fifth pass on it
-stays under 14 GB, so the grid study below could run beside it.
+stays under 14 GB, so the global routing trial below could run beside it.
 
 Where the violations are
 ========================
@@ -193,8 +199,25 @@ repair and -40.6 ps after it (the flow's capacity: -73.8 and -1.56 ps), hold
 +1.57 ps with 564 hold buffers. Its detailed routing has not run, because the
 router's first passes need about 40 GB and run 26's route held the machine.
 
+The ECO round on run 24's routed database
+=========================================
+
+Two findings from the ECO round (``flow/eco.tcl``) on run 24's
+``5_2_route.odb``, before run 26 has a routed database of its own:
+
+- Under jemalloc the round's global route of the changed nets crashed
+  (signal 11 in ``grt::GlobalRouter::clear``); with the C library's allocator
+  the same step routed its 143 nets in 21 s. The flow therefore uses jemalloc
+  for detailed routing only.
+- A round in shift for hold alone, with the same steps as the func round and
+  shift's constraints (a trial, not in the flow): the resizer's view of shift hold at FF went
+  from -24.8 ps on 34 endpoints to +5.0 ps with 74 hold buffers, and slow
+  hold from +26.4 to +28.3 ps. Its detailed routing (one pass, on run 24's
+  12,893 unfinished violations) was ended by the kernel at 40.5 GB beside run
+  26's router, so neither the round's route nor its sign-off effect is known.
+
 Not run yet
 ===========
 
-The end of detailed routing, the ECO round, the final report, sign-off and
-the own scripts on the routed database.
+Detailed routing to its end, the ECO round on run 26, the final report,
+sign-off and the own scripts on a routed database of run 26.

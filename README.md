@@ -33,16 +33,16 @@ in the RTL (53.4% start in the held outline), and the `clk_core` tree of
 flow/clock_tree.tcl. At global routing it reads -1.56 ps setup and +0.31 ps hold
 after the repair there, no overflow, and every clock within its insertion and
 skew limits (`clk_core` 324.9 ps and 62.3 ps at SS, estimated). Its detailed
-routing runs without a pass cap (10 threads, under jemalloc) and is followed by
-an ECO round on the routed database (flow/eco.tcl). The router's count falls as
-run 24's did at first (117,524 after the first pass, 22,601 after the fourth)
-and then below run 24's last count (12,893 when its cap stopped it after five
-passes): 11,218 after the sixth pass and 2,937 after the twelfth, 3 hours 42 minutes in, with two thirds of what is left at
-x = 200 to 240 um. It had not finished when this commit was made, so none of
-run 26's figures is from routed wires yet. In shift mode the flow leaves hold
-misses of up to 27 ps at FF between the divided clocks and `clk_core`, because
-the clock muxes skip the divider flops' clock-to-output there; runs/run26.rst
-gives the cause and the two repairs that were tried.
+routing ran without a pass cap (10 threads, under jemalloc). The router's count
+fell as run 24's did at first (117,524 after the first pass, 22,601 after the
+fourth) and then below run 24's last count (12,893 when its cap stopped it
+after five passes), to 1,970 after the fourteenth, with most of what was left
+at x = 200 to 240 um. By then it fell by only 15% a pass at 19 minutes a pass,
+so it was stopped after 4 hours 38 minutes, and run 26 has no routed database
+or routed figures. In shift mode the flow leaves hold misses of up to 27 ps at
+FF between the divided clocks and `clk_core`, because the clock muxes skip the
+divider flops' clock-to-output there; runs/run26.rst gives the cause and the
+repairs that were tried.
 
 Setup is repaired after detailed placement (flow/place_repair.tcl), after the
 tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
@@ -141,7 +141,8 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 stopping after its fifth pass (2 hours 46 minutes at 8 threads and 44.7 GB). The pass cap
 is now lifted, and the ECO round runs between detailed routing and the filler cells; its
 repair and global routing ran on run 24's routed database (20 minutes, 5.4 GB), its
-detailed routing has not run to its end yet. `views` ran on run 24 (34 minutes at 2
+detailed routing has not run to its end yet (a trial on run 24's unfinished route passed
+40 GB in its first pass and was ended for memory). `views` ran on run 24 (34 minutes at 2
 threads). Its Liberty models relate every port to `clk_core`, the `wdata_`, `desc_` and
 `cpl_` ports included, carry the sign-off derates and hold the wire to each output pin in
 the clock-to-output tables; doc/integration.rst gives the multicycles that the chip sets
