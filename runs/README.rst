@@ -68,7 +68,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 26   1da961e  global route        -1.56     -0.003    +0.31      0         n/a      20,644; -73.8 / -20.8 ps before the repair there; clk_core 324.9 ps latest, 62.3 ps skew (global routing estimate)
 26   4478824  detailed route      n/a       n/a       n/a        0         1,970    router violations after the fourteenth pass (no pass cap, 10 threads under jemalloc; run 24 stopped at 12,893 after five); falling 15% a pass at 19 min a pass, stopped after 4 h 38 min
 26   b2da325  clock tree          +0.01     0         +3.26      n/a       n/a      trial on run 26's placement: four BUFx2 ahead of each clock mux's scan input (flow/post_cts.tcl); in shift the worst divided-clock path met hold (+12.4 ps FF) but the ``wdata_`` inputs missed it by 56.4 ps at SS; not kept
-26   b2da325  global route        -40.6     -2.149    +1.57      0         n/a      trial on run 26's tree: global routing with 85% of M2 and 90% of M4 and M6, 3.3% more wire, -102.5 ps before its repair; detailed routing not run; not kept
+26   b2da325  global route        -40.6     -2.149    +1.57      0         38,857   trial on run 26's tree: global routing with 85% of M2 and 90% of M4 and M6, 3.3% more wire, -102.5 ps before its repair; router violations 102,162 and 38,857 after its first two passes (run 26: 117,524 and 56,858), then stopped
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's

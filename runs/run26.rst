@@ -186,8 +186,8 @@ As in run 24 the tiles with many violations are less dense than those with
 none, so the router is short of tracks for wires that pass through, not of
 room at the pins.
 
-Global routing with less capacity (trial, not kept)
-===================================================
+Global routing with less capacity (trial, not yet in the flow)
+==============================================================
 
 The flow gives global routing every track of M4 and M6 and 90% of M2, which
 is more than the detailed router can use in that band. Global routing of run
@@ -196,8 +196,24 @@ only, 4 threads, beside the router) removed its overflow in ten extra
 iterations, with 3.3% more wire (1,629,911 um against 1,578,005), and M2, M4
 and M6 at 61.2%, 53.3% and 43.7%. The detours cost setup: -102.5 ps before the
 repair and -40.6 ps after it (the flow's capacity: -73.8 and -1.56 ps), hold
-+1.57 ps with 564 hold buffers. Its detailed routing has not run, because the
-router's first passes need about 40 GB and run 26's route held the machine.
++1.57 ps with 564 hold buffers. Once run 26's route was stopped, its detailed
+routing ran from this global route at 14 threads under jemalloc:
+
+=====  =================  =====================
+pass   run 26             less capacity (trial)
+=====  =================  =====================
+0      117,524            102,162 (18 min)
+1      56,858             38,857 (22 min)
+=====  =================  =====================
+
+The first pass has 13% fewer violations and the second 32% fewer, the first
+pass's drop mostly on M4 and M6, whose share global routing now holds back (M4 shorts 4,455 to 2,554, M6 shorts
+1,147 to 599, M2 shorts 16,325 to 13,342). Its peak memory was 39.1 GB at 14
+threads against 39.0 at 10, so the router's memory does not grow with its
+threads. The trial was stopped after its second pass, ahead of this commit, so whether it
+converges sooner, and what its detours cost in setup once routed, is not
+known. The 40.6 ps that it gives up at global routing would have to come
+back in the repairs.
 
 The ECO round on run 24's routed database
 =========================================

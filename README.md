@@ -39,7 +39,9 @@ fourth) and then below run 24's last count (12,893 when its cap stopped it
 after five passes), to 1,970 after the fourteenth, with most of what was left
 at x = 200 to 240 um. By then it fell by only 15% a pass at 19 minutes a pass,
 so it was stopped after 4 hours 38 minutes, and run 26 has no routed database
-or routed figures. In shift mode the flow leaves hold misses of up to 27 ps at
+or routed figures. A trial that gives global routing 85% of M2 and 90% of M4 and
+M6 cut the router's first two passes to 102,162 and 38,857 violations on the
+same tree, at 40.6 ps of setup after the global routing repair. In shift mode the flow leaves hold misses of up to 27 ps at
 FF between the divided clocks and `clk_core`, because the clock muxes skip the
 divider flops' clock-to-output there; runs/run26.rst gives the cause and the
 repairs that were tried.
