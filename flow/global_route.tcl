@@ -16,3 +16,13 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# Tracker way 0 below the gap between the buffer row and the tag macros
+# The gathers of way 0's entries sit here (251 OA22x2 among 1,391 cells at x = 222
+# to 246 um, y = 70 to 83 um). Their pins are dense though the cells are not, and
+# global routing counts the tracks as free. In run 30, 593 of the 744 violations
+# left after the eleventh detailed routing pass lay at x = 220 to 240 um, nearly
+# all in this box, so through traffic is sent round it.
+set_global_routing_region_adjustment {222 66 248 84} -layer M2 -adjustment 0.45
+set_global_routing_region_adjustment {222 66 248 84} -layer M3 -adjustment 0.35
+set_global_routing_region_adjustment {222 66 248 84} -layer M4 -adjustment 0.35
