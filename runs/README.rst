@@ -74,6 +74,8 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 28   bead2e8  global route        -122.4    -30.7     +1.92      0         n/a      capacity held back as in run 27, -112.3 / -32.0 ps before the repair there; each incremental reroute of the repaired nets cost 65 to 87 ps; 694 hold buffers
 28   bead2e8  detailed route      n/a       n/a       n/a        0         1        100,376 after pass 0, 23 after pass 15, 1 from pass 21 on (an M3 spacing to a VDD shape); stopped during pass 51, 2 h 50 min in (runs/run28.rst)
 29   ed07783  global route        +0.43     0         +0.08      0         n/a      run 28's tree again with resistance-aware layer assignment (ENABLE_RESISTANCE_AWARE, 1 thread): -27.4 / -12.4 ps before the repair there, 423 hold buffers, 1,627,319 um, M7 11.5%; the same database with -critical_nets_percentage 10 added (runs/run28.rst)
+30   719fc6a  detailed route      n/a       n/a       n/a        0         67       run 29's global route, 14 threads under jemalloc, pass cap 50: 95,454 after pass 0, 744 after pass 10, 128 after pass 20, 67 after pass 22, nearly all in one box of the tracker's way 0 gathers (x = 222 to 248 um); pass 23 took 55 min for no gain; stopped during pass 24, 4 h 34 min in (runs/run30.rst)
+31   5ddc6fa  global route        +0.22     0         +0.08      0         n/a      run 28's tree with 45% of M2 and 35% of M3 and M4 held back in that box alone, -30.1 / -17.2 ps before the repair there, 443 hold buffers, 1,646,756 um, 310 nets through the box (402); not routed in detail yet (runs/run30.rst)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -143,6 +145,10 @@ Records:
 
 - ``run26.rst``: run 26, the throughput RTL with the area recovered from the
   rest of the RTL, and the designed clk_core tree, up to global routing.
+
+- ``run30.rst``: run 30, detailed routing from the resistance-aware global
+  route, the box of the tracker's way 0 where it slowed (``run30_violations.png``
+  and ``.txt``), and a global route with less capacity in that box (run 31).
 
 - ``run28.rst``: run 28, the clock trunk at minimum width, global routing and
   its repair with capacity held back, and detailed routing down to one

@@ -53,6 +53,20 @@ clocks and `clk_core`, because the clock muxes skip the divider flops'
 clock-to-output there (runs/run26.rst). The ECO round (flow/eco.tcl) now runs
 once in func and once in shift for hold. Sign-off has not yet judged run 28.
 
+Run 30 (runs/run30.rst) routes run 29's global route in detail, with the router
+capped at 50 passes. It cleared about as much as run 28 in its first three
+passes but then fell more slowly: 744 violations after pass 10 and 67 after pass
+22, against 244 and 1. From pass 10 on nearly all of them lie in one box at
+x = 222 to 248 um, y = 66 to 84 um, where the gathers of the tracker's way 0 sit
+below the gap between the buffer macros and the tag macros. Passes 22 and 23
+took 12 and 55 minutes, mostly with one thread busy, and pass 23 removed
+nothing. The route was stopped in pass 24 with 67 violations, so run 30 has no
+routed database.
+Global routing now holds back more capacity in that box alone
+(flow/global_route.tcl). On run 28's tree (run 31) it holds timing (+0.22 ps
+setup, +0.08 ps hold after the repair there) and sends 92 through nets round
+the box, and it is the start of the next detailed routing.
+
 Setup is repaired after detailed placement (flow/place_repair.tcl), after the
 tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
 Run 26 places at -0.15 ps, reads +0.01 ps after the tree, and -1.56 ps setup and
@@ -147,9 +161,10 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
 `make route`, `finish` and `signoff` ran to their end on run 24, with detailed routing
-stopping after its fifth pass (2 hours 46 minutes at 8 threads and 44.7 GB). The pass cap
-is now lifted. Run 28's detailed routing (14 threads) was down to one violation after
-22 passes, about 2 hours after it started, with a peak of 40.3 GB. The ECO round runs
+stopping after its fifth pass (2 hours 46 minutes at 8 threads and 44.7 GB). The router
+now stops at the latest after pass 50 of its own 64 (flow/config.mk). Run 28's detailed
+routing (14 threads) was down to one violation after 22 passes, about 2 hours after it
+started, with a peak of 40.3 GB; run 30's had 67 left after 23 passes (3 h 44 min). The ECO round runs
 between detailed routing and the filler cells; its
 repair and global routing ran on run 24's routed database (20 minutes, 5.4 GB), its
 detailed routing has not run to its end yet (a trial on run 24's unfinished route passed
