@@ -151,7 +151,11 @@ and flops that drive it, its clock paths from the ``clk_core`` pin and its
 paths to the output pins (270 instances), while the rest of the block runs
 without delays. Icarus does not run the SDF's timing checks, so setup and hold
 of these paths are shown by the path-class table. Every trial of the 48 passed,
-and the restart edge did not move with the delays.
+and the restart edge did not move with the delays. The trials change the pins
+half a cycle after a core edge. At any phase, for a 4-cycle pulse the dividers
+restart at the 20th core edge after the last edge that samples the pin low,
+which is 19 to 20 core cycles after the pins rise (one less from a random start
+state).
 
 =======================  ======  ==========================  ================================  =====================
 netlist and delays       trials  pins high to restart edge   restart edge to mux outputs       run

@@ -67,7 +67,9 @@ port                        ready or valid is 0 while
 ==========================  ========================================================================
 ``desc_ready``              the dq domain is halted or in reset, the splitter's queue (8 write
                             descriptors) is full, 96 descriptors are waiting for their completion
-                            to be transferred, or the queue of CFG_RD values (4) is nearly full
+                            to be transferred, or the queue of CFG_RD values (4) could not take
+                            the descriptors in the port register and at this edge (with
+                            ``cpl_ready`` held low, five CFG_RD are taken)
 ``wdata_ready``             the dp domain is halted or in reset, or no buffer slot is sure to be
                             free for the next beat
 ``cpl_valid``               the dq domain is halted or in reset, or no completion is released
@@ -361,8 +363,9 @@ credits are still returned.
   overtake that GNT.
 * At most one snoop per line is outstanding, and at most 4 in all (credits).
   Each is answered exactly once.
-* While its snoop of a line is outstanding, the host may hold back an ownership
-  request or EVICT for that line, but it takes a PUSH request for it.
+* While its snoop of a line is outstanding, the host holds back every ownership
+  request for that line until the answer has arrived, and may hold back an
+  EVICT for it, but it takes a PUSH request for it.
 * After RSP_I or RSP_I_WB the host takes the block to hold no ownership of that
   line. A GNT for a request that was outstanding when the block answered is
   given back by the block with EVICT, once that GNT and its data have arrived.
@@ -516,8 +519,10 @@ host memory.
        (three core cycles after the beat's transfer) is dropped, and the
        line sends EVICT and asks again. Order free.
    * - Same set full
-     - The line, and every line after it, waits. Snoops, responses and the lines
-       already in the tracker go on. Only the timing changes.
+     - The line waits in the hold table of six lines, and every later line of
+       its set waits behind it. Lines of other sets go on. While the hold table
+       is full, the line and every line after it wait. Snoops, responses and
+       the lines already in the tracker go on. Only the timing changes.
    * - Configuration against writes
      - A CFG_WR to LOOKAHEAD applies to every lookup a few core cycles after
        its transfer, including lines of older descriptors not yet looked up. It

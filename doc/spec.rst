@@ -709,8 +709,8 @@ because the dp side can write it again no earlier than two core cycles later.
 From the edge at which the GNT (or, for RD_OWN_DATA, the last host beat) is
 taken into its port register, beat 1 of an owned line whose data is in the
 buffer enters the ``ltx_dat`` port register 6 edges later. A push whose data
-is in the buffer at lookup has its first beat in that register 6 edges after
-the decision, since the entry is written one cycle after the decision.
+is in the buffer at lookup has its first beat in that register 5 edges after
+its PUSH request enters the ``ltx_req`` port register.
 
 The merge queue holds host data beats of RD_OWN_DATA lines. It is the
 ``lrx_dat`` receive buffer, eight 256-bit entries, one per credit. A beat stays
@@ -1159,7 +1159,7 @@ shift   clk_core 10 ns on every flop                ``scan_mode`` 1, ``scan_en``
 
 Setup uncertainty is 30, 60 and 120 ps on the three clocks and hold uncertainty
 8 ps, with 5% OCV (the requirements, Clocks and modes). Every flop is a scan
-flop, the dividers' and synchronizers' own included. The flow stitches 32
+flop, the dividers' and synchronizers' own included. The flow stitches 40
 chains by location, with at most 600 flops each, and no chain mixes functional
 clock domains. Clock gates (``clock_gate``) take ``scan_en`` on their test
 enable. They gate the wide registers that load only on a transfer, such as the
@@ -1180,11 +1180,12 @@ dq to core            line records (two lanes and a third-line    the dq registe
                                                                   cycle (enable ``dq_first``)
 dp to core            ``arrive_valid``, ``arrive_slot``,          as above with ``dp_first``, one report per
                       ``arrive_full``                             dp cycle
-core to dq            ``line_room``, ``retire_count``,            the core register is written only at
-                      ``stat_inflight``, ``stat_reissues``,       core edges that are dq edges and held for
-                      ``stat_fallbacks``                          the dq cycle
-core to dp            ``release_valid[1:0]``, ``release_slot0``,  the same at dp edges, up to two slots per
-                      ``release_slot1``                           dp cycle
+core to dq            ``line_room``, ``retire_count``,            levels and counts written at any core
+                      ``stat_inflight``, ``stat_reissues``,       edge, taken at the next ``clk_dq`` edge,
+                      ``stat_fallbacks``                          so one core period is the requirement
+core to dp            ``release_valid[1:0]``, ``release_slot0``,  the core register is written only at core
+                      ``release_slot1``                           edges that are dp edges and held for the
+                                                                  dp cycle, up to two slots per dp cycle
 core to dp and dq     reset and halt requests                     level signals from core registers, each
                                                                   taken by one flop in its domain
 dp to core (macro)    buffer contents                             written at a dp edge, read no earlier than
@@ -1245,7 +1246,7 @@ two halves are the same wire length from the root. The columns are not equally
 full: the west one holds the tracker's entries (1,076 leaves and gates under
 64 branches) and gets eight column drivers, the others two to four. The root,
 trunk, center, half and column nets carry a non-default rule of twice the
-width and spacing, which halves their resistance once routed.
+spacing at the minimum width, which lowers their coupling.
 
 Before the tree is built, the block is prepared as follows (``flow/pre_cts.tcl``):
 
@@ -1425,8 +1426,14 @@ and ``wdata_ready`` fall at the first edge of the domain's clock that sees the
 halt. A transfer taken at that edge is lost. Ready rises again one cycle of the
 domain's clock after the domain has left reset. ``cpl_queue`` releases nothing
 while halted, so ``cpl_valid`` is 0 over the same span. On ``rst_core_n`` the
-transport ports can still take transfers until the halt arrives, up to 8 core
-cycles after the pin falls, and those are lost with everything else.
+transport ports can still take transfers until the halt arrives, and those are
+lost with everything else. The halt takes two synchronizer edges, the
+sequencer's halt register, up to one cycle of the port's clock and the ready
+register, so in silicon ``desc_ready`` can stay open up to about 11 core cycles
+after the pin falls and ``wdata_ready`` up to about 7. RTL simulation shows one
+core cycle less, because there a divided-clock register takes a core register's
+value at the shared edge, while in silicon it takes it at the next edge of its
+own clock (the crossing is timed with hold on the shared edge).
 
 The core-domain counters (``INFLIGHT``, ``REISSUES``, ``FALLBACKS``) are reset
 by ``rst_core_n`` only, and ``LOOKAHEAD`` by any reset of the dq domain.
