@@ -193,8 +193,9 @@ foreach pin [dict values $clock_pins] {
 # Latency is the late arrival of the rising edge at each register clock pin, from
 # the clk_core port and with the constraints' derates, so for the divided clocks it
 # includes the divider flop and the clock mux. All three clocks rise at time 0.
-# The divider flops and their lockup latches are tapped at the root on purpose and
-# count for insertion only. Their data paths (the next state from the phase flops,
+# Skew is judged over every sink. The divider flops and their lockup latches are
+# tapped at the root on purpose, so the skew of the tree below the root is also
+# printed without them. Their data paths (the next state from the phase flops,
 # and the latch in shift) are timed with this offset like any other path.
 foreach name {clk_core clk_dp clk_dq} {
   set pins [dict get $sinks $name]
@@ -226,9 +227,11 @@ foreach name {clk_core clk_dp clk_dq} {
   if {[llength $root_taps]} {
     puts [format "%-3s %-8s %5d divider flops at the root, %.1f to %.1f ps" $corner $name \
       [llength $root_taps] [lindex [lsort -real $root_taps] 0] [lindex [lsort -real $root_taps] end]]
+    puts [format "%-3s %-8s skew without the root taps %.1f ps" $corner $name \
+      [expr {[lindex $balanced end] - [lindex $balanced 0]}]]
   }
   judge "$name insertion (max)" $high [dict get $insertion_limit $name] ps
-  judge "$name skew" [expr {[lindex $balanced end] - [lindex $balanced 0]}] $skew_limit ps
+  judge "$name skew" [expr {$high - [lindex $latencies 0]}] $skew_limit ps
 }
 
 # SLVT share
