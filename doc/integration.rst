@@ -484,8 +484,9 @@ SPEF                                -62 ps at the ``lrx_`` and ``scan_in`` input
                                     in shift FF
 setup at the ``ltx_`` inputs with   -28 ps at SS                                     run 24, path classes
 the flow's SPEF
-clk_core insertion and skew         418.1 ps against 350 and 101.1 ps against 80     run 24
-                                    at SS, skew 89.5 ps at FF
+clk_core insertion and skew         418.1 ps against 350, skew 399.9 ps over every   run 24
+                                    sink against 80 (101.1 ps without the divider
+                                    flops and latch) at SS, 306.3 ps (89.5) at FF
 clk_dp skew                         114.2 ps at SS and 102.2 ps at FF, against 80    run 24
 clk_core tree                       3 registers driven with no tree between, 6       run 24
                                     clock pins over 60 ps of slew at TT

@@ -1266,10 +1266,19 @@ Before the tree is built, the block is prepared as follows (``flow/pre_cts.tcl``
   the tag macros' write clocks) each get a ``BUFx16f`` in the macro channel
   beside the pin, at the leaf level of the tree.
 
-The divider flops sit about 28 ps after the pin at SS. They count for
-insertion but not for skew. Their next state comes from copies of them in the
-core domain, a path timed with this offset like any other, and their outputs
-drive only the clock muxes and, in shift, the lockup latches.
+The divider flops sit about 28 ps after the pin at SS. Their next state comes
+from copies of them in the core domain, a path timed with this offset like any
+other, and their outputs drive only the clock muxes and, in shift, the lockup
+latches. They and the lockup latch are ``clk_core`` sinks, so ``clk_core``
+misses its 80 ps of skew by about the depth of the tree below the root. This
+cannot be balanced out. Each divided clock spends about 355 ps from the
+divider flop's clock pin to its latest register (run 26 at global routing:
+``clk_dp`` 382.6 ps latest, divider flops at about 28 ps), so the divided
+clocks' 420 ps limit holds only while the divider flops are clocked within
+about 65 ps of the pin, while the other 15,500 ``clk_core`` sinks arrive from
+about 263 ps on (run 26: 324.9 ps latest, 62.3 ps skew among them).
+``scripts/clock_report.tcl`` judges skew over every sink and prints the skew
+without the root taps beside it.
 
 A gate copy and a leaf buffer drive about the same load, so gated and free
 registers arrive together without delay cells. Each divided tree is built from
@@ -1318,8 +1327,8 @@ Measured trees
 
 ``scripts/clock_report.tcl`` on run 24's placement, clock tree stage rebuilt
 (``make cts THREADS=2`` on a copy of run 24's build), clock wires on M5. The
-dividers and the latch count for insertion only. Setup and hold are the tree
-stage's own report after its repair.
+skew figures in this table and the next leave out the dividers and the latch.
+Setup and hold are the tree stage's own report after its repair.
 
 =====================================  =====================  =====================
 figure                                 run 24 (2229be7)       this tree (028bf2e)

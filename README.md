@@ -31,8 +31,9 @@ grid broke the 3% IR drop limit (4.00% and 6.30%). Run 26 (runs/run26.rst) is
 this commit's RTL: the throughput changes with the area they save elsewhere
 in the RTL (53.4% start in the held outline), and the `clk_core` tree of
 flow/clock_tree.tcl. At global routing it reads -1.56 ps setup and +0.31 ps hold
-after the repair there, and every clock within its insertion and skew limits
-(`clk_core` 324.9 ps and 62.3 ps at SS, estimated). Its detailed routing, without
+after the repair there, and every clock within its insertion limit and, leaving
+out the divider flops and lockup latch at the root of `clk_core`, within its skew
+limit (`clk_core` 324.9 ps and 62.3 ps at SS, estimated). Its detailed routing, without
 a pass cap, fell to 1,970 violations after 14 passes and was stopped after
 4 hours 38 minutes, with most of what was left at x = 200 to 240 um.
 
@@ -108,7 +109,7 @@ named. "Sign-off, run 24" is the full `signoff run` of `make signoff` on run
 | setup, func, SS | no negative slack | -136.6 ps with extracted parasitics after five routing passes (1,187 endpoints, TNS -46.5 ns); -3.8 ps placed, -0.8 ps after the tree, -0.45 ps at global routing after the repair there; every crossing meets setup | sign-off, run 24; run 24 placed, after the tree and at global routing |
 | hold, func, FF | no negative slack | -11.2 ps (30 endpoints), the worst a scan link between tracker entries; -0.9 ps at global routing | sign-off, run 24 |
 | setup and hold, shift | no negative slack | setup met, hold -31.7 ps at FF (571 endpoints) and -8.4 ps at TT (58) | sign-off, run 24 |
-| skew within each clock | 80 ps | clk_core 101.1 ps, clk_dp 114.2 ps, clk_dq 50.5 ps at SS (routed, SPEF); run 26 at global routing (estimate): 62.3 / 68.0 / 41.3 ps | run 24 and run 26, scripts/clock_report.tcl |
+| skew within each clock | 80 ps | clk_core 399.9 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 101.1 ps without the two divider flops and the lockup latch at the root (18.2 to 18.4 ps); clk_dp 114.2 ps, clk_dq 50.5 ps at SS (routed, SPEF); run 26 at global routing (estimate), without the root taps: 62.3 / 68.0 / 41.3 ps | run 24 and run 26, scripts/clock_report.tcl |
 | insertion delay | 350 ps clk_core, 420 ps divided | 418.1 ps clk_core, 417.4 ps clk_dp, 401.1 ps clk_dq at SS (routed); run 26 at global routing (estimate): 324.9 / 382.6 / 331.7 ps | run 24 and run 26, scripts/clock_report.tcl |
 | SLVT share of cells | 35% | 12.6% | run 24, scripts/clock_report.tcl |
 | static IR drop per rail | 3% | 1.63% VDD, 2.10% VSS | sign-off, run 24 |
