@@ -171,7 +171,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set macros [concat {*}[lmap master [dict keys $macros] {get_cells * -filter "ref_name == $master"}]]
 set clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name $pin] $pin
 }
 if {$macros ne ""} {
@@ -225,7 +225,7 @@ foreach name {clk_core clk_dp clk_dq} {
   puts [format "%-3s %-8s %5d sinks, insertion min %.1f mean %.1f max %.1f ps" $corner $name \
     [llength $balanced] [lindex $balanced 0] $mean [lindex $balanced end]]
   if {[llength $root_taps]} {
-    puts [format "%-3s %-8s %5d divider flops at the root, %.1f to %.1f ps" $corner $name \
+    puts [format "%-3s %-8s %5d divider flops and lockup latches at the root, %.1f to %.1f ps" $corner $name \
       [llength $root_taps] [lindex [lsort -real $root_taps] 0] [lindex [lsort -real $root_taps] end]]
     puts [format "%-3s %-8s skew without the root taps %.1f ps" $corner $name \
       [expr {[lindex $balanced end] - [lindex $balanced 0]}]]
