@@ -457,6 +457,11 @@ then flushes the tracker, and the host sees only ordinary messages:
 * a line that had started to leave sends both beats as usual,
 * no TXID is used again before every message due to it has arrived.
 
+A line has started to leave if its first beat is in the ``ltx_dat`` port
+register no later than 16 core edges after the first edge that samples
+``rst_dp_n`` or ``rst_dq_n`` low. No other owned line leaves, so no beat of a
+line follows an RSP_I for it.
+
 The transport engine must treat every descriptor whose completion it has not
 received as lost, with its write data. After the reset the first beat belongs to
 the first line of the first descriptor accepted after the reset. Every port

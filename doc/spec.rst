@@ -750,7 +750,8 @@ registers, which hold the last line taken as a one-hot group and member. A line
 that becomes ready is in the pick register one cycle later.
 
 The data scheduler's take is the pick register's valid ANDed with one flop,
-which is set while no second half is due and an ``ltx_dat`` credit is left. It
+which is set while no second half is due and an ``ltx_dat`` credit is left,
+except in the first cycle of a flush (see Flush). It
 reaches every tracker entry, and in the picker it only loads the position
 registers. The taken line is not masked out of the search in its own cycle,
 because the scheduler never takes in two consecutive cycles. For example, a
@@ -1517,7 +1518,12 @@ push line, request sent, not yet leaving          both PUSH_DATA beats with all 
 
 Snoops are answered by the normal rules during the flush, except that no line
 becomes ready to leave, so a snoop that hits an owned line not yet taken by the
-data scheduler is a conflict and is answered RSP_I at once. The flush ends when
+data scheduler is a conflict and is answered RSP_I at once. The pick register
+is loaded in the cycle before ``flush`` rises and can still offer an owned line,
+so the data scheduler takes no line in the first flush cycle (from n + 12).
+An owned line leaves during the flush only if it was taken by the cycle from
+n + 11, with its first beat in the ``ltx_dat`` port register at n + 14 at the
+latest, and no beat of a line follows an RSP_I for it. The flush ends when
 the tracker, the park table, the lookup pipeline, the merge queue, the line
 queue and the front buffer are empty, which sets ``flush_done``. It takes about
 two round trips at most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.

@@ -446,6 +446,7 @@ module aqaba_wpa #(
         .rst            (core_rst),
         .scan_en        (scan_en),
         .flush          (flush),
+        .flush_next     (flush_next),
         .dp_last        (dp_last),
         .req_valid      (req_valid),
         .req_load       (req_load),

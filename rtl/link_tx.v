@@ -8,6 +8,7 @@ module link_tx (
     input  wire         rst,
     input  wire         scan_en,
     input  wire         flush,
+    input  wire         flush_next,
     input  wire         dp_last,
 
     input  wire         req_valid,
@@ -142,6 +143,10 @@ module link_tx (
     // scheduler's side of it is one flop. credit_left is dat_credits != 0, and take_open
     // is credit_left with no second half due. take_open is never set in the cycle after
     // a take, because the pick search does not mask the line it has just given.
+    // Nor is it set in the first flush cycle. The pick register was loaded before the
+    // flush and can offer an owned line, which must stay, because a snoop decided in that
+    // cycle answers the line RSP_I as a flush conflict.
+    wire flush_start = flush_next && !flush;
     wire second_go = second_due && credit_left;
     wire second_next = pick_take || (second_due && !second_go);
     wire dat_spend = pick_take || second_go;
@@ -172,7 +177,7 @@ module link_tx (
         end else begin
             dat_credits <= dat_next;
             credit_left <= dat_next != 6'd0;
-            take_open <= !second_next && dat_next != 6'd0;
+            take_open <= !second_next && dat_next != 6'd0 && !flush_start;
             second_due <= second_next;
             read_valid <= pick_take || second_go;
             rd_en <= pick_take ? !take_zero : second_go && !read_zero;
