@@ -449,7 +449,8 @@ every transaction. A transport-side reset keeps the link running. The block
 then flushes the tracker, and the host sees only ordinary messages:
 
 * a line with a snoop waiting gets its answer, RSP_I if the line had not
-  started to leave, RSP_I_WB after its second beat if it had,
+  started to leave, RSP_I_WB after its second beat if it had, and the RSP_I
+  needs an ``ltx_rsp`` credit only,
 * an owned line, and a stale GNT, is given back with EVICT once every GNT and
   data beat due to it has arrived,
 * a PUSH whose request has left gets both PUSH_DATA beats with all data and

@@ -266,9 +266,13 @@ line in ``ISSUE``: a reissue after a conflict, the request of a line leaving
 ``WAIT``, an EVICT, the request after a CMP, and a fallback PUSH request. The
 link credit for the message is reserved in select, counting the operations
 already in compare and decide, so an operation that will send a message is
-selected only while a credit is free for it. The ``ltx_req`` credit counter
-takes a request's credit one cycle after the request enters its port register,
-so select also counts a request in that register. A new line is also held back
+selected only while a credit is free for it. During a flush a line action is
+selected without a request credit as well, because giving up a ready line sends
+no request, and the parked snoop that it answers must not wait for one. A line
+action that then needs a request but holds no credit is dropped in decide, and
+the service picker offers its line again. The ``ltx_req`` credit counter takes
+a request's credit one cycle after the request enters its port register, so
+select also counts a request in that register. A new line is also held back
 while the lookahead limit is reached. Select never takes an operation whose set
 is the set of the operation in compare (see Same-set spacing below). Such an
 operation waits, and the next one in priority order can go instead. At the end
@@ -284,7 +288,8 @@ qualified alone: the line action when its set is not in compare, the held line
 when it is awake and no held line is in compare or decide. The set sent to the
 macros and the line record are chosen by these terms and not by the full
 priority chain. They agree with it whenever their operation is taken, because
-every candidate after the snoop needs the same request credit, and in a cycle
+every candidate after the snoop needs the same request credit (in a flush, when
+a line action can go without it, no held or new line is taken), and in a cycle
 that starts nothing the address does not matter. Only the operation's valid
 and kind wait for the whole chain. Compare registers the snoop address and the
 line record in every cycle and takes one of them by its operation's kind. The
@@ -1503,9 +1508,10 @@ with no EVICT due
                                                   EVICT and CMP, then freed
 ``READY``, owned, no snoop parked                 host data purged from the merge queue, then
                                                   EVICT and CMP, then freed
-``READY``, owned, snoop parked                    host data purged, the snoop answered RSP_I,
-                                                  and the line freed, since the answer gives
-                                                  the line up
+``READY``, owned, snoop parked                    host data purged, the snoop answered RSP_I
+                                                  with no ``ltx_req`` credit needed, and the
+                                                  line freed, since the answer gives the line
+                                                  up
 ``STALE``                                         waits for its stale messages, then gives a
                                                   stale GNT back (EVICT, CMP), then freed
 ``ISSUE`` with an EVICT due, or ``EVICTING``      EVICT and CMP, then freed

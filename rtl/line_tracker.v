@@ -774,7 +774,9 @@ module line_tracker #(
         end
     end
 
-    wire service_live = s2_is_service && |(way_needs & way_service);
+    // A line action taken in a flush without a request credit goes on only if it sends no
+    // request. Otherwise it is dropped here, and the picker offers its line again.
+    wire service_live = s2_is_service && |(way_needs & way_service) && (s2_request || service_op == 3'd0);
     wire service_request = service_live && service_op != 3'd0;
     wire service_clear = service_live && service_op == 3'd0;
     wire service_retry = service_request && service_op != 3'd4 && |(way_retry & way_service);
@@ -1521,12 +1523,14 @@ module line_tracker #(
     wire retry_busy = held_set_busy[retry_hold];
 
     // Each candidate is first qualified without the ones ahead of it and without the
-    // request credit, which all of them need. The set and record selects use these
-    // terms, which are right whenever their choice is taken, so only the operation
-    // kind waits for the whole priority chain. A held line in compare is always a line
-    // operation, so s1_held alone marks it.
+    // request credit, which all of them need outside a flush. The set and record selects
+    // use these terms, which are right whenever their choice is taken, so only the
+    // operation kind waits for the whole priority chain. A held line in compare is always
+    // a line operation, so s1_held alone marks it.
     wire service_first = service_pick_valid && !service_busy;
-    wire service_ready = service_first && req_room;
+    // In a flush a line action is taken without a request credit too, because giving up a
+    // ready line sends no request and may answer a parked snoop, which must not wait for one.
+    wire service_ready = service_first && (req_room || flush);
     wire held_first = |held_ready && !retry_busy && !s1_held && !s2_held_line;
 
     wire s0_snoop = snoop_valid && rsp_room && !snoop_busy;
@@ -1557,7 +1561,7 @@ module line_tracker #(
         end else begin
             s1_valid <= s0_go;
             s1_snoop <= s0_snoop;
-            s1_request <= s0_service || s0_held || s0_line;
+            s1_request <= (s0_service && req_room) || s0_held || s0_line;
             s1_held <= s0_held;
         end
         s1_op <= s0_snoop ? OP_SNOOP : s0_service ? OP_SERVICE : OP_LINE;
