@@ -508,7 +508,9 @@ host memory.
      - RSP_I at once. The CMP or the PUSH_DATA beats still follow.
    * - Snoop against a give-back not yet sent
      - RSP_I at once, and the EVICT is not sent, because the answer gives the
-       line up. The line then asks again as it would after the CMP.
+       line up. The line then asks again as it would after the CMP. A GNT
+       that comes in the cycle of the snoop's decision or later is stale to
+       this snoop as well, and is given back as under Snoop against GNT.
    * - Two pushes under one TXID
      - The second push can use the TXID while the first one's request and data
        are still on the link. The host takes the beats of one TXID in the order

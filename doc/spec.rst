@@ -338,15 +338,15 @@ it is a few gates deep, far less than the full phase. Snoops and line actions
 still use the full phase.
 
 Write holds the decision as a command for at most one entry of each way
-(allocate, follow, park, conflict, or request sent), with its own one-hot set
-registers, one copy per way. Each command bit drives the 64 entries of one way,
-so every entry input and every clock gate enable in the entries comes from a
-register through one gate. The entry applies the command at the end of the
-write cycle, one cycle after the decision.
+(allocate, follow, park, conflict, cancel of a give-back, or request sent),
+with its own one-hot set registers, one copy per way. Each command bit drives
+the 64 entries of one way, so every entry input and every clock gate enable in
+the entries comes from a register through one gate. The entry applies the
+command at the end of the write cycle, one cycle after the decision.
 
 A register that would reach the entries of a whole way, or of every way, is
-copied once for each group of 16 entries and each copy is loaded exactly as
-the original. The copies are the flush, the park and conflict commands, the
+copied once for each group of 16 entries and each copy is loaded exactly as the
+original. The copies are the flush, the park, conflict and cancel commands, the
 way of the line that an allocated line waits behind, and the arrival queue's
 event flag. One more flag per group says whether the write stage's park lands
 on the line that leaves in the same cycle. Only one line leaves per cycle, so
@@ -587,7 +587,9 @@ the one way to an address that is not in ``WAIT``.
 * A snoop that misses, or hits a line in ``ISSUE``, ``STALE`` or
   ``EVICTING``, or a push line, is answered RSP_I at once. It changes nothing,
   except that a give-back EVICT not yet sent is dropped, because the answer
-  already gives the line up.
+  already gives the line up. A ``STALE`` line whose GNT reaches the decide
+  stage in the cycle of the snoop decision or later keeps its give-back, since
+  that GNT is stale to this snoop too.
 * A snoop that hits an ownership line in ``REQ`` (requested, or granted
   without its data ready) is a conflict. It is answered RSP_I at once, the line
   goes to ``STALE`` and any host data of that request is dropped.

@@ -18,6 +18,7 @@ module line_entry #(
     input  wire       follow,
     input  wire       park,
     input  wire       conflict,
+    input  wire       cancel,
     input  wire       grant_met,
     input  wire       serviced,
 
@@ -194,7 +195,6 @@ module line_entry #(
         if (conflict) begin
             // A grant still due, or taken since the decision, is stale, but the host may have
             // sent it after its snoop, so the line is given back by EVICT before it is reissued.
-            // A later snoop answer does not cancel that EVICT.
             next_phase = STALE;
             next_lost = grant_wait || grant_met;
             next_retry = 1'b1;
@@ -203,6 +203,11 @@ module line_entry #(
             end else begin
                 next_conflict = 1'b1;
             end
+        end
+        // A later snoop answered RSP_I gives the line up, so a give-back not yet sent is
+        // dropped. A grant still due is stale to that snoop as well and is still given back.
+        if (cancel) begin
+            next_lost = grant_wait || grant_met;
         end
 
         if (take) begin

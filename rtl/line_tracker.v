@@ -291,6 +291,7 @@ module line_tracker #(
     reg  [WAYS-1:0] s2_follow;
     reg  [WAYS-1:0] s2_park;
     reg  [WAYS-1:0] s2_conflict;
+    reg  [WAYS-1:0] s2_cancel;
     reg  [WAYS-1:0] s2_service;
     reg         s2_alloc_wait;
     reg  [1:0]  s2_alloc_kind;
@@ -313,6 +314,7 @@ module line_tracker #(
     reg  [WAYS-1:0] s3_follow;
     reg  [WAYS-1:0] s3_park;
     reg  [WAYS-1:0] s3_conflict;
+    reg  [WAYS-1:0] s3_cancel;
     reg  [WAYS-1:0] s3_service;
     reg  [WAYS-1:0] s3_wait;
     reg  [2*WAYS-1:0] s3_kind;
@@ -372,6 +374,7 @@ module line_tracker #(
     wire [WAYS-1:0] way_follower;
     wire [WAYS-1:0] way_park;
     wire [WAYS-1:0] way_conflict;
+    wire [WAYS-1:0] way_cancel;
     wire [WAYS-1:0] way_parked;
     wire [WAYS-1:0] way_needs;
     wire [WAYS-1:0] way_retry;
@@ -427,6 +430,7 @@ module line_tracker #(
         input follow;
         input park;
         input conflict;
+        input cancel;
         input grant_met;
         input serviced;
         input grant;
@@ -541,6 +545,9 @@ module line_tracker #(
                     next_conflict = 1'b1;
                 end
             end
+            if (cancel) begin
+                next_lost = grant_wait || grant_met;
+            end
             if (take) begin
                 next_phase = SEND;
             end
@@ -610,6 +617,7 @@ module line_tracker #(
                 s2_follow[w] <= s3_follow[w] && s3_set == s1_set;
                 s2_park[w] <= s3_park[w] && s3_set == s1_set;
                 s2_conflict[w] <= s3_conflict[w] && s3_set == s1_set;
+                s2_cancel[w] <= s3_cancel[w] && s3_set == s1_set;
                 s2_service[w] <= s3_service[w] && s3_set == s1_set;
             end
 
@@ -622,7 +630,7 @@ module line_tracker #(
 
             assign {phase, kind, lost, data_in, way_parked[w], way_follower[w], way_retry[w]} =
                 after_cycle(s2_flags[FLAGS*w +: FLAGS], s2_alloc[w], s2_alloc_wait, s2_alloc_kind,
-                    s2_follow[w], s2_park[w], s2_conflict[w], s2_grant_met, s2_service[w], s2_grant[w], s2_complete[w], s2_beat[w], s2_beat_room,
+                    s2_follow[w], s2_park[w], s2_conflict[w], s2_cancel[w], s2_grant_met, s2_service[w], s2_grant[w], s2_complete[w], s2_beat[w], s2_beat_room,
                     s2_arrive[w], s2_arrive_full, s2_take[w], s2_done[w], s2_answered[w], s2_flush);
 
             wire own = kind != PUSH;
@@ -630,6 +638,7 @@ module line_tracker #(
             assign way_waiting[w] = phase == WAIT;
             assign way_park[w] = own && (phase == SEND || (phase == READY && !flush));
             assign way_conflict[w] = own && (phase == REQ || (phase == READY && flush));
+            assign way_cancel[w] = (phase == ISSUE || phase == STALE) && lost;
             // The service picker offers only lines whose data rule is met, and that rule
             // holds until the request leaves, so only the flush is checked again here.
             assign way_needs[w] = (phase == ISSUE && (lost || !flush)) || (phase == READY && flush && own);
@@ -763,6 +772,7 @@ module line_tracker #(
 
     wire snoop_park = s2_is_snoop && |(way_oldest & way_park);
     wire snoop_conflict = s2_is_snoop && |(way_oldest & way_conflict);
+    wire snoop_cancel = s2_is_snoop && |(way_oldest & way_cancel);
     wire respond_now = s2_is_snoop && !snoop_park;
 
     reg [2:0] service_op;
@@ -801,6 +811,7 @@ module line_tracker #(
     wire [WAYS-1:0] follow_hot = (line_commit && line_waits) ? line_youngest : {WAYS{1'b0}};
     wire [WAYS-1:0] park_hot = snoop_park ? way_oldest : {WAYS{1'b0}};
     wire [WAYS-1:0] conflict_hot = snoop_conflict ? way_oldest : {WAYS{1'b0}};
+    wire [WAYS-1:0] cancel_hot = snoop_cancel ? way_oldest : {WAYS{1'b0}};
     wire [WAYS-1:0] service_hot = service_live ? way_service : {WAYS{1'b0}};
 
     // A GNT for the conflicting line in the decision cycle has already reached the entry
@@ -1187,6 +1198,7 @@ module line_tracker #(
             s3_follow <= {WAYS{1'b0}};
             s3_park <= {WAYS{1'b0}};
             s3_conflict <= {WAYS{1'b0}};
+            s3_cancel <= {WAYS{1'b0}};
             s3_service <= {WAYS{1'b0}};
             s3_parked <= 1'b0;
             s3_reissue <= 1'b0;
@@ -1197,6 +1209,7 @@ module line_tracker #(
             s3_follow <= follow_hot;
             s3_park <= park_hot;
             s3_conflict <= conflict_hot;
+            s3_cancel <= cancel_hot;
             s3_service <= service_hot;
             s3_parked <= snoop_park;
             s3_reissue <= service_retry && service_op != 3'd3;
@@ -1212,14 +1225,15 @@ module line_tracker #(
         s3_parked_txid <= {oldest_way, s2_set};
     end
 
-    // Park and conflict commands, the leader of an allocated line and the leave of a
-    // line that a park lands on, one copy for each group of 16 entries
+    // Park, conflict and cancel commands, the leader of an allocated line and the leave
+    // of a line that a park lands on, one copy for each group of 16 entries
     // A single register per way drove its 64 entries across the core through a buffer
     // tree of about 370 ps (run 8), so each group gets a copy loaded exactly as the
     // way's s3 register. The s3 registers stay for the compare-stage bypass. Only the
     // commands that missed are copied.
     wire [GROUPS-1:0] group_park;
     wire [GROUPS-1:0] group_conflict;
+    wire [GROUPS-1:0] group_cancel;
     wire [3*GROUPS-1:0] group_leader;
     wire [GROUPS-1:0] group_leave_parked;
 
@@ -1234,6 +1248,8 @@ module line_tracker #(
             (* keep *)
             reg conflict;
             (* keep *)
+            reg cancel;
+            (* keep *)
             reg [2:0] leader;
             (* keep *)
             reg leave;
@@ -1243,10 +1259,12 @@ module line_tracker #(
                 if (rst) begin
                     park <= 1'b0;
                     conflict <= 1'b0;
+                    cancel <= 1'b0;
                     leave <= 1'b0;
                 end else begin
                     park <= park_hot[w / 4];
                     conflict <= conflict_hot[w / 4];
+                    cancel <= cancel_hot[w / 4];
                     leave <= leave_parked;
                 end
                 leader <= leader_way;
@@ -1254,6 +1272,7 @@ module line_tracker #(
 
             assign group_park[w] = park;
             assign group_conflict[w] = conflict;
+            assign group_cancel[w] = cancel;
             assign group_leader[3*w +: 3] = leader;
             assign group_leave_parked[w] = leave;
         end
@@ -1292,6 +1311,7 @@ module line_tracker #(
                     .follow         (in_set && s3_follow[w]),
                     .park           (in_set && group_park[POSITION / 16]),
                     .conflict       (in_set && group_conflict[POSITION / 16]),
+                    .cancel         (in_set && group_cancel[POSITION / 16]),
                     .grant_met      (s3_met[w]),
                     .serviced       (in_set && s3_service[w]),
                     .grant          (grant_set[s] && grant_way[w]),
