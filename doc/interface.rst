@@ -452,13 +452,19 @@ every transaction. A transport-side reset keeps the link running. The block
 then flushes the tracker, and the host sees only ordinary messages:
 
 * a line with a snoop waiting gets its answer, RSP_I if the line had not
-  started to leave, RSP_I_WB after its second beat if it had,
+  started to leave, RSP_I_WB after its second beat if it had, and the RSP_I
+  needs an ``ltx_rsp`` credit only,
 * an owned line, and a stale GNT, is given back with EVICT once every GNT and
   data beat due to it has arrived,
 * a PUSH whose request has left gets both PUSH_DATA beats with all data and
   enables 0,
 * a line that had started to leave sends both beats as usual,
 * no TXID is used again before every message due to it has arrived.
+
+A line has started to leave if its first beat is in the ``ltx_dat`` port
+register no later than 16 core edges after the first edge that samples
+``rst_dp_n`` or ``rst_dq_n`` low. No other owned line leaves, so no beat of a
+line follows an RSP_I for it.
 
 The transport engine must treat every descriptor whose completion it has not
 received as lost, with its write data. After the reset the first beat belongs to
@@ -505,7 +511,9 @@ host memory.
      - RSP_I at once. The CMP or the PUSH_DATA beats still follow.
    * - Snoop against a give-back not yet sent
      - RSP_I at once, and the EVICT is not sent, because the answer gives the
-       line up. The line then asks again as it would after the CMP.
+       line up. The line then asks again as it would after the CMP. A GNT
+       that comes in the cycle of the snoop's decision or later is stale to
+       this snoop as well, and is given back as under Snoop against GNT.
    * - Two pushes under one TXID
      - The second push can use the TXID while the first one's request and data
        are still on the link. The host takes the beats of one TXID in the order

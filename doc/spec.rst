@@ -266,9 +266,13 @@ line in ``ISSUE``: a reissue after a conflict, the request of a line leaving
 ``WAIT``, an EVICT, the request after a CMP, and a fallback PUSH request. The
 link credit for the message is reserved in select, counting the operations
 already in compare and decide, so an operation that will send a message is
-selected only while a credit is free for it. The ``ltx_req`` credit counter
-takes a request's credit one cycle after the request enters its port register,
-so select also counts a request in that register. A new line is also held back
+selected only while a credit is free for it. During a flush a line action is
+selected without a request credit as well, because giving up a ready line sends
+no request, and the parked snoop that it answers must not wait for one. A line
+action that then needs a request but holds no credit is dropped in decide, and
+the service picker offers its line again. The ``ltx_req`` credit counter takes
+a request's credit one cycle after the request enters its port register, so
+select also counts a request in that register. A new line is also held back
 while the lookahead limit is reached. Select never takes an operation whose set
 is the set of the operation in compare (see Same-set spacing below). Such an
 operation waits, and the next one in priority order can go instead. At the end
@@ -284,7 +288,8 @@ qualified alone: the line action when its set is not in compare, the held line
 when it is awake and no held line is in compare or decide. The set sent to the
 macros and the line record are chosen by these terms and not by the full
 priority chain. They agree with it whenever their operation is taken, because
-every candidate after the snoop needs the same request credit, and in a cycle
+every candidate after the snoop needs the same request credit (in a flush, when
+a line action can go without it, no held or new line is taken), and in a cycle
 that starts nothing the address does not matter. Only the operation's valid
 and kind wait for the whole chain. Compare registers the snoop address and the
 line record in every cycle and takes one of them by its operation's kind. The
@@ -333,15 +338,15 @@ it is a few gates deep, far less than the full phase. Snoops and line actions
 still use the full phase.
 
 Write holds the decision as a command for at most one entry of each way
-(allocate, follow, park, conflict, or request sent), with its own one-hot set
-registers, one copy per way. Each command bit drives the 64 entries of one way,
-so every entry input and every clock gate enable in the entries comes from a
-register through one gate. The entry applies the command at the end of the
-write cycle, one cycle after the decision.
+(allocate, follow, park, conflict, cancel of a give-back, or request sent),
+with its own one-hot set registers, one copy per way. Each command bit drives
+the 64 entries of one way, so every entry input and every clock gate enable in
+the entries comes from a register through one gate. The entry applies the
+command at the end of the write cycle, one cycle after the decision.
 
 A register that would reach the entries of a whole way, or of every way, is
-copied once for each group of 16 entries and each copy is loaded exactly as
-the original. The copies are the flush, the park and conflict commands, the
+copied once for each group of 16 entries and each copy is loaded exactly as the
+original. The copies are the flush, the park, conflict and cancel commands, the
 way of the line that an allocated line waits behind, and the arrival queue's
 event flag. One more flag per group says whether the write stage's park lands
 on the line that leaves in the same cycle. Only one line leaves per cycle, so
@@ -582,7 +587,9 @@ the one way to an address that is not in ``WAIT``.
 * A snoop that misses, or hits a line in ``ISSUE``, ``STALE`` or
   ``EVICTING``, or a push line, is answered RSP_I at once. It changes nothing,
   except that a give-back EVICT not yet sent is dropped, because the answer
-  already gives the line up.
+  already gives the line up. A ``STALE`` line whose GNT reaches the decide
+  stage in the cycle of the snoop decision or later keeps its give-back, since
+  that GNT is stale to this snoop too.
 * A snoop that hits an ownership line in ``REQ`` (requested, or granted
   without its data ready) is a conflict. It is answered RSP_I at once, the line
   goes to ``STALE`` and any host data of that request is dropped.
@@ -750,7 +757,8 @@ registers, which hold the last line taken as a one-hot group and member. A line
 that becomes ready is in the pick register one cycle later.
 
 The data scheduler's take is the pick register's valid ANDed with one flop,
-which is set while no second half is due and an ``ltx_dat`` credit is left. It
+which is set while no second half is due and an ``ltx_dat`` credit is left,
+except in the first cycle of a flush (see Flush). It
 reaches every tracker entry, and in the picker it only loads the position
 registers. The taken line is not masked out of the search in its own cycle,
 because the scheduler never takes in two consecutive cycles. For example, a
@@ -1518,9 +1526,10 @@ with no EVICT due
                                                   EVICT and CMP, then freed
 ``READY``, owned, no snoop parked                 host data purged from the merge queue, then
                                                   EVICT and CMP, then freed
-``READY``, owned, snoop parked                    host data purged, the snoop answered RSP_I,
-                                                  and the line freed, since the answer gives
-                                                  the line up
+``READY``, owned, snoop parked                    host data purged, the snoop answered RSP_I
+                                                  with no ``ltx_req`` credit needed, and the
+                                                  line freed, since the answer gives the line
+                                                  up
 ``STALE``                                         waits for its stale messages, then gives a
                                                   stale GNT back (EVICT, CMP), then freed
 ``ISSUE`` with an EVICT due, or ``EVICTING``      EVICT and CMP, then freed
@@ -1533,7 +1542,12 @@ push line, request sent, not yet leaving          both PUSH_DATA beats with all 
 
 Snoops are answered by the normal rules during the flush, except that no line
 becomes ready to leave, so a snoop that hits an owned line not yet taken by the
-data scheduler is a conflict and is answered RSP_I at once. The flush ends when
+data scheduler is a conflict and is answered RSP_I at once. The pick register
+is loaded in the cycle before ``flush`` rises and can still offer an owned line,
+so the data scheduler takes no line in the first flush cycle (from n + 12).
+An owned line leaves during the flush only if it was taken by the cycle from
+n + 11, with its first beat in the ``ltx_dat`` port register at n + 14 at the
+latest, and no beat of a line follows an RSP_I for it. The flush ends when
 the tracker, the park table, the lookup pipeline, the merge queue, the line
 queue and the front buffer are empty, which sets ``flush_done``. It takes about
 two round trips at most (a GNT, then an EVICT and its CMP), longer if the host holds back credits.
