@@ -65,16 +65,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stride +seed=2",
+      "+test=stride,page_mix +seed=2",
       "+test=kinds +seed=3",
-      "+test=snoop +seed=4",
+      "+test=snoop,give_back +seed=4",
       "+test=latency +seed=5",
       "+test=hazard +seed=6",
       "+test=stress +seed=7",
       "+test=stress +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_transport +seed=10",
-      "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_transport,flush_race,flush_credit +seed=10",
+      "+test=reset_all,cpl_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=mix +seed=12"
     ]
   },

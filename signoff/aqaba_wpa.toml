@@ -140,3 +140,10 @@ min = 32.0
 [[goal]]
 figure = "bench_bytes_per_core_cycle_three_line_140"
 min = 32.0
+
+# Mixed kinds on fresh 4 KB pages, descriptors as fast as desc_ready takes them
+# and every beat at least 11 lines behind its descriptor, at 250 ns: the worst
+# of stream seeds 1 to 12 (test=page_mix)
+[[goal]]
+figure = "bench_bytes_per_core_cycle_page_mix_250_worst"
+min = 32.0

@@ -18,6 +18,7 @@ package aqaba_tb_host_pkg;
     bit              late_grant;
     longint          request_edge;
     longint          gnt_edge;
+    longint          answer_edge;
   } transaction_t;
 
   typedef struct {
@@ -63,6 +64,9 @@ package aqaba_tb_host_pkg;
     logic [8:0]      txid;
   } event_t;
 
+  // The host samples a snoop answer two edges after the cycle in which the block decided it
+  localparam int ANSWER_DECIDED = 2;
+
   class host_model;
     reference_model  reference;
     logic [511:0]    memory[longint unsigned];
@@ -77,6 +81,7 @@ package aqaba_tb_host_pkg;
     int credit_delay = 0;
     int credit_budget[3] = '{32, 16, 63};
     bit starve[3];
+    longint credit_from[3];
     int rx_capacity[3] = '{8, 8, 4};
     int reset_quiet = 6;
 
@@ -93,6 +98,7 @@ package aqaba_tb_host_pkg;
     bit              link_up;
     longint          reset_edge;
     int              credits_held[3];
+    int              link_credits[3];
     int              initial_left[3];
     longint          credit_due[$];
     int              credit_sub[$];
@@ -245,12 +251,15 @@ package aqaba_tb_host_pkg;
       hold_lines[line] = with_cmp ? 2 : 1;
     endfunction
 
-    function void release_line(longint unsigned line, longint gnt_edge, longint data_edge);
+    function void release_line(longint unsigned line, longint gnt_edge, longint data_edge,
+                               longint last_data_edge = -1);
       hold_lines.delete(line);
       foreach (outgoing[i])
         if (outgoing[i].line == line && outgoing[i].held) begin
           outgoing[i].held = 0;
           outgoing[i].ready = outgoing[i].data ? data_edge : gnt_edge;
+          if (outgoing[i].data && outgoing[i].beat && last_data_edge >= 0)
+            outgoing[i].ready = last_data_edge;
         end
     endfunction
 
@@ -438,7 +447,8 @@ package aqaba_tb_host_pkg;
           if (!txn[t].active || txn[t].kind == REQ_PUSH || txn[t].evicting)
             bench_error($sformatf("WB on TXID %03h that holds no ownership request", t));
           else if (txn[t].revoked)
-            bench_error($sformatf("WB on TXID %03h line %011h under a stale grant", t, line));
+            bench_error($sformatf("WB on TXID %03h line %011h under a stale grant, after the snoop answer at cycle %0d",
+                                  t, line, txn[t].answer_edge));
           else if (!txn[t].gnt_delivered)
             bench_error($sformatf("WB on TXID %03h line %011h before its GNT", t, line));
           else if (txn[t].kind == REQ_RD_OWN_DATA && txn[t].data_delivered != 2'b11)
@@ -523,6 +533,14 @@ package aqaba_tb_host_pkg;
           snoops[id].request_seen = 1;
           snoops[id].request_edge = at;
         end
+
+      // A snoop answer gives the line up, so only a GNT that reached the block in the cycle
+      // of the answer's decision or later is still given back
+      if (seen.req_opcode == REQ_EVICT && !deferred.exists(t) && txn[t].active &&
+          txn[t].revoked && txn[t].line == line && txn[t].gnt_delivered &&
+          txn[t].gnt_edge < txn[t].answer_edge - ANSWER_DECIDED)
+        bench_error($sformatf("EVICT on TXID %03h for line %011h after the snoop answer at cycle %0d gave the line up (GNT at cycle %0d)",
+                              t, line, txn[t].answer_edge, txn[t].gnt_edge));
       if (deferred.exists(t) || (seen.req_opcode != REQ_EVICT && hold_requests.exists(line)))
         defer(0, at, seen);
       else
@@ -640,6 +658,10 @@ package aqaba_tb_host_pkg;
       else if (seen.rsp_opcode == RSP_I_WB && s.request_seen)
         bench_error($sformatf("request for line %011h at cycle %0d, ahead of the RSP_I_WB for the older line at cycle %0d",
                               s.line, s.request_edge, at));
+      for (int t = 0; t < 512; t++)
+        if (txn[t].active && txn[t].line == s.line && txn[t].kind != REQ_PUSH && txn[t].written == 2'b01)
+          bench_error($sformatf("snoop answer %0d for line %011h between the WB beats on TXID %03h",
+                                seen.rsp_opcode, s.line, t));
       if (seen.rsp_opcode == RSP_I_WB)
         write_back_answer_edge[s.line] = at;
       if (keep_log) begin
@@ -662,6 +684,7 @@ package aqaba_tb_host_pkg;
           txn[t].owner = 0;
           txn[t].revoked = 1;
           txn[t].late_grant = 0;
+          txn[t].answer_edge = at;
         end
       owner_of.delete(s.line);
       snoops.delete(id);
@@ -819,7 +842,7 @@ package aqaba_tb_host_pkg;
         if (initial_left[i] > 0) begin
           pulses[i] = 1;
           initial_left[i]--;
-        end else if (!starve[i]) begin
+        end else if (!starve[i] && at >= credit_from[i]) begin
           foreach (credit_due[k])
             if (credit_sub[k] == i) begin
               if (credit_due[k] <= at) begin
@@ -869,6 +892,7 @@ package aqaba_tb_host_pkg;
           return drive;
         link_up = 1;
         initial_left = credit_budget;
+        link_credits = credit_budget;
       end
       line_done_now = 0;
       take_deferred(at);

@@ -36,8 +36,23 @@ package aqaba_tb_transport_pkg;
     // never by more, so the lookups get no head start beyond it.
     int lead_cycles = -1;
 
+    // Each beat waits beat_delay cycles after its descriptor's transfer, with no hold on
+    // the descriptors, and no beat goes before beats_from
+    int beat_delay = -1;
+    longint beats_from;
+
+    // Beats stay offered after a reset pin falls, until wdata_ready is seen low
+    bit beats_until_halt;
+    bit wdata_halted;
+
     // Reset handling
     bit          quiet;
+    longint      quiet_from;
+    bit          reset_span;
+    bit          halted;
+    longint      halted_from;
+    int          halts;
+    logic        last_desc_ready;
     longint      ready_blocked_from;
     longint      ready_allowed_edge;
     bit          awaiting_ready;
@@ -104,6 +119,9 @@ package aqaba_tb_transport_pkg;
     // The transport side goes quiet when a reset pin falls
     function void begin_quiet(longint at, int domain_delay);
       quiet = 1;
+      quiet_from = at;
+      reset_span = 1;
+      wdata_halted = 0;
       ready_blocked_from = at + domain_delay;
       ready_allowed_edge = 64'h7FFF_FFFF_FFFF_FFFF;
     endfunction
@@ -144,6 +162,29 @@ package aqaba_tb_transport_pkg;
       if (ready && at >= ready_blocked_from && at < ready_allowed_edge)
         bench_error($sformatf("%s high %0d cycles after the reset was released, before its domain can leave reset",
                               name, at - release_edge));
+    endfunction
+
+    // At a clk_dq edge. Once a reset has pulled desc_ready low, cpl_valid must be low too
+    // until desc_ready rises. The halt passes the pin's two synchronizer flops and the
+    // sequencer's register, so a fall that it causes is registered 3 edges after the pin's
+    // first low edge or later, and the port register seen here changed one clk_dq cycle
+    // ago. From ready_blocked_from on the halt has arrived in any case.
+    function void halt_edge(longint at, logic ready, logic valid);
+      if (ready === 1'b1) begin
+        halted = 0;
+        if (!quiet)
+          reset_span = 0;
+      end else if (reset_span && !halted &&
+                   (at >= ready_blocked_from ||
+                    (quiet_from > 0 && last_desc_ready === 1'b1 && at - 4 >= quiet_from + 3))) begin
+        halted = 1;
+        halted_from = at;
+        halts++;
+      end
+      if (halted && valid !== 1'b0)
+        bench_error($sformatf("cpl_valid %b with desc_ready held low by the reset from cycle %0d (desc_ready seen low from cycle %0d)",
+                              valid, quiet_from, halted_from));
+      last_desc_ready = ready;
     endfunction
 
     // Descriptor port, at a clk_dq edge
@@ -226,10 +267,13 @@ package aqaba_tb_transport_pkg;
         beat_valid = 0;
         beat_taken = 0;
       end
-      if (quiet)
+      if (quiet && beats_until_halt && ready !== 1'b1)
+        wdata_halted = 1;
+      if (quiet && !(beats_until_halt && !wdata_halted))
         beat_valid = 0;
       else if (!beat_valid && beat_owner.size() > 0 && beat_budget != 0 && !chance(beat_gap_percent) &&
-               (lead_cycles < 0 || at >= beat_owner[0].accept_edge + lead_cycles))
+               (lead_cycles < 0 || at >= beat_owner[0].accept_edge + lead_cycles) &&
+               (beat_delay < 0 || at >= beat_owner[0].accept_edge + beat_delay) && at >= beats_from)
         beat_valid = 1;
       wdata_valid = beat_valid;
       if (beat_valid) begin

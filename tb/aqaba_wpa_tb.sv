@@ -6,9 +6,15 @@
 // at 255 ns and 11 at 250 ns, which is the lead the specification gives for full rate
 // there. Each stream prints its rate over 2,048 beats as
 // FIGURE bytes_per_core_cycle_KIND_RTT, with KIND full, partial, push or mix and RTT
-// 255 or 250. No other run holds descriptors to a lead. Two streams of three-line writes
-// (KIND three_line) follow at 100 and 140 ns, with descriptors offered as fast as
-// desc_ready takes them.
+// 255 or 250. Two streams of three-line writes (KIND three_line) follow at 100 and
+// 140 ns, with descriptors offered as fast as desc_ready takes them. The same run then
+// measures the page mix (+test=page_mix): WRITE, PUSH and partial WRITE descriptors on
+// fresh 4 KB pages as fast as desc_ready takes them, each beat at least 11 lines behind
+// its descriptor, at 250 ns. It prints FIGURE bytes_per_core_cycle_page_mix_250_seedN
+// for stream seeds 1 to 12 and the worst as bytes_per_core_cycle_page_mix_250_worst.
+//
+// A run may chain tests (+test=reset_transport,flush_race). Each later test takes the
+// block as the one before left it.
 `timescale 1ns/1ps
 
 module aqaba_wpa_tb;
@@ -139,6 +145,8 @@ module aqaba_wpa_tb;
   // Run settings
   real              period_ns;
   string            test;
+  string            tests[$];
+  bit               started;
   int unsigned      seed;
   longint unsigned  timeout_cycles;
   longint unsigned  cycles;
@@ -214,6 +222,7 @@ module aqaba_wpa_tb;
   bit         dividers_must_stop;
   bit         power_up;
   longint     core_reset_edge;
+  longint     last_dp_edge;
 
   always @(negedge clk_core) begin
     longint edge_next;
@@ -249,10 +258,13 @@ module aqaba_wpa_tb;
       link_in = host.step(edge_next, link_out);
       if (dq_edge) begin
         engine.completion_edge(edge_next, cpl_valid, cpl_data);
+        engine.halt_edge(edge_next, desc_ready, cpl_valid);
         engine.descriptor_edge(edge_next, desc_ready);
       end
-      if (dp_edge)
+      if (dp_edge) begin
         engine.beat_edge(edge_next, wdata_ready);
+        last_dp_edge = edge_next;
+      end
 
       transport_in = engine.pins();
 
@@ -650,6 +662,7 @@ module aqaba_wpa_tb;
   task automatic start(int length);
     longint release_edge;
     int waited;
+    started = 1;
     tick(length);
     #(period_ns * 0.25);
     rst_core_n = 1;
@@ -2068,21 +2081,510 @@ module aqaba_wpa_tb;
     wait_idle();
   endtask
 
-  task automatic run_test();
-    case (test)
-      "workload":        test_workload();
-      "stride":          test_stride();
-      "kinds":           test_kinds();
-      "snoop":           test_snoop();
-      "latency":         test_latency();
-      "hazard":          test_hazard();
-      "stress":          test_stress();
-      "reset_core":      test_reset_core();
-      "reset_transport": test_reset_transport();
-      "reset_all":       test_reset_all();
-      "mix":             test_mix();
-      default:           bench_error({"unknown test ", test});
+  // Later tests of a run start from where the one before left the block. The link is
+  // brought up with the ltx_ credits asked for, by a block reset if it is already up
+  // with others.
+  task automatic ensure_link(int request_credits, int response_credits, int data_credits);
+    host.credit_budget = '{request_credits, response_credits, data_credits};
+    if (!started) begin
+      start(20);
+      return;
+    end
+    if (host.link_credits == host.credit_budget)
+      return;
+    host.snoop_per_mille = 0;
+    wait_idle(40000);
+    pulse_reset(1, 0, 0, MIN_RESET);
+    check_first_access();
+    wait_idle();
+  endtask
+
+  function automatic void quiet_settings();
+    host_defaults();
+    engine_defaults();
+    host.credit_from = '{0, 0, 0};
+    host.poll_lines.delete();
+    engine.beats_lead = 0;
+    engine.lockstep = 0;
+    engine.lead_cycles = -1;
+    engine.beat_delay = -1;
+    engine.beats_from = 0;
+    engine.cpl_hold = 0;
+  endfunction
+
+  // Mixed kinds on a new 4 KB page each: a WRITE of 2 to 8 whole lines, a PUSH of 65 to
+  // 512 B at offset 0 to 63 with enables as covered or random, or a partial WRITE of 66 to
+  // 128 B at offset 1 to 63, with equal chance
+  function automatic descriptor page_mix_descriptor(ref longint unsigned page);
+    descriptor d;
+    case ($urandom % 3)
+      0: d = write_descriptor(page, 64 * random_range(2, 8), 0);
+      1: begin
+        d = write_descriptor(page + random_range(0, 63), random_range(65, 512), 1);
+        if (chance(50))
+          foreach (d.beats[i])
+            d.beats[i].enables = random_enables();
+      end
+      default: d = write_descriptor(page + random_range(1, 63), random_range(66, 128), 0);
     endcase
+    page += 4096;
+    return d;
+  endfunction
+
+  // The page mix at R = 250 ns, descriptors as fast as desc_ready takes them and each beat
+  // at least 22 core cycles (11 lines) after its descriptor. Each stream seed starts on an
+  // idle block and gives its own figure over 3,000 beats, and the worst of them is judged.
+  // A stretch in which 96 descriptors wait and the data port runs dry is rare: seeds 1 to
+  // 40 met two, at seeds 11 and 27, so the run takes seeds 1 to 12.
+  task automatic test_page_mix();
+    int seeds;
+    int lines;
+    int first;
+    real rate;
+    real worst;
+    descriptor d;
+    if (!$value$plusargs("page_mix_seeds=%d", seeds))
+      seeds = 12;
+    ensure_link(63, 63, 63);
+    wait_idle(40000);
+    quiet_settings();
+    host.rtt = 250;
+    engine.beat_delay = 22;
+    write_register(REG_LOOKAHEAD, 64);
+    worst = 64.0;
+    for (int stream = 1; stream <= seeds; stream++) begin
+      longint unsigned page;
+      descriptor sent[$];
+      void'($urandom(stream));
+      page = 64'h8000_0000 + stream * 64'h100_0000;
+      first = engine.beats_accepted;
+      lines = 0;
+      while (lines < 256 + 3000 + 64) begin
+        d = page_mix_descriptor(page);
+        lines += d.beats.size();
+        sent.push_back(d);
+        engine.send(d);
+      end
+      wait_beats(first + 256 + 3000 + 1);
+      rate = window_rate(first + 256, 3000);
+      $display("FIGURE bytes_per_core_cycle_page_mix_250_seed%0d %0.3f", stream, rate);
+      report_lead(sent, first + 256, 3000);
+      if (rate < worst)
+        worst = rate;
+      wait_idle();
+    end
+    $display("FIGURE bytes_per_core_cycle_page_mix_250_worst %0.3f", worst);
+  endtask
+
+  // Last event that makes a line ready to leave, in the flush race
+  localparam int EVENT_GRANT       = 0;
+  localparam int EVENT_GRANT_DATA  = 1;
+  localparam int EVENT_HOST_DATA   = 2;
+  localparam int EVENT_WRITE_DATA  = 3;
+  localparam int EVENT_DATA_CREDIT = 4;
+
+  // A line becomes ready to leave as the flush of a transport reset starts, and its snoop
+  // is decided in the same few cycles. The line must either answer RSP_I and send nothing
+  // more, or leave whole and answer RSP_I_WB after its second beat. The host model fails
+  // a WB after an RSP_I and an EVICT of a GNT that the answer gave up. The flush starts
+  // at n + 12, with n about two edges after the pin's first low edge, and a snoop is
+  // decided two edges after it arrives. The sweep therefore moves the snoop over edges 10
+  // to 14 after the pin, with the last event one edge before, at or after it. A write beat
+  // can transfer only until the halt closes wdata_ready, so it is offered from 2 to 8
+  // edges after the pin and goes in at that edge if the port is still open, with the
+  // snoop 11 to 13 edges after the pin. The last kind is a ready line that waits for an
+  // ltx_dat credit, which the host returns at the event's edge, from three edges before
+  // the snoop on, since the take follows the credit by a few cycles.
+  task automatic test_flush_race();
+    longint unsigned line;
+    string names[5];
+    string pins[2];
+    names = '{"GNT of RD_OWN", "GNT of RD_OWN_DATA", "last host data beat", "write beat",
+              "ltx_dat credit"};
+    pins = '{"rst_dp_n alone", "rst_dp_n and rst_dq_n"};
+    ensure_link(32, 16, 2);
+    wait_idle(40000);
+    quiet_settings();
+    host.rtt = 24;
+    line = 64'h120_0000;
+    for (int both = 0; both < 2; both++)
+      for (int kind = 0; kind < 5; kind++) begin
+        int answers[4];
+        int cases;
+        answers = host.responses;
+        cases = 0;
+        for (int snoop_at = 10; snoop_at <= 14; snoop_at++)
+          if (kind != EVENT_WRITE_DATA) begin
+            for (int offset = kind == EVENT_DATA_CREDIT ? -3 : -1; offset <= 1; offset++) begin
+              flush_race_case(kind, both, snoop_at, offset, line);
+              cases++;
+              line += 67;
+            end
+          end else if (snoop_at >= 11 && snoop_at <= 13) begin
+            for (int beat_at = 2; beat_at <= 8; beat_at++) begin
+              flush_race_case(kind, both, snoop_at, beat_at, line);
+              cases++;
+              line += 67;
+            end
+          end
+        $display("flush race, %s, %s: %0d cases, %0d answered RSP_I and %0d RSP_I_WB",
+                 names[kind], pins[both], cases,
+                 host.responses[RSP_I] - answers[RSP_I], host.responses[RSP_I_WB] - answers[RSP_I_WB]);
+      end
+  endtask
+
+  // One line of the sweep. For the GNT and host data the event comes offset edges after
+  // the snoop, and for the write data it is the beat's earliest edge after the pin.
+  task automatic flush_race_case(int kind, bit both, int snoop_at, int offset,
+                                 longint unsigned line);
+    descriptor d;
+    longint pin_edge;
+    longint snoop_edge;
+    longint event_edge;
+    int beats_before;
+    int waited;
+    if (kind == EVENT_DATA_CREDIT)
+      spend_data_credits((line + 64'h8000) * 64);
+    beats_before = engine.beats_accepted;
+    if (kind == EVENT_GRANT || kind == EVENT_WRITE_DATA || kind == EVENT_DATA_CREDIT)
+      d = write_descriptor(line * 64, 64, 0);
+    else
+      d = write_descriptor(line * 64 + 8, 40, 0);
+    if (kind == EVENT_WRITE_DATA)
+      engine.beats_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    else if (kind != EVENT_DATA_CREDIT)
+      host.hold_line(line);
+    engine.send(d);
+
+    // Request out, GNT issued, snoop waiting in the host
+    if (kind == EVENT_WRITE_DATA) begin
+      wait_grant_delivered(line);
+    end else if (kind == EVENT_DATA_CREDIT) begin
+      wait_grant_delivered(line);
+      wait_beats(beats_before + 1);
+    end else begin
+      wait_grant_in_flight(line);
+      wait_beats(beats_before + 1);
+    end
+    host.snoop(line, 0, 0, 1);
+    for (waited = 0; !host.snoop_on_line(line); waited++) begin
+      if (waited > 100) begin
+        bench_error($sformatf("snoop of line %011h not issued by the host", line));
+        return;
+      end
+      tick(1);
+    end
+
+    // Pin, snoop and last event at fixed edges
+    pin_edge = cycles + 8;
+    if (kind == EVENT_WRITE_DATA && (pin_edge + offset - last_dp_edge) % 2 != 0)
+      pin_edge++;
+    snoop_edge = pin_edge + snoop_at;
+    event_edge = kind == EVENT_WRITE_DATA ? pin_edge + offset : snoop_edge + offset;
+    host.release_snoop(line, snoop_edge);
+    case (kind)
+      EVENT_GRANT, EVENT_GRANT_DATA: host.release_line(line, event_edge, cycles + 2);
+      EVENT_HOST_DATA:               host.release_line(line, cycles + 2, cycles + 2, event_edge);
+      EVENT_DATA_CREDIT: begin
+        host.credit_from[TX_DAT] = event_edge;
+        host.starve[TX_DAT] = 0;
+      end
+      default: begin
+        engine.beats_from = event_edge;
+        engine.beats_until_halt = 1;
+      end
+    endcase
+    // cycles lags by one right after an edge, and press_reset waits one edge itself
+    while (cycles + 3 < pin_edge)
+      tick(1);
+    pulse_reset(0, 1, both, MIN_RESET);
+    if (engine.quiet_from != pin_edge)
+      bench_error($sformatf("reset pin low from cycle %0d, planned %0d", engine.quiet_from, pin_edge));
+    engine.beats_from = 0;
+    engine.beats_until_halt = 0;
+    host.credit_from[TX_DAT] = 0;
+    wait_snoops();
+    check_first_access();
+    wait_idle();
+  endtask
+
+  // Reset whose flush waits for nothing from the host. The synchronized pin is seen within
+  // 3 edges and the flush starts 12 edges later and can end 4 after that. We allow the
+  // answer of a parked snoop twice that 16-cycle span from the flush's start, and the
+  // ports 4 cycles for the flush to end after the answer, 16 for the transport domains to
+  // leave reset and 12 for desc_ready to rise and be seen.
+  localparam int FLUSH_START        = 3 + 12;
+  localparam int FLUSH_ANSWER_LIMIT = FLUSH_START + 2 * 16;
+  localparam int FLUSH_READY_LIMIT  = FLUSH_ANSWER_LIMIT + 4 + 16 + 12;
+
+  // A ready line with a snoop parked on it, the block's last ltx_req credit spent and no
+  // ltx_dat credit, then rst_dp_n and rst_dq_n. The host gives ltx_rsp and ltx_dat credits
+  // after the pins but no ltx_req credit until the ports are open again. The flush must
+  // answer RSP_I, free the line without an EVICT and end.
+  task automatic test_flush_credit();
+    longint unsigned line;
+    longint pin_edge;
+    int evicts_before;
+    int waited;
+    ensure_link(1, 16, 2);
+    wait_idle(40000);
+    quiet_settings();
+    host.rtt = 40;
+    for (int variant = 0; variant < 2; variant++) begin
+      longint release_edge;
+      line = 64'h128_0000 + variant * 64'h100;
+
+      spend_data_credits((line + 64'h40) * 64);
+
+      // The last ltx_req credit goes with the line's RD_OWN
+      host.starve[TX_REQ] = 1;
+      engine.send(write_descriptor(line * 64, 64, 0));
+      wait_grant_delivered(line);
+      tick(20);
+      if (host.credits_held[TX_REQ] != 0)
+        bench_error($sformatf("block still holds %0d ltx_req credits", host.credits_held[TX_REQ]));
+      host.snoop(line, RSP_I, 0, 0, 0);
+      tick(60);
+      if (host.snoops_done())
+        bench_error($sformatf("snoop of ready line %011h answered with no ltx_dat credit", line));
+
+      // Five cycles low, both pins together or rst_dq_n a cycle after rst_dp_n
+      evicts_before = host.requests[REQ_EVICT];
+      first_write_after_reset();
+      press_reset(0, 1, variant == 0, pin_edge);
+      if (variant == 1) begin
+        tick(1);
+        #(period_ns * 0.25);
+        rst_dq_n = 0;
+        tick(4);
+      end else begin
+        tick(5);
+      end
+      lift_reset(0, 1, 1, release_edge);
+      while (cycles + 1 < pin_edge + DOMAIN_DELAY)
+        tick(1);
+      engine.end_quiet(release_edge, READY_DELAY);
+      host.starve[TX_DAT] = 0;
+
+      for (waited = 0; !host.snoops_done() && cycles + 1 < pin_edge + FLUSH_ANSWER_LIMIT; waited++)
+        tick(1);
+      if (!host.snoops_done())
+        bench_error($sformatf("snoop parked on line %011h unanswered %0d cycles after rst_dp_n and rst_dq_n fell, with no ltx_req credit",
+                              line, FLUSH_ANSWER_LIMIT));
+      while (engine.first_desc_ready_edge == 0 && cycles + 1 < pin_edge + FLUSH_READY_LIMIT)
+        tick(1);
+      if (engine.first_desc_ready_edge == 0)
+        bench_error($sformatf("desc_ready still low %0d cycles after rst_dp_n and rst_dq_n fell: the flush has not ended with no ltx_req credit",
+                              FLUSH_READY_LIMIT));
+      if (host.requests[REQ_EVICT] != evicts_before)
+        bench_error($sformatf("%0d EVICT in the flush of a line with a parked snoop",
+                              host.requests[REQ_EVICT] - evicts_before));
+
+      // Credits back, nothing more due for the line
+      host.starve[TX_REQ] = 0;
+      check_first_access();
+      wait_idle();
+      if (host.requests_of(line) != 1)
+        bench_error($sformatf("line %011h requested %0d times, expected 1", line, host.requests_of(line)));
+    end
+  endtask
+
+  // Every ltx_ credit back with the block
+  task automatic wait_credits();
+    int waited;
+    for (waited = 0; host.credits_held != host.link_credits; waited++) begin
+      if (waited > 200) begin
+        bench_error($sformatf("block holds %0d/%0d/%0d ltx credits, the host gave %0d/%0d/%0d",
+                              host.credits_held[TX_REQ], host.credits_held[TX_RSP], host.credits_held[TX_DAT],
+                              host.link_credits[TX_REQ], host.link_credits[TX_RSP], host.link_credits[TX_DAT]));
+        return;
+      end
+      tick(1);
+    end
+  endtask
+
+  // Whole lines that leave take the block's ltx_dat credits, and none come back. An odd
+  // count would leave a line half sent.
+  task automatic spend_data_credits(longint unsigned address);
+    wait_credits();
+    host.starve[TX_DAT] = 1;
+    if (host.credits_held[TX_DAT] % 2 != 0)
+      bench_error($sformatf("odd ltx_dat credit count %0d", host.credits_held[TX_DAT]));
+    else if (host.credits_held[TX_DAT] > 0)
+      engine.send(write_descriptor(address, host.credits_held[TX_DAT] * 32, 0));
+    wait_idle();
+    if (host.credits_held[TX_DAT] != 0)
+      bench_error($sformatf("block still holds %0d ltx_dat credits", host.credits_held[TX_DAT]));
+  endtask
+
+  // Brings the block's ltx_req credits down to count with pushes that complete
+  task automatic spend_request_credits(int count, longint unsigned address);
+    wait_credits();
+    host.starve[TX_REQ] = 1;
+    if (host.credits_held[TX_REQ] > count)
+      engine.send(write_descriptor(address, (host.credits_held[TX_REQ] - count) * 64, 1));
+    wait_idle();
+    if (host.credits_held[TX_REQ] != count)
+      bench_error($sformatf("block holds %0d ltx_req credits, expected %0d", host.credits_held[TX_REQ], count));
+  endtask
+
+  // A give-back (EVICT) is due but waits for an ltx_req credit when the host snoops the
+  // line. The answer gives the line up, so the EVICT is dropped and the line asks again
+  // as it would after the CMP.
+  task automatic test_give_back();
+    longint unsigned line;
+    int counts_before[8];
+    int delays[4];
+    delays = '{10, 20, 30, 40};
+    ensure_link(32, 16, 63);
+    wait_idle(40000);
+    quiet_settings();
+    host.rtt = 40;
+    line = 64'h130_0000;
+
+    // Full line requested RD_OWN with the last credit, its beat with an enable clear
+    foreach (delays[k])
+      for (int beat_first = 0; beat_first < 2; beat_first++) begin
+        descriptor d;
+        int beats_before;
+        line += 67;
+        spend_request_credits(1, (line + 64'h8000) * 64);
+        beats_before = engine.beats_accepted;
+        counts_before = host.requests;
+        d = write_descriptor(line * 64, 64, 0);
+        d.beats[0].enables = ~(64'd1 << random_range(0, 63));
+        engine.beat_budget = 0;
+        engine.send(d);
+        wait_requests(line, 1);
+        if (host.requests[REQ_RD_OWN] - counts_before[REQ_RD_OWN] != 1)
+          bench_error($sformatf("line %011h looked up before its beat did not request RD_OWN", line));
+        if (!beat_first)
+          wait_grant_delivered(line);
+        engine.beat_budget = -1;
+        wait_beats(beats_before + 1);
+        wait_grant_delivered(line);
+        tick(delays[k]);
+        host.snoop(line, RSP_I);
+        wait_snoops();
+        tick(20);
+        host.starve[TX_REQ] = 0;
+        wait_idle();
+        if (host.requests[REQ_EVICT] != counts_before[REQ_EVICT] ||
+            host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA] != 1)
+          bench_error($sformatf("line %011h with its give-back due when snooped: %0d EVICT and %0d RD_OWN_DATA, expected 0 and 1",
+                                line, host.requests[REQ_EVICT] - counts_before[REQ_EVICT],
+                                host.requests[REQ_RD_OWN_DATA] - counts_before[REQ_RD_OWN_DATA]));
+      end
+
+    // Stale GNT whose give-back waits for a credit. The host takes the younger line's
+    // RD_OWN after answering a snoop, so its GNT is fresh to the host, which then snoops
+    // the line again before the EVICT can leave.
+    for (int k = 0; k < 2; k++) begin
+      line += 67;
+      spend_request_credits(2, (line + 64'h8000) * 64);
+      counts_before = host.requests;
+      engine.send(write_descriptor(line * 64, 64, 0));
+      engine.send(write_descriptor(line * 64, 64, 0));
+      wait_requests(line, 1);
+      host.hold_request(line);
+      wait_requests(line, 2);
+      tick(10);
+      host.snoop(line, RSP_I);
+      wait_snoops();
+      tick(10);
+      host.release_request(line, cycles + 2);
+      wait_grant_delivered(line);
+      tick(10 + 20 * k);
+      host.snoop(line, RSP_I);
+      wait_snoops();
+      tick(20);
+      host.starve[TX_REQ] = 0;
+      wait_idle();
+      if (host.requests[REQ_EVICT] != counts_before[REQ_EVICT] || host.requests_of(line) != 3)
+        bench_error($sformatf("line %011h snooped with a stale GNT's give-back due: %0d EVICT and %0d requests, expected 0 and 3",
+                              line, host.requests[REQ_EVICT] - counts_before[REQ_EVICT], host.requests_of(line)));
+    end
+  endtask
+
+  // A completion waits in the cpl_ port register with cpl_ready low when a reset pin
+  // falls, for each pin at each core edge of a clk_dq cycle. halt_edge judges cpl_valid.
+  task automatic test_cpl_reset();
+    string pins[3];
+    pins = '{"rst_core_n", "rst_dp_n", "rst_dq_n"};
+    ensure_link(32, 16, 63);
+    wait_idle(40000);
+    quiet_settings();
+    host.rtt = 40;
+    for (int pin = 0; pin < 3; pin++)
+      for (int position = 0; position < 4; position++) begin
+        int waited;
+        int halts_before;
+        engine.cpl_hold = 1;
+        if (position % 2)
+          engine.send(config_read(REG_ID));
+        else
+          engine.send(write_descriptor(64'h4E00_0000 + (pin * 4 + position) * 4096, 100, 0));
+        for (waited = 0; !engine.cpl_waiting; waited++) begin
+          if (waited > 4000) begin
+            bench_error("no completion offered on cpl_ with cpl_ready low");
+            return;
+          end
+          tick(1);
+        end
+        halts_before = engine.halts;
+        align_to_dq(position);
+        if (!engine.cpl_waiting)
+          bench_error("completion no longer offered when the reset pin falls");
+        pulse_reset(pin == 0, pin == 1, pin == 2, MIN_RESET);
+        engine.cpl_hold = 0;
+        check_first_access();
+        wait_idle();
+        if (engine.halts == halts_before)
+          bench_error($sformatf("desc_ready never seen low for %s at clk_dq position %0d",
+                                pins[pin], position));
+      end
+  endtask
+
+  // A run may name several tests, separated by commas, which then run one after another
+  function automatic void split_tests();
+    int from;
+    from = 0;
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test[k] == ",") begin
+        tests.push_back(test.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
+
+  function automatic longint unsigned cycle_budget();
+    longint unsigned total;
+    total = 0;
+    foreach (tests[k])
+      total += tests[k] == "stride" || tests[k] == "page_mix" ? 100000 : 60000;
+    return total;
+  endfunction
+
+  task automatic run_test();
+    foreach (tests[k])
+      case (tests[k])
+        "workload":        test_workload();
+        "stride":          test_stride();
+        "kinds":           test_kinds();
+        "snoop":           test_snoop();
+        "latency":         test_latency();
+        "hazard":          test_hazard();
+        "stress":          test_stress();
+        "reset_core":      test_reset_core();
+        "reset_transport": test_reset_transport();
+        "reset_all":       test_reset_all();
+        "mix":             test_mix();
+        "page_mix":        test_page_mix();
+        "flush_race":      test_flush_race();
+        "flush_credit":    test_flush_credit();
+        "give_back":       test_give_back();
+        "cpl_reset":       test_cpl_reset();
+        default:           bench_error({"unknown test ", tests[k]});
+      endcase
   endtask
 
   // Run
@@ -2095,8 +2597,9 @@ module aqaba_wpa_tb;
       test = "kinds";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    split_tests();
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles))
-      timeout_cycles = test == "stride" ? 100000 : 60000;
+      timeout_cycles = cycle_budget();
     if ($value$plusargs("error_limit=%d", error_limit))
       ;
     if ($value$plusargs("descriptors_waiting=%d", descriptors_waiting))
@@ -2123,6 +2626,7 @@ module aqaba_wpa_tb;
     power_up = 1;
     core_reset_edge = 0;
     engine.quiet = 1;
+    engine.reset_span = 1;
     link_in = '0;
     transport_in = '0;
     engine.ready_blocked_from = 64'h7FFF_FFFF_FFFF_FFFF;
