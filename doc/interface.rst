@@ -441,8 +441,10 @@ block reset over, so the phase outputs can show two stops in one block reset.
 After a transport-side reset the transport domains stay in reset until 16 core
 cycles after both pins are high and the flush has ended, at least 28 core
 cycles. Ready falls one ``clk_dq`` cycle before the domain's reset, and a
-transfer taken at the edge at which it falls is lost. Ready rises one cycle of
-the port's clock after the domain has left reset.
+transfer taken at the edge at which it falls is lost. ``cpl_valid`` falls at
+the same edge as ``desc_ready``, and a completion not transferred by then is
+never sent. Ready rises one cycle of the port's clock after the domain has left
+reset.
 
 The link must be reset together with ``rst_core_n``, because the block forgets
 every transaction. A transport-side reset keeps the link running. The block

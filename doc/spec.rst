@@ -1424,9 +1424,11 @@ four core cycles (one ``clk_dq`` cycle) before its reset, and ``desc_ready``
 and ``wdata_ready`` fall at the first edge of the domain's clock that sees the
 halt. A transfer taken at that edge is lost. Ready rises again one cycle of the
 domain's clock after the domain has left reset. ``cpl_queue`` releases nothing
-while halted, so ``cpl_valid`` is 0 over the same span. On ``rst_core_n`` the
-transport ports can still take transfers until the halt arrives, up to 8 core
-cycles after the pin falls, and those are lost with everything else.
+while halted and drops a completion still waiting in its port register, so
+``cpl_valid`` falls at the same ``clk_dq`` edge as ``desc_ready`` and is 0 over
+the same span. On ``rst_core_n`` the transport ports can still take transfers
+until the halt arrives, up to 8 core cycles after the pin falls, and those are
+lost with everything else.
 
 The core-domain counters (``INFLIGHT``, ``REISSUES``, ``FALLBACKS``) are reset
 by ``rst_core_n`` only, and ``LOOKAHEAD`` by any reset of the dq domain.

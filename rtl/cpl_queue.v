@@ -142,8 +142,10 @@ module cpl_queue (
     reg [21:0] port_header;
     reg [31:0] port_value;
 
+    // A record still in the port register is dropped at the edge at which desc_ready
+    // falls. It could otherwise transfer at the next edge, with the reset already asserted.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | halt) begin
             cpl_valid <= 1'b0;
         end else begin
             cpl_valid <= pop | (cpl_valid & ~cpl_ready);
