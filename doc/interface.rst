@@ -390,7 +390,10 @@ conditions, derived in the specification:
   the GNT no later than the data. The eight ``lrx_dat`` credits then carry one
   beat per core cycle while only partial lines are ready to leave. When full
   lines or pushes are ready beside them, a partial line waits for ``ltx_dat``
-  while it holds its host data. In the specification's three-line example the
+  while it holds its host data. While the merge queue has no room for another
+  line's first host beat, ready partial lines go ahead of the others at every
+  second take, so a long queue of ready full lines and pushes does not hold
+  the credits. In the specification's three-line example the
   credits then carry about 0.66 beat per core cycle, just what two partial
   lines in three need, host data queues at the host, and partial lines leave
   60 to 120 ns later than full lines.

@@ -697,7 +697,9 @@ Data leaving and merge
 Ready lines leave one at a time. A round-robin pick register offers the next
 ready line, so the order among them is free but no ready line is passed over
 indefinitely. A line that finds its set full can have a ready line of that set
-offered first (see Full set). The data scheduler takes a line from the pick register every
+offered first (see Full set), and while the merge queue has no room for another
+first beat, ready partial lines are offered first (see Host data credits). The
+data scheduler takes a line from the pick register every
 second cycle, reads beat 0 and then beat 1 from the buffer on consecutive
 cycles, and each half leaves on ``ltx_dat`` in the cycle after its read, so
 ``ltx_dat`` can carry a beat in every cycle. Each half takes its own
@@ -745,9 +747,10 @@ cycle as it would from a registered sum.
 
 The pick register is loaded in every cycle with the first ready line after the
 last line taken, searched in round-robin order over the entries in two levels of
-16. The search reads only the entries' ready flags and the picker's own
-registers, which hold the last line taken as a one-hot group and member. A line
-that becomes ready is in the pick register one cycle later.
+16. The search reads only the entries' ready flags, their kinds and registers,
+which hold the last line taken as a one-hot group and member and the
+partial-first flag. A line that becomes ready is in the pick register one cycle
+later.
 
 The data scheduler's take is the pick register's valid ANDed with one flop,
 which is set while no second half is due and an ``ltx_dat`` credit is left. It
@@ -1012,8 +1015,8 @@ following reasons.
   the example below, at R = 150 ns with the hold table of six, at most 68
   descriptors waited with a limit of 8 lines, against 96 at the reset value
   of 64.
-* While full and partial lines are mixed, the host data of partial lines waits
-  at the host for ``lrx_dat`` credits (see Host data credits).
+* While full and partial lines are mixed, the host data of partial lines can
+  wait at the host for ``lrx_dat`` credits (see Host data credits).
 * A line of the descriptor, or of an older one, may wait in the hold table for
   about a round trip (see Set spread), and completions leave in descriptor
   order.
@@ -1060,10 +1063,35 @@ rate. Host data then queues at the host, and in that run partial lines left
 their beat 162 to 244 ns after it at R = 100 to 150 ns, against 44 to 178 ns
 for the full lines. The queue does not drain while the data port runs at full
 rate, so it lengthens the life of every partial line, and with it the
-descriptor count and the lines in flight per set. Giving the partial lines the
-next turn outright was tried and is worse (28.1 B per core cycle at 100 ns),
-because the full lines then wait in round-robin order behind one another and
-the completions of their descriptors stall.
+descriptor count and the lines in flight per set.
+
+The wait grows with the number of other ready lines. Take descriptors offered as
+fast as ``desc_ready`` takes them, each on a new 4 KB page and with equal
+chances a WRITE of 2 to 8 whole lines, a PUSH of 65 to 512 B or a partial WRITE
+of 66 to 128 B, at R = 250 ns with each beat 11 lines behind its descriptor.
+About 15% of the lines are then partial, but full lines and pushes kept 33 ready
+lines waiting on average (up to 67), so a merge entry was held about 57 cycles
+and ``lrx_dat`` carried 0.13 beat per cycle. Up to 56 host beats queued at the
+host, the host data of one partial line came 270 ns after its GNT, the
+completions behind it stalled, 96 descriptors waited and the data port idled. A
+directed run of this stream outside the bench, on the RTL of 15c70e8, measured
+31.52 B per core cycle in the worst window of 3,000 beats over 30 seeds.
+
+While the merge queue has no room for the first beat of another line, the data
+scheduler therefore takes ready partial lines first. A flag registered from the
+entries' ready flags and kinds narrows the picker's request vector to the ready
+partial lines, and a pick made that way leaves the round-robin position where it
+was. The take after a partial line goes back to the full round robin, so full
+lines and pushes keep at least every second turn and no ready line is passed
+over indefinitely. In the same directed run every window measures 32.0 on each
+of the 30 seeds, with the beats 11 lines behind and also with the descriptors as
+far ahead as the block takes them, and on 20 seeds at 5 ways. On seed 20 the
+host beats waiting at the host fall from 31 to 0.3 on average, and at most 70
+descriptors wait. Partial lines first at every take, with neither condition, let
+them take every turn while full lines waited, and the three-line streams of
+``test=stride`` fell to 31.43 and 29.44 B per core cycle at R = 100 and 140 ns.
+With the alternate turn but without the room condition, the packed 128 B run of
+``test=workload`` lost 2 cycles in its window (22.771 against 22.787).
 
 Queue sizes
 -----------

@@ -1362,11 +1362,56 @@ module line_tracker #(
         .jump        (1'b0),
         .jump_group  ({GROUPS{1'b0}}),
         .jump_member (16'd0),
+        .hold_position (1'b0),
         .pick_valid  (service_pick_valid),
         .pick_index  (service_pick),
         .pick_group  (service_group),
         .pick_member (service_member)
     );
+
+    // Partial lines first. A ready partial line holds two merge queue entries, which are
+    // lrx_dat credits. While the queue has no room for the first beat of another line,
+    // ready partial lines are offered ahead of the others so that the credits turn over.
+    // The take after a partial line is left to the round robin, which keeps every second
+    // turn for full lines and pushes, and a partial pick does not move its position.
+    wire [ENTRIES-1:0] entry_partial;
+    wire [ENTRIES-1:0] data_request;
+    wire [GROUPS-1:0]  group_partial_first;
+    reg                last_partial;
+
+    wire partial_turn = pick_take ? pick_kind != PART : !last_partial;
+    wire partial_waiting = |(entry_ready & entry_partial) && partial_turn && !beat_room;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_partial <= 1'b0;
+        end else if (pick_take) begin
+            last_partial <= pick_kind == PART;
+        end
+    end
+
+    generate
+        for (w = 0; w < GROUPS; w = w + 1) begin : g_partial_first
+            (* keep *)
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst) begin
+                    copy <= 1'b0;
+                end else begin
+                    copy <= partial_waiting;
+                end
+            end
+
+            assign group_partial_first[w] = copy;
+        end
+
+        for (w = 0; w < ENTRIES; w = w + 1) begin : g_data_request
+            assign entry_partial[w] = entry_kind[2*w +: 2] == PART;
+            assign data_request[w] = entry_ready[w] && (!group_partial_first[w / 16] || entry_partial[w]);
+        end
+    endgenerate
 
     round_robin #(
         .WIDTH (ENTRIES),
@@ -1376,11 +1421,12 @@ module line_tracker #(
     ) u_data_pick (
         .clk         (clk),
         .rst         (rst),
-        .request     (entry_ready),
+        .request     (data_request),
         .accept      (pick_take),
         .jump        (urgent_force),
         .jump_group  (urgent_group),
         .jump_member (urgent_member),
+        .hold_position (group_partial_first[0]),
         .pick_valid  (data_pick_valid),
         .pick_index  (data_pick),
         .pick_group  (data_group),

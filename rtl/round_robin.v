@@ -10,7 +10,8 @@
 // registers and the request vector alone, and the user must never accept in two
 // consecutive cycles: the pick register then holds a stale pick for the one cycle
 // after an accept. A jump loads the pick register with the given request instead,
-// and its acceptance leaves the round-robin position where it was.
+// and its acceptance leaves the round-robin position where it was. So does that of a
+// pick loaded while hold_position is set.
 module round_robin #(
     parameter WIDTH = 256,
     parameter INDEX = 9,
@@ -25,6 +26,7 @@ module round_robin #(
     input  wire              jump,
     input  wire [GROUPS-1:0] jump_group,
     input  wire [15:0]       jump_member,
+    input  wire              hold_position,
     output reg               pick_valid,
     output wire [INDEX-1:0]  pick_index,
     output reg  [GROUPS-1:0] pick_group,
@@ -216,7 +218,7 @@ module round_robin #(
         end else begin
             group <= group_next;
             pick_valid <= jump || pick_any;
-            forced <= jump;
+            forced <= jump || hold_position;
             if (advance) begin
                 last_group_hot <= pick_group;
                 last_member_hot <= pick_member;
