@@ -393,7 +393,10 @@ conditions, derived in the specification:
   the GNT no later than the data. The eight ``lrx_dat`` credits then carry one
   beat per core cycle while only partial lines are ready to leave. When full
   lines or pushes are ready beside them, a partial line waits for ``ltx_dat``
-  while it holds its host data. In the specification's three-line example the
+  while it holds its host data. While the merge queue has no room for another
+  line's first host beat, ready partial lines go ahead of the others at every
+  second take, so a long queue of ready full lines and pushes does not hold
+  the credits. In the specification's three-line example the
   credits then carry about 0.66 beat per core cycle, just what two partial
   lines in three need, host data queues at the host, and partial lines leave
   60 to 120 ns later than full lines.
@@ -444,8 +447,10 @@ block reset over, so the phase outputs can show two stops in one block reset.
 After a transport-side reset the transport domains stay in reset until 16 core
 cycles after both pins are high and the flush has ended, at least 28 core
 cycles. Ready falls one ``clk_dq`` cycle before the domain's reset, and a
-transfer taken at the edge at which it falls is lost. Ready rises one cycle of
-the port's clock after the domain has left reset.
+transfer taken at the edge at which it falls is lost. ``cpl_valid`` falls at
+the same edge as ``desc_ready``, and a completion not transferred by then is
+never sent. Ready rises one cycle of the port's clock after the domain has left
+reset.
 
 The link must be reset together with ``rst_core_n``, because the block forgets
 every transaction. A transport-side reset keeps the link running. The block
