@@ -10,7 +10,8 @@ models. R23 came up when the specification was brought in line with the built
 pipeline, and R24 and R25 came from the first bench and flow runs. R39 to
 R41 came from the bench's throughput figures, and R42 from a directed stream
 that the bench's rate runs do not yet hold. R43 and later rows came from the area that
-R39 to R42 added. Test names are the testbench's ``+test=`` plusargs. ``make model``
+R39 to R42 added. R48 to R52 are faults seen at the block's ports on the RTL
+laid out in runs 26 to 32, each with a directed test that failed on that RTL. Test names are the testbench's ``+test=`` plusargs. ``make model``
 runs the two Murphi models (the link's messages, and the lookup pipeline with
 its state flops, at several sizes), as written and once per fault run, which
 breaks one rule and must report the matching error.
@@ -897,3 +898,77 @@ breaks one rule and must report the matching error.
        for cycle in nine bench runs.
      - testbench (all runs), mutants and coverage, ``scripts/xcheck``,
        ``make -C formal survivors``, ``make floorplan``; review: no fault found (the retire table proved equivalent to the one before it with Yosys, 1,343 of 1,343 signals, and no line allocated over an entry in WAIT in any run)
+   * - R48 take in the first flush cycle
+     - A one-line WRITE has its beat in and its request sent, the host holds
+       the GNT and every ``ltx_dat`` credit is free. ``rst_dp_n`` falls after
+       core edge f for 5 cycles, and at f+13 the GNT (or the last host data
+       beat) and SNP_INV for the line are sampled together. The pick register
+       loaded the line at f+15, the data scheduler took it in the first flush
+       cycle, and the snoop decided in that cycle answered it as a flush
+       conflict: RSP_I at f+16, then both WB beats at f+18 and f+19, a lost
+       update at the host. A ready line whose ``ltx_dat`` credit came back at
+       f+15 failed the same way.
+     - serious
+     - The data scheduler takes no line in the first flush cycle. An owned
+       line leaves in a flush only if it was taken before it, and no beat
+       follows an RSP_I.
+     - ``test=flush_race`` (GNT, RD_OWN_DATA GNT, last host beat, write beat
+       and credit events around the flush start, ``rst_dp_n`` alone and with
+       ``rst_dq_n``); the host model fails any WB of a line after its RSP_I
+       in every run
+   * - R49 flush answer behind a request credit
+     - A line granted with the block's last ``ltx_req`` credit is ready with
+       no ``ltx_dat`` credit and has SNP_INV parked on it. Both transport
+       pins go low for 5 cycles, and the host then gives ``ltx_rsp`` and
+       ``ltx_dat`` credits but no ``ltx_req`` credit. Select offered a line
+       action only while a request credit was free, so the RSP_I that gives
+       the line up waited 2,000 cycles and the ports stayed closed. A host
+       that returns request credits only after its snoop is answered never
+       ends the reset.
+     - serious
+     - In a flush, select takes a line action without a request credit. One
+       that needs a request but holds no credit is dropped in decide and
+       offered again. The RSP_I now leaves 6 cycles after the flush rises.
+     - ``test=flush_credit``
+   * - R50 give-back after RSP_I
+     - A full-line WRITE sends RD_OWN with the last request credit, its beat
+       has one enable clear, and the GNT arrives while the give-back EVICT
+       waits for a credit. SNP_INV 10 to 40 cycles later is answered RSP_I,
+       but once a credit comes the EVICT still leaves, then CMP, then
+       RD_OWN_DATA. Random traffic met it from once to nearly 200 times a
+       run. A STALE line whose stale GNT had arrived when a later snoop was
+       answered did the same.
+     - minor
+     - A snoop answered RSP_I on a line in ISSUE or STALE sends a cancel
+       command, and the entry drops its give-back as a conflict does. A GNT
+       that arrives in or after the decision cycle is still given back.
+     - ``test=give_back``; the host model fails an EVICT whose GNT reached
+       the block before the snoop answer that gave the line up, in every run
+   * - R51 completion valid into the dq reset
+     - A completion waits in the ``cpl_`` port register with ``cpl_ready``
+       low, then any reset pin falls, at any ``clk_dq`` phase.
+       ``desc_ready`` fell 7 to 10 core cycles after the pin, ``cpl_valid``
+       only at 11 to 14 when the reset cleared the register, so a completion
+       could transfer in a ``clk_dq`` cycle whose domain reset was already
+       asserted.
+     - serious
+     - The halt also clears the port register's valid, so ``cpl_valid``
+       falls at the same ``clk_dq`` edge as ``desc_ready``. No flop is added.
+     - ``test=cpl_reset`` (each pin at each of the four phases); the
+       transport engine fails ``cpl_valid`` while a reset holds
+       ``desc_ready`` low in every run
+   * - R52 partial lines holding the host data credits
+     - WRITE, PUSH and partial WRITE descriptors in equal shares, each on a
+       new 4 KB page, R = 250 ns, beats 11 lines behind. Partial lines kept
+       both merge queue entries (the ``lrx_dat`` credits) about 57 cycles
+       while 33 ready lines on average waited ahead of them, so host data
+       came up to 270 ns late, 96 descriptors waited and the data port idled.
+       The worst 3,000-beat window read 31.52 B per core cycle over 30 seeds
+       (31.39 at 5 ways), and the bench's mix streams 31.660 on one seed.
+     - serious
+     - While the merge queue has no room for another first beat, ready
+       partial lines are picked first, and such a pick does not move the
+       round-robin position. 17 flops and about 66 um2 of cells. Every seed
+       of the stream reads 32.0, and every other bench figure is unchanged.
+     - ``test=page_mix`` (figure ``bench_bytes_per_core_cycle_page_mix_250_worst``
+       over 12 stream seeds, 31.788 on the RTL of runs 26 to 32), ``test=stride``

@@ -93,7 +93,12 @@ are in, together with area taken out elsewhere (design review R43 to R47: descri
 numbers per buffer slot instead of per tracker entry, line counts loaded once, narrower
 completion records, the leave and parked answers decoded into set and way registers,
 shared selects in the retire table), which brings the start utilization in the held
-outline from 56.0% back to 53.4% (run 26).
+outline from 56.0% back to 53.4% (run 26). Runs 26 to 32 lay out that RTL. Five faults
+seen at its ports are mended after it (design review R48 to R52), each with a test
+that failed before the mend: a line taken in the first flush cycle after its snoop's
+RSP_I, a flush answer that waited for a request credit, a give-back EVICT sent after
+RSP_I, `cpl_valid` one `clk_dq` cycle into a reset, and partial lines holding the
+host data credits in mixed streams. No layout of the mended RTL has run yet.
 
 The README's figures come from the commit and run named in each row; runs are
 recorded in runs/.
@@ -113,8 +118,8 @@ named. "Sign-off, run 24" is the full `signoff run` of `make signoff` on run
 | insertion delay | 350 ps clk_core, 420 ps divided | 418.1 ps clk_core, 417.4 ps clk_dp, 401.1 ps clk_dq at SS (routed); run 26 at global routing (estimate): 324.9 / 382.6 / 331.7 ps | run 24 and run 26, scripts/clock_report.tcl |
 | SLVT share of cells | 35% | 12.6% | run 24, scripts/clock_report.tcl |
 | static IR drop per rail | 3% | 1.63% VDD, 2.10% VSS | sign-off, run 24 |
-| snoop latency, uncontended | 5 core cycles | 4 | CI steps on a clean clone of a14ac2d (`signoff run --only lock,design,bench,mutants,coverage`, RTL of run 26), test=latency |
-| sustained throughput | 32 B per core cycle | 32.0 in the workload run; streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix 32.0 / 32.0 each; three-line descriptors 32.0 at 100 and 140 ns; the mix falls short on 2 of 20 figures over seeds 2 to 11 (`signoff/pending`); run 24's RTL read 31.77 (workload), 27.31 / 27.79 (partial) and 30.91 / 30.68 (mix) | CI steps on a clean clone of a14ac2d (`signoff run --only lock,design,bench,mutants,coverage`, RTL of run 26); sign-off, run 24 |
+| snoop latency, uncontended | 5 core cycles | 4 | `make bench` on 7cef902 (RTL with R48 to R52), test=latency |
+| sustained throughput | 32 B per core cycle | 32.0 in the workload run; streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix 32.0 / 32.0 each; three-line descriptors 32.0 at 100 and 140 ns; mixed kinds one per 4 KB page as fast as `desc_ready` takes them, R = 250 ns, beats 11 lines behind: 32.0 on each of 12 seeds (31.788 on one of them on the RTL of run 26); the mix of `test=stride` on seeds 2 to 11: 32.0 in all 20 figures (31.660 at worst on the RTL of run 26); run 24's RTL read 31.77 (workload), 27.31 / 27.79 (partial) and 30.91 / 30.68 (mix) | `make bench` on 7cef902 (RTL with R48 to R52); `test=stride` seeds 2 to 11 on the same bench binary; sign-off, run 24 |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 22.79 (21.31 on run 24's RTL) | CI steps on a clean clone of a14ac2d (`signoff run --only lock,design,bench,mutants,coverage`, RTL of run 26); sign-off, run 24 |
 | cells | about 50,000 in the plan; the locked limits plan 100,000 and sign-off's size check allows 1.5 times that; the specification's Floorplan section corrects the plan to the frozen netlist | about 101,000 in sign-off's count of run 24's netlist (1.0101e5; 18,887 registers); 106,630 after synthesis in run 26 | sign-off, run 24; run 26; specification, Floorplan |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
