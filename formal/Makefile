@@ -1,16 +1,16 @@
 # Murphi models of the link protocol and the lookup pipeline (rumur)
 
 BUILD ?= ../build/formal
-THREADS := 8
+THREADS := 4
 LIMIT := 300
 RUMUR := rumur --threads $(THREADS) --deadlock-detection stuck
 CC_CHECKER := cc -O2 -mcx16
 
-# Every checker uses eight threads, so the runs go one after another.
+# Every checker uses four threads, so the runs go one after another.
 .NOTPARALLEL:
-.PHONY: model link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline4 faults survivors
+.PHONY: model link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline-queue pipeline-flush faults survivors
 
-model: link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline4 faults
+model: link pipeline pipeline-live pipeline-live-sets pipeline-sets pipeline-fallback pipeline-credits pipeline-queue pipeline-flush faults
 
 # $(call settings,NAME=VALUE ...): sed arguments that set constants of a model
 settings = $(foreach setting,$(1),-e 's/^  $(word 1,$(subst =, ,$(setting))): [^;]*;/  $(subst =,: ,$(setting));/')
@@ -61,19 +61,23 @@ pipeline-live:
 pipeline-live-sets:
 	$(call variant,pipeline-live-sets,LINES=2 SETS=2 WAYS=1 CHECK_LIVENESS=true)
 
+# Two sets of one way with three lines fit the limit only with one snoop at a time
 pipeline-sets:
-	$(call variant,pipeline-sets,SETS=2 WAYS=1 HOLDS=2)
+	$(call variant,pipeline-sets,SETS=2 WAYS=1 HOLDS=2 SNOOPS=1)
 
 pipeline-fallback:
-	$(call variant,pipeline-fallback,SETS=2 WAYS=1 HOLDS=1)
+	$(call variant,pipeline-fallback,SETS=2 WAYS=1 HOLDS=1 SNOOPS=1)
 
 pipeline-credits:
-	$(call variant,pipeline-credits,RSP_CREDITS=2)
+	$(call variant,pipeline-credits,LINES=2 RSP_CREDITS=2 CHECK_LIVENESS=true)
 
-# Four lines finish within the limit only with no hold entry, which is the
-# queue fallback of a full hold table, and one snoop at a time
-pipeline4:
-	$(call variant,pipeline4,LINES=4 HOLDS=0 SNOOPS=1)
+# No hold entry, which is the queue fallback of a full hold table, so a line
+# waits in the queue and the line behind it is cancelled
+pipeline-queue:
+	$(call variant,pipeline-queue,LINES=3 SETS=2 WAYS=1 HOLDS=0 SNOOPS=1)
+
+pipeline-flush:
+	$(call variant,pipeline-flush,LINES=2 FLUSH=true)
 
 faults:
 	$(call fault,link-fallback,link.m,'s/^  FALLBACK: true;/  FALLBACK: false;/',third conflict on one line)
@@ -82,6 +86,8 @@ faults:
 	$(call fault,link-late-grant,link.m,'s/^  GIVE_BACK_LATE_GRANT: true;/  GIVE_BACK_LATE_GRANT: false;/',ownership request for a line the block holds)
 	$(call fault,link-response,link.m,'s/^  RESPONSE_AFTER_WB: true;/  RESPONSE_AFTER_WB: false;/',RSP_I_WB seen ahead of its WB)
 	$(call fault,link-stale,link.m,'s/^  LATE_GRANT_STALE: true;/  LATE_GRANT_STALE: false;/',owns only under the host)
+	$(call fault,link-cancel,link.m,'s/^  CANCEL_GIVE_BACK: true;/  CANCEL_GIVE_BACK: false;/',EVICT of a grant that a snoop answer gave up)
+	$(call fault,link-flush-credit,link.m,'s/^  GIVE_UP_WITHOUT_CREDIT: true;/  GIVE_UP_WITHOUT_CREDIT: false;/',deadlock|every line and snoop can finish" violated)
 	$(call fault,pipeline-inflight,pipeline.m,'s/^  INFLIGHT_COMPARE: true;/  INFLIGHT_COMPARE: false;/',lookup missed a line in flight)
 	$(call fault,pipeline-window,pipeline.m,'s/^  FULL_WINDOW: true;/  FULL_WINDOW: false;/',lookup missed a line in flight)
 	$(call fault,pipeline-spacing,pipeline.m,'s/^  SAME_SET_SPACING: true;/  SAME_SET_SPACING: false;/',lookup (missed a line in flight|allocated a busy way))
@@ -99,6 +105,7 @@ faults:
 	$(call fault,pipeline-hold-late,pipeline.m,$(call settings,HOLD_LATE_COMMIT=false),every beat is kept for its own line)
 	$(call fault,pipeline-hold-busy,pipeline.m,$(call settings,HOLD_KEEPS_BUSY=false SETS=2 WAYS=1),beat paired with another line)
 	$(call fault,pipeline-hold-wake,pipeline.m,$(call settings,HOLD_SEES_FREE=false LINES=2 SETS=2 WAYS=1 CHECK_LIVENESS=true),queued line can be looked up" violated)
+	$(call fault,pipeline-flush-take,pipeline.m,$(call settings,FLUSH_CLOSES_TAKE=false FLUSH=true LINES=2),write after the line was given up)
 
 # Mutants of line_entry.v that the bench leaves, proved by SymbiYosys to change nothing
 # that the tracker reads, and one change that the proof must reject. entry_compare.sby

@@ -11,6 +11,8 @@ const
   GIVE_BACK_LATE_GRANT: true;
   RESPONSE_AFTER_WB: true;
   LATE_GRANT_STALE: true;
+  CANCEL_GIVE_BACK: true;
+  GIVE_UP_WITHOUT_CREDIT: true;
 
 type
   Way: 0 .. 1;
@@ -46,6 +48,7 @@ type
     parked: boolean;
     sent: 0 .. 2;
     zero: boolean;
+    given_up: boolean;
   end;
 
   Line: record
@@ -106,6 +109,7 @@ var
   hdat: array[Way] of array[Beat] of HostDatMsg;
   cmp: array[Way] of boolean;
   snp: boolean;
+  req_held: boolean;
 
   memory: array[Beat] of Value;
   holder: Holder;
@@ -153,7 +157,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return next_line = LINES + 1 & !flushing & !snooping & !snp & !rsp.valid
+  return next_line = LINES + 1 & !flushing & !snooping & !snp & !rsp.valid & !req_held
        & forall w: Way do
            ways[w].phase = FREE & !in_flight(w) & !req[w][0].valid
            & dat[w].n = 0 & !push_open[w]
@@ -209,6 +213,7 @@ begin
   ways[w].parked := false;
   ways[w].sent := 0;
   ways[w].zero := false;
+  ways[w].given_up := false;
 end;
 
 procedure release(w: Way);
@@ -240,6 +245,31 @@ procedure start_send(w: Way);
 begin
   ways[w].phase := SEND;
   ways[w].sent := 0;
+end;
+
+-- next request once the line has given its ownership back
+procedure ask_again(w: Way);
+begin
+  if flushing then
+    release(w);
+  elsif ways[w].snooped then
+    reissue(w);
+  else
+    clear_request(w);
+    ways[w].op := RD_OWN_DATA;
+    if lines[ways[w].line].data then
+      ways[w].phase := ISSUE;
+    else
+      ways[w].phase := HOLD;
+    end;
+  end;
+end;
+
+-- a flushed line that waits to answer its parked snoop
+function giving_up(w: Way): boolean;
+begin
+  return flushing & ways[w].phase = SEND & ways[w].op != PUSH & ways[w].sent = 0
+       & ways[w].parked;
 end;
 
 -- move a waiting entry on once its responses are complete
@@ -339,7 +369,7 @@ ruleset w: Way do
   end;
 
   rule "request leaves"
-    ways[w].phase = ISSUE
+    ways[w].phase = ISSUE & !req_held
   ==>
   begin
     send_req(w, ways[w].op);
@@ -348,15 +378,16 @@ ruleset w: Way do
   end;
 
   rule "eviction leaves"
-    ways[w].phase = EVICT_OUT
+    ways[w].phase = EVICT_OUT & !req_held
   ==>
   begin
+    assert !ways[w].given_up "EVICT of a grant that a snoop answer gave up";
     send_req(w, EVICT);
     ways[w].phase := EVICT_WAIT;
   end;
 
   rule "data beat leaves"
-    ways[w].phase = SEND & ways[w].sent < 2
+    ways[w].phase = SEND & ways[w].sent < 2 & !giving_up(w)
   ==>
   var b: Beat;
   var k: LineId;
@@ -420,6 +451,17 @@ ruleset w: Way do
     release(w);
   end;
 
+  -- The answer gives the line up and sends no request, so it must not wait
+  -- for request credits that the host holds back during its snoop.
+  rule "flush answers the parked snoop"
+    giving_up(w) & (GIVE_UP_WITHOUT_CREDIT | !req_held)
+  ==>
+  begin
+    cover "flush answers a parked snoop while the host holds its request credits" req_held;
+    send_rsp(RSP_I);
+    release(w);
+  end;
+
   rule "GNT arrives"
     gnt[w].valid
   ==>
@@ -442,25 +484,12 @@ ruleset w: Way do
   rule "CMP arrives"
     cmp[w]
   ==>
-  var k: LineId;
   begin
     cmp[w] := false;
-    k := ways[w].line;
     if ways[w].phase != EVICT_WAIT then
       error "CMP in a state that does not expect it";
-    elsif flushing then
-      release(w);
-    elsif ways[w].snooped then
-      reissue(w);
-    else
-      clear_request(w);
-      ways[w].op := RD_OWN_DATA;
-      if lines[k].data then
-        ways[w].phase := ISSUE;
-      else
-        ways[w].phase := HOLD;
-      end;
     end;
+    ask_again(w);
   end;
 end;
 
@@ -519,15 +548,33 @@ begin
         ways[w].conflicts := ways[w].conflicts + 1;
         ways[w].snooped := true;
         ways[w].late := !ways[w].granted;
+        ways[w].given_up := ways[w].granted;
         for b: Beat do
           undefine ways[w].merged[b];
         end;
+      elsif ways[w].snooped & ways[w].granted then
+        -- A second answer gives up the GNT that has arrived since the first,
+        -- so that GNT is no longer given back.
+        cover "second snoop drops the give-back of a GNT that has arrived" ways[w].late;
+        ways[w].given_up := true;
+        if CANCEL_GIVE_BACK then
+          ways[w].late := false;
+        end;
+      elsif ways[w].snooped then
+        cover "second snoop keeps the give-back of a GNT still due" ways[w].late;
       end;
       send_rsp(RSP_I);
       if ways[w].phase = WAIT then
         settle(w);
       end;
-    case HOLD, EVICT_OUT, EVICT_WAIT:
+    case EVICT_OUT:
+      cover "snoop against a give-back not yet sent" true;
+      send_rsp(RSP_I);
+      ways[w].given_up := true;
+      if CANCEL_GIVE_BACK then
+        ask_again(w);
+      end;
+    case HOLD, EVICT_WAIT:
       send_rsp(RSP_I);
     case SEND:
       if ways[w].op = PUSH then
@@ -570,10 +617,7 @@ begin
         if ways[w].sent = 0 then
           if ways[w].op = PUSH then
             ways[w].zero := true;
-          elsif ways[w].parked & FLUSH_ANSWERS then
-            send_rsp(RSP_I);
-            release(w);
-          else
+          elsif !ways[w].parked | !FLUSH_ANSWERS then
             ways[w].phase := EVICT_OUT;
           end;
         else
@@ -753,6 +797,22 @@ begin
   foreign_write();
 end;
 
+-- A host whose request buffer is full of requests that it holds back for
+-- snooped lines returns no ltx_req credit until its snoops are answered.
+rule "host holds back its request credits"
+  snooping & !req_held
+==>
+begin
+  req_held := true;
+end;
+
+rule "host returns its request credits"
+  req_held & !snooping
+==>
+begin
+  req_held := false;
+end;
+
 rule "host takes the snoop response"
     rsp.valid & order_clear(rsp.behind)
   ==>
@@ -816,6 +876,7 @@ begin
   end;
   rsp.valid := false;
   snp := false;
+  req_held := false;
 
   memory[0] := 0;
   memory[1] := 0;

@@ -13,6 +13,11 @@ const
   WAYS: 2;
   HOLDS: 1;
 
+  -- A transport reset starts one flush, which the model follows for its first
+  -- FLUSH_CYCLES cycles. It then frees the tracker at once.
+  FLUSH: false;
+  FLUSH_CYCLES: 2;
+
   -- Design rules. The fault runs change one at a time and expect an error.
   INFLIGHT_COMPARE: true;
   FULL_WINDOW: true;
@@ -30,6 +35,7 @@ const
   HOLD_LATE_COMMIT: true;
   HOLD_KEEPS_BUSY: true;
   HOLD_SEES_FREE: true;
+  FLUSH_CLOSES_TAKE: true;
 
 type
   Addr: enum { X, Y };
@@ -169,6 +175,10 @@ var
   host_owned: array[Way] of boolean;
   snoop_busy: array[SnoopId] of boolean;
   snoop_addr: array[SnoopId] of Addr;
+
+  -- flush cycle, 0 outside the flush
+  flush: 0 .. FLUSH_CYCLES + 1;
+  flushed: boolean;
 
 function set_of(w: Way): SetId;
 begin
@@ -348,7 +358,7 @@ end;
 
 ruleset a: Addr do
   rule "line enters the queue"
-    line_count < LINES
+    line_count < LINES & flush = 0
   ==>
   begin
     line_addr[line_count] := a;
@@ -363,8 +373,9 @@ end;
 ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean do
   rule "core cycle"
     (g = 0 | grant_flight[g - 1])
-    & (!arrive | arrived < line_count)
+    & (!arrive | (arrived < line_count & flush = 0))
     & (!returned | response_credits < RSP_CREDITS)
+    & flush <= FLUSH_CYCLES
   ==>
   var view: array[Way] of Entry;
   var next: array[Way] of Entry;
@@ -395,6 +406,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
   var emptied: array[SetId] of boolean;
   var cancel: boolean;
   var found: boolean;
+  var flush_cancel: boolean;
   var target: Way;
   var hit: boolean;
   var true_hit: boolean;
@@ -467,6 +479,11 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       LINES < 2 | (decide.valid & decide.kind != REISSUE & exists w: Way do
                      ways[w].valid & ways[w].state = ANSWERED & decide.equal[w] end);
 
+    cover "snoop decided in the first flush cycle meets a line ready to leave"
+      !FLUSH | (flush = 1 & decide.valid & decide.kind = SNOOP
+                & exists w: Way do ways[w].valid & ways[w].state = OWNED & ways[w].data
+                                   & decide.equal[w] end);
+
     -- decide stage: registered match and flags, answers and requests at once,
     -- the entry's update in the write stage
     if decide.valid then
@@ -495,7 +512,8 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
             issued.kind := CONFLICT;
           case OWNED:
             issued.valid := true;
-            if view[target].data then
+            -- In a flush no owned line becomes ready to leave.
+            if view[target].data & flush = 0 then
               issued.kind := PARK;
             else
               answer(decide.id);
@@ -595,7 +613,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
 
       case REISSUE:
         sw := decide.way;
-        if view[sw].valid & view[sw].state = READY then
+        if view[sw].valid & view[sw].state = READY & flush = 0 then
           assert !isundefined(decide.service_tag) & decide.service_tag = ways[sw].tag
             "request sent for the wrong address";
           issued.valid := true;
@@ -688,7 +706,8 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       cover "ready line held back by the conflict in the write stage"
         ways[w].valid & ways[w].state = OWNED & ways[w].data & next[w].state != OWNED;
       if ways[w].valid & ways[w].state = OWNED & ways[w].data
-         & (next[w].state = OWNED | !CONFLICT_HOLDS_LINE) then
+         & (next[w].state = OWNED | !CONFLICT_HOLDS_LINE)
+         & (flush = 0 | (flush = 1 & !FLUSH_CLOSES_TAKE)) then
         assert host_owned[w] "write after the line was given up";
         next[w].state := LEAVING;
         next[w].beats := 0;
@@ -767,7 +786,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       pick.id := snoop_port.id;
       undefine snoop_port;
       snoop_port.valid := false;
-    else
+    elsif flush = 0 then
       for w: Way do
         if !pick.valid & ways[w].valid & ways[w].state = READY & set_free(set_of(w))
            & !(decide.valid & decide.kind = REISSUE & decide.way = w) then
@@ -825,6 +844,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     cancel := compare.valid & compare.kind = LINE & !compare.held & (line_fail | line_failed)
             & CANCEL_BEHIND_FULL_SET;
     cover "set full, line behind it cancelled" LINES < WAYS + HOLDS + 2 | cancel;
+    flush_cancel := flush != 0 & compare.valid & compare.kind = LINE;
     if line_fail & !CANCEL_BEHIND_FULL_SET then
       retry.valid := true;
       retry.line := decide.line;
@@ -910,7 +930,7 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
     -- compare result registered for decide
     undefine moved;
     moved.valid := false;
-    if compare.valid & !cancel then
+    if compare.valid & !cancel & !flush_cancel then
       moved.valid := true;
       moved.kind := compare.kind;
       if compare.kind = REISSUE then
@@ -980,7 +1000,79 @@ ruleset g: 0 .. SETS * WAYS; arrive: boolean; credit: boolean; returned: boolean
       undefine response_port;
       response_port.valid := false;
     end;
+
+    if flush != 0 then
+      flush := flush + 1;
+    end;
   end;
+end;
+
+rule "transport reset"
+  FLUSH & !flushed
+==>
+begin
+  flush := 1;
+  flushed := true;
+end;
+
+-- The rest of the flush, what it sends and when its lines are freed, is in
+-- the link model. Here every line and snoop still in the block is dropped.
+rule "flush ends"
+  flush = FLUSH_CYCLES + 1
+==>
+begin
+  for w: Way do
+    undefine ways[w];
+    ways[w].valid := false;
+    requested[w] := false;
+    grant_flight[w] := false;
+    host_owned[w] := false;
+  end;
+  if !FLAGS_FORWARD then
+    prev := ways;
+  end;
+  undefine write;
+  write.valid := false;
+  undefine written;
+  written.valid := false;
+  undefine compare;
+  compare.valid := false;
+  undefine decide;
+  decide.valid := false;
+  undefine command;
+  command.valid := false;
+  line_failed := false;
+  undefine snoop_port;
+  snoop_port.valid := false;
+  undefine grant_port;
+  grant_port.valid := false;
+  undefine response_port;
+  response_port.valid := false;
+  undefine retry;
+  retry.valid := false;
+  for h: Hold do
+    undefine holds[h];
+    holds[h].valid := false;
+    holds[h].event := false;
+    holds[h].redirect := false;
+    holds[h].data := false;
+  end;
+  undefine items;
+  undefine pairing;
+  pairing.valid := false;
+  for k: LineId do
+    if k < line_count then
+      line_status[k] := DONE;
+    end;
+  end;
+  next_line := line_count;
+  popped := line_count;
+  arrived := line_count;
+  undefine snoop_addr;
+  for i: SnoopId do
+    snoop_busy[i] := false;
+  end;
+  flush := 0;
 end;
 
 startstate
@@ -1039,6 +1131,8 @@ begin
   for i: SnoopId do
     snoop_busy[i] := false;
   end;
+  flush := 0;
+  flushed := false;
 end;
 
 -- properties
