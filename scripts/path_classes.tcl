@@ -344,52 +344,10 @@ if {$mode eq "func"} {
 }
 
 # Clock gate arcs
-# The kit makes each clock gate's falling CLK to GCLK arc conditional on
-# (ENA) + (!ENA * SE). With scan_en held at 1 the condition is constant, and the
-# timer then disables the gate's unconditional rising arc as well, so no register
-# behind a gate is clocked in shift. The sessions read the sequential libraries
-# with that condition removed from the GCLK timing groups.
-proc gate_arcs_unconditional {source target} {
-  set handle [open $source]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set kept {}
-  set removed 0
-  set depth 0
-  set cell ""
-  set gclk_depth -1
-  set timing_depth -1
-  foreach line $lines {
-    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
-      set cell $name
-    }
-    if {[string match ICG* $cell] && [regexp {^\s*pin\s*\(\s*"?GCLK"?\s*\)} $line]} {
-      set gclk_depth $depth
-    }
-    if {$gclk_depth >= 0 && [regexp {^\s*timing\s*\(\s*\)} $line]} {
-      set timing_depth $depth
-    }
-    if {$timing_depth >= 0 && [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
-      incr removed
-      continue
-    }
-    lappend kept $line
-    incr depth [expr {[regexp -all "\\{" $line] - [regexp -all "\\}" $line]}]
-    if {$timing_depth >= 0 && $depth <= $timing_depth} {
-      set timing_depth -1
-    }
-    if {$gclk_depth >= 0 && $depth <= $gclk_depth} {
-      set gclk_depth -1
-    }
-  }
-  if {$removed == 0} {
-    stop "no conditional clock gate arc found in [file tail $source]"
-  }
-  set handle [open $target w]
-  puts -nonewline $handle [join $kept "\n"]
-  close $handle
-  return $removed
-}
+# The sessions read the sequential libraries with every clock gate's falling arc
+# unconditional, because with scan_en held at 1 the timer otherwise drops the
+# gates' rising arcs and leaves their registers unclocked (flow/gate_arcs.tcl).
+source $project/flow/gate_arcs.tcl
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $work/liberty
@@ -400,7 +358,10 @@ foreach vt {L R SL} {
     set library $lib_dir/asap7sc7p5t_$group
     if {[string match SEQ_* $group]} {
       set derived $work/liberty/$mode-asap7sc7p5t_$group
-      puts "[gate_arcs_unconditional $library $derived] clock gate arcs made unconditional in $group"
+      if {[catch {gate_arcs_unconditional $library $derived} changed]} {
+        stop $changed
+      }
+      puts "$changed clock gate arcs made unconditional in $group"
       set library $derived
     }
     read_liberty $library
