@@ -221,6 +221,17 @@ if {![info exists ::env(CORNER)]} {
       if {$count > 0} {
         lappend failures "$mode $corner: $count of $total register and macro clock pins see no rising clock edge ($first first), so none of their paths is timed"
       }
+
+      # A port budget counts from the mean clock arrival only while its reference
+      # register is there with the parasitics that the slack is timed with.
+      dict for {name entries} [dict get $figures($mode,$corner) references] {
+        foreach entry $entries {
+          lassign $entry pin offset
+          if {abs($offset) > 2.0} {
+            lappend failures [format "%s %s: the port budgets of %s count from %s, %.1f ps from the mean arrival" $mode $corner $name $pin $offset]
+          }
+        }
+      }
     }
   }
 
@@ -276,6 +287,21 @@ if {![info exists ::env(CORNER)]} {
       foreach corner {SS FF} {
         set insertion [dict get $figures($mode,$corner) insertion]
         append line [format "\n     - %.0f" [expr {[dict get $insertion $name] - [dict get $insertion clk_core]}]]
+      }
+      puts $handle $line
+    }
+    puts $handle ""
+    puts $handle ".. list-table:: Registers the port budgets count from, mode $mode"
+    puts $handle "   :header-rows: 1"
+    puts $handle ""
+    puts $handle "   * - Clock\n     - Register SS\n     - From the mean SS (ps)\n     - Register FF\n     - From the mean FF (ps)"
+    foreach name [dict keys [dict get $figures($mode,SS) references]] {
+      set line "   * - $name"
+      foreach corner {SS FF} {
+        set entries [dict get $figures($mode,$corner) references $name]
+        set pins [lmap entry $entries {string cat `` [lindex $entry 0] ``}]
+        set offsets [lmap entry $entries {format %.1f [expr {abs([lindex $entry 1]) < 0.05 ? 0.0 : [lindex $entry 1]}]}]
+        append line "\n     - [join $pins ", "]\n     - [join $offsets ", "]"
       }
       puts $handle $line
     }
@@ -386,6 +412,21 @@ if {$direct > 0} {
   stop "$direct clock pins hang on the clk_core port net, so no tree is built"
 }
 
+# Parasitics
+# They are read before the constraints, as sign-off reads them, because
+# at_mean_arrival picks the reference register of every port budget from the
+# clock arrivals at the time the SDC runs. Without wires it picks a register
+# whose clock comes early once the wires are read.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $db].spef"}]
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "SPEF [file tail $spef]"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
 # Exceptions and port delays as the constraints run
 # Each exception command is recorded with its file and its text as written, so
 # that the comment above it can be found, and with its objects by name.
@@ -400,10 +441,12 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
   "
 }
 set delays {input {} output {}}
+set references {}
 proc record_delay {direction arguments} {
-  global delays
+  global delays references
   set clock ""
   set referenced 0
+  set reference ""
   set sides {max min}
   set positional {}
   for {set index 0} {$index < [llength $arguments]} {incr index} {
@@ -415,7 +458,10 @@ proc record_delay {direction arguments} {
           set clock [get_full_name $clock]
         }
       }
-      -reference_pin { incr index; set referenced 1 }
+      -reference_pin {
+        set reference [lindex $arguments [incr index]]
+        set referenced 1
+      }
       -max { set sides max }
       -min { set sides min }
       default {
@@ -426,6 +472,12 @@ proc record_delay {direction arguments} {
     }
   }
   lassign $positional value objects
+  if {$referenced} {
+    set reference [expr {[regexp {_p_Pin$} $reference] ? [get_full_name $reference] : $reference}]
+    if {![dict exists $references $clock] || $reference ni [dict get $references $clock]} {
+      dict lappend references $clock $reference
+    }
+  }
   foreach object $objects {
     set name [expr {[regexp {_p_(Port|Pin)$} $object] ? [get_full_name $object] : $object}]
     foreach side $sides {
@@ -484,16 +536,6 @@ foreach clock [all_clocks] {
   set waveform [$clock waveform]
   dict set clock_info [get_full_name $clock] period [sta::time_sta_ui [$clock period]]
   dict set clock_info [get_full_name $clock] rise [sta::time_sta_ui [lindex $waveform 0]]
-}
-
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $db].spef"}]
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics "SPEF [file tail $spef]"
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
 }
 
 # Classes of ports
@@ -815,9 +857,30 @@ foreach name {clk_core clk_dp clk_dq} {
   dict set insertion $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Registers the port budgets count from
+# Each is the register nearest its clock's mean arrival when the constraints run,
+# and is measured here against that mean with this session's parasitics.
+set offsets {}
+dict for {clock pins} $references {
+  set mean [mean_clock_arrival $clock]
+  foreach pin_name $pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+      stop "no reference pin $pin_name"
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      stop "no rising edge of $clock reaches the reference pin $pin_name"
+    }
+    dict lappend offsets $clock [list $pin_name [expr {($early + $late) / 2.0 - $mean}]]
+  }
+}
+
 set handle [open $work/$mode-$corner.tcl w]
 puts $handle [dict create source "database [file tail $db], constraints [file tail $sdc], parasitics from $parasitics" \
                 database [expr {[file pathtype $db] eq "relative" ? [file join [pwd] $db] : $db}] exceptions $exceptions slack $slack insertion $insertion \
-                budgets $budgets clocks $clock_info untimed [list [llength $untimed] $counted [lindex [lsort $untimed] 0]]]
+                budgets $budgets clocks $clock_info references $offsets \
+                untimed [list [llength $untimed] $counted [lindex [lsort $untimed] 0]]]
 close $handle
 puts "$mode $corner path classes measured on [file tail $db]"
