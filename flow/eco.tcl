@@ -1,6 +1,22 @@
 # ECO round on the detail-routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# Libraries
+# shift.sdc holds scan_en at 1, and with the kit's clock gates the timer then
+# drops every gate's rising arc and leaves the registers behind the gates
+# untimed. In shift the sequential libraries are therefore read with the gates'
+# falling arc unconditional (flow/gate_arcs.tcl), as scripts/path_classes.tcl
+# reads them. The case analysis stays that of the SDC. Holding only the scan
+# flops' SE pins instead would leave the gates' SE free, and the hold repair
+# would then also work on the scan enable into every gate, a check that shift
+# does not have.
+set eco_sdc $::env(ECO_SDC)
+set mode [file rootname [file tail $eco_sdc]]
+if {$mode eq "shift"} {
+  source $::env(PROJECT_ROOT)/flow/gate_arcs.tcl
+  gate_arcs_in_corner_libraries $::env(OBJECTS_DIR)
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,7 +35,7 @@ proc step_done {name} {
 
 # Extraction, one SPEF read by every corner
 define_process_corner -ext_model_index 0 X
-set spef $::env(OBJECTS_DIR)/eco_[file rootname [file tail $::env(ECO_SDC)]].spef
+set spef $::env(OBJECTS_DIR)/eco_$mode.spef
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -55,8 +71,6 @@ step_done extraction
 # the clock muxes skip the divider flops, so the divided clocks arrive about 33 ps
 # earlier than in func, and their paths into clk_core registers need hold buffers
 # that no func repair inserts (run 26).
-set eco_sdc $::env(ECO_SDC)
-set mode [file rootname [file tail $eco_sdc]]
 set ::clock_tree_built 1
 source $eco_sdc
 

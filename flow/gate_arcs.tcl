@@ -47,3 +47,21 @@ proc gate_arcs_unconditional {source target} {
   close $handle
   return $removed
 }
+
+# The same for the sequential libraries of every corner in CORNERS, whose lists
+# (SLOW_LIB_FILES and so on) then name the copies in folder
+proc gate_arcs_in_corner_libraries {folder} {
+  foreach corner $::env(CORNERS) {
+    set key [string toupper $corner]_LIB_FILES
+    set libraries {}
+    foreach library $::env($key) {
+      if {[string match *_SEQ_* [file tail $library]]} {
+        set derived $folder/gate_arcs_[file tail $library]
+        puts "[gate_arcs_unconditional $library $derived] clock gate arcs made unconditional in [file tail $library]"
+        set library $derived
+      }
+      lappend libraries $library
+    }
+    set ::env($key) $libraries
+  }
+}
