@@ -124,8 +124,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 50
 
 # ECO
-# One round of repair on the detail-routed database (flow/eco.tcl), ahead of the
-# filler cells. Its detailed route takes the flow's own arguments.
+# Rounds of repair on the detail-routed database (flow/eco.tcl), ahead of the
+# filler cells. Their detailed route takes the flow's own arguments.
 
 # Finishing
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_rc.tcl

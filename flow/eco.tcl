@@ -13,6 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # does not have.
 set eco_sdc $::env(ECO_SDC)
 set mode [file rootname [file tail $eco_sdc]]
+set round [expr {$::env(ECO_REPAIR) eq "prune" ? "prune" : $mode}]
 if {$mode eq "shift"} {
   source $::env(PROJECT_ROOT)/flow/gate_arcs.tcl
   gate_arcs_in_corner_libraries $::env(OBJECTS_DIR)
@@ -35,7 +36,7 @@ proc step_done {name} {
 
 # Extraction, one SPEF read by every corner
 define_process_corner -ext_model_index 0 X
-set spef $::env(OBJECTS_DIR)/eco_$mode.spef
+set spef $::env(OBJECTS_DIR)/eco_${round}.spef
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -60,23 +61,86 @@ proc report_figures {when} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $fanout]
 }
 
+# Worst slack of each endpoint, setup or hold, over the corners, or of those under a limit
+proc endpoint_slacks {kind {below ""}} {
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set limit [expr {$below eq "" ? "" : [list -slack_max $below]}]
+  set found {}
+  foreach path [find_timing_paths -path_delay $delay {*}$limit -group_path_count 1000000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
 extract_and_read $spef
 step_done extraction
 
 # Constraints with the tree
 # As in flow/post_cts.tcl, the SDC is sourced with the tree in place, here after
-# the SPEF so that the port delays count from the routed tree. scan_en stays free
-# (FLOW_SCAN_EN_FREE), so that the scan links get hold repair.
-# The flow runs this round twice: in func, then in shift for hold alone. In shift
-# the clock muxes skip the divider flops, so the divided clocks arrive about 33 ps
-# earlier than in func, and their paths into clk_core registers need hold buffers
-# that no func repair inserts (run 26).
+# the SPEF so that the port delays count from the routed tree, as in sign-off.
+# In func scan_en stays free (FLOW_SCAN_EN_FREE), so that the scan links get
+# hold repair.
+# The flow runs this round three times: in func, then in shift for hold alone,
+# then in func again to prune what the shift round did to func. In shift the clock
+# muxes skip the divider flops, so the divided clocks arrive about 33 ps earlier
+# than in func, and their paths into clk_core registers need hold buffers that
+# no func repair inserts (run 26).
 set ::clock_tree_built 1
 source $eco_sdc
 
-report_figures "$mode before"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_${mode}_before.rpt
+report_figures "$round before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_${round}_before.rpt
 step_done report
+
+# Func after the shift round
+# The shift round times only shift, where every path has several ns of setup
+# slack, so its hold buffers can take more than a path's func slack. An HB4xp67
+# costs about 130 ps at SS with its load, and three of them landed on one path
+# from the splitter's line address into the line queue in a trial on run 32's
+# clock tree. The prune round therefore times func again against the record of
+# the func round. An endpoint is worse when it fails and its slack fell by more
+# than 1 ps, and a corner when its worst slack fell by more than 1 ps.
+set record_file $::env(OBJECTS_DIR)/eco_func_record.tcl
+set buffers_file $::env(OBJECTS_DIR)/eco_shift_buffers.tcl
+if {$round eq "func"} {
+  file delete $record_file $buffers_file
+}
+if {$round eq "prune"} {
+  foreach file [list $record_file $buffers_file] {
+    if {![file exists $file]} {
+      error "eco: no record of the earlier rounds ($file)"
+    }
+  }
+  set handle [open $record_file]
+  set record [read $handle]
+  close $handle
+}
+proc worse_than_recorded {} {
+  global record
+  set findings {}
+  foreach kind {setup hold} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    foreach corner $::env(CORNERS) {
+      set before [dict get $record worst $corner $kind]
+      set now [sta::worst_slack -$delay -scene $corner]
+      if {$now < $before - 1.0} {
+        lappend findings [list $kind $corner $now $before]
+      }
+    }
+    set recorded [dict get $record $kind]
+    dict for {name slack} [endpoint_slacks $kind 0] {
+      set before [expr {[dict exists $recorded $name] ? [dict get $recorded $name] : 0.0}]
+      if {$slack < min($before, 0.0) - 1.0} {
+        lappend findings [list $kind $name $slack $before]
+      }
+    }
+  }
+  return $findings
+}
 
 # Cells and connections before the repair
 proc net_pins {net} {
@@ -115,8 +179,41 @@ if {$::env(ECO_REPAIR) eq "all"} {
 
   repair_timing -setup -repair_tns 10 -max_passes 100 -verbose
   step_done repair_setup
-} elseif {$::env(ECO_REPAIR) ne "hold"} {
-  error "eco: ECO_REPAIR is '$::env(ECO_REPAIR)', not all or hold"
+} elseif {$::env(ECO_REPAIR) ni {hold prune}} {
+  error "eco: ECO_REPAIR is '$::env(ECO_REPAIR)', not all, hold or prune"
+}
+
+# Shift round's hold buffers on func paths that got worse
+# Every hold buffer of the shift round in the fan-in of such an endpoint is
+# removed, and the shift hold checks that they mended fail again.
+if {$round eq "prune"} {
+  set handle [open $buffers_file]
+  set shift_buffers {}
+  foreach name [read $handle] {
+    dict set shift_buffers $name 1
+  }
+  close $handle
+  set endpoints {}
+  foreach finding [worse_than_recorded] {
+    lassign $finding kind name
+    if {$kind eq "setup" && [sta::find_pin $name] ne "NULL"} {
+      lappend endpoints $name
+    }
+  }
+  set removed {}
+  foreach name $endpoints {
+    foreach cell [get_fanin -to [sta::find_pin $name] -flat -only_cells] {
+      set cell_name [get_full_name $cell]
+      if {[dict exists $shift_buffers $cell_name]} {
+        dict set removed $cell_name $cell
+      }
+    }
+  }
+  if {[dict size $removed]} {
+    remove_buffers {*}[dict values $removed]
+  }
+  puts "ECO: func setup worse at [llength $endpoints] endpoints, [dict size $removed] of the shift round's [dict size $shift_buffers] hold buffers removed"
+  step_done prune
 }
 
 # Hold margin
@@ -125,11 +222,27 @@ if {$::env(ECO_REPAIR) eq "all"} {
 # estimated. With 15 ps (the 10 ps that run 24 lost from global to detailed routing
 # added) the round put 6,376 hold buffers into run 24, where 30 endpoints failed.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
-set_dont_use $hold_cells
-step_done repair_hold
+if {$round ne "prune"} {
+  set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+  set_dont_use $hold_cells
+  step_done repair_hold
+}
+
+# The shift round's own hold buffers, for the prune round
+if {$round eq "shift"} {
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]] && [string match HB* [[$inst getMaster] getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  set handle [open $buffers_file w]
+  puts $handle $added
+  close $handle
+  puts "ECO: [llength $added] hold buffers of the shift round recorded"
+}
 
 # Legalization of new and resized cells
 # Every other placed cell is locked while the legalizer runs, so that only the
@@ -234,7 +347,7 @@ if {[dict size $reroute]} {
   if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
     set route_args $::env(GLOBAL_ROUTE_ARGS)
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${mode}.rpt -allow_congestion {*}$route_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}.rpt -allow_congestion {*}$route_args
   set unguided 0
   foreach net [dict values $reroute] {
     if {[$net getTermCount] > 1 && ![llength [$net getGuides]]} {
@@ -262,13 +375,13 @@ if {[dict size $reroute]} {
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend route_args -verbose 1
   }
-  lappend route_args -output_drc $::env(REPORTS_DIR)/5_2_eco_${mode}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco_${mode}.log
+  lappend route_args -output_drc $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco_${round}.log
 
   # An incremental route can stop with DRT-1231 at a pin of a net that the repair
   # never touched. Removing that net's wires as well clears it, so the router's
   # output is kept, the pins named there lose their nets' wires and the route runs
   # again, up to three times.
-  set route_log $::env(LOG_DIR)/5_2_eco_${mode}_route.log
+  set route_log $::env(LOG_DIR)/5_2_eco_${round}_route.log
   set attempt 1
   while {[catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
     if {$message ne "DRT-1231" || $attempt == 3} {
@@ -311,5 +424,35 @@ write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 extract_and_read $spef
 source $eco_sdc
 step_done extraction
-report_figures "$mode after"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_${mode}_after.rpt
+report_figures "$round after"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_2_eco_${round}_after.rpt
+
+# Func after the prune
+if {$round eq "prune"} {
+  set findings [worse_than_recorded]
+  foreach finding $findings {
+    puts [format "ECO prune: %s %s at %.1f ps against %.1f ps after the func round" {*}$finding]
+  }
+  if {[llength $findings]} {
+    error "eco: func timing is still worse than after the func round ([llength $findings] findings above)"
+  }
+  puts "ECO prune: func timing is no worse than after the func round"
+}
+
+# Record for the prune round
+# The worst slack of each corner, the setup slack of every endpoint and the
+# endpoints that fail hold.
+if {$round eq "func"} {
+  set record {}
+  foreach corner $::env(CORNERS) {
+    dict set record worst $corner setup [sta::worst_slack -max -scene $corner]
+    dict set record worst $corner hold [sta::worst_slack -min -scene $corner]
+  }
+  dict set record setup [endpoint_slacks setup]
+  dict set record hold [endpoint_slacks hold 0]
+  set handle [open $record_file w]
+  puts $handle $record
+  close $handle
+  puts "ECO: setup slack of [dict size [dict get $record setup]] endpoints recorded for the prune round"
+  step_done record
+}

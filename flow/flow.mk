@@ -36,7 +36,7 @@ CTS_HOOKS = flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl constraints/f
 ROUTE_HOOKS = flow/global_route.tcl flow/route_repair.tcl
 ECO_HOOKS = flow/eco.tcl flow/gate_arcs.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
 FINISH_HOOKS = flow/final_rc.tcl flow/final_timing.tcl
-VIEW_HOOKS = flow/views.tcl constraints/func.sdc constraints/shift.sdc
+VIEW_HOOKS = flow/views.tcl flow/gate_arcs.tcl constraints/func.sdc constraints/shift.sdc
 
 define content_sum
 	@mkdir -p $(@D)
@@ -114,12 +114,16 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_WORK)/drt.sum
 $(FLOW_WORK)/eco.sum: $(FLOW_RESULTS)/5_2_drt.odb FORCE
 	$(call content_sum,$(FLOW_RESULTS)/5_2_drt.odb $(ECO_HOOKS),"$$($(call settings_before,Finishing))" "$(FLOW_DONT_USE)")
 
-# The round runs in func, then in shift for hold alone (flow/eco.tcl).
+# The round runs in func, then in shift for hold alone, then in func again, where
+# it takes out the shift round's hold buffers from func paths that they made
+# worse and stops the flow if func is still worse (flow/eco.tcl).
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func \
 	  ECO_INPUT=5_2_drt.odb ECO_OUTPUT=5_2_eco_func.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_REPAIR=all
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift \
-	  ECO_INPUT=5_2_eco_func.odb ECO_OUTPUT=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR=hold
+	  ECO_INPUT=5_2_eco_func.odb ECO_OUTPUT=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR=hold
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_prune \
+	  ECO_INPUT=5_2_eco_shift.odb ECO_OUTPUT=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_REPAIR=prune
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, final report and GDS
@@ -130,8 +134,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_WORK)/finish.sum
 	$(ORFS) do-finish do-gds
 
 # Hand-off views
-# Each timing model is written in a session of its own corner. The kit has one set
-# of extraction rules, so both corners' SPEF are the final extraction.
+# Each view is written in a session of its own corner. The kit has one set of
+# extraction rules, so both corners' SPEF are the final extraction.
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(abspath $(FLOW_VIEWS))
 
 $(FLOW_WORK)/views.sum: $(FLOW_RESULTS)/6_final.gds FORCE
@@ -140,8 +144,10 @@ $(FLOW_WORK)/views.sum: $(FLOW_RESULTS)/6_final.gds FORCE
 $(FLOW_VIEWS)/aqaba_wpa.gds: $(FLOW_WORK)/views.sum
 	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
-	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func VIEW=sdc VIEW_MODE=func
-	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift VIEW=sdc VIEW_MODE=shift
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func_slow VIEW=sdc VIEW_MODE=func CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func_fast VIEW=sdc VIEW_MODE=func CORNERS=fast
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift_slow VIEW=sdc VIEW_MODE=shift CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift_fast VIEW=sdc VIEW_MODE=shift CORNERS=fast
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow VIEW=model CORNERS=slow
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast VIEW=model CORNERS=fast
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/aqaba_wpa_slow.spef
