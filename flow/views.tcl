@@ -1,14 +1,31 @@
 # Hand-off views of the routed block
-# VIEW is model (with one corner in CORNERS) or sdc (with VIEW_MODE func or shift).
+# VIEW is model or sdc (with VIEW_MODE func or shift), with one corner in CORNERS.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# Each view is written in a session of its own corner. With several corners
+# loaded, a timing model takes the slow clock-to-output into the fast view, and
+# a divided clock's latency at the fast corner holds the slow corner's up to its
+# divider, which moves the register that the port budgets count from.
+if {[llength $::env(CORNERS)] != 1} { error "views: a view needs exactly one corner, not '$::env(CORNERS)'" }
 
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 set view $::env(VIEW)
 set mode [expr {$view eq "model" ? "func" : $::env(VIEW_MODE)}]
+set spef $::env(RESULTS_DIR)/6_final.spef
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Libraries
+# In shift the clock gates' falling arc is read unconditional (flow/gate_arcs.tcl),
+# so that the registers behind the gates are clocked and count in the mean clock
+# arrival that the port budgets are measured from, as in sign-off.
+if {$mode eq "shift"} {
+  source $::env(PROJECT_ROOT)/flow/gate_arcs.tcl
+  gate_arcs_in_corner_libraries $::env(OBJECTS_DIR)
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set corner $::env(CORNERS)
 
 # Constraints as signed off
 # The flow leaves scan_en free so that scan paths get hold repair. The views hold
@@ -39,31 +56,23 @@ if {$view eq "model"} {
     rename $command {}
     rename sdc_$command $command
   }
+  read_spef -corner $corner $spef
 } else {
+  # Constraints views and abstract
+  # The SPEF is read first, as sign-off reads it, because at_mean_arrival picks
+  # the register that each port budget counts from when the SDC runs, and
+  # write_sdc keeps that register as the delay's reference pin. The kit has one
+  # set of extraction rules, so each corner reads the same SPEF.
+  read_spef -corner $corner $spef
   read_sdc $sdc
-}
-
-# Parasitics
-# The kit has one set of extraction rules, so each corner reads the same SPEF.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-# Constraints views and abstract
-if {$view ne "model"} {
-  write_sdc -no_timestamp $views/${design}_$mode.sdc
-  if {$mode eq "func"} {
+  write_sdc -no_timestamp $views/${design}_${mode}_$corner.sdc
+  if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
   }
   exit
 }
 
 # Timing model
-# A timing model from a session with several corners takes the slow clock-to-output
-# into the fast view, so each corner has a session of its own.
-if {[llength $::env(CORNERS)] != 1} { error "views: a timing model needs exactly one corner, not '$::env(CORNERS)'" }
-set corner $::env(CORNERS)
-
 # write_timing_model gives the ports, their capacitance and the clock tree paths.
 # Its arcs are replaced below: it sets the derates aside, makes no arc for a clock
 # that is not defined on a port, and leaves the wire to an output pin in the pin's
@@ -154,7 +163,7 @@ foreach load $loads {
   # Each load needs the SPEF read again, because OpenSTA keeps every net's
   # reduced parasitics with the load it had when they were made.
   set_load $load $outputs
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $spef
 
   # The path iterator reads the arrivals as they stand, so the search runs first.
   sta::worst_slack_cmd max
