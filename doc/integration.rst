@@ -22,6 +22,9 @@ run 24, path classes   ``scripts/path_classes.tcl`` on run 24's database        
 run 24, port timing    ``make views port-timing THREADS=2`` on run 24's database   76a609a
 run 24, divider phase  ``scripts/divider_phase`` on run 24's synthesized and       06a8698
                        routed netlists
+run 32, path classes   ``scripts/path_classes.tcl`` of 15c70e8 and of be15948 on   be15948
+                       run 32's ``4_cts.odb`` (flow of 15c70e8), placement
+                       parasitics
 bench 664ac24          ``make bench`` (``signoff run --only lock,design,bench``)    664ac24
 =====================  ==========================================================  ===========
 
@@ -219,9 +222,10 @@ After the setup uncertainty this leaves 0.52 ns inside the block for the link
 ports, 1.14 ns for ``wdata_``, 2.28 ns for ``desc_`` and 1.88 ns for ``cpl_``.
 In shift the functional ports keep their budgets against ``clk_core``. Setup
 never binds there at 10 ns, but hold does, because the divided trees then
-carry ``clk_core`` without their divider flops. The slack in this table is
-timed with the flow's own SPEF, and sign-off's extraction reads the port hold
-in shift differently (see Open items).
+carry ``clk_core`` without their divider flops. The run 24 slack in this
+table counts each budget from a register that was picked before the wires
+were read, so its port figures are off by that register's distance from the
+mean arrival (see Open items).
 
 The reset pins are the one timing exception. Each drives only the first flop
 of its synchronizer, with a bound of one core period and no hold check.
@@ -286,6 +290,19 @@ While the flow places and repairs the block, ``scan_en`` is left free in func
 with a ten-cycle multicycle, so that the scan paths get hold repair. The func
 constraints of the hand-off hold it at 0.
 
+Note that the shift constraints leave every register behind a clock gate
+untimed in a chip that is timed with the kit's stock Liberty. The kit makes
+the falling CLK to GCLK arc of each ICG cell conditional on
+``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1 that condition is constant,
+and OpenSTA then also drops the gate's unconditional rising arc, so no clock
+edge reaches the registers behind the gate (11,220 of the block's 18,897
+clock pins in run 21). To time shift with these constraints, the chip must
+read the ICG cells with that condition removed from their GCLK timing groups,
+as every shift session of ours does (``flow/gate_arcs.tcl`` writes such a
+copy of a sequential Liberty file). Holding the scan flops' SE pins at 1 in
+place of ``scan_en`` also clocks them, but it times ``scan_en`` into the SE
+pin of every gate as well, which shift does not need.
+
 Setup uncertainty is 30 ps on ``clk_core``, 60 ps on ``clk_dp`` and 120 ps on
 ``clk_dq``, hold uncertainty 8 ps on all three, with 5% OCV on cells and nets.
 The SRAM macros have a typical timing view only, so they are derated by 10%
@@ -329,7 +346,10 @@ Hand-off views
   and ``aqaba_wpa_slow_min.lib`` for SS, ``aqaba_wpa_fast.lib`` and
   ``aqaba_wpa_fast_min.lib`` for FF,
 * the scan-inserted gate netlist, its SPEF and its scan chains,
-* the SDC of both modes.
+* the SDC of both modes for each corner, ``aqaba_wpa_func_slow.sdc`` and so
+  on. The two files of a mode differ only in the register that each port
+  budget counts from, which is the register nearest the mean clock arrival
+  at that corner.
 
 Timing models
 -------------
@@ -396,14 +416,14 @@ Three checks of our own come with the views. The path-class table
 both modes, from the same-clock classes and each crossing in each direction to
 each port group, the reset inputs and the scan paths. Each row has its
 exception or none, a written reason and the worst setup and hold slack at SS
-and FF, and the table gives the offsets between the trees. A row without an
+and FF, and the table gives the offsets between the trees and the register
+that each clock's port budgets count from. The check fails if that register
+arrives more than 2 ps from its clock's mean at either corner. A row without an
 exception says why the plain check is right, for example an edge-aligned
 crossing timed over one ``clk_core`` period, or a port budget counted from the
 mean clock arrival. The table names the command and commit that wrote it.
 Note that its sessions read every clock gate's falling CLK to GCLK arc without
-its condition, because with ``scan_en`` held at 1 the timer would otherwise
-drop the gate's rising arc and leave 11,220 of 18,897 clock pins unclocked in
-shift (run 21).
+its condition, for the reason given under Modes and scan.
 
 The divider phase simulation (``scripts/divider_phase``) is described under
 Resets.
@@ -475,11 +495,11 @@ hold, func, FF                      -11.2 ps, 30 endpoints, scan links between  
                                     tracker entries
 hold, shift, FF and TT              -31.7 ps at FF (571 endpoints), -8.4 ps at TT    run 24
 hold at the ports, shift FF         -9.3 ps at ``cpl_data[21]``, 4 endpoints         run 24
-hold at the ports with the flow's   -13 ps at the ``wdata_`` inputs in func FF,      run 24, path classes
-SPEF                                -62 ps at the ``lrx_`` and ``scan_in`` inputs
+hold at the ports, path-class       -13 ps at the ``wdata_`` inputs in func FF,      run 24, path classes
+table                               -62 ps at the ``lrx_`` and ``scan_in`` inputs
                                     in shift FF
-setup at the ``ltx_`` inputs with   -28 ps at SS                                     run 24, path classes
-the flow's SPEF
+setup at the ``ltx_`` inputs,       -28 ps at SS                                     run 24, path classes
+path-class table
 clk_core insertion and skew         418.1 ps against 350 and 101.1 ps against 80     run 24
                                     at SS, skew 89.5 ps at FF
 clk_dp skew                         114.2 ps at SS and 102.2 ps at FF, against 80    run 24
@@ -495,9 +515,25 @@ packed 128 B descriptors            21.31 B per core cycle against 32           
 cells                               101,014 synthesized against about 50,000         run 24
 ==================================  ===============================================  ====================
 
-Port hold in shift reads differently with the flow's SPEF, which the
-path-class table uses, and with sign-off's own extraction. At the ``cpl_``
-outputs the table gives +48 ps and sign-off -9.3 ps, and at the inputs the
-table gives down to -62 ps where sign-off's worst hold of any endpoint is
--31.7 ps. The cause has not been traced, so the table's port hold in shift is
-not taken as the block's figure.
+The path-class table of run 24 and sign-off disagree on port hold in shift.
+At the ``cpl_`` outputs the table gives +48 ps and sign-off -9.3 ps, and at
+the inputs the table gives down to -62 ps, where sign-off's worst hold of any
+endpoint is -31.7 ps. Between registers they agree (-32 ps and -31.7 ps, from
+the splitter into the line queue). The difference lies in the register that
+the port budgets count from. ``at_mean_arrival`` picks the register nearest
+the mean clock arrival at the time the constraints are read. Sign-off reads
+the wires first, but the table's sessions read the constraints first, so they
+picked the register on a tree without wire delay, and with the wires that
+register is off the mean. It moves the hold of every input one way and that
+of every output the other way, by 57 ps at the ``cpl_`` outputs in run 24.
+
+The table now reads the wires first. On the clock tree of run 32 the earlier
+script's choice moved shift hold at FF by 41 ps at the inputs (``scan_in``
++24 ps against -17 ps, ``lrx_`` 0 against -41 ps) and by 33 to 40 ps at the
+outputs (``cpl_`` -51 ps against -11 ps), here in the other direction from
+run 24, while every class between registers kept its figures (run 32, path
+classes). The table's port figures of run 24 came from the earlier script.
+The SDC views of run 24 were written the same way, so their reference pins
+are not the registers nearest the mean either. The views are now written one
+corner a session with the SPEF read first, and on run 32's tree their
+reference registers are those of the path-class table.
