@@ -193,6 +193,11 @@ the routed block at SS and FF on the first, middle and last port of every interf
 run 24 all 128 arcs of each corner agree within its tolerance (inputs within 0.05 ps,
 outputs within 0.2 ps, views of 76a609a), and it fails on
 tests/cases/port_timing_altered_slow.lib, the slow model with one setup raised by 50 ps.
+The path-class table also fails when a port budget counts from a register more than 2 ps
+from its clock's mean arrival (tests/cases/path_classes_far_reference.sdc). The flow's
+copy of the clock gates' Liberty (flow/gate_arcs.tcl) stops on a gate whose scan condition
+is written otherwise (tests/cases/gate_arcs_other_condition.lib), and the ECO prune round
+stops on a func path slowed by hand (tests/cases/eco_func_slowed.tcl).
 `scripts/violation_map.py` maps the router's
 violations over cell density and the M5 straps, and `scripts/wire_sources.py` counts the
 horizontal wires across a cut and traces the long ones to their driving registers (each
