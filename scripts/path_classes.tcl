@@ -221,6 +221,17 @@ if {![info exists ::env(CORNER)]} {
       if {$count > 0} {
         lappend failures "$mode $corner: $count of $total register and macro clock pins see no rising clock edge ($first first), so none of their paths is timed"
       }
+
+      # A port budget counts from the mean clock arrival only while its reference
+      # register is there with the parasitics that the slack is timed with.
+      dict for {name entries} [dict get $figures($mode,$corner) references] {
+        foreach entry $entries {
+          lassign $entry pin offset
+          if {abs($offset) > 2.0} {
+            lappend failures [format "%s %s: the port budgets of %s count from %s, %.1f ps from the mean arrival" $mode $corner $name $pin $offset]
+          }
+        }
+      }
     }
   }
 
@@ -276,6 +287,21 @@ if {![info exists ::env(CORNER)]} {
       foreach corner {SS FF} {
         set insertion [dict get $figures($mode,$corner) insertion]
         append line [format "\n     - %.0f" [expr {[dict get $insertion $name] - [dict get $insertion clk_core]}]]
+      }
+      puts $handle $line
+    }
+    puts $handle ""
+    puts $handle ".. list-table:: Registers the port budgets count from, mode $mode"
+    puts $handle "   :header-rows: 1"
+    puts $handle ""
+    puts $handle "   * - Clock\n     - Register SS\n     - From the mean SS (ps)\n     - Register FF\n     - From the mean FF (ps)"
+    foreach name [dict keys [dict get $figures($mode,SS) references]] {
+      set line "   * - $name"
+      foreach corner {SS FF} {
+        set entries [dict get $figures($mode,$corner) references $name]
+        set pins [lmap entry $entries {string cat `` [lindex $entry 0] ``}]
+        set offsets [lmap entry $entries {format %.1f [expr {abs([lindex $entry 1]) < 0.05 ? 0.0 : [lindex $entry 1]}]}]
+        append line "\n     - [join $pins ", "]\n     - [join $offsets ", "]"
       }
       puts $handle $line
     }
@@ -344,52 +370,10 @@ if {$mode eq "func"} {
 }
 
 # Clock gate arcs
-# The kit makes each clock gate's falling CLK to GCLK arc conditional on
-# (ENA) + (!ENA * SE). With scan_en held at 1 the condition is constant, and the
-# timer then disables the gate's unconditional rising arc as well, so no register
-# behind a gate is clocked in shift. The sessions read the sequential libraries
-# with that condition removed from the GCLK timing groups.
-proc gate_arcs_unconditional {source target} {
-  set handle [open $source]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set kept {}
-  set removed 0
-  set depth 0
-  set cell ""
-  set gclk_depth -1
-  set timing_depth -1
-  foreach line $lines {
-    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
-      set cell $name
-    }
-    if {[string match ICG* $cell] && [regexp {^\s*pin\s*\(\s*"?GCLK"?\s*\)} $line]} {
-      set gclk_depth $depth
-    }
-    if {$gclk_depth >= 0 && [regexp {^\s*timing\s*\(\s*\)} $line]} {
-      set timing_depth $depth
-    }
-    if {$timing_depth >= 0 && [string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
-      incr removed
-      continue
-    }
-    lappend kept $line
-    incr depth [expr {[regexp -all "\\{" $line] - [regexp -all "\\}" $line]}]
-    if {$timing_depth >= 0 && $depth <= $timing_depth} {
-      set timing_depth -1
-    }
-    if {$gclk_depth >= 0 && $depth <= $gclk_depth} {
-      set gclk_depth -1
-    }
-  }
-  if {$removed == 0} {
-    stop "no conditional clock gate arc found in [file tail $source]"
-  }
-  set handle [open $target w]
-  puts -nonewline $handle [join $kept "\n"]
-  close $handle
-  return $removed
-}
+# The sessions read the sequential libraries with every clock gate's falling arc
+# unconditional, because with scan_en held at 1 the timer otherwise drops the
+# gates' rising arcs and leaves their registers unclocked (flow/gate_arcs.tcl).
+source $project/flow/gate_arcs.tcl
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $work/liberty
@@ -400,7 +384,10 @@ foreach vt {L R SL} {
     set library $lib_dir/asap7sc7p5t_$group
     if {[string match SEQ_* $group]} {
       set derived $work/liberty/$mode-asap7sc7p5t_$group
-      puts "[gate_arcs_unconditional $library $derived] clock gate arcs made unconditional in $group"
+      if {[catch {gate_arcs_unconditional $library $derived} changed]} {
+        stop $changed
+      }
+      puts "$changed clock gate arcs made unconditional in $group"
       set library $derived
     }
     read_liberty $library
@@ -425,6 +412,21 @@ if {$direct > 0} {
   stop "$direct clock pins hang on the clk_core port net, so no tree is built"
 }
 
+# Parasitics
+# They are read before the constraints, as sign-off reads them, because
+# at_mean_arrival picks the reference register of every port budget from the
+# clock arrivals at the time the SDC runs. Without wires it picks a register
+# whose clock comes early once the wires are read.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $db].spef"}]
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "SPEF [file tail $spef]"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
 # Exceptions and port delays as the constraints run
 # Each exception command is recorded with its file and its text as written, so
 # that the comment above it can be found, and with its objects by name.
@@ -439,10 +441,12 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
   "
 }
 set delays {input {} output {}}
+set references {}
 proc record_delay {direction arguments} {
-  global delays
+  global delays references
   set clock ""
   set referenced 0
+  set reference ""
   set sides {max min}
   set positional {}
   for {set index 0} {$index < [llength $arguments]} {incr index} {
@@ -454,7 +458,10 @@ proc record_delay {direction arguments} {
           set clock [get_full_name $clock]
         }
       }
-      -reference_pin { incr index; set referenced 1 }
+      -reference_pin {
+        set reference [lindex $arguments [incr index]]
+        set referenced 1
+      }
       -max { set sides max }
       -min { set sides min }
       default {
@@ -465,6 +472,12 @@ proc record_delay {direction arguments} {
     }
   }
   lassign $positional value objects
+  if {$referenced} {
+    set reference [expr {[regexp {_p_Pin$} $reference] ? [get_full_name $reference] : $reference}]
+    if {![dict exists $references $clock] || $reference ni [dict get $references $clock]} {
+      dict lappend references $clock $reference
+    }
+  }
   foreach object $objects {
     set name [expr {[regexp {_p_(Port|Pin)$} $object] ? [get_full_name $object] : $object}]
     foreach side $sides {
@@ -523,16 +536,6 @@ foreach clock [all_clocks] {
   set waveform [$clock waveform]
   dict set clock_info [get_full_name $clock] period [sta::time_sta_ui [$clock period]]
   dict set clock_info [get_full_name $clock] rise [sta::time_sta_ui [lindex $waveform 0]]
-}
-
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $db].spef"}]
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics "SPEF [file tail $spef]"
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
 }
 
 # Classes of ports
@@ -854,9 +857,30 @@ foreach name {clk_core clk_dp clk_dq} {
   dict set insertion $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Registers the port budgets count from
+# Each is the register nearest its clock's mean arrival when the constraints run,
+# and is measured here against that mean with this session's parasitics.
+set offsets {}
+dict for {clock pins} $references {
+  set mean [mean_clock_arrival $clock]
+  foreach pin_name $pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+      stop "no reference pin $pin_name"
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      stop "no rising edge of $clock reaches the reference pin $pin_name"
+    }
+    dict lappend offsets $clock [list $pin_name [expr {($early + $late) / 2.0 - $mean}]]
+  }
+}
+
 set handle [open $work/$mode-$corner.tcl w]
 puts $handle [dict create source "database [file tail $db], constraints [file tail $sdc], parasitics from $parasitics" \
                 database [expr {[file pathtype $db] eq "relative" ? [file join [pwd] $db] : $db}] exceptions $exceptions slack $slack insertion $insertion \
-                budgets $budgets clocks $clock_info untimed [list [llength $untimed] $counted [lindex [lsort $untimed] 0]]]
+                budgets $budgets clocks $clock_info references $offsets \
+                untimed [list [llength $untimed] $counted [lindex [lsort $untimed] 0]]]
 close $handle
 puts "$mode $corner path classes measured on [file tail $db]"
