@@ -11,6 +11,7 @@ module entry_compare (
     input wire       follow,
     input wire       park,
     input wire       conflict,
+    input wire       cancel,
     input wire       grant_met,
     input wire       serviced,
     input wire       grant,
@@ -77,6 +78,7 @@ module entry_compare (
         .follow        (follow),
         .park          (park),
         .conflict      (conflict),
+        .cancel        (cancel),
         .grant_met     (grant_met),
         .serviced      (serviced),
         .grant         (grant),
@@ -122,6 +124,7 @@ module entry_compare (
         .follow        (follow),
         .park          (park),
         .conflict      (conflict),
+        .cancel        (cancel),
         .grant_met     (grant_met),
         .serviced      (serviced),
         .grant         (grant),
@@ -156,7 +159,7 @@ module entry_compare (
     // Commands are decided on the entry as it stood in the cycle before they land. Two
     // lookups of one set are two cycles apart (same-set spacing), so a command never lands
     // right after another, and a reset clears the lookup pipeline with the entries.
-    wire      command = alloc || follow || park || conflict || serviced;
+    wire      command = alloc || follow || park || conflict || cancel || serviced;
     reg       started;
     reg       reset_before;
     reg       command_before;
@@ -181,13 +184,15 @@ module entry_compare (
 
     // What the tracker and the host send an entry, at most one command at a time
     always @* begin
-        assume ($onehot0({alloc, follow, park, conflict, serviced}));
+        assume ($onehot0({alloc, follow, park, conflict, cancel, serviced}));
         if (command)
             assume (started && !reset_before && !command_before);
         if (serviced)
             assume (needs_slot_before);
         if (conflict)
             assume (snoop_conflict_before);
+        if (cancel)
+            assume (phase_before == ISSUE || phase_before == STALE);
         if (host_beat)
             assume (phase_built == REQ || phase_built == STALE);
         if (done || answered)
@@ -200,10 +205,10 @@ module entry_compare (
     wire [FLAGS-1:0] flags_changed = {phase_changed, kind_changed, grant_wait_changed, beats_wait_changed, lost_changed, data_in_changed,
                                 conflict_seen_changed, parked_changed, has_follower_changed, retry_changed};
 
-    wire [9:0] after_built = after_cycle(flags_built, alloc, alloc_wait, alloc_kind, follow, park, conflict,
+    wire [9:0] after_built = after_cycle(flags_built, alloc, alloc_wait, alloc_kind, follow, park, conflict, cancel,
                                      grant_met, serviced, grant, complete, host_beat, beat_room,
                                      arrive, arrive_full, take, done, answered, flush);
-    wire [9:0] after_changed = after_cycle(flags_changed, alloc, alloc_wait, alloc_kind, follow, park, conflict,
+    wire [9:0] after_changed = after_cycle(flags_changed, alloc, alloc_wait, alloc_kind, follow, park, conflict, cancel,
                                      grant_met, serviced, grant, complete, host_beat, beat_room,
                                      arrive, arrive_full, take, done, answered, flush);
 

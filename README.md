@@ -19,7 +19,7 @@ The block is **not signed off**. The latest full `make signoff` ran on run 24
 detailed routing passes in the outline held from RTL freeze, with single M5
 power straps and the divider flops off the scan chains' ends. It read SIGNOFF
 FAIL with 21 groups passed. Routing, DRC, LVS, slack, clocks, electrical and the
-throughput goals stand open in `signoff/pending` with their figures. The route
+packed 128 B throughput goal stand open in `signoff/pending` with their figures. The route
 still had 12,893 router violations after its fifth pass, which left 884 LVS
 shorts and 153 judged DRC markers, and setup missed by 136.6 ps at SS on
 routed wires that global routing did not show (-0.45 ps there).
@@ -27,8 +27,8 @@ routed wires that global routing did not show (-0.45 ps there).
 Run 25 (runs/run25.rst) tried to give the router more room on run 24's
 netlist. Neither moving the tag macros to the middle of the row nor placing the
 tracker entries by set reduced the horizontal wiring, and a thinner lower power
-grid broke the 3% IR drop limit (4.00% and 6.30%). Run 26 (runs/run26.rst) is
-this commit's RTL: the throughput changes with the area they save elsewhere
+grid broke the 3% IR drop limit (4.00% and 6.30%). Run 26 (runs/run26.rst) lays
+out the RTL before design review R48 to R52: the throughput changes with the area they save elsewhere
 in the RTL (53.4% start in the held outline), and the `clk_core` tree of
 flow/clock_tree.tcl. At global routing it reads -1.56 ps setup and +0.31 ps hold
 after the repair there, and every clock within its insertion limit and, leaving
@@ -51,8 +51,17 @@ tree (run 29, now in flow/config.mk) reads +0.43 ps setup and +0.08 ps hold afte
 that repair, and is the start of the next detailed routing. In
 shift mode the flow leaves hold misses of up to 27 ps at FF between the divided
 clocks and `clk_core`, because the clock muxes skip the divider flops'
-clock-to-output there (runs/run26.rst). The ECO round (flow/eco.tcl) now runs
-once in func and once in shift for hold. Sign-off has not yet judged run 28.
+clock-to-output there (runs/run26.rst). The ECO round (flow/eco.tcl) runs in
+func, then in shift for hold with the clock gates' scan condition taken out of
+the Liberty (flow/gate_arcs.tcl), so that the registers behind the gates are
+timed as sign-off times them, and then in func again, where it takes out the
+shift round's hold buffers that made a func path worse and stops the flow if
+func is still worse than after the first round. In a trial on run 32's tree
+(placement parasitics, no detailed routing) the shift round took shift hold at
+FF from -30.2 to +4.3 ps but func setup from -35.2 to -351.4 ps, and the third
+round brought func back to -35.2 ps with shift hold at -29.5 ps on 337
+endpoints, so shift hold on the paths into the line queue still needs a fix of
+its own. Sign-off has not yet judged run 28.
 
 Run 30 (runs/run30.rst) routes run 29's global route in detail, with the router
 capped at 50 passes. It cleared about as much as run 28 in its first three
@@ -66,7 +75,14 @@ routed database.
 Global routing now holds back more capacity in that box alone
 (flow/global_route.tcl). On run 28's tree (run 31) it holds timing (+0.22 ps
 setup, +0.08 ps hold after the repair there) and sends 92 through nets round
-the box, and it is the start of the next detailed routing.
+the box.
+Run 32 (runs/run32.rst) builds run 31 again from a clean checkout on a new
+machine, with the same figures through global routing, and routes it in
+detail. The box is empty of markers after pass 10, but the count is no lower
+than run 30's (780 against 744), and 617 of them lie in the same x band further
+south (y = 10 to 50 um), among more of the tracker's gathers. The cause is the
+whole column of pin-dense gather logic at x = 220 to 248 um, so the next fix is
+at placement. Run 32 was still routing when this was written.
 
 Setup is repaired after detailed placement (flow/place_repair.tcl), after the
 tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
@@ -98,7 +114,11 @@ seen at its ports are mended after it (design review R48 to R52), each with a te
 that failed before the mend: a line taken in the first flush cycle after its snoop's
 RSP_I, a flush answer that waited for a request credit, a give-back EVICT sent after
 RSP_I, `cpl_valid` one `clk_dq` cycle into a reset, and partial lines holding the
-host data credits in mixed streams. No layout of the mended RTL has run yet.
+host data credits in mixed streams. Run 33 lays out the mended RTL: 17,431 um2
+after synthesis (run 32: 17,357), 53.6% start utilization, -6.69 ps after
+placement and its repair (run 32: -4.50 ps); its tree and global routing were
+running when this was written. No ECO patch was needed for these faults,
+because the mended RTL goes through a new layout.
 
 The README's figures come from the commit and run named in each row; runs are
 recorded in runs/.
@@ -125,8 +145,8 @@ named. "Sign-off, run 24" is the full `signoff run` of `make signoff` on run
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
 | outline | 5:2, 52% start; die at most 36,600 um2 | 302.40 x 120.96 um die (36,578 um2), held from RTL freeze; 53.4% start in run 26 (51.9% in run 24, 59% routed) | run 26 and run 24, flow/check_floorplan.tcl; sign-off, run 24 |
 | scan chains | about 20, at most 600 flops | 40 chains of 375 to 485 flops, 18,887 in all (40 scan ports) | run 24, scripts/scan_shift |
-| coverage | 90% of lines and branches | 99.45% lines, 99.48% branches | CI steps on a clean clone of a14ac2d (`signoff run --only lock,design,bench,mutants,coverage`, RTL of run 26) |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | CI steps on a clean clone of a14ac2d (`signoff run --only lock,design,bench,mutants,coverage`, RTL of run 26) |
+| coverage | 90% of lines and branches | 99.61% lines, 99.66% branches | CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 
 Open items and their figures stand in `signoff/pending`.
 
@@ -150,7 +170,7 @@ and the flow, and a failure of any step fails the run. CI leaves out the flow's 
 (`SKIP_REPORT_METRICS=1`), which change no database: `3_place.odb` of ca8ef21 is the same
 with and without them. A clean clone of c127657 ran CI in 18 minutes at `THREADS=7` (21.5
 minutes on a loaded machine), against 32 minutes for ca8ef21 with the steps one after another.
-Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A clean clone of a14ac2d passed in 22 minutes at `THREADS=6`, beside a detailed routing run at 8 threads.
+Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A clean clone of a14ac2d passed in 22 minutes at `THREADS=6`, beside a detailed routing run at 8 threads, and one of 8718a25 in 26 minutes at `THREADS=5`, beside one at 10 threads.
 
 ## Make targets
 
@@ -160,7 +180,7 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `bench` | testbench on the RTL through `signoff` |
 | `reset-seeds` | the bench's reset runs from random start states, Verilator seeds 1 to 150 |
 | `model` | the two Murphi models (outside CI) |
-| `synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `route`, `finish` | the flow stages, each rerun when its inputs' content changes; `drt` is detailed routing, `route` adds the ECO round (flow/eco.tcl, once in func and once in shift for hold) and the filler cells |
+| `synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `route`, `finish` | the flow stages, each rerun when its inputs' content changes; `drt` is detailed routing, `route` adds the ECO round (flow/eco.tcl, in func, in shift for hold, and in func again to undo what the shift round made worse) and the filler cells |
 | `views` | hand-off views: GDS, LEF, a max and a min Liberty model per corner with every arc on `clk_core`, netlist, SPEF, SDC of both modes |
 | `port-timing` | the views, then `scripts/port_timing.tcl`, which compares both models of each corner with the routed block |
 | `ci` | the CI steps |
