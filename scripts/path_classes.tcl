@@ -873,7 +873,8 @@ dict for {clock pins} $references {
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       stop "no rising edge of $clock reaches the reference pin $pin_name"
     }
-    dict lappend offsets $clock [list $pin_name [expr {($early + $late) / 2.0 - $mean}]]
+    set edge [dict get $clock_info $clock rise]
+    dict lappend offsets $clock [list $pin_name [expr {($early + $late) / 2.0 - $edge - $mean}]]
   }
 }
 
