@@ -77,8 +77,9 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 30   719fc6a  detailed route      n/a       n/a       n/a        0         67       run 29's global route, 14 threads under jemalloc, pass cap 50: 95,454 after pass 0, 744 after pass 10, 128 after pass 20, 67 after pass 22, nearly all in one box of the tracker's way 0 gathers (x = 222 to 248 um); pass 23 took 55 min for no gain; stopped during pass 24, 4 h 34 min in (runs/run30.rst)
 31   5ddc6fa  global route        +0.22     0         +0.08      0         n/a      run 28's tree with 45% of M2 and 35% of M3 and M4 held back in that box alone, -30.1 / -17.2 ps before the repair there, 443 hold buffers, 1,646,756 um, 310 nets through the box (402); not routed in detail yet (runs/run30.rst)
 32   15c70e8  global route        +0.22     0         +0.08      0         n/a      run 31's flow built again from a clean checkout on a new machine (make grt THREADS=8, 2 h 08 min): the tree (-2.12 / +4.66 ps) and global route (443 hold buffers, 1,646,756 um) repeat runs 28 and 31 exactly; -4.50 ps placed
-32   15c70e8  detailed route      n/a       n/a       n/a        0         780      10 threads under jemalloc: 95,071 after pass 0, 1,955 after pass 7, 780 after pass 10 (run 30: 744); the box of run 31's adjustment is empty, and 617 of the 780 lie at x = 220 to 240 um further south (y = 10 to 50 um); still running at this record (runs/run32.rst)
-33   fd14b61  detailed placement  -6.69     -0.038    n/a        n/a       n/a      RTL with design review R48 to R52: 17,431 synth (run 32: 17,357), 53.6% start, 19,839 placed (4 threads); tree and global routing running at this record
+32   15c70e8  detailed route      n/a       n/a       n/a        0         780      10 threads under jemalloc: 95,071 after pass 0, 1,955 after pass 7, 780 after pass 10 (run 30: 744), 384 after pass 12 (412); the box of run 31's adjustment is empty after pass 10, and 617 of the 780 lie at x = 220 to 240 um further south (y = 10 to 50 um); still running at this record (runs/run32.rst)
+33   fd14b61  detailed placement  -6.69     -0.038    n/a        n/a       n/a      RTL with design review R48 to R52: 17,431 synth (run 32: 17,357), 53.6% start, 19,839 placed (4 threads)
+33   fd14b61  clock tree          -0.49     -0.001    +4.83      n/a       n/a      3,568 hold buffers (4 threads); global routing running at this record
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's

@@ -50,6 +50,8 @@ pass   run 28       run 30       run 32       run 32 pass minutes
 8                                1,710        4
 9                                1,395        5
 10     244          744          780          6
+11                                478          8
+12     59           412          384          9
 =====  ===========  ===========  ===========  ===================
 
 The peak memory was 39.7 GB, in pass 1.
@@ -75,10 +77,9 @@ nets to the rest of it. The next fix to try is at placement, where the gather
 cells get room (padding or a lower density in that column), rather than more
 global routing adjustment.
 
-The route was still running when this record was written, with 780 violations
-after pass 10, about as many as run 30 at the same pass, so the adjustment
-does not make the router converge faster. Whether it ends below run 30's 67 is
-not known here.
+The route was still running when this record was written, with 384 violations
+after pass 12 (run 30: 412, run 28: 59), so the adjustment does not make the
+router converge faster. Whether it ends below run 30's 67 is not known here.
 
 What was not done
 =================

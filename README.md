@@ -116,8 +116,8 @@ RSP_I, a flush answer that waited for a request credit, a give-back EVICT sent a
 RSP_I, `cpl_valid` one `clk_dq` cycle into a reset, and partial lines holding the
 host data credits in mixed streams. Run 33 lays out the mended RTL: 17,431 um2
 after synthesis (run 32: 17,357), 53.6% start utilization, -6.69 ps after
-placement and its repair (run 32: -4.50 ps); its tree and global routing were
-running when this was written. No ECO patch was needed for these faults,
+placement and its repair (run 32: -4.50 ps), -0.49 ps setup and +4.83 ps hold
+after the tree; its global routing was running when this was written. No ECO patch was needed for these faults,
 because the mended RTL goes through a new layout.
 
 The README's figures come from the commit and run named in each row; runs are
