@@ -73,7 +73,7 @@
       "+test=stress +seed=7",
       "+test=stress +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_transport,flush_race,flush_credit +seed=10",
+      "+test=reset_transport,flush_race,flush_credit,flush_give_back +seed=10",
       "+test=reset_all,cpl_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=mix +seed=12"
     ]

@@ -2389,6 +2389,69 @@ module aqaba_wpa_tb;
     end
   endtask
 
+  // A ready line with no ltx_dat credit and the block's last ltx_req credit spent, then
+  // rst_dp_n and rst_dq_n. The flush gives the line up, and its EVICT waits for a request
+  // credit, which keeps the ports closed. The host then snoops the line. The RSP_I gives
+  // the line up, so the EVICT is dropped and the flush ends with no request credit.
+  task automatic test_flush_give_back();
+    longint unsigned line;
+    int delays[2];
+    delays = '{30, 100};
+    ensure_link(1, 16, 2);
+    wait_idle(40000);
+    quiet_settings();
+    host.rtt = 40;
+    line = 64'h138_0000;
+    foreach (delays[k]) begin
+      longint pin_edge;
+      longint release_edge;
+      longint answer_edge;
+      int evicts_before;
+      line += 67;
+      spend_data_credits((line + 64'h8000) * 64);
+
+      // The last ltx_req credit goes with the line's RD_OWN
+      host.starve[TX_REQ] = 1;
+      engine.send(write_descriptor(line * 64, 64, 0));
+      wait_grant_delivered(line);
+      tick(20);
+      if (host.credits_held[TX_REQ] != 0)
+        bench_error($sformatf("block still holds %0d ltx_req credits", host.credits_held[TX_REQ]));
+
+      // Five cycles low, then the snoop well after the flush has given the line up
+      evicts_before = host.requests[REQ_EVICT];
+      first_write_after_reset();
+      press_reset(0, 1, 1, pin_edge);
+      tick(5);
+      lift_reset(0, 1, 1, release_edge);
+      while (cycles + 1 < pin_edge + DOMAIN_DELAY)
+        tick(1);
+      engine.end_quiet(release_edge, READY_DELAY);
+      while (cycles + 1 < pin_edge + delays[k])
+        tick(1);
+      if (engine.first_desc_ready_edge != 0 && delays[k] > FLUSH_READY_LIMIT)
+        bench_error($sformatf("desc_ready rose %0d cycles after rst_dp_n and rst_dq_n fell, while line %011h had its EVICT due with no ltx_req credit",
+                              engine.first_desc_ready_edge - pin_edge, line));
+      host.snoop(line, RSP_I, 0, 0, 0);
+      wait_snoops();
+      answer_edge = cycles;
+      host.starve[TX_DAT] = 0;
+
+      // No request credit yet, so the flush can end only if the EVICT was dropped
+      while (engine.first_desc_ready_edge == 0 && cycles < answer_edge + FLUSH_READY_LIMIT - FLUSH_ANSWER_LIMIT)
+        tick(1);
+      if (engine.first_desc_ready_edge == 0)
+        bench_error($sformatf("desc_ready still low %0d cycles after the RSP_I for line %011h, which the flush had given up with no ltx_req credit",
+                              FLUSH_READY_LIMIT - FLUSH_ANSWER_LIMIT, line));
+      host.starve[TX_REQ] = 0;
+      check_first_access();
+      wait_idle();
+      if (host.requests[REQ_EVICT] != evicts_before || host.requests_of(line) != 1)
+        bench_error($sformatf("line %011h snooped with its flush give-back due: %0d EVICT and %0d requests, expected 0 and 1",
+                              line, host.requests[REQ_EVICT] - evicts_before, host.requests_of(line)));
+    end
+  endtask
+
   // Every ltx_ credit back with the block
   task automatic wait_credits();
     int waited;
@@ -2581,6 +2644,7 @@ module aqaba_wpa_tb;
         "page_mix":        test_page_mix();
         "flush_race":      test_flush_race();
         "flush_credit":    test_flush_credit();
+        "flush_give_back": test_flush_give_back();
         "give_back":       test_give_back();
         "cpl_reset":       test_cpl_reset();
         default:           bench_error({"unknown test ", tests[k]});
