@@ -107,16 +107,30 @@ faults:
 	$(call fault,pipeline-hold-wake,pipeline.m,$(call settings,HOLD_SEES_FREE=false LINES=2 SETS=2 WAYS=1 CHECK_LIVENESS=true),queued line can be looked up" violated)
 	$(call fault,pipeline-flush-take,pipeline.m,$(call settings,FLUSH_CLOSES_TAKE=false FLUSH=true LINES=2),write after the line was given up)
 
-# Mutants of line_entry.v that the bench leaves, proved by SymbiYosys to change nothing
-# that the tracker reads, and one change that the proof must reject. entry_compare.sby
-# reads the generated files from SURVIVORS.
+# Changes of line_entry.v compared by SymbiYosys in what the tracker reads. wait_grant
+# must be proved to change nothing. ready_guard, which the bench's flush_give_back
+# catches, and no_grant_wait must fail, and so must two copies of decide's view of the
+# entry with one rule broken. entry_compare.sby reads the generated files from SURVIVORS.
 SURVIVORS := ../build/formal/survivors
 ENTRY := ../rtl/line_entry.v
+SBY_JOBS := 2
 
 # $(call entry_change,NAME,SED ARGUMENTS): line_entry.v renamed, with one more line changed
 define entry_change
 	sed $(2) -e 's/^module line_entry /module line_entry_changed /' $(ENTRY) > $(SURVIVORS)/$(1).v
 	test "$$(diff $(ENTRY) $(SURVIVORS)/$(1).v | grep -c '^>')" = 2
+endef
+
+# $(call decide_change,FILE,NAME,SED ARGUMENTS): a generated file with one line changed
+define decide_change
+	sed $(3) $(SURVIVORS)/$(1).vh > $(SURVIVORS)/$(1)_$(2).vh
+	test "$$(diff $(SURVIVORS)/$(1).vh $(SURVIVORS)/$(1)_$(2).vh | grep -c '^>')" = 1
+endef
+
+# $(call failed,TASK,ASSERTION): the task failed, and on that assertion
+define failed
+	grep -q 'DONE (FAIL' $(SURVIVORS)/run_$(1)/logfile.txt
+	grep -q 'failed assertion entry_compare.*$(2)' $(SURVIVORS)/run_$(1)/logfile.txt
 endef
 
 survivors:
@@ -125,9 +139,17 @@ survivors:
 	    -e '/^    function \[9:0\] after_cycle;/,/^    endfunction/p' ../rtl/line_tracker.v > $(SURVIVORS)/after_cycle.vh
 	test "$$(grep -c '^    localparam' $(SURVIVORS)/after_cycle.vh)" = 12
 	grep -q '^    endfunction' $(SURVIVORS)/after_cycle.vh
+	sed -n -e '/^            wire \[2:0\] gathered_phase = /,/ gathered_phase == SEND));$$/p' ../rtl/line_tracker.v > $(SURVIVORS)/way_live.vh
+	test "$$(grep -c 'assign way_live\[w\]' $(SURVIVORS)/way_live.vh)" = 1
 	$(call entry_change,ready_guard,-e 's/if (serviced && phase != READY) begin/if (serviced \&\& phase != FREE) begin/')
 	$(call entry_change,wait_grant,-e "s/next_grant_wait = !alloc_wait && alloc_kind != PUSH;/next_grant_wait = 1'b1 \&\& alloc_kind != PUSH;/")
 	$(call entry_change,no_grant_wait,-f ../tests/cases/line_entry_no_grant_wait.sed)
-	sby -f --prefix $(SURVIVORS)/run entry_compare.sby > $(SURVIVORS)/sby.log 2>&1 || { grep -E 'DONE|summary' $(SURVIVORS)/sby.log; exit 1; }
+	sed -e 's/^module line_entry /module line_entry_changed /' $(ENTRY) > $(SURVIVORS)/unchanged.v
+	$(call decide_change,after_cycle,cancel,-e '/^            if (cancel) begin/{n;s/next_lost = grant_wait || grant_met;/next_lost = grant_met;/}')
+	$(call decide_change,way_live,service,-e 's/(gathered_phase == READY && gathered_parked)/(gathered_phase == READY)/')
+	sby -f -j $(SBY_JOBS) --prefix $(SURVIVORS)/run entry_compare.sby > $(SURVIVORS)/sby.log 2>&1 || { grep -E 'DONE|summary' $(SURVIVORS)/sby.log; exit 1; }
 	grep -E 'DONE' $(SURVIVORS)/sby.log
+	$(call failed,ready_guard,same_after)
+	$(call failed,decide_cancel,decide_flags)
+	$(call failed,decide_service,decide_live)
 

@@ -165,6 +165,7 @@ module entry_compare (
     reg       command_before;
     reg [2:0] phase_before;
     reg [1:0] kind_before;
+    reg       lost_before;
     reg       flush_before;
     reg       needs_slot_before;
 
@@ -174,6 +175,7 @@ module entry_compare (
         command_before <= command;
         phase_before <= phase_built;
         kind_before <= kind_built;
+        lost_before <= lost_built;
         flush_before <= flush;
         needs_slot_before <= needs_slot_built;
     end
@@ -187,12 +189,16 @@ module entry_compare (
         assume ($onehot0({alloc, follow, park, conflict, cancel, serviced}));
         if (command)
             assume (started && !reset_before && !command_before);
+        // alloc_hot is the lowest way that way_live leaves free
+        if (alloc)
+            assume (phase_before == FREE);
         if (serviced)
             assume (needs_slot_before);
         if (conflict)
             assume (snoop_conflict_before);
+        // cancel_hot needs way_cancel, a line in ISSUE or STALE with its give-back due
         if (cancel)
-            assume (phase_before == ISSUE || phase_before == STALE);
+            assume ((phase_before == ISSUE || phase_before == STALE) && lost_before);
         if (host_beat)
             assume (phase_built == REQ || phase_built == STALE);
         if (done || answered)
@@ -227,7 +233,49 @@ module entry_compare (
         assert (keep_built == keep_changed);
         assert (slot_built == slot_changed);
         assert (!host_beat || first_due_built == first_due_changed);
-        assert (after_built == after_changed);
+        same_after: assert (after_built == after_changed);
+    end
+
+    // Decide's view of this entry, brought forward from the compare cycle as
+    // line_tracker.v does it (after_cycle and the short form of way_live)
+    localparam w = 0;
+    reg [FLAGS-1:0] s2_flags;
+    reg [0:0]       s2_alloc;
+    reg [0:0]       s2_park;
+    reg [0:0]       s2_conflict;
+    reg [0:0]       s2_service;
+    reg [0:0]       s2_take;
+    reg [0:0]       s2_done;
+    reg [0:0]       s2_answered;
+    reg [9:0]       after_before;
+    wire [0:0]      way_live;
+
+    always @(posedge clk) begin
+        s2_flags <= flags_built;
+        s2_alloc <= alloc;
+        s2_park <= park;
+        s2_conflict <= conflict;
+        s2_service <= serviced;
+        s2_take <= take;
+        s2_done <= done;
+        s2_answered <= answered;
+        after_before <= after_built;
+    end
+
+    `include "way_live.vh"
+
+    // The rules on alloc and cancel above are what decide checks in that view, so they
+    // hold for the entry only if the view agrees with it. A line in WAIT whose leader is
+    // freed goes to ISSUE, which only the entry follows.
+    wire [2:0] phase_after = after_before[9:7];
+
+    always @* begin
+        if (started && !reset_before) begin
+            decide_phase: assert (phase_built == phase_after || (phase_after == WAIT && phase_built == ISSUE));
+            decide_flags: assert ({kind_built, lost_built, data_in_built, parked_built, has_follower_built, retry_built}
+                                  == after_before[6:0]);
+            decide_live: assert (way_live[0] || phase_built == FREE);
+        end
     end
 
     // The copies must really differ, on a line that goes on to request, or the proof
