@@ -942,8 +942,10 @@ breaks one rule and must report the matching error.
      - A snoop answered RSP_I on a line in ISSUE or STALE sends a cancel
        command, and the entry drops its give-back as a conflict does. A GNT
        that arrives in or after the decision cycle is still given back.
-     - ``test=give_back``; the host model fails an EVICT whose GNT reached
-       the block before the snoop answer that gave the line up, in every run
+     - ``test=give_back``, ``test=flush_give_back`` (a ready line given up
+       by a flush and snooped while its EVICT waits for a credit); the host
+       model fails an EVICT whose GNT reached the block before the snoop
+       answer that gave the line up, in every run
    * - R51 completion valid into the dq reset
      - A completion waits in the ``cpl_`` port register with ``cpl_ready``
        low, then any reset pin falls, at any ``clk_dq`` phase.
