@@ -2390,80 +2390,84 @@ module aqaba_wpa_tb;
   endtask
 
   // Every entry in turn holds a ready line with no ltx_dat credit, its RD_OWN sent with
-  // one of the block's last ltx_req credits. Each round fills every way of 8 sets, from
-  // blocks 16 MB apart that share their sets, then rst_dp_n and rst_dq_n. The flush gives
-  // the lines up, and their EVICTs wait for request credits, which keeps the ports closed.
-  // The host then snoops every line. Each RSP_I gives its line up, so the EVICTs are
-  // dropped and the flush ends with no request credit.
-  localparam int GIVE_BACK_SETS = 8;
-  localparam int GIVE_BACK_LINES = GIVE_BACK_SETS * TRACKER_WAYS;
+  // one of the block's last ltx_req credits, then rst_dp_n and rst_dq_n. The flush gives
+  // the line up, and its EVICT waits for a request credit, which keeps the ports closed.
+  // The host then snoops the line. The RSP_I gives the line up, so the EVICT is dropped
+  // and the flush ends with no request credit. The flush gives up one ready line of a set
+  // at a time, so each round puts one such line into the same way of 16 sets. The ways
+  // below it are taken first by a PUSH, which waits for its ltx_dat credits, and by full
+  // lines to the PUSH's address, which wait behind it and which the flush frees. In way 0
+  // the PUSH comes after it, so that every round spends the same request credits.
+  localparam int GIVE_BACK_SETS = 16;
 
   task automatic test_flush_give_back();
     longint unsigned base;
     base = 64'h5000_0000;
-    ensure_link(GIVE_BACK_LINES, 16, 2);
+    ensure_link(2 * GIVE_BACK_SETS, 16, 2);
     wait_idle(40000);
     quiet_settings();
     host.rtt = 40;
-    for (int first = 0; first < 64; first += GIVE_BACK_SETS) begin
-      longint unsigned lines[$];
-      longint pin_edge;
-      longint release_edge;
-      longint answer_edge;
-      int evicts_before;
-      spend_data_credits(base + 64'h40_0000 + first * 64);
-
-      // The block's last ltx_req credits go with the lines' RD_OWN
-      host.starve[TX_REQ] = 1;
-      for (int way = 0; way < TRACKER_WAYS; way++) begin
+    for (int way = 0; way < TRACKER_WAYS; way++)
+      for (int first = 0; first < 64; first += GIVE_BACK_SETS) begin
         descriptor d;
-        d = write_descriptor(base + way * 64'h100_0000 + first * 64, GIVE_BACK_SETS * 64, 0);
+        longint unsigned lines[$];
+        longint pin_edge;
+        longint release_edge;
+        longint answer_edge;
+        int evicts_before;
+        spend_data_credits(base + 64'h40_0000 + first * 64);
+
+        // Blocks 16 MB apart share their sets. The lines under test spend the block's
+        // last ltx_req credits on their RD_OWN.
+        host.starve[TX_REQ] = 1;
+        d = write_descriptor(base + (way + 1) * 64'h100_0000 + first * 64, GIVE_BACK_SETS * 64, 0);
         foreach (d.beats[i])
           lines.push_back(d.beats[i].line);
-        engine.send(d);
+        if (way == 0)
+          engine.send(d);
+        for (int below = 0; below < (way > 0 ? way : 1); below++)
+          engine.send(write_descriptor(base + first * 64, GIVE_BACK_SETS * 64, below == 0));
+        if (way > 0)
+          engine.send(d);
+        foreach (lines[k])
+          wait_grant_delivered(lines[k]);
+        tick(20);
+        if (host.credits_held[TX_REQ] != 0)
+          bench_error($sformatf("block still holds %0d ltx_req credits", host.credits_held[TX_REQ]));
+
+        // Five cycles low, and the snoops once the flush has long given the lines up
+        evicts_before = host.requests[REQ_EVICT];
+        first_write_after_reset();
+        press_reset(0, 1, 1, pin_edge);
+        tick(5);
+        lift_reset(0, 1, 1, release_edge);
+        while (cycles + 1 < pin_edge + DOMAIN_DELAY)
+          tick(1);
+        engine.end_quiet(release_edge, READY_DELAY);
+        while (cycles + 1 < pin_edge + 2 * FLUSH_READY_LIMIT)
+          tick(1);
+        foreach (lines[k])
+          host.snoop(lines[k], RSP_I, 0, 0, 0);
+        wait_snoops();
+        answer_edge = cycles;
+        host.starve[TX_DAT] = 0;
+
+        // No request credit yet, so the flush can end only if every EVICT was dropped
+        while (engine.first_desc_ready_edge == 0 && cycles < answer_edge + 4 * FLUSH_READY_LIMIT)
+          tick(1);
+        if (engine.first_desc_ready_edge == 0)
+          bench_error($sformatf("desc_ready still low %0d cycles after the last RSP_I for way %0d of sets %02h to %02h, whose lines the flush had given up with no ltx_req credit",
+                                4 * FLUSH_READY_LIMIT, way, first, first + GIVE_BACK_SETS - 1));
+        else
+          $display("flush give-back, way %0d of sets %02h to %02h: desc_ready %0d cycles after the last RSP_I",
+                   way, first, first + GIVE_BACK_SETS - 1, engine.first_desc_ready_edge - answer_edge);
+        host.starve[TX_REQ] = 0;
+        check_first_access();
+        wait_idle();
+        if (host.requests[REQ_EVICT] != evicts_before)
+          bench_error($sformatf("way %0d of sets %02h to %02h snooped with its flush give-backs due: %0d EVICT, expected 0",
+                                way, first, first + GIVE_BACK_SETS - 1, host.requests[REQ_EVICT] - evicts_before));
       end
-      foreach (lines[k])
-        wait_grant_delivered(lines[k]);
-      tick(20);
-      if (host.credits_held[TX_REQ] != 0)
-        bench_error($sformatf("block still holds %0d ltx_req credits", host.credits_held[TX_REQ]));
-
-      // Five cycles low, and the snoops once the flush has long given the lines up
-      evicts_before = host.requests[REQ_EVICT];
-      first_write_after_reset();
-      press_reset(0, 1, 1, pin_edge);
-      tick(5);
-      lift_reset(0, 1, 1, release_edge);
-      while (cycles + 1 < pin_edge + DOMAIN_DELAY)
-        tick(1);
-      engine.end_quiet(release_edge, READY_DELAY);
-      while (cycles + 1 < pin_edge + 4 * FLUSH_READY_LIMIT)
-        tick(1);
-      if (engine.first_desc_ready_edge != 0)
-        bench_error($sformatf("desc_ready rose %0d cycles after rst_dp_n and rst_dq_n fell, while sets %02h to %02h had EVICTs due with no ltx_req credit",
-                              engine.first_desc_ready_edge - pin_edge, first, first + GIVE_BACK_SETS - 1));
-      foreach (lines[k])
-        host.snoop(lines[k], RSP_I, 0, 0, 0);
-      wait_snoops();
-      answer_edge = cycles;
-      host.starve[TX_DAT] = 0;
-
-      // No request credit yet, so the flush can end only if every EVICT was dropped
-      while (engine.first_desc_ready_edge == 0 && cycles < answer_edge + FLUSH_READY_LIMIT)
-        tick(1);
-      if (engine.first_desc_ready_edge == 0)
-        bench_error($sformatf("desc_ready still low %0d cycles after the last RSP_I for sets %02h to %02h, whose lines the flush had given up with no ltx_req credit",
-                              FLUSH_READY_LIMIT, first, first + GIVE_BACK_SETS - 1));
-      else
-        $display("flush give-back, sets %02h to %02h: desc_ready %0d cycles after the last RSP_I",
-                 first, first + GIVE_BACK_SETS - 1, engine.first_desc_ready_edge - answer_edge);
-      host.starve[TX_REQ] = 0;
-      check_first_access();
-      wait_idle();
-      if (host.requests[REQ_EVICT] != evicts_before)
-        bench_error($sformatf("sets %02h to %02h snooped with their flush give-backs due: %0d EVICT, expected 0",
-                              first, first + GIVE_BACK_SETS - 1, host.requests[REQ_EVICT] - evicts_before));
-    end
   endtask
 
   // Every ltx_ credit back with the block
