@@ -166,6 +166,15 @@ foreach net [$block getNets] {
   }
 }
 
+# Scan clock delay
+# A tree built without the chain gets
+# the chain here, in the first round. Its new nets are timed without wires.
+if {$round eq "func"} {
+  source $::env(PROJECT_ROOT)/flow/scan_clock_delay.tcl
+  scan_clock_delay {}
+  step_done scan_clock_delay
+}
+
 # Repair
 # On a routed database the resizer routes the nets that it changes globally and
 # incrementally, so the flow's own layers and capacity are set first. The setup

@@ -34,7 +34,7 @@ FLOOR_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_sw
 PLACE_HOOKS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl constraints/func.sdc
 ROUTE_HOOKS = flow/global_route.tcl flow/route_repair.tcl
-ECO_HOOKS = flow/eco.tcl flow/gate_arcs.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
+ECO_HOOKS = flow/eco.tcl flow/scan_clock_delay.tcl flow/gate_arcs.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
 FINISH_HOOKS = flow/final_rc.tcl flow/final_timing.tcl
 VIEW_HOOKS = flow/views.tcl flow/gate_arcs.tcl constraints/func.sdc constraints/shift.sdc
 
