@@ -141,6 +141,9 @@ foreach clock {clk_dp clk_dq} {
   puts [format "Clock tree: %d %s at the root of %s, mean arrival %.1f ps before clk_core at the fast corner" \
     $count $delay_master $clock $gap]
 }
+
+source $::env(PROJECT_ROOT)/flow/scan_clock_delay.tcl
+scan_clock_delay {estimate_parasitics -placement}
 source $::env(MODE_SDC)
 estimate_parasitics -placement
 
