@@ -77,9 +77,15 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 30   719fc6a  detailed route      n/a       n/a       n/a        0         67       run 29's global route, 14 threads under jemalloc, pass cap 50: 95,454 after pass 0, 744 after pass 10, 128 after pass 20, 67 after pass 22, nearly all in one box of the tracker's way 0 gathers (x = 222 to 248 um); pass 23 took 55 min for no gain; stopped during pass 24, 4 h 34 min in (runs/run30.rst)
 31   5ddc6fa  global route        +0.22     0         +0.08      0         n/a      run 28's tree with 45% of M2 and 35% of M3 and M4 held back in that box alone, -30.1 / -17.2 ps before the repair there, 443 hold buffers, 1,646,756 um, 310 nets through the box (402); not routed in detail yet (runs/run30.rst)
 32   15c70e8  global route        +0.22     0         +0.08      0         n/a      run 31's flow built again from a clean checkout on a new machine (make grt THREADS=8, 2 h 08 min): the tree (-2.12 / +4.66 ps) and global route (443 hold buffers, 1,646,756 um) repeat runs 28 and 31 exactly; -4.50 ps placed
-32   15c70e8  detailed route      n/a       n/a       n/a        0         780      10 threads under jemalloc: 95,071 after pass 0, 1,955 after pass 7, 780 after pass 10 (run 30: 744), 384 after pass 12 (412); the box of run 31's adjustment is empty after pass 10, and 617 of the 780 lie at x = 220 to 240 um further south (y = 10 to 50 um); still running at this record (runs/run32.rst)
+32   15c70e8  detailed route      n/a       n/a       n/a        0         384      10 threads under jemalloc: 95,071 after pass 0, 1,955 after pass 7, 780 after pass 10 (run 30: 744), 384 after pass 12 (412); the box of run 31's adjustment is empty after pass 10, and 617 of the 780 lie at x = 220 to 240 um further south (y = 10 to 50 um); stopped in pass 13 by the end of its session, no routed database (runs/run32.rst)
 33   fd14b61  detailed placement  -6.69     -0.038    n/a        n/a       n/a      RTL with design review R48 to R52: 17,431 synth (run 32: 17,357), 53.6% start, 19,839 placed (4 threads)
-33   fd14b61  clock tree          -0.49     -0.001    +4.83      n/a       n/a      3,568 hold buffers (4 threads); global routing running at this record
+33   fd14b61  clock tree          -0.49     -0.001    +4.83      n/a       n/a      3,568 hold buffers (4 threads)
+33   fd14b61  global route        +0.04     0         +1.25      0         n/a      8 threads, 27 min: -20.65 / -4.46 ps before the repair there, 446 hold buffers, 1,568,435 um (run 32: 1,646,756), 8 extra iterations against overflow (runs/run33.rst)
+34   1381cbb  global route, stop  n/a       n/a       n/a        n/a       n/a      trial change to flow/global_route.tcl, not committed: run 33's tree with 25% of M2 held back at x = 215 to 250 um, y = 1 to 66 um: 28 of 30 extra iterations against overflow without an end after 40 min at 4 threads; stopped, not kept (runs/run33.rst)
+33   fd14b61  detailed route      n/a       n/a       n/a        0         1        12 threads under jemalloc, pass cap 50, 3 h 15 min, peak 39.5 GB: 91,158 after pass 0, 1,724 after pass 5, 385 after pass 10, 74 after pass 15, 1 from pass 43 on (an M3 spacing to a VDD shape); 1,355,778 um (runs/run33.rst)
+ECO_ROWS
+35   d79ccbf  clock tree          -0.49     -0.001    +4.83      n/a       n/a      run 33's placement with the scan clock chain built in the tree step (four BUFx2, -1.6 ps left), 3,569 hold buffers (4 threads)
+35   d79ccbf  global route        +0.21     0         +0.68      0         n/a      4 threads: -20.71 / -5.62 ps before the repair there, 443 hold buffers, 1,567,959 um; not routed in detail yet
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -179,6 +185,10 @@ Records:
 - ``run21.rst``: run 21, run 20's tree repaired with global routing
   parasitics, four detailed routing passes, the full sign-off run and the
   hand-off views, and the clock gates' net that the routing slowed.
+
+- ``run33.rst``: run 33, the RTL with design review R48 to R52 through
+  detailed routing and the ECO rounds, run 34's global routing with more M2
+  held back along the tracker's column, and the scan clock chain.
 
 - ``run10.rst``: run 10, the clock tree built from its three roots only, the
   divided roots delayed to meet ``clk_core``, hold repair with the hold

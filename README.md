@@ -60,8 +60,14 @@ func is still worse than after the first round. In a trial on run 32's tree
 (placement parasitics, no detailed routing) the shift round took shift hold at
 FF from -30.2 to +4.3 ps but func setup from -35.2 to -351.4 ps, and the third
 round brought func back to -35.2 ps with shift hold at -29.5 ps on 337
-endpoints, so shift hold on the paths into the line queue still needs a fix of
-its own. Sign-off has not yet judged run 28.
+endpoints, so shift hold on the paths into the line queue needed a fix of its
+own. A chain of four buffers on the clock muxes' scan inputs
+(flow/scan_clock_delay.tcl) now brings the divided clocks in shift to within
+2 ps of func. On run 33's tree at placement, before any shift repair, it takes
+shift hold at FF from -27.1 to -7.5 ps and moves the worst paths to the `wdata_`
+inputs at SS (+6.0 to -12.5 ps), whose shift budget counts from `clk_core`,
+for the shift round to repair. The first ECO round adds the chain to run 33,
+and the tree step builds it from run 35 on. Sign-off has not yet judged run 28.
 
 Run 30 (runs/run30.rst) routes run 29's global route in detail, with the router
 capped at 50 passes. It cleared about as much as run 28 in its first three
@@ -81,8 +87,21 @@ machine, with the same figures through global routing, and routes it in
 detail. The box is empty of markers after pass 10, but the count is no lower
 than run 30's (780 against 744), and 617 of them lie in the same x band further
 south (y = 10 to 50 um), among more of the tracker's gathers. The cause is the
-whole column of pin-dense gather logic at x = 220 to 248 um, so the next fix is
-at placement. Run 32 was still routing when this was written.
+whole column of pin-dense gather logic at x = 220 to 248 um. Run 32 was stopped
+in pass 13 by the end of its session.
+
+Run 33 (runs/run33.rst) lays out the RTL with design review R48 to R52 on the
+same flow. Its global routing reads +0.04 ps setup and +1.25 ps hold after the
+repair there, with 4.8% less wire than run 32, and its detailed routing
+converged far faster: 385 violations after pass 10 (run 32: 780), 74 after pass
+15, and one from pass 43 to the cap of 50 (an M3 spacing to a VDD shape), in
+3 hours 15 minutes at 12 threads. The column is not denser in pins than the
+west of the core, which routes clean; it is where every broadcast and gather of
+the tracker's entries crosses towards the lookup pipeline in the east, and
+holding back more M2 along it (run 34) left global routing unable to clear its
+overflow, so that change was not kept. Extracted, the routed database reads
+-124.7 ps setup at SS (725 endpoints) and -1.6 ps hold at FF before the ECO
+rounds. ECO_README_TEXT
 
 Setup is repaired after detailed placement (flow/place_repair.tcl), after the
 tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
