@@ -144,8 +144,18 @@ library's allocator, and the router's first pass over the whole core grew past
 28.7 GB beside the 5.1 GB that the round's timing data held, on a 47 GB
 machine, and the kernel stopped it. The rounds were started again with the
 whole ``make route`` under jemalloc, which the global route of the ECO round
-had crashed under on run 24's database, and were still running when this
-record was written. So run 33 has no database after its ECO rounds yet, and
+had crashed under on run 24's database. This time the round crashed after its
+slew repair, in the database's check whether the design is routed::
+
+    Signal 11 received
+     3# odb::dbNet::getSignalWireCount(unsigned int&, unsigned int&)
+     4# odb::dbBlock::designIsRouted(bool)
+
+A third attempt runs on the C library's allocator with two arenas and large
+blocks mapped and trimmed early (``MALLOC_ARENA_MAX=2``,
+``MALLOC_MMAP_THRESHOLD_`` and ``MALLOC_TRIM_THRESHOLD_`` at 128 kB, set on the
+command line, not in the flow). It was in its detailed route, at 5.3 GB before
+the router's first pass, when this record was written. So run 33 has no database after its ECO rounds yet, and
 no finish, extraction, sign-off, clock report or path-class table has run on
 it. The worst path of the routed database (``report_checks`` on 5_2_drt.odb with
 the first attempt's SPEF, func at SS) runs from the lookup's
@@ -166,3 +176,9 @@ which the ECO round's repair sizes up, rather than misses of the tree.
 The one router violation left is the same kind as run 28's (an M3 spacing to
 a VDD shape beside an M5 strap), and the router spent its last eight passes on
 it.
+
+The ECO round's detailed route runs the router's first pass over the whole
+core, as the flow's own detailed route does, so it needs the same 40 GB on top
+of the round's timing session. The next step is to run it in a process of its
+own under jemalloc, between a timing session that repairs and one that
+extracts and reports.

@@ -103,8 +103,10 @@ overflow, so that change was not kept. Extracted, the routed database reads
 -124.7 ps setup at SS (725 endpoints) and -1.6 ps hold at FF before the ECO
 rounds, from slew on the lookup's broadcast nets. The first ECO round (commit
 5eb4e72) ran out of memory in its detailed route, which keeps the C library's
-allocator, and the rounds were started again under jemalloc. They were still
-running when this was written, so sign-off has not judged run 33.
+allocator. Under jemalloc the round crashed after its slew repair (signal 11 in
+the database's routed-design check), so a third attempt runs on the C library's
+allocator with two arenas and an early trim. It was in its detailed route when
+this was written, so sign-off has not judged run 33.
 
 Setup is repaired after detailed placement (flow/place_repair.tcl), after the
 tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
