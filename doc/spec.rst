@@ -1817,6 +1817,16 @@ figures as before it: worst setup and hold slack at each corner and the counts o
 slew, capacitance and fanout violations. Negative slack is printed but does not stop
 the flow. A tool error does.
 
+Each round runs as three sessions. The first (``flow/eco.tcl``) times, repairs and
+routes the changed nets globally, and writes its database with their new guides.
+The second (``flow/eco_route.tcl``) routes them in detail, under jemalloc, and the
+third (``flow/eco_check.tcl``) checks that every net is routed, extracts and times
+the result. In one session, the router's first pass over the core took 28.7 GB
+beside 5.1 GB of timing data on run 33 and was killed for memory, and under
+jemalloc the timing session crashed in the routed-design check after its slew
+repair. The router alone under jemalloc falls back to a few GB between its
+batches of workers.
+
 An incremental detailed route on a routed block can stop with DRT-1231, a pin
 without an access point, on a net that the repair did not touch. The stage then
 removes that net's wires too and routes again, at most three times in all.

@@ -124,8 +124,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 50
 
 # ECO
-# Rounds of repair on the detail-routed database (flow/eco.tcl), ahead of the
-# filler cells. Their detailed route takes the flow's own arguments.
+# A round of repair on the detail-routed database (flow/eco.tcl), ahead of the
+# filler cells, after which every net is routed again from its guides
+# (flow/eco_route.tcl). That route ends after pass 30. Run 33's own route had 5
+# violations left then, and its passes 31 to 50 took 40 minutes to reach 1.
+export ECO_ROUTE_END_ITERATION = 30
 
 # Finishing
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_rc.tcl

@@ -34,7 +34,7 @@ FLOOR_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_sw
 PLACE_HOOKS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_clock_delay.tcl constraints/func.sdc
 ROUTE_HOOKS = flow/global_route.tcl flow/route_repair.tcl
-ECO_HOOKS = flow/eco.tcl flow/scan_clock_delay.tcl flow/gate_arcs.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
+ECO_HOOKS = flow/eco.tcl flow/eco_load.tcl flow/eco_route.tcl flow/eco_check.tcl flow/scan_clock_delay.tcl flow/gate_arcs.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
 FINISH_HOOKS = flow/final_rc.tcl flow/final_timing.tcl
 VIEW_HOOKS = flow/views.tcl flow/gate_arcs.tcl constraints/func.sdc constraints/shift.sdc
 
@@ -100,9 +100,10 @@ $(FLOW_WORK)/drt.sum: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 # The router builds each batch of its workers at once and peaks near 40 GB. Under
 # jemalloc the memory falls back between batches (5.2 GB after run 26's first pass,
 # against 38 GB with the C library's allocator), so other jobs fit beside it, and
-# that pass gave the same 117,524 violations. The ECO round keeps the C library's
-# allocator: under jemalloc its global route of the changed nets crashed in
-# GlobalRouter::clear (signal 11, on run 24's routed database).
+# that pass gave the same 117,524 violations. The ECO round's timing sessions keep
+# the C library's allocator: under jemalloc its global route of the changed nets
+# crashed in GlobalRouter::clear (signal 11, on run 24's routed database), and its
+# routed-design check in dbNet::getSignalWireCount (run 33).
 ROUTER_ALLOCATOR = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 
 $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_WORK)/drt.sum
@@ -114,16 +115,23 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_WORK)/drt.sum
 $(FLOW_WORK)/eco.sum: $(FLOW_RESULTS)/5_2_drt.odb FORCE
 	$(call content_sum,$(FLOW_RESULTS)/5_2_drt.odb $(ECO_HOOKS),"$$($(call settings_before,Finishing))" "$(FLOW_DONT_USE)")
 
-# The round runs in func, then in shift for hold alone, then in func again, where
-# it takes out the shift round's hold buffers from func paths that they made
-# worse and stops the flow if func is still worse (flow/eco.tcl).
+# One round: repair and global routing of the changed nets, their detailed
+# route, and timing of the result (round, input, output, SDC, repair)
+define eco_round
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$(1) \
+	  ECO_INPUT=$(2) ECO_OUTPUT=5_2_eco_$(1)_grt.odb ECO_SDC=$(CURDIR)/constraints/$(4).sdc ECO_REPAIR=$(5)
+	LD_PRELOAD=$(ROUTER_ALLOCATOR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_$(1)_route \
+	  ECO_INPUT=5_2_eco_$(1)_grt.odb ECO_OUTPUT=$(3) ECO_ROUND=$(1)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_2_eco_$(1)_check \
+	  ECO_INPUT=$(3) ECO_SDC=$(CURDIR)/constraints/$(4).sdc ECO_REPAIR=$(5)
+endef
+
+# The round runs in func. Its detailed route takes about three hours, since every
+# net is routed again, so the rounds in shift for hold alone and in func again to
+# prune the shift round's buffers (flow/eco.tcl) are not run after it.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/eco.sum
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func \
-	  ECO_INPUT=5_2_drt.odb ECO_OUTPUT=5_2_eco_func.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_REPAIR=all
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift \
-	  ECO_INPUT=5_2_eco_func.odb ECO_OUTPUT=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR=hold
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_prune \
-	  ECO_INPUT=5_2_eco_shift.odb ECO_OUTPUT=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_REPAIR=prune
+	test -n "$(ROUTER_ALLOCATOR)" || { echo "eco: libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
+	$(call eco_round,func,5_2_drt.odb,5_2_route.odb,func,all)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, final report and GDS
