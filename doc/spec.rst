@@ -1807,26 +1807,30 @@ run 24, where 30 endpoints failed.
 
 Only the repair's own cells move. Every other placed cell is locked while the new
 and resized cells are legalized. A threshold voltage swap keeps the cell's outline
-and pins, so it keeps its place and wires. Each net that has a new or resized cell,
-or whose pins differ from those before the repair, loses its wires and is routed
-again, first globally by name and then by the detailed router with the flow's own
-arguments. The global route takes only those nets, because the incremental one
-(``-start_incremental`` and ``-end_incremental``) left about a thousand of them
-with neither wires nor guides. The round extracts once more and prints the same
-figures as before it: worst setup and hold slack at each corner and the counts of
-slew, capacitance and fanout violations. Negative slack is printed but does not stop
-the flow. A tool error does.
+and pins, so it keeps its place. Each net that has a new or resized cell, or whose
+pins differ from those before the repair, is routed again globally by name, and
+every other net keeps its guides. The global route takes only those nets, because
+the incremental one (``-start_incremental`` and ``-end_incremental``) left about a
+thousand of them with neither wires nor guides.
 
-Each round runs as three sessions. The first (``flow/eco.tcl``) times, repairs and
-routes the changed nets globally, and writes its database with their new guides.
-The second (``flow/eco_route.tcl``) routes them in detail, under jemalloc, and the
-third (``flow/eco_check.tcl``) checks that every net is routed, extracts and times
-the result. In one session, the router's first pass over the core took 28.7 GB
-beside 5.1 GB of timing data on run 33 and was killed for memory, and under
-jemalloc the timing session crashed in the routed-design check after its slew
-repair. The router alone under jemalloc falls back to a few GB between its
-batches of workers.
+The detailed router then routes every net again from its guides, with the flow's
+own arguments and at most 30 passes. Its incremental mode, which keeps the wires
+of untouched nets, diverged on run 33: the first pass reported 3.1 million
+violations at 30% of the core and 5.0 million at 70%, at 49 GB. Since the guides
+are those of the database that was timed, the new wires take the same paths.
 
-An incremental detailed route on a routed block can stop with DRT-1231, a pin
-without an access point, on a net that the repair did not touch. The stage then
-removes that net's wires too and routes again, at most three times in all.
+The round runs as three sessions. The first (``flow/eco.tcl``) times, repairs
+and routes the changed nets globally, and writes its database with their new
+guides. The second (``flow/eco_route.tcl``) routes in detail under jemalloc, and
+the third (``flow/eco_check.tcl``) checks that every net is routed, extracts the
+result and prints the same figures as before the round: worst setup and hold
+slack at each corner and the counts of slew, capacitance and fanout violations.
+Negative slack is printed but does not stop the flow. A tool error does. In one
+session, the router's first pass took 28.7 GB beside 5.1 GB of timing data on
+run 33 and was killed for memory, and under jemalloc the timing session crashed
+in the routed-design check after its slew repair.
+
+``flow/eco.tcl`` also has a round in shift for hold alone and a round that times
+func again after it and prunes the shift round's buffers from func paths that
+they made worse. Each would need another detailed route of about three hours,
+so the flow does not run them.
