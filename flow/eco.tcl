@@ -12,28 +12,11 @@ if {$round eq "func"} {
   file delete $record_file $buffers_file
 }
 
-# Cells and connections before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
+# Cells before the repair
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
 }
 
 # Scan clock delay
@@ -181,63 +164,42 @@ check_placement -verbose
 global_connect
 step_done legalization
 
-# Wires of changed nets
-# A net is rerouted when one of its cells is new or resized, or when its pins
-# are not the ones it had before the repair.
-proc destroy_wire {net} {
+# Global routing of every net
+# The detailed route after the round routes every net again, so every net is
+# routed globally again first, with the flow's own settings. Routed by name
+# beside the wires of the other nets (run 33), the changed nets met capacity
+# that the others' wires had taken twice (GRT-0113, underflow) and came out
+# three to four times as long (net33678: 163.5 um before the round, 574.2 um
+# after), and the route read -1,326.5 ps at SS.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
+puts "ECO: wires of $removed nets removed"
 
-set reroute [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
-    dict set reroute $name $net
-  }
-}
-foreach net [dict values $reroute] {
-  destroy_wire $net
-  grt::add_net_to_route $net
-}
-puts "ECO: wires of [dict size $reroute] nets removed"
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
 
-# Global routing of the changed nets alone
-# The incremental global route (-start_incremental, -end_incremental) left 1,040 of
-# them with neither wires nor guides on run 24's database, local nets and the nets of
-# repair_design's buffers among them, and detailed routing cannot route a net
-# without guides. Routing the nets by name gives each of them new guides and
-# leaves the others' guides as they are. A round that changed nothing keeps its
-# wires as they are.
-if {[dict size $reroute]} {
-  set route_args {-congestion_iterations 30 -verbose}
-  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-    set route_args $::env(GLOBAL_ROUTE_ARGS)
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}.rpt -allow_congestion {*}$route_args
-  set unguided 0
-  foreach net [dict values $reroute] {
-    if {[$net getTermCount] > 1 && ![llength [$net getGuides]]} {
-      incr unguided
-    }
-  }
-  if {$unguided} {
-    error "eco: $unguided nets to reroute have no guides"
-  }
-  step_done global_route
+set route_args {-congestion_iterations 30 -verbose}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  set route_args $::env(GLOBAL_ROUTE_ARGS)
 }
+append_env_var route_args ENABLE_RESISTANCE_AWARE -resistance_aware 0
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}.rpt {*}$route_args
+step_done global_route
 
-set handle [open $reroute_file w]
-puts $handle [lsort [dict keys $reroute]]
-close $handle
+# Timing of the new global route, before the detailed route
+estimate_parasitics -global_routing
+report_figures "$round global routing"
+
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

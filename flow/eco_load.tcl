@@ -97,7 +97,6 @@ proc endpoint_slacks {kind {below ""}} {
 # than 1 ps, and a corner when its worst slack fell by more than 1 ps.
 set record_file $::env(OBJECTS_DIR)/eco_func_record.tcl
 set buffers_file $::env(OBJECTS_DIR)/eco_shift_buffers.tcl
-set reroute_file $::env(OBJECTS_DIR)/eco_${round}_reroute.txt
 if {$round eq "prune"} {
   foreach file [list $record_file $buffers_file] {
     if {![file exists $file]} {

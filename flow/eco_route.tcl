@@ -1,10 +1,9 @@
 # Detailed routing after an ECO round
-# Every signal net is routed again from its guides, in a process of its own under
-# jemalloc (flow/flow.mk). The router's incremental mode, which keeps the wires
-# of the nets that the repair left alone, diverged on run 33: its first pass
-# reported 3.1 million violations at 30% and 5.0 million at 70%, and took 49 GB.
-# The nets keep their global routes, so the wires follow the paths that the
-# repair was timed with.
+# Every signal net is routed again from the round's new global route
+# (flow/eco.tcl), in a process of its own under jemalloc (flow/flow.mk). The
+# router's incremental mode, which keeps the wires of the nets that the repair
+# left alone, diverged on run 33: its first pass reported 3.1 million violations
+# at 30% and 5.0 million at 70%, and took 49 GB.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
@@ -14,24 +13,14 @@ if {![grt::have_routes]} {
   error "eco: $::env(ECO_INPUT) holds no route guides"
 }
 set unguided 0
-set removed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[$net getTermCount] > 1 && ![llength [$net getGuides]]} {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && ![llength [$net getGuides]]} {
     incr unguided
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
   }
 }
 if {$unguided} {
   error "eco: $unguided nets have no guides"
 }
-puts "ECO route: wires of $removed nets removed"
 
 # The flow's own arguments (scripts/detail_route.tcl of the flow), with the
 # round's own last pass
