@@ -1807,22 +1807,21 @@ run 24, where 30 endpoints failed.
 
 Only the repair's own cells move. Every other placed cell is locked while the new
 and resized cells are legalized. A threshold voltage swap keeps the cell's outline
-and pins, so it keeps its place. Each net that has a new or resized cell, or whose
-pins differ from those before the repair, is routed again globally by name, and
-every other net keeps its guides. The global route takes only those nets, because
-the incremental one (``-start_incremental`` and ``-end_incremental``) left about a
-thousand of them with neither wires nor guides.
+and pins, so it keeps its place.
 
-The detailed router then routes every net again from its guides, with the flow's
-own arguments and at most 30 passes. Its incremental mode, which keeps the wires
-of untouched nets, diverged on run 33: the first pass reported 3.1 million
-violations at 30% of the core and 5.0 million at 70%, at 49 GB. Since the guides
-are those of the database that was timed, the new wires take the same paths.
+Every wire is then removed and every net is routed again, first globally with
+the flow's own layers, capacity, pin access and resistance-aware layer
+assignment, then in detail with the flow's own arguments and at most 30 passes.
+The round prints the slack of the new global route before the detailed route
+starts. The router's incremental mode, which keeps the wires of untouched nets,
+diverged on run 33: the first pass reported 3.1 million violations at 30% of
+the core and 5.0 million at 70%, at 49 GB. Routing only the changed nets
+globally beside the others' wires gave them three to four times their length,
+because the global router counted that capacity twice.
 
 The round runs as three sessions. The first (``flow/eco.tcl``) times, repairs
-and routes the changed nets globally, and writes its database with their new
-guides. The second (``flow/eco_route.tcl``) routes in detail under jemalloc, and
-the third (``flow/eco_check.tcl``) checks that every net is routed, extracts the
+and routes every net globally, and writes its database with the new guides.
+The second (``flow/eco_route.tcl``) routes in detail under jemalloc, and the third (``flow/eco_check.tcl``) checks that every net is routed, extracts the
 result and prints the same figures as before the round: worst setup and hold
 slack at each corner and the counts of slew, capacitance and fanout violations.
 Negative slack is printed but does not stop the flow. A tool error does. In one
@@ -1832,5 +1831,5 @@ in the routed-design check after its slew repair.
 
 ``flow/eco.tcl`` also has a round in shift for hold alone and a round that times
 func again after it and prunes the shift round's buffers from func paths that
-they made worse. Each would need another detailed route of about three hours,
+they made worse. Each would need another detailed route of about two hours,
 so the flow does not run them.

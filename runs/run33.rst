@@ -129,56 +129,100 @@ ps left, and the same slack after the tree as run 33 (-0.49 / +4.83 ps) and
 nearly the same at global routing (+0.21 / +0.68 ps, 443 hold buffers,
 1,567,959 um).
 
-What was not done
-=================
+ECO round
+=========
 
-The ECO rounds of commit 5eb4e72 (``make route THREADS=12``) started on the
+The ECO round of commit 5eb4e72 (``make route THREADS=12``) started on the
 routed database. Extracted, it read -124.7 ps setup at SS (TNS -22.1 ns, 725
-endpoints), -1.6 ps hold at FF (3 endpoints) and 196 slew violations before
-the first round, against +0.04 ps setup at global routing. The first round
-added the scan clock chain (four BUFx2, -1.2 ps left), and its repair took
-setup to -15.4 ps by the resizer's own view (2,577 cells resized, 2,369 of them
-to a faster threshold voltage) and added 240 hold buffers. Its detailed route
-of the 1,121 changed nets then ran out of memory: the round keeps the C
-library's allocator, and the router's first pass over the whole core grew past
-28.7 GB beside the 5.1 GB that the round's timing data held, on a 47 GB
-machine, and the kernel stopped it. The rounds were started again with the
-whole ``make route`` under jemalloc, which the global route of the ECO round
-had crashed under on run 24's database. This time the round crashed after its
-slew repair, in the database's check whether the design is routed::
+endpoints), -1.6 ps hold at FF (3 endpoints) and 196 slew violations, against
++0.04 ps setup at global routing. The round added the scan clock chain (four
+BUFx2, -1.2 ps left), and its repair took setup to -15.4 ps by the resizer's own
+view: 39 slew buffers, 460 new or resized cells, 2,218 threshold voltage swaps
+and 240 hold buffers, with 1,121 nets to route again.
 
-    Signal 11 received
-     3# odb::dbNet::getSignalWireCount(unsigned int&, unsigned int&)
-     4# odb::dbBlock::designIsRouted(bool)
+Its detailed route of those nets never finished. In the round's own session,
+on the C library's allocator, the router's first pass was killed for memory at
+10% (28.7 GB beside 5.1 GB of timing data, 47 GB machine). Under jemalloc for
+the whole session, the round crashed after its slew repair in the database's
+routed-design check (signal 11 in ``dbNet::getSignalWireCount`` from
+``designIsRouted``). With two arenas and early trimming the router's pin access
+ran several times slower and the session ended before it finished. Split into a
+session of its own under jemalloc (commit 9dbc700's first form), the
+incremental route diverged in its first pass::
 
-A third attempt runs on the C library's allocator with two arenas and large
-blocks mapped and trimmed early (``MALLOC_ARENA_MAX=2``,
-``MALLOC_MMAP_THRESHOLD_`` and ``MALLOC_TRIM_THRESHOLD_`` at 128 kB, set on the
-command line, not in the flow). It was in its detailed route, at 5.3 GB before
-the router's first pass, when this record was written. So run 33 has no database after its ECO rounds yet, and
-no finish, extraction, sign-off, clock report or path-class table has run on
-it. The worst path of the routed database (``report_checks`` on 5_2_drt.odb with
-the first attempt's SPEF, func at SS) runs from the lookup's
-``s3_set_hot[234]`` through three placement buffers to an ``INVx2`` that drives
-38.4 fF of routed wire to five entries, with a 305 ps slew out of it (188 ps of
-delay, and 85 ps in the gate after it), and then through the gathers into
-``u_merge.dropped``::
+    Completing 20% with 0 violations.
+    elapsed time = 00:03:51, memory = 43563.01 (MB).
+    Completing 30% with 3111524 violations.
+    ...
+    Completing 70% with 4978571 violations.
 
-    5   38.4  305.1  187.9  703.3 ^ _139419_/Y (INVx2_ASAP7_75t_R)
-    1    0.6   70.2   85.4  788.7 v _151374_/Y (AOI221x1_ASAP7_75t_R)
-                            -124.7   slack (VIOLATED)
+and was killed for memory at 49 GB (with 5.7 GB already in swap). The round now
+routes every net again from its guides, which the guides of the repaired
+database allow (122,976 nets with two or more pins, every one guided), with at
+most 30 passes (flow/eco_route.tcl, flow/config.mk). The shift and prune rounds
+would need one such route each and are not run.
 
-The next 40 endpoints are the merge unit's flags, the partial-first copies,
-the data pick's members, ``u_link_tx.rd_slot`` and the entries' phase flops,
-down to -72 ps. These are slew and drive misses on the long broadcast nets,
-which the ECO round's repair sizes up, rather than misses of the tree.
+The route of every net from those guides ran to its end: 94,068 violations
+after pass 0, 3,967 after pass 3, 62 after pass 9, 5 after passes 11 and 12,
+and none after pass 13, in 2 hours 10 minutes at 12 threads with a peak of 40.5
+GB (the flow's own route of run 33 still had 385 after pass 10 and one after 50
+passes). It is the first route of the block without a violation. Timing,
+however, was far worse, since the changed nets' guides were not those that the
+repair had been timed with::
 
-The one router violation left is the same kind as run 28's (an M3 spacing to
-a VDD shape beside an M5 strap), and the router spent its last eight passes on
-it.
+    ECO func after, slow: setup -1326.5 ps (TNS -469149.2 ps), hold 18.6 ps (TNS 0.0 ps)
+    ECO func after, fast: setup -846.4 ps (TNS -37537.0 ps), hold -5.0 ps (TNS -13.1 ps)
+    ECO func after: 1603 setup and 5 hold endpoints failing, 766 slew, 2 capacitance and 0 fanout violations
 
-The ECO round's detailed route runs the router's first pass over the whole
-core, as the flow's own detailed route does, so it needs the same 40 GB on top
-of the round's timing session. The next step is to run it in a process of its
-own under jemalloc, between a timing session that repairs and one that
-extracts and reports.
+The pins over the slew limit (up to 1,501 ps) sit on the changed nets, which
+came out three to four times as long as before the round (net33678, from a
+BUFx6f to four sinks, 163.5 um routed before the round and 574.2 um after;
+net33088, 251.1 and 577.5 um). The round had routed them globally by name
+beside the routed wires of every other net, and the global router counted that
+capacity twice (GRT-0113 and GRT-0114, capacity underflow, and derated resources
+of 174% and 350% over the original on M2 and M4) and never cleared its overflow
+in 30 extra iterations. The round now removes every wire and routes every net
+globally again, with the flow's own layers, pin access and resistance-aware
+layer assignment, and prints the slack of that global route before the detailed
+route starts.
+
+That database was still finished and given sign-off's DRC and LVS checks
+(``signoff run --only drc,lvs``): no DRC marker in the
+rules that stock blocks pass (the deck's 258 rules on 81 of the die's 403
+windows, with 71,445 markers in 17 rules that stock blocks break too, which
+sign-off does not judge), and no LVS short, missing wire, missing label or
+untapped well. Both groups failed only on the pending rows that had listed run
+24's markers and shorts::
+
+    FAIL  lvs          7 of 8 items passed, 272 s
+            fail pending/shorts: nothing fails under the pending row aqaba_wpa:lvs:shorts: remove the row
+    FAIL  drc          3 of 4 items passed, 1243 s
+            fail pending/*: nothing fails under the pending row aqaba_wpa:drc: remove the row
+
+Cause of the routed setup gap
+=============================
+
+Global routing read +0.04 ps after its repair and the extracted route -124.7
+ps, on the same cells. The 40 worst routed paths were timed again at global
+routing (5_1_grt.odb, the flow's estimate) and on the routed database with its
+extracted SPEF. Every one runs through the same cells in both. The routed nets
+carry 25% more capacitance than the estimate had given them (median over the 91
+nets of 5 fF or more on those paths, 0.97 to 1.52), and each path is 100 to 145
+ps slower. On the worst path::
+
+    stage                 cap (fF)       slew (ps)       delay (ps)
+                          grt -> routed  grt -> routed   grt -> routed
+    place33468/Y          16.3 -> 22.4   33.6 ->  44.2   33.1 ->  32.7
+    place33465/Y          25.7 -> 31.8   58.1 ->  70.3   55.7 ->  63.5
+    _139419_/Y            27.9 -> 38.4  221.8 -> 305.1  143.9 -> 187.9
+    path                 135.1 -> 173.3                 922.6 -> 1042.4
+
+The routed wires carry 0.21 fF per um (median 0.213 over the 19,182 nets of 20
+um or more, routed lengths from the database, capacitance from the SPEF), while
+the platform's figures give 0.147 to 0.189 fF per um for M2 to M7 and 0.173 for
+a signal wire. With the capacitance of M2 to M7 raised by 22%, run 33's global
+route reads -77.4 ps (TNS -22.4 ns, 982 endpoints) against the routed -124.7 ps
+(TNS -22.1 ns, 725 endpoints). The TNS agrees, and the rest of the worst slack
+is the detours of a few long nets. Every repair ahead of routing therefore
+worked on loads about a fifth too light. Run 36 lays out the same netlist with
+the raised figures (flow/layer_rc.tcl).

@@ -8,111 +8,47 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 24 routed, cells coloured by unit](runs/run24_route.png)
+![Run 33 routed after its ECO round, cells coloured by unit](runs/run33_route.png)
 
 Colours: tracker red, data buffer macros dark grey, write-data intake blue, link out light blue,
 link in pale blue, merge orange, descriptor intake green, splitter light green, completion queue
 dark green, clocks and resets purple, logic without a unit name light grey.
 
-The block is **not signed off**. The latest full `make signoff` ran on run 24
-(the flow of commit 2229be7 with the RTL of 17c5438, runs/run24.rst): five
-detailed routing passes in the outline held from RTL freeze, with single M5
-power straps and the divider flops off the scan chains' ends. It read SIGNOFF
-FAIL with 21 groups passed. Routing, DRC, LVS, slack, clocks, electrical and the
-packed 128 B throughput goal stand open in `signoff/pending` with their figures. The route
-still had 12,893 router violations after its fifth pass, which left 884 LVS
-shorts and 153 judged DRC markers, and setup missed by 136.6 ps at SS on
-routed wires that global routing did not show (-0.45 ps there).
+The block is **not signed off**. The latest full sign-off ran on run 33
+(runs/run33.rst): the RTL of design review R48 to R52 laid out with the flow of
+fd14b61, routed in detail, then repaired once more on its extracted wires and
+routed again from its guides by the ECO round of «ECO_COMMIT». It read «VERDICT»
+with «GROUPS». Every open item stands in `signoff/pending` with its figure. The
+main ones are these.
 
-Run 25 (runs/run25.rst) tried to give the router more room on run 24's
-netlist. Neither moving the tag macros to the middle of the row nor placing the
-tracker entries by set reduced the horizontal wiring, and a thinner lower power
-grid broke the 3% IR drop limit (4.00% and 6.30%). Run 26 (runs/run26.rst) lays
-out the RTL before design review R48 to R52: the throughput changes with the area they save elsewhere
-in the RTL (53.4% start in the held outline), and the `clk_core` tree of
-flow/clock_tree.tcl. At global routing it reads -1.56 ps setup and +0.31 ps hold
-after the repair there, and every clock within its insertion limit and, leaving
-out the divider flops and lockup latch at the root of `clk_core`, within its skew
-limit (`clk_core` 324.9 ps and 62.3 ps at SS, estimated). Its detailed routing, without
-a pass cap, fell to 1,970 violations after 14 passes and was stopped after
-4 hours 38 minutes, with most of what was left at x = 200 to 240 um.
+- Setup at SS misses by «SETUP» after the ECO round, where the routed database
+  read -124.7 ps before it. The cause is the wire model ahead of routing. The
+  extracted wires of run 33 carry 0.21 fF per um against the platform's
+  0.173, so every repair before routing sees loads that are too light: global
+  routing read +0.04 ps after its repair. flow/layer_rc.tcl raises the signal
+  layers' capacitance by 22% for the next layout (run 36). On run 33's global
+  route the raised figures read -77.4 ps with a TNS of -22.4 ns, against -22.1 ns
+  routed.
+- Hold in shift: «SHIFT». The ECO round's shift pass would need a detailed route
+  of its own (about three hours), so the flow does not run it.
+- Routing: «ROUTING».
+- Clocks: «CLOCKS».
 
-Run 27 (runs/run27.rst) routed run 26's tree with 15% of M2 and 10% of M4 and M6
-held back from global routing. The router fell to 3,302 violations after five
-passes and 189 after sixteen, and then stalled on 156 rect-only markers on the
-clock trunk nets, whose rule had twice the minimum width. Run 28
-(runs/run28.rst) keeps those nets at the minimum width with twice the spacing,
-and its detailed routing reached a single violation after 22 passes (an M3
-spacing to a VDD shape), which it still had in pass 51 when it was stopped. Holding capacity back costs setup at global routing,
-though: run 28 reads -122.4 ps there after the repair (TNS -30.7 ns), and after
-the incremental reroutes of the repair the worst path's long nets run mostly on
-M2 and M3. Global routing with resistance-aware layer assignment on the same
-tree (run 29, now in flow/config.mk) reads +0.43 ps setup and +0.08 ps hold after
-that repair, and is the start of the next detailed routing. In
-shift mode the flow leaves hold misses of up to 27 ps at FF between the divided
-clocks and `clk_core`, because the clock muxes skip the divider flops'
-clock-to-output there (runs/run26.rst). The ECO round (flow/eco.tcl) runs in
-func, then in shift for hold with the clock gates' scan condition taken out of
-the Liberty (flow/gate_arcs.tcl), so that the registers behind the gates are
-timed as sign-off times them, and then in func again, where it takes out the
-shift round's hold buffers that made a func path worse and stops the flow if
-func is still worse than after the first round. In a trial on run 32's tree
-(placement parasitics, no detailed routing) the shift round took shift hold at
-FF from -30.2 to +4.3 ps but func setup from -35.2 to -351.4 ps, and the third
-round brought func back to -35.2 ps with shift hold at -29.5 ps on 337
-endpoints, so shift hold on the paths into the line queue needed a fix of its
-own. A chain of four buffers on the clock muxes' scan inputs
-(flow/scan_clock_delay.tcl) now brings the divided clocks in shift to within
-2 ps of func. On run 33's tree at placement, before any shift repair, it takes
-shift hold at FF from -27.1 to -7.5 ps and moves the worst paths to the `wdata_`
-inputs at SS (+6.0 to -12.5 ps), whose shift budget counts from `clk_core`,
-for the shift round to repair. The first ECO round adds the chain to run 33,
-and the tree step builds it from run 35 on. Sign-off has not yet judged run 28.
+Run 33 by stage, slow-corner setup and fast-corner hold, from the flow's own
+reports (extracted once routed):
 
-Run 30 (runs/run30.rst) routes run 29's global route in detail, with the router
-capped at 50 passes. It cleared about as much as run 28 in its first three
-passes but then fell more slowly: 744 violations after pass 10 and 67 after pass
-22, against 244 and 1. From pass 10 on nearly all of them lie in one box at
-x = 222 to 248 um, y = 66 to 84 um, where the gathers of the tracker's way 0 sit
-below the gap between the buffer macros and the tag macros. Passes 22 and 23
-took 12 and 55 minutes, mostly with one thread busy, and pass 23 removed
-nothing. The route was stopped in pass 24 with 67 violations, so run 30 has no
-routed database.
-Global routing now holds back more capacity in that box alone
-(flow/global_route.tcl). On run 28's tree (run 31) it holds timing (+0.22 ps
-setup, +0.08 ps hold after the repair there) and sends 92 through nets round
-the box.
-Run 32 (runs/run32.rst) builds run 31 again from a clean checkout on a new
-machine, with the same figures through global routing, and routes it in
-detail. The box is empty of markers after pass 10, but the count is no lower
-than run 30's (780 against 744), and 617 of them lie in the same x band further
-south (y = 10 to 50 um), among more of the tracker's gathers. The cause is the
-whole column of pin-dense gather logic at x = 220 to 248 um. Run 32 was stopped
-in pass 13 by the end of its session.
+| stage | setup (ps) | hold (ps) | notes |
+|---|---|---|---|
+| placed, after its repair | -6.69 | | 53.6% start utilization |
+| after the tree | -0.49 | +4.83 | 3,568 hold buffers |
+| global routing, after its repair | +0.04 | +1.25 | 446 hold buffers, no overflow |
+| detailed routing, 50 passes | -124.7 | -1.6 | 1 router violation, 3 h 15 min |
+| ECO round, 30 passes | «ECO_SETUP» | «ECO_HOLD» | «ECO_NOTE» |
+| sign-off | «SO_SETUP» | «SO_HOLD» | «SO_NOTE» |
 
-Run 33 (runs/run33.rst) lays out the RTL with design review R48 to R52 on the
-same flow. Its global routing reads +0.04 ps setup and +1.25 ps hold after the
-repair there, with 4.8% less wire than run 32, and its detailed routing
-converged far faster: 385 violations after pass 10 (run 32: 780), 74 after pass
-15, and one from pass 43 to the cap of 50 (an M3 spacing to a VDD shape), in
-3 hours 15 minutes at 12 threads. The column is not denser in pins than the
-west of the core, which routes clean; it is where every broadcast and gather of
-the tracker's entries crosses towards the lookup pipeline in the east, and
-holding back more M2 along it (run 34) left global routing unable to clear its
-overflow, so that change was not kept. Extracted, the routed database reads
--124.7 ps setup at SS (725 endpoints) and -1.6 ps hold at FF before the ECO
-rounds, from slew on the lookup's broadcast nets. The first ECO round (commit
-5eb4e72) ran out of memory in its detailed route, which keeps the C library's
-allocator. Under jemalloc the round crashed after its slew repair (signal 11 in
-the database's routed-design check), so a third attempt runs on the C library's
-allocator with two arenas and an early trim. It was in its detailed route when
-this was written, so sign-off has not judged run 33.
+The design document (doc/spec.rst) explains the floorplan, power grid, clock
+tree, routing settings and ECO round, and runs/ records how each was reached.
 
-Setup is repaired after detailed placement (flow/place_repair.tcl), after the
-tree (flow/post_cts.tcl) and with global routing parasitics (flow/route_repair.tcl).
-Run 26 places at -0.15 ps, reads +0.01 ps after the tree, and -1.56 ps setup and
-+0.31 ps hold at global routing after the repair there, against -73.8 ps and
--20.8 ps before it (run 24: -3.8, -0.8, -0.45 and -0.9 ps).
 
 **RTL freeze.** The RTL is frozen at the commit that adds runs/run11.rst: the select
 stage rework of design review R36 and the R27 ordering fix, with the testbench's checks for
@@ -138,10 +74,7 @@ seen at its ports are mended after it (design review R48 to R52), each with a te
 that failed before the mend: a line taken in the first flush cycle after its snoop's
 RSP_I, a flush answer that waited for a request credit, a give-back EVICT sent after
 RSP_I, `cpl_valid` one `clk_dq` cycle into a reset, and partial lines holding the
-host data credits in mixed streams. Run 33 lays out the mended RTL: 17,431 um2
-after synthesis (run 32: 17,357), 53.6% start utilization, -6.69 ps after
-placement and its repair (run 32: -4.50 ps), -0.49 ps setup and +4.83 ps hold
-after the tree; its global routing was running when this was written. No ECO patch was needed for these faults,
+host data credits in mixed streams. Run 33 lays out the mended RTL. No ECO patch was needed for these faults,
 because the mended RTL goes through a new layout.
 
 The README's figures come from the commit and run named in each row; runs are
@@ -204,21 +137,18 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `bench` | testbench on the RTL through `signoff` |
 | `reset-seeds` | the bench's reset runs from random start states, Verilator seeds 1 to 150 |
 | `model` | the two Murphi models (outside CI) |
-| `synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `route`, `finish` | the flow stages, each rerun when its inputs' content changes; `drt` is detailed routing, `route` adds the ECO round (flow/eco.tcl, in func, in shift for hold, and in func again to undo what the shift round made worse) and the filler cells |
+| `synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `route`, `finish` | the flow stages, each rerun when its inputs' content changes; `drt` is detailed routing, `route` adds the ECO round (repair in func on the extracted route, then every net routed again from its guides) and the filler cells |
 | `views` | hand-off views: GDS, LEF, a max and a min Liberty model per corner with every arc on `clk_core`, netlist, SPEF, an SDC of each mode per corner (each port budget counted from the register nearest that corner's mean clock arrival) |
 | `port-timing` | the views, then `scripts/port_timing.tcl`, which compares both models of each corner with the routed block |
 | `ci` | the CI steps |
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
-`make route`, `finish` and `signoff` ran to their end on run 24, with detailed routing
-stopping after its fifth pass (2 hours 46 minutes at 8 threads and 44.7 GB). The router
-now stops at the latest after pass 50 of its own 64 (flow/config.mk). Run 28's detailed
-routing (14 threads) was down to one violation after 22 passes, about 2 hours after it
-started, with a peak of 40.3 GB; run 30's had 67 left after 23 passes (3 h 44 min). The ECO round runs
-between detailed routing and the filler cells; its
-repair and global routing ran on run 24's routed database (20 minutes, 5.4 GB), its
-detailed routing has not run to its end yet (a trial on run 24's unfinished route passed
-40 GB in its first pass and was ended for memory). `views` ran on run 24 (34 minutes at 2
+On run 33, `make drt` (12 threads under jemalloc) took 3 hours 15 minutes with a
+peak of 39.5 GB and left one router violation after its cap of 50 passes. The
+ECO round (`make route`) took «ECO_TIME»: about 20 minutes of repair and global
+routing at 5 GB, then the detailed route of every net at 12 threads under
+jemalloc, «ECO_ROUTE_FIGURES», with a peak of 40.5 GB like the flow's own. `finish`
+and `signoff` then ran on it. `views` ran on run 24 (34 minutes at 2
 threads). Its Liberty models relate every port to `clk_core`, the `wdata_`, `desc_` and
 `cpl_` ports included, carry the sign-off derates and hold the wire to each output pin in
 the clock-to-output tables; doc/integration.rst gives the multicycles that the chip sets
