@@ -15,24 +15,35 @@ link in pale blue, merge orange, descriptor intake green, splitter light green, 
 dark green, clocks and resets purple, logic without a unit name light grey.
 
 The block is **not signed off**. The latest full sign-off ran on run 33
-(runs/run33.rst): the RTL of design review R48 to R52 laid out with the flow of
-fd14b61, routed in detail, then repaired once more on its extracted wires and
-routed again from its guides by the ECO round of «ECO_COMMIT». It read «VERDICT»
-with «GROUPS». Every open item stands in `signoff/pending` with its figure. The
-main ones are these.
+(runs/run33.rst): the RTL of design review R48 to R52, laid out with the flow of
+fd14b61 and routed in detail (one router violation left after 50 passes),
+finished without an ECO round. It read «VERDICT». Placement, structure, grid,
+crossings, equivalence, bench, coverage, macros, power, IR drop, corners,
+parasitics, clocks, constraints, exceptions, DRC and LVS passed, the last two
+for the first time (no judged DRC marker, no short). Every open item stands in
+`signoff/pending` with its figure. The main ones are these.
 
-- Setup at SS misses by «SETUP» after the ECO round, where the routed database
-  read -124.7 ps before it. The cause is the wire model ahead of routing. The
-  extracted wires of run 33 carry 0.21 fF per um against the platform's
-  0.173, so every repair before routing sees loads that are too light: global
-  routing read +0.04 ps after its repair. flow/layer_rc.tcl raises the signal
-  layers' capacitance by 22% for the next layout (run 36). On run 33's global
-  route the raised figures read -77.4 ps with a TNS of -22.4 ns, against -22.1 ns
-  routed.
-- Hold in shift: «SHIFT». The ECO round's shift pass would need a detailed route
-  of its own (about three hours), so the flow does not run it.
-- Routing: «ROUTING».
-- Clocks: «CLOCKS».
+- Setup at SS misses by 124.7 ps on 726 endpoints (TNS -22.1 ns), where global
+  routing read +0.04 ps after its repair. The cause is the wire model ahead of
+  routing. The extracted wires of run 33 carry 0.21 fF per um against the
+  platform's 0.173, so every repair before routing saw loads that were too
+  light. flow/layer_rc.tcl raises the signal layers' capacitance by 22% for the
+  next layout (run 36). On run 33's global route the raised figures read
+  -77.4 ps with a TNS of -22.4 ns, against -22.1 ns routed. The ECO round
+  repairs on the extracted wires and routes every net again. Its global route
+  of run 33 reads -18.4 ps at SS, and its detailed route had not ended when
+  this was written.
+- Hold in shift misses by 19.2 ps at FF on 209 endpoints, the splitter's
+  records into the retire counter. The ECO round's shift pass would need a
+  detailed route of its own, so the flow does not run it. Func hold misses by
+  0.8 ps on two `wdata_data` inputs.
+- 196 pins exceed the slew limit at SS (worst 494 ps against 320), which the
+  ECO round's slew repair takes up.
+- One bench run fails on the routed netlist: `test=reset_core` with a random
+  start state (seed 1 of three) sees `cpl_valid` at 1 in the `clk_dq` cycle in
+  which a reset has pulled `desc_ready` low. The RTL fails the same way from
+  14 of 54 random start states, so this is not a layout fault. Its cause is not
+  yet traced.
 
 Run 33 by stage, slow-corner setup and fast-corner hold, from the flow's own
 reports (extracted once routed):
@@ -43,8 +54,8 @@ reports (extracted once routed):
 | after the tree | -0.49 | +4.83 | 3,568 hold buffers |
 | global routing, after its repair | +0.04 | +1.25 | 446 hold buffers, no overflow |
 | detailed routing, 50 passes | -124.7 | -1.6 | 1 router violation, 3 h 15 min |
-| ECO round, 30 passes | «ECO_SETUP» | «ECO_HOLD» | «ECO_NOTE» |
-| sign-off | «SO_SETUP» | «SO_HOLD» | «SO_NOTE» |
+| sign-off of that route | -124.7 | -0.8 (func), -19.2 (shift) | no judged DRC marker, no short |
+| ECO round (509b124), global routing | -18.4 | -1.8 | detailed route not yet ended |
 
 The design document (doc/spec.rst) explains the floorplan, power grid, clock
 tree, routing settings and ECO round, and runs/ records how each was reached.
@@ -144,11 +155,12 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
 On run 33, `make drt` (12 threads under jemalloc) took 3 hours 15 minutes with a
-peak of 39.5 GB and left one router violation after its cap of 50 passes. The
-ECO round (`make route`) took «ECO_TIME»: about 20 minutes of repair and global
-routing at 5 GB, then the detailed route of every net at 12 threads under
-jemalloc, «ECO_ROUTE_FIGURES», with a peak of 40.5 GB like the flow's own. `finish`
-and `signoff` then ran on it. `views` ran on run 24 (34 minutes at 2
+peak of 39.5 GB and left one router violation after its cap of 50 passes. In the
+ECO round (`make route`) the repair takes about 15 minutes at 5 GB and the global
+route of every net 24 minutes at 4 threads. A detailed route of every net from
+guides that the round had made by name (commit 9dbc700) ended with no violation
+after 13 passes, in 2 hours 10 minutes at 12 threads under jemalloc with a peak
+of 40.5 GB. `finish` and `signoff` ran on run 33 without the ECO round. `views` ran on run 24 (34 minutes at 2
 threads). Its Liberty models relate every port to `clk_core`, the `wdata_`, `desc_` and
 `cpl_` ports included, carry the sign-off derates and hold the wire to each output pin in
 the clock-to-output tables; doc/integration.rst gives the multicycles that the chip sets
