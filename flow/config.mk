@@ -29,6 +29,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # for speed-critical gates and must stay at or under 35% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# Wire parasitics
+# The platform's figures with the signal layers' capacitance raised to what the
+# extracted routes of run 33 carried (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
 # Synthesis
 # The stock adder map and a second ABC pass inside synth cost about 160 ps at
 # 1 GHz on designs of this size, so both are turned off.

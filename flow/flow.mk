@@ -30,7 +30,7 @@ SYNTH_SETTINGS = DESIGN_NAME|VERILOG_FILES|ADDITIONAL_LIBS|CORNER|ASAP7_USE_VT|S
 settings_before = sed '/^\# $(1)$$/,$$d' flow/config.mk | grep -E '^export '
 settings_of = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk | grep -E '^export '
 
-FLOOR_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOOR_HOOKS = flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_clock_delay.tcl constraints/func.sdc
 ROUTE_HOOKS = flow/global_route.tcl flow/route_repair.tcl
