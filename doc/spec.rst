@@ -1783,6 +1783,21 @@ the workload's power with 4 mW per 128x64 macro and 2.5 mW per 64x64, so the
 macros draw 46 mW. The limit is 3% per rail (21 mV at 0.7 V), and since the
 block is one flat level, all of it belongs to this level.
 
+Wire model
+----------
+
+Placement, the tree and global routing estimate wire parasitics from figures
+per layer. The platform's figures come from a correlation on smaller designs
+and give 0.173 fF per um for a signal wire, while run 33's extracted routes
+carry 0.21 fF per um (median of the 19,182 nets of 20 um or more). On the 40
+worst routed paths of run 33 the extracted nets had 25% more capacitance than
+global routing had estimated for the same cells, and the +0.04 ps of global
+routing became -124.7 ps. ``flow/layer_rc.tcl`` therefore raises the
+capacitance of every signal layer by 22% and keeps the platform's resistance.
+With it, run 33's global route reads -77.4 ps and the TNS of the routed
+database. The figure rests on one run's extraction, so each new layout should
+be checked against its own.
+
 ECO after routing
 -----------------
 
