@@ -6,7 +6,9 @@ Run 33 is the flow of commit fd14b61 with the RTL of design review R48 to R52,
 built in an empty build folder from synthesis to global routing (``make grt``,
 4 threads to the tree, 8 for global routing) and routed in detail (``make drt
 THREADS=12``, under jemalloc, pass cap 50). Run 34 tried one more global
-routing adjustment on run 33's tree and was stopped.
+routing adjustment on run 33's tree and was stopped. The ECO round was tried in
+several forms (commits 5eb4e72, 9dbc700 and 509b124), and the detailed route was
+finished and signed off without it.
 
 Synthesis to global routing
 ===========================
@@ -184,7 +186,11 @@ of 174% and 350% over the original on M2 and M4) and never cleared its overflow
 in 30 extra iterations. The round now removes every wire and routes every net
 globally again, with the flow's own layers, pin access and resistance-aware
 layer assignment, and prints the slack of that global route before the detailed
-route starts.
+route starts. On run 33, after the same repair, that global route (24 minutes
+at 4 threads, 7 extra iterations against overflow, the flow's own took 8) reads
+-18.4 ps setup at SS (TNS -28.7 ps, 4 endpoints) and -1.8 ps hold at FF, with 7
+slew violations, by the platform's wire figures. Its detailed route of every
+net was running when this was recorded.
 
 That database was still finished and given sign-off's DRC and LVS checks
 (``signoff run --only drc,lvs``): no DRC marker in the
@@ -226,3 +232,47 @@ route reads -77.4 ps (TNS -22.4 ns, 982 endpoints) against the routed -124.7 ps
 is the detours of a few long nets. Every repair ahead of routing therefore
 worked on loads about a fifth too light. Run 36 lays out the same netlist with
 the raised figures (flow/layer_rc.tcl).
+
+Sign-off without the ECO round
+==============================
+
+The detailed route (5_2_drt.odb, one router violation) was given the flow's
+filler cells and finish stages without an ECO round, in a copy of the build
+folder, and ``signoff run`` judged it (``-j 6``, 66 minutes beside other runs;
+runs/run33_signoff.txt). It read «VERDICT». For the first time DRC found no
+marker in the rules that stock blocks pass and LVS no short, so the pending
+rows of run 24's markers and shorts were stale, as were those of the clock
+tree, clock slew, capacitance and output hold in shift. The open items are
+these:
+
+=================================  =============================================
+item                               run 33
+=================================  =============================================
+setup, func, SS                    -124.7 ps, 726 endpoints, TNS -22.1 ns
+hold, func, FF                     -0.8 ps, 2 endpoints (``wdata_data[282]``)
+hold, shift, FF / TT               -19.2 ps on 209 endpoints / -2.1 ps on 1
+slew, SS / TT / FF                 196 / 90 / 77 pins, worst 494 ps at SS
+routing                            1 M3 spacing (VDD and net34223)
+gatesim                            ``test=reset_core`` from a random start
+=================================  =============================================
+
+The gate-level run fails from one of three random start states: ``cpl_valid``
+is 1 in the ``clk_dq`` cycle in which the reset has pulled ``desc_ready`` low.
+The RTL bench fails the same way from 14 of 54 random start states
+(Verilator seeds 7 to 60), so it is not a layout fault, and the bench's own
+runs, which start from a fixed state, pass. Whether ``desc_ready`` falls there
+for the halt or for a full queue that the bench takes for the halt was not
+traced.
+
+The project's own scripts ran on the same database: the four-state reset check
+(11 control outputs known from 32 cycles after release), the divider phase (3 x
+16 trials, both dividers restart on one ``clk_core`` edge), the scan shift (40
+chains of 375 to 487 flops, 18,994 in all) passed, and the clock report failed
+on ``clk_core`` skew alone (280.5 ps at SS over every sink, 46.5 ps without the
+divider flops and lockup latches at the root; insertion 308.4, 327.8 and 370.4
+ps for ``clk_core``, ``clk_dp`` and ``clk_dq``; SLVT 11.5%). The path-class table (runs/run33_path_classes.rst)
+passed with its 49 classes. Its misses are setup inside ``clk_core`` (-125 ps
+at SS), hold at the ``wdata_`` inputs (-1 ps at FF) and shift hold inside
+``clk_core`` (-19 ps at FF), which agrees with sign-off's -19.2 ps. Every port
+class meets hold in shift, where run 24's table had read -62 ps at the inputs
+against sign-off's -31.7 ps.

@@ -8,7 +8,7 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 33 routed after its ECO round, cells coloured by unit](runs/run33_route.png)
+![Run 33 routed, cells coloured by unit](runs/run33_route.png)
 
 Colours: tracker red, data buffer macros dark grey, write-data intake blue, link out light blue,
 link in pale blue, merge orange, descriptor intake green, splitter light green, completion queue
@@ -17,11 +17,13 @@ dark green, clocks and resets purple, logic without a unit name light grey.
 The block is **not signed off**. The latest full sign-off ran on run 33
 (runs/run33.rst): the RTL of design review R48 to R52, laid out with the flow of
 fd14b61 and routed in detail (one router violation left after 50 passes),
-finished without an ECO round. It read «VERDICT». Placement, structure, grid,
-crossings, equivalence, bench, coverage, macros, power, IR drop, corners,
-parasitics, clocks, constraints, exceptions, DRC and LVS passed, the last two
-for the first time (no judged DRC marker, no short). Every open item stands in
-`signoff/pending` with its figure. The main ones are these.
+finished without an ECO round. It read «VERDICT». Size, placement, structure,
+grid, crossings, equivalence, bench, coverage, mutants, macros, power, IR drop,
+corners, parasitics, constraints and exceptions passed. Every check of the
+clocks, DRC and LVS passed too, DRC and LVS for the first time (no judged DRC
+marker, no short), and those groups failed only on pending rows of run 24 that
+no longer applied. `signoff/pending` now lists each open item with its figure.
+The main ones are these.
 
 - Setup at SS misses by 124.7 ps on 726 endpoints (TNS -22.1 ns), where global
   routing read +0.04 ps after its repair. The cause is the wire model ahead of
@@ -94,25 +96,25 @@ recorded in runs/.
 ## Targets
 
 "Bench" is `make bench` (`signoff run --only lock,design,bench`) on the commit
-named. "Sign-off, run 24" is the full `signoff run` of `make signoff` on run
-24's routed database (runs/run24.rst).
+named. "Sign-off, run 33" is the full `signoff run` on run 33's routed
+database without the ECO round (runs/run33.rst).
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | -136.6 ps with extracted parasitics after five routing passes (1,187 endpoints, TNS -46.5 ns); -3.8 ps placed, -0.8 ps after the tree, -0.45 ps at global routing after the repair there; every crossing meets setup | sign-off, run 24; run 24 placed, after the tree and at global routing |
-| hold, func, FF | no negative slack | -11.2 ps (30 endpoints), the worst a scan link between tracker entries; -0.9 ps at global routing | sign-off, run 24 |
-| setup and hold, shift | no negative slack | setup met, hold -31.7 ps at FF (571 endpoints) and -8.4 ps at TT (58) | sign-off, run 24 |
-| skew within each clock | 80 ps | clk_core 399.9 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 101.1 ps without the two divider flops and the lockup latch at the root (18.2 to 18.4 ps); clk_dp 114.2 ps, clk_dq 50.5 ps at SS (routed, SPEF); run 26 at global routing (estimate), without the root taps: 62.3 / 68.0 / 41.3 ps | run 24 and run 26, scripts/clock_report.tcl |
-| insertion delay | 350 ps clk_core, 420 ps divided | 418.1 ps clk_core, 417.4 ps clk_dp, 401.1 ps clk_dq at SS (routed); run 26 at global routing (estimate): 324.9 / 382.6 / 331.7 ps | run 24 and run 26, scripts/clock_report.tcl |
-| SLVT share of cells | 35% | 12.6% | run 24, scripts/clock_report.tcl |
-| static IR drop per rail | 3% | 1.63% VDD, 2.10% VSS | sign-off, run 24 |
+| setup, func, SS | no negative slack | -124.7 ps with extracted parasitics (726 endpoints, TNS -22.1 ns), one router violation left; -6.69 ps placed, -0.49 ps after the tree, +0.04 ps at global routing after the repair there; every crossing meets setup | sign-off, run 33 (no ECO round); run 33 placed, after the tree and at global routing |
+| hold, func, FF | no negative slack | -0.8 ps (2 endpoints, `wdata_data[282]`); +1.25 ps at global routing | sign-off, run 33 (no ECO round) |
+| setup and hold, shift | no negative slack | setup met, hold -19.2 ps at FF (209 endpoints) and -2.1 ps at TT (1) | sign-off, run 33 (no ECO round) |
+| skew within each clock | 80 ps | clk_core 280.5 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 46.5 ps without the two divider flops and their lockup latches at the root (27.8 to 28.0 ps); clk_dp 28.1 ps, clk_dq 31.9 ps at SS (routed, SPEF) | run 33 (no ECO round), scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 308.4 ps clk_core, 327.8 ps clk_dp, 370.4 ps clk_dq at SS (routed) | run 33 (no ECO round), scripts/clock_report.tcl |
+| SLVT share of cells | 35% | 11.5% (13,877 of 120,879) | run 33 (no ECO round), scripts/clock_report.tcl |
+| static IR drop per rail | 3% | 1.96% VDD, 2.76% VSS | sign-off, run 33 (no ECO round) |
 | snoop latency, uncontended | 5 core cycles | 4 | `make bench` on 7cef902 (RTL with R48 to R52), test=latency |
 | sustained throughput | 32 B per core cycle | 32.0 in the workload run; streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix 32.0 / 32.0 each; three-line descriptors 32.0 at 100 and 140 ns; mixed kinds one per 4 KB page as fast as `desc_ready` takes them, R = 250 ns, beats 11 lines behind: 32.0 on each of 12 seeds (31.788 on one of them on the RTL of run 26); the mix of `test=stride` on seeds 2 to 11: 32.0 in all 20 figures (31.660 at worst on the RTL of run 26); run 24's RTL read 31.77 (workload), 27.31 / 27.79 (partial) and 30.91 / 30.68 (mix) | `make bench` on 7cef902 (RTL with R48 to R52); `test=stride` seeds 2 to 11 on the same bench binary; sign-off, run 24 |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 22.787 (21.31 on run 24's RTL) | `make bench` on 7cef902 (RTL with R48 to R52) |
 | cells | about 50,000 in the plan; the locked limits plan 100,000 and sign-off's size check allows 1.5 times that; the specification's Floorplan section corrects the plan to the frozen netlist | about 101,000 in sign-off's count of run 24's netlist (1.0101e5; 18,887 registers); 106,630 after synthesis in run 26 | sign-off, run 24; run 26; specification, Floorplan |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
 | outline | 5:2, 52% start; die at most 36,600 um2 | 302.40 x 120.96 um die (36,578 um2), held from RTL freeze; 53.4% start in run 26 (51.9% in run 24, 59% routed) | run 26 and run 24, flow/check_floorplan.tcl; sign-off, run 24 |
-| scan chains | about 20, at most 600 flops | 40 chains of 375 to 485 flops, 18,887 in all (40 scan ports) | run 24, scripts/scan_shift |
+| scan chains | about 20, at most 600 flops | 40 chains of 375 to 487 flops, 18,994 in all (40 scan ports) | run 33 (no ECO round), scripts/scan_shift |
 | coverage | 90% of lines and branches | 99.61% lines, 99.66% branches | CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (29 of 30 before the bench's `flush_give_back`) | `signoff run --only mutants` on 4642172; CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 
@@ -173,14 +175,13 @@ simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift 
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share),
 `scripts/path_classes.tcl` (hand-off table of path classes) and `scripts/port_timing.tcl`
 (the views' timing models against the routed block). Each has a failing input in
-tests/cases. `make signoff` ran the first five on run 24's routed database: the four-state
-check, divider phase, scan shift (40 chains, 18,887 flops) and path-class table passed
-(runs/run24_path_classes.rst), and the clock report failed on insertion and skew of
-`clk_core` and on skew of `clk_dp`. `scripts/divider_phase` runs on the synthesized
+tests/cases. The first five ran on run 33's routed database without the ECO round: the four-state
+check, divider phase, scan shift (40 chains, 18,994 flops) and path-class table passed
+(runs/run33_path_classes.rst), and the clock report failed on the skew of `clk_core`
+over every sink. `scripts/divider_phase` runs on the synthesized
 netlist and on the routed `6_final.v` with the SS and FF delays that OpenSTA writes from
-the final database; on run 24 all 48 trials restarted both divided clocks on one
-`clk_core` edge, with the clock mux outputs rising 119 ps (SS) and 56 ps (FF) after that
-edge. `scripts/port_timing.tcl` (`make port-timing`) compares the max and min models with
+the final database; on run 33 all 48 trials restarted both divided clocks on one
+`clk_core` edge. `scripts/port_timing.tcl` (`make port-timing`) compares the max and min models with
 the routed block at SS and FF on the first, middle and last port of every interface; on
 run 24 all 128 arcs of each corner agree within its tolerance (inputs within 0.05 ps,
 outputs within 0.2 ps, views of 76a609a), and it fails on
