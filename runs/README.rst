@@ -83,7 +83,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 33   fd14b61  global route        +0.04     0         +1.25      0         n/a      8 threads, 27 min: -20.65 / -4.46 ps before the repair there, 446 hold buffers, 1,568,435 um (run 32: 1,646,756), 8 extra iterations against overflow (runs/run33.rst)
 34   1381cbb  global route, stop  n/a       n/a       n/a        n/a       n/a      trial change to flow/global_route.tcl, not committed: run 33's tree with 25% of M2 held back at x = 215 to 250 um, y = 1 to 66 um: 28 of 30 extra iterations against overflow without an end after 40 min at 4 threads; stopped, not kept (runs/run33.rst)
 33   fd14b61  detailed route      n/a       n/a       n/a        0         1        12 threads under jemalloc, pass cap 50, 3 h 15 min, peak 39.5 GB: 91,158 after pass 0, 1,724 after pass 5, 385 after pass 10, 74 after pass 15, 1 from pass 43 on (an M3 spacing to a VDD shape); 1,355,778 um (runs/run33.rst)
-33   5eb4e72  ECO round, failed   -124.7    -22.134   -1.6       n/a       1        before the first round, extracted; the round added the scan clock chain, resized 2,577 cells (-15.4 ps by the resizer's view) and 240 hold buffers, then its detailed route of 1,121 nets was killed for memory (C library's allocator, 12 threads); under jemalloc the round crashed after its slew repair (signal 11 in dbNet::getSignalWireCount); a third attempt with MALLOC_ARENA_MAX=2 and an early trim was still in the router's pin access when its session ended (runs/run33.rst)
+33   5eb4e72  ECO round, failed   -124.7    -22.134   -1.6       n/a       1        before the first round, extracted; the round added the scan clock chain, resized 2,577 cells (-15.4 ps by the resizer's view) and 240 hold buffers, then its detailed route of 1,121 nets was killed for memory (C library's allocator, 12 threads); under jemalloc the round crashed after its slew repair (signal 11 in dbNet::getSignalWireCount); a third attempt with MALLOC_ARENA_MAX=2 and an early trim was stopped in the router's pin access (runs/run33.rst)
 35   d79ccbf  clock tree          -0.49     -0.001    +4.83      n/a       n/a      run 33's placement with the scan clock chain built in the tree step (four BUFx2, -1.6 ps left), 3,569 hold buffers (4 threads)
 35   d79ccbf  global route        +0.21     0         +0.68      0         n/a      4 threads: -20.71 / -5.62 ps before the repair there, 443 hold buffers, 1,567,959 um; not routed in detail yet
 33   9dbc700  ECO round, stop     n/a       n/a       n/a        n/a       n/a      the round's incremental detailed route of its 1,121 changed nets in a session of its own under jemalloc: 3,111,524 violations at 30% of pass 0 and 4,978,571 at 70%, killed for memory at 49 GB (runs/run33.rst)

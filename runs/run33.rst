@@ -148,7 +148,7 @@ on the C library's allocator, the router's first pass was killed for memory at
 the whole session, the round crashed after its slew repair in the database's
 routed-design check (signal 11 in ``dbNet::getSignalWireCount`` from
 ``designIsRouted``). With two arenas and early trimming the router's pin access
-ran several times slower and the session ended before it finished. Split into a
+ran several times slower, and it was stopped before it finished. Split into a
 session of its own under jemalloc (commit 9dbc700's first form), the
 incremental route diverged in its first pass::
 
