@@ -88,7 +88,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 35   d79ccbf  global route        +0.21     0         +0.68      0         n/a      4 threads: -20.71 / -5.62 ps before the repair there, 443 hold buffers, 1,567,959 um; not routed in detail yet
 33   9dbc700  ECO round, stop     n/a       n/a       n/a        n/a       n/a      the round's incremental detailed route of its 1,121 changed nets in a session of its own under jemalloc: 3,111,524 violations at 30% of pass 0 and 4,978,571 at 70%, killed for memory at 49 GB (runs/run33.rst)
 33   9dbc700  ECO round           -1326.5   -469.1    -5.0       n/a       0        every net routed again from the guides, the changed nets' guides from a global route by name beside the others' wires (capacity underflow, three to four times their length): no router violation after pass 13 (2 h 10 min, 40.5 GB), but 766 slew violations; sign-off --only drc,lvs: no judged DRC marker, no short (runs/run33.rst)
-33   fd14b61  sign-off, no ECO    -124.7    -22.13    -19.2      0         0        run 33's detailed route finished without the ECO round (one router violation, 20,721 um2 routed): «VERDICT33»; no judged DRC marker and no LVS short for the first time; hold -0.8 ps func and -19.2 ps shift at FF, 196 slew violations, one bench run failing on the netlist from a random start state (runs/run33.rst, runs/run33_signoff.txt)
+33   fd14b61  sign-off, no ECO    -124.7    -22.13    -19.2      0         0        run 33's detailed route finished without the ECO round (one router violation, 20,721 um2 routed): slack, electrical, routing and gatesim open, rtl and the project groups not reported at this record; no judged DRC marker and no LVS short for the first time; hold -0.8 ps func and -19.2 ps shift at FF, 196 slew violations, one bench run failing on the netlist from a random start state (runs/run33.rst, runs/run33_signoff.txt)
 33   509b124  ECO round, grt      -18.4     -0.029    -1.8       0         n/a      the repair again (-15.4 ps by the resizer's view), then every net routed globally again with the flow's settings (24 min at 4 threads); its detailed route of every net was running at this record
 36   12af6f5  detailed placement  -17.79    -0.099    n/a        n/a       n/a      run 33's synthesis with the signal layers' capacitance raised by 22% (flow/layer_rc.tcl): 20,296 placed (run 33: 19,839), 4 threads
 36   12af6f5  clock tree          -6.67     -0.064    +4.73      n/a       n/a      scan clock chain of four BUFx2 built in the tree step, 3,340 hold buffers (run 33: 3,568)

@@ -239,7 +239,10 @@ Sign-off without the ECO round
 The detailed route (5_2_drt.odb, one router violation) was given the flow's
 filler cells and finish stages without an ECO round, in a copy of the build
 folder, and ``signoff run`` judged it (``-j 6``, 66 minutes beside other runs;
-runs/run33_signoff.txt). It read «VERDICT». For the first time DRC found no
+runs/run33_signoff.txt). When this was recorded, every group had reported but
+the proof of the final netlist against the RTL (rtl, still in its ABC cases
+after 40 minutes) and the project groups (levels, goals, faults, record), so the
+run has no verdict here. For the first time DRC found no
 marker in the rules that stock blocks pass and LVS no short, so the pending
 rows of run 24's markers and shorts were stale, as were those of the clock
 tree, clock slew, capacitance and output hold in shift. The open items are

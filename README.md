@@ -17,7 +17,9 @@ dark green, clocks and resets purple, logic without a unit name light grey.
 The block is **not signed off**. The latest full sign-off ran on run 33
 (runs/run33.rst): the RTL of design review R48 to R52, laid out with the flow of
 fd14b61 and routed in detail (one router violation left after 50 passes),
-finished without an ECO round. It read «VERDICT». Size, placement, structure,
+finished without an ECO round. The proof of the final netlist against the RTL
+(the rtl group) and the project groups had not reported when this was written,
+so the run has no verdict in the records. Size, placement, structure,
 grid, crossings, equivalence, bench, coverage, mutants, macros, power, IR drop,
 corners, parasitics, constraints and exceptions passed. Every check of the
 clocks, DRC and LVS passed too, DRC and LVS for the first time (no judged DRC
