@@ -51,8 +51,8 @@ package aqaba_tb_transport_pkg;
     bit          reset_span;
     bit          halted;
     longint      halted_from;
+    longint      halt_register_edge;
     int          halts;
-    logic        last_desc_ready;
     longint      ready_blocked_from;
     longint      ready_allowed_edge;
     bit          awaiting_ready;
@@ -121,6 +121,7 @@ package aqaba_tb_transport_pkg;
       quiet = 1;
       quiet_from = at;
       reset_span = 1;
+      halt_register_edge = 0;
       wdata_halted = 0;
       ready_blocked_from = at + domain_delay;
       ready_allowed_edge = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -164,27 +165,31 @@ package aqaba_tb_transport_pkg;
                               name, at - release_edge));
     endfunction
 
-    // At a clk_dq edge. Once a reset has pulled desc_ready low, cpl_valid must be low too
-    // until desc_ready rises. The halt passes the pin's two synchronizer flops and the
-    // sequencer's register, so a fall that it causes is registered 3 edges after the pin's
-    // first low edge or later, and the port register seen here changed one clk_dq cycle
-    // ago. From ready_blocked_from on the halt has arrived in any case.
+    // At a clk_dq edge, after a reset pin falls
+    // The halt passes the pin's two synchronizer flops and the sequencer's halt
+    // register. The dq domain's halt register takes it at the first clk_dq edge at
+    // least 2 core edges after the pin's first low edge, and desc_ready and cpl_valid
+    // are cleared one clk_dq edge later. The ports seen here were registered one
+    // clk_dq cycle ago. Before the halt desc_ready can fall for lack of room while
+    // completions still transfer.
     function void halt_edge(longint at, logic ready, logic valid);
+      if (reset_span && quiet_from > 0 && halt_register_edge == 0 && at >= quiet_from + 2)
+        halt_register_edge = at;
       if (ready === 1'b1) begin
+        if (quiet && halt_register_edge > 0 && at >= halt_register_edge + 8)
+          bench_error($sformatf("desc_ready high after the halt of the reset from cycle %0d", quiet_from));
         halted = 0;
         if (!quiet)
           reset_span = 0;
       end else if (reset_span && !halted &&
-                   (at >= ready_blocked_from ||
-                    (quiet_from > 0 && last_desc_ready === 1'b1 && at - 4 >= quiet_from + 3))) begin
+                   (at >= ready_blocked_from || (halt_register_edge > 0 && at >= halt_register_edge + 8))) begin
         halted = 1;
         halted_from = at;
         halts++;
       end
       if (halted && valid !== 1'b0)
-        bench_error($sformatf("cpl_valid %b with desc_ready held low by the reset from cycle %0d (desc_ready seen low from cycle %0d)",
+        bench_error($sformatf("cpl_valid %b after the halt of the reset from cycle %0d (seen from cycle %0d)",
                               valid, quiet_from, halted_from));
-      last_desc_ready = ready;
     endfunction
 
     // Descriptor port, at a clk_dq edge
