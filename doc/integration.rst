@@ -22,10 +22,8 @@ run 24, path classes   ``scripts/path_classes.tcl`` on run 24's database        
 run 24, port timing    ``make views port-timing THREADS=2`` on run 24's database   76a609a
 run 24, divider phase  ``scripts/divider_phase`` on run 24's synthesized and       06a8698
                        routed netlists
-run 32, path classes   ``scripts/path_classes.tcl`` of 15c70e8 and of be15948 on   be15948
-                       run 32's ``4_cts.odb`` (flow of 15c70e8), placement
-                       parasitics
 bench 664ac24          ``make bench`` (``signoff run --only lock,design,bench``)    664ac24
+bench 6d9be33          ``make bench`` on the RTL of design review R48 to R52        6d9be33
 =====================  ==========================================================  ===========
 
 Pins
@@ -208,28 +206,27 @@ budgets are then measured from the clock edge itself. The minimum external
 delay is 0 for every port. The constraints assume a ``BUFx4_ASAP7_75t_L``
 driving every input and 5 fF on every output.
 
-======================================  ========  =====  ======  ==============  ==================  ====================
-ports                                   clock     mode   period  external delay  worst slack, setup  run
-                                                                                 SS / hold FF (ps)
-======================================  ========  =====  ======  ==============  ==================  ====================
-``ltx_``, ``lrx_``                      clk_core  func   1.0 ns  0.45 ns         -28 / 13            run 24, path classes
-``phase_dp``, ``phase_dq``              clk_core  func   1.0 ns  0.30 ns         499 / 63            run 24, path classes
-``scan_in``, ``scan_en``, ``scan_out``  clk_core  func   1.0 ns  0.30 ns         165 / 14            run 24, path classes
-``wdata_``                              clk_dp    func   2.0 ns  0.8 ns          833 / -13           run 24, path classes
-``desc_``                               clk_dq    func   4.0 ns  1.6 ns          1,955 / 5           run 24, path classes
-``cpl_``                                clk_dq    func   4.0 ns  2.0 ns          1,252 / 22          run 24, path classes
-``scan_in``, ``scan_en``, ``scan_out``  clk_core  shift  10 ns   4.0 ns          5,485 / -62         run 24, path classes
-functional ports                        clk_core  shift  10 ns   as in func      7,273 / -62         run 24, path classes
-======================================  ========  =====  ======  ==============  ==================  ====================
+======================================  ========  =====  ======  ==============
+ports                                   clock     mode   period  external delay
+======================================  ========  =====  ======  ==============
+``ltx_``, ``lrx_``                      clk_core  func   1.0 ns  0.45 ns
+``phase_dp``, ``phase_dq``              clk_core  func   1.0 ns  0.30 ns
+``scan_in``, ``scan_en``, ``scan_out``  clk_core  func   1.0 ns  0.30 ns
+``wdata_``                              clk_dp    func   2.0 ns  0.8 ns
+``desc_``                               clk_dq    func   4.0 ns  1.6 ns
+``cpl_``                                clk_dq    func   4.0 ns  2.0 ns
+``scan_in``, ``scan_en``, ``scan_out``  clk_core  shift  10 ns   4.0 ns
+functional ports                        clk_core  shift  10 ns   as in func
+======================================  ========  =====  ======  ==============
 
 After the setup uncertainty this leaves 0.52 ns inside the block for the link
 ports, 1.14 ns for ``wdata_``, 2.28 ns for ``desc_`` and 1.88 ns for ``cpl_``.
 In shift the functional ports keep their budgets against ``clk_core``. Setup
 never binds there at 10 ns, but hold does, because the divided trees then
-carry ``clk_core`` without their divider flops. The run 24 slack in this
-table counts each budget from a register that was picked before the wires
-were read, so its port figures are off by that register's distance from the
-mean arrival (see Open items).
+carry ``clk_core`` without their divider flops. The worst setup and hold
+slack of each port class at SS and FF stands in the hand-off path-class table
+of the routed run that the README names, which counts each budget from the
+register nearest the mean arrival with the wires read, as sign-off does.
 
 The reset pins are the one timing exception. Each drives only the first flop
 of its synchronizer, with a bound of one core period and no hold check.
@@ -243,9 +240,9 @@ two lines or more, because the port takes one descriptor per ``clk_dq`` cycle.
 ===========  ============================  ============================================  =============
 R            lead D needed                 measured                                      run
 ===========  ============================  ============================================  =============
-250 ns       20.5 ns (11 ``clk_dp``        31.77 B per core cycle in the workload run    bench 664ac24
+250 ns       20.5 ns (11 ``clk_dp``        32.0 B per core cycle in the workload run     bench 6d9be33
              cycles)                       (``test=workload``)
-232 ns       none (limit about 229.5 ns)   31.96 B per core cycle, page-strided          bench 664ac24
+232 ns       none (limit about 229.5 ns)   32.0 B per core cycle, page-strided           bench 6d9be33
                                            descriptors with no lead (``test=stride``)
 ===========  ============================  ============================================  =============
 
@@ -488,57 +485,6 @@ table at 5 fF alone.
 Open items
 ==========
 
-The block is not signed off. These items stand open in ``signoff/pending`` or
-come from the checks above, each with its figure.
-
-==================================  ===============================================  ====================
-item                                figure                                           run
-==================================  ===============================================  ====================
-setup, func, SS                     -136.6 ps, 1,187 endpoints, TNS -46.5 ns         run 24
-hold, func, FF                      -11.2 ps, 30 endpoints, scan links between       run 24
-                                    tracker entries
-hold, shift, FF and TT              -31.7 ps at FF (571 endpoints), -8.4 ps at TT    run 24
-hold at the ports, shift FF         -9.3 ps at ``cpl_data[21]``, 4 endpoints         run 24
-hold at the ports, path-class       -13 ps at the ``wdata_`` inputs in func FF,      run 24, path classes
-table                               -62 ps at the ``lrx_`` and ``scan_in`` inputs
-                                    in shift FF
-setup at the ``ltx_`` inputs,       -28 ps at SS                                     run 24, path classes
-path-class table
-clk_core insertion and skew         418.1 ps against 350, skew 399.9 ps over every   run 24
-                                    sink against 80 (101.1 ps without the divider
-                                    flops and latch) at SS, 306.3 ps (89.5) at FF
-clk_dp skew                         114.2 ps at SS and 102.2 ps at FF, against 80    run 24
-clk_core tree                       3 registers driven with no tree between, 6       run 24
-                                    clock pins over 60 ps of slew at TT
-slew and capacitance, SS            571 pins over the slew limit, worst 0.446 ns,    run 24
-                                    2 over the capacitance limit
-detailed routing                    12,893 router violations after five passes       run 24
-DRC                                 153 markers in rules that stock blocks pass      run 24
-LVS                                 884 shorts                                       run 24
-sustained throughput                31.77 B per core cycle against 32                run 24
-packed 128 B descriptors            21.31 B per core cycle against 32                run 24
-cells                               101,014 synthesized against about 50,000         run 24
-==================================  ===============================================  ====================
-
-The path-class table of run 24 and sign-off disagree on port hold in shift.
-At the ``cpl_`` outputs the table gives +48 ps and sign-off -9.3 ps, and at
-the inputs the table gives down to -62 ps, where sign-off's worst hold of any
-endpoint is -31.7 ps. Between registers they agree (-32 ps and -31.7 ps, from
-the splitter into the line queue). The difference lies in the register that
-the port budgets count from. ``at_mean_arrival`` picks the register nearest
-the mean clock arrival at the time the constraints are read. Sign-off reads
-the wires first, but the table's sessions read the constraints first, so they
-picked the register on a tree without wire delay, and with the wires that
-register is off the mean. It moves the hold of every input one way and that
-of every output the other way, by 57 ps at the ``cpl_`` outputs in run 24.
-
-The table now reads the wires first. On the clock tree of run 32 the earlier
-script's choice moved shift hold at FF by 41 ps at the inputs (``scan_in``
-+24 ps against -17 ps, ``lrx_`` 0 against -41 ps) and by 33 to 40 ps at the
-outputs (``cpl_`` -51 ps against -11 ps), here in the other direction from
-run 24, while every class between registers kept its figures (run 32, path
-classes). The table's port figures of run 24 came from the earlier script.
-The SDC views of run 24 were written the same way, so their reference pins
-are not the registers nearest the mean either. The views are now written one
-corner a session with the SPEF read first, and on run 32's tree their
-reference registers are those of the path-class table.
+The block is not signed off. Each open item stands in ``signoff/pending`` with
+its figure, and the README gives the figures of the latest sign-off run beside
+the targets.

@@ -448,8 +448,9 @@ After a transport-side reset the transport domains stay in reset until 16 core
 cycles after both pins are high and the flush has ended, at least 28 core
 cycles. Ready falls one ``clk_dq`` cycle before the domain's reset, and a
 transfer taken at the edge at which it falls is lost. ``cpl_valid`` falls at
-the same edge as ``desc_ready``, and a completion not transferred by then is
-never sent. Ready rises one cycle of the port's clock after the domain has left
+the first ``clk_dq`` edge that sees the halt, at which ``desc_ready`` falls
+unless it is already low for lack of room, and a completion not transferred by
+then is never sent. Ready rises one cycle of the port's clock after the domain has left
 reset.
 
 The link must be reset together with ``rst_core_n``, because the block forgets

@@ -1471,9 +1471,12 @@ and ``wdata_ready`` fall at the first edge of the domain's clock that sees the
 halt. A transfer taken at that edge is lost. Ready rises again one cycle of the
 domain's clock after the domain has left reset. ``cpl_queue`` releases nothing
 while halted and drops a completion still waiting in its port register, so
-``cpl_valid`` falls at the same ``clk_dq`` edge as ``desc_ready`` and is 0 over
-the same span. On ``rst_core_n`` the transport ports can still take transfers
-until the halt arrives, and those are lost with everything else. The halt takes
+``cpl_valid`` falls at the first ``clk_dq`` edge that sees the halt, at which
+``desc_ready`` falls unless it is already low for lack of room, and both stay 0
+until ``desc_ready`` rises again. Before that edge ``desc_ready`` can fall for
+lack of room as in normal operation, while completions still transfer. On
+``rst_core_n`` the transport ports can still take transfers until the halt
+arrives, and those are lost with everything else. The halt takes
 two synchronizer edges, the sequencer's halt register, up to one cycle of the
 port's clock and the ready register, so in silicon ``desc_ready`` can stay open
 up to about 11 core cycles after the pin falls and ``wdata_ready`` up to about

@@ -43,11 +43,15 @@ The main ones are these.
   0.8 ps on two `wdata_data` inputs.
 - 196 pins exceed the slew limit at SS (worst 494 ps against 320), which the
   ECO round's slew repair takes up.
-- One bench run fails on the routed netlist: `test=reset_core` with a random
-  start state (seed 1 of three) sees `cpl_valid` at 1 in the `clk_dq` cycle in
-  which a reset has pulled `desc_ready` low. The RTL fails the same way from
-  14 of 54 random start states, so this is not a layout fault. Its cause is not
-  yet traced.
+- One bench run failed on run 33's routed netlist: `test=reset_core` from a
+  random start state (seed 1 of three). `desc_ready` fell there for lack of
+  room one `clk_dq` edge before the halt arrived, while `cpl_valid` was still 1
+  and a completion could transfer, as the specification allows before the halt.
+  The bench's check took that fall for the halt. It now expects `desc_ready` and
+  `cpl_valid` low from the halt's edge, which it takes from the reset pin's
+  timing, and the RTL runs that failed from 14 of 54 random start states pass
+  (commit 6d9be33). Sign-off has not yet run the mended bench on a routed
+  netlist.
 
 Run 33 by stage, slow-corner setup and fast-corner hold, from the flow's own
 reports (extracted once routed):
