@@ -120,13 +120,13 @@ export ENABLE_RESISTANCE_AWARE = 1
 # The kit has no antenna rules, so the repair after detailed routing, which
 # reruns the router, is left out.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The router runs until it converges or ends its pass 50 (of its own 64). In
-# run 28 one violation was left from pass 21 on, passes 22 to 50 took about 25
-# minutes together, and pass 51 had run for over 20 minutes when the route was
-# stopped. Run 24's five capped passes left 12,893 violations. The router's
-# memory grows with the part of the core routed in a pass, not with the threads
-# (44.7 GB at the peak, runs/run25.rst).
-export DETAILED_ROUTE_END_ITERATION = 50
+# The router ends after pass 30 (of its own 64). The ECO round routes every net
+# again, so this route only has to be complete enough to extract. Run 33 had 5
+# violations left after pass 30 and took 40 more minutes to reach one at pass
+# 50. Run 24's five capped passes left 12,893 violations. The router's memory
+# grows with the part of the core routed in a pass, not with the threads (44.7
+# GB at the peak, runs/run25.rst).
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
 # A round of repair on the detail-routed database (flow/eco.tcl), ahead of the
