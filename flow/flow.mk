@@ -112,8 +112,10 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_WORK)/drt.sum
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 # ECO round on the routed database, then filler cells
+# ECO=none finishes the first route as it is, for its own sign-off.
+ECO ?= func
 $(FLOW_WORK)/eco.sum: $(FLOW_RESULTS)/5_2_drt.odb FORCE
-	$(call content_sum,$(FLOW_RESULTS)/5_2_drt.odb $(ECO_HOOKS),"$$($(call settings_before,Finishing))" "$(FLOW_DONT_USE)")
+	$(call content_sum,$(FLOW_RESULTS)/5_2_drt.odb $(ECO_HOOKS),"$$($(call settings_before,Finishing))" "$(FLOW_DONT_USE)" "ECO=$(ECO)")
 
 # One round: repair and global routing of the changed nets, their detailed
 # route, and timing of the result (round, input, output, SDC, repair)
@@ -130,8 +132,9 @@ endef
 # net is routed again, so the rounds in shift for hold alone and in func again to
 # prune the shift round's buffers (flow/eco.tcl) are not run after it.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/eco.sum
+	case "$(ECO)" in func|none) ;; *) echo "eco: ECO is '$(ECO)', not func or none"; exit 1;; esac
 	test -n "$(ROUTER_ALLOCATOR)" || { echo "eco: libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
-	$(call eco_round,func,5_2_drt.odb,5_2_route.odb,func,all)
+	$(if $(filter none,$(ECO)),cp $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_RESULTS)/5_2_route.odb,$(call eco_round,func,5_2_drt.odb,5_2_route.odb,func,all))
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, extraction, final report and GDS
