@@ -88,6 +88,10 @@ if {$round ne "prune"} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
   set_dont_use $hold_cells
   step_done repair_hold
+
+  source $::env(PROJECT_ROOT)/flow/hold_buffers.tcl
+  hold_buffers_at_pins $hold_margin 60 {}
+  step_done hold_buffers
 }
 
 # The shift round's own hold buffers, for the prune round

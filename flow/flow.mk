@@ -33,8 +33,8 @@ settings_of = sed -n '/^\# $(1)$$/,/^$$/p' flow/config.mk | grep -E '^export '
 FLOOR_HOOKS = flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/spine_order.txt flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS = flow/pre_cts.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_clock_delay.tcl constraints/func.sdc
-ROUTE_HOOKS = flow/global_route.tcl flow/route_repair.tcl
-ECO_HOOKS = flow/eco.tcl flow/eco_load.tcl flow/eco_route.tcl flow/eco_check.tcl flow/scan_clock_delay.tcl flow/gate_arcs.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
+ROUTE_HOOKS = flow/global_route.tcl flow/route_repair.tcl flow/hold_buffers.tcl
+ECO_HOOKS = flow/eco.tcl flow/eco_load.tcl flow/eco_route.tcl flow/eco_check.tcl flow/hold_buffers.tcl flow/scan_clock_delay.tcl flow/gate_arcs.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
 FINISH_HOOKS = flow/final_rc.tcl flow/final_timing.tcl
 VIEW_HOOKS = flow/views.tcl flow/gate_arcs.tcl constraints/func.sdc constraints/shift.sdc
 
