@@ -1821,9 +1821,10 @@ pin swaps and cloning. Hold is repaired to the flow's own 5 ps over the limit.
 The resizer's hold repair can stop on an endpoint that one buffer at its own pin
 would mend, so every pin still under that margin afterwards gets up to three
 HB1xp67 in front of it while it keeps 60 ps of setup slack
-(``flow/hold_buffers.tcl``). The repair at global routing does the same. On
-run 37's global route the resizer left a scan link at -8.4 ps after 390 buffers
-that did not move it, and six buffers at the pins took hold to +5.0 ps.
+(``flow/hold_buffers.tcl``). On run 37's global route the resizer left a scan
+link at -8.4 ps after 390 buffers that did not move it, and six buffers at the
+pins took hold to +5.0 ps. The repair at global routing does not call it, since
+the round repairs hold again on the routed wires.
 Every net that the repair leaves alone is timed with its extracted wires, and only
 the short nets of the new buffers are estimated. A margin of 15 ps (the 10 ps that
 run 24 lost between global routing and extraction added) put 6,376 hold buffers into

@@ -22,8 +22,6 @@ set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 set_dont_use $hold_cells
-source $::env(PROJECT_ROOT)/flow/hold_buffers.tcl
-hold_buffers_at_pins $::env(HOLD_SLACK_MARGIN) 60 {estimate_parasitics -global_routing}
 
 global_route -start_incremental
 if {[catch {detailed_placement} message]} {
