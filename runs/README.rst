@@ -89,10 +89,14 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 33   9dbc700  ECO round, stop     n/a       n/a       n/a        n/a       n/a      the round's incremental detailed route of its 1,121 changed nets in a session of its own under jemalloc: 3,111,524 violations at 30% of pass 0 and 4,978,571 at 70%, killed for memory at 49 GB (runs/run33.rst)
 33   9dbc700  ECO round           -1326.5   -469.1    -5.0       n/a       0        every net routed again from the guides, the changed nets' guides from a global route by name beside the others' wires (capacity underflow, three to four times their length): no router violation after pass 13 (2 h 10 min, 40.5 GB), but 766 slew violations; sign-off --only drc,lvs: no judged DRC marker, no short (runs/run33.rst)
 33   fd14b61  sign-off, no ECO    -124.7    -22.13    -19.2      0         0        run 33's detailed route finished without the ECO round (one router violation, 20,721 um2 routed): slack, electrical, routing and gatesim open, rtl and the project groups not reported at this record; no judged DRC marker and no LVS short for the first time; hold -0.8 ps func and -19.2 ps shift at FF, 196 slew violations, one bench run failing on the netlist from a random start state (runs/run33.rst, runs/run33_signoff.txt)
-33   509b124  ECO round, grt      -18.4     -0.029    -1.8       0         n/a      the repair again (-15.4 ps by the resizer's view), then every net routed globally again with the flow's settings (24 min at 4 threads); its detailed route of every net was running at this record
+33   509b124  ECO round, grt      -18.4     -0.029    -1.8       0         n/a      the repair again (-15.4 ps by the resizer's view), then every net routed globally again with the flow's settings (24 min at 4 threads); its detailed route of every net had 95,157 violations after pass 0 when the machine's build folder was lost; no result
 36   12af6f5  detailed placement  -17.79    -0.099    n/a        n/a       n/a      run 33's synthesis with the signal layers' capacitance raised by 22% (flow/layer_rc.tcl): 20,296 placed (run 33: 19,839), 4 threads
 36   12af6f5  clock tree          -6.67     -0.064    +4.73      n/a       n/a      scan clock chain of four BUFx2 built in the tree step, 3,340 hold buffers (run 33: 3,568)
 36   12af6f5  global route        +0.04     0         -8.41      0         n/a      -28.45 / -26.18 ps before the repair there; hold repair stopped at -8.4 ps on a scan link (RSZ-0064); 1,607,816 um (run 33: 1,568,435), 21,109 um2; 10 extra iterations against overflow; not routed in detail yet (runs/run36.rst)
+37   e27fdb2  detailed placement  -17.79    -0.099    n/a        n/a       n/a      the flow of run 36 from synthesis on an empty build folder (synthesis 4 min 53 s, 12 threads): every figure equal to run 36's
+37   e27fdb2  clock tree          -6.67     -0.064    +4.73      n/a       n/a      3,340 hold buffers, scan clock chain of four BUFx2, as in run 36
+37   e27fdb2  global route        +0.04     0         -8.41      0         n/a      as run 36; the resizer's hold repair spent 390 buffers on a scan link without moving it, and flow/hold_buffers.tcl in a trial session on this database took hold to +5.00 ps with six HB1xp67 (runs/run37.rst)
+37   e27fdb2  detailed route      n/a       n/a       n/a        0         10       14 threads under jemalloc, pass cap 30, 4 h 18 min, peak 40.6 GB: 91,437 after pass 0, 5,963 after pass 3, 563 after pass 9, 98 after pass 14, 16 after pass 20, 10 from pass 27 to 30; not extracted or signed off at this record (runs/run37.rst)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's

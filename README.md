@@ -35,12 +35,20 @@ The main ones are these.
   next layout (run 36). On run 33's global route the raised figures read
   -77.4 ps with a TNS of -22.4 ns, against -22.1 ns routed. The ECO round
   repairs on the extracted wires and routes every net again. Its global route
-  of run 33 reads -18.4 ps at SS, and its detailed route had not ended when
-  this was written.
+  of run 33 reads -18.4 ps at SS. Its detailed route was lost with the
+  machine's build folder before it ended. Run 37 (runs/run37.rst) builds the
+  block again from synthesis with the raised wire load and repeats run 36
+  exactly: +0.04 ps setup and -8.41 ps hold at global routing. Its detailed
+  route ended at its cap of 30 passes with 10 router violations, and it has
+  not been extracted, given the ECO round or signed off yet.
 - Hold in shift misses by 19.2 ps at FF on 209 endpoints, the splitter's
   records into the retire counter. The ECO round's shift pass would need a
   detailed route of its own, so the flow does not run it. Func hold misses by
-  0.8 ps on two `wdata_data` inputs.
+  0.8 ps on two `wdata_data` inputs. The resizer's hold repair can stop on a
+  pin that one buffer would mend (run 37: a scan link at -8.4 ps after 390
+  buffers), so the ECO round now puts hold buffers in front of such pins
+  (flow/hold_buffers.tcl). On run 37's global route that took hold at FF from
+  -8.41 to +5.00 ps with six buffers.
 - 196 pins exceed the slew limit at SS (worst 494 ps against 320), which the
   ECO round's slew repair takes up.
 - One bench run failed on run 33's routed netlist: `test=reset_core` from a
@@ -63,7 +71,7 @@ reports (extracted once routed):
 | global routing, after its repair | +0.04 | +1.25 | 446 hold buffers, no overflow |
 | detailed routing, 50 passes | -124.7 | -1.6 | 1 router violation, 3 h 15 min |
 | sign-off of that route | -124.7 | -0.8 (func), -19.2 (shift) | no judged DRC marker, no short |
-| ECO round (509b124), global routing | -18.4 | -1.8 | detailed route not yet ended |
+| ECO round (509b124), global routing | -18.4 | -1.8 | its detailed route lost with the build folder |
 
 The design document (doc/spec.rst) explains the floorplan, power grid, clock
 tree, routing settings and ECO round, and runs/ records how each was reached.
@@ -163,7 +171,10 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 
 On run 33, `make drt` (12 threads under jemalloc) took 3 hours 15 minutes with a
-peak of 39.5 GB and left one router violation after its cap of 50 passes. In the
+peak of 39.5 GB and left one router violation after its cap of 50 passes, then
+cut to 30 passes, since the ECO round routes every net again. On run 37 (14
+threads, peak 40.6 GB) the first three passes took 85 minutes and the passes
+after pass 12 five to twelve minutes each. In the
 ECO round (`make route`) the repair takes about 15 minutes at 5 GB and the global
 route of every net 24 minutes at 4 threads. A detailed route of every net from
 guides that the round had made by name (commit 9dbc700) ended with no violation
