@@ -112,7 +112,8 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_WORK)/drt.sum
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 # ECO round on the routed database, then filler cells
-# ECO=none finishes the first route as it is, for its own sign-off.
+# ECO=none finishes the first route as it is, for its own sign-off. The stage
+# sum holds the setting, so a later target without it runs the round.
 ECO ?= func
 $(FLOW_WORK)/eco.sum: $(FLOW_RESULTS)/5_2_drt.odb FORCE
 	$(call content_sum,$(FLOW_RESULTS)/5_2_drt.odb $(ECO_HOOKS),"$$($(call settings_before,Finishing))" "$(FLOW_DONT_USE)" "ECO=$(ECO)")

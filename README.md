@@ -164,7 +164,7 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `bench` | testbench on the RTL through `signoff` |
 | `reset-seeds` | the bench's reset runs from random start states, Verilator seeds 1 to 150 |
 | `model` | the two Murphi models (outside CI) |
-| `synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `route`, `finish` | the flow stages, each rerun when its inputs' content changes; `drt` is detailed routing, `route` adds the ECO round (repair in func on the extracted route, then every net routed again from its guides) and the filler cells, and with `ECO=none` takes the first route as it is |
+| `synth`, `floorplan`, `place`, `cts`, `grt`, `drt`, `route`, `finish` | the flow stages, each rerun when its inputs' content changes; `drt` is detailed routing, `route` adds the ECO round (repair in func on the extracted route, then every net routed again from its guides) and the filler cells, and with `ECO=none` takes the first route as it is (give `ECO=none` to `finish`, `views` and `signoff` as well, or they run the ECO round first) |
 | `views` | hand-off views: GDS, LEF, a max and a min Liberty model per corner with every arc on `clk_core`, netlist, SPEF, an SDC of each mode per corner (each port budget counted from the register nearest that corner's mean clock arrival) |
 | `port-timing` | the views, then `scripts/port_timing.tcl`, which compares both models of each corner with the routed block |
 | `ci` | the CI steps |
