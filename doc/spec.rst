@@ -1798,8 +1798,10 @@ global routing had estimated for the same cells, and the +0.04 ps of global
 routing became -124.7 ps. ``flow/layer_rc.tcl`` therefore raises the
 capacitance of every signal layer by 22% and keeps the platform's resistance.
 With it, run 33's global route reads -77.4 ps and the TNS of the routed
-database. The figure rests on one run's extraction, so each new layout should
-be checked against its own.
+database. Run 37, laid out with the raised figures, still loses about 60 ps
+from global routing to the extracted route (+0.04 to -59.9 ps, on 104
+endpoints against run 33's 726), so the figure takes up most of the gap but
+not all of it. Each new layout should be checked against its own extraction.
 
 ECO after routing
 -----------------

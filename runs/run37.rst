@@ -79,10 +79,128 @@ ended at its cap after 4 h 18 min with 10 violations, which it had from pass 27
 on, and wrote ``5_2_drt.odb``. Placement and global routing repeated run 36
 exactly. Whether the detailed route repeats at 14 threads has not been checked.
 
+Sign-off of the first route
+===========================
+
+The first route was finished as it is, without the ECO round, by ``make route
+ECO=none`` and ``make finish ECO=none`` (the first ``make finish`` was given
+no ``ECO=none``, so its stage sum changed and it started the ECO round, which
+was stopped; commit b32eb38 documents the trap). ``signoff run -j 5`` then
+judged 6_final beside the ECO round's detailed route in 2 h 6 min
+(runs/run37_signoff.txt). Its verdict is SIGNOFF FAIL: 20 groups passed,
+gatesim, rtl, lvs, slack and record failed, and routing, electrical and goals
+stayed open on their pending rows.
+
+=================  ========================================================
+group              run 37, first route
+=================  ========================================================
+passed             size, placement, structure, grid, design, crossings,
+                   equiv, parasitics, corners, coverage, macros, bench,
+                   power, ir, exceptions, clocks, constrained, sdc, drc,
+                   mutants (frozen and antenna not applicable)
+slack              setup SS -59.9 ps (104 endpoints, TNS -1.19 ns);
+                   hold func FF -14.7 ps (8), TT -5.0 ps (1); hold shift
+                   SS -18.9 ps (139), FF -15.7 ps (217), TT -12.9 ps (172)
+electrical         slew 99 / 65 / 63 pins at SS / TT / FF, worst 362.5 ps
+                   against 320
+routing, lvs       the router's 10 violations, two of them shorts
+gatesim            every bench run passes on both netlists; the pending
+                   row of ``test=reset_core`` is stale and was removed
+rtl                ``ltx_req_valid`` and 155 registers differ from the RTL
+                   (128 of them the leader bits of 64 tracker entries),
+                   10,833 RTL registers without a partner, 52 tag macro
+                   inputs unmatched
+goals              every rate 32.0, mixed page streams on 12 seeds included;
+                   packed 128 B descriptors 22.787
+record             runs/signoff.csv holds the figures of run 24 and its RTL
+=================  ========================================================
+
+The rtl group compares the final netlist with the RTL. The equiv group, which
+compares it with the synthesized netlist, passes, so the difference lies
+between the RTL and synthesis, and the bench passes on both netlists. Run 24
+passed this group on RTL before design review R39, and no later run reached
+its result. The cause has not been traced.
+
+Against run 33 the worst setup slack halved (-124.7 to -59.9 ps) and the
+failing endpoints fell from 726 to 104 (TNS -22.1 to -1.19 ns), which is the
+raised layer capacitance at work. Slew misses at SS fell from 196 to 99 pins.
+The worst setup path is the broadcast of ``s3_wait[0]`` to the tracker
+entries::
+
+    17   45.2098    0.0934    0.1144    0.5042 v place39109/Y (BUFx5_ASAP7_75t_L)
+    27   47.3459    0.0327    0.1544    0.6586 v place39108/Y (BUFx10_ASAP7_75t_L)
+     1    0.7310    0.0247    0.2093    0.8679 v _158955_/Y (AND2x2_ASAP7_75t_R)
+                                       -0.0599   slack (VIOLATED)
+
+The worst func hold path is the scan link that the resizer could not move at
+global routing (``retry`` QN to ``beats_wait[0]`` SI, -14.7 ps at FF).
+
+Shift hold moved from inside clk_core (run 33) to the inputs. In shift the
+port budgets count from the mean arrival of clk_core over every register, and
+that mean lies at a clk_dp register (257 ps at SS). The scan clock chain that
+the tree step now builds and the clk_dq tree's delay buffers put the clk_dq
+registers at 346 ps, so an input with 0 ps of external hold delay reaches them
+too early::
+
+    0.2569 ^ input external delay    (reference u_wdata_intake.wr_data[123] CLK)
+    0.3399 v u_cpl_queue.cpl_valid$_SDFF_PP0_/D
+    0.3458 ^ u_cpl_queue.cpl_valid$_SDFF_PP0_/CLK
+   -0.0189   slack (VIOLATED)
+
+Only the ECO round's shift pass adds hold buffers in shift, and the flow does
+not run it.
+
+The project's own scripts ran on the same database: the four-state reset check
+(11 control outputs known from 32 cycles after release), the divider phase (3 x
+16 trials), the scan shift (40 chains, 18,994 flops) and the path-class table
+(49 classes, runs/run37_path_classes.rst) passed. The clock report failed on
+clk_core skew alone (290.5 ps at SS over every sink, 52.3 ps without the
+divider flops and lockup latches at the root); insertion is 317.8, 330.9 and
+381.3 ps for clk_core, clk_dp and clk_dq at SS, and SLVT 12.8% of cells. Static
+IR drop is 1.96% on VDD and 2.65% on VSS.
+
+ECO round
+=========
+
+``make route THREADS=12`` ran the ECO round on a copy of the build folder. Its
+repair session read the flow's own extraction of the first route as sign-off
+did (setup -59.9 ps at SS, hold -14.7 ps at FF, 102 slew misses), and then:
+
+==========================  ==================================================
+step                        result in the resizer's view
+==========================  ==================================================
+repair_design               no change
+repair_timing -setup        +0.006 ps, 161 cells resized (142 to a faster
+                            threshold voltage, 19 larger), 6 pin swaps
+repair_timing -hold         +5.008 ps at FF with 344 hold buffers
+hold_buffers_at_pins        no pin left under the margin
+legalization                380 new or resized cells moved, 137 threshold
+                            voltage swaps kept in place
+global route of every net   setup -7.9 ps (46 endpoints), hold -4.4 ps at FF
+                            (3), 22 slew misses, 858 s
+==========================  ==================================================
+
+Its detailed route of every net, at 12 threads under jemalloc, had 92,864
+violations after pass 0, 6,126 after pass 3 and 559 after pass 7 when this was
+recorded.
+
+The whole round rests on 775 changed nets, so a route of those nets alone was
+tried on a third copy of the build folder. The repair repeated exactly (the
+same 380 cells). With ``global_route -start_incremental`` ahead of the repair
+and ``-end_incremental`` after the legalization, the global router routed 720
+of the 775 nets (6,962 um) and left the other 55 on their old guides, which
+still cover their pins. The wires of the 775 nets were removed and
+``detailed_route`` started on the database with the other nets' wires in
+place. It did not stay local: at 4 threads it spent 10 minutes on 20% of its
+first pass with a peak of 29.6 GB, as a route of every net does, and it was
+stopped so that it would not take memory from the round's own route. Run
+33's trial of the same kind (commit 9dbc700) had reached 3.1 million
+violations at 30% of that pass. The
+trial's script is not in the flow.
+
 Not done
 ========
 
-The route was not extracted, and the ECO round, the finish stage and the
-sign-off of run 37 have not run, so it has no routed timing yet. The hold buffers of
-``flow/hold_buffers.tcl`` were tried on the global route only, in a session
-that was not written back.
+The ECO round's detailed route, its extraction, the finish stage and sign-off
+of the repaired route had not ended when this was recorded. The rtl group's
+failure was not traced.

@@ -8,70 +8,59 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 33 routed, cells coloured by unit](runs/run33_route.png)
+![Run 37 routed, cells coloured by unit](runs/run37_route.png)
 
 Colours: tracker red, data buffer macros dark grey, write-data intake blue, link out light blue,
 link in pale blue, merge orange, descriptor intake green, splitter light green, completion queue
 dark green, clocks and resets purple, logic without a unit name light grey.
 
-The block is **not signed off**. The latest full sign-off ran on run 33
-(runs/run33.rst): the RTL of design review R48 to R52, laid out with the flow of
-fd14b61 and routed in detail (one router violation left after 50 passes),
-finished without an ECO round. The proof of the final netlist against the RTL
-(the rtl group) and the project groups had not reported when this was written,
-so the run has no verdict in the records. Size, placement, structure,
-grid, crossings, equivalence, bench, coverage, mutants, macros, power, IR drop,
-corners, parasitics, constraints and exceptions passed. Every check of the
-clocks, DRC and LVS passed too, DRC and LVS for the first time (no judged DRC
-marker, no short), and those groups failed only on pending rows of run 24 that
-no longer applied. `signoff/pending` now lists each open item with its figure.
-The main ones are these.
+The block is **not signed off**. The latest full sign-off ran on run 37
+(runs/run37.rst): the RTL of design review R48 to R52, laid out from synthesis
+with the flow of e27fdb2 and routed in detail (10 router violations left after
+30 passes), finished without the ECO round, and its verdict is SIGNOFF FAIL
+(runs/run37_signoff.txt). Size, placement,
+structure, grid, design, crossings, equivalence, bench, coverage, mutants,
+macros, power, IR drop, corners, parasitics, clocks, constraints, exceptions
+and DRC passed, and every bench run passed on both netlists. `signoff/pending`
+lists each open item with its figure. The main ones are these.
 
-- Setup at SS misses by 124.7 ps on 726 endpoints (TNS -22.1 ns), where global
-  routing read +0.04 ps after its repair. The cause is the wire model ahead of
-  routing. The extracted wires of run 33 carry 0.21 fF per um against the
-  platform's 0.173, so every repair before routing saw loads that were too
-  light. flow/layer_rc.tcl raises the signal layers' capacitance by 22% for the
-  next layout (run 36). On run 33's global route the raised figures read
-  -77.4 ps with a TNS of -22.4 ns, against -22.1 ns routed. The ECO round
-  repairs on the extracted wires and routes every net again. Its global route
-  of run 33 reads -18.4 ps at SS. Its detailed route was lost with the
-  machine's build folder before it ended. Run 37 (runs/run37.rst) builds the
-  block again from synthesis with the raised wire load and repeats run 36
-  exactly: +0.04 ps setup and -8.41 ps hold at global routing. Its detailed
-  route ended at its cap of 30 passes with 10 router violations, and it has
-  not been extracted, given the ECO round or signed off yet.
-- Hold in shift misses by 19.2 ps at FF on 209 endpoints, the splitter's
-  records into the retire counter. The ECO round's shift pass would need a
-  detailed route of its own, so the flow does not run it. Func hold misses by
-  0.8 ps on two `wdata_data` inputs. The resizer's hold repair can stop on a
-  pin that one buffer would mend (run 37: a scan link at -8.4 ps after 390
-  buffers), so the ECO round now puts hold buffers in front of such pins
-  (flow/hold_buffers.tcl). On run 37's global route that took hold at FF from
-  -8.41 to +5.00 ps with six buffers.
-- 196 pins exceed the slew limit at SS (worst 494 ps against 320), which the
-  ECO round's slew repair takes up.
-- One bench run failed on run 33's routed netlist: `test=reset_core` from a
-  random start state (seed 1 of three). `desc_ready` fell there for lack of
-  room one `clk_dq` edge before the halt arrived, while `cpl_valid` was still 1
-  and a completion could transfer, as the specification allows before the halt.
-  The bench's check took that fall for the halt. It now expects `desc_ready` and
-  `cpl_valid` low from the halt's edge, which it takes from the reset pin's
-  timing, and the RTL runs that failed from 14 of 54 random start states pass
-  (commit 6d9be33). Sign-off has not yet run the mended bench on a routed
-  netlist.
+- Setup at SS misses by 59.9 ps on 104 endpoints (TNS -1.19 ns), on the
+  tracker's broadcast nets. Run 33 missed by 124.7 ps on 726 endpoints, before
+  flow/layer_rc.tcl raised the signal layers' capacitance to what the routed
+  wires carry. The ECO round repairs on the extracted wires (+0.006 ps in the
+  resizer's view) and routes every net again. Its global route reads -7.9 ps,
+  and its detailed route had not ended when this was written.
+- Func hold misses by 14.7 ps at FF on 8 endpoints, the worst a scan link that
+  the resizer's repair could not move at global routing. The ECO round's hold
+  repair takes every one to +5.0 ps with 344 buffers.
+- Shift hold misses by 18.9 ps at SS (139 endpoints) and 15.7 ps at FF (217),
+  at the `cpl_`, `desc_` and `wdata_` inputs. In shift the ports count from
+  clk_core's mean arrival, which lies at a clk_dp register, while the scan clock
+  chain puts the clk_dq registers about 90 ps later. Only the ECO round's shift
+  pass adds hold buffers in shift, and the flow does not run it, because it
+  needs a detailed route of every net of its own.
+- 99 pins exceed the slew limit at SS (worst 362.5 ps against 320).
+- The router left 10 violations in one spot beside an M5 strap, two of them
+  shorts, which LVS reports too.
+- The proof of the final netlist against the RTL fails on `ltx_req_valid` and
+  155 registers (128 of them the leader bits of 64 tracker entries), while the
+  final netlist equals the synthesized one and the bench passes on both. The
+  cause has not been traced.
+- clk_core skew is 290.5 ps over every sink because the divider flops sit at
+  the root of the tree (52.3 ps without them), as the specification's Clock
+  tree section explains.
 
-Run 33 by stage, slow-corner setup and fast-corner hold, from the flow's own
+Run 37 by stage, slow-corner setup and fast-corner hold, from the flow's own
 reports (extracted once routed):
 
 | stage | setup (ps) | hold (ps) | notes |
 |---|---|---|---|
-| placed, after its repair | -6.69 | | 53.6% start utilization |
-| after the tree | -0.49 | +4.83 | 3,568 hold buffers |
-| global routing, after its repair | +0.04 | +1.25 | 446 hold buffers, no overflow |
-| detailed routing, 50 passes | -124.7 | -1.6 | 1 router violation, 3 h 15 min |
-| sign-off of that route | -124.7 | -0.8 (func), -19.2 (shift) | no judged DRC marker, no short |
-| ECO round (509b124), global routing | -18.4 | -1.8 | its detailed route lost with the build folder |
+| placed, after its repair | -17.79 | | 20,296 um2 |
+| after the tree | -6.67 | +4.73 | 3,340 hold buffers |
+| global routing, after its repair | +0.04 | -8.41 | no overflow, 1,607,816 um |
+| detailed routing, 30 passes | -59.9 | -14.7 | 10 router violations, 4 h 18 min at 14 threads |
+| sign-off of that route | -59.9 | -14.7 (func), -18.9 at SS (shift) | DRC passes, 2 shorts |
+| ECO round, global routing | -7.9 | -4.4 | 344 hold buffers, 161 cells resized; its detailed route not ended at this record |
 
 The design document (doc/spec.rst) explains the floorplan, power grid, clock
 tree, routing settings and ECO round, and runs/ records how each was reached.
@@ -101,7 +90,7 @@ seen at its ports are mended after it (design review R48 to R52), each with a te
 that failed before the mend: a line taken in the first flush cycle after its snoop's
 RSP_I, a flush answer that waited for a request credit, a give-back EVICT sent after
 RSP_I, `cpl_valid` one `clk_dq` cycle into a reset, and partial lines holding the
-host data credits in mixed streams. Run 33 lays out the mended RTL. No ECO patch was needed for these faults,
+host data credits in mixed streams. Runs 33 and 37 lay out the mended RTL. No ECO patch was needed for these faults,
 because the mended RTL goes through a new layout.
 
 The README's figures come from the commit and run named in each row; runs are
@@ -110,25 +99,25 @@ recorded in runs/.
 ## Targets
 
 "Bench" is `make bench` (`signoff run --only lock,design,bench`) on the commit
-named. "Sign-off, run 33" is the full `signoff run` on run 33's routed
-database without the ECO round (runs/run33.rst).
+named. "Sign-off, run 37" is the full `signoff run` on run 37's first
+route without the ECO round (runs/run37.rst).
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | -124.7 ps with extracted parasitics (726 endpoints, TNS -22.1 ns), one router violation left; -6.69 ps placed, -0.49 ps after the tree, +0.04 ps at global routing after the repair there; every crossing meets setup | sign-off, run 33 (no ECO round); run 33 placed, after the tree and at global routing |
-| hold, func, FF | no negative slack | -0.8 ps (2 endpoints, `wdata_data[282]`); +1.25 ps at global routing | sign-off, run 33 (no ECO round) |
-| setup and hold, shift | no negative slack | setup met, hold -19.2 ps at FF (209 endpoints) and -2.1 ps at TT (1) | sign-off, run 33 (no ECO round) |
-| skew within each clock | 80 ps | clk_core 280.5 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 46.5 ps without the two divider flops and their lockup latches at the root (27.8 to 28.0 ps); clk_dp 28.1 ps, clk_dq 31.9 ps at SS (routed, SPEF) | run 33 (no ECO round), scripts/clock_report.tcl |
-| insertion delay | 350 ps clk_core, 420 ps divided | 308.4 ps clk_core, 327.8 ps clk_dp, 370.4 ps clk_dq at SS (routed) | run 33 (no ECO round), scripts/clock_report.tcl |
-| SLVT share of cells | 35% | 11.5% (13,877 of 120,879) | run 33 (no ECO round), scripts/clock_report.tcl |
-| static IR drop per rail | 3% | 1.96% VDD, 2.76% VSS | sign-off, run 33 (no ECO round) |
+| setup, func, SS | no negative slack | -59.9 ps with extracted parasitics (104 endpoints, TNS -1.19 ns), 10 router violations left; -17.79 ps placed, -6.67 ps after the tree, +0.04 ps at global routing after the repair there; every crossing meets setup | sign-off, run 37 (no ECO round); run 37 placed, after the tree and at global routing |
+| hold, func, FF | no negative slack | -14.7 ps (8 endpoints, a scan link inside one tracker entry), -5.0 ps at TT (1); -8.41 ps at global routing | sign-off, run 37 (no ECO round) |
+| setup and hold, shift | no negative slack | setup met, hold -18.9 ps at SS (139 endpoints), -15.7 ps at FF (217) and -12.9 ps at TT (172), at the `cpl_`, `desc_` and `wdata_` inputs | sign-off, run 37 (no ECO round) |
+| skew within each clock | 80 ps | clk_core 290.5 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 52.3 ps without the two divider flops and their lockup latches at the root (27.3 to 27.5 ps); clk_dp 53.1 ps, clk_dq 33.1 ps at SS (routed, SPEF) | run 37 (no ECO round), scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 317.8 ps clk_core, 330.9 ps clk_dp, 381.3 ps clk_dq at SS (routed) | run 37 (no ECO round), scripts/clock_report.tcl |
+| SLVT share of cells | 35% | 12.8% (16,046 of 125,367) | run 37 (no ECO round), scripts/clock_report.tcl |
+| static IR drop per rail | 3% | 1.96% VDD, 2.65% VSS | sign-off, run 37 (no ECO round) |
 | snoop latency, uncontended | 5 core cycles | 4 | `make bench` on 7cef902 (RTL with R48 to R52), test=latency |
 | sustained throughput | 32 B per core cycle | 32.0 in the workload run; streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix 32.0 / 32.0 each; three-line descriptors 32.0 at 100 and 140 ns; mixed kinds one per 4 KB page as fast as `desc_ready` takes them, R = 250 ns, beats 11 lines behind: 32.0 on each of 12 seeds (31.788 on one of them on the RTL of run 26); the mix of `test=stride` on seeds 2 to 11: 32.0 in all 20 figures (31.660 at worst on the RTL of run 26); run 24's RTL read 31.77 (workload), 27.31 / 27.79 (partial) and 30.91 / 30.68 (mix) | `make bench` on 7cef902 (RTL with R48 to R52); `test=stride` seeds 2 to 11 on the same bench binary; sign-off, run 24 |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 22.787 (21.31 on run 24's RTL) | `make bench` on 7cef902 (RTL with R48 to R52) |
 | cells | about 50,000 in the plan; the locked limits plan 100,000 and sign-off's size check allows 1.5 times that; the specification's Floorplan section corrects the plan to the frozen netlist | about 101,000 in sign-off's count of run 24's netlist (1.0101e5; 18,887 registers); 106,630 after synthesis in run 26 | sign-off, run 24; run 26; specification, Floorplan |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
 | outline | 5:2, 52% start; die at most 36,600 um2 | 302.40 x 120.96 um die (36,578 um2), held from RTL freeze; 53.4% start in run 26 (51.9% in run 24, 59% routed) | run 26 and run 24, flow/check_floorplan.tcl; sign-off, run 24 |
-| scan chains | about 20, at most 600 flops | 40 chains of 375 to 487 flops, 18,994 in all (40 scan ports) | run 33 (no ECO round), scripts/scan_shift |
+| scan chains | about 20, at most 600 flops | 40 chains of 375 to 487 flops, 18,994 in all (40 scan ports) | run 37 (no ECO round), scripts/scan_shift |
 | coverage | 90% of lines and branches | 99.61% lines, 99.66% branches | CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (29 of 30 before the bench's `flush_give_back`) | `signoff run --only mutants` on 4642172; CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 
@@ -179,7 +168,7 @@ ECO round (`make route`) the repair takes about 15 minutes at 5 GB and the globa
 route of every net 24 minutes at 4 threads. A detailed route of every net from
 guides that the round had made by name (commit 9dbc700) ended with no violation
 after 13 passes, in 2 hours 10 minutes at 12 threads under jemalloc with a peak
-of 40.5 GB. `finish` and `signoff` ran on run 33 without the ECO round. `views` ran on run 24 (34 minutes at 2
+of 40.5 GB. `finish` (2 minutes for the filler cells, about 25 for the finish stage) and `signoff` (`-j 5`, 72 minutes for every group but rtl and the project groups) ran on run 37 without the ECO round. `views` ran on run 24 (34 minutes at 2
 threads). Its Liberty models relate every port to `clk_core`, the `wdata_`, `desc_` and
 `cpl_` ports included, carry the sign-off derates and hold the wire to each output pin in
 the clock-to-output tables; doc/integration.rst gives the multicycles that the chip sets
@@ -192,12 +181,12 @@ simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift 
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share),
 `scripts/path_classes.tcl` (hand-off table of path classes) and `scripts/port_timing.tcl`
 (the views' timing models against the routed block). Each has a failing input in
-tests/cases. The first five ran on run 33's routed database without the ECO round: the four-state
+tests/cases. The first five ran on run 37's first route without the ECO round: the four-state
 check, divider phase, scan shift (40 chains, 18,994 flops) and path-class table passed
-(runs/run33_path_classes.rst), and the clock report failed on the skew of `clk_core`
+(runs/run37_path_classes.rst), and the clock report failed on the skew of `clk_core`
 over every sink. `scripts/divider_phase` runs on the synthesized
 netlist and on the routed `6_final.v` with the SS and FF delays that OpenSTA writes from
-the final database; on run 33 all 48 trials restarted both divided clocks on one
+the final database; on run 37 all 48 trials restarted both divided clocks on one
 `clk_core` edge. `scripts/port_timing.tcl` (`make port-timing`) compares the max and min models with
 the routed block at SS and FF on the first, middle and last port of every interface; on
 run 24 all 128 arcs of each corner agree within its tolerance (inputs within 0.05 ps,
