@@ -107,9 +107,9 @@ routing, lvs       the router's 10 violations, two of them shorts
 gatesim            every bench run passes on both netlists; the pending
                    row of ``test=reset_core`` is stale and was removed
 rtl                ``ltx_req_valid`` and 155 registers differ from the RTL
-                   (128 of them the leader bits of 64 tracker entries),
-                   10,833 RTL registers without a partner, 52 tag macro
-                   inputs unmatched
+                   (128 of them the leader bits of the 64 tracker entries
+                   at positions 191 to 254), 10,833 RTL registers without
+                   a partner, 52 tag macro inputs unmatched
 goals              every rate 32.0, mixed page streams on 12 seeds included;
                    packed 128 B descriptors 22.787
 record             runs/signoff.csv holds the figures of run 24 and its RTL
