@@ -198,6 +198,22 @@ stopped so that it would not take memory from the round's own route. Run
 violations at 30% of that pass. The
 trial's script is not in the flow.
 
+Shift round on the first route
+==============================
+
+The ECO round's shift pass (``flow/eco.tcl`` with constraints/shift.sdc and
+``ECO_REPAIR=hold``, the clock gates' falling arc read without its condition)
+ran on a copy of the first route, to see whether it times what sign-off
+times. Its extraction read shift hold at -19.1 ps at SS and -15.3 ps at FF on
+225 endpoints, against sign-off's -18.9 and -15.7 ps on 139 and 217, and its
+worst endpoint was sign-off's (``cpl_valid`` from ``cpl_ready``). Its repair
+put in 577 hold buffers, and flow/hold_buffers.tcl four HB1xp67 in front of
+the two scan links that the resizer left under the margin. After its global
+route of every net (19 minutes at 3 threads) it read +5.7 ps at SS and -0.5
+ps on one endpoint at FF, setup staying above 944 ps. Its effect on func was
+not timed, and its database was not routed in detail, since each round still
+routes every net again.
+
 Not done
 ========
 
