@@ -180,9 +180,33 @@ global route of every net   setup -7.9 ps (46 endpoints), hold -4.4 ps at FF
                             (3), 22 slew misses, 858 s
 ==========================  ==================================================
 
-Its detailed route of every net, at 12 threads under jemalloc, had 92,864
-violations after pass 0, 6,126 after pass 3 and 559 after pass 7 when this was
-recorded.
+Its detailed route of every net, at 12 threads under jemalloc, took 3 h 12 min
+(peak 36.7 GB) and ended at the cap of 30 passes with 2 violations, both
+beside the first route's spot (an M3 spacing to VSS at x = 235.8 um and an M6
+spacing to ``clknet_core_column_9`` at x = 235.4 um):
+
+=====  ===========  ===========
+pass   first route  ECO round
+=====  ===========  ===========
+0      91,437       92,864
+3      5,963        6,126
+5      1,726        1,209
+7      975          559
+9      563          398
+12     148          124
+14     98           57
+20     16           30
+27     10           6
+30     10           2
+=====  ===========  ===========
+
+The round's own extraction of that route reads setup -23.3 ps at SS (72
+endpoints, TNS -0.63 ns), hold -12.2 ps at FF (14 endpoints) and 52 slew
+misses. The repair had reached +0.006 and +5.0 ps in the resizer's view, and
+global routing read -7.9 and -4.4 ps, so routing every net again gave back
+much of what the repair won, as the first route had lost 60 ps against its
+global route. A repair that ends near zero therefore has to be followed by a
+route of the changed nets alone, not of every net.
 
 The whole round rests on 775 changed nets, so a route of those nets alone was
 tried on a third copy of the build folder. The repair repeated exactly (the
