@@ -221,8 +221,8 @@ stopped so that it would not take memory from the round's own route. Run
 33's trial of the same kind (commit 9dbc700) had reached 3.1 million
 violations at 30% of that pass. A second trial ran the global and the detailed
 route in the process of the repair, as one session, and passed 20 GB at the
-start of the first pass, so it was stopped too. In both the router took the
-database's other wires as a start and still worked over the whole die. The
+start of the first pass, so it was stopped too. In both, the router's memory grew as in a route of
+every net, although the other nets kept their wires. The
 trial's script is not in the flow.
 
 Shift round on the first route
