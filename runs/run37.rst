@@ -225,6 +225,40 @@ start of the first pass, so it was stopped too. In both, the router's memory gre
 every net, although the other nets kept their wires. The
 trial's script is not in the flow.
 
+Sign-off after the ECO round
+============================
+
+``make finish`` and ``signoff run -j 14`` then ran on the round's route in its
+own worktree (runs/run37_eco_signoff.txt). The groups that had reported when
+this was recorded:
+
+=================  ========================================================
+group              run 37 after the ECO round
+=================  ========================================================
+passed             size, structure, design, bench, crossings, coverage,
+                   equiv, mutants, placement, grid, rtl (7 of 7), power,
+                   lvs, drc, parasitics, corners
+slack              setup SS -23.3 ps (72 endpoints, TNS -0.63 ns); hold
+                   func FF -12.2 ps (14), TT met; hold shift SS -14.6 ps
+                   (127), FF -16.5 ps (254), TT -13.8 ps (172)
+electrical         slew 35 / 10 / 21 pins at SS / TT / FF, worst 420.6 ps
+gatesim            every bench run passes on both netlists (the worktree
+                   still held the stale pending row)
+=================  ========================================================
+
+The rtl group passes here in 1,150 s, on a final netlist that, like the first
+route's, the equiv group proves equal to the same synthesized netlist. So the
+first route's rtl failure was not a difference between its netlist and the
+RTL. What made the check fail there was not traced.
+
+The worst setup path starts at ``u_service_pick.pick_member[10]`` and runs
+through an OR2x2 and an OA211x2 that each drive about 16 fF of routed wire
+(199 and 143 ps). The worst func hold path is again a scan link inside a
+tracker entry (``conflict_seen`` to ``kind[0]`` SI). The clock report gives the
+first route's figures within 1 ps (clk_core skew 290.5 ps at SS, 53.1 ps
+without the root taps; insertion 317.8, 331.4 and 380.6 ps; SLVT 12.9%), and
+the scan shift passes.
+
 Shift round on the first route
 ==============================
 
@@ -244,6 +278,7 @@ routes every net again.
 Not done
 ========
 
-The ECO round's detailed route, its extraction, the finish stage and sign-off
-of the repaired route had not ended when this was recorded. The rtl group's
-failure was not traced.
+The sign-off of the ECO round's route had not ended when this was recorded
+(see runs/run37_eco_signoff.txt for the groups that had). The shift round and
+the prune round were not run on it. Why the rtl group failed on the first
+route was not traced.

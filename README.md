@@ -16,38 +16,36 @@ dark green, clocks and resets purple, logic without a unit name light grey.
 
 The block is **not signed off**. The latest full sign-off ran on run 37
 (runs/run37.rst): the RTL of design review R48 to R52, laid out from synthesis
-with the flow of e27fdb2 and routed in detail (10 router violations left after
-30 passes), finished without the ECO round, and its verdict is SIGNOFF FAIL
-(runs/run37_signoff.txt). Size, placement,
-structure, grid, design, crossings, equivalence, bench, coverage, mutants,
-macros, power, IR drop, corners, parasitics, clocks, constraints, exceptions
-and DRC passed, and every bench run passed on both netlists. `signoff/pending`
-lists each open item with its figure. The main ones are these.
+with the flow of e27fdb2, routed in detail, then given the ECO round of
+da08ba0, which repaired on the extracted route and routed every net again (2
+router violations left after 30 passes). When this was written its sign-off
+had passed size, structure, design, bench, crossings, coverage, equivalence,
+the proof against the RTL, mutants, placement, grid, power, LVS, DRC,
+parasitics and corners, and the other groups had not reported
+(runs/run37_eco_signoff.txt). The sign-off of the first route without the
+round gave SIGNOFF FAIL (runs/run37_signoff.txt). `signoff/pending` lists each
+open item with its figure. The main ones are these.
 
-- Setup at SS misses by 59.9 ps on 104 endpoints (TNS -1.19 ns), on the
-  tracker's broadcast nets. Run 33 missed by 124.7 ps on 726 endpoints, before
-  flow/layer_rc.tcl raised the signal layers' capacitance to what the routed
-  wires carry. The ECO round repairs on the extracted wires (+0.006 ps in the
-  resizer's view) and routes every net again. Its global route reads -7.9 ps,
-  and its detailed route had not ended when this was written.
-- Func hold misses by 14.7 ps at FF on 8 endpoints, the worst a scan link that
-  the resizer's repair could not move at global routing. The ECO round's hold
-  repair takes every one to +5.0 ps with 344 buffers.
-- Shift hold misses by 18.9 ps at SS (139 endpoints) and 15.7 ps at FF (217),
+- Setup at SS misses by 23.3 ps on 72 endpoints (TNS -0.63 ns), on long nets
+  of the tracker. The first route missed by 59.9 ps on 104, and run 33 by
+  124.7 ps on 726 before flow/layer_rc.tcl raised the signal layers'
+  capacitance to what the routed wires carry. The ECO round's repair reached
+  +0.006 ps in the resizer's view, and its route of every net gave most of it
+  back. A route of the changed nets alone was tried twice and grew like a
+  route of every net (runs/run37.rst).
+- Func hold misses by 12.2 ps at FF on 14 endpoints, scan links inside tracker
+  entries, which the round's hold repair had taken to +5.0 ps before its route.
+- Shift hold misses by 14.6 ps at SS (127 endpoints) and 16.5 ps at FF (254),
   at the `cpl_`, `desc_` and `wdata_` inputs. In shift the ports count from
   clk_core's mean arrival, which lies at a clk_dp register, while the scan clock
-  chain puts the clk_dq registers about 90 ps later. Only the ECO round's shift
-  pass adds hold buffers in shift, and the flow does not run it, because it
-  needs a detailed route of every net of its own.
-- 99 pins exceed the slew limit at SS (worst 362.5 ps against 320).
-- The router left 10 violations in one spot beside an M5 strap, two of them
-  shorts, which LVS reports too.
-- The proof of the final netlist against the RTL fails on `ltx_req_valid` and
-  155 registers (128 of them the leader bits of 64 tracker entries), while the
-  final netlist equals the synthesized one and the bench passes on both. The
-  cause has not been traced.
+  chain puts the clk_dq registers about 90 ps later. The ECO round's shift pass
+  times this as sign-off does and mends it at global routing (-0.5 ps at FF
+  with 577 buffers), but the flow does not run it, because it needs a route of
+  every net of its own.
+- 35 pins exceed the slew limit at SS (worst 420.6 ps against 320).
+- The router left 2 violations beside an M5 strap, neither a short.
 - clk_core skew is 290.5 ps over every sink because the divider flops sit at
-  the root of the tree (52.3 ps without them), as the specification's Clock
+  the root of the tree (53.1 ps without them), as the specification's Clock
   tree section explains.
 
 Run 37 by stage, slow-corner setup and fast-corner hold, from the flow's own
@@ -59,8 +57,11 @@ reports (extracted once routed):
 | after the tree | -6.67 | +4.73 | 3,340 hold buffers |
 | global routing, after its repair | +0.04 | -8.41 | no overflow, 1,607,816 um |
 | detailed routing, 30 passes | -59.9 | -14.7 | 10 router violations, 4 h 18 min at 14 threads |
-| sign-off of that route | -59.9 | -14.7 (func), -18.9 at SS (shift) | DRC passes, 2 shorts |
-| ECO round, global routing | -7.9 | -4.4 | 344 hold buffers, 161 cells resized; its detailed route not ended at this record |
+| sign-off of that route | -59.9 | -14.7 (func), -18.9 at SS (shift) | DRC passes, 2 shorts, rtl fails |
+| ECO round, repair | +0.006 | +5.0 | resizer's view: 344 hold buffers, 161 cells resized |
+| ECO round, global routing | -7.9 | -4.4 | every net routed again |
+| ECO round, detailed routing | -23.3 | -12.2 | 2 router violations, 3 h 12 min at 12 threads |
+| sign-off of that route | -23.3 | -12.2 (func), -16.5 at FF (shift) | DRC, LVS and rtl pass |
 
 The design document (doc/spec.rst) explains the floorplan, power grid, clock
 tree, routing settings and ECO round, and runs/ records how each was reached.
@@ -99,25 +100,25 @@ recorded in runs/.
 ## Targets
 
 "Bench" is `make bench` (`signoff run --only lock,design,bench`) on the commit
-named. "Sign-off, run 37" is the full `signoff run` on run 37's first
-route without the ECO round (runs/run37.rst).
+named. "Sign-off, run 37" is the full `signoff run` on run 37 after the ECO
+round (runs/run37.rst).
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | -59.9 ps with extracted parasitics (104 endpoints, TNS -1.19 ns), 10 router violations left; -17.79 ps placed, -6.67 ps after the tree, +0.04 ps at global routing after the repair there; every crossing meets setup | sign-off, run 37 (no ECO round); run 37 placed, after the tree and at global routing |
-| hold, func, FF | no negative slack | -14.7 ps (8 endpoints, a scan link inside one tracker entry), -5.0 ps at TT (1); -8.41 ps at global routing | sign-off, run 37 (no ECO round) |
-| setup and hold, shift | no negative slack | setup met, hold -18.9 ps at SS (139 endpoints), -15.7 ps at FF (217) and -12.9 ps at TT (172), at the `cpl_`, `desc_` and `wdata_` inputs | sign-off, run 37 (no ECO round) |
-| skew within each clock | 80 ps | clk_core 290.5 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 52.3 ps without the two divider flops and their lockup latches at the root (27.3 to 27.5 ps); clk_dp 53.1 ps, clk_dq 33.1 ps at SS (routed, SPEF) | run 37 (no ECO round), scripts/clock_report.tcl |
-| insertion delay | 350 ps clk_core, 420 ps divided | 317.8 ps clk_core, 330.9 ps clk_dp, 381.3 ps clk_dq at SS (routed) | run 37 (no ECO round), scripts/clock_report.tcl |
-| SLVT share of cells | 35% | 12.8% (16,046 of 125,367) | run 37 (no ECO round), scripts/clock_report.tcl |
-| static IR drop per rail | 3% | 1.96% VDD, 2.65% VSS | sign-off, run 37 (no ECO round) |
+| setup, func, SS | no negative slack | -23.3 ps with extracted parasitics (72 endpoints, TNS -0.63 ns), 2 router violations left; -59.9 ps on the first route; -17.79 ps placed, -6.67 ps after the tree, +0.04 ps at global routing after the repair there; every crossing meets setup on the first route | sign-off, run 37; run 37 placed, after the tree and at global routing; path-class table of the first route |
+| hold, func, FF | no negative slack | -12.2 ps (14 endpoints, scan links inside tracker entries), met at TT; -14.7 ps on the first route | sign-off, run 37 |
+| setup and hold, shift | no negative slack | setup met, hold -14.6 ps at SS (127 endpoints), -16.5 ps at FF (254) and -13.8 ps at TT (172), at the `cpl_`, `desc_` and `wdata_` inputs | sign-off, run 37 |
+| skew within each clock | 80 ps | clk_core 290.5 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 53.1 ps without the two divider flops and their lockup latches at the root (27.3 to 27.5 ps); clk_dp 53.6 ps, clk_dq 32.1 ps at SS (routed, SPEF) | run 37, scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 317.8 ps clk_core, 331.4 ps clk_dp, 380.6 ps clk_dq at SS (routed) | run 37, scripts/clock_report.tcl |
+| SLVT share of cells | 35% | 12.9% (16,178 of 125,726) | run 37, scripts/clock_report.tcl |
+| static IR drop per rail | 3% | 1.96% VDD, 2.65% VSS | sign-off of run 37's first route (no ECO round) |
 | snoop latency, uncontended | 5 core cycles | 4 | `make bench` on 7cef902 (RTL with R48 to R52), test=latency |
 | sustained throughput | 32 B per core cycle | 32.0 in the workload run; streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix 32.0 / 32.0 each; three-line descriptors 32.0 at 100 and 140 ns; mixed kinds one per 4 KB page as fast as `desc_ready` takes them, R = 250 ns, beats 11 lines behind: 32.0 on each of 12 seeds (31.788 on one of them on the RTL of run 26); the mix of `test=stride` on seeds 2 to 11: 32.0 in all 20 figures (31.660 at worst on the RTL of run 26); run 24's RTL read 31.77 (workload), 27.31 / 27.79 (partial) and 30.91 / 30.68 (mix) | `make bench` on 7cef902 (RTL with R48 to R52); `test=stride` seeds 2 to 11 on the same bench binary; sign-off, run 24 |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 22.787 (21.31 on run 24's RTL) | `make bench` on 7cef902 (RTL with R48 to R52) |
 | cells | about 50,000 in the plan; the locked limits plan 100,000 and sign-off's size check allows 1.5 times that; the specification's Floorplan section corrects the plan to the frozen netlist | about 101,000 in sign-off's count of run 24's netlist (1.0101e5; 18,887 registers); 106,630 after synthesis in run 26 | sign-off, run 24; run 26; specification, Floorplan |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
 | outline | 5:2, 52% start; die at most 36,600 um2 | 302.40 x 120.96 um die (36,578 um2), held from RTL freeze; 53.4% start in run 26 (51.9% in run 24, 59% routed) | run 26 and run 24, flow/check_floorplan.tcl; sign-off, run 24 |
-| scan chains | about 20, at most 600 flops | 40 chains of 375 to 487 flops, 18,994 in all (40 scan ports) | run 37 (no ECO round), scripts/scan_shift |
+| scan chains | about 20, at most 600 flops | 40 chains of 375 to 487 flops, 18,994 in all (40 scan ports) | run 37, scripts/scan_shift |
 | coverage | 90% of lines and branches | 99.61% lines, 99.66% branches | CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (29 of 30 before the bench's `flush_give_back`) | `signoff run --only mutants` on 4642172; CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 
