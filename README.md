@@ -8,7 +8,7 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 37 routed, cells coloured by unit](runs/run37_route.png)
+![Run 37 routed after its ECO round, cells coloured by unit](runs/run37_route.png)
 
 Colours: tracker red, data buffer macros dark grey, write-data intake blue, link out light blue,
 link in pale blue, merge orange, descriptor intake green, splitter light green, completion queue
