@@ -256,8 +256,11 @@ through an OR2x2 and an OA211x2 that each drive about 16 fF of routed wire
 (199 and 143 ps). The worst func hold path is again a scan link inside a
 tracker entry (``conflict_seen`` to ``kind[0]`` SI). The clock report gives the
 first route's figures within 1 ps (clk_core skew 290.5 ps at SS, 53.1 ps
-without the root taps; insertion 317.8, 331.4 and 380.6 ps; SLVT 12.9%), and
-the scan shift passes.
+without the root taps; insertion 317.8, 331.4 and 380.6 ps; SLVT 12.9%). The
+four-state reset check, the divider phase, the scan shift and the path-class
+table (runs/run37_eco_path_classes.rst) pass. In that table func misses only
+inside clk_core (setup -23 ps at SS, hold -12 ps at FF on scan links), and
+the scan and wdata inputs now meet func hold.
 
 Shift round on the first route
 ==============================

@@ -182,10 +182,10 @@ simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift 
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share),
 `scripts/path_classes.tcl` (hand-off table of path classes) and `scripts/port_timing.tcl`
 (the views' timing models against the routed block). Each has a failing input in
-tests/cases. The first five ran on run 37's first route without the ECO round: the four-state
-check, divider phase, scan shift (40 chains, 18,994 flops) and path-class table passed
-(runs/run37_path_classes.rst), and the clock report failed on the skew of `clk_core`
-over every sink. `scripts/divider_phase` runs on the synthesized
+tests/cases. The first five ran on run 37 after the ECO round, and on its first route before
+it: the four-state check, divider phase, scan shift (40 chains, 18,994 flops) and
+path-class table passed (runs/run37_eco_path_classes.rst, runs/run37_path_classes.rst),
+and the clock report failed on the skew of `clk_core` over every sink. `scripts/divider_phase` runs on the synthesized
 netlist and on the routed `6_final.v` with the SS and FF delays that OpenSTA writes from
 the final database; on run 37 all 48 trials restarted both divided clocks on one
 `clk_core` edge. `scripts/port_timing.tcl` (`make port-timing`) compares the max and min models with
