@@ -278,6 +278,12 @@ ps on one endpoint at FF, setup staying above 944 ps. Its effect on func was
 not timed, and its database was not routed in detail, since each round still
 routes every net again.
 
+A timing session with both modes loaded (``read_sdc -mode`` for func and
+shift, ``define_scene`` for each mode and corner), so that one repair could
+see both, was tried as well. The timer stopped in ``Search::updateInvalidTns``
+at the first slack query after the scenes were defined, and a report of the
+shift scene found no paths. It was not followed further.
+
 Not done
 ========
 
