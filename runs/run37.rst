@@ -230,14 +230,15 @@ Sign-off after the ECO round
 
 ``make finish`` and ``signoff run -j 14`` then ran on the round's route in its
 own worktree (runs/run37_eco_signoff.txt). The groups that had reported when
-this was recorded:
+this was recorded (routing and the project groups had not):
 
 =================  ========================================================
 group              run 37 after the ECO round
 =================  ========================================================
 passed             size, structure, design, bench, crossings, coverage,
                    equiv, mutants, placement, grid, rtl (7 of 7), power,
-                   lvs, drc, parasitics, corners
+                   lvs, drc, parasitics, corners, exceptions, constrained,
+                   clocks, sdc, macros, ir (1.94% VDD, 2.65% VSS)
 slack              setup SS -23.3 ps (72 endpoints, TNS -0.63 ns); hold
                    func FF -12.2 ps (14), TT met; hold shift SS -14.6 ps
                    (127), FF -16.5 ps (254), TT -13.8 ps (172)

@@ -20,9 +20,10 @@ with the flow of e27fdb2, routed in detail, then given the ECO round of
 da08ba0, which repaired on the extracted route and routed every net again (2
 router violations left after 30 passes). When this was written its sign-off
 had passed size, structure, design, bench, crossings, coverage, equivalence,
-the proof against the RTL, mutants, placement, grid, power, LVS, DRC,
-parasitics and corners, and the other groups had not reported
-(runs/run37_eco_signoff.txt). The sign-off of the first route without the
+the proof against the RTL, mutants, placement, grid, power, IR drop, LVS, DRC,
+parasitics, corners, clocks, constraints, exceptions and macros, had failed
+slack and electrical on the items below, and routing and the project groups
+had not reported (runs/run37_eco_signoff.txt). The sign-off of the first route without the
 round gave SIGNOFF FAIL (runs/run37_signoff.txt). `signoff/pending` lists each
 open item with its figure. The main ones are these.
 
@@ -111,7 +112,7 @@ round (runs/run37.rst).
 | skew within each clock | 80 ps | clk_core 290.5 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 53.1 ps without the two divider flops and their lockup latches at the root (27.3 to 27.5 ps); clk_dp 53.6 ps, clk_dq 32.1 ps at SS (routed, SPEF) | run 37, scripts/clock_report.tcl |
 | insertion delay | 350 ps clk_core, 420 ps divided | 317.8 ps clk_core, 331.4 ps clk_dp, 380.6 ps clk_dq at SS (routed) | run 37, scripts/clock_report.tcl |
 | SLVT share of cells | 35% | 12.9% (16,178 of 125,726) | run 37, scripts/clock_report.tcl |
-| static IR drop per rail | 3% | 1.96% VDD, 2.65% VSS | sign-off of run 37's first route (no ECO round) |
+| static IR drop per rail | 3% | 1.94% VDD, 2.65% VSS | sign-off, run 37 |
 | snoop latency, uncontended | 5 core cycles | 4 | `make bench` on 7cef902 (RTL with R48 to R52), test=latency |
 | sustained throughput | 32 B per core cycle | 32.0 in the workload run; streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix 32.0 / 32.0 each; three-line descriptors 32.0 at 100 and 140 ns; mixed kinds one per 4 KB page as fast as `desc_ready` takes them, R = 250 ns, beats 11 lines behind: 32.0 on each of 12 seeds (31.788 on one of them on the RTL of run 26); the mix of `test=stride` on seeds 2 to 11: 32.0 in all 20 figures (31.660 at worst on the RTL of run 26); run 24's RTL read 31.77 (workload), 27.31 / 27.79 (partial) and 30.91 / 30.68 (mix) | `make bench` on 7cef902 (RTL with R48 to R52); `test=stride` seeds 2 to 11 on the same bench binary; sign-off, run 24 |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 22.787 (21.31 on run 24's RTL) | `make bench` on 7cef902 (RTL with R48 to R52) |
