@@ -100,7 +100,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 37   da08ba0  sign-off, no ECO    -59.9     -1.19     -14.7      0         10       the first route finished without the ECO round (make route and finish with ECO=none), 21,162 um2 routed: SIGNOFF FAIL: slack, lvs, rtl (ltx_req_valid and 155 registers against the RTL, not traced) and record failed, routing, electrical and goals open; gatesim passes on both netlists (its pending row removed) (runs/run37.rst)
 37   da08ba0  ECO round, grt      -7.9      -0.136    -4.4       0         n/a      repair on the extracted first route: +0.006 ps and +5.0 ps by the resizer's view (161 cells resized, 344 hold buffers, 380 cells legalized), then every net routed globally again (858 s)
 37   da08ba0  ECO round, routed   -23.3     -0.627    -12.2      0         2        every net routed again at 12 threads under jemalloc, pass cap 30, 3 h 12 min, peak 36.7 GB: 92,864 after pass 0, 559 after pass 7, 57 after pass 14, 2 after pass 29; the round's own extraction, 72 setup and 14 hold endpoints failing, 52 slew misses (runs/run37.rst)
-37   da08ba0  sign-off            -23.3     -0.627    -12.2      0         2        after the ECO round (make finish, signoff -j 14): rtl, lvs and drc pass; setup, func hold (scan links) and shift hold at the inputs (-16.5 ps at FF) miss, 35 slew misses at SS; routing and the project groups had not reported at this record (runs/run37.rst)
+37   da08ba0  sign-off            -23.3     -0.627    -12.2      0         2        after the ECO round (make finish, signoff -j 14, 1 h 39 min): SIGNOFF FAIL with 22 groups passing, rtl, lvs and drc among them; setup, func hold (scan links) and shift hold at the inputs (-16.5 ps at FF) miss, 35 slew misses at SS, 1 routing violation judged, goals and record as on the first route (runs/run37.rst)
 37   da08ba0  ECO trial, stop     n/a       n/a       n/a        n/a       n/a      the same repair with the incremental global route around it (720 of 775 changed nets rerouted, 6,962 um), then detailed routing with the other nets' wires kept: 29.6 GB at 20% of pass 0 at 4 threads, stopped, as run 33's trial of 9dbc700
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 

@@ -229,8 +229,9 @@ Sign-off after the ECO round
 ============================
 
 ``make finish`` and ``signoff run -j 14`` then ran on the round's route in its
-own worktree (runs/run37_eco_signoff.txt). The groups that had reported when
-this was recorded (routing and the project groups had not):
+own worktree (runs/run37_eco_signoff.txt), in 1 h 39 min. Its verdict is
+SIGNOFF FAIL: 22 groups passed, slack, record and the stale gatesim row
+failed, and routing, electrical and goals stayed open.
 
 =================  ========================================================
 group              run 37 after the ECO round
@@ -243,8 +244,12 @@ slack              setup SS -23.3 ps (72 endpoints, TNS -0.63 ns); hold
                    func FF -12.2 ps (14), TT met; hold shift SS -14.6 ps
                    (127), FF -16.5 ps (254), TT -13.8 ps (172)
 electrical         slew 35 / 10 / 21 pins at SS / TT / FF, worst 420.6 ps
+routing            1 M3 spacing between VSS and net36469 at x = 235.8 um
+                   (the router's M6 spacing to the clock net is not judged,
+                   since the check holds non-default-rule nets to the LEF)
 gatesim            every bench run passes on both netlists (the worktree
                    still held the stale pending row)
+goals, record      as on the first route
 =================  ========================================================
 
 The rtl group passes here in 1,150 s, on a final netlist that, like the first
@@ -288,7 +293,5 @@ shift scene found no paths. It was not followed further.
 Not done
 ========
 
-The sign-off of the ECO round's route had not ended when this was recorded
-(see runs/run37_eco_signoff.txt for the groups that had). The shift round and
-the prune round were not run on it. Why the rtl group failed on the first
+The shift round and the prune round were not run on the ECO round's route. Why the rtl group failed on the first
 route was not traced.

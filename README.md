@@ -18,12 +18,11 @@ The block is **not signed off**. The latest full sign-off ran on run 37
 (runs/run37.rst): the RTL of design review R48 to R52, laid out from synthesis
 with the flow of e27fdb2, routed in detail, then given the ECO round of
 da08ba0, which repaired on the extracted route and routed every net again (2
-router violations left after 30 passes). When this was written its sign-off
-had passed size, structure, design, bench, crossings, coverage, equivalence,
-the proof against the RTL, mutants, placement, grid, power, IR drop, LVS, DRC,
-parasitics, corners, clocks, constraints, exceptions and macros, had failed
-slack and electrical on the items below, and routing and the project groups
-had not reported (runs/run37_eco_signoff.txt). The sign-off of the first route without the
+router violations left after 30 passes). Its verdict is SIGNOFF FAIL
+(runs/run37_eco_signoff.txt). Size, structure, design, bench, crossings,
+coverage, equivalence, the proof against the RTL, mutants, placement, grid,
+power, IR drop, LVS, DRC, parasitics, corners, clocks, constraints, exceptions
+and macros passed, and every bench run passed on both netlists. The sign-off of the first route without the
 round gave SIGNOFF FAIL (runs/run37_signoff.txt). `signoff/pending` lists each
 open item with its figure. The main ones are these.
 
@@ -44,7 +43,8 @@ open item with its figure. The main ones are these.
   with 577 buffers), but the flow does not run it, because it needs a route of
   every net of its own.
 - 35 pins exceed the slew limit at SS (worst 420.6 ps against 320).
-- The router left 2 violations beside an M5 strap, neither a short.
+- The router left 2 violations beside an M5 strap, neither a short, and sign-off's
+  routing check counts one of them (an M3 spacing to VSS).
 - clk_core skew is 290.5 ps over every sink because the divider flops sit at
   the root of the tree (53.1 ps without them), as the specification's Clock
   tree section explains.
