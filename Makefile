@@ -4,6 +4,7 @@ TOP := aqaba_wpa
 CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 PYTHON3 ?= python3
+PYTHON_EXE ?= python3
 RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 
@@ -55,4 +56,5 @@ signoff: finish
 	scripts/scan_shift || status=1; \
 	scripts/clock_report.tcl || status=1; \
 	scripts/path_classes.tcl build/aqaba_wpa/path_classes.rst || status=1; \
+	$(PYTHON_EXE) scripts/metal_spacing.py build/aqaba_wpa/results/asap7/aqaba_wpa/base/6_final.gds build/aqaba_wpa/metal_spacing.txt || status=1; \
 	exit $$status

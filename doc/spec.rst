@@ -1786,6 +1786,20 @@ the workload's power with 4 mW per 128x64 macro and 2.5 mW per 64x64, so the
 macros draw 46 mW. The limit is 3% per rail (21 mV at 0.7 V), and since the
 block is one flat level, all of it belongs to this level.
 
+Each M5 strap over the rows lands a via stack from M2 to M5 on every rail of its
+net. The stack's M3 pads are 90 nm wide around the strap's centre, with three V2
+cuts at the M3 track pitch of 36 nm, and their sides are 28 to 34 nm long. Every
+M5 strap centre, the straps in the macro channels included, lies on an M3 track
+(``flow/pdn.tcl``), so that the cuts sit on tracks and a wire on the second track
+beside a pad is 18 nm from it, the kit's spacing. Up to run 37 the straps were
+placed by their offsets alone: the regular ones 3 nm off the tracks, which took
+the track on one side of every stack (15 nm from the pad), and the channel strap
+at x = 235.836 um 9 nm off, where a wire was left 9 nm from a pad of VSS. That
+gap breaks M3.S.1 in run 37's GDS (x = 235.786 um, y = 37.8 um) and is the M3
+spacing that its router reported. The flow's KLayout deck does not measure a gap
+that touches an edge of 36 nm or less, and sign-off runs it on some windows of
+the die, so ``scripts/metal_spacing.py`` measures M1 to M3 over the whole die.
+
 Wire model
 ----------
 

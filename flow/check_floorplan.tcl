@@ -59,6 +59,34 @@ set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 # utilization a little off the 52% that sized it.
 verdict [expr {abs($utilization - [setting START_UTILIZATION]) <= 2.0}] \
   [format "start utilization %.1f%% in the held outline (target %s%%, within 2 points)" $utilization [setting START_UTILIZATION]]
+
+# Supply via stacks on the M3 tracks: every V2 cut of VDD and VSS is centred on
+# an M3 track, so that the stack's M3 pad keeps the kit's 18 nm from a wire on
+# the next track but one (flow/pdn.tcl)
+set m3_x [[$block findTrackGrid [[$start getTech] findLayer M3]] getGridX]
+set m3_origin [lindex $m3_x 0]
+set m3_pitch [expr {[lindex $m3_x 1] - $m3_origin}]
+set cuts 0
+set off_track {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} { set via [$wire getTechVia] }
+      lassign [$wire getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "V2"} continue
+        incr cuts
+        set center [expr {$via_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set offset [expr {fmod($center - $m3_origin, $m3_pitch)}]
+        if {$offset != 0} { lappend off_track [format "%s at (%.3f, %.3f) um, %.1f nm off" $name [um $center] [um $via_y] [expr {1000.0 * [um $offset]}]] }
+      }
+    }
+  }
+}
+verdict [expr {$cuts > 0 && ![llength $off_track]}] \
+  "[llength $off_track] of $cuts supply V2 cuts off the M3 tracks ([join [lrange $off_track 0 2] {; }])"
 odb::dbDatabase_destroy $start
 
 # Placed database

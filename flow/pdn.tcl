@@ -6,6 +6,32 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+
+# Via stacks on the M3 tracks
+# Each M5 strap lands a via stack from M2 to M5 on the rails of its net. Its M3
+# pads are 90 nm wide around the strap's centre, with three V2 cuts 36 nm apart,
+# the M3 track pitch. With the centre on an M3 track the cuts sit on tracks and
+# a wire on the second track beside the pad is 18 nm from it, the kit's
+# spacing. Off the tracks, one side comes closer: the channel strap at x =
+# 235.836 um (9 nm off) left 9 nm between its pad and a wire on the next track
+# but one, where run 37's router left an M3 spacing to VSS and the GDS broke
+# M3.S.1, and the straps at the regular offsets (3 nm off) left 15 nm on one
+# side, so that track was lost beside every stack. Every M5 strap centre is
+# therefore moved to the nearest M3 track. pdngen's -offset is the distance
+# from the core's left edge to the strap's centre.
+set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+set m3_x [$m3_grid getGridX]
+set m3_origin [lindex $m3_x 0]
+set m3_pitch [expr {[lindex $m3_x 1] - [lindex $m3_x 0]}]
+proc on_m3_track {offset} {
+  set x [expr {round(($::core_left + $offset) * $::dbu)}]
+  set track [expr {$::m3_origin + round(double($x - $::m3_origin) / $::m3_pitch) * $::m3_pitch}]
+  return [format %.4f [expr {double($track) / $::dbu - $::core_left}]]
+}
+
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,8 +46,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Rebuilt on run 21's routed database and solved as sign-off solves it, this grid
 # with the channel straps below drops 2.09% on VDD and 1.88% on VSS, against 1.63%
 # and 1.76% with the kit's pairs.
-add_pdn_stripe -grid core -layer M5 -nets VDD -width 0.12 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M5 -nets VSS -width 0.12 -pitch 10.8 -offset 5.7
+# The pitch of 10.8 um is 300 M3 tracks, so every strap of a net keeps its track.
+add_pdn_stripe -grid core -layer M5 -nets VDD -width 0.12 -pitch 10.8 -offset [on_m3_track 0.3]
+add_pdn_stripe -grid core -layer M5 -nets VSS -width 0.12 -pitch 10.8 -offset [on_m3_track 5.7]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # M8 straps at 9.6 um, twice as many as M9's. With both at 19.2 um the macro row read
@@ -36,9 +63,6 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 
 # along their rails: 5.9% of drop on VDD in the gap at x = 230 um without these
 # straps (and with single M6 straps). Each channel gets one strap of each net at
 # its thirds.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set spans {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -54,8 +78,7 @@ foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
   if {$x1 - $x0 < 3.0} continue
   foreach net {VDD VSS} third {1 2} {
     set offset [expr {$x0 + $third * ($x1 - $x0) / 3.0 - $core_left}]
-    set offset [expr {0.024 * round($offset / 0.024)}]
-    add_pdn_stripe -grid core -layer M5 -nets $net -width 0.12 -pitch 10.8 -number_of_straps 1 -offset $offset
+    add_pdn_stripe -grid core -layer M5 -nets $net -width 0.12 -pitch 10.8 -number_of_straps 1 -offset [on_m3_track $offset]
   }
   incr channel_straps
 }

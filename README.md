@@ -181,9 +181,12 @@ on the divided-clock ports.
 `scripts/xcheck` (four-state reset check in Icarus), `scripts/divider_phase` (netlist
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share),
-`scripts/path_classes.tcl` (hand-off table of path classes) and `scripts/port_timing.tcl`
-(the views' timing models against the routed block). Each has a failing input in
-tests/cases. The first five ran on run 37 after the ECO round, and on its first route before
+`scripts/path_classes.tcl` (hand-off table of path classes), `scripts/port_timing.tcl`
+(the views' timing models against the routed block) and `scripts/metal_spacing.py` (spacing
+on M1 to M3 over the whole die, short edges included, run by `make signoff` with
+`$PYTHON_EXE`). Each has a failing input in tests/cases; `tests/cases/metal_spacing_cases.py`
+writes the last one's, an M3 via pad 9 nm from a wire, which fails, and the same pad 18 nm
+from it, which passes. The first five ran on run 37 after the ECO round, and on its first route before
 it: the four-state check, divider phase, scan shift (40 chains, 18,994 flops) and
 path-class table passed (runs/run37_eco_path_classes.rst, runs/run37_path_classes.rst),
 and the clock report failed on the skew of `clk_core` over every sink. `scripts/divider_phase` runs on the synthesized
