@@ -102,6 +102,10 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 37   da08ba0  ECO round, routed   -23.3     -0.627    -12.2      0         2        every net routed again at 12 threads under jemalloc, pass cap 30, 3 h 12 min, peak 36.7 GB: 92,864 after pass 0, 559 after pass 7, 57 after pass 14, 2 after pass 29; the round's own extraction, 72 setup and 14 hold endpoints failing, 52 slew misses (runs/run37.rst)
 37   da08ba0  sign-off            -23.3     -0.627    -12.2      0         2        after the ECO round (make finish, signoff -j 14, 1 h 39 min): SIGNOFF FAIL with 22 groups passing, rtl, lvs and drc among them; setup, func hold (scan links) and shift hold at the inputs (-16.5 ps at FF) miss, 35 slew misses at SS, 1 routing violation judged, goals and record as on the first route (runs/run37.rst)
 37   da08ba0  ECO trial, stop     n/a       n/a       n/a        n/a       n/a      the same repair with the incremental global route around it (720 of 775 changed nets rerouted, 6,962 um), then detailed routing with the other nets' wires kept: 29.6 GB at 20% of pass 0 at 4 threads, stopped, as run 33's trial of 9dbc700
+38   cd89363  detailed placement  -4.84     -0.051    n/a        n/a       n/a      every M5 strap centre on an M3 track (flow/pdn.tcl), flow from the floorplan on this session's synthesis of af0440e; 20,308 um2 placed
+38   cd89363  clock tree          -2.37     -0.004    +0.62      n/a       n/a      3,294 hold buffers, 20,770 um2
+38   cd89363  global route        +0.14     0         -32.56     0         n/a      -29.36 / -43.73 ps before the repair there; hold repair stopped at -32.56 ps on a scan link (parked SI, RSZ-0064); 1,607,256 um, 21,116 um2 (runs/run38.rst)
+38   cd89363  detailed route      n/a       n/a       n/a        0         5        14 threads under jemalloc, pass cap 30, 3 h 4 min, peak 40.6 GB: 73,161 after pass 0, 845 after pass 9, 33 after pass 20, 5 from pass 27 to 30, all on M2 at x = 224.6 um beside a VSS strap (one short); none at the strap at x = 235.8 um (runs/run38.rst)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -205,6 +209,10 @@ Records:
 - ``run33.rst``: run 33, the RTL with design review R48 to R52 through
   detailed routing and the ECO rounds, run 34's global routing with more M2
   held back along the tracker's column, and the scan clock chain.
+
+- ``run38.rst``: run 38, every M5 strap centre on an M3 track after run
+  37's M3.S.1 fault at a channel strap, through a first detailed route, and
+  the whole-die spacing measurement of its GDS.
 
 - ``run10.rst``: run 10, the clock tree built from its three roots only, the
   divided roots delayed to meet ``clk_core``, hold repair with the hold

@@ -22,7 +22,9 @@ router violations left after 30 passes). Its verdict is SIGNOFF FAIL
 (runs/run37_eco_signoff.txt). Size, structure, design, bench, crossings,
 coverage, equivalence, the proof against the RTL, mutants, placement, grid,
 power, IR drop, LVS, DRC, parasitics, corners, clocks, constraints, exceptions
-and macros passed, and every bench run passed on both netlists. The sign-off of the first route without the
+and macros passed, and every bench run passed on both netlists. Its GDS
+nevertheless breaks the kit's M3.S.1 at (235.786, 37.8) um, 9 nm between a VSS
+via stack's M3 pad and a wire, which sign-off's DRC group does not see (below). The sign-off of the first route without the
 round gave SIGNOFF FAIL (runs/run37_signoff.txt). `signoff/pending` lists each
 open item with its figure. The main ones are these.
 
@@ -44,7 +46,20 @@ open item with its figure. The main ones are these.
   every net of its own.
 - 35 pins exceed the slew limit at SS (worst 420.6 ps against 320).
 - The router left 2 violations beside an M5 strap, neither a short, and sign-off's
-  routing check counts one of them (an M3 spacing to VSS).
+  routing check counts one of them, an M3 spacing to VSS that breaks the kit's
+  M3.S.1 in the GDS. Sign-off's DRC group runs the flow's deck on some windows
+  of the die, and the deck's M1 to M3 spacing checks drop every marker at an
+  edge of 36 nm or less (the pad's side is 28 nm), so `scripts/metal_spacing.py`
+  measures those layers over the whole die (pending row `metal_spacing`). The
+  strap's via stacks lay 9 nm off the M3 tracks; from commit cd89363 every M5
+  strap centre lies on an M3 track. Run 38 (runs/run38.rst), that flow from
+  the floorplan to a first route without the ECO round, has no violation left
+  at that strap, but its router still left 5 violations after 30 passes,
+  among them an M2 short, all at x = 224.6 um beside a VSS strap, in the band
+  from x = 223 to 241 um where two channel straps run through the rows below
+  the macros. On run 38's GDS the whole-die measurement finds no gap under
+  18 nm and fails on 13 M2.S.4-5 wire-end gaps of 26 to 30 nm (31 nm needed).
+  Run 38 has not been signed off.
 - clk_core skew is 290.5 ps over every sink because the divider flops sit at
   the root of the tree (53.1 ps without them), as the specification's Clock
   tree section explains.
