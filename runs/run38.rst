@@ -54,8 +54,10 @@ wire: one gap under 18 nm) and passes on the same pad 18 nm from the wire.
 Flow from the floorplan
 =======================
 
-Synthesis of af0440e's RTL was reused from this session's build; floorplan to
-global routing ran with ``make grt THREADS=14`` (global routing 28 min 30 s).
+The build folder was empty at the start of this session. Synthesis ran with
+the flow of af0440e (``make grt THREADS=12``, stopped in placement once the
+cause was found), and commit cd89363 leaves synthesis unchanged, so ``make grt
+THREADS=14`` kept it and ran from the floorplan (global routing 28 min 30 s).
 The straps change the placer's routability estimate, so placement differs from
 run 37's:
 
