@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 RTL := $(shell $(PYTHON3) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 
-.PHONY: all rtl bench reset-seeds model ci signoff port-timing
+.PHONY: all rtl bench reset-seeds model ci signoff port-timing deck-cases
 
 all: place
 
@@ -38,6 +38,19 @@ model:
 
 include flow/flow.mk
 
+# The own spacing deck (signoff/metal_spacing.drc) on its failing and passing inputs
+CASES := $(abspath build/cases)
+deck-cases:
+	$(PYTHON_EXE) tests/cases/metal_spacing_cases.py $(CASES)
+	for case in short_edge on_track; do \
+	  klayout -b -r signoff/metal_spacing.drc -rd input=$(CASES)/metal_spacing_$$case.gds \
+	    -rd top_cell=metal_spacing_case -rd report=$(CASES)/metal_spacing_$$case.lyrdb > $(CASES)/metal_spacing_$$case.log || exit 1; \
+	  grep -q "METAL_SPACING FINISHED" $(CASES)/metal_spacing_$$case.log || exit 1; \
+	done
+	test "$$(grep -c '<item>' $(CASES)/metal_spacing_short_edge.lyrdb)" -gt 0
+	test "$$(grep -c '<item>' $(CASES)/metal_spacing_on_track.lyrdb)" -eq 0
+	@echo "deck-cases: the short-edge case fails the deck and the on-track case passes"
+
 # Port timing of the Liberty models against the routed block
 port-timing: views
 	scripts/port_timing.tcl
@@ -56,5 +69,4 @@ signoff: finish
 	scripts/scan_shift || status=1; \
 	scripts/clock_report.tcl || status=1; \
 	scripts/path_classes.tcl build/aqaba_wpa/path_classes.rst || status=1; \
-	$(PYTHON_EXE) scripts/metal_spacing.py build/aqaba_wpa/results/asap7/aqaba_wpa/base/6_final.gds build/aqaba_wpa/metal_spacing.txt || status=1; \
 	exit $$status

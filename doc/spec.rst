@@ -1791,14 +1791,12 @@ net. The stack's M3 pads are 90 nm wide around the strap's centre, with three V2
 cuts at the M3 track pitch of 36 nm, and their sides are 28 to 34 nm long. Every
 M5 strap centre, the straps in the macro channels included, lies on an M3 track
 (``flow/pdn.tcl``), so that the cuts sit on tracks and a wire on the second track
-beside a pad is 18 nm from it, the kit's spacing. Up to run 37 the straps were
-placed by their offsets alone: the regular ones 3 nm off the tracks, which took
-the track on one side of every stack (15 nm from the pad), and the channel strap
-at x = 235.836 um 9 nm off, where a wire was left 9 nm from a pad of VSS. That
-gap breaks M3.S.1 in run 37's GDS (x = 235.786 um, y = 37.8 um) and is the M3
-spacing that its router reported. The flow's KLayout deck does not measure a gap
-that touches an edge of 36 nm or less, and sign-off runs it on some windows of
-the die, so ``scripts/metal_spacing.py`` measures M1 to M3 over the whole die.
+beside a pad is 18 nm from it, the kit's spacing. A strap off the tracks leaves
+a wire closer than that to the pad's short side, which the flow's KLayout deck
+does not measure, because its M1 to M3 spacing checks drop every marker that
+touches an edge of 36 nm or less. Sign-off therefore also runs the project's
+deck ``signoff/metal_spacing.drc`` over the whole die, which holds each pair of
+facing edges to the rule of its two lengths.
 
 Wire model
 ----------

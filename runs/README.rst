@@ -106,6 +106,7 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 38   cd89363  clock tree          -2.37     -0.004    +0.62      n/a       n/a      3,294 hold buffers, 20,770 um2
 38   cd89363  global route        +0.14     0         -32.56     0         n/a      -29.36 / -43.73 ps before the repair there; hold repair stopped at -32.56 ps on a scan link (parked SI, RSZ-0064); 1,607,256 um, 21,116 um2 (runs/run38.rst)
 38   cd89363  detailed route      n/a       n/a       n/a        0         5        14 threads under jemalloc, pass cap 30, 3 h 4 min, peak 40.6 GB: 73,161 after pass 0, 845 after pass 9, 33 after pass 20, 5 from pass 27 to 30, all on M2 at x = 224.6 um beside a VSS strap (one short); none at the strap at x = 235.8 um (runs/run38.rst)
+38   cd89363  sign-off decks      -47.73    -1.25     n/a        0         5        finished with ECO=none (setup from the finish stage's extraction); signoff --only drc,lvs,routing,antenna --seed 5 with the project's deck signoff/metal_spacing.drc: drc fails on 13 M2.S.4-5 gaps over the whole die and nothing beyond stock in the kit's deck (81 windows), lvs on the M2 short, routing open on the 5 (runs/run38_decks.txt)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's

@@ -138,12 +138,44 @@ is an overlap of two nets, not a gap, so this script cannot see it; LVS can.
 
 The picture runs/run38_route.png is this route, cells coloured by unit.
 
+Sign-off decks
+==============
+
+``signoff run --only drc,lvs,routing,antenna --seed 5 -j 3`` then ran on this
+6_final, with the project's deck ``signoff/metal_spacing.drc`` in the drc group
+(runs/run38_decks.txt). The kit's deck ran on 81 of the die's 403 windows
+(seed 5 draws the window of run 37's M3.S.1 place) and found nothing beyond
+the rules that stock blocks break. The project's deck, over the whole die in
+5 min 40 s on one core, gave the same counts as the Python script: 13 M2.S.4-5
+gaps, 14,451 M3.S.2 and 2,251 M3.S.4-5 pairs (the last two counted, not
+reported). The drc group took 41 minutes.
+
+=========  =====================================================
+group      run 38, first route
+=========  =====================================================
+drc        FAIL: own/metal_spacing/M2.S.4-5, 13 gaps
+lvs        FAIL: one short, ``_000619_`` to ``net42306`` on M2 at
+           (224.658, 28.197) um
+routing    open: the router's 5 violations (3 EOL keep-out, one
+           end-of-line spacing, one short), all at x = 224.6 um
+antenna    N/A (the kit has no antenna rules)
+=========  =====================================================
+
+The M2.S.4-5 gaps are line ends on neighbouring tracks, offset in x, for
+example at (5.931, 0.833) um a wire ending at x = 5.927 um on the track at
+y = 0.846 to 0.864 um and another starting at x = 5.935 um on the track below
+(y = 0.801 to 0.819 um), 8 nm apart in x and 27 nm in y (28.2 nm). The
+technology LEF's M2 rules give the router an end-to-end spacing of 31 nm only
+for ends that face each other within 20 nm (``ENDOFLINE 0.025 WITHIN 0.02
+ENDTOEND 0.031``), and a corner spacing of 20 nm, so to the router these pairs
+are legal. Only the one at (224.640, 31.779) um is also a router violation.
+
 Not done
 ========
 
-The ECO round, the sign-off of run 38 and LVS on its GDS did not run. The
+The timing groups, the ECO round's sign-off and the remaining groups did not
+run on this route. The
 channel straps run the full height of the core, although the channels that
 they feed lie beside the macros; ending them at the macro rows would take two
 stacks per rail out of the band where the router's last violations gather,
-and was not tried. The M2.S.4-5 tip gaps were not traced to a rule of the
-technology LEF.
+and was not tried.

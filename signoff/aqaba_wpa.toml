@@ -8,6 +8,10 @@ synth = "build/aqaba_wpa/results/asap7/aqaba_wpa/base/1_2_yosys.v"
 odb = "build/aqaba_wpa/results/asap7/aqaba_wpa/base/6_final.odb"
 gds = "build/aqaba_wpa/results/asap7/aqaba_wpa/base/6_final.gds"
 
+# Spacing at short edges, which the kit's deck does not measure
+[decks]
+own = ["signoff/metal_spacing.drc"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,13 +1,12 @@
-# Writes the failing and passing inputs of scripts/metal_spacing.py
+# Failing and passing inputs of signoff/metal_spacing.drc (make deck-cases)
 # $PYTHON_EXE tests/cases/metal_spacing_cases.py FOLDER
 #
-# FOLDER/metal_spacing_short_edge.gds holds the shape of run 37's M3.S.1 fault:
-# the M3 pad of a supply via stack (90 x 28 nm, so its sides are short edges)
-# 9 nm from a long M3 wire, which the flow's deck does not measure because the
-# gap touches an edge of 36 nm or less. FOLDER/metal_spacing_on_track.gds holds
-# the same pad with the wire on the next track but one, 18 nm away, and must
-# pass. Both also carry an M1 and an M2 shape, since the script fails on an
-# empty layer. The files are generated here and not committed.
+# FOLDER/metal_spacing_short_edge.gds holds the M3 pad of a supply via stack
+# (90 x 28 nm, so its sides are short edges) 9 nm from a long M3 wire, a gap
+# that the flow's deck does not measure because it touches an edge of 36 nm or
+# less. FOLDER/metal_spacing_on_track.gds holds the same pad with the wire on
+# the next track but one, 18 nm away, and must pass. Both also carry an M1 and
+# an M2 shape. The files are generated here and not committed.
 import os
 import sys
 

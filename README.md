@@ -47,19 +47,18 @@ open item with its figure. The main ones are these.
 - 35 pins exceed the slew limit at SS (worst 420.6 ps against 320).
 - The router left 2 violations beside an M5 strap, neither a short, and sign-off's
   routing check counts one of them, an M3 spacing to VSS that breaks the kit's
-  M3.S.1 in the GDS. Sign-off's DRC group runs the flow's deck on some windows
-  of the die, and the deck's M1 to M3 spacing checks drop every marker at an
-  edge of 36 nm or less (the pad's side is 28 nm), so `scripts/metal_spacing.py`
-  measures those layers over the whole die (pending row `metal_spacing`). The
-  strap's via stacks lay 9 nm off the M3 tracks; from commit cd89363 every M5
-  strap centre lies on an M3 track. Run 38 (runs/run38.rst), that flow from
-  the floorplan to a first route without the ECO round, has no violation left
-  at that strap, but its router still left 5 violations after 30 passes,
-  among them an M2 short, all at x = 224.6 um beside a VSS strap, in the band
-  from x = 223 to 241 um where two channel straps run through the rows below
-  the macros. On run 38's GDS the whole-die measurement finds no gap under
-  18 nm and fails on 13 M2.S.4-5 wire-end gaps of 26 to 30 nm (31 nm needed).
-  Run 38 has not been signed off.
+  M3.S.1 in the GDS at (235.786, 37.8) um. The strap's via stacks lay 9 nm off
+  the M3 tracks; from commit cd89363 every M5 strap centre lies on an M3 track.
+  Sign-off's drc group did not see that gap: it runs the kit's deck on some
+  windows of the die, and the deck's M1 to M3 spacing checks drop every marker
+  at an edge of 36 nm or less (the pad's side is 28 nm). The drc group now also
+  runs the project's deck `signoff/metal_spacing.drc` over the whole die (Own
+  scripts, below). Run 38 (runs/run38.rst), the flow of cd89363 from the
+  floorplan to a first route without the ECO round, has no violation left at
+  that strap. Its sign-off decks (runs/run38_decks.txt) fail on 13 M2.S.4-5
+  gaps of 26 to 30 nm between wire ends on neighbouring tracks (31 nm needed)
+  and on one M2 short, `_000619_` to `net42306`, which LVS finds; its router
+  left 5 violations after 30 passes, all at x = 224.6 um beside a VSS strap.
 - clk_core skew is 290.5 ps over every sink because the divider flops sit at
   the root of the tree (53.1 ps without them), as the specification's Clock
   tree section explains.
@@ -175,6 +174,7 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `port-timing` | the views, then `scripts/port_timing.tcl`, which compares both models of each corner with the routed block |
 | `ci` | the CI steps |
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
+| `deck-cases` | the project's spacing deck on its failing and passing inputs |
 
 On run 33, `make drt` (12 threads under jemalloc) took 3 hours 15 minutes with a
 peak of 39.5 GB and left one router violation after its cap of 50 passes, then
@@ -196,12 +196,8 @@ on the divided-clock ports.
 `scripts/xcheck` (four-state reset check in Icarus), `scripts/divider_phase` (netlist
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share),
-`scripts/path_classes.tcl` (hand-off table of path classes), `scripts/port_timing.tcl`
-(the views' timing models against the routed block) and `scripts/metal_spacing.py` (spacing
-on M1 to M3 over the whole die, short edges included, run by `make signoff` with
-`$PYTHON_EXE`). Each has a failing input in tests/cases; `tests/cases/metal_spacing_cases.py`
-writes the last one's, an M3 via pad 9 nm from a wire, which fails, and the same pad 18 nm
-from it, which passes. The first five ran on run 37 after the ECO round, and on its first route before
+`scripts/path_classes.tcl` (hand-off table of path classes) and `scripts/port_timing.tcl`
+(the views' timing models against the routed block). Each has a failing input in tests/cases. Sign-off's drc group also runs the project's KLayout deck `signoff/metal_spacing.drc` (`decks.own`), because the kit's deck, which sign-off runs on some windows of the die, does not measure M1 to M3 gaps that touch an edge of 36 nm or less. The project's deck measures M1 to M3 over the whole die and holds each pair of facing edges to the kit's rule for its two lengths (M1 only to the 18 nm floor, and M3.S.2 and M3.S.4-5 counted in its log but not reported, since ORFS's stock gcd breaks them, as its header explains). `make deck-cases` runs it on the inputs that `tests/cases/metal_spacing_cases.py` writes: an M3 via pad 9 nm from a wire fails, and the same pad 18 nm from it passes. On run 38's GDS it gives the same counts as the Python measurement it replaced (runs/run38_metal_spacing.txt). The first five ran on run 37 after the ECO round, and on its first route before
 it: the four-state check, divider phase, scan shift (40 chains, 18,994 flops) and
 path-class table passed (runs/run37_eco_path_classes.rst, runs/run37_path_classes.rst),
 and the clock report failed on the skew of `clk_core` over every sink. `scripts/divider_phase` runs on the synthesized
