@@ -107,6 +107,9 @@ run  commit   stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  
 38   cd89363  global route        +0.14     0         -32.56     0         n/a      -29.36 / -43.73 ps before the repair there; hold repair stopped at -32.56 ps on a scan link (parked SI, RSZ-0064); 1,607,256 um, 21,116 um2 (runs/run38.rst)
 38   cd89363  detailed route      n/a       n/a       n/a        0         5        14 threads under jemalloc, pass cap 30, 3 h 4 min, peak 40.6 GB: 73,161 after pass 0, 845 after pass 9, 33 after pass 20, 5 from pass 27 to 30, all on M2 at x = 224.6 um beside a VSS strap (one short); none at the strap at x = 235.8 um (runs/run38.rst)
 38   cd89363  sign-off decks      -47.73    -1.25     n/a        0         5        finished with ECO=none (setup from the finish stage's extraction); signoff --only drc,lvs,routing,antenna --seed 5 with the project's deck signoff/metal_spacing.drc: drc fails on 13 M2.S.4-5 gaps over the whole die and nothing beyond stock in the kit's deck (81 windows), lvs on the M2 short, routing open on the 5 (runs/run38_decks.txt)
+39   66051b0  ECO round, grt      -9.9      -0.092    -0.1       0         n/a      run 38's first route with the flow's ECO round (12 threads): repair to -9.3 ps and +5.0 ps by the resizer's view (186 cells resized, 425 hold buffers), every net routed globally again (926 s)
+39   66051b0  ECO round, routed   -38.6     -0.707    -2.8       0         0        every net routed again at 12 threads under jemalloc: 74,979 after pass 0, 528 after pass 9, 4 after pass 20, none after pass 21 (2 h 51 min, peak 40.5 GB); 1,390,904 um (runs/run39.rst)
+39   a530dcc  sign-off            -38.6     -0.707    -2.8       0         0        signoff in three parts, no single verdict: 24 groups pass, goals not judged (bench in another part); routing and lvs pass, drc open on 18 M2.S.4-5 gaps over the whole die (signoff/metal_spacing.drc), slack and electrical open; clock report fails on clk_core insertion (354.4 ps) and skew (runs/run39.rst)
 ===  =======  ==================  ========  ========  =========  ========  =======  ======================================================================
 
 RTL freeze: the RTL is frozen from the commit that adds ``run11.rst`` (run 11's
@@ -213,7 +216,11 @@ Records:
 
 - ``run38.rst``: run 38, every M5 strap centre on an M3 track after run
   37's M3.S.1 fault at a channel strap, through a first detailed route, and
-  the whole-die spacing measurement of its GDS.
+  the whole-die spacing measurement of its GDS, and the sign-off decks of
+  that route.
+
+- ``run39.rst``: run 39, run 38's route after the flow's ECO round, routed
+  with no router violation, and its sign-off.
 
 - ``run10.rst``: run 10, the clock tree built from its three roots only, the
   divided roots delayed to meet ``clk_core``, hold repair with the hold

@@ -8,75 +8,63 @@ writes the lines out on the link and answers host snoops against the lines in fl
 is hardened flat as `aqaba_wpa` on ASAP7 with OpenROAD-flow-scripts, with a 1.0 GHz core clock
 and on-block 2:1 and 4:1 divided clocks.
 
-![Run 37 routed after its ECO round, cells coloured by unit](runs/run37_route.png)
+![Run 39 routed after its ECO round, cells coloured by unit](runs/run39_route.png)
 
 Colours: tracker red, data buffer macros dark grey, write-data intake blue, link out light blue,
 link in pale blue, merge orange, descriptor intake green, splitter light green, completion queue
 dark green, clocks and resets purple, logic without a unit name light grey.
 
-The block is **not signed off**. The latest full sign-off ran on run 37
-(runs/run37.rst): the RTL of design review R48 to R52, laid out from synthesis
-with the flow of e27fdb2, routed in detail, then given the ECO round of
-da08ba0, which repaired on the extracted route and routed every net again (2
-router violations left after 30 passes). Its verdict is SIGNOFF FAIL
-(runs/run37_eco_signoff.txt). Size, structure, design, bench, crossings,
-coverage, equivalence, the proof against the RTL, mutants, placement, grid,
-power, IR drop, LVS, DRC, parasitics, corners, clocks, constraints, exceptions
-and macros passed, and every bench run passed on both netlists. Its GDS
-nevertheless breaks the kit's M3.S.1 at (235.786, 37.8) um, 9 nm between a VSS
-via stack's M3 pad and a wire, which sign-off's DRC group does not see (below). The sign-off of the first route without the
-round gave SIGNOFF FAIL (runs/run37_signoff.txt). `signoff/pending` lists each
-open item with its figure. The main ones are these.
+The block is **not signed off**. The latest sign-off ran on run 39
+(runs/run39.rst): the RTL of design review R48 to R52, laid out from the
+floorplan with the flow of cd89363 (run 38), routed in detail, then given the
+flow's ECO round, which repaired on the extracted route and routed every net
+again with no router violation left. No single run holds every group (runs/run39_signoff.txt, three parts run side by side), so there is no one verdict. Passed: lock, design, bench, coverage, mutants, size, structure, placement, equivalence, gatesim, grid, the proof against the RTL, macros, crossings, power, IR drop (1.98% VDD, 2.71% VSS), parasitics, corners, exceptions, clocks, constraints (sdc and constrained), routing and LVS. Open: drc, slack, electrical and record. Goals could not be judged, because the bench ran in another part, and there the packed 128 B descriptors reach 22.787 B per core cycle against the goal of 32, as on run 37. Every bench run passed on both netlists. `signoff/pending` lists each open
+item with its figure. The main ones are these.
 
-- Setup at SS misses by 23.3 ps on 72 endpoints (TNS -0.63 ns), on long nets
-  of the tracker. The first route missed by 59.9 ps on 104, and run 33 by
-  124.7 ps on 726 before flow/layer_rc.tcl raised the signal layers'
-  capacitance to what the routed wires carry. The ECO round's repair reached
-  +0.006 ps in the resizer's view, and its route of every net gave most of it
-  back. A route of the changed nets alone was tried twice and grew like a
-  route of every net (runs/run37.rst).
-- Func hold misses by 12.2 ps at FF on 14 endpoints, scan links inside tracker
-  entries, which the round's hold repair had taken to +5.0 ps before its route.
-- Shift hold misses by 14.6 ps at SS (127 endpoints) and 16.5 ps at FF (254),
-  at the `cpl_`, `desc_` and `wdata_` inputs. In shift the ports count from
-  clk_core's mean arrival, which lies at a clk_dp register, while the scan clock
-  chain puts the clk_dq registers about 90 ps later. The ECO round's shift pass
-  times this as sign-off does and mends it at global routing (-0.5 ps at FF
-  with 577 buffers), but the flow does not run it, because it needs a route of
-  every net of its own.
-- 35 pins exceed the slew limit at SS (worst 420.6 ps against 320).
-- The router left 2 violations beside an M5 strap, neither a short, and sign-off's
-  routing check counts one of them, an M3 spacing to VSS that breaks the kit's
-  M3.S.1 in the GDS at (235.786, 37.8) um. The strap's via stacks lay 9 nm off
-  the M3 tracks; from commit cd89363 every M5 strap centre lies on an M3 track.
-  Sign-off's drc group did not see that gap: it runs the kit's deck on some
-  windows of the die, and the deck's M1 to M3 spacing checks drop every marker
-  at an edge of 36 nm or less (the pad's side is 28 nm). The drc group now also
-  runs the project's deck `signoff/metal_spacing.drc` over the whole die (Own
-  scripts, below). Run 38 (runs/run38.rst), the flow of cd89363 from the
-  floorplan to a first route without the ECO round, has no violation left at
-  that strap. Its sign-off decks (runs/run38_decks.txt) fail on 13 M2.S.4-5
-  gaps of 26 to 30 nm between wire ends on neighbouring tracks (31 nm needed)
-  and on one M2 short, `_000619_` to `net42306`, which LVS finds; its router
-  left 5 violations after 30 passes, all at x = 224.6 um beside a VSS strap.
-- clk_core skew is 290.5 ps over every sink because the divider flops sit at
-  the root of the tree (53.1 ps without them), as the specification's Clock
-  tree section explains.
+- Setup at SS misses by 38.6 ps on 66 endpoints (TNS -0.71 ns), on long nets
+  of the tracker. The ECO round's repair reached -9.3 ps in the resizer's view
+  and its global route -9.9 ps, and its route of every net gave the rest back,
+  as on run 37 (-23.3 ps after its round). A route of the changed nets alone
+  was tried twice on run 37 and grew like a route of every net (runs/run37.rst).
+- Func hold misses by 2.8 ps at FF on 3 endpoints, scan links inside the
+  tracker, which the round's hold repair had taken to +5.0 ps before its route.
+- Shift hold misses by 25.1 ps at SS (126 endpoints), 18.6 ps at TT and 15.1 ps
+  at FF, at the `cpl_`, `desc_` and `wdata_` inputs. In shift the ports count
+  from clk_core's mean arrival, which lies at a clk_dp register, while the scan
+  clock chain puts the clk_dq registers about 90 ps later. The ECO round's
+  shift pass times this as sign-off does and mended it at global routing on run
+  37 (-0.5 ps at FF with 577 buffers), but the flow does not run it, because it
+  needs a route of every net of its own.
+- 18 pins exceed the slew limit at SS (worst 411 ps against 320).
+- The drc group fails on 18 M2 gaps of 26.9 to 30.8 nm between wire ends on
+  neighbouring tracks, where the kit's M2.S.4-5 asks for 31 nm. The router
+  does not see them, because the technology LEF's end-to-end rule covers only
+  ends that face each other on one track. They are found by the project's deck
+  `signoff/metal_spacing.drc`, which the drc group runs over the whole die
+  (Own scripts, below), since the kit's deck, which sign-off runs on some
+  windows, drops every M1 to M3 spacing marker at an edge of 36 nm or less.
+  That is how run 37's GDS came to break M3.S.1 unseen, with 9 nm between a VSS
+  via stack's M3 pad and a wire beside an M5 strap that lay 9 nm off the M3
+  tracks. Every M5 strap centre now lies on an M3 track, and run 39 has no gap
+  under 18 nm on M1 to M3.
+- clk_core misses its limits: 354.4 ps insertion at SS against 350, and 326.8
+  ps skew over every sink, because the divider flops sit at the root of the
+  tree (specification, Clock tree), and 91.6 ps without them against 80.
+  Run 37's tree, on the earlier floorplan, read 317.8 ps and 53.1 ps.
 
-Run 37 by stage, slow-corner setup and fast-corner hold, from the flow's own
+Run 39 by stage, slow-corner setup and fast-corner hold, from the flow's own
 reports (extracted once routed):
 
 | stage | setup (ps) | hold (ps) | notes |
 |---|---|---|---|
-| placed, after its repair | -17.79 | | 20,296 um2 |
-| after the tree | -6.67 | +4.73 | 3,340 hold buffers |
-| global routing, after its repair | +0.04 | -8.41 | no overflow, 1,607,816 um |
-| detailed routing, 30 passes | -59.9 | -14.7 | 10 router violations, 4 h 18 min at 14 threads |
-| sign-off of that route | -59.9 | -14.7 (func), -18.9 at SS (shift) | DRC passes, 2 shorts, rtl fails |
-| ECO round, repair | +0.006 | +5.0 | resizer's view: 344 hold buffers, 161 cells resized |
-| ECO round, global routing | -7.9 | -4.4 | every net routed again |
-| ECO round, detailed routing | -23.3 | -12.2 | 2 router violations, 3 h 12 min at 12 threads |
-| sign-off of that route | -23.3 | -12.2 (func), -16.5 at FF (shift) | DRC, LVS and rtl pass |
+| placed, after its repair | -4.84 | | 20,308 um2 |
+| after the tree | -2.37 | +0.62 | 3,294 hold buffers |
+| global routing, after its repair | +0.14 | -32.56 | no overflow, 1,607,256 um |
+| detailed routing, 30 passes | -47.7 | -39.1 | 5 router violations (one short), 3 h 4 min at 14 threads |
+| ECO round, repair | -9.3 | +5.0 | resizer's view: 425 hold buffers, 186 cells resized |
+| ECO round, global routing | -9.9 | -0.1 | every net routed again |
+| ECO round, detailed routing | -38.6 | -2.8 | no router violation after 22 passes, 2 h 51 min at 12 threads |
+| sign-off of that route | -38.6 | -2.8 (func), -25.1 at SS (shift) | routing and LVS pass, DRC open on 18 M2.S.4-5 gaps |
 
 The design document (doc/spec.rst) explains the floorplan, power grid, clock
 tree, routing settings and ECO round, and runs/ records how each was reached.
@@ -115,25 +103,26 @@ recorded in runs/.
 ## Targets
 
 "Bench" is `make bench` (`signoff run --only lock,design,bench`) on the commit
-named. "Sign-off, run 37" is the full `signoff run` on run 37 after the ECO
-round (runs/run37.rst).
+named. "Sign-off, run 39" is `signoff run` on run 39 after the ECO round, in
+three parts that together hold every group (runs/run39.rst), and "sign-off,
+run 37" the full run on run 37 after its round (runs/run37.rst).
 
 | target (the requirements, Targets and Function) | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS | no negative slack | -23.3 ps with extracted parasitics (72 endpoints, TNS -0.63 ns), 2 router violations left; -59.9 ps on the first route; -17.79 ps placed, -6.67 ps after the tree, +0.04 ps at global routing after the repair there; every crossing meets setup on the first route | sign-off, run 37; run 37 placed, after the tree and at global routing; path-class table of the first route |
-| hold, func, FF | no negative slack | -12.2 ps (14 endpoints, scan links inside tracker entries), met at TT; -14.7 ps on the first route | sign-off, run 37 |
-| setup and hold, shift | no negative slack | setup met, hold -14.6 ps at SS (127 endpoints), -16.5 ps at FF (254) and -13.8 ps at TT (172), at the `cpl_`, `desc_` and `wdata_` inputs | sign-off, run 37 |
-| skew within each clock | 80 ps | clk_core 290.5 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 53.1 ps without the two divider flops and their lockup latches at the root (27.3 to 27.5 ps); clk_dp 53.6 ps, clk_dq 32.1 ps at SS (routed, SPEF) | run 37, scripts/clock_report.tcl |
-| insertion delay | 350 ps clk_core, 420 ps divided | 317.8 ps clk_core, 331.4 ps clk_dp, 380.6 ps clk_dq at SS (routed) | run 37, scripts/clock_report.tcl |
-| SLVT share of cells | 35% | 12.9% (16,178 of 125,726) | run 37, scripts/clock_report.tcl |
-| static IR drop per rail | 3% | 1.94% VDD, 2.65% VSS | sign-off, run 37 |
+| setup, func, SS | no negative slack | -38.6 ps with extracted parasitics (66 endpoints, TNS -0.71 ns), routed with no router violation; -47.7 ps on the first route; -4.84 ps placed, -2.37 ps after the tree, +0.14 ps at global routing after the repair there; every crossing meets setup | sign-off, run 39; run 38 placed, after the tree and at global routing; path-class table of run 39 |
+| hold, func, FF | no negative slack | -2.8 ps (3 endpoints, scan links inside the tracker); -39.1 ps on the first route | sign-off, run 39 |
+| setup and hold, shift | no negative slack | setup met, hold -25.1 ps at SS (126 endpoints), -15.1 ps at FF (161) and -18.6 ps at TT (139), at the `cpl_`, `desc_` and `wdata_` inputs | sign-off, run 39 |
+| skew within each clock | 80 ps | clk_core 326.8 ps over every sink at SS, a miss that the divided clocks' insertion limit forces (specification, Clock tree), and 91.6 ps without the two divider flops and their lockup latches at the root (27.6 to 27.8 ps), also a miss; clk_dp 28.2 ps, clk_dq 28.4 ps at SS (routed, SPEF) | run 39, scripts/clock_report.tcl |
+| insertion delay | 350 ps clk_core, 420 ps divided | 354.4 ps clk_core (a miss), 326.2 ps clk_dp, 381.7 ps clk_dq at SS (routed) | run 39, scripts/clock_report.tcl |
+| SLVT share of cells | 35% | 12.7% (15,925 of 125,797) | run 39, scripts/clock_report.tcl |
+| static IR drop per rail | 3% | 1.98% VDD, 2.71% VSS | sign-off, run 39 |
 | snoop latency, uncontended | 5 core cycles | 4 | `make bench` on 7cef902 (RTL with R48 to R52), test=latency |
 | sustained throughput | 32 B per core cycle | 32.0 in the workload run; streams of one kind at 255 / 250 ns round trips with the specification's lead: full lines, pushes, partial lines and the mix 32.0 / 32.0 each; three-line descriptors 32.0 at 100 and 140 ns; mixed kinds one per 4 KB page as fast as `desc_ready` takes them, R = 250 ns, beats 11 lines behind: 32.0 on each of 12 seeds (31.788 on one of them on the RTL of run 26); the mix of `test=stride` on seeds 2 to 11: 32.0 in all 20 figures (31.660 at worst on the RTL of run 26); run 24's RTL read 31.77 (workload), 27.31 / 27.79 (partial) and 30.91 / 30.68 (mix) | `make bench` on 7cef902 (RTL with R48 to R52); `test=stride` seeds 2 to 11 on the same bench binary; sign-off, run 24 |
 | packed 128 B descriptors at offset 32 | 32 B per core cycle | 22.787 (21.31 on run 24's RTL) | `make bench` on 7cef902 (RTL with R48 to R52) |
 | cells | about 50,000 in the plan; the locked limits plan 100,000 and sign-off's size check allows 1.5 times that; the specification's Floorplan section corrects the plan to the frozen netlist | about 101,000 in sign-off's count of run 24's netlist (1.0101e5; 18,887 registers); 106,630 after synthesis in run 26 | sign-off, run 24; run 26; specification, Floorplan |
 | macros | 13 placed | 13 placed (9 x 128x64, 4 x 64x64) | run 24 |
 | outline | 5:2, 52% start; die at most 36,600 um2 | 302.40 x 120.96 um die (36,578 um2), held from RTL freeze; 53.4% start in run 26 (51.9% in run 24, 59% routed) | run 26 and run 24, flow/check_floorplan.tcl; sign-off, run 24 |
-| scan chains | about 20, at most 600 flops | 40 chains of 375 to 487 flops, 18,994 in all (40 scan ports) | run 37, scripts/scan_shift |
+| scan chains | about 20, at most 600 flops | 40 chains of 375 to 487 flops, 18,994 in all (40 scan ports) | run 39, scripts/scan_shift |
 | coverage | 90% of lines and branches | 99.61% lines, 99.66% branches | CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 | mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (29 of 30 before the bench's `flush_give_back`) | `signoff run --only mutants` on 4642172; CI steps on a clean clone of 8718a25 (`signoff run --only lock,design,bench,mutants,coverage`, RTL with R48 to R52) |
 
@@ -176,7 +165,7 @@ Synthesis takes about 4 minutes, placement about 11 and the early run about 2. A
 | `signoff` | the flow to GDS, the full `signoff` run and the own scripts |
 | `deck-cases` | the project's spacing deck on its failing and passing inputs |
 
-On run 33, `make drt` (12 threads under jemalloc) took 3 hours 15 minutes with a
+On run 39 the ECO round took 3 h 24 min at 12 threads, 2 h 51 min of it in the detailed route of every net (peak 40.5 GB), and `signoff` in three parts side by side took 1 h 33 min for its longest part (`-j 9`, IR drop 93 minutes of it); the drc group with the project's whole-die deck took 24 minutes at `-j 5`. On run 33, `make drt` (12 threads under jemalloc) took 3 hours 15 minutes with a
 peak of 39.5 GB and left one router violation after its cap of 50 passes, then
 cut to 30 passes, since the ECO round routes every net again. On run 37 (14
 threads, peak 40.6 GB) the first three passes took 85 minutes and the passes
@@ -197,12 +186,12 @@ on the divided-clock ports.
 simulation of the dividers leaving reset in phase), `scripts/scan_shift` (shift through every
 chain), `scripts/clock_report.tcl` (skew, insertion delay and SLVT share),
 `scripts/path_classes.tcl` (hand-off table of path classes) and `scripts/port_timing.tcl`
-(the views' timing models against the routed block). Each has a failing input in tests/cases. Sign-off's drc group also runs the project's KLayout deck `signoff/metal_spacing.drc` (`decks.own`), because the kit's deck, which sign-off runs on some windows of the die, does not measure M1 to M3 gaps that touch an edge of 36 nm or less. The project's deck measures M1 to M3 over the whole die and holds each pair of facing edges to the kit's rule for its two lengths (M1 only to the 18 nm floor, and M3.S.2 and M3.S.4-5 counted in its log but not reported, since ORFS's stock gcd breaks them, as its header explains). `make deck-cases` runs it on the inputs that `tests/cases/metal_spacing_cases.py` writes: an M3 via pad 9 nm from a wire fails, and the same pad 18 nm from it passes. On run 38's GDS it gives the same counts as the Python measurement it replaced (runs/run38_metal_spacing.txt). The first five ran on run 37 after the ECO round, and on its first route before
-it: the four-state check, divider phase, scan shift (40 chains, 18,994 flops) and
-path-class table passed (runs/run37_eco_path_classes.rst, runs/run37_path_classes.rst),
-and the clock report failed on the skew of `clk_core` over every sink. `scripts/divider_phase` runs on the synthesized
+(the views' timing models against the routed block). Each has a failing input in tests/cases. Sign-off's drc group also runs the project's KLayout deck `signoff/metal_spacing.drc` (`decks.own`), because the kit's deck, which sign-off runs on some windows of the die, does not measure M1 to M3 gaps that touch an edge of 36 nm or less. The project's deck measures M1 to M3 over the whole die and holds each pair of facing edges to the kit's rule for its two lengths (M1 only to the 18 nm floor, and M3.S.2 and M3.S.4-5 counted in its log but not reported, since ORFS's stock gcd breaks them, as its header explains). `make deck-cases` runs it on the inputs that `tests/cases/metal_spacing_cases.py` writes: an M3 via pad 9 nm from a wire fails, and the same pad 18 nm from it passes. On run 38's GDS it gives the same counts as the Python measurement it replaced (runs/run38_metal_spacing.txt). On run 39 the four-state check, scan shift (40 chains, 18,994 flops) and
+path-class table passed (runs/run39_path_classes.rst), the divider phase passed (48 trials), and the clock
+report failed on the insertion delay and skew of `clk_core`. On run 37 after its
+ECO round the same five gave the same verdicts, the clock report failing on skew alone. `scripts/divider_phase` runs on the synthesized
 netlist and on the routed `6_final.v` with the SS and FF delays that OpenSTA writes from
-the final database; on run 37 all 48 trials restarted both divided clocks on one
+the final database; on run 39 and on run 37 all 48 trials restarted both divided clocks on one
 `clk_core` edge. `scripts/port_timing.tcl` (`make port-timing`) compares the max and min models with
 the routed block at SS and FF on the first, middle and last port of every interface; on
 run 24 all 128 arcs of each corner agree within its tolerance (inputs within 0.05 ps,
